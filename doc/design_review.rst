@@ -1,0 +1,150 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice before and during design work, by readers who
+had no part in it and who worked concrete cases through it. The table keeps
+each fault that they showed, the fix, and the test or run that covers it. The
+first review was of the Octans annealer implementation plan (the Octans plan
+review); the second added the cases numbered S1 to S6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - After reset the annealer is halted and the loader writes a word of
+       bank 2 through port B. A lane gate that opens only while the
+       annealer runs never clocks the write, and the word is lost. Readout,
+       BIST and the drain after a halt fail alike.
+     - high
+     - The lane gate is open while the bank is in use and the annealer
+       runs or drains, and for a loader or readout access to that bank.
+       BIST has gates of its own.
+     - bench runs ``workload``, ``halt``, ``spi`` and ``bist``
+   * - 2
+     - ``rst_n`` rises while ``spi_sclk`` is idle. A two-flop reset
+       synchronizer on the SPI clock would take the first two bits of the
+       next command.
+     - high
+     - The SPI frame logic is reset while ``rst_n`` is low or ``spi_cs_n``
+       is high and leaves reset when ``spi_cs_n`` falls. State that outlives
+       a frame is in the core domain.
+     - bench run ``resets`` (first frame at the minimum delay)
+   * - 3
+     - A soft reset of the core alone clears the FIFO read pointer but not
+       the write pointer, so stale words are popped as a new packet, and a
+       held SPI request is performed twice.
+     - high
+     - The soft reset also resets the load domain through its own
+       synchronizer, ``load_ready`` stays low until both domains are out of
+       reset, and the core side of each SPI handshake restarts from the
+       level that it sees.
+     - bench run ``resets``
+   * - 4
+     - Knee 100, ``w = 255``, ``e = 200``, ``a = -2048``, ``x = 1``: the
+       penalty change +8192 wraps in 14 bits and the worst move is accepted.
+       An initial excess of 2^23 - 2^20 with 512 members of -2048 wraps too.
+     - high
+     - ``df`` is 15 bits signed, and the initial excess magnitude is at most
+       2^23 - 2^20 - 1.
+     - bench run ``extremes``, reference model tests
+   * - 5
+     - Candidates six cycles apart share index 40 of bank 2, so port A reads
+       and port B writes one address at the same edge, which the SRAM leaves
+       undefined and its model hides.
+     - high
+     - The lane compares the S2 and S8 indexes from registers, leaves port A
+       deselected on a match and takes the word from the S8 candidate. The
+       SRAM wrapper asserts that the two never meet.
+     - bench run ``collisions``, pipeline model check
+   * - 6
+     - The largest ``dE`` is 16,744,448, and a log table that contains
+       ``u = 1`` gives a zero threshold, so the full-load workload rejects
+       some candidates.
+     - medium
+     - The table leaves out ``u = 1`` and the threshold saturates at
+       2^25 - 1, which the largest temperature reaches for every draw.
+     - bench run ``workload`` (every candidate accepted)
+   * - 7
+     - The 5 pF board load exceeds the output pads' Liberty limit of 2.1 pF,
+       although their tables reach 15 pF.
+     - medium
+     - The board load stays at 5 pF and the pads' outside pins are held to
+       their tables' range.
+     - sign-off electrical check
+   * - 8
+     - Two lanes with forwarding need about 90,000 um2, against 91,400 um2
+       usable in a 190 um channel.
+     - medium
+     - Lane channels of about 300 um.
+     - placed density and global-route overflow
+   * - 9
+     - The west bank column covers the west core edge, so the DDR capture
+       flops are 0.5 to 1.2 mm from the load pads and use up the 1.0 ns hold
+       window.
+     - medium
+     - A standard-cell strip along the west core edge for the capture flops,
+       the load clock tree and the FIFO write side.
+     - load port setup and hold at both corners, port register skew
+   * - S1
+     - Job 1 uses eight banks and job 2 four. The gates of lanes 4 to 7 stay
+       closed and their last penalty change, still in the S6 register, is
+       added to every ``dE`` of job 2.
+     - high
+     - The adder tree adds zero for a bank whose enable bit is clear, with
+       logic on the free core clock.
+     - bench run ``two_jobs``
+   * - S2
+     - ``spi_cs_n`` rises 20 ns after the last bit of a write. If it reset the
+       request, address and data, the core could capture cleared data or
+       miss the write.
+     - high
+     - The write request, address and data are held in SPI-clock registers
+       that only ``rst_n`` clears, until the next write replaces them.
+     - bench run ``spi``
+   * - S3
+     - P commits to constraint k while Q is in S7 and is rejected. Q carries
+       the old excess to S8, where R's suppressed read takes it, and P's
+       change is lost for good.
+     - high
+     - In S7 the broadcast replaces the carried excess too, and the new
+       excess is formed from it.
+     - bench run ``collisions``, pipeline model check
+   * - S4
+     - Job 2 assumes all variables at 0 while the state still holds job 1's
+       result, so excesses no longer match the assignment.
+     - high
+     - The host loads the initial state with each problem (packet type 3)
+       or clears it with CLEAR_STATE, and the loaded excesses must match it.
+     - bench run ``two_jobs``
+   * - S5
+     - While halted, an SPI readout of constraint k and a load write of k
+       reach ports A and B at the same edge.
+     - medium
+     - One host access path performs loader writes and readouts one at a
+       time. The order is free and a whole old or new word is returned.
+     - bench run ``spi``
+   * - S6
+     - Variable i has no membership in bank 0 (index 0, ``a = 0``) and
+       carries a meaningless word. A later member of constraint 0 matches
+       it and takes that word.
+     - high
+     - Every index match, broadcast and write is qualified by a valid
+       candidate with a nonzero coefficient.
+     - bench run ``collisions``, pipeline model check
+
+Checked and found sound
+=======================
+
+The first review also worked through the forwarding lag, the nine-cycle
+issue-to-commit latency, the minimum problem size of 16, the field split of
+the membership memories, the pad count and rows, the macro and cell area
+against 52% utilization, the membership SRAM read timing, the accept loop, the
+DDR window, the half-load power estimate and the IR-drop arithmetic, and found
+no fault in them.

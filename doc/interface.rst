@@ -1,0 +1,245 @@
+===============================
+Octans interface specification
+===============================
+
+Octans is controlled over SPI and loaded through an 8-bit double data rate
+load port. This document gives what you see at the ports and registers, fully
+enough to verify the chip from them. Every number that a testbench needs is
+given here once.
+
+Ports
+=====
+
+=============  =====  ===========  =====================================================================
+Port           Dir    Clock        Function
+=============  =====  ===========  =====================================================================
+core_clk       in     (clock)      115 MHz core clock (8.695 ns)
+rst_n          in     async        chip reset, active low
+spi_sclk       in     (clock)      SPI clock, mode 0, up to 25 MHz, runs only inside a frame
+spi_cs_n       in     spi_sclk     frame select, active low
+spi_mosi       in     spi_sclk     data in, sampled on the rising edge, valid 16 ns after the falling edge
+spi_miso       out    spi_sclk     data out, launched on the falling edge
+done           out    load_clk     run finished
+irq            out    load_clk     interrupt, level
+load_clk       in     (clock)      forwarded 50 MHz load clock, free running while powered
+load_data[7:0] in     load_clk     load byte, one on each edge
+load_valid     in     load_clk     byte valid, sampled on each edge
+load_last      in     load_clk     last word of a packet, sampled on each edge
+load_ready     out    load_clk     the chip can take words
+test_mode      in     static       0 in function; 1 selects the scan clocks and reset bypass
+scan_en        in     static       scan shift enable
+scan_in[3:0]   in     core_clk     scan chain inputs (test mode)
+scan_out[3:0]  out    core_clk     scan chain outputs (test mode)
+=============  =====  ===========  =====================================================================
+
+In function ``test_mode`` and ``scan_en`` must be held at 0, and ``scan_out``
+is held at 0.
+
+Input timing about each clock edge is 1.0 ns minimum and 4.5 ns maximum for
+the load inputs, and 16 ns maximum for ``spi_cs_n`` and ``spi_mosi`` after the
+falling ``spi_sclk`` edge. ``load_ready``, ``done`` and ``irq`` are valid 9 ns
+after the rising ``load_clk`` edge, and ``spi_miso`` 8 ns before the rising
+``spi_sclk`` edge.
+
+SPI frames
+==========
+
+A frame starts when ``spi_cs_n`` falls and ends when it rises. Bits are sent
+most significant first. The first byte is the command: bit 7 is 1 for a write
+and 0 for a read, and bits 6:0 are the register address.
+
+* A write sends 32 data bits after the command, 40 clocks in all. The write is
+  performed after the 40th rising edge. A frame that ends earlier writes
+  nothing, and clocks after the 40th are ignored.
+* A read sends 8 turnaround clocks after the command, then 32 data bits on
+  ``spi_miso``, 48 clocks in all. The register is read once, when the 8th
+  command bit has been sampled, and the first data bit is launched on the
+  falling edge after the 16th rising edge. ``spi_miso`` is 0 outside the data
+  bits.
+
+``spi_cs_n`` must stay high for at least 100 ns between frames. The core
+completes every register access within 16 core cycles of its request, which
+the turnaround of 8 clocks covers at any SPI clock up to 25 MHz. The address,
+data and request of a write are held in registers that the end of a frame
+does not clear, so the write completes even when ``spi_cs_n`` rises right
+after the last bit. Back-to-back frames are therefore allowed without any gap
+beyond the 100 ns.
+
+Registers
+=========
+
+Every register is 32 bits wide. Unlisted bits read as 0 and are ignored on
+writes. Reads of unlisted addresses return 0.
+
+=======  ==================  ======  ================================================================
+Address  Name                Access  Fields
+=======  ==================  ======  ================================================================
+0x00     ID                  R       0x4F43_0001
+0x01     COMMAND             W       0 START, 1 HALT, 2 SOFT_RESET, 3 CLEAR_STATE, 4 BIST_START, 5 CLEAR_IRQ
+0x02     STATUS              R       see below
+0x03     CONFIG              RW      9:0 problem size ``n``; 23:16 bank enable (bit ``b`` for bank ``b``)
+0x04     KNEE                RW      22:0 knee ``K``
+0x05     SEED                RW      31:0 random seed
+0x06     IRQ_ENABLE          RW      0 run finished, 1 BIST finished
+0x08     CANDIDATES          R       candidates issued since the last start
+0x09     ACCEPTS             R       candidates accepted and committed since the last start
+0x0A     RUN_CYCLES          R       core cycles with RUNNING set since the last start
+0x0B     SIGNATURE           R       flip signature since the last start
+0x0C     POSITION            R       8:0 next variable, 19:16 schedule entry, 30:20 sweep within the entry (see below)
+0x10+j   SCHEDULE[j]         RW      15:0 mantissa ``Tm``, 20:16 exponent ``Tx``, 31:21 sweep count, for j = 0..15
+0x20     STATE_POINTER       RW      3:0 state word for STATE_DATA
+0x21     STATE_DATA          R       ``x[32p+31:32p]`` for pointer ``p``; the pointer then increments, wrapping at 16
+0x22     CONSTRAINT_POINTER  RW      10:8 bank, 7:0 index for CONSTRAINT_DATA
+0x23     CONSTRAINT_DATA     R       the constraint word; the index then increments, and after 255 the bank
+0x30     BIST_RESULT         R       10:0 fail flag of each SRAM, 16 busy, 17 finished, 18 passed
+=======  ==================  ======  ================================================================
+
+STATUS bits are 0 RUNNING (issuing candidates), 1 DRAINING, 2 DONE, 3 IRQ,
+4 BIST_BUSY, 5 LOADER_BUSY, 6 FIFO_EMPTY, 8 COMMAND_REFUSED, 9 ACCESS_REFUSED,
+10 PACKET_ERROR. Bits 8 to 10 are sticky and are cleared by CLEAR_IRQ.
+
+The BIST fail flags are bits 0 to 2 for the membership memories M0 to M2 and
+bit ``3 + b`` for bank ``b``.
+
+Commands
+--------
+
+The annealer is halted when neither RUNNING nor DRAINING is set.
+
+* START is taken only while the annealer is halted, BIST is idle, the loader
+  is idle with the FIFO empty, and ``16 <= n <= 512``. It clears DONE and the
+  counters and the signature, sets the schedule to entry 0 and variable 0,
+  loads the random generator from SEED (0 is taken as 1) and sets RUNNING.
+  Otherwise COMMAND_REFUSED is set and nothing changes.
+* HALT while running stops issue. DRAINING is set until every issued
+  candidate has committed (nine cycles), then DONE is set. HALT while halted
+  does nothing.
+* At the end of the schedule the run halts as for HALT, then sets DONE.
+* SOFT_RESET resets the core and load domains (see Resets).
+* CLEAR_STATE sets every ``x[i]`` to 0. It is refused while running or
+  draining.
+* BIST_START is taken only while the annealer is halted and the loader is
+  idle. It is refused otherwise.
+* CLEAR_IRQ clears the interrupt sources and the sticky STATUS bits.
+* Bits set together act in the order SOFT_RESET, HALT, CLEAR_IRQ, CLEAR_STATE,
+  START, BIST_START.
+
+Writes to CONFIG, KNEE, SEED and SCHEDULE while running or draining are
+ignored and set ACCESS_REFUSED. A read of CONSTRAINT_DATA while running or
+draining returns 0 and sets ACCESS_REFUSED. STATE_DATA can be read at any
+time, and while halted it is the final state.
+
+After a halt, POSITION gives the first candidate not issued. After the end of
+the schedule it gives variable 0 and sweep 0 of the entry after the last one
+run, which wraps to entry 0 after all sixteen entries.
+
+The signature starts at 0 and, for each committed flip of variable ``i`` to
+the value ``v``, becomes ``rotl(signature, 5) ^ (v << 9 | i)`` in 32 bits.
+It lets a testbench check every accepted flip and their order from the ports.
+
+``done`` follows DONE. ``irq`` is asserted while a source is pending and
+enabled: the run-finished source is set when DONE rises, and the
+BIST-finished source when BIST finishes. ``done`` and ``irq`` are driven from
+``load_clk`` registers, up to three ``load_clk`` cycles after the core sets
+them.
+
+Load port
+=========
+
+Each ``load_clk`` cycle carries one 16-bit word: bits 7:0 are captured on the
+rising edge and bits 15:8 on the following falling edge. A word is taken when
+``load_valid`` is high at both of its edges. ``load_last`` is taken with bits
+15:8 and marks the last word of a packet.
+
+``load_ready`` is low while the load or core domain is in reset, while the
+annealer runs or drains, and while the FIFO has fewer than 6 free words.
+After a rising edge at which the controller sees ``load_ready`` low, it may
+finish the word in progress and send at most two more words. Words beyond that
+may be lost.
+
+Packets
+-------
+
+A packet is a header word followed by its payload. Bits 15:12 of the header
+give the type.
+
+=====  =====================  ==================================================================
+Type   Header fields          Payload
+=====  =====================  ==================================================================
+1      8:0 first variable     membership records, 12 words each: M0 bits 15:0, 31:16, 47:32,
+                              63:48, then M1 and M2 alike. Record ``r`` goes to variable
+                              ``first + r`` (wrapping at 511) and is written after its 12th word.
+2      10:8 bank, 7:0 index   constraint words, 2 words each (bits 15:0, then 31:16). The index
+                              increments, and after 255 the bank.
+3      4:0 first word         state words of 16 bits. Word ``w`` holds ``x[16w+15:16w]``; the
+                              word index increments, wrapping at 31.
+=====  =====================  ==================================================================
+
+The loader takes packets only while the annealer is halted. Words that arrive
+while it runs wait in the FIFO. A packet of another type, a header with
+``load_last`` set, or a packet that ends inside a record sets PACKET_ERROR,
+and the partial record is dropped. A record or word for a bank that this build
+does not have is dropped.
+
+Requests that meet
+==================
+
+* A loader write and a CONSTRAINT_DATA readout of one bank: the host access
+  path performs one at a time. Their order is free, and the readout returns a
+  whole word, old or new.
+* An SPI write during a run: see Commands. Configuration writes are ignored
+  and flagged; COMMAND is taken as specified.
+* A commit and a read of one constraint by a later candidate: see the
+  specification, Pipeline.
+* A soft reset during a load transfer: the words in the FIFO and the packet in
+  progress are dropped, and ``load_ready`` is low until both domains are out of
+  reset. The controller must restart the packet.
+* A soft reset during a run: the run ends at once without a drain and without
+  DONE; SRAM contents that were written stay, so the constraint words may be
+  left between two commits.
+
+Resets
+======
+
+============  ==================  ==============================================  ==============
+Reset         Source              Clears                                          Minimum length
+============  ==================  ==============================================  ==============
+chip          ``rst_n`` low       every register in all three domains             200 ns
+soft          COMMAND.SOFT_RESET  core domain, load domain (capture, FIFO write   applied by the
+                                  side, status outputs)                           chip: 16 cycles
+SPI frame     ``spi_cs_n`` high   SPI bit counter and shift registers             100 ns
+============  ==================  ==============================================  ==============
+
+``rst_n`` is asserted asynchronously and released through a synchronizer in
+the core and load domains, so each domain leaves reset within three cycles of
+its clock after ``rst_n`` rises. The first SPI frame may start 200 ns after
+``rst_n`` rises. ``load_ready`` rises only when both the load and core
+domains are out of reset. SRAM contents are not cleared by any reset.
+
+A soft reset holds the core and load domains in reset for 16 core cycles
+and releases them through their synchronizers, so both FIFO pointers restart
+together. The SPI frame that carries it completes. The next SPI frame may
+start 500 ns after that frame ends. The core side of each SPI handshake
+restarts from the level that it sees at the SPI side, so no access is
+repeated or lost.
+
+The SPI frame logic is held in reset while ``rst_n`` is low or ``spi_cs_n`` is
+high, and leaves it when ``spi_cs_n`` falls. The write request, address and
+data registers are cleared only by ``rst_n``.
+
+No port accepts a transfer while the logic behind it is in reset: ``load_ready``
+is low, and an SPI access whose request reaches the core while the core is in
+reset is not performed (a read returns 0).
+
+There is no reset of the load domain alone.
+
+Memory BIST
+===========
+
+BIST_START runs a March C- test on the eleven SRAMs at the core clock:
+up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0),
+with all-zero and all-one words. The membership memories and banks are tested
+together through their BIST ports, a bank writing through port B and reading
+through port A. BIST_BUSY is set while it runs (about 5,200 cycles), then
+BIST_RESULT shows the flags. BIST overwrites every SRAM, so the problem must
+be loaded again after it.

@@ -1,0 +1,245 @@
+==========================
+Octans design specification
+==========================
+
+Octans is a standalone annealing chip for knapsack and scheduling problems.
+It holds a problem of up to 512 binary variables and 2,048 inequality
+constraints, evaluates one trial flip in every 115 MHz core cycle, and commits
+every accepted flip without a stall. The chip is one flat level, ``octans``,
+made of the pad ring, the core logic ``octans_core``, eleven SRAM macros and
+about 31,000 standard cells in IHP SG13G2.
+
+This document is the specification. It refines the Octans annealer
+implementation plan and follows the Octans-CPA requirements. The ports,
+registers, packet formats and resets are specified in the interface
+specification (``doc/interface.rst``), and the review findings are kept in the
+design review table.
+
+Problem and number formats
+==========================
+
+A problem has ``n`` binary variables ``x[i]`` (16 <= n <= 512) and up to 256
+constraints in each of ``NUM_BANKS`` banks (8 in this build). A smaller problem
+is padded by the host with variables that have no memberships and zero cost.
+
+================  =========  ==========================================================
+Quantity          Format     Meaning
+================  =========  ==========================================================
+index ``k``       8 bits     constraint number within its bank
+coefficient ``a`` 12 bits    signed; ``a = 0`` means no membership in that bank
+cost ``c``        16 bits    signed linear cost of setting the variable
+excess ``e``      24 bits    signed, the constraint's sum minus its bound
+weight ``w``      8 bits     unsigned penalty weight
+knee ``K``        23 bits    unsigned, global
+================  =========  ==========================================================
+
+Each variable has at most one membership in each bank. The host loads each
+initial excess with a magnitude of at most 2^23 - 2^20 - 1, and the excesses
+must correspond to the loaded state. A constraint has at most 512 members with
+``|a| <= 2048``, so no sequence of commits takes an excess past 2^23 - 1.
+
+The penalty of a constraint is ``w * f(e)`` with
+
+* ``f(e) = 0`` for ``e <= 0``,
+* ``f(e) = e`` for ``0 < e <= K``,
+* ``f(e) = K + 4 * (e - K)`` for ``e > K``.
+
+A flip of variable ``i`` changes ``x[i]`` by ``d = +1`` when ``x[i] = 0`` and
+by ``d = -1`` when ``x[i] = 1``. Its energy change is
+
+``dE = d * c[i] + sum over banks b of w_b * (f(e_b + d * a_b) - f(e_b))``
+
+where ``e_b`` is the excess that the candidate sees (see the lag below). The
+lane difference ``df = f(e + d*a) - f(e)`` lies within +/-8192 and is held in
+15 signed bits (it reaches +8192 with ``a = -2048`` and ``d = -1``). A lane's
+change ``w * df`` fits 22 signed bits, and ``dE`` fits 26 signed bits (its
+largest value is 8 * 255 * 8192 + 32768 = 16,744,448). No lane computes an
+absolute penalty: ``f`` is evaluated on both excesses in 27-bit arithmetic and
+only the difference is kept.
+
+Memory contents
+---------------
+
+A variable's record is 192 bits, held at address ``i`` of the three membership
+memories. The fields are split so that the memory holding banks 5 to 7 alone is
+deselected when those banks are unused, as at half load.
+
+==========  ===========  ======================================
+Memory      Bits         Field
+==========  ===========  ======================================
+M0          19:0         bank 0 membership
+M0          39:20        bank 1 membership
+M0          59:40        bank 2 membership
+M1          19:0         bank 3 membership
+M1          39:20        bank 4 membership
+M1          55:40        cost ``c``
+M2          19:0         bank 5 membership
+M2          39:20        bank 6 membership
+M2          59:40        bank 7 membership
+==========  ===========  ======================================
+
+A membership field holds the index in bits 7:0 and the coefficient in bits
+19:8. Unlisted bits are written as zero and ignored. A constraint word in its
+bank holds the excess in bits 31:8 and the weight in bits 7:0.
+
+Annealing run
+=============
+
+A run sweeps the variables ``0, 1, ..., n-1`` in order, one candidate per
+cycle, and repeats the sweep as the temperature schedule asks. The schedule has
+16 entries. Entry ``j`` gives a temperature (mantissa ``Tm``, 16 bits, and
+exponent ``Tx``, 5 bits) and a sweep count ``S`` (11 bits). The run executes
+``S_0`` sweeps at entry 0, then ``S_1`` at entry 1, and so on, and ends after
+entry 15 or at the first entry whose sweep count is zero. A candidate uses the
+temperature of the entry current when it issues.
+
+A start command resets the schedule position to entry 0, the next variable to
+0, and loads the random generator from the seed register (a zero seed is
+replaced by 1). A halt command stops issue. Every candidate already issued
+finishes and commits, which takes at most nine cycles. At the end of the
+schedule the run halts in the same way and then sets ``done``.
+
+Accept rule
+-----------
+
+Each candidate draws 8 random bits ``r`` from a 32-bit xorshift generator. The
+generator steps once for every issued candidate:
+
+::
+
+   s = s ^ (s << 13)
+   s = s ^ (s >> 17)
+   s = s ^ (s << 5)
+   r = s[31:24]
+
+``L(r)`` is ``-ln((r + 0.5) / 256)`` in unsigned fixed point with 12 fraction
+bits, rounded to nearest (``L(0) = 25,552`` and ``L(255) = 8``). Because the
+table leaves out ``u = 1``, no entry is zero. The threshold is
+
+``threshold = min((Tm * L(r) * 2^Tx) >> 12, 2^25 - 1)``
+
+and the candidate is accepted when ``dE <= threshold``. A zero mantissa gives a
+greedy run that accepts only ``dE <= 0``. The largest mantissa and an exponent
+of 20 give a threshold of at least 2^25 - 1 for every ``r``, which is above the
+largest ``dE``, so every candidate is accepted (the full-load workload).
+
+Pipeline
+========
+
+One candidate enters per cycle. The issue-to-commit latency is nine cycles.
+
+=====  ====================  =================================================================
+Stage  Name                  Work
+=====  ====================  =================================================================
+S0     issue                 select ``i``, read ``x[i]``, drive the membership address, step the random generator
+S1     membership read       SRAM access; the read data is registered at the SRAM pins
+S2     bank address          index and coefficient reach the lanes; bank port A address driven; ``d*a`` formed; S2/S8 index compare
+S3     bank read             SRAM access; the constraint word is registered through the forward muxes
+S4     penalty               ``e + d*a``, both segment evaluations, ``df``
+S5     weight                ``w * df``
+S6     sum                   eight lane changes and ``d*c`` summed; unused banks add zero
+S7     accept                compare ``dE`` with the threshold; new excess prepared
+S8     commit                port B write of the new excess, state flip, broadcast to the lanes
+=====  ====================  =================================================================
+
+A lane takes part in a candidate only when the candidate is valid, the bank
+is enabled and the candidate's coefficient in that bank is nonzero. Such a
+candidate is called a member of the lane. Only a member reads the bank,
+matches an index, broadcasts or writes. A non-member contributes zero, and
+its lane asserts no chip select. The index field of a non-member may hold any
+value. A disabled bank adds nothing and writes nothing, even where a record
+holds a nonzero coefficient for it, and the bank enable must not change while
+the annealer runs or drains.
+
+Commit and forwarding
+---------------------
+
+Every stage from S3 on carries the whole constraint word, excess and weight,
+with the index and ``d*a``. In S8 a member whose candidate is accepted writes
+its new excess ``e + d*a`` and its weight through port B at the end of the
+cycle, and broadcasts the new excess and its index to the other stages of its
+lane. A member in stage S3 to S7 whose index equals a broadcasting member's
+index takes the broadcast excess as follows.
+
+* S3: the broadcast excess replaces the word read from the SRAM (the read came
+  one edge before the write). The penalty then uses it.
+* S4 to S6: the broadcast replaces only the carried excess. The penalty change
+  already formed is kept.
+* S7: the broadcast replaces the carried excess, and the new excess is formed
+  from it.
+
+The SRAM defines no result when port A reads and port B writes one address at
+the same edge, which happens when the member in S2 has the index of the member
+in S8. The lane compares the two indexes in S2, from registers. On a match it
+leaves port A deselected and takes the whole word from the S8 member: the new
+excess if that member commits and its carried excess if not, with its weight.
+
+A candidate's penalty change therefore sees every commit of candidates issued
+five or more cycles before it and none of the four just before it, and every
+commit writes the exact excess. The reference model implements exactly this
+lag. Because ``n >= 16``, no variable is in flight twice, so ``x[i]`` read at
+issue is exact.
+
+While the annealer is halted, the host side reads constraint words through
+port A and the loader writes them through port B. Both go through one host
+access path that performs at most one access per cycle, so a readout and a
+load write never meet on one edge. Their order is free, and a readout returns
+a whole word, old or new.
+
+Sizes and estimates
+===================
+
+The cell estimates of the requirements are: lanes 16,000, accept 2,500,
+forwarding 2,200, state and sequencer 2,200, adder tree 1,200, host side
+2,500, memory BIST 1,500 and control 2,900, about 31,000 in all. The measured
+counts by unit are kept in the run records.
+
+Clocks, resets and modes
+========================
+
+=========  ==========  ===========  ===============================================
+Clock      Port        Period       Domain
+=========  ==========  ===========  ===============================================
+core_clk   core_clk    8.695 ns     annealer, registers, loader, FIFO read side, BIST
+load_clk   load_clk    20 ns        DDR capture, FIFO write side, done and irq pins
+spi_clk    spi_sclk    40 ns        SPI frame logic
+=========  ==========  ===========  ===============================================
+
+The three clocks are asynchronous to each other. Every crossing goes through a
+synchronizer wrapper, the Gray-coded load FIFO or a request and acknowledge
+handshake. Setup uncertainty is 3% of each period and hold uncertainty 50 ps.
+Setup is met at slow_1p08V_125C and hold at the slow and fast corners, with 5%
+on-chip variation.
+
+=======  ==============================================  ===============================================
+Mode     Clocks                                          Held by case analysis
+=======  ==============================================  ===============================================
+func     as above                                        test_mode = 0, scan_en = 0, SRAM BIST_EN = 0
+bist     as above                                        test_mode = 0, scan_en = 0, SRAM BIST_EN = 1
+shift    core_clk 40 ns, also clocking the load and SPI  test_mode = 1, scan_en = 1
+         domains through the test clock muxes
+=======  ==============================================  ===============================================
+
+Power and test
+==============
+
+Each lane and its bank SRAM sit behind a root-level clock gate. It is open
+while the bank is in use and the annealer runs or drains, and for a loader or
+readout access to that bank. The membership memories have a gate of their own,
+open while the annealer runs or the loader writes a record. The BIST clocks of
+the SRAMs have gates that are open only during BIST. An SRAM's chip select is
+asserted only for a real access, so none is asserted at idle and none on an
+unused bank at half load. The kit's clock gates are marked dont_use, so the
+clock gate wrapper instantiates them. The falling-edge registers of the DDR
+capture and of ``spi_miso`` are rising-edge flops on an inverted clock.
+
+In test mode the clock gates are forced open by ``scan_en``, the reset
+synchronizers are bypassed, and ``core_clk`` clocks all three domains. Scan
+flops replace every flop after the floorplan, and four chains of balanced
+length are stitched by location, with a lock-up latch where a chain crosses
+clock domains.
+
+Memory BIST runs a March C- test on all eleven SRAMs at 115 MHz through their
+BIST ports, with a comparator beside each SRAM. It is started and read over
+SPI. The SRAM allows no access in the cycle before or after its ``BIST_EN``
+changes, so the entry and exit sequences leave those cycles idle.
