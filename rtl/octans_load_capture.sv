@@ -10,8 +10,55 @@ module octans_load_capture
   output logic [15:0] word,
   output logic        word_last
 );
-  assign word_valid = 1'b0;
-  assign word = '0;
-  assign word_last = 1'b0;
+
+  logic       inverted_clk;
+  logic       rise_valid;
+  logic [7:0] rise_byte;
+  logic       fall_valid;
+  logic [7:0] fall_byte;
+  logic       fall_last;
+
+  // Capture the low byte on the rising edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rise_valid <= 1'b0;
+      rise_byte <= 8'd0;
+    end else begin
+      rise_valid <= load_valid;
+      rise_byte <= load_data;
+    end
+  end
+
+  // Capture the high byte and last on the falling edge
+  octans_clock_inverter u_fall_clock_inverter (
+    .clk          (clk),
+    .inverted_clk (inverted_clk)
+  );
+
+  always_ff @(posedge inverted_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fall_valid <= 1'b0;
+      fall_byte <= 8'd0;
+      fall_last <= 1'b0;
+    end else begin
+      fall_valid <= load_valid;
+      fall_byte <= load_data;
+      fall_last <= load_last;
+    end
+  end
+
+  // Join the two halves at the next rising edge
+  // The low byte is still the one of this word here, because it is replaced at the same edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word <= 16'd0;
+      word_last <= 1'b0;
+    end else begin
+      word_valid <= rise_valid && fall_valid;
+      word <= {fall_byte, rise_byte};
+      word_last <= fall_last;
+    end
+  end
 
 endmodule

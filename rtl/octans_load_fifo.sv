@@ -14,9 +14,125 @@ module octans_load_fifo
   input  logic        read_pop,
   output logic        read_empty
 );
-  assign load_ready = 1'b0;
-  assign read_valid = 1'b0;
-  assign read_data = '0;
-  assign read_empty = 1'b1;
+
+  localparam int DEPTH = 16;
+  localparam int READY_FREE = 6;
+  localparam logic [4:0] READY_USED = 5'(DEPTH - READY_FREE);
+
+  logic [16:0] storage [DEPTH];
+
+  logic [4:0] write_binary;
+  logic [4:0] write_binary_next;
+  logic [4:0] write_gray;
+  logic [4:0] read_gray_synced;
+  logic [4:0] read_binary_synced;
+  logic [4:0] used;
+  logic [4:0] used_next;
+  logic       full;
+  logic       write_enable;
+  logic       accepting_synced;
+
+  logic [4:0] read_binary;
+  logic [4:0] read_binary_next;
+  logic [4:0] read_gray;
+  logic [4:0] write_gray_synced;
+  logic       accepting;
+
+  function automatic logic [4:0] binary_to_gray(input logic [4:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  function automatic logic [4:0] gray_to_binary(input logic [4:0] gray);
+    logic [4:0] binary;
+    binary[4] = gray[4];
+    for (int bit_index = 3; bit_index >= 0; bit_index--) begin
+      binary[bit_index] = binary[bit_index + 1] ^ gray[bit_index];
+    end
+    return binary;
+  endfunction
+
+  // Bring the read pointer and the core state to the write side
+  octans_sync #(.WIDTH(5)) u_read_pointer_sync (
+    .clk   (write_clk),
+    .rst_n (write_rst_n),
+    .d     (read_gray),
+    .q     (read_gray_synced)
+  );
+
+  octans_sync u_accepting_sync (
+    .clk   (write_clk),
+    .rst_n (write_rst_n),
+    .d     (accepting),
+    .q     (accepting_synced)
+  );
+
+  // Count the words held
+  // A word that finds the FIFO full is dropped.
+  assign read_binary_synced = gray_to_binary(read_gray_synced);
+  assign used = write_binary - read_binary_synced;
+  assign full = used == 5'(DEPTH);
+  assign write_enable = write_valid && !full;
+  assign write_binary_next = write_binary + {4'd0, write_enable};
+  assign used_next = write_binary_next - read_binary_synced;
+
+  // Advance the write pointer and decide load_ready
+  // The count after this edge's write is used, because up to five words
+  // can still arrive after load_ready falls: two in the capture stages, the
+  // word in progress when the controller sees it and two more.
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_binary <= 5'd0;
+      write_gray <= 5'd0;
+      load_ready <= 1'b0;
+    end else begin
+      write_binary <= write_binary_next;
+      write_gray <= binary_to_gray(write_binary_next);
+      load_ready <= accepting_synced && used_next <= READY_USED;
+    end
+  end
+
+  // Store the word
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        storage[entry] <= 17'd0;
+      end
+    end else if (write_enable) begin
+      storage[write_binary[3:0]] <= write_data;
+    end
+  end
+
+  // Bring the write pointer to the read side
+  octans_sync #(.WIDTH(5)) u_write_pointer_sync (
+    .clk   (read_clk),
+    .rst_n (read_rst_n),
+    .d     (write_gray),
+    .q     (write_gray_synced)
+  );
+
+  // Read the oldest word
+  // The storage is read without a synchronizer. An entry is stable while it is
+  // read, because the read side sees it only through the synchronized write
+  // pointer and the write side reuses it only after the synchronized read
+  // pointer has passed it.
+  assign read_empty = read_gray == write_gray_synced;
+  assign read_valid = !read_empty;
+  assign read_data = storage[read_binary[3:0]];
+  assign read_binary_next = read_binary + {4'd0, read_pop && read_valid};
+
+  // Advance the read pointer and register the core's consent
+  // The consent register is cleared by the core reset, so load_ready also
+  // waits for the read side to leave reset.
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_binary <= 5'd0;
+      read_gray <= 5'd0;
+      accepting <= 1'b0;
+    end else begin
+      read_binary <= read_binary_next;
+      read_gray <= binary_to_gray(read_binary_next);
+      accepting <= load_accepting;
+    end
+  end
 
 endmodule

@@ -8,7 +8,20 @@ module octans_status_out
   output logic done,
   output logic irq
 );
-  assign done = 1'b0;
-  assign irq = 1'b0;
+
+  // Drive the pins from the synchronizers' last load_clk stage
+  octans_sync u_done_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (done_level),
+    .q     (done)
+  );
+
+  octans_sync u_irq_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (irq_level),
+    .q     (irq)
+  );
 
 endmodule
