@@ -1,0 +1,117 @@
+# Common stage steps
+
+source [file dirname [info script]]/settings.tcl
+
+set flow_dir $::env(FLOW_DIR)
+set sdc_file $::env(SDC)
+
+# Read the kit views of one corner
+proc read_kit {corner} {
+  global platform_dir sram_dir memory_cells corners
+  set names [dict get $corners $corner]
+
+  read_lef $platform_dir/lef/sg13g2_tech.lef
+  read_lef $platform_dir/lef/sg13g2_stdcell.lef
+  read_lef $platform_dir/lef/sg13g2_io.lef
+  read_lef $platform_dir/lef/bondpad_70x70.lef
+  foreach memory $memory_cells {
+    read_lef $sram_dir/lef/$memory.lef
+  }
+
+  read_liberty $platform_dir/lib/sg13g2_stdcell_[dict get $names stdcell].lib
+  read_liberty $platform_dir/lib/sg13g2_io_[dict get $names io].lib
+  foreach memory $memory_cells {
+    read_liberty $sram_dir/lib/${memory}_[dict get $names sram].lib
+  }
+}
+
+# Open a checkpoint, with its constraints unless the stage replaces cells that they name
+proc open_stage {name {constraints 1}} {
+  global flow_dir sdc_file platform_dir
+  read_kit slow
+  read_db $flow_dir/$name.odb
+  if {$constraints} {
+    read_sdc $sdc_file
+  }
+  source $platform_dir/setRC.tcl
+}
+
+# Write the timing summary and worst paths of a stage
+proc report_stage_timing {name} {
+  global flow_dir
+  set report $flow_dir/$name.timing.rpt
+  report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 3 > $report
+  report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  set worst [sta::worst_slack -max]
+  set total [sta::total_negative_slack -max]
+  set hold [sta::worst_slack -min]
+  puts [format "Timing: %s setup WNS %.3f ns, TNS %.3f ns, worst hold slack %.3f ns" \
+    $name [expr {min($worst, 0.0)}] $total $hold]
+  set summary [open $flow_dir/$name.timing.txt w]
+  puts $summary [format "wns %.4f\ntns %.4f\nworst %.4f\nhold %.4f" [expr {min($worst, 0.0)}] $total $worst $hold]
+  close $summary
+}
+
+# Write a checkpoint and its DEF
+proc save_stage {name} {
+  global flow_dir
+  write_db $flow_dir/$name.odb
+  write_def $flow_dir/$name.def
+}
+
+# Core box and the inner corner of the rows round the keep-out
+proc core_box {} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / 1000.0}}]
+}
+
+proc notch_corner {} {
+  global keepout_size notch_band
+  lassign [core_box] core_lx core_ly core_ux core_uy
+  set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+  set site_width [expr {[$site getWidth] / 1000.0}]
+  set row_height [expr {[$site getHeight] / 1000.0}]
+  set notch_x [expr {floor(($core_ux - $keepout_size - $notch_band - $core_lx) / $site_width) * $site_width + $core_lx}]
+  set notch_y [expr {ceil(($keepout_size + $notch_band) / $row_height) * $row_height + $core_ly}]
+  return [list $notch_x $notch_y]
+}
+
+# Convert microns to database units
+proc microns {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Drop the escapes that the database keeps before brackets
+proc plain_name {object} {
+  return [string map {\\ {}} [$object getName]]
+}
+
+# Find instances by name patterns
+proc instances_of {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [plain_name $inst]]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Resolve each pad slot to exactly one pad
+proc pad_instance {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match PAD* [[$inst getMaster] getType]] && [string match $pattern [plain_name $inst]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "pad slot $pattern matches [llength $found] pads"
+  }
+  return [lindex $found 0]
+}

@@ -1,0 +1,114 @@
+# Power grid
+
+source [file dirname [info script]]/common.tcl
+
+open_stage 3_scan_swap
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+lassign [core_box] core_lx core_ly core_ux core_uy
+lassign [notch_corner] notch_x notch_y
+
+# Core grid: ring, rails and top straps
+# The keep-out obstructions stop the straps at its edge.
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_ring -grid core -layers $ring_layers -widths $ring_width -spacings $ring_spacing \
+  -core_offsets $ring_offset -connect_to_pads
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
+  -offset $strap_offset -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch \
+  -offset $strap_offset -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Memory grid: Metal5 straps across the Metal4 supply pins of every SRAM
+define_pdn_grid -macro -name memories -cells {RM_IHPSG13_.*} -grid_over_boundary
+add_pdn_stripe -grid memories -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch \
+  -offset $macro_strap_offset
+add_pdn_connect -grid memories -layers {Metal4 Metal5}
+add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
+
+# Keep strap ends, which must reach the ring where it turns round the notch
+pdngen -skip_trim
+
+# Route the ring round the keep-out notch
+# pdngen draws a rectangular ring, so its south-east corner and the pad stubs
+# there are cut back, and each net is led round the notch at the same offset
+# from the rows.
+set half_width [expr {$ring_width / 2.0}]
+set ring_nets {}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      set box [lmap value [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] {expr {$value / 1000.0}}]
+      lassign $box x0 y0 x1 y1
+      if {[$sbox isVia]} {
+        if {$x0 > $notch_x && $y1 < $notch_y} {
+          odb::dbSBox_destroy $sbox
+        }
+        continue
+      }
+      if {[$sbox getWireShapeType] ni {RING STRIPE}} {
+        continue
+      }
+      set layer [[$sbox getTechLayer] getName]
+      if {$layer ne "" && (($x0 >= $core_ux && $y1 <= $notch_y) || ($y1 <= $core_ly && $x0 >= $notch_x))} {
+        odb::dbSBox_destroy $sbox
+        continue
+      }
+      if {[$sbox getWireShapeType] ne "RING"} {
+        continue
+      }
+      if {$layer eq [lindex $ring_layers 1] && $y1 < $core_ly} {
+        set offset [expr {$core_ly - ($y0 + $y1) / 2.0}]
+        dict set ring_nets $net_name offset $offset
+        dict set ring_nets $net_name south [list $sbox $x0 $y0 $y1]
+      } elseif {$layer eq [lindex $ring_layers 0] && $x0 > $core_ux} {
+        dict set ring_nets $net_name east [list $sbox $x0 $x1 $y1]
+      }
+    }
+  }
+}
+
+foreach net_name [dict keys $ring_nets] {
+  set offset [dict get $ring_nets $net_name offset]
+  lassign [dict get $ring_nets $net_name south] south_box south_x0 south_y0 south_y1
+  lassign [dict get $ring_nets $net_name east] east_box east_x0 east_x1 east_y1
+  set swire [$south_box getSWire]
+  set vertical_layer [$tech findLayer [lindex $ring_layers 0]]
+  set horizontal_layer [$tech findLayer [lindex $ring_layers 1]]
+  set turn_x [expr {$notch_x + $offset}]
+  set turn_y [expr {$notch_y - $offset}]
+  set east_x [expr {($east_x0 + $east_x1) / 2.0}]
+
+  odb::dbSBox_destroy $south_box
+  odb::dbSBox_destroy $east_box
+  foreach {layer x0 y0 x1 y1} [list \
+      $horizontal_layer $south_x0 $south_y0 [expr {$turn_x + $half_width}] $south_y1 \
+      $vertical_layer [expr {$turn_x - $half_width}] $south_y0 [expr {$turn_x + $half_width}] [expr {$turn_y + $half_width}] \
+      $horizontal_layer [expr {$turn_x - $half_width}] [expr {$turn_y - $half_width}] $east_x1 [expr {$turn_y + $half_width}] \
+      $vertical_layer $east_x0 [expr {$turn_y - $half_width}] $east_x1 $east_y1] {
+    odb::dbSBox_create $swire $layer [microns $x0] [microns $y0] [microns $x1] [microns $y1] RING
+  }
+  puts [format "Grid: %s ring turns round the notch at (%.2f, %.2f)" $net_name $turn_x $turn_y]
+}
+if {[dict size $ring_nets] != 2} {
+  error "found the ring of [dict size $ring_nets] nets, expected VDD and VSS"
+}
+
+# Join the new ring pieces to the straps and to each other
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -existing -name notch
+add_pdn_connect -grid notch -layers $ring_layers
+pdngen
+
+# Fail on any supply pin or wire that the grid does not reach
+foreach net_name {VDD VSS} {
+  check_power_grid -net $net_name -error_file $flow_dir/4_grid_$net_name.rpt
+}
+
+save_stage 4_grid

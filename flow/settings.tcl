@@ -1,0 +1,106 @@
+# Octans layout settings
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set memory_cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set membership_cell RM_IHPSG13_1P_512x64_c2_bm_bist
+set bank_cell RM_IHPSG13_2P_256x32_c2_bm_bist
+set site CoreSite
+
+# Corners by the end of each library's file name
+set corners {
+  slow {stdcell slow_1p08V_125C io slow_1p08V_3p0V_125C sram slow_1p08V_125C}
+  fast {stdcell fast_1p32V_m40C io fast_1p32V_3p6V_m40C sram fast_1p32V_m55C}
+  typical {stdcell typ_1p20V_25C io typ_1p2V_3p3V_25C sram typ_1p20V_25C}
+}
+
+# Floorplan
+set target_utilization 0.52
+set utilization_tolerance 0.02
+# Scan flops, repair buffers and the scan_en tree come on top of the synthesized area.
+set cell_growth 1.22
+set keepout_size 250.0
+# Rows stop this far short of the keep-out so that the core ring can follow the notch.
+set notch_band 20.0
+set pad_ring_offset 140.0
+set ring_space 35.0
+set pad_corner sg13g2_Corner
+set pad_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set bond_pad bondpad_70x70
+set bond_pad_offset {5.0 -70.0}
+set pad_keepout_clearance 60.0
+set west_signal_pitch 90.0
+
+# Pads by edge, north and south from west to east, east and west from north to south
+set pad_order(north) {
+  *north_iovdd *north_vdd_0 *spi_sclk *spi_cs_n *spi_mosi *spi_miso *north_vss_0
+  *core_clk *north_vdd_1 *rst_n *done *irq *north_vss_1 *north_iovss
+}
+set pad_order(west) {
+  *west_iovdd *west_vdd *load_ready *load_valid
+  *load_data?7?* *load_data?6?* *load_data?5?* *load_data?4?* *load_clk
+  *load_data?3?* *load_data?2?* *load_data?1?* *load_data?0?* *load_last
+  *west_vss *west_iovss
+}
+set pad_order(east) {
+  *east_iovdd *test_mode *scan_en
+  *scan?0?*_in *scan?1?*_in *scan?2?*_in *scan?3?*_in
+  *scan?0?*_out *scan?1?*_out *scan?2?*_out *scan?3?*_out
+  *east_vdd *east_vss *east_iovss
+}
+set pad_order(south) {
+  *south_iovdd *south_vdd_0 *south_vss_0 *south_vdd_1 *south_vss_1 *south_iovss
+}
+set west_center_pad *load_clk
+
+# Cell strips beside the pads
+set strip_width 80.0
+set west_strip_cells {*u_load_capture.* *u_load_fifo.*write* *u_status_out.*}
+set north_strip_cells {*u_spi_slave.* *u_reset_control.*}
+
+# Macros
+set macro_halo 30.0
+set lane_channel 300.0
+set membership_channel 80.0
+set spine_width 350.0
+set south_space 60.0
+
+# Power grid
+set ring_layers {TopMetal1 TopMetal2}
+set ring_width 5.0
+set ring_spacing 2.0
+set ring_offset 4.5
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+set macro_strap_offset 4.0
+
+# Scan
+set scan_chains 4
+set scan_cells {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+}
+set lockup_cell sg13g2_dllrq_1
+set scan_in_pads {*scan?0?*_in *scan?1?*_in *scan?2?*_in *scan?3?*_in}
+set scan_out_pads {*scan?0?*_out *scan?1?*_out *scan?2?*_out *scan?3?*_out}
+set scan_enable_pad *u_pad_scan_en
+set max_fanout 8
+set synchronizer_first_stage {*sync*.stage*}
+
+# Placement
+# Pads and the kit's clock gates are placed by the RTL alone, every flop is a
+# scan flop by now, and the kit's own flow bars the strong reset flop.
+set layout_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfrbp_2}
+set place_density 0.60
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# Routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
