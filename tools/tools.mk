@@ -1,0 +1,59 @@
+# Tool commands of the build
+
+SYNTHESIS := gatesyn
+PLACE_AND_ROUTE = laypnr -threads $(THREADS) -exit
+EQUIVALENCE := eqcheck
+
+# Synthesis by the project's script
+SYNTHESIZE = $(SYNTHESIS) tools/synth.tcl
+
+# Synthesis message for a constraint that names nothing
+SYNTHESIS_NO_MATCH := SDC-002.*(nothing is named|names nothing)
+
+# Kit libraries at the slow corner, for the equivalence reference
+KIT_LIBRARIES = \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+EQUIVALENCE_DIR := $(BUILD)/eqcheck
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# Prove the synthesized netlist equal to the RTL
+# eqcheck refuses inputs behind a symbolic link or in its working folder, so the
+# job runs in the real folder of the build with its inputs one level below.
+.PHONY: equivalence
+equivalence: synth
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/inputs
+	$(SYNTHESIS) ref --top octans $(addprefix --lib ,$(KIT_LIBRARIES)) --all-boxes \
+	  --findings $(EQUIVALENCE_DIR)/inputs/findings.txt -o $(EQUIVALENCE_DIR)/inputs/reference.v $(RTL)
+	cp $(SYNTH_DIR)/octans.v $(EQUIVALENCE_DIR)/inputs/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/inputs/stages
+	sed -e 's|@LIBRARIES@|$(subst $(space),$(comma) ,$(KIT_LIBRARIES))|' tools/eqcheck.yaml > $(EQUIVALENCE_DIR)/job.yaml
+	cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE) --config job.yaml
+
+# Prove the placed netlist equal to the RTL, with scan held off
+# The pads become wires in both designs, so that scan_en held at its port
+# reaches the scan flops, and the scan outputs are left out of both, since the
+# RTL ties them low and the chains drive them.
+LAYOUT_EQUIVALENCE_DIR := $(BUILD)/eqcheck_layout
+
+.PHONY: equivalence-layout
+equivalence-layout: detail_place
+	rm -rf $(LAYOUT_EQUIVALENCE_DIR)
+	mkdir -p $(LAYOUT_EQUIVALENCE_DIR)/inputs $(LAYOUT_EQUIVALENCE_DIR)/sources
+	$(SYNTHESIS) ref --top octans $(addprefix --lib ,$(KIT_LIBRARIES)) --all-boxes --remove-port scan_out \
+	  --findings $(LAYOUT_EQUIVALENCE_DIR)/sources/findings.txt -o $(LAYOUT_EQUIVALENCE_DIR)/sources/reference.v $(RTL)
+	$(PYTHON) scripts/bypass_pads.py $(LAYOUT_EQUIVALENCE_DIR)/sources/reference.v \
+	  $(LAYOUT_EQUIVALENCE_DIR)/inputs/reference.v --drop 'g_scan[*].u_pad_out'
+	$(PYTHON) scripts/bypass_pads.py $(FLOW_DIR)/7_detail_place.v $(LAYOUT_EQUIVALENCE_DIR)/inputs/netlist.v \
+	  --drop 'g_scan[*].u_pad_out' --remove-port scan_out
+	cp $(LAYOUT_EQUIVALENCE_DIR)/sources/reference.v.boxes $(LAYOUT_EQUIVALENCE_DIR)/inputs/
+	cp -r $(SYNTH_DIR)/stages $(LAYOUT_EQUIVALENCE_DIR)/inputs/stages
+	sed -e 's|@LIBRARIES@|$(subst $(space),$(comma) ,$(KIT_LIBRARIES))|' tools/eqcheck.yaml > $(LAYOUT_EQUIVALENCE_DIR)/job.yaml
+	echo 'constants: {scan_en: 0}' >> $(LAYOUT_EQUIVALENCE_DIR)/job.yaml
+	cd $$(realpath $(LAYOUT_EQUIVALENCE_DIR)) && $(EQUIVALENCE) --config job.yaml
