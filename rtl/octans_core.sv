@@ -199,6 +199,7 @@ module octans_core #(
   octans_load_fifo u_load_fifo (
     .write_clk      (load_domain_clk),
     .write_rst_n    (load_rst_n),
+    .scan_en        (scan_en),
     .write_valid    (capture_valid),
     .write_data     ({capture_last, capture_word}),
     .load_ready     (load_ready),

@@ -3,6 +3,7 @@ module octans_load_fifo
 (
   input  logic        write_clk,
   input  logic        write_rst_n,
+  input  logic        scan_en,
   input  logic        write_valid,
   input  logic [16:0] write_data,
   output logic        load_ready,
@@ -92,13 +93,27 @@ module octans_load_fifo
   end
 
   // Store the word
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      for (int entry = 0; entry < DEPTH; entry++) begin
+  // Each entry has a clock gate of its own, so an idle load port clocks none
+  // of the storage.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = write_enable && write_binary[3:0] == 4'(entry);
+
+    octans_clock_gate u_entry_clock_gate (
+      .clk         (write_clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge write_rst_n) begin
+      if (!write_rst_n) begin
         storage[entry] <= 17'd0;
+      end else begin
+        storage[entry] <= write_data;
       end
-    end else if (write_enable) begin
-      storage[write_binary[3:0]] <= write_data;
     end
   end
 

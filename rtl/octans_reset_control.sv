@@ -13,7 +13,6 @@ module octans_reset_control
   logic       chip_rst_n;
   logic       soft_hold;
   logic [3:0] hold_count;
-  logic       domain_hold;
 
   // Release the chip reset for the soft reset timer
   // The timer has a synchronizer of its own, so that the reset it drives never clears it.
@@ -40,9 +39,6 @@ module octans_reset_control
     end
   end
 
-  // Mask the soft reset in test mode, so that both domains follow rst_n alone
-  assign domain_hold = soft_hold && !test_mode;
-
   // Reset each domain through its own synchronizer
   // The soft reset enters each synchronizer as data, so the reset pins see only
   // rst_n or a register. Both domains are held together for most of the 16 cycles,
@@ -50,7 +46,7 @@ module octans_reset_control
   octans_reset_sync u_core_reset_release (
     .clk        (core_clk),
     .rst_n      (rst_n),
-    .hold       (domain_hold),
+    .hold       (soft_hold),
     .test_mode  (test_mode),
     .sync_rst_n (core_rst_n)
   );
@@ -58,7 +54,7 @@ module octans_reset_control
   octans_reset_sync u_load_reset_sync (
     .clk        (load_clk),
     .rst_n      (rst_n),
-    .hold       (domain_hold),
+    .hold       (soft_hold),
     .test_mode  (test_mode),
     .sync_rst_n (load_rst_n)
   );
