@@ -40,11 +40,6 @@ set_design_rules -same_polarity -keep_macros
 read_rtl -top octans {*}$rtl_files
 read_sdc $sdc_file
 
-# Time the reset and test inputs for synthesis alone
-# Registers behind an untimed set or clear get no clock gate, and the mode
-# constraints bound these inputs by exceptions only.
-set_input_delay 0 -clock core_clk [get_ports {rst_n test_mode scan_en}]
-set_input_delay 0 -clock spi_clk [get_ports spi_cs_n] -add_delay
 
 # Keep the scan pads, whose core pins are unread until the chains are stitched
 set_dont_touch [get_cells -filter "ref_name =~ sg13g2_IOPad*" *]
