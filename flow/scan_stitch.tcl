@@ -87,9 +87,29 @@ foreach source [lsort -command {apply {{a b} {
     }
   }
 }
+# End no domain's run on the first stage of a synchronizer
+# The run's last flop feeds the lock-up latch or the next domain, and a first
+# stage must feed nothing but its second stage.
+proc is_first_stage {inst} {
+  global synchronizer_first_stage
+  return [string match $synchronizer_first_stage [plain_name $inst]]
+}
+proc tail_not_first_stage {insts} {
+  set last [expr {[llength $insts] - 1}]
+  if {$last < 1 || ![is_first_stage [lindex $insts $last]]} {
+    return $insts
+  }
+  for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
+    if {![is_first_stage [lindex $insts $index]]} {
+      set moved [lindex $insts $index]
+      return [concat [lreplace $insts $index $index] [list $moved]]
+    }
+  }
+  return $insts
+}
 set flops {}
 foreach domain $order {
-  foreach inst [serpentine [dict get $domains $domain] $band] {
+  foreach inst [tail_not_first_stage [serpentine [dict get $domains $domain] $band]] {
     lappend flops [list $inst [lindex $domain 0]]
   }
 }
@@ -108,10 +128,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # End no chain on the first stage of a synchronizer
-proc is_first_stage {inst} {
-  global synchronizer_first_stage
-  return [string match $synchronizer_first_stage [plain_name $inst]]
-}
 set fixed {}
 foreach chain $chains {
   set last [expr {[llength $chain] - 1}]
@@ -144,6 +160,12 @@ proc new_net {} {
   global net_count
   incr net_count
   return [odb::dbNet_create [ord::get_db_block] scan_net_$net_count]
+}
+
+# Find the core side of the test_mode pad
+set test_mode_net [[[pad_instance $test_mode_pad] findITerm p2c] getNet]
+if {$test_mode_net eq "NULL"} {
+  error "test_mode pad drives no net"
 }
 
 # Stitch each chain from its scan input pad to its scan output pad
@@ -193,11 +215,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     puts $report "chain $chain flop [plain_name $inst] $domain"
   }
 
-  # Drive the scan output pad from the last flop, dropping its tie cell
+  # Drive the scan output pad from the last flop through a gate, dropping its tie cell
+  # The gate holds scan_out at 0 in function, as the interface requires.
+  set gate [add_cell $scan_out_gate_cell scan_out_gate_$chain $previous_flop]
+  [$gate findITerm A] connect $previous_net
+  [$gate findITerm B] connect $test_mode_net
+  set gate_net [new_net]
+  [$gate findITerm X] connect $gate_net
   set out_pin [$out_pad findITerm c2p]
   set old_net [$out_pin getNet]
   $out_pin disconnect
-  $out_pin connect $previous_net
+  $out_pin connect $gate_net
   if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
     set old_driver [driver_of $old_net]
     if {$old_driver ne "NULL"} {

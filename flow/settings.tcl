@@ -90,6 +90,8 @@ set lockup_cell sg13g2_dllrq_1
 set scan_in_pads {*scan?0?*_in *scan?1?*_in *scan?2?*_in *scan?3?*_in}
 set scan_out_pads {*scan?0?*_out *scan?1?*_out *scan?2?*_out *scan?3?*_out}
 set scan_enable_pad *u_pad_scan_en
+set test_mode_pad *u_pad_test_mode
+set scan_out_gate_cell sg13g2_and2_1
 set max_fanout 8
 set synchronizer_first_stage {*sync*.stage*}
 
@@ -104,3 +106,33 @@ set tie_low {sg13g2_tielo L_LO}
 # Routing
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
+
+# Clock tree
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set trunk_buffer sg13g2_buf_16
+set tap_buffer sg13g2_buf_8
+set trunk_pitch 250.0
+set core_clock_pad *u_pad_core_clk
+set root_gates {*u_lane_clock_gate.u_cell *u_membership_clock_gate.u_cell}
+set accept_registers {u_core.u_accept.*}
+set cluster_size 8
+set cluster_diameter 60.0
+set max_clock_skew 0.15
+set hold_margin 0.1
+
+# Global route
+# Metal2 and Metal3 give up the most capacity, since pin access crowds them and
+# a crowded Metal2 slows detailed routing most.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set setup_margin 0.05
+
+# Detailed route and fill
+# Decap cells break the kit's rule M1.b, so the rows are filled with plain fillers.
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_bottom Metal2
+set route_top Metal5
+
+# ECO
+set extraction_rules rcx_patterns.rules
