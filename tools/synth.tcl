@@ -34,7 +34,6 @@ set_clock_gating -cells sg13g2_slgcp_1
 
 # Keep registers as written, for the RTL check and the scan chains
 set_register_policy keep
-# set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
 read_rtl -top octans {*}$rtl_files

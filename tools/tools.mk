@@ -4,6 +4,10 @@ SYNTHESIS := gatesyn
 PLACE_AND_ROUTE = laypnr -threads $(THREADS) -exit
 EQUIVALENCE := eqcheck
 
+# Four-state simulation of the own checks
+SIM = poppy sim --threads $(THREADS) --seed 1
+SIM_NETLIST_FLAGS := -nospecify
+
 # Synthesis by the project's script
 SYNTHESIZE = $(SYNTHESIS) tools/synth.tcl
 
