@@ -1,0 +1,295 @@
+=========================
+Octans timing constraints
+=========================
+
+Octans has three clocks that are asynchronous to each other. ``core_clk``
+runs the annealer, the registers, the loader, the read side of the load FIFO
+and the memory BIST. ``load_clk`` runs the double data rate capture, the write
+side of the FIFO and the status pins. ``spi_clk`` runs the SPI frame logic. In
+the test modes ``core_clk`` also clocks the load and SPI domains through the
+test clock muxes. The constraints describe each mode in one SDC file, which
+you pass to synthesis, to the layout flow and to sign-off alike.
+
+Clocks and modes
+================
+
+Setup uncertainty is 3% of each period and hold uncertainty is 50 ps, as the
+Octans design specification asks in its section Clocks, resets and modes.
+
+========  ==========  ===========  =================  ================  ==========
+Clock     Port        Period (ns)  Setup uncertainty  Hold uncertainty  Modes
+========  ==========  ===========  =================  ================  ==========
+core_clk  core_clk    8.695        0.261 ns           0.05 ns           func, bist
+load_clk  load_clk    20.0         0.6 ns             0.05 ns           func, bist
+spi_clk   spi_sclk    40.0         1.2 ns             0.05 ns           func, bist
+core_clk  core_clk    40.0         1.2 ns             0.05 ns           shift
+========  ==========  ===========  =================  ================  ==========
+
+In shift mode the test clock muxes select ``core_clk`` for the load and SPI
+domains, so ``load_clk`` and ``spi_sclk`` reach no register there. The
+specification's limits make those two clocks optional in shift mode, and the
+shift SDC leaves them out.
+
+Each mode holds its test pins and the SRAM BIST selects by case analysis.
+
+=====  =============  ===========  ===========  =====================================
+Mode   ``test_mode``  ``scan_en``  ``scan_in``  ``A_BIST_EN``, ``B_BIST_EN`` of every SRAM
+=====  =============  ===========  ===========  =====================================
+func   0              0            0            0
+bist   0              0            0            1
+shift  1              1            timed        free
+=====  =============  ===========  ===========  =====================================
+
+``scan_in`` reaches only the scan data pins of the chain heads, which
+``scan_en`` deselects in func and bist, so its value does not matter there.
+Holding it leaves those pins with no unclocked path, which check_setup would
+otherwise report as unconstrained endpoints.
+
+The BIST selects are found by a query on every cell whose reference is an
+``RM_IHPSG13_*`` macro, so a change of the memory count needs no edit. The
+SRAMs' Liberty has no arc on these pins, so the bist mode times the same paths
+as func. It stands as a mode of its own because the specification lists it.
+
+Files
+=====
+
+======================================  ===============================================  ==========
+File                                    Holds                                            Read in
+======================================  ===============================================  ==========
+``constraints/octans_func.sdc``         case analysis of the functional mode, then the   func
+                                        common files below
+``constraints/octans_bist.sdc``         case analysis of the BIST mode, then the common  bist
+                                        files below
+``constraints/octans_shift.sdc``        case analysis, test clock and tester budgets     shift
+``constraints/octans_clocks.sdc``       the three functional clocks and their            func, bist
+                                        uncertainty
+``constraints/octans_common.sdc``       variation, board drive and load, fanout limit    every mode
+``constraints/octans_io.sdc``           functional port budgets and the bounded inputs   func, bist
+``constraints/octans_crossings.sdc``    bounds on the clock-domain crossings             func, bist
+======================================  ===============================================  ==========
+
+A mode file sources the common files from its own folder, so you can read it
+from any working folder. Sign-off reads each mode file from the repository's
+root.
+
+Port budgets
+============
+
+Every budget in the specification's limits is counted at the pin
+(``against = "pin"``), so each delay is given against the clock's edge at its
+port and the propagated clock latency counts in full. Sign-off's procedure
+``at_mean_arrival`` is not used, because its reference pin would count the
+budget from the registers' mean clock arrival instead of the pin.
+
+=================================================  ========  ==================  ========  ========
+Ports                                              Clock     Edge                Min (ns)  Max (ns)
+=================================================  ========  ==================  ========  ========
+``load_data``, ``load_valid``, ``load_last`` (in)  load_clk  rising and falling  1.0       4.5
+``load_ready``, ``done``, ``irq`` (out)            load_clk  rising              0.0       9.0
+``spi_cs_n``, ``spi_mosi`` (in)                    spi_clk   falling             0.0       16.0
+``spi_miso`` (out)                                 spi_clk   rising              0.0       8.0
+every other port in shift mode                     core_clk  rising              0.0       10.0
+=================================================  ========  ==================  ========  ========
+
+The load inputs carry one byte on each edge, so each gets a delay against
+both edges. The status pins have an output delay of 9 ns on the rising
+``load_clk`` edge, as the Octans-CPA requirements give it. ``spi_miso`` is launched by a register on the
+inverted SPI clock and is checked 8 ns before the next rising edge.
+``spi_cs_n`` also releases the SPI frame logic from reset, so its budget times
+that release as recovery before the first rising ``spi_sclk`` edge.
+
+In shift mode the tester drives every other port against ``core_clk`` with the
+10 ns budget of the Octans annealer implementation plan, section Ports and
+pads. ``rst_n`` is a timed tester input there, because test mode bypasses the
+reset synchronizers. ``load_clk`` and ``spi_sclk`` get no delay, because the
+test clock muxes block them, and ``test_mode`` and ``scan_en`` are held
+constant.
+
+Every input, clocks included, is driven by ``sg13g2_buf_4``, and every output
+carries 5 pF. The load is written as 5.0 because the kit's Liberty counts
+capacitance in pF. The output pads' Liberty limit (2.1 pF at the slow corner)
+is below that load, so their outside pins are listed in the sign-off
+configuration, which then holds them to their delay tables' range.
+
+Variation and design rules
+==========================
+
+Cells and nets are derated by 5% early and late, on clock and data paths. The
+fanout is limited to 8, the kit's limit, on clock nets too. Slew is held to the
+kit's Liberty limits, of which the SRAM inputs' 0.595 ns is the tightest, since
+the specification sets no slew limit of its own.
+
+Exceptions
+==========
+
+The functional and BIST modes bound every crossing and asynchronous input to
+one core period (8.695 ns), the shortest period on either side, with
+``set_max_delay -ignore_clock_latency``. Hold is cut on the same paths with
+``set_false_path -hold``, because the receiving logic never samples the data
+in the cycle that it changes. There are no clock groups, no false path for
+setup and no multicycle path, and no exception lies inside one clock. The
+last row of the table below is a disabled arc, which repeats what case
+analysis does. The shift mode has no exception, since one clock times every
+path there.
+
+=====================  ============================================  ==================================================
+Crossing               SDC target                                    Reason
+=====================  ============================================  ==================================================
+chip reset             from ``rst_n``                                asserted asynchronously and released through each
+                                                                     domain's reset synchronizer. The bound keeps every
+                                                                     domain's release within the three cycles that the
+                                                                     interface specification allows.
+synchronizers          to ``*_sync.stage*/D``                        first stage of each ``octans_sync`` instance and
+                                                                     of the load reset synchronizer, which takes the
+                                                                     soft reset as data
+FIFO words             from ``*u_load_fifo.storage*`` to             read only after the synchronized write pointer
+                       ``core_clk``                                  shows them
+SPI access registers   from ``access_write``, ``access_address``     held from the request toggle's edge until the core
+                       and ``access_data`` of ``u_spi_slave`` to     has seen the toggle through its synchronizer
+                       ``core_clk``
+SPI read data          from ``*u_spi_slave.read_hold*`` to           loaded within about 21 core cycles of a read, and
+                       ``spi_clk``                                   first shifted out eight and a half SPI periods later
+scan lock-up latches   through the outputs of ``scan_lockup_*``      a chain changes domain only through a lock-up latch,
+                                                                     and the scan path is idle in these modes
+test clock muxes       arc from ``A1`` to ``X`` of                   case analysis already selects the functional clock,
+                       ``u_load_clock_mux`` and ``u_spi_clock_mux``  but the timer's clock network ignores it, and
+                                                                     check_setup counted ``core_clk`` as a second clock
+                                                                     on 456 load and SPI registers without this cut
+=====================  ============================================  ==================================================
+
+The scan flops and lock-up latches appear only in the layout, so the SDC
+applies those two bounds only when it finds such cells. Every other exception
+names cells of the RTL by pattern, and sign-off fails a pattern that matches
+nothing, so a renamed register shows at the next early run.
+
+The Gray pointers of the load FIFO and the request toggle of the SPI slave go
+through ``octans_sync`` instances and share the first-stage bound. At one core
+period, the skew between the bits of a Gray pointer stays below the period of
+either side.
+
+Sign-off configuration
+======================
+
+``signoff/octans.toml`` includes the specification's limits and adds what
+follows the implementation.
+
+* The modes func (the main one), bist and shift, each with its SDC file.
+* The kit's three corners, each with the pad ring's Liberty as ``extra_lib``,
+  and the pad and bond pad LEFs beside the kit's cell LEFs.
+* The two SRAM macros, which need no views of their own.
+* The outside pins of the output pads, held to their delay tables.
+* The scan ports as inserted after the floorplan, with ``scan_en`` held at 0
+  when the netlists are compared, and the lock-up latches allowed.
+* The crossings, in the table below.
+* The workload run ``+test=workload`` for power.
+
+The layout files are found through the variable ``layout`` (``build/flow`` by
+default), so you can judge a trial layout with ``-D layout=FOLDER``.
+
+=============  =====================================================  ====================================================
+Scheme         From                                                   Covers
+=============  =====================================================  ====================================================
+other          ``rst_n``, into ``u_spi_slave``                        SPI registers, released with no clock edge near,
+                                                                      since ``spi_sclk`` runs only inside a frame
+reset          ``rst_n``                                              the chip, core and load reset synchronizers
+synchroniser   ``access_toggle``, ``write_gray``                      request toggle and write pointer into ``core_clk``
+synchroniser   ``read_gray``, ``accepting``, ``done``, ``irq``,       read pointer, consent to load, status and the soft
+               ``soft_hold``                                          reset into ``load_clk``
+qualified      ``storage``                                            FIFO words
+qualified      ``access_write``, ``access_address``, ``access_data``  SPI access registers
+other          ``read_hold``                                          read data, stable by timing alone
+=============  =====================================================  ====================================================
+
+The two ``rst_n`` entries apply to func and bist. The shift mode needs no
+entry, because ``rst_n`` is timed there and sign-off does not search a mode
+that only shifts the chains. Synthesis merges the top bit of each Gray pointer
+with the top bit of its binary count, so the synchroniser entries also name
+``write_binary[4]`` and ``read_binary[4]``, which then cross in their place.
+
+Running the checks
+==================
+
+Run these from the repository's root, each into a folder of its own.
+
+::
+
+   signoff validate signoff/octans.toml
+   signoff run signoff/octans.toml --only lock,design --out build/constraints/design
+   signoff run signoff/octans.toml --early build/synth/octans.v --out build/constraints/early
+   signoff run signoff/octans.toml --early build/flow/7_detail_place.def --out build/constraints/early_placed
+
+The early run reads the SDC files in every mode at every corner, with ideal
+clocks, and judges the sdc, constrained and exceptions checks. Run it on the
+placed DEF as well, because only there do the scan chains, the lock-up latches
+and their two conditional bounds exist. The crossings check needs a layout. To
+run it before the flow has one, write an unplaced DEF of the netlist into a
+folder as ``final.def``, the name of the flow's last layout, and point the
+``layout`` variable at that folder.
+
+::
+
+   signoff run signoff/octans.toml --only crossings -D layout=FOLDER --out build/constraints/crossings
+
+Results
+=======
+
+=======================================================  ==================================================
+Run                                                      Result
+=======================================================  ==================================================
+``signoff validate``                                     valid
+``--only lock,design``                                   lock 2 of 2, design 14 of 14
+``--early build/synth/octans.v``                         sdc 31 of 31, constrained 26 of 26, exceptions 3
+                                                         of 3 (21 exceptions over 924 endpoints)
+``--early build/flow/7_detail_place.def``                sdc 31 of 31, constrained 26 of 26, exceptions 3
+                                                         of 3 (25 exceptions over 952 endpoints)
+``--early build/flow/final.def``                         the same as for ``7_detail_place.def``
+``--only crossings``, unplaced DEF of                    13 of 13 items (with the two rows of
+``build/synth/octans.v``                                 ``signoff/pending``, which hold for the placed
+                                                         DEF, reported as covering nothing)
+``--only crossings``, each placed DEF                    9 of 11 items on ``7_detail_place.def`` and on
+                                                         ``final.def``, 2 open (shift mode not searched,
+                                                         since its scan enable is held at 1)
+``--only sdc,constrained,exceptions,slack,clocks,``      sdc, constrained, exceptions, clocks and
+``electrical`` on ``build/flow/final.def``               electrical passed. Slack passed in func and bist
+                                                         at every corner and failed in shift (6 items).
+=======================================================  ==================================================
+
+The routed run used the layout that the flow made before the load FIFO's
+entries got clock gates of their own. In func and bist at the slow corner the
+worst setup slack was 0.338 ns (a membership SRAM read into the BIST
+comparator), the load port's hold slack 0.064 ns (``load_valid``), the
+``spi_cs_n`` recovery slack 0.981 ns and the status pins' output slack
+2.12 ns. In shift the tester inputs launch at the ``core_clk`` edge with the
+budget's 0 ns minimum, while the test muxes give the load and SPI registers up
+to 2.8 ns of clock latency. Hold misses on 15 endpoints (worst ``spi_mosi`` at
+-2.19 ns) and removal on 102 to 115 (worst ``rst_n`` to the SPI access
+registers at -1.83 ns). The flow repairs hold with the func SDC only, so these
+stay open in ``signoff/pending`` until it repairs shift as well.
+
+The placed DEF has the stitched chains with two lock-up latches, and every
+exception matched a path there. Before the scan outputs were bounded, the
+constrained check failed on it with four outputs that had no output delay
+(``scan_out[0]`` to ``scan_out[3]``) in func and bist. Before ``scan_in`` was
+held, check_setup reported the four chain heads' scan data pins as
+unconstrained endpoints.
+
+The two open items of the placed DEFs (reset/rst_n and
+synchroniser/u_core.u_load_fifo.read_gray) have one cause. Chain 0 leaves the
+load domain right after ``u_load_reset_sync.stage``, so that first stage also
+feeds the lock-up latch ``scan_lockup_1``. The stitching keeps first stages off
+the ends of chains, and must keep them off the end of each domain's part of a
+chain as well. Both items stay open in ``signoff/pending``.
+
+An earlier RTL built the test bypass of ``octans_reset_sync`` from gates with a
+consensus term, so that ``rst_n`` reached the reset pins of 5,423 core and 338
+load registers directly, and the soft reset those of 336 load registers. The
+bypass is now a kit mux cell and the soft reset enters the synchronizers as
+data, and the crossings check passes on both.
+
+Not yet run or judged
+=====================
+
+* Slack and the electrical limits were judged on a layout of an older RTL, and
+  the whole run (function, logic, layout and decks) has not been made.
+* In function and BIST the scan step gates each ``scan_out`` with
+  ``test_mode``, so the pins are constant there and have no budget.

@@ -1,0 +1,118 @@
+include = "signoff/octans.limits.toml"
+design = "design.json"
+
+# Layout folder, which a trial run can point elsewhere with -D layout=...
+[vars]
+layout = "build/flow"
+
+[files]
+synth = "build/synth/octans.v"
+def = "$layout/final.def"
+gds = "$layout/octans.gds"
+
+# Cell views, with the pad ring's beside the kit's cells
+[platform]
+lef = [
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
+]
+
+# Corners, with the pad ring's Liberty beside the cells'
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Modes, the main one first
+[[mode]]
+name = "func"
+sdc = ["constraints/octans_func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/octans_bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/octans_shift.sdc"]
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Board side of the output pads
+[[timing.macro_pin]]
+name = ["u_pad_spi_miso/pad", "u_pad_done/pad", "u_pad_irq/pad", "u_pad_load_ready/pad", "g_scan*.u_pad_out/pad"]
+reason = "the 5 pF board load is above the pads' Liberty limit but within their delay tables"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches hold the scan data for half a cycle where a chain changes clock domain"
+
+# Chip reset
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.*"]
+modes = ["func", "bist"]
+reason = "spi_sclk runs only inside a frame, which starts at least 200 ns after rst_n rises, so the SPI registers are released with no clock edge near"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "rst_n is asserted asynchronously and released through the reset synchronizer of each clocked domain"
+
+# Synchronizers into the core domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_slave.access_toggle", "u_core.u_load_fifo.write_gray", "u_core.u_load_fifo.write_binary[4]"]
+reason = "SPI request toggle and Gray write pointer of the load FIFO, whose top bit synthesis shares with the binary count's"
+
+# Synchronizers into the load domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_load_fifo.read_gray", "u_core.u_load_fifo.read_binary[4]", "u_core.u_load_fifo.accepting", "u_core.u_control.done", "u_core.u_control.irq", "u_core.u_reset_control.soft_hold"]
+reason = "Gray read pointer of the load FIFO with its top bit merged as for the write pointer, the core's consent to load, the done and interrupt levels for the status pins, and the soft reset into the load reset synchronizer"
+
+# Held data
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_load_fifo.storage"]
+reason = "FIFO words are read only after the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.access_write", "u_core.u_spi_slave.access_address", "u_core.u_spi_slave.access_data"]
+reason = "the SPI access registers are sampled only after the request toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi_slave.read_hold"]
+reason = "the read data is loaded within about 21 core cycles of the read request and first shifted out eight and a half SPI periods after it, with no synchronizer"
+
+[power]
+workload = "test=workload"
