@@ -1,0 +1,245 @@
+=================
+Octans testbench
+=================
+
+The top-level testbench ``octans_tb`` (``tb/octans_tb.sv``) instantiates the
+chip ``octans`` once, as ``dut``, and drives nothing but its ports. It was
+written from the Octans design specification and the Octans interface
+specification, and every expected result of an annealing run comes from the
+reference model (``model/octans_model.py``) through case files. Each run
+prints its progress, ends with ``BENCH PASS`` only when every check passed,
+and stops itself with ``BENCH FAIL`` at a watchdog of 5 ms of simulated time.
+
+Stimulus
+========
+
+===========  ===========================================================================
+Port group   How the testbench drives it
+===========  ===========================================================================
+core_clk     period from ``+period_ns`` (8.695 ns by default)
+load_clk     20 ns, free running, started 3.3 ns after time zero so that its phase
+             to ``core_clk`` drifts through every value
+load inputs  one word a ``load_clk`` cycle, bits 7:0 for the rising edge and bits 15:8
+             with ``load_last`` for the falling edge, changed at a random time between
+             1.0 and 4.5 ns after each edge, random data while ``load_valid`` is low
+load_ready   sampled at each rising edge. Once it is seen low, the controller finishes
+             the word in progress and sends at most two more words, which is the most
+             that the specification allows.
+SPI          mode 0 at 25 MHz, ``spi_mosi`` changed 8 ns after each falling edge,
+             ``spi_miso`` sampled at the rising edge, ``spi_cs_n`` high for the 100 ns
+             minimum between frames and 5 ns after the last falling edge by default
+rst_n        asserted for the 200 ns minimum, first frame 200 ns after release
+scan_in      random in every core cycle, with ``test_mode`` and ``scan_en`` at 0
+===========  ===========================================================================
+
+Each run begins by giving every reset net a falling edge, because an
+asynchronous clear acts only on an edge in simulation. The testbench pulses
+``spi_cs_n`` low for 1 ns and holds ``rst_n`` high for about 300 ns, so that
+the reset synchronizers and any soft reset hold left by a random start state
+release, and then asserts ``rst_n``. Outputs are judged from 60 ns after that
+edge. Without this, a random start whose synchronizer outputs are already low
+leaves flops uncleared, and the first load words after reset are lost.
+
+A write frame carries 40 clocks and a read frame 48. Bits after the 40th
+repeat the byte 0x85, which would read as a write of SEED if the chip lost
+count of a frame. After a SOFT_RESET command the next frame waits 500 ns, and
+the load controller drops its queue, waits until it sees ``load_ready`` low
+and restarts the packet when ``load_ready`` rises. While ``rst_n`` is low the
+controller sends random valid words, which the chip must ignore.
+
+Runs
+====
+
+Each run is selected with ``+test=NAME``. Every run starts with a chip reset.
+A case run loads ``NAME.load.hex``, polls STATUS until the loader is idle with
+its FIFO empty, applies ``NAME.regs.hex``, writes START, waits for the
+``done`` pin and then reads and compares every line of ``NAME.expect.hex``
+(CANDIDATES, ACCEPTS, SIGNATURE, POSITION, the 16 STATE_DATA words and each
+loaded constraint word).
+
+==========  =================================================================================
+Run         Checks
+==========  =================================================================================
+workload    Full load (eight banks, every candidate accepted). CANDIDATES equals
+            RUN_CYCLES, and RUN_CYCLES lies within 36 cycles below the core cycles that
+            the testbench counts from the 40th edge of the START frame to the ``done`` pin.
+            STATUS, ``done`` and ``irq`` after the run, and ``irq`` falling on CLEAR_IRQ.
+half_load   The same problem with banks 0 to 3, with the same throughput checks.
+idle        Loads the workload problem and never starts. Registers and every expected
+            value are read, the chip idles for 40 us with ``load_ready`` high and ``done``
+            and ``irq`` low, and everything is read again unchanged.
+collisions  16 variables on two indexes a bank, so that candidates meet at every pipeline
+            distance from 1 to 8, with accepts and rejects mixed and non-members whose
+            index field matches. Then, after a reset each, the greedy case (zero mantissa)
+            and ``s7_forward``, the counterexample that the pipeline model gives without
+            the S7 replacement.
+extremes    The penalty difference at ``a = -2048`` and excesses at the load limit (the
+            Octans plan review, finding 4). Then, after a reset, ``bench_full``: 512
+            variables with indexes that reach bit 7, three sweeps with accepts and rejects.
+two_jobs    Eight banks, then four banks with a loaded state and memberships left in the
+            disabled banks, without a reset between. The disabled banks' words must be
+            unchanged.
+halt        HALT about 1,000 cycles after START and again in the next frame. CANDIDATES
+            must match the cycles between the two commands, ``done`` must follow HALT
+            within 36 cycles, and SIGNATURE, ACCEPTS, POSITION, the constraint words and
+            the state must match the model's table for that candidate count. HALT while
+            halted changes nothing. Then the case is reloaded and run to the end.
+resets      Random traffic before the first reset. ``rst_n`` in mid-run at 200 ns, with the
+            first frame 200 ns after release and the first load word in the cycle after
+            ``load_ready`` rises. SOFT_RESET in mid-run, with the first frame 500 ns
+            later: no ``done``, counters and registers cleared. SOFT_RESET and ``rst_n``
+            each during a load transfer at eight phases against both clocks, each followed
+            by a short packet that must land intact with no PACKET_ERROR. Write frames cut
+            at 1 to 39 clocks and a read cut at 30 clocks during a load transfer write
+            nothing. All three resets together in mid-run. Each reset ends with a full
+            case run.
+load_port   Bad headers (unknown type, ``load_last`` on a header), half-valid words between
+            the words of a case, a membership record cut short and a constraint word cut in
+            half. PACKET_ERROR is set and cleared by CLEAR_IRQ, the cut words are not
+            written, and the case still runs to the model's result. Then START between two
+            packets of a stream that resumes as soon as START has acted, so that
+            ``load_ready`` falls in mid-packet with overrun words in flight. The run must
+            match the model and every streamed word must land.
+spi         Every register, with masks, unlisted addresses reading 0 and read-only
+            registers ignoring writes. Writes whose ``spi_cs_n`` rises 0.1 ns after the
+            last falling edge, back to back. Frames of 48, 136 and 39 clocks. START refused
+            for ``n`` of 15 and 513 and inside a packet. Refused writes, readout, START,
+            CLEAR_STATE and BIST_START during a run, then HALT and START together, with the
+            halt compared with the model's table. Pointer wrap of STATE_DATA and of
+            CONSTRAINT_DATA from index 255 to the next bank. Then every word of bank 5
+            read while one-word load packets rewrite that same word every 60 ns: each
+            read must return a whole old or new word.
+bist        BIST_RESULT 0 after reset, BIST_BUSY during BIST, START refused during BIST,
+            BIST_RESULT finished and passed, 5,120 to 5,736 core cycles from the command
+            to ``irq``, ``irq`` and CLEAR_IRQ, every bank left at zero by the last March
+            element, BIST_START refused during a run, then a case reloaded and run.
+==========  =================================================================================
+
+Checks in every run
+-------------------
+
+Once the first reset has acted, the testbench checks the following at every
+cycle:
+
+* ``done``, ``irq`` and ``load_ready`` are known, and all three are 0 while
+  ``rst_n`` is low.
+* ``scan_out`` is 0.
+* ``spi_miso`` is 0 outside a frame and outside the 32 data bits of a read.
+* ``load_ready`` stays low from 16 core cycles and four load cycles after
+  START until five load cycles before ``done`` rises.
+
+Note that Verilator has two states, so the check for unknown values can only
+fail in a four-state simulator. In the gate-level runs from random start
+states a stuck output is still caught, because its value is compared.
+
+Case files
+==========
+
+The case files are in ``tests/cases`` and are read with ``$readmemh``. The
+model's cases (workload, half_load, idle, collisions, extremes, s7_forward,
+two_jobs_1, two_jobs_2, greedy, halt) are written by ``model/make_cases.py``, whose header
+gives the formats. ``halt.halt.hex`` holds a block of expected values for each
+candidate count from 1 to 2,047. The testbench's own cases, ``bench_smoke``
+(16 variables, for a quick check) and ``bench_full`` (512 variables), are
+written by ``tb/make_bench_cases.py`` with the reference model. Run it again
+after a change of the model.
+
+Running
+=======
+
+You run every test from the repository root with::
+
+   make -f tb/bench.mk sim
+
+The fragment builds ``build/bench/obj/octans_tb`` with ``verilator --binary
+--timing``, then runs each test with ``+test=NAME`` and ``+period_ns=8.695``
+last, and prints each run's time and verdict. Logs are written to
+``build/bench/NAME.log``. To run one test, use ``make -f tb/bench.mk sim-run
+TEST=spi``, or call the binary directly::
+
+   build/bench/obj/octans_tb +test=halt +period_ns=8.695
+
+``+cases=FOLDER`` reads the case files from another folder, and
+``+test=smoke`` runs ``bench_smoke`` alone. The build uses
+small functional models of the kit's pad, inverter, multiplexer and clock gate
+cells (``tb/kit_cells.v``) and the kit's SRAM models. The sign-off bench
+check builds its own cell models, so ``tb/kit_cells.v`` must not be listed
+among the bench files in ``design.json``.
+
+Run times
+=========
+
+The times below are the wall times of the sign-off bench check
+(``signoff run signoff/octans.toml --only design,bench``) on the committed RTL
+and cases. The check builds the testbench in about five minutes, which is not
+counted.
+
+==========  ===========  ==============
+Run         Wall time    Simulated time
+==========  ===========  ==============
+workload    0.32 s       0.41 ms
+half_load   0.23 s       0.26 ms
+idle        0.69 s       0.81 ms
+collisions  0.25 s       0.47 ms
+extremes    2.19 s       2.31 ms
+two_jobs    0.75 s       0.68 ms
+halt        0.44 s       0.35 ms
+resets      1.18 s       1.25 ms
+load_port   0.90 s       0.93 ms
+spi         1.74 s       1.73 ms
+bist        0.38 s       0.24 ms
+total       9.05 s
+==========  ===========  ==============
+
+The machine was shared with other jobs, and an earlier check of the same runs
+without ``s7_forward`` took 6.2 s in all, so expect the wall times to vary by
+about half.
+
+The workload run prints ``FIGURE cycles 2000`` and ``FIGURE
+candidates_per_cycle 1.000000`` (1,984 candidates in 1,984 RUN_CYCLES). It
+also prints ``run_start_ns`` and ``run_end_ns`` for the run, and the idle run
+prints ``idle_start_ns`` and ``idle_end_ns``, as power windows.
+
+Limits
+======
+
+The following are not checked from the ports:
+
+* The readout and loader meeting on one bank word at the same edge. The spi
+  run makes such meetings likely, but only the SRAM wrapper's assertion can
+  show one.
+* A BIST fail flag, since that needs a faulty SRAM.
+* Port A of a bank left enabled while the S2 and S8 candidates share an index.
+  The lane takes the forwarded word either way and the kit's model returns the
+  old word, so only the SRAM wrapper's assertion can show it.
+* A soft reset hold or a load capture flop that ``rst_n`` fails to clear. The
+  hold counter is still cleared, so the hold ends one cycle after release, and
+  the capture flop is rewritten at the first rising edge of a word. Neither
+  reaches a port under the port rules.
+* A random start state in the sign-off RTL runs, which start from zeros. The
+  gate-level runs start from random states and from all ones. Every run also
+  passed with Verilator's random and all-ones reset values on the RTL when
+  its assertions were compiled out. With them compiled in, the assertions in
+  ``octans_sequencer.sv`` (membership load write during issue),
+  ``octans_control.sv`` (register request during a constraint readout) and
+  ``octans_loader.sv`` (host bank read and write in one cycle) can fail on
+  the first clock edge of a random start, before any reset.
+* Read frames longer than 48 clocks, which the interface specification does
+  not define.
+
+Where the specification leaves a choice, the testbench takes these readings:
+
+* A packet whose header has arrived and whose last word has not keeps the
+  loader busy, so START and BIST_START are refused.
+* SOFT_RESET clears the configuration registers (CONFIG, KNEE, SEED,
+  SCHEDULE), because they are in the core domain.
+* A refused CLEAR_STATE or BIST_START sets COMMAND_REFUSED, as a refused START
+  does.
+* After SOFT_RESET and ``rst_n`` together, the next frame waits for the later
+  of the two minimum delays.
+* ``load_ready`` rises within 10 load cycles of ``rst_n`` rising. The interface
+  specification bounds each domain's release (three cycles of its clock) but
+  gives no bound for ``load_ready`` itself.
+* The BIST takes between 5,120 core cycles (ten accesses to each of the 512
+  membership words) and 5,736, which is about 5,200 with 10% and one register
+  access to spare.

@@ -1,0 +1,1527 @@
+// Octans top-level testbench
+`timescale 1ns / 1ps
+
+module octans_tb;
+
+  // Register map
+  localparam logic [6:0] REG_ID = 7'h00;
+  localparam logic [6:0] REG_COMMAND = 7'h01;
+  localparam logic [6:0] REG_STATUS = 7'h02;
+  localparam logic [6:0] REG_CONFIG = 7'h03;
+  localparam logic [6:0] REG_KNEE = 7'h04;
+  localparam logic [6:0] REG_SEED = 7'h05;
+  localparam logic [6:0] REG_IRQ_ENABLE = 7'h06;
+  localparam logic [6:0] REG_CANDIDATES = 7'h08;
+  localparam logic [6:0] REG_ACCEPTS = 7'h09;
+  localparam logic [6:0] REG_RUN_CYCLES = 7'h0A;
+  localparam logic [6:0] REG_SIGNATURE = 7'h0B;
+  localparam logic [6:0] REG_POSITION = 7'h0C;
+  localparam logic [6:0] REG_SCHEDULE = 7'h10;
+  localparam logic [6:0] REG_STATE_POINTER = 7'h20;
+  localparam logic [6:0] REG_STATE_DATA = 7'h21;
+  localparam logic [6:0] REG_CONSTRAINT_POINTER = 7'h22;
+  localparam logic [6:0] REG_CONSTRAINT_DATA = 7'h23;
+  localparam logic [6:0] REG_BIST_RESULT = 7'h30;
+
+  localparam logic [31:0] CHIP_ID = 32'h4F43_0001;
+
+  // COMMAND bits
+  localparam logic [31:0] CMD_START = 32'h01;
+  localparam logic [31:0] CMD_HALT = 32'h02;
+  localparam logic [31:0] CMD_SOFT_RESET = 32'h04;
+  localparam logic [31:0] CMD_CLEAR_STATE = 32'h08;
+  localparam logic [31:0] CMD_BIST_START = 32'h10;
+  localparam logic [31:0] CMD_CLEAR_IRQ = 32'h20;
+
+  // STATUS bits
+  localparam int RUNNING = 0;
+  localparam int DRAINING = 1;
+  localparam int DONE = 2;
+  localparam int IRQ = 3;
+  localparam int BIST_BUSY = 4;
+  localparam int LOADER_BUSY = 5;
+  localparam int FIFO_EMPTY = 6;
+  localparam int COMMAND_REFUSED = 8;
+  localparam int ACCESS_REFUSED = 9;
+  localparam int PACKET_ERROR = 10;
+  localparam logic [31:0] STATUS_IDLE = 32'h40;
+
+  // BIST_RESULT bits
+  localparam int BIST_RESULT_BUSY = 16;
+  localparam int BIST_RESULT_FINISHED = 17;
+  localparam int BIST_RESULT_PASSED = 18;
+
+  // Port timing
+  localparam real LOAD_PERIOD = 20.0;
+  localparam real LOAD_MIN_DELAY = 1.0;
+  localparam real LOAD_MAX_DELAY = 4.5;
+  localparam real SPI_HALF = 20.0;
+  localparam real RESET_LOW = 200.0;
+  localparam real FIRST_FRAME_DELAY = 200.0;
+  localparam real FRAME_GAP = 100.0;
+  localparam real SOFT_RESET_GAP = 500.0;
+  localparam int SOFT_RESET_CYCLES = 16;
+  localparam int DRAIN_CYCLES = 9;
+  localparam int ACCESS_CYCLES = 16;
+  localparam int STATUS_LOAD_CYCLES = 3;
+
+  // Case file sizes
+  localparam int LOAD_DEPTH = 16384;
+  localparam int REG_DEPTH = 64;
+  localparam int EXPECT_DEPTH = 4096;
+  localparam int HALT_DEPTH = 32768;
+
+  // Ports
+  logic       core_clk;
+  logic       rst_n;
+  logic       spi_sclk;
+  logic       spi_cs_n;
+  logic       spi_mosi;
+  wire        spi_miso;
+  wire        done;
+  wire        irq;
+  logic       load_clk;
+  logic [7:0] load_data;
+  logic       load_valid;
+  logic       load_last;
+  wire        load_ready;
+  logic       test_mode;
+  logic       scan_en;
+  logic [3:0] scan_in;
+  wire  [3:0] scan_out;
+
+  octans dut (
+    .core_clk   (core_clk),
+    .rst_n      (rst_n),
+    .spi_sclk   (spi_sclk),
+    .spi_cs_n   (spi_cs_n),
+    .spi_mosi   (spi_mosi),
+    .spi_miso   (spi_miso),
+    .done       (done),
+    .irq        (irq),
+    .load_clk   (load_clk),
+    .load_data  (load_data),
+    .load_valid (load_valid),
+    .load_last  (load_last),
+    .load_ready (load_ready),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // Bench state
+  string   test_name = "";
+  int      errors = 0;
+  int      checks = 0;
+  bit      reset_acted = 1'b0;
+  longint  core_cycle = 0;
+  longint  load_cycle = 0;
+  realtime rst_low_since = 0.0;
+
+  // Core clock from +period_ns
+  real core_period = 8.695;
+
+  initial begin
+    core_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.695;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  always @(posedge core_clk) core_cycle = core_cycle + 1;
+
+  // Load clock, drifting against core_clk
+  initial begin
+    load_clk = 1'b0;
+    #3.3;
+    forever #(LOAD_PERIOD / 2.0) load_clk = ~load_clk;
+  end
+
+  always @(posedge load_clk) load_cycle = load_cycle + 1;
+
+  // Scan inputs toggle freely in function
+  always @(posedge core_clk) scan_in <= 4'($urandom);
+
+  // ------------------------------------------------------------------
+  // Reporting
+
+  function automatic string stamp();
+    return $sformatf("%10.3f us", $realtime / 1000.0);
+  endfunction
+
+  task automatic note(input string message);
+    $display("%s  %s: %s", stamp(), test_name, message);
+  endtask
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 60) $display("%s  %s: FAIL %s", stamp(), test_name, message);
+    if (errors == 60) $display("%s  %s: further failures are counted only", stamp(), test_name);
+  endtask
+
+  task automatic check(input bit condition, input string message);
+    checks++;
+    if (!condition) fail(message);
+  endtask
+
+  task automatic check_equal(input string what, input logic [31:0] seen, input logic [31:0] wanted);
+    checks++;
+    if (seen !== wanted) fail($sformatf("%s is 0x%08x, expected 0x%08x", what, seen, wanted));
+  endtask
+
+  task automatic finish_bench();
+    note($sformatf("%0d checks, %0d failures", checks, errors));
+    if (errors == 0 && checks > 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d failures", test_name, errors);
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Port rules
+
+  // Judge outputs once reset has acted
+  initial begin
+    wait (rst_n === 1'b0);
+    #(3 * LOAD_PERIOD);
+    reset_acted = 1'b1;
+  end
+
+  always @(negedge rst_n) rst_low_since = $realtime;
+
+  // Check load-clock outputs
+  always @(negedge load_clk) begin
+    if (reset_acted) begin
+      if ($isunknown({done, irq, load_ready}))
+        fail($sformatf("done %b, irq %b, load_ready %b after reset", done, irq, load_ready));
+      if (rst_n === 1'b0 && $realtime - rst_low_since > 1.0 && {done, irq, load_ready} !== 3'b000)
+        fail($sformatf("done %b, irq %b, load_ready %b while rst_n is low", done, irq, load_ready));
+    end
+  end
+
+  // Check scan_out and idle spi_miso
+  realtime cs_high_since = 0.0;
+  always @(posedge spi_cs_n) cs_high_since = $realtime;
+
+  always @(negedge core_clk) begin
+    if (reset_acted) begin
+      if (scan_out !== 4'b0000) fail($sformatf("scan_out is %b in function", scan_out));
+      if (spi_cs_n === 1'b1 && $realtime - cs_high_since > 1.0 && spi_miso !== 1'b0)
+        fail($sformatf("spi_miso is %b outside a frame", spi_miso));
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Resets
+
+  realtime spi_free_at = 0.0;
+  int      state_pointer = -1;
+  int      constraint_pointer = -1;
+
+  // ------------------------------------------------------------------
+  // SPI master, mode 0
+
+  real     spi_mosi_delay = 8.0;
+  logic [7:0] spi_tail = 8'h85;
+  real     spi_cs_delay = 5.0;
+  longint  spi_write_cycle = 0;
+  realtime spi_write_time = 0.0;
+  realtime spi_frame_start = 0.0;
+  realtime spi_frame_end = 0.0;
+  event    spi_write_edge;
+
+  // Send one frame. Bits after the 40th repeat spi_tail, which reads as a write of SEED if the chip
+  // loses count of a frame.
+  task automatic spi_frame(input logic [7:0] command, input logic [31:0] data, input int clocks,
+                           output logic [31:0] read_data);
+    logic [39:0] bits;
+    bit reading;
+
+    bits = {command, data};
+    reading = !command[7];
+    read_data = '0;
+    if ($realtime < spi_free_at) #(spi_free_at - $realtime);
+
+    // Open the frame
+    spi_cs_n = 1'b0;
+    spi_frame_start = $realtime;
+    spi_mosi = bits[39];
+    #(SPI_HALF);
+
+    for (int edge_number = 1; edge_number <= clocks; edge_number++) begin
+      spi_sclk = 1'b1;
+      if (edge_number == 40) begin
+        spi_write_cycle = core_cycle;
+        spi_write_time = $realtime;
+        -> spi_write_edge;
+      end
+      if (reading && edge_number >= 17 && edge_number <= 48) begin
+        if (reset_acted && $isunknown(spi_miso)) fail($sformatf("spi_miso unknown in read of 0x%02x", command[6:0]));
+        read_data = {read_data[30:0], spi_miso};
+      end else if (reset_acted && spi_miso !== 1'b0) begin
+        fail($sformatf("spi_miso is %b at rising edge %0d of frame 0x%02x", spi_miso, edge_number, command));
+      end
+      #(SPI_HALF);
+      spi_sclk = 1'b0;
+      if (edge_number < clocks) begin
+        #(spi_mosi_delay);
+        spi_mosi = (edge_number < 40) ? bits[39 - edge_number] : spi_tail[7 - edge_number % 8];
+        #(SPI_HALF - spi_mosi_delay);
+      end
+    end
+
+    // Close the frame
+    #(spi_cs_delay);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    spi_frame_end = $realtime;
+    spi_free_at = $realtime + FRAME_GAP;
+  endtask
+
+  task automatic spi_write(input logic [6:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    spi_frame({1'b1, address}, data, 40, unused);
+    if (address == REG_STATE_POINTER) state_pointer = int'(data[3:0]);
+    if (address == REG_CONSTRAINT_POINTER) constraint_pointer = int'(data[10:0]);
+  endtask
+
+  task automatic spi_read(input logic [6:0] address, output logic [31:0] data);
+    spi_frame({1'b0, address}, 32'h0, 48, data);
+  endtask
+
+  task automatic spi_command(input logic [31:0] bits);
+    spi_write(REG_COMMAND, bits);
+    if (bits & CMD_SOFT_RESET) begin
+      spi_free_at = spi_frame_end + SOFT_RESET_GAP;
+      state_pointer = -1;
+      constraint_pointer = -1;
+    end
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    spi_read(REG_STATUS, status);
+  endtask
+
+  task automatic expect_register(input string what, input logic [6:0] address, input logic [31:0] wanted);
+    logic [31:0] value;
+    spi_read(address, value);
+    check_equal(what, value, wanted);
+  endtask
+
+  task automatic read_state_word(input int word, output logic [31:0] data);
+    if (state_pointer != word) spi_write(REG_STATE_POINTER, 32'(word));
+    spi_read(REG_STATE_DATA, data);
+    state_pointer = (word + 1) % 16;
+  endtask
+
+  task automatic read_constraint(input int bank, input int index, output logic [31:0] data);
+    int address;
+    address = bank * 256 + index;
+    if (constraint_pointer != address) spi_write(REG_CONSTRAINT_POINTER, 32'(address));
+    spi_read(REG_CONSTRAINT_DATA, data);
+    constraint_pointer = (address + 1) % 2048;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Load port controller
+  //
+  // Queue entries are {mode, last, word}. Mode 0 sends a whole word, mode 1 asserts load_valid at
+  // the rising edge only and mode 2 at the falling edge only, which the chip must ignore.
+
+  logic [18:0] load_queue[$];
+  bit          load_active = 1'b0;
+  bit          load_paused = 1'b0;
+  bit          load_garbage = 1'b0;
+  bit          load_limited = 1'b1;
+  int          load_overrun = 2;
+  int          load_allowance = 0;
+  longint      load_words_sent = 0;
+  longint      load_stalls = 0;
+  realtime     load_ready_rise = 0.0;
+  realtime     load_resume_time = 0.0;
+  bit          load_resume_pending = 1'b0;
+
+  function automatic real load_delay();
+    return LOAD_MIN_DELAY + real'($urandom % 3501) / 1000.0;
+  endfunction
+
+  initial begin : load_driver
+    logic [18:0] word;
+    word = '0;
+    load_valid = 1'b0;
+    load_last = 1'b0;
+    load_data = 8'h00;
+    forever begin
+      // Sample load_ready, drive the upper byte
+      @(posedge load_clk);
+      if (load_ready === 1'b1) begin
+        if (load_limited) begin
+          load_ready_rise = $realtime;
+          load_resume_pending = 1'b1;
+        end
+        load_limited = 1'b0;
+      end else if (!load_limited) begin
+        load_limited = 1'b1;
+        load_allowance = load_overrun;
+      end
+      if (load_limited && (load_active || load_queue.size() > 0)) load_stalls++;
+      #(load_delay());
+      if (load_active) begin
+        load_data = word[15:8];
+        load_last = word[16];
+        load_valid = (word[18:17] != 2'd1);
+      end else begin
+        load_data = 8'($urandom);
+        load_last = 1'($urandom);
+        load_valid = 1'b0;
+      end
+
+      // Start the next word
+      @(negedge load_clk);
+      if (load_active) begin
+        load_active = 1'b0;
+        if (word[18:17] == 2'd0 && !load_garbage) load_words_sent++;
+      end
+      #(load_delay());
+      if (load_garbage) begin
+        word = {2'd0, 1'($urandom), 16'($urandom)};
+        load_active = 1'b1;
+        load_data = word[7:0];
+        load_last = 1'b0;
+        load_valid = 1'b1;
+      end else if (!load_paused && load_queue.size() > 0 && (!load_limited || load_allowance > 0)) begin
+        word = load_queue.pop_front();
+        if (load_limited) load_allowance--;
+        if (load_resume_pending) begin
+          load_resume_time = $realtime;
+          load_resume_pending = 1'b0;
+        end
+        load_active = 1'b1;
+        load_data = word[7:0];
+        load_last = 1'b0;
+        load_valid = (word[18:17] != 2'd2);
+      end else begin
+        load_data = 8'($urandom);
+        load_last = 1'b0;
+        load_valid = 1'b0;
+      end
+    end
+  end
+
+  task automatic load_word(input logic [15:0] word, input bit last = 1'b0);
+    load_queue.push_back({2'd0, last, word});
+  endtask
+
+  task automatic load_flush();
+    load_queue.delete();
+  endtask
+
+  task automatic wait_load_sent(input longint limit_cycles = 200000);
+    longint start;
+    start = load_cycle;
+    while (load_queue.size() > 0 || load_active) begin
+      @(posedge load_clk);
+      if (load_cycle - start > limit_cycles) begin
+        fail($sformatf("load stream stalled with %0d words queued", load_queue.size()));
+        load_flush();
+        return;
+      end
+    end
+  endtask
+
+  // Wait for an idle loader
+  task automatic wait_loader_idle();
+    logic [31:0] status;
+    for (int poll = 0; poll < 50; poll++) begin
+      read_status(status);
+      if (!status[LOADER_BUSY] && status[FIFO_EMPTY]) return;
+    end
+    fail($sformatf("loader still busy, STATUS 0x%08x", status));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Case files
+
+  logic [19:0] load_image[LOAD_DEPTH];
+  logic [39:0] register_image[REG_DEPTH];
+  logic [47:0] expect_image[EXPECT_DEPTH];
+
+  string case_folder = "tests/cases";
+
+  function automatic string case_path(input string name, input string kind);
+    return {case_folder, "/", name, ".", kind, ".hex"};
+  endfunction
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  // Queue a case's load stream
+  task automatic queue_case_load(input string name, output int count);
+    string path;
+    path = case_path(name, "load");
+    count = 0;
+    if (!file_exists(path)) begin
+      fail({"cannot read ", path});
+      return;
+    end
+    for (int i = 0; i < LOAD_DEPTH; i++) load_image[i] = '1;
+    $readmemh(path, load_image);
+    while (count < LOAD_DEPTH && load_image[count] !== '1) begin
+      load_queue.push_back({2'd0, load_image[count][16:0]});
+      count++;
+    end
+    check(count > 0, {"empty load stream ", path});
+  endtask
+
+  task automatic load_case(input string name);
+    int count;
+    queue_case_load(name, count);
+    note($sformatf("loading %s, %0d words", name, count));
+    wait_load_sent();
+    wait_loader_idle();
+  endtask
+
+  task automatic apply_case_registers(input string name);
+    string path;
+    int count;
+    path = case_path(name, "regs");
+    if (!file_exists(path)) begin
+      fail({"cannot read ", path});
+      return;
+    end
+    for (int i = 0; i < REG_DEPTH; i++) register_image[i] = '1;
+    $readmemh(path, register_image);
+    count = 0;
+    while (count < REG_DEPTH && register_image[count] !== '1) begin
+      spi_write(register_image[count][38:32], register_image[count][31:0]);
+      count++;
+    end
+    note($sformatf("%0d register writes from %s", count, path));
+  endtask
+
+  // Check a case's expects
+  task automatic check_case_expects(input string name);
+    string path;
+    int count;
+    int errors_before;
+    logic [3:0] kind;
+    logic [11:0] address;
+    logic [31:0] wanted;
+    logic [31:0] value;
+
+    path = case_path(name, "expect");
+    if (!file_exists(path)) begin
+      fail({"cannot read ", path});
+      return;
+    end
+    for (int i = 0; i < EXPECT_DEPTH; i++) expect_image[i] = '1;
+    $readmemh(path, expect_image);
+    count = 0;
+    errors_before = errors;
+    while (count < EXPECT_DEPTH) begin
+      {kind, address, wanted} = expect_image[count];
+      if (kind == 4'hF) break;
+      case (kind)
+        4'd1: begin
+          spi_read(address[6:0], value);
+          check_equal($sformatf("%s register 0x%02x", name, address[6:0]), value, wanted);
+        end
+        4'd2: begin
+          read_state_word(int'(address[3:0]), value);
+          check_equal($sformatf("%s state word %0d", name, address[3:0]), value, wanted);
+        end
+        4'd3: begin
+          read_constraint(int'(address[10:8]), int'(address[7:0]), value);
+          check_equal($sformatf("%s constraint %0d/%0d", name, address[10:8], address[7:0]), value, wanted);
+        end
+        default: fail($sformatf("%s line %0d has kind %0d", path, count + 2, kind));
+      endcase
+      count++;
+    end
+    check(count > 0 && kind == 4'hF, {"no end line in ", path});
+    note($sformatf("%s: %0d expects read, %0d differ", name, count, errors - errors_before));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Runs
+
+  longint  run_start_cycle = 0;
+  realtime run_start_time = 0.0;
+  longint  run_done_cycle = 0;
+  realtime run_done_time = 0.0;
+  realtime ready_high_time = 0.0;
+  realtime ready_watch_from = 0.0;
+  bit      ready_watch = 1'b0;
+  bit      done_low_seen = 1'b0;
+
+  // Watch load_ready and done during runs
+  always @(posedge load_clk) begin
+    if (ready_watch && $realtime >= ready_watch_from && load_ready === 1'b1) ready_high_time = $realtime;
+    if (done === 1'b0) done_low_seen = 1'b1;
+  end
+
+  task automatic start_run();
+    spi_command(CMD_START);
+    run_start_cycle = spi_write_cycle;
+    run_start_time = spi_write_time;
+    done_low_seen = 1'b0;
+    ready_high_time = 0.0;
+    ready_watch_from = spi_write_time + (ACCESS_CYCLES + 2) * core_period + (STATUS_LOAD_CYCLES + 1) * LOAD_PERIOD;
+    ready_watch = 1'b1;
+  endtask
+
+  // Wait for done after START
+  task automatic wait_done(input longint limit_cycles, output bit finished);
+    finished = 1'b0;
+    while (1) begin
+      @(posedge load_clk);
+      if (done_low_seen && done === 1'b1) break;
+      if (core_cycle - run_start_cycle > limit_cycles) begin
+        fail($sformatf("no done within %0d core cycles of START", limit_cycles));
+        ready_watch = 1'b0;
+        return;
+      end
+    end
+    ready_watch = 1'b0;
+    finished = 1'b1;
+    run_done_cycle = core_cycle;
+    run_done_time = $realtime;
+
+    // load_ready may rise a few load cycles before the done pin
+    if (ready_high_time > 0.0 && ready_high_time < run_done_time - (STATUS_LOAD_CYCLES + 2) * LOAD_PERIOD)
+      fail($sformatf("load_ready high at %0.1f ns during the run", ready_high_time));
+    checks++;
+  endtask
+
+  // Run one case
+  task automatic run_case(input string name, input longint limit_cycles, output bit finished);
+    load_case(name);
+    apply_case_registers(name);
+    start_run();
+    note($sformatf("%s started", name));
+    wait_done(limit_cycles, finished);
+    if (finished)
+      note($sformatf("%s done after %0d core cycles", name, run_done_cycle - run_start_cycle));
+    check_case_expects(name);
+  endtask
+
+
+  // ------------------------------------------------------------------
+  // Resets and common checks
+
+  // Assert rst_n for the given time. The controller drops its queue because the chip loses the
+  // packet, and sends random words while the load logic is in reset, which the chip must ignore.
+  task automatic chip_reset(input real low_time = RESET_LOW);
+    rst_n = 1'b0;
+    load_flush();
+    load_limited = 1'b1;
+    load_allowance = 0;
+    if (reset_acted) load_garbage = 1'b1;
+    #(low_time - 2 * LOAD_PERIOD);
+    load_garbage = 1'b0;
+    #(2 * LOAD_PERIOD);
+    rst_n = 1'b1;
+    spi_free_at = $realtime + FIRST_FRAME_DELAY;
+    state_pointer = -1;
+    constraint_pointer = -1;
+  endtask
+
+  task automatic wait_core_cycles(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // Restart the load controller after SOFT_RESET
+  task automatic load_hold_for_soft_reset();
+    realtime sent;
+    sent = spi_frame_end;
+    load_flush();
+    load_paused = 1'b1;
+    while (load_ready !== 1'b0) begin
+      @(posedge load_clk);
+      if ($realtime - sent > (ACCESS_CYCLES + 4) * core_period + 4 * LOAD_PERIOD) begin
+        fail("load_ready stayed high after SOFT_RESET");
+        break;
+      end
+    end
+    @(posedge load_clk);
+    load_limited = 1'b1;
+    load_allowance = 0;
+    load_paused = 1'b0;
+  endtask
+
+  task automatic expect_status(input string what, input logic [31:0] wanted);
+    logic [31:0] status;
+    read_status(status);
+    check_equal({what, " STATUS"}, status, wanted);
+  endtask
+
+  // Check status after a run
+  task automatic check_after_run(input string name, input bit irq_enabled);
+    logic [31:0] status;
+    read_status(status);
+    check_equal({name, " STATUS after done"}, status,
+                STATUS_IDLE | (32'd1 << DONE) | (32'(irq_enabled) << IRQ));
+    check(done === 1'b1, {name, ": done pin low after the run"});
+    check(irq === irq_enabled, $sformatf("%s: irq pin is %b after the run", name, irq));
+  endtask
+
+  task automatic clear_irq(input string name);
+    spi_command(CMD_CLEAR_IRQ);
+    #((ACCESS_CYCLES + 2) * core_period + (STATUS_LOAD_CYCLES + 1) * LOAD_PERIOD);
+    check(irq === 1'b0, {name, ": irq still high after CLEAR_IRQ"});
+  endtask
+
+  // Check throughput
+  task automatic check_throughput(input string name, input bit figures);
+    logic [31:0] candidates;
+    logic [31:0] run_cycles;
+    longint bench_cycles;
+    real ratio;
+    real slack;
+
+    spi_read(REG_CANDIDATES, candidates);
+    spi_read(REG_RUN_CYCLES, run_cycles);
+    bench_cycles = run_done_cycle - run_start_cycle;
+    ratio = (run_cycles == 0) ? 0.0 : real'(candidates) / real'(run_cycles);
+    slack = ACCESS_CYCLES + DRAIN_CYCLES + (STATUS_LOAD_CYCLES + 1) * LOAD_PERIOD / core_period + 2;
+    note($sformatf("%s: %0d candidates in %0d RUN_CYCLES, %0d core cycles from START to done",
+                   name, candidates, run_cycles, bench_cycles));
+    if (figures) begin
+      $display("FIGURE cycles %0d", bench_cycles);
+      $display("FIGURE candidates_per_cycle %0.6f", ratio);
+      $display("FIGURE run_start_ns %0.1f", run_start_time);
+      $display("FIGURE run_end_ns %0.1f", run_done_time);
+    end
+    check(candidates == run_cycles && run_cycles != 0,
+          $sformatf("%s: CANDIDATES %0d and RUN_CYCLES %0d differ", name, candidates, run_cycles));
+    check(longint'(run_cycles) <= bench_cycles && real'(bench_cycles) <= real'(run_cycles) + slack,
+          $sformatf("%s: RUN_CYCLES %0d against %0d bench cycles", name, run_cycles, bench_cycles));
+  endtask
+
+  // Read back case registers
+  task automatic check_case_registers(input string name);
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [6:0] address;
+    int count;
+    count = 0;
+    while (count < REG_DEPTH && register_image[count] !== '1) begin
+      address = register_image[count][38:32];
+      case (address)
+        REG_CONFIG: mask = 32'h00FF_03FF;
+        REG_KNEE: mask = 32'h007F_FFFF;
+        REG_IRQ_ENABLE: mask = 32'h0000_0003;
+        default: mask = 32'hFFFF_FFFF;
+      endcase
+      spi_read(address, value);
+      check_equal($sformatf("%s register 0x%02x", name, address), value, register_image[count][31:0] & mask);
+      count++;
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Halt table
+
+  logic [47:0] halt_image[HALT_DEPTH];
+
+  task automatic read_halt_table(input string name, output bit ok);
+    string path;
+    path = case_path(name, "halt");
+    ok = file_exists(path);
+    if (!ok) begin
+      fail({"cannot read ", path});
+      return;
+    end
+    for (int i = 0; i < HALT_DEPTH; i++) halt_image[i] = '1;
+    $readmemh(path, halt_image);
+  endtask
+
+  // Check a halt against its table block
+  task automatic check_halt_block(input string name, input int count);
+    int line;
+    logic [3:0] kind;
+    logic [11:0] address;
+    logic [31:0] wanted;
+    logic [31:0] value;
+    int compared;
+
+    line = 0;
+    while (line < HALT_DEPTH && halt_image[line][47:44] != 4'hF
+           && !(halt_image[line][47:44] == 4'd4 && int'(halt_image[line][43:32]) == count))
+      line++;
+    if (line >= HALT_DEPTH || halt_image[line][47:44] != 4'd4) begin
+      fail($sformatf("%s: no halt table block for %0d candidates", name, count));
+      return;
+    end
+
+    spi_read(REG_SIGNATURE, value);
+    check_equal($sformatf("%s SIGNATURE after %0d", name, count), value, halt_image[line][31:0]);
+    compared = 1;
+    line++;
+    while (line < HALT_DEPTH) begin
+      {kind, address, wanted} = halt_image[line];
+      if (kind == 4'd4 || kind == 4'hF) break;
+      case (kind)
+        4'd5: begin
+          spi_read(REG_ACCEPTS, value);
+          check_equal($sformatf("%s ACCEPTS after %0d", name, count), value, wanted);
+        end
+        4'd6: begin
+          spi_read(REG_POSITION, value);
+          check_equal($sformatf("%s POSITION after %0d", name, count), value, wanted);
+        end
+        4'd2: begin
+          read_state_word(int'(address[3:0]), value);
+          check_equal($sformatf("%s state word %0d after %0d", name, address[3:0], count), value, wanted);
+        end
+        4'd3: begin
+          read_constraint(int'(address[10:8]), int'(address[7:0]), value);
+          check_equal($sformatf("%s constraint %0d/%0d after %0d", name, address[10:8], address[7:0], count),
+                      value, wanted);
+        end
+        default: fail($sformatf("%s: halt table line %0d has kind %0d", name, line + 2, kind));
+      endcase
+      compared++;
+      line++;
+    end
+    note($sformatf("%s: halt after %0d candidates compared with %0d table lines", name, count, compared));
+  endtask
+
+  // Halt a case in mid-run
+  task automatic halt_case(input string name, input int delay_cycles);
+    bit finished;
+    logic [31:0] candidates;
+    logic [31:0] run_cycles;
+    longint halt_cycle;
+    logic [31:0] status;
+
+    load_case(name);
+    apply_case_registers(name);
+    start_run();
+    wait_core_cycles(delay_cycles);
+    spi_command(CMD_HALT);
+    halt_cycle = spi_write_cycle;
+    wait_done(200000, finished);
+    if (!finished) return;
+    check(real'(run_done_cycle - halt_cycle) <= ACCESS_CYCLES + DRAIN_CYCLES + (STATUS_LOAD_CYCLES + 1) * LOAD_PERIOD / core_period + 2,
+          $sformatf("%s: done %0d core cycles after HALT", name, run_done_cycle - halt_cycle));
+    spi_read(REG_CANDIDATES, candidates);
+    spi_read(REG_RUN_CYCLES, run_cycles);
+    note($sformatf("%s: halted after %0d candidates, %0d cycles after START", name, candidates,
+                   halt_cycle - run_start_cycle));
+    check(candidates == run_cycles, $sformatf("%s: CANDIDATES %0d, RUN_CYCLES %0d after halt", name, candidates, run_cycles));
+    check(longint'(candidates) <= halt_cycle - run_start_cycle + ACCESS_CYCLES
+          && longint'(candidates) + ACCESS_CYCLES + 1 >= halt_cycle - run_start_cycle - ACCESS_CYCLES,
+          $sformatf("%s: %0d candidates for a HALT %0d cycles after START", name, candidates, halt_cycle - run_start_cycle));
+    check_after_run(name, 1'b1);
+    check_halt_block(name, int'(candidates));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Load helpers
+
+  task automatic load_constraint_packet(input int bank, input int index, input logic [31:0] words[$],
+                                        input bit last = 1'b1);
+    load_word(16'h2000 | 16'(bank << 8) | 16'(index));
+    foreach (words[i]) begin
+      load_word(words[i][15:0]);
+      load_word(words[i][31:16], last && i == words.size() - 1);
+    end
+  endtask
+
+  function automatic logic [31:0] pattern_word(input int bank, input int index, input int pass);
+    return {8'(pass * 37 + bank), 8'(index), 8'(index ^ 8'h5A), 8'(pass + 1)};
+  endfunction
+
+  // Check a short load after a reset
+  task automatic check_load_after_reset(input string what, input int pass);
+    logic [31:0] words[$];
+    logic [31:0] value;
+    logic [31:0] status;
+    words = '{pattern_word(0, 200, pass), pattern_word(0, 201, pass)};
+    load_constraint_packet(0, 200, words);
+    wait_load_sent();
+    wait_loader_idle();
+    read_constraint(0, 200, value);
+    check_equal($sformatf("%s constraint 0/200", what), value, words[0]);
+    read_constraint(0, 201, value);
+    check_equal($sformatf("%s constraint 0/201", what), value, words[1]);
+    read_status(status);
+    check(!status[PACKET_ERROR], $sformatf("%s: PACKET_ERROR after reset, STATUS 0x%08x", what, status));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tests
+
+  task automatic test_workload();
+    bit finished;
+    expect_register("ID", REG_ID, CHIP_ID);
+    expect_status("after reset", STATUS_IDLE);
+    run_case("workload", 100000, finished);
+    if (!finished) return;
+    check_throughput("workload", 1'b1);
+    check_after_run("workload", 1'b1);
+    clear_irq("workload");
+    expect_status("workload after CLEAR_IRQ", STATUS_IDLE | (32'd1 << DONE));
+  endtask
+
+  task automatic test_half_load();
+    bit finished;
+    run_case("half_load", 100000, finished);
+    if (!finished) return;
+    check_throughput("half_load", 1'b0);
+    check_after_run("half_load", 1'b1);
+  endtask
+
+  // Load, idle and compare
+  task automatic test_idle();
+    realtime idle_start;
+    longint ready_low;
+    longint pins_high;
+    load_case("idle");
+    apply_case_registers("idle");
+    check_case_registers("idle");
+    check_case_expects("idle");
+    expect_status("idle", STATUS_IDLE);
+
+    idle_start = $realtime;
+    $display("FIGURE idle_start_ns %0.1f", idle_start);
+    ready_low = 0;
+    pins_high = 0;
+    repeat (2000) begin
+      @(negedge load_clk);
+      if (load_ready !== 1'b1) ready_low++;
+      if (done !== 1'b0 || irq !== 1'b0) pins_high++;
+    end
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    note($sformatf("idle for %0.1f us", ($realtime - idle_start) / 1000.0));
+    check(ready_low == 0, $sformatf("load_ready low in %0d idle load cycles", ready_low));
+    check(pins_high == 0, $sformatf("done or irq high in %0d idle load cycles", pins_high));
+
+    expect_status("after idle", STATUS_IDLE);
+    check_case_registers("idle");
+    check_case_expects("idle");
+  endtask
+
+  task automatic test_collisions();
+    bit finished;
+    run_case("collisions", 100000, finished);
+    if (finished) check_throughput("collisions", 1'b0);
+    chip_reset();
+    run_case("greedy", 100000, finished);
+    if (finished) check_throughput("greedy", 1'b0);
+
+    // Counterexample of the pipeline model without the S7 replacement
+    chip_reset();
+    run_case("s7_forward", 100000, finished);
+    if (finished) check_throughput("s7_forward", 1'b0);
+  endtask
+
+  // Number format limits, then full size
+  task automatic test_extremes();
+    bit finished;
+    run_case("extremes", 100000, finished);
+    if (finished) check_throughput("extremes", 1'b0);
+    chip_reset();
+    run_case("bench_full", 100000, finished);
+    if (finished) check_throughput("bench_full", 1'b0);
+  endtask
+
+  // Eight banks, then four, no reset
+  task automatic test_two_jobs();
+    bit finished;
+    run_case("two_jobs_1", 100000, finished);
+    if (finished) check_after_run("two_jobs_1", 1'b1);
+    run_case("two_jobs_2", 100000, finished);
+    if (finished) begin
+      check_throughput("two_jobs_2", 1'b0);
+      check_after_run("two_jobs_2", 1'b1);
+    end
+  endtask
+
+  task automatic test_halt();
+    bit ok;
+    bit finished;
+    logic [31:0] earlier;
+    logic [31:0] later;
+
+    read_halt_table("halt", ok);
+    if (!ok) return;
+
+    // Halt in mid-run
+    halt_case("halt", 1000);
+
+    // Halt while halted does nothing
+    read_status(earlier);
+    spi_command(CMD_HALT);
+    read_status(later);
+    check_equal("STATUS after HALT while halted", later, earlier);
+
+    // Halt as early as the next frame allows
+    halt_case("halt", 0);
+
+    // Reload and run to the end
+    run_case("halt", 100000, finished);
+    if (finished) check_throughput("halt", 1'b0);
+  endtask
+
+  task automatic test_resets();
+    bit finished;
+    logic [31:0] value;
+    realtime released_at;
+    int count;
+
+    // Chip reset in mid-run
+    load_case("halt");
+    apply_case_registers("halt");
+    start_run();
+    wait_core_cycles(300);
+    note("rst_n in mid-run");
+    chip_reset();
+    released_at = $realtime;
+    queue_case_load("halt", count);
+    spi_read(REG_ID, value);
+    check_equal("ID in the first frame after rst_n", value, CHIP_ID);
+    check(spi_frame_start - released_at < FIRST_FRAME_DELAY + 1.0, "first frame after rst_n is late");
+    check(load_ready_rise >= released_at && load_ready_rise - released_at <= 10 * LOAD_PERIOD,
+          $sformatf("load_ready rose %0.1f ns after rst_n", load_ready_rise - released_at));
+    check(load_resume_time > load_ready_rise && load_resume_time - load_ready_rise < LOAD_PERIOD,
+          "first load word not sent as soon as load_ready rose");
+    spi_read(REG_STATUS, value);
+    check_equal("STATUS after rst_n, loader bits aside", value & ~(32'd1 << LOADER_BUSY | 32'd1 << FIFO_EMPTY), 32'h0);
+    expect_register("CANDIDATES after rst_n", REG_CANDIDATES, 32'h0);
+    expect_register("SIGNATURE after rst_n", REG_SIGNATURE, 32'h0);
+    expect_register("SEED after rst_n", REG_SEED, 32'h0);
+    check(done === 1'b0, "done high after rst_n");
+    wait_load_sent();
+    wait_loader_idle();
+    apply_case_registers("halt");
+    start_run();
+    wait_done(100000, finished);
+    check_case_expects("halt");
+
+    // Soft reset in mid-run
+    load_case("halt");
+    apply_case_registers("halt");
+    start_run();
+    wait_core_cycles(300);
+    note("SOFT_RESET in mid-run");
+    spi_command(CMD_SOFT_RESET);
+    released_at = spi_frame_end;
+    load_hold_for_soft_reset();
+    queue_case_load("halt", count);
+    spi_read(REG_STATUS, value);
+    check(spi_frame_start - released_at < SOFT_RESET_GAP + 1.0, "first frame after SOFT_RESET is late");
+    check_equal("STATUS after SOFT_RESET, loader bits aside", value & ~(32'd1 << LOADER_BUSY | 32'd1 << FIFO_EMPTY), 32'h0);
+    expect_register("CANDIDATES after SOFT_RESET", REG_CANDIDATES, 32'h0);
+    expect_register("SEED after SOFT_RESET", REG_SEED, 32'h0);
+    check(done === 1'b0, "done high after SOFT_RESET in mid-run");
+    check(load_resume_time > load_ready_rise && load_resume_time - load_ready_rise < LOAD_PERIOD,
+          "first load word not sent as soon as load_ready rose after SOFT_RESET");
+    wait_load_sent();
+    wait_loader_idle();
+    apply_case_registers("halt");
+    start_run();
+    wait_done(100000, finished);
+    check_case_expects("halt");
+
+    // Soft reset during loads, eight phases
+    for (int pass = 0; pass < 8; pass++) begin
+      longint target;
+      queue_case_load("halt", count);
+      target = load_words_sent + 5 + 23 * pass;
+      while (load_words_sent < target) @(posedge load_clk);
+      #(pass * (LOAD_PERIOD / 8.0 + core_period / 8.0));
+      spi_command(CMD_SOFT_RESET);
+      load_hold_for_soft_reset();
+      check_load_after_reset($sformatf("SOFT_RESET in load pass %0d", pass), pass);
+    end
+
+    // Chip reset during loads, eight phases
+    for (int pass = 0; pass < 8; pass++) begin
+      longint target;
+      queue_case_load("halt", count);
+      target = load_words_sent + 7 + 23 * pass;
+      while (load_words_sent < target) @(posedge load_clk);
+      #(pass * (LOAD_PERIOD / 8.0 + core_period / 8.0));
+      chip_reset();
+      check_load_after_reset($sformatf("rst_n in load pass %0d", pass), pass + 8);
+    end
+
+    // Cut frames during a load
+    queue_case_load("halt", count);
+    spi_write(REG_SEED, 32'h1357_9BDF);
+    for (int clocks = 1; clocks < 40; clocks += 6) begin
+      spi_frame({1'b1, REG_SEED}, 32'hDEAD_0000 | 32'(clocks), clocks, value);
+      spi_read(REG_SEED, value);
+      check_equal($sformatf("SEED after a write frame cut at %0d clocks", clocks), value, 32'h1357_9BDF);
+    end
+    spi_frame({1'b1, REG_SEED}, 32'hDEAD_0039, 39, value);
+    spi_frame({1'b0, REG_ID}, 32'h0, 30, value);
+    spi_read(REG_SEED, value);
+    check_equal("SEED after a 39-clock write and a cut read", value, 32'h1357_9BDF);
+    wait_load_sent();
+    wait_loader_idle();
+
+    // Resets together in mid-run. Passes 0 and 1 assert rst_n while SOFT_RESET holds the core, and
+    // pass 2 asserts it in the 20th clock of a frame that spi_cs_n then cuts.
+    for (int pass = 0; pass < 3; pass++) begin
+      realtime frame_begin;
+      load_case("halt");
+      apply_case_registers("halt");
+      start_run();
+      queue_case_load("halt", count);
+      wait_core_cycles(200);
+      note($sformatf("resets together, pass %0d", pass));
+      if (pass < 2) begin
+        spi_command(CMD_SOFT_RESET);
+        #(pass == 0 ? 40.0 : 120.0);
+        chip_reset();
+        if (spi_free_at < spi_frame_end + SOFT_RESET_GAP) spi_free_at = spi_frame_end + SOFT_RESET_GAP;
+      end else begin
+        frame_begin = (spi_free_at > $realtime) ? spi_free_at : $realtime;
+        fork
+          spi_frame({1'b1, REG_SEED}, 32'hBAD0_BAD0, 20, value);
+          begin
+            #(frame_begin - $realtime + SPI_HALF + 19 * 2 * SPI_HALF + SPI_HALF / 2);
+            chip_reset();
+          end
+        join
+      end
+      released_at = $realtime;
+      queue_case_load("halt", count);
+      spi_read(REG_ID, value);
+      check_equal($sformatf("ID after resets together, pass %0d", pass), value, CHIP_ID);
+      check(load_ready_rise >= released_at && load_ready_rise - released_at <= 10 * LOAD_PERIOD,
+            $sformatf("load_ready rose %0.1f ns after rst_n, pass %0d", load_ready_rise - released_at, pass));
+      expect_register($sformatf("SEED after resets together, pass %0d", pass), REG_SEED, 32'h0);
+      check(done === 1'b0, "done high after resets together");
+      wait_load_sent();
+      wait_loader_idle();
+      apply_case_registers("halt");
+      start_run();
+      wait_done(100000, finished);
+      check_case_expects("halt");
+    end
+  endtask
+
+  task automatic test_load_port();
+    bit finished;
+    int count;
+    logic [31:0] value;
+    logic [31:0] words[$];
+    logic [31:0] status;
+    longint stalls;
+
+    // Seed words for the cut packet
+    words = '{32'h0000_0101, 32'h0000_0202};
+    load_constraint_packet(0, 250, words);
+
+    // Load with bad packets and half-valid words
+    for (int i = 0; i < LOAD_DEPTH; i++) load_image[i] = '1;
+    if (!file_exists(case_path("collisions", "load"))) begin
+      fail("cannot read the collisions case");
+      return;
+    end
+    load_word(16'h0ABC);
+    load_word(16'h5123, 1'b1);
+    load_word(16'h2000 | 16'd250, 1'b1);
+    $readmemh(case_path("collisions", "load"), load_image);
+    count = 0;
+    while (count < LOAD_DEPTH && load_image[count] !== '1) begin
+      if (count % 7 == 3) load_queue.push_back({2'd1, 1'($urandom), 16'($urandom)});
+      if (count % 11 == 5) load_queue.push_back({2'd2, 1'($urandom), 16'($urandom)});
+      load_queue.push_back({2'd0, load_image[count][16:0]});
+      count++;
+    end
+
+    // Cut a record and a constraint word
+    load_word(16'h1003);
+    for (int i = 0; i < 11; i++) load_word(16'($urandom), i == 10);
+    load_word(16'h2000 | 16'd250);
+    load_word(16'h7777);
+    load_word(16'h7777);
+    load_word(16'h8888, 1'b1);
+    note($sformatf("loading collisions with bad packets, %0d queued words", load_queue.size()));
+    wait_load_sent();
+    wait_loader_idle();
+
+    read_status(status);
+    check(status[PACKET_ERROR], $sformatf("no PACKET_ERROR after bad packets, STATUS 0x%08x", status));
+    read_constraint(0, 250, value);
+    check_equal("constraint 0/250 after a cut packet", value, 32'h7777_7777);
+    read_constraint(0, 251, value);
+    check_equal("constraint 0/251 after a cut packet", value, 32'h0000_0202);
+    spi_command(CMD_CLEAR_IRQ);
+    expect_status("after CLEAR_IRQ", STATUS_IDLE);
+    apply_case_registers("collisions");
+    start_run();
+    wait_done(100000, finished);
+    check_case_expects("collisions");
+
+    // Start a run between two packets and resume the stream once START has acted, so that
+    // load_ready falls in mid-packet with the overrun words in flight
+    chip_reset();
+    load_case("half_load");
+    apply_case_registers("half_load");
+    for (int packet = 0; packet < 8; packet++) begin
+      words.delete();
+      for (int index = 32 * packet; index < 32 * packet + 32; index++) words.push_back(pattern_word(7, index, 3));
+      load_constraint_packet(7, 32 * packet, words);
+      if (packet == 1) begin
+        wait_load_sent();
+        load_paused = 1'b1;
+      end
+    end
+    stalls = load_stalls;
+    fork
+      begin
+        @(spi_write_edge);
+        #((ACCESS_CYCLES + 1) * core_period);
+        load_paused = 1'b0;
+      end
+    join_none
+    start_run();
+    read_status(status);
+    check(status[RUNNING], $sformatf("START between packets not taken, STATUS 0x%08x", status));
+    wait_done(100000, finished);
+    check(load_stalls > stalls, "load_ready did not fall in mid-burst");
+    note($sformatf("%0d load cycles stalled on load_ready", load_stalls - stalls));
+    wait_load_sent();
+    wait_loader_idle();
+    for (int index = 0; index < 256; index++) begin
+      read_constraint(7, index, value);
+      check_equal($sformatf("streamed constraint 7/%0d", index), value, pattern_word(7, index, 3));
+    end
+    spi_command(CMD_CLEAR_IRQ);
+    check_case_expects("half_load");
+  endtask
+
+  // Check a refused command
+  task automatic refused_during_run(input string name, input logic [31:0] bits);
+    logic [31:0] status;
+    spi_command(bits);
+    read_status(status);
+    check_equal({name, " during a run, STATUS"}, status & 32'h0000_0713,
+                (32'd1 << RUNNING) | (32'd1 << COMMAND_REFUSED));
+    spi_command(CMD_CLEAR_IRQ);
+  endtask
+
+  task automatic test_spi();
+    logic [31:0] value;
+    logic [31:0] earlier;
+    logic [31:0] words[$];
+    logic [31:0] status;
+    bit finished;
+    bit ok;
+    logic [6:0] unlisted[$];
+
+    // Every register
+    expect_register("ID", REG_ID, CHIP_ID);
+    expect_status("after reset", STATUS_IDLE);
+    expect_register("BIST_RESULT after reset", REG_BIST_RESULT, 32'h0);
+    for (int pass = 0; pass < 2; pass++) begin
+      logic [31:0] data;
+      data = pass ? 32'hFFFF_FFFF : 32'hA5C3_9617;
+      spi_write(REG_CONFIG, data);
+      spi_write(REG_KNEE, data);
+      spi_write(REG_SEED, data);
+      spi_write(REG_IRQ_ENABLE, data);
+      spi_write(REG_STATE_POINTER, data);
+      spi_write(REG_CONSTRAINT_POINTER, data);
+      for (int j = 0; j < 16; j++) spi_write(REG_SCHEDULE + 7'(j), data ^ 32'(j * 32'h0101_0101));
+      expect_register("CONFIG", REG_CONFIG, data & 32'h00FF_03FF);
+      expect_register("KNEE", REG_KNEE, data & 32'h007F_FFFF);
+      expect_register("SEED", REG_SEED, data);
+      expect_register("IRQ_ENABLE", REG_IRQ_ENABLE, data & 32'h3);
+      expect_register("STATE_POINTER", REG_STATE_POINTER, data & 32'hF);
+      expect_register("CONSTRAINT_POINTER", REG_CONSTRAINT_POINTER, data & 32'h7FF);
+      for (int j = 0; j < 16; j++)
+        expect_register($sformatf("SCHEDULE[%0d]", j), REG_SCHEDULE + 7'(j), data ^ 32'(j * 32'h0101_0101));
+    end
+    unlisted = '{7'h07, 7'h0D, 7'h0E, 7'h0F, 7'h24, 7'h2F, 7'h31, 7'h40, 7'h7F};
+    foreach (unlisted[i]) expect_register($sformatf("unlisted 0x%02x", unlisted[i]), unlisted[i], 32'h0);
+    spi_write(REG_ID, 32'h0);
+    spi_write(REG_CANDIDATES, 32'hFFFF_FFFF);
+    expect_register("ID after a write", REG_ID, CHIP_ID);
+    expect_register("CANDIDATES after a write", REG_CANDIDATES, 32'h0);
+
+    // Short frame ends, back to back
+    spi_cs_delay = 0.1;
+    for (int j = 0; j < 16; j++) spi_write(REG_SCHEDULE + 7'(j), 32'hC001_0000 + 32'(j));
+    spi_write(REG_SEED, 32'h0F0F_1234);
+    spi_cs_delay = 5.0;
+    for (int j = 0; j < 16; j++) expect_register($sformatf("SCHEDULE[%0d] after a short frame", j),
+                                                 REG_SCHEDULE + 7'(j), 32'hC001_0000 + 32'(j));
+    expect_register("SEED after a short frame", REG_SEED, 32'h0F0F_1234);
+
+    // Long and short write frames
+    spi_frame({1'b1, REG_KNEE}, 32'h0012_3456, 48, value);
+    expect_register("KNEE after a 48-clock write", REG_KNEE, 32'h0012_3456);
+    spi_frame({1'b1, REG_KNEE}, 32'h0023_4567, 136, value);
+    expect_register("KNEE after a 136-clock write", REG_KNEE, 32'h0023_4567);
+    expect_register("SEED after a 136-clock write", REG_SEED, 32'h0F0F_1234);
+    spi_frame({1'b1, REG_KNEE}, 32'h0065_4321, 39, value);
+    expect_register("KNEE after a 39-clock write", REG_KNEE, 32'h0023_4567);
+
+    // Refuse START for n out of range
+    spi_write(REG_CONFIG, 32'h00FF_000F);
+    spi_command(CMD_START);
+    expect_status("START with n = 15", STATUS_IDLE | (32'd1 << COMMAND_REFUSED));
+    spi_write(REG_CONFIG, 32'h00FF_0201);
+    spi_command(CMD_CLEAR_IRQ | CMD_START);
+    expect_status("START with n = 513", STATUS_IDLE | (32'd1 << COMMAND_REFUSED));
+    spi_command(CMD_CLEAR_IRQ);
+    expect_status("after CLEAR_IRQ", STATUS_IDLE);
+
+    // Refuse START inside a packet
+    load_word(16'h2000 | 16'd100);
+    load_word(16'h1111);
+    wait_load_sent();
+    wait_core_cycles(20);
+    spi_write(REG_CONFIG, 32'h00FF_0010);
+    spi_command(CMD_START);
+    read_status(status);
+    check(status[LOADER_BUSY], $sformatf("LOADER_BUSY clear inside a packet, STATUS 0x%08x", status));
+    check(status[COMMAND_REFUSED] && !status[RUNNING],
+          $sformatf("START taken inside a packet, STATUS 0x%08x", status));
+    spi_command(CMD_BIST_START);
+    read_status(status);
+    check(!status[BIST_BUSY], "BIST_START taken inside a packet");
+    load_word(16'h2222, 1'b1);
+    wait_load_sent();
+    wait_loader_idle();
+    read_constraint(0, 100, value);
+    check_equal("constraint 0/100 after the held packet", value, 32'h2222_1111);
+    spi_command(CMD_CLEAR_IRQ);
+
+    // Refused writes during a run, then HALT with START
+    read_halt_table("halt", ok);
+    load_case("halt");
+    apply_case_registers("halt");
+    start_run();
+    spi_write(REG_CONFIG, 32'h0001_0011);
+    spi_write(REG_KNEE, 32'h0000_0001);
+    spi_write(REG_SEED, 32'h0000_0001);
+    spi_write(REG_SCHEDULE, 32'h0000_0000);
+    spi_read(REG_CONSTRAINT_DATA, value);
+    check_equal("CONSTRAINT_DATA during a run", value, 32'h0);
+    read_status(status);
+    check_equal("STATUS after refused writes", status & 32'h0000_0713, (32'd1 << RUNNING) | (32'd1 << ACCESS_REFUSED));
+    spi_read(REG_STATE_DATA, value);
+    spi_command(CMD_HALT | CMD_START);
+    wait_done(100000, finished);
+    read_status(status);
+    check_equal("STATUS after HALT and START together", status & 32'h0000_0717,
+                (32'd1 << DONE) | (32'd1 << COMMAND_REFUSED) | (32'd1 << ACCESS_REFUSED));
+    spi_read(REG_CANDIDATES, value);
+    if (ok && finished) check_halt_block("spi halt", int'(value));
+    check_case_registers("halt");
+    spi_command(CMD_CLEAR_IRQ);
+    expect_status("after CLEAR_IRQ", STATUS_IDLE | (32'd1 << DONE));
+
+    // Refused commands during a run
+    load_case("halt");
+    apply_case_registers("halt");
+    start_run();
+    refused_during_run("START", CMD_START);
+    refused_during_run("CLEAR_STATE", CMD_CLEAR_STATE);
+    refused_during_run("BIST_START", CMD_BIST_START);
+    refused_during_run("START and BIST_START", CMD_START | CMD_BIST_START);
+    wait_done(100000, finished);
+    check_case_expects("halt");
+    spi_command(CMD_CLEAR_IRQ);
+
+    // Pointer wrap
+    words = '{32'hAAAA_0001};
+    load_constraint_packet(2, 255, words);
+    words = '{32'hBBBB_0002};
+    load_constraint_packet(3, 0, words);
+    wait_load_sent();
+    wait_loader_idle();
+    read_constraint(2, 255, value);
+    check_equal("constraint 2/255", value, 32'hAAAA_0001);
+    spi_read(REG_CONSTRAINT_DATA, value);
+    check_equal("CONSTRAINT_DATA after index 255", value, 32'hBBBB_0002);
+    spi_write(REG_STATE_POINTER, 32'd15);
+    spi_read(REG_STATE_DATA, earlier);
+    expect_register("STATE_POINTER after word 15", REG_STATE_POINTER, 32'h0);
+    state_pointer = -1;
+
+    // Read bank 5 while loading it
+    for (int index = 0; index < 256; index++) begin
+      words = '{pattern_word(5, index, 0)};
+      load_constraint_packet(5, index, words);
+    end
+    wait_load_sent();
+    wait_loader_idle();
+    spi_write(REG_CONSTRAINT_POINTER, 32'h500);
+    for (int index = 0; index < 256; index++) begin
+      for (int repeat_count = 0; repeat_count < 36; repeat_count++) begin
+        words = '{pattern_word(5, index, 1 + repeat_count % 2)};
+        load_constraint_packet(5, index, words);
+      end
+      while (load_queue.size() > 33 * 3) @(posedge load_clk);
+      spi_read(REG_CONSTRAINT_DATA, value);
+      if (value !== pattern_word(5, index, 0) && value !== pattern_word(5, index, 1)
+          && value !== pattern_word(5, index, 2))
+        fail($sformatf("constraint 5/%0d read 0x%08x while loading, neither old nor new", index, value));
+      checks++;
+      wait_load_sent();
+    end
+    wait_loader_idle();
+    constraint_pointer = -1;
+    for (int index = 0; index < 256; index++) begin
+      read_constraint(5, index, value);
+      check_equal($sformatf("constraint 5/%0d after the load", index), value, pattern_word(5, index, 2));
+    end
+    read_status(status);
+    check(!status[PACKET_ERROR] && !status[ACCESS_REFUSED],
+          $sformatf("STATUS 0x%08x after reads during loads", status));
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] value;
+    logic [31:0] status;
+    longint start;
+    longint irq_rise_cycle;
+    longint length;
+    bit finished;
+
+    // Run BIST, timed by irq
+    expect_register("BIST_RESULT after reset", REG_BIST_RESULT, 32'h0);
+    spi_write(REG_IRQ_ENABLE, 32'h2);
+    irq_rise_cycle = 0;
+    fork
+      begin
+        @(posedge irq);
+        irq_rise_cycle = core_cycle;
+      end
+    join_none
+    spi_command(CMD_BIST_START);
+    start = spi_write_cycle;
+    read_status(status);
+    check(status[BIST_BUSY], $sformatf("BIST_BUSY clear after BIST_START, STATUS 0x%08x", status));
+    spi_read(REG_BIST_RESULT, value);
+    check(value[BIST_RESULT_BUSY] && !value[BIST_RESULT_FINISHED],
+          $sformatf("BIST_RESULT 0x%08x while BIST runs", value));
+    spi_write(REG_CONFIG, 32'h00FF_0010);
+    spi_command(CMD_START);
+    read_status(status);
+    check(!status[RUNNING] && status[COMMAND_REFUSED], $sformatf("START during BIST, STATUS 0x%08x", status));
+    do begin
+      spi_read(REG_BIST_RESULT, value);
+    end while (value[BIST_RESULT_BUSY] && core_cycle - start < 20000);
+    note($sformatf("BIST finished within %0d core cycles", core_cycle - start));
+    check_equal("BIST_RESULT", value, (32'd1 << BIST_RESULT_FINISHED) | (32'd1 << BIST_RESULT_PASSED));
+    #((STATUS_LOAD_CYCLES + 2) * LOAD_PERIOD);
+    check(irq === 1'b1, "irq low after BIST finished with its interrupt enabled");
+
+    // Check BIST length
+    length = irq_rise_cycle - start;
+    note($sformatf("BIST took %0d core cycles from BIST_START to irq", length));
+    check(length >= 5120 && length <= 5720 + ACCESS_CYCLES, $sformatf("BIST took %0d core cycles", length));
+    read_status(status);
+    check(status[IRQ] && !status[BIST_BUSY], $sformatf("STATUS 0x%08x after BIST", status));
+    clear_irq("bist");
+    expect_register("BIST_RESULT after CLEAR_IRQ", REG_BIST_RESULT,
+                    (32'd1 << BIST_RESULT_FINISHED) | (32'd1 << BIST_RESULT_PASSED));
+
+    // Check banks cleared by BIST
+    for (int bank = 0; bank < 8; bank++) begin
+      read_constraint(bank, 0, value);
+      check_equal($sformatf("constraint %0d/0 after BIST", bank), value, 32'h0);
+      read_constraint(bank, 255, value);
+      check_equal($sformatf("constraint %0d/255 after BIST", bank), value, 32'h0);
+    end
+
+    // Refuse BIST_START in a run
+    load_case("collisions");
+    apply_case_registers("collisions");
+    start_run();
+    spi_command(CMD_BIST_START);
+    read_status(status);
+    check(status[COMMAND_REFUSED] && !status[BIST_BUSY], $sformatf("BIST_START during a run, STATUS 0x%08x", status));
+    wait_done(100000, finished);
+    check_case_expects("collisions");
+  endtask
+
+  task automatic test_smoke();
+    bit finished;
+    expect_register("ID", REG_ID, CHIP_ID);
+    expect_status("after reset", STATUS_IDLE);
+    run_case("bench_smoke", 20000, finished);
+  endtask
+
+  // Random traffic in reset
+  task automatic random_traffic(input real length);
+    realtime end_time;
+    logic [31:0] value;
+    end_time = $realtime + length;
+    load_garbage = 1'b1;
+    while ($realtime < end_time - 2 * LOAD_PERIOD) spi_frame(8'($urandom), $urandom, 1 + $urandom % 48, value);
+    load_garbage = 1'b0;
+    #(2 * LOAD_PERIOD);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main sequence
+
+  real watchdog_time = 5.0e6;
+
+  initial begin
+    rst_n = 1'b1;
+    spi_sclk = 1'b0;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 4'h0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
+    note("start");
+
+    fork
+      begin
+        #(watchdog_time);
+        fail($sformatf("watchdog after %0.0f us", watchdog_time / 1000.0));
+        finish_bench();
+      end
+    join_none
+
+    // Give every reset net a falling edge, so that asynchronous clears act in simulation from any
+    // start state. A pulse of spi_cs_n edges the SPI frame reset, and rst_n stays high until the
+    // synchronizers and a pending soft reset hold have released, so that their outputs fall with it.
+    spi_cs_n = 1'b0;
+    #1.0;
+    spi_cs_n = 1'b1;
+    #((SOFT_RESET_CYCLES + 8) * core_period + 6 * LOAD_PERIOD);
+    if (test_name == "resets") begin
+      rst_n = 1'b0;
+      random_traffic(1000.0);
+      note("random traffic in reset done");
+    end
+    chip_reset();
+
+    if (test_name == "workload") test_workload();
+    else if (test_name == "half_load") test_half_load();
+    else if (test_name == "idle") test_idle();
+    else if (test_name == "collisions") test_collisions();
+    else if (test_name == "extremes") test_extremes();
+    else if (test_name == "two_jobs") test_two_jobs();
+    else if (test_name == "halt") test_halt();
+    else if (test_name == "resets") test_resets();
+    else if (test_name == "load_port") test_load_port();
+    else if (test_name == "spi") test_spi();
+    else if (test_name == "bist") test_bist();
+    else if (test_name == "smoke") test_smoke();
+    else fail({"unknown test ", test_name});
+
+    finish_bench();
+  end
+
+endmodule
