@@ -1,0 +1,198 @@
+# Own checks
+
+BUILD ?= build
+FLOW_DIR ?= $(BUILD)/flow
+SYNTH_DIR ?= $(BUILD)/synth
+PYTHON ?= python3
+THREADS ?= 4
+OPENROAD ?= openroad
+PDK_ROOT ?= /opt/pdk
+
+CHECKS_DIR := $(BUILD)/checks
+CHECK_TIMEOUT ?= 1800
+CHECK_RUN := $(PYTHON) checks/run.py --timeout $(CHECK_TIMEOUT)
+CHECK_RTL ?= $(sort $(wildcard rtl/*.sv))
+
+# The simulator runs a four-state simulation of a file list given with -f, and
+# SIM_NETLIST_FLAGS adds what a netlist with the kit's zero-delay cell models needs.
+# Both come from the tool include.
+SIM ?=
+SIM_NETLIST_FLAGS ?=
+
+# Kit models
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_MODELS := \
+  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# Netlists: the synthesized one, and one written from the routed layout, else from the last placed one
+SYNTH_NETLIST ?= $(SYNTH_DIR)/octans.v
+ROUTED_DEF ?= $(FLOW_DIR)/final.def
+PLACED_DEF ?= $(FLOW_DIR)/7_detail_place.def
+LAYOUT_DEF ?= $(firstword $(wildcard $(ROUTED_DEF)) $(wildcard $(PLACED_DEF)))
+LAYOUT_SPEF ?=
+LAYOUT_NETLIST := $(CHECKS_DIR)/layout/octans.v
+SCAN_REPORT ?= $(FLOW_DIR)/scan_chains.txt
+POWER_SDC ?= constraints/octans_func.sdc
+
+# Targets of the specification
+GATED_MIN_PCT := 90
+IDLE_MAX_PCT := 15
+HALF_LOAD_MAX_PCT := 65
+ANNOTATED_MIN_PCT := 95
+
+.PHONY: own-checks own-checks-bad check-unknowns check-unknowns-rtl check-unknowns-synth \
+  check-unknowns-layout check-scan check-bist check-power check-gating check-gating-synth \
+  check-selects power-activity layout-netlist check-unknowns-bad check-scan-bad check-bist-bad \
+  check-power-bad check-gating-bad check-selects-bad
+
+own-checks: check-unknowns check-scan check-bist check-power check-gating check-selects
+
+own-checks-bad: check-unknowns-bad check-scan-bad check-bist-bad check-power-bad check-gating-bad \
+  check-selects-bad
+
+# Write a file list: $(1) list, $(2) design and bench files
+define file_list
+	@mkdir -p $(dir $(1))
+	@printf '%s\n' +define+FUNCTIONAL $(CHECK_MODELS) $(2) > $(1)
+endef
+
+define need_file
+	@test -f "$(1)" || { echo "checks: FAIL $(2) $(1) is missing"; exit 1; }
+endef
+
+# Netlist of the layout, from a copy of the layout taken afresh on every run
+# The checks read the copy, so that a layout rewritten during a run cannot mix two layouts.
+LAYOUT_COPY := $(CHECKS_DIR)/layout/octans.def
+
+layout-netlist:
+	@test -n "$(LAYOUT_DEF)" || { echo "checks: FAIL no layout, neither $(ROUTED_DEF) nor $(PLACED_DEF)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/layout
+	@echo "checks: netlist of $(LAYOUT_DEF)"
+	@cp $(LAYOUT_DEF) $(LAYOUT_COPY)
+	@rm -f $(CHECKS_DIR)/layout/scan_chains.txt
+	@if test -f $(SCAN_REPORT); then cp $(SCAN_REPORT) $(CHECKS_DIR)/layout/scan_chains.txt; fi
+	@echo "$(LAYOUT_DEF)" > $(CHECKS_DIR)/layout/source.txt
+	@LAYOUT_DEF=$(LAYOUT_COPY) LAYOUT_NETLIST=$(LAYOUT_NETLIST) $(OPENROAD) -no_init -exit -threads $(THREADS) \
+	  checks/layout_netlist.tcl > $(CHECKS_DIR)/layout/netlist.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/layout/netlist.log; echo "checks: FAIL cannot write the layout netlist"; exit 1; }
+
+# Control outputs known after reset
+check-unknowns: check-unknowns-rtl check-unknowns-synth check-unknowns-layout
+
+check-unknowns-rtl:
+	$(call file_list,$(CHECKS_DIR)/unknowns/rtl.f,$(CHECK_RTL) checks/checks_tb.sv)
+	@$(CHECK_RUN) --log $(CHECKS_DIR)/unknowns/rtl.log --pass-word "CHECK PASS" \
+	  -- $(SIM) -f $(CHECKS_DIR)/unknowns/rtl.f +check=unknowns
+
+check-unknowns-synth:
+	$(call need_file,$(SYNTH_NETLIST),synthesized netlist)
+	$(call file_list,$(CHECKS_DIR)/unknowns/synth.f,$(SYNTH_NETLIST) checks/checks_tb.sv)
+	@$(CHECK_RUN) --log $(CHECKS_DIR)/unknowns/synth.log --pass-word "CHECK PASS" \
+	  -- $(SIM) $(SIM_NETLIST_FLAGS) -f $(CHECKS_DIR)/unknowns/synth.f +check=unknowns
+
+check-unknowns-layout: layout-netlist
+	$(call file_list,$(CHECKS_DIR)/unknowns/layout.f,$(LAYOUT_NETLIST) checks/checks_tb.sv)
+	@$(CHECK_RUN) --log $(CHECKS_DIR)/unknowns/layout.log --pass-word "CHECK PASS" \
+	  -- $(SIM) $(SIM_NETLIST_FLAGS) -f $(CHECKS_DIR)/unknowns/layout.f +check=unknowns
+
+# Scan shift through every chain, with the chains traced in the netlist
+check-scan: layout-netlist
+	$(call need_file,$(CHECKS_DIR)/layout/scan_chains.txt,copy of the scan chain report)
+	@mkdir -p $(CHECKS_DIR)/scan
+	@$(PYTHON) checks/scan_chains.py $(LAYOUT_NETLIST) --report $(CHECKS_DIR)/layout/scan_chains.txt \
+	  --args $(CHECKS_DIR)/scan/chains.args
+	$(call file_list,$(CHECKS_DIR)/scan/layout.f,$(LAYOUT_NETLIST) checks/checks_tb.sv)
+	@$(CHECK_RUN) --log $(CHECKS_DIR)/scan/shift.log --pass-word "CHECK PASS" \
+	  -- $(SIM) $(SIM_NETLIST_FLAGS) -f $(CHECKS_DIR)/scan/layout.f -f $(CHECKS_DIR)/scan/chains.args \
+	  +check=scan +core_period_ns=40
+
+# Memory BIST read over SPI
+check-bist: layout-netlist
+	$(call file_list,$(CHECKS_DIR)/bist/layout.f,$(LAYOUT_NETLIST) checks/checks_tb.sv)
+	@$(CHECK_RUN) --log $(CHECKS_DIR)/bist/layout.log --pass-word "CHECK PASS" \
+	  -- $(SIM) $(SIM_NETLIST_FLAGS) -f $(CHECKS_DIR)/bist/layout.f +check=bist
+
+# Activity of the three workloads on the layout netlist, and their power
+POWER_WORKLOADS := workload:run half_load:run idle:idle
+POWER_PARASITICS = $(if $(filter $(ROUTED_DEF),$(LAYOUT_DEF)),extract,estimate)
+
+power-activity: layout-netlist
+	$(call file_list,$(CHECKS_DIR)/power/rtl.f,$(CHECK_RTL) tb/octans_tb.sv checks/power_tb.sv)
+	$(call file_list,$(CHECKS_DIR)/power/layout.f,$(LAYOUT_NETLIST) tb/octans_tb.sv checks/power_tb.sv)
+	@for entry in $(POWER_WORKLOADS); do \
+	  $(PYTHON) checks/power_workload.py --workload $${entry%%:*} --window $${entry##*:} \
+	    --sim="$(SIM)" --netlist-flags="$(SIM_NETLIST_FLAGS)" \
+	    --rtl-list $(CHECKS_DIR)/power/rtl.f --netlist-list $(CHECKS_DIR)/power/layout.f \
+	    --netlist $(LAYOUT_NETLIST) --layout-def $(LAYOUT_COPY) --layout-source $(LAYOUT_DEF) --spef="$(LAYOUT_SPEF)" \
+	    --parasitics $(POWER_PARASITICS) --sdc $(POWER_SDC) --openroad="$(OPENROAD)" --threads $(THREADS) \
+	    --timeout $(CHECK_TIMEOUT) --out $(CHECKS_DIR)/power || exit 1; \
+	done
+
+check-power: power-activity
+	@$(PYTHON) checks/power_targets.py $(CHECKS_DIR)/power --idle-max-pct $(IDLE_MAX_PCT) \
+	  --half-max-pct $(HALF_LOAD_MAX_PCT) --least-annotated-pct $(ANNOTATED_MIN_PCT) \
+	  --summary $(CHECKS_DIR)/power/summary.txt
+
+# SRAM chip selects in the idle and half-load windows
+check-selects: power-activity
+	@$(PYTHON) checks/chip_selects.py --netlist $(LAYOUT_NETLIST) --idle $(CHECKS_DIR)/power/idle.nets.tsv \
+	  --half-load $(CHECKS_DIR)/power/half_load.nets.tsv --half-load-registers tests/cases/half_load.regs.hex
+
+# Flops behind clock gates
+check-gating: layout-netlist
+	@$(PYTHON) checks/clock_gating.py $(LAYOUT_NETLIST) --minimum $(GATED_MIN_PCT) \
+	  --report $(CHECKS_DIR)/layout/clock_gating.txt
+
+check-gating-synth:
+	$(call need_file,$(SYNTH_NETLIST),synthesized netlist)
+	@mkdir -p $(CHECKS_DIR)/synth
+	@$(PYTHON) checks/clock_gating.py $(SYNTH_NETLIST) --minimum $(GATED_MIN_PCT) \
+	  --report $(CHECKS_DIR)/synth/clock_gating.txt
+
+# Each check on a bad input, which it must fail for the stated reason
+CHECK_BAD := $(CHECK_RUN) --must-fail
+
+check-unknowns-bad:
+	$(call file_list,$(CHECKS_DIR)/bad/unknowns.f,tests/cases/unknowns_unreset.sv checks/checks_tb.sv)
+	@$(CHECK_BAD) --pass-word "CHECK PASS" --says "done x" --log $(CHECKS_DIR)/bad/unknowns.log \
+	  -- $(SIM) -f $(CHECKS_DIR)/bad/unknowns.f +check=unknowns
+
+check-scan-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@$(PYTHON) checks/scan_chains.py tests/cases/scan_sce_tied.v --args $(CHECKS_DIR)/bad/scan.args
+	$(call file_list,$(CHECKS_DIR)/bad/scan.f,tests/cases/scan_sce_tied.v checks/checks_tb.sv)
+	@$(CHECK_BAD) --pass-word "CHECK PASS" --says "chain 2: the marker never reached scan_out" --log $(CHECKS_DIR)/bad/scan.log \
+	  -- $(SIM) $(SIM_NETLIST_FLAGS) -f $(CHECKS_DIR)/bad/scan.f -f $(CHECKS_DIR)/bad/scan.args \
+	  +check=scan +core_period_ns=40
+
+check-bist-bad: CHECK_MODELS := $(filter-out %/RM_IHPSG13_2P_256x32_c2_bm_bist.v,$(CHECK_MODELS))
+check-bist-bad:
+	$(call file_list,$(CHECKS_DIR)/bad/bist.f,tests/cases/bist_stuck_bit.v $(CHECK_RTL) checks/checks_tb.sv)
+	@$(CHECK_BAD) --pass-word "CHECK PASS" --says "BIST fail flag of bank 0" --log $(CHECKS_DIR)/bad/bist.log \
+	  -- $(SIM) -f $(CHECKS_DIR)/bad/bist.f +check=bist
+
+check-power-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@$(CHECK_BAD) --pass-word PASS --says "FAIL idle standard-cell power 32.0% is above 15%" --log $(CHECKS_DIR)/bad/power.log \
+	  -- $(PYTHON) checks/power_targets.py tests/cases/power_idle_high --idle-max-pct $(IDLE_MAX_PCT) \
+	  --half-max-pct $(HALF_LOAD_MAX_PCT) --least-annotated-pct $(ANNOTATED_MIN_PCT) \
+	  --summary $(CHECKS_DIR)/bad/power_summary.txt
+
+check-gating-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@$(CHECK_BAD) --pass-word PASS --says "FAIL 40.0% is below the 90% target" --log $(CHECKS_DIR)/bad/gating.log \
+	  -- $(PYTHON) checks/clock_gating.py tests/cases/gating_low.v --minimum $(GATED_MIN_PCT)
+
+check-selects-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@$(CHECK_BAD) --pass-word PASS --says "FAIL idle: bank2 A_MEN is asserted" --says "FAIL half load: bank6 B_MEN is asserted" \
+	  --log $(CHECKS_DIR)/bad/selects.log \
+	  -- $(PYTHON) checks/chip_selects.py --netlist tests/cases/selects_bad.v \
+	  --idle tests/cases/selects_bad_idle.tsv --half-load tests/cases/selects_bad_half_load.tsv \
+	  --half-load-registers tests/cases/half_load.regs.hex
