@@ -446,8 +446,10 @@ module octans_control
   // Check the request rules
   // The SPI side sends one access at a time, so no request meets a constraint readout.
   always @(posedge clk) begin
-    assert (!(reg_request && readout_waiting))
-      else $error("register request during a constraint readout");
+    if (rst_n) begin
+      assert (!(reg_request && readout_waiting))
+        else $error("register request during a constraint readout");
+    end
   end
 
 endmodule

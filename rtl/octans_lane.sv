@@ -316,10 +316,12 @@ module octans_lane
 
   // Check that host accesses stay out of the pipeline
   always @(posedge clk) begin
-    assert (!(host_read && member_s2))
-      else $error("lane host read during a member read");
-    assert (!(host_write && commit_s8))
-      else $error("lane host write during a commit");
+    if (rst_n) begin
+      assert (!(host_read && member_s2))
+        else $error("lane host read during a member read");
+      assert (!(host_write && commit_s8))
+        else $error("lane host write during a commit");
+    end
   end
 
 endmodule

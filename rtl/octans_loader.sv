@@ -288,10 +288,12 @@ module octans_loader
 
   // Check the host port rules
   always @(posedge clk) begin
-    assert (!(|bank_read && |bank_write))
-      else $error("host bank read and write in one cycle");
-    assert (!(readout_request && (readout_pending || read_access || read_data_ready)))
-      else $error("readout requested before the previous one returned");
+    if (rst_n) begin
+      assert (!(|bank_read && |bank_write))
+        else $error("host bank read and write in one cycle");
+      assert (!(readout_request && (readout_pending || read_access || read_data_ready)))
+        else $error("readout requested before the previous one returned");
+    end
   end
 
 endmodule

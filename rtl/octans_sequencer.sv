@@ -217,10 +217,12 @@ module octans_sequencer
   // Check the ownership rules
   // The loader and CLEAR_STATE act only while the annealer is halted, and no commit is then in flight.
   always @(posedge clk) begin
-    assert (!(loader_membership_write && issue_enable))
-      else $error("membership load write during issue");
-    assert (!(commit && (state_write || state_clear)))
-      else $error("state load or clear during a commit");
+    if (rst_n) begin
+      assert (!(loader_membership_write && issue_enable))
+        else $error("membership load write during issue");
+      assert (!(commit && (state_write || state_clear)))
+        else $error("state load or clear during a commit");
+    end
   end
 
 endmodule
