@@ -33,13 +33,13 @@ scan_out[3:0]  out    core_clk     scan chain outputs (test mode)
 =============  =====  ===========  =====================================================================
 
 In function ``test_mode`` and ``scan_en`` must be held at 0, and ``scan_out``
-is held at 0.
+is held at 0 by a gate with ``test_mode`` before each pad.
 
 Input timing about each clock edge is 1.0 ns minimum and 4.5 ns maximum for
 the load inputs, and 16 ns maximum for ``spi_cs_n`` and ``spi_mosi`` after the
-falling ``spi_sclk`` edge. ``load_ready``, ``done`` and ``irq`` are valid 9 ns
-after the rising ``load_clk`` edge, and ``spi_miso`` 8 ns before the rising
-``spi_sclk`` edge.
+falling ``spi_sclk`` edge. ``load_ready``, ``done`` and ``irq`` have an output delay of 9 ns on the
+rising ``load_clk`` edge (valid 11 ns after it), and ``spi_miso`` 8 ns before
+the rising ``spi_sclk`` edge.
 
 SPI frames
 ==========
@@ -216,9 +216,13 @@ its clock after ``rst_n`` rises. The first SPI frame may start 200 ns after
 ``rst_n`` rises. ``load_ready`` rises only when both the load and core
 domains are out of reset. SRAM contents are not cleared by any reset.
 
-A soft reset holds the core and load domains in reset for 16 core cycles
-and releases them through their synchronizers, so both FIFO pointers restart
-together. The SPI frame that carries it completes. The next SPI frame may
+A soft reset holds the core and load domains in reset for about 16 core
+cycles. It enters each domain's reset synchronizer as data, so the core domain
+enters reset two core cycles after the command and the load domain two to
+three ``load_clk`` cycles after it, and both are released through their
+synchronizers, so the two FIFO pointers restart together. ``load_ready`` falls
+within three ``load_clk`` cycles of the command, and words taken in that time
+are dropped with the packet in progress. The SPI frame that carries it completes. The next SPI frame may
 start 500 ns after that frame ends. The core side of each SPI handshake
 restarts from the level that it sees at the SPI side, so no access is
 repeated or lost.

@@ -243,3 +243,85 @@ Memory BIST runs a March C- test on all eleven SRAMs at 115 MHz through their
 BIST ports, with a comparator beside each SRAM. It is started and read over
 SPI. The SRAM allows no access in the cycle before or after its ``BIST_EN``
 changes, so the entry and exit sequences leave those cycles idle.
+
+Floorplan
+=========
+
+The die is square and its core is sized for 52% utilization, counting the
+standard cells and the SRAMs over the core area less the keep-out. The sizes
+follow from the areas below. The standard-cell area is the synthesized area
+times a growth of 1.22 for scan flops, the clock trees and repair buffers,
+which the first placement measured (placed cells were 1.23 times the
+synthesized area).
+
+=====================================  =====================================
+Item                                   Area
+=====================================  =====================================
+3 membership SRAMs, 784.48 x 191.34 um  450,300 um2
+8 bank SRAMs, 702.83 x 136.97 um       770,100 um2
+standard cells after placement         about 708,000 um2 (first placement)
+keep-out, 250 um square                62,500 um2
+=====================================  =====================================
+
+With those figures the core less the keep-out must hold (450,300 + 770,100 +
+708,000) / 0.52 = 3.71 mm2, so the core is about 1.94 mm square. The pad
+ring adds 180 um of pads and 140 um of clearance on each side, which gives a
+die of about 2.66 mm. The flow computes the core from the netlist at each run,
+and the figures of each run are in its record.
+
+The SRAM signal pins all lie on the macros' bottom edge on Metal2, so every
+macro faces its logic. The membership memories M0 and M1 sit at the north edge
+with their pins down, above the SPI and control logic, and M2 sits at the
+south with its pins up, above the loader and BIST. The banks form two columns
+of four. Within a column the banks pair face to face (bank 0 pins down, bank 1
+pins up, and so on), so that two lanes share a channel of 300 um between
+their SRAMs and form their pair sum there. The spine between the columns is
+350 um wide and holds the sequencer, the state, the final sum and the accept
+unit, so the decision reaches every lane within about 1 mm. Macros keep a halo
+of 30 um.
+
+Two strips of standard cells, 80 um wide, run along the west and north core
+edges. The west strip holds the load capture, the FIFO write side and the
+status outputs beside the load pads, which are grouped around ``load_clk``.
+The north strip holds the reset control, and the SPI slave stays over its
+own pads, since ``spi_cs_n`` also releases its frame reset before the first
+``spi_sclk`` edge.
+
+The south-east corner of the core, 250 um square, is empty on every layer for
+the temperature sensor and process monitor of the next revision. It carries
+placement and routing blockages on all layers, no grid straps and no fill.
+
+Pads
+====
+
+Every signal port has one pad, ``sg13g2_IOPadIn`` for inputs and
+``sg13g2_IOPadOut16mA`` for outputs. Six VDD and six VSS pads feed the core
+grid, two of each on the north and south edges and one of each on the east
+and west, and one IOVDD and one IOVSS pad on each edge feed the ring. The
+pads stand in the order of the Octans annealer implementation plan (Ports and
+pads), with the last south supply pair next to the keep-out.
+
+Power grid
+==========
+
+The core grid has a ring on TopMetal1 and TopMetal2 that follows the notch of
+the keep-out, TopMetal1 and TopMetal2 straps across the core (2.2 um wide at a
+75.6 um pitch) that stop at the keep-out, Metal1 rails tied to TopMetal1 by
+via stacks, and Metal5 straps over every SRAM (2 um at a 20 um pitch) down to
+its Metal4 supply pins. The supply pads join the ring by stubs. Static IR drop
+must stay within 1.6% at the full-load workload's power, which is 2% at 1.25
+times that power, because static drop scales with current. Signals route on
+Metal2 to Metal5.
+
+Clock trees
+===========
+
+``core_clk`` enters at the middle of the north edge and runs as a trunk of
+strong buffers to a hub in the middle of the spine. The eight lane gates, the
+membership memories' gate and the accept unit branch off the hub at matched
+delay, and the tree below each gate is built by the tree builder with at most
+eight loads per buffer (the kit's fanout limit). ``load_clk`` has a short
+local tree in the west strip beside its pads, and ``spi_clk`` a tree near the
+SPI pads. After the tree the mode constraints are read again, so that the
+port budgets count from the clock arrivals, and hold is repaired at the slow
+and fast corners with a margin of 0.1 ns into the SRAMs.
