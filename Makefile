@@ -10,6 +10,7 @@ LAYOUT_VIEWER ?= openroad
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC ?= constraints/octans_func.sdc
+SYNTH_SDC := constraints/octans_synthesis.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc) $(SDC))
 NETLIST := $(SYNTH_DIR)/octans.v
 STAMP := $(PYTHON) scripts/stamp.py --times $(FLOW_DIR)/times.txt
@@ -19,8 +20,9 @@ export FLOW_DIR SDC NETLIST THREADS
 include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
+-include checks/checks.mk
 
-.PHONY: all ci synth counts floorplan macros scan_swap grid global_place scan_stitch detail_place \
+.PHONY: all ci synth counts floorplan macros scan_swap grid global_place scan_stitch detail_place cts global_route detail_route eco \
   picture timing check-constraints check-floorplan check-floorplan-fails ci-flow clean-flow
 
 all: picture check-floorplan
@@ -32,7 +34,7 @@ $(SYNTH_DIR) $(FLOW_DIR):
 synth: | $(SYNTH_DIR) $(FLOW_DIR)
 	@$(STAMP) --name synth --key $(SYNTH_DIR)/synth.key \
 	  --inputs tools/synth.tcl $(RTL) $(SDC_FILES) --outputs $(NETLIST) --log $(SYNTH_DIR)/synth.log \
-	  -- $(SYNTHESIZE) $(SYNTH_DIR) $(SDC) $(RTL)
+	  -- $(SYNTHESIZE) $(SYNTH_DIR) $(SYNTH_SDC) $(RTL)
 
 counts: synth
 	$(PYTHON) scripts/cell_counts.py $(NETLIST) --output $(SYNTH_DIR)/cell_counts.txt
@@ -54,6 +56,98 @@ $(eval $(call stage,grid,scan_swap,4_grid,$(FLOW_DIR)/3_scan_swap.key))
 $(eval $(call stage,global_place,grid,5_global_place,$(FLOW_DIR)/4_grid.key))
 $(eval $(call stage,scan_stitch,global_place,6_scan_stitch,$(FLOW_DIR)/5_global_place.key))
 $(eval $(call stage,detail_place,scan_stitch,7_detail_place,$(FLOW_DIR)/6_scan_stitch.key))
+$(eval $(call stage,cts,detail_place,8_cts,$(FLOW_DIR)/7_detail_place.key))
+$(eval $(call stage,global_route,cts,9_global_route,$(FLOW_DIR)/8_cts.key))
+$(eval $(call stage,detail_route,global_route,10_detail_route,$(FLOW_DIR)/9_global_route.key))
+$(eval $(call stage,eco,detail_route,11_eco,$(FLOW_DIR)/10_detail_route.key))
+
+# Views of the kit for the GDS
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MEMORY_CELLS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+LAYOUT_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(MEMORY_CELLS:%=$(SRAM_DIR)/lef/%.lef)
+LAYOUT_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+  $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(MEMORY_CELLS:%=$(SRAM_DIR)/gds/%.gds)
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+FINAL_DEF := $(FLOW_DIR)/final.def
+GDS := $(FLOW_DIR)/octans.gds
+
+.PHONY: gds views routed-picture clock-report power-sources signoff-slack signoff
+
+# Stream the routed layout with the cells' layouts, then seal and fill it
+gds: eco
+	@$(STAMP) --name gds_merge --key $(FLOW_DIR)/gds_merge.key \
+	  --inputs flow/gds.py $(FLOW_DIR)/11_eco.key --outputs $(FLOW_DIR)/octans_unfilled.gds \
+	  --log $(FLOW_DIR)/gds_merge.log \
+	  -- $(LAYOUT_PYTHON) flow/gds.py --def $(FINAL_DEF) --lef $(LAYOUT_LEF) --gds $(LAYOUT_GDS) \
+	  --map $(PLATFORM_DIR)/sg13g2.map --top octans --output $(FLOW_DIR)/octans_unfilled.gds
+	@$(STAMP) --name seal_ring --key $(FLOW_DIR)/seal_ring.key \
+	  --inputs flow/seal_ring.sh $(FLOW_DIR)/gds_merge.key --outputs $(FLOW_DIR)/octans_sealed.gds \
+	  --log $(FLOW_DIR)/seal_ring.log \
+	  -- sh flow/seal_ring.sh $(FINAL_DEF) $(FLOW_DIR)/octans_unfilled.gds $(FLOW_DIR)/octans_sealed.gds
+	@$(STAMP) --name fill --key $(FLOW_DIR)/fill.key \
+	  --inputs flow/fill.py $(FLOW_DIR)/seal_ring.key --outputs $(GDS) --log $(FLOW_DIR)/fill.log \
+	  -- $(LAYOUT_PYTHON) flow/fill.py --input $(FLOW_DIR)/octans_sealed.gds --def $(FINAL_DEF) --output $(GDS)
+
+# Hand-off views, each written in a session of its own
+# The kit's extraction rules hold one model, so the flow writes one SPEF, and
+# the SPEF of each corner is taken from the last whole sign-off run, which
+# extracts every corner with its own RC.
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+SIGNOFF_PARASITICS := $(BUILD)/signoff-full/parasitics
+
+views: gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $(GDS) $(VIEWS_DIR)/octans.gds
+	@test -n "$$(ls $(SIGNOFF_PARASITICS)/*.spef 2>/dev/null)" \
+	  || { echo "views: no SPEF of the corners in $(SIGNOFF_PARASITICS); run make signoff first"; exit 1; }
+	@test $(SIGNOFF_PARASITICS)/../report.json -nt $(FINAL_DEF) \
+	  || { echo "views: the sign-off run is older than $(FINAL_DEF); run make signoff first"; exit 1; }
+	cp $(SIGNOFF_PARASITICS)/*.spef $(VIEWS_DIR)/
+	@$(foreach view,lef netlist sdc spef,\
+	  echo "views: $(view)" && VIEW=$(view) VIEWS_DIR=$(VIEWS_DIR) \
+	  $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEWS_DIR)/$(view).log 2>&1 &&) true
+	@$(foreach corner,$(VIEW_CORNERS),\
+	  echo "views: liberty at $(corner)" && VIEW=liberty CORNER=$(corner) VIEWS_DIR=$(VIEWS_DIR) \
+	  $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEWS_DIR)/liberty_$(corner).log 2>&1 &&) true
+	@ls $(VIEWS_DIR)
+
+# Picture of the routed layout
+routed-picture: eco
+	@$(STAMP) --name routed_picture --key $(FLOW_DIR)/routed_picture.key \
+	  --inputs flow/image.tcl $(FLOW_DIR)/11_eco.key --outputs $(FLOW_DIR)/octans_routed.png \
+	  --log $(FLOW_DIR)/routed_picture.log \
+	  -- env QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=$(FLOW_DIR)/octans_routed.png SHOW_NETS=1 IMAGE_WIDTH=600 \
+	  $(LAYOUT_VIEWER) -no_init -threads $(THREADS) -exit flow/image.tcl
+
+# Clock arrival by domain and gated branch, at the slow and fast corners
+clock-report: eco
+	@$(foreach corner,slow fast,\
+	  STAGE=11_eco CORNER=$(corner) $(PLACE_AND_ROUTE) flow/clock_report.tcl > $(FLOW_DIR)/clock_report_$(corner).log 2>&1 &&) true
+	$(PYTHON) scripts/clock_skew.py slow=$(FLOW_DIR)/11_eco.clock.slow.tsv fast=$(FLOW_DIR)/11_eco.clock.fast.tsv \
+	  --output $(FLOW_DIR)/11_eco.clock_skew.txt
+
+# Feed points of the supplies at their pads, for the sign-off configuration
+power-sources: eco
+	$(PLACE_AND_ROUTE) flow/power_sources.tcl > $(FLOW_DIR)/power_sources.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/power_sources.log; exit 1; }
+	cat $(FLOW_DIR)/power_sources.toml
+
+# Sign-off of timing and limits between layouts, and the whole run
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/octans.toml
+SIGNOFF_CORES ?= 8
+
+signoff-slack: gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only slack,electrical --out $(BUILD)/signoff-slack
+
+# Every level from a clean checkout to GDS, the whole sign-off run and the own checks
+signoff: gds
+	@status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-full || status=1; \
+	  $(if $(wildcard checks/checks.mk),$(MAKE) --no-print-directory own-checks || status=1;) \
+	  if [ $$status -ne 0 ]; then echo "signoff: sign-off or an own check failed"; fi; exit $$status
 
 # Picture of the placed layout
 picture: detail_place
@@ -101,7 +195,19 @@ ci-flow: counts detail_place
 	@status=0; for check in $(CI_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	  if [ $$status -ne 0 ]; then echo "ci-flow: a check failed"; fi; exit $$status
 
-ci: ci-flow
+# Continuous integration, the test command of the README
+# Sign-off judges the bench, mutants and coverage on the RTL, the flow runs to a
+# placed and stitched design with its own checks and the equivalence proof,
+# sign-off's early run holds the placed design's constraints to the limits,
+# and the model and own-check tests close it.
+CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
+
+ci:
+	$(SIGNOFF) run signoff/octans.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-ci
+	$(MAKE) --no-print-directory ci-flow
+	$(SIGNOFF) run signoff/octans.toml --early $(FLOW_DIR)/7_detail_place.def --out $(BUILD)/signoff-early
+	$(MAKE) --no-print-directory model-test cases-check
+	$(MAKE) --no-print-directory check-unknowns-rtl own-checks-bad
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR)

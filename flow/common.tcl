@@ -5,10 +5,9 @@ source [file dirname [info script]]/settings.tcl
 set flow_dir $::env(FLOW_DIR)
 set sdc_file $::env(SDC)
 
-# Read the kit views of one corner
-proc read_kit {corner} {
+# Read the kit views of one corner, or of several as timing corners of their own
+proc read_kit {corner_names} {
   global platform_dir sram_dir memory_cells corners
-  set names [dict get $corners $corner]
 
   read_lef $platform_dir/lef/sg13g2_tech.lef
   read_lef $platform_dir/lef/sg13g2_stdcell.lef
@@ -18,17 +17,24 @@ proc read_kit {corner} {
     read_lef $sram_dir/lef/$memory.lef
   }
 
-  read_liberty $platform_dir/lib/sg13g2_stdcell_[dict get $names stdcell].lib
-  read_liberty $platform_dir/lib/sg13g2_io_[dict get $names io].lib
-  foreach memory $memory_cells {
-    read_liberty $sram_dir/lib/${memory}_[dict get $names sram].lib
+  if {[llength $corner_names] > 1} {
+    define_corners {*}$corner_names
+  }
+  foreach corner $corner_names {
+    set names [dict get $corners $corner]
+    set scope [expr {[llength $corner_names] > 1 ? [list -corner $corner] : {}}]
+    read_liberty {*}$scope $platform_dir/lib/sg13g2_stdcell_[dict get $names stdcell].lib
+    read_liberty {*}$scope $platform_dir/lib/sg13g2_io_[dict get $names io].lib
+    foreach memory $memory_cells {
+      read_liberty {*}$scope $sram_dir/lib/${memory}_[dict get $names sram].lib
+    }
   }
 }
 
 # Open a checkpoint, with its constraints unless the stage replaces cells that they name
-proc open_stage {name {constraints 1}} {
+proc open_stage {name {constraints 1} {corner_names slow}} {
   global flow_dir sdc_file platform_dir
-  read_kit slow
+  read_kit $corner_names
   read_db $flow_dir/$name.odb
   if {$constraints} {
     read_sdc $sdc_file

@@ -162,6 +162,31 @@ foreach inst [$block getInsts] {
 place_bondpad -bond $bond_pad -offset $bond_pad_offset $signal_pads
 remove_io_rows
 
+# Draw each signal port on the bond pad's Metal5
+# The bond pad carries its pin from Metal2 to TopMetal2, and a port on
+# TopMetal2 would take its net above the top signal layer.
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes [lmap box [$bpin getBoxes] {
+      list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    if {[llength $boxes] != 1 || [lindex $boxes 0 0] eq $port_layer} {
+      continue
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set replacement [odb::dbBPin_create $bterm]
+    odb::dbBox_create $replacement [[ord::get_db_tech] findLayer $port_layer] {*}[lrange [lindex $boxes 0] 1 end]
+    $replacement setPlacementStatus $status
+    incr moved
+  }
+}
+puts "Floorplan: $moved signal ports drawn on $port_layer"
+
 # Block the keep-out for cells, wires, vias and fill
 set keepout [list [microns $keepout_lx] [microns $core_ly] [microns $core_ux] [microns $keepout_uy]]
 odb::dbBlockage_create $block {*}$keepout
@@ -191,8 +216,53 @@ proc make_strip {name patterns box} {
 set membership_bottom [expr {$core_uy - $strip_width - $macro_halo - $membership_height - $macro_halo}]
 make_strip west_strip $west_strip_cells \
   [list $core_lx $notch_y [expr {$core_lx + $strip_width}] $membership_bottom]
+
+# Hold the SPI logic to the span of its pads, and the reset control east of it
+# The two strips must not overlap, or the legalizer finds no rows for one.
+set spi_centers [lmap pattern $spi_pads {
+  set box [[pad_instance $pattern] getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2000.0}
+}]
+set spi_lx [expr {max($core_lx, [tcl::mathfunc::min {*}$spi_centers] - $spi_strip_margin)}]
+set spi_ux [expr {min($core_ux, [tcl::mathfunc::max {*}$spi_centers] + $spi_strip_margin)}]
 make_strip north_strip $north_strip_cells \
-  [list $core_lx [expr {$core_uy - $strip_width}] $core_ux $core_uy]
+  [list $spi_ux [expr {$core_uy - $strip_width}] $core_ux $core_uy]
+set spi_members [instances_of $spi_strip_cells]
+
+# Add the gates that make the SPI reset from spi_cs_n and rst_n
+proc reset_cone {insts depth} {
+  set found {}
+  set front $insts
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || ($level == 0 && [[$iterm getMTerm] getName] ni {RESET_B SET_B})} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          set cell [$driver getInst]
+          set master [$cell getMaster]
+          if {[$driver isOutputSignal] && [$master getType] eq "CORE" && ![$master isSequential]
+              && $cell ni $found && $cell ni $insts} {
+            lappend found $cell
+            lappend next $cell
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+set spi_reset_gates [reset_cone $spi_members 3]
+puts "Floorplan: [llength $spi_reset_gates] reset gates join the SPI strip"
+make_strip spi_strip [concat $spi_strip_cells [lmap inst $spi_reset_gates {plain_name $inst}]] \
+  [list $spi_lx [expr {$core_uy - $strip_width}] $spi_ux $core_uy]
 
 # Report the sizes for the checker
 set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly) - $keepout_size ** 2}]

@@ -99,12 +99,133 @@ if {[dict size $ring_nets] != 2} {
   error "found the ring of [dict size $ring_nets] nets, expected VDD and VSS"
 }
 
+# Run the ring into the north and south supply pads
+# pdngen joins only the east and west pads to the ring. The pads' core rails
+# lie on TopMetal1 for vss, next to the core edge, and on TopMetal2 for vdd,
+# behind it. VSS stubs run on TopMetal1 from the inner VSS ring, under the
+# outer VDD ring, and are joined to their ring by the pass below. VDD stubs run
+# on TopMetal2 from the outer VDD ring and go in after that pass, so that it
+# puts no via into the pad.
+proc pad_stubs {net_name} {
+  global core_ly core_uy pad_stub_width pad_rail_depth ring_layers
+  set block [ord::get_db_block]
+  set stubs {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne [dict get {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} $net_name]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / 1000.0}}] px0 py0 px1 py1
+    if {$py0 >= $core_uy} {
+      set sign 1
+      set pad_edge $py0
+    } elseif {$py1 <= $core_ly} {
+      set sign -1
+      set pad_edge $py1
+    } else {
+      continue
+    }
+
+    # Find this net's ring above or below the pad
+    set ring {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [$sbox getWireShapeType] ne "RING" || [[$sbox getTechLayer] getName] ne [lindex $ring_layers 1]} {
+          continue
+        }
+        set y0 [expr {[$sbox yMin] / 1000.0}]
+        set y1 [expr {[$sbox yMax] / 1000.0}]
+        if {[$sbox xMin] / 1000.0 <= $px0 && [$sbox xMax] / 1000.0 >= $px1 && ($pad_edge - $y0) * $sign > 0
+            && ($pad_edge - $y0) * $sign < 60.0} {
+          set ring [list $y0 $y1]
+        }
+      }
+    }
+    if {$ring eq ""} {
+      error "no $net_name ring beside pad [$inst getName]"
+    }
+    set start [expr {([lindex $ring 0] + [lindex $ring 1]) / 2.0}]
+    set end [expr {$pad_edge + $sign * [dict get $pad_rail_depth $net_name]}]
+    set layer [dict get {VDD TopMetal2 VSS TopMetal1} $net_name]
+
+    # Shift the stub along the pad until no wire of the other net crosses its path
+    set other [$block findNet [dict get {VDD VSS VSS VDD} $net_name]]
+    set low [expr {min($start, $end)}]
+    set high [expr {max($start, $end)}]
+    set middle [expr {($px0 + $px1) / 2.0}]
+    set placed 0
+    foreach shift {0 -4 4 -8 8 -12 12 -16 16 -20 20} {
+      set x0 [expr {$middle + $shift - $pad_stub_width / 2.0}]
+      set x1 [expr {$middle + $shift + $pad_stub_width / 2.0}]
+      set clear 1
+      foreach swire [$other getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $layer} {
+            continue
+          }
+          if {[$sbox xMin] / 1000.0 < $x1 + 3.0 && [$sbox xMax] / 1000.0 > $x0 - 3.0
+              && [$sbox yMin] / 1000.0 < $high && [$sbox yMax] / 1000.0 > $low} {
+            set clear 0
+          }
+        }
+      }
+      if {$clear} {
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      error "no clear path for a $net_name stub into pad [$inst getName]"
+    }
+    set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] \
+      [microns $x0] [microns $low] [microns $x1] [microns $high] STRIPE
+    lappend stubs [$inst getName]
+  }
+  puts "Grid: $net_name stubs into [llength $stubs] pads on the north and south edges"
+}
+pad_stubs VSS
+
 # Join the new ring pieces to the straps and to each other
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -existing -name notch
 add_pdn_connect -grid notch -layers $ring_layers
 pdngen
+pad_stubs VDD
+
+# Take the supply vias out of the bond pads
+# pdngen stacks vias through the supply pads' bond pads, whose pin spans
+# Metal2 to TopMetal2, and the kit allows no TopVia2 under the pad opening.
+# The pads meet their bond pads on TopMetal2 at the edge, which needs no via.
+set bond_boxes [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $bond_pad} {
+    continue
+  }
+  $inst getBBox
+}]
+set removed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      foreach box $bond_boxes {
+        if {[$sbox xMin] >= [$box xMin] && [$sbox xMax] <= [$box xMax]
+            && [$sbox yMin] >= [$box yMin] && [$sbox yMax] <= [$box yMax]} {
+          odb::dbSBox_destroy $sbox
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "Grid: $removed supply vias taken out of the bond pads"
 
 # Fail on any supply pin or wire that the grid does not reach
 foreach net_name {VDD VSS} {

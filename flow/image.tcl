@@ -11,12 +11,13 @@ foreach memory $memory_cells {
 }
 read_def $::env(DEF)
 
-# Show cells, macros, blockages and the grid, without signal wires
+# Show cells, macros, blockages and the grid, and signal wires only when asked
+set wires [expr {[info exists ::env(SHOW_NETS)] && $::env(SHOW_NETS)}]
 set options {}
-foreach {control value} {
-  Nets/Signal false Nets/Clock false Nets/Power true Nets/Ground true
-  Misc/Instances/Names false Misc/Regions true
-} {
+foreach {control value} [list \
+  Nets/Signal $wires Nets/Clock $wires Nets/Power true Nets/Ground true \
+  Misc/Instances/Names false Misc/Regions true \
+] {
   lappend options -display_option [list $control $value]
 }
 save_image -width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1200}] {*}$options $::env(IMAGE)

@@ -45,6 +45,42 @@ dict for {master count} $counts {
 }
 puts "Scan swap: $total flops now scan flops"
 
+# Open every inferred clock gate in test mode
+# Synthesis ties the test enable of the gates that it infers low, so each is
+# moved onto scan_en, and a tie cell left driving nothing goes.
+set opened 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $test_clock_gate} {
+    continue
+  }
+  set pin [$inst findITerm SCE]
+  set net [$pin getNet]
+  set tied 1
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 0
+      }
+    }
+  }
+  if {!$tied} {
+    continue
+  }
+  $pin disconnect
+  $pin connect $scan_enable
+  incr opened
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [lindex [$net getITerms] 0]
+    if {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+    }
+  } elseif {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "Scan swap: $opened clock gates moved onto scan_en"
+
 # Reconnect the supplies of the new cells
 global_connect
 

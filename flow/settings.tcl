@@ -30,6 +30,7 @@ set pad_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_F
 set bond_pad bondpad_70x70
 set bond_pad_offset {5.0 -70.0}
 set pad_keepout_clearance 60.0
+set port_layer Metal5
 set west_signal_pitch 90.0
 
 # Pads by edge, north and south from west to east, east and west from north to south
@@ -57,7 +58,12 @@ set west_center_pad *load_clk
 # Cell strips beside the pads
 set strip_width 80.0
 set west_strip_cells {*u_load_capture.* *u_load_fifo.*write* *u_status_out.*}
-set north_strip_cells {*u_spi_slave.* *u_reset_control.*}
+set north_strip_cells {*u_reset_control.*}
+# The SPI logic stays over its own pads, since spi_cs_n also releases its
+# reset and leaves little time for wire before the first spi_sclk edge.
+set spi_strip_cells {*u_spi_slave.*}
+set spi_pads {*spi_sclk *spi_cs_n *spi_mosi *spi_miso}
+set spi_strip_margin 100.0
 
 # Macros
 set macro_halo 30.0
@@ -78,6 +84,9 @@ set strap_offset 13.6
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
 set macro_strap_offset 4.0
+# Supply pad stubs reach this far past the pads' core edge, onto their rails
+set pad_stub_width 20.0
+set pad_rail_depth {VDD 38.5 VSS 20.0}
 
 # Scan
 set scan_chains 4
@@ -87,6 +96,7 @@ set scan_cells {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
 }
 set lockup_cell sg13g2_dllrq_1
+set test_clock_gate sg13g2_slgcp_1
 set scan_in_pads {*scan?0?*_in *scan?1?*_in *scan?2?*_in *scan?3?*_in}
 set scan_out_pads {*scan?0?*_out *scan?1?*_out *scan?2?*_out *scan?3?*_out}
 set scan_enable_pad *u_pad_scan_en
@@ -99,7 +109,7 @@ set synchronizer_first_stage {*sync*.stage*}
 # Pads and the kit's clock gates are placed by the RTL alone, every flop is a
 # scan flop by now, and the kit's own flow bars the strong reset flop.
 set layout_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfrbp_2}
-set place_density 0.60
+set place_density 0.52
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
@@ -111,6 +121,8 @@ set clock_layers Metal2-Metal5
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set trunk_buffer sg13g2_buf_16
 set tap_buffer sg13g2_buf_8
+# Root-level gates and taps stand this far apart round the hub, to leave room for their wires
+set gate_pitch 30.0
 set trunk_pitch 250.0
 set core_clock_pad *u_pad_core_clk
 set root_gates {*u_lane_clock_gate.u_cell *u_membership_clock_gate.u_cell}
@@ -119,6 +131,9 @@ set cluster_size 8
 set cluster_diameter 60.0
 set max_clock_skew 0.15
 set hold_margin 0.1
+set reset_delay_cell sg13g2_dlygate4sd3_1
+set spi_release_pad *u_pad_spi_cs_n
+set frozen_reset_pads {*u_pad_rst_n *u_pad_spi_cs_n}
 
 # Global route
 # Metal2 and Metal3 give up the most capacity, since pin access crowds them and

@@ -2,3 +2,11 @@ run,date,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 floorplan_bringup,2026-12-22,placeholder units,grid,,,,,,1220440,macros only; straps crossed the keep-out until the obstructions were made routing blockages
 first_placement_growth_1.12,2026-12-22,units of 22 December,detail placement,0.000,0.000,-0.614,,,1927938,utilization 53.2 % on a 1919 um core; func and bist at slow_1p08V_125C with ideal clocks
 first_placement,2026-12-22,units of 22 December,detail placement,0.000,0.000,-0.615,,,1928355,utilization 52.0 % on a 1940 um core; func and bist at slow_1p08V_125C with ideal clocks
+route_first,2026-12-22,units of 22 December,detail route,0.000,0.000,0.100,100,0,1968358,placement estimates only; the ECO stage timed no wires until extraction went to the timer
+route_clock_gates,2026-12-22,inferred clock gates,routed ECO,-0.784,-29.477,0.109,686,0,1955492,extracted; spi_cs_n release into the SPI registers misses recovery; SPI logic 500 um from its pads
+route_reset_freeze,2026-12-22,inferred clock gates,routed ECO,0.000,0.000,0.111,379,0,1948613,SPI strip over its pads; reset trees of rst_n and spi_cs_n kept from crosstalk buffering
+route_density_0.52,2026-12-23,inferred clock gates,routed ECO,0.000,0.000,0.127,89,0,1962466,placement density 0.60 to 0.55 to 0.52 took overflow from 414 to 160 to 89 tracks
+route_pad_stubs,2026-12-23,inferred clock gates,routed ECO and GDS,0.000,0.000,0.111,93,0,1967240,north and south supply pads joined to the ring; func and bist at sign-off: setup 0.061 ns and hold 0.116 ns; shift hold -2.833 ns
+shift_modes_trial,2026-12-23,inferred clock gates,routed ECO,-2.460,-20.371,-2.189,54,0,1961951,func and shift scenes with the test muxes fed at the pad; worse in both modes and taken back
+first_signoff,2026-12-23,inferred clock gates,whole sign-off,0.000,0.000,-2.833,93,11764,1967240,SIGNOFF FAIL: routing (30 ports on TopMetal2) and drc (Pad.kR 10429 and Pad.gR 1335 in supply bond pads); func and bist met; shift hold and removal open; IR 0.15 %; LVS passed
+ports_and_bond_vias,2026-12-23,inferred clock gates,routed ECO and GDS,0.000,0.000,-2.833,93,,1967240,signal ports on Metal5 and no vias in the supply bond pads; routing passed with --only; drc and lvs not run again

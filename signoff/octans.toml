@@ -116,3 +116,9 @@ reason = "the read data is loaded within about 21 core cycles of the read reques
 
 [power]
 workload = "test=workload"
+# Average over the sustained run, from the START frame to the end of the schedule
+from_ns = "run_start_ns"
+to_ns = "run_end_ns"
+# Feed points where the grid meets the six VDD and six VSS pads, as written by flow/power_sources.tcl (make power-sources)
+sources.VDD = [["TopMetal2", 2340.000, 1023.995], ["TopMetal2", 534.000, 2339.250], ["TopMetal2", 1534.000, 2339.250], ["TopMetal2", 726.000, 300.750], ["TopMetal2", 1268.000, 300.750], ["TopMetal2", 300.000, 2061.495]]
+sources.VSS = [["TopMetal2", 2330.000, 868.655], ["TopMetal1", 1253.000, 2330.000], ["TopMetal1", 2106.000, 2330.000], ["TopMetal1", 997.000, 310.000], ["TopMetal1", 1523.000, 310.000], ["TopMetal2", 310.000, 705.655]]

@@ -822,7 +822,7 @@ module octans_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // Load helpers
+  // Load tasks
 
   task automatic load_constraint_packet(input int bank, input int index, input logic [31:0] words[$],
                                         input bit last = 1'b1);

@@ -1,0 +1,262 @@
+# Clock tree
+
+source [file dirname [info script]]/common.tcl
+
+open_stage 7_detail_place 1 {slow fast}
+set_dont_use $layout_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Find the middle of the spine between the bank columns
+lassign [core_box] core_lx core_ly core_ux core_uy
+set core_middle [expr {($core_lx + $core_ux) / 2.0}]
+set west_edge $core_lx
+set east_edge $core_ux
+set bank_bottom $core_uy
+set bank_top $core_ly
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $bank_cell} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] / 1000.0}]
+  set x1 [expr {[$box xMax] / 1000.0}]
+  if {$x1 < $core_middle} {
+    set west_edge [expr {max($west_edge, $x1)}]
+  } else {
+    set east_edge [expr {min($east_edge, $x0)}]
+  }
+  set bank_bottom [expr {min($bank_bottom, [$box yMin] / 1000.0)}]
+  set bank_top [expr {max($bank_top, [$box yMax] / 1000.0)}]
+}
+set hub_x [expr {($west_edge + $east_edge) / 2.0}]
+set hub_y [expr {($bank_bottom + $bank_top) / 2.0}]
+puts [format "Clock tree: spine from %.1f to %.1f um, hub at (%.1f, %.1f)" $west_edge $east_edge $hub_x $hub_y]
+
+# Run the core clock trunk from its pad down the spine
+# Each buffer is put behind the driver of the net before it, so the last one
+# drives every load of core_clk from the hub.
+set pad [pad_instance $core_clock_pad]
+set pad_box [$pad getBBox]
+set pad_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2000.0}]
+set trunk_net [[$pad findITerm p2c] getNet]
+
+set trunk_length [expr {$core_uy - $hub_y}]
+set trunk_stages [expr {int(ceil($trunk_length / $trunk_pitch))}]
+set trunk_cells {}
+for {set stage 0} {$stage <= $trunk_stages} {incr stage} {
+  set fraction [expr {double($stage) / $trunk_stages}]
+  set x [expr {$pad_x + ($hub_x - $pad_x) * $fraction}]
+  set y [expr {$core_uy - 5.0 - ($core_uy - 5.0 - $hub_y) * $fraction}]
+  set buffer [insert_buffer -buffer_cell $trunk_buffer -net [$trunk_net getName] -location [list $x $y] \
+    -buffer_name core_clk_trunk_$stage -net_name core_clk_trunk_$stage]
+  lappend trunk_cells $buffer
+  set trunk_net [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
+}
+set hub_net $trunk_net
+puts [format "Clock tree: core_clk trunk of %d buffers over %.0f um" [llength $trunk_cells] $trunk_length]
+
+# Gather the root-level gates round the hub
+# The lane and membership gates sit side by side at the hub, so that the
+# trunk reaches each at the same delay and their gated trees start together.
+set gates [lsort -command {apply {{a b} {string compare [plain_name $a] [plain_name $b]}}} [instances_of $root_gates]]
+set index 0
+foreach gate $gates {
+  set column [expr {$index % 3 - 1}]
+  set row [expr {$index / 3 - 1}]
+  $gate setLocation [microns [expr {$hub_x + $gate_pitch * $column}]] [microns [expr {$hub_y + $gate_pitch * $row}]]
+  $gate setPlacementStatus PLACED
+  incr index
+}
+puts "Clock tree: [llength $gates] root-level gates at the hub"
+
+# Name a register by itself and an inferred clock gate by most of its registers
+proc unit_name {inst} {
+  global test_clock_gate
+  if {[[$inst getMaster] getName] ne $test_clock_gate} {
+    return [plain_name $inst]
+  }
+  set units [dict create]
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      dict incr units [join [lrange [split [plain_name [$iterm getInst]] .] 0 1] .]
+    }
+  }
+  set best ""
+  set most 0
+  dict for {unit count} $units {
+    if {$count > $most} {
+      set best $unit
+      set most $count
+    }
+  }
+  return $best.[plain_name $inst]
+}
+
+# Sort the hub's loads into the west lanes, the east lanes, the membership gate, the accept unit and the rest
+set groups [dict create west {} east {} centre {} accept {} rest {}]
+foreach iterm [$hub_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+  if {$inst in $gates} {
+    if {[regexp {g_bank\[(\d+)\]} [plain_name $inst] match bank]} {
+      dict lappend groups [expr {$bank < 4 ? "west" : "east"}] $pin
+    } else {
+      dict lappend groups centre $pin
+    }
+  } elseif {[string match $accept_registers [unit_name $inst]]} {
+    dict lappend groups accept $pin
+  } else {
+    dict lappend groups rest $pin
+  }
+}
+
+# Give the accept unit a branch of its own beside the membership gate
+set accept_root [insert_buffer -buffer_cell $tap_buffer -load_pins [dict get $groups accept] \
+  -location [list $hub_x [expr {$hub_y - $gate_pitch / 2.0}]] -buffer_name core_clk_accept -net_name core_clk_accept]
+dict lappend groups centre [get_pins [get_full_name $accept_root]/A]
+puts "Clock tree: accept unit branch drives [llength [dict get $groups accept]] registers and gates"
+
+# Drive each group from a tap beside the hub
+set taps {}
+foreach {side dx dy} {west -2 0 east 2 0 centre 0 -2 rest 0 2} {
+  lappend taps [insert_buffer -buffer_cell $tap_buffer -load_pins [dict get $groups $side] \
+    -location [list [expr {$hub_x + $dx * $gate_pitch}] [expr {$hub_y + $dy * $gate_pitch}]] \
+    -buffer_name core_clk_tap_$side -net_name core_clk_tap_$side]
+  puts "Clock tree: tap $side drives [llength [dict get $groups $side]] pins"
+}
+
+# Keep the trunk, taps and gates as drawn
+foreach cell [concat $trunk_cells $taps [list $accept_root]] {
+  set_dont_touch $cell
+}
+detailed_placement
+
+# Build the trees below the hub and in the load and SPI domains
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $cluster_size \
+  -sink_clustering_max_diameter $cluster_diameter -max_skew $max_clock_skew
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# Read the constraints again against the built tree
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+
+# Give the SPI registers on the inverted clock a reset branch of their own
+# spi_cs_n releases them on the edge that launches it, so their removal check
+# wants delay, while the same release must reach the rising-edge registers
+# before the next edge. Hold repair then pads this branch alone.
+proc on_inverted_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set cell [$driver getInst]
+    if {[string match sg13g2_inv_* [[$cell getMaster] getName]]} {
+      return 1
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+set falling_resets {}
+foreach inst [instances_of $spi_strip_cells] {
+  if {[$inst findITerm RESET_B] ne "NULL" && [on_inverted_clock $inst]} {
+    lappend falling_resets [get_pins "[$inst getName]/RESET_B"]
+  }
+}
+if {[llength $falling_resets] > 0} {
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $falling_resets -load_pins_on_diff_nets \
+    -buffer_name spi_falling_reset -net_name spi_falling_reset
+}
+puts "Clock tree: [llength $falling_resets] SPI registers on the inverted clock get their own reset branch"
+
+# Freeze the reset inputs' buffer trees as placed
+# Later repairs string buffers along reset nets against crosstalk, which
+# here cost rst_n its bound and spi_cs_n its release before the next spi_sclk
+# edge. The trees from placement already meet the slew limits. For spi_cs_n
+# the net behind its first gate is held too, since it feeds the SPI reset.
+proc freeze_tree {net} {
+  set_dont_touch [get_nets [$net getName]]
+  set count 1
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [$master getName]]} {
+      continue
+    }
+    set output [[$iterm getInst] findITerm X]
+    if {[$output getNet] ne "NULL"} {
+      incr count [freeze_tree [$output getNet]]
+    }
+  }
+  return $count
+}
+foreach pattern $frozen_reset_pads {
+  set net [[[pad_instance $pattern] findITerm p2c] getNet]
+  puts "Clock tree: [freeze_tree $net] nets of the [plain_name [pad_instance $pattern]] tree frozen"
+}
+set release_net [[[pad_instance $spi_release_pad] findITerm p2c] getNet]
+foreach iterm [$release_net getITerms] {
+  if {[$iterm isInputSignal] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    set output [lindex [lmap other [[$iterm getInst] getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]
+    set_dont_touch [get_nets [[$output getNet] getName]]
+  }
+}
+
+# Pad that branch with delay cells until its removal check holds
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+proc worst_removal {pins} {
+  estimate_parasitics -placement
+  set worst 1e9
+  foreach pin $pins {
+    foreach scene {slow fast} {
+      set slack [get_property [get_pins [get_full_name $pin]] slack_min]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+set delay_cells 0
+while {[llength $falling_resets] > 0 && [worst_removal $falling_resets] < $hold_margin + 0.05 && $delay_cells < 8} {
+  set branch [[[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [lindex $falling_resets 0]]]] findITerm RESET_B] getNet]
+  insert_buffer -buffer_cell $reset_delay_cell -net [$branch getName] \
+    -buffer_name spi_falling_reset_delay -net_name spi_falling_reset_delay
+  incr delay_cells
+}
+puts [format "Clock tree: %d delay cells on that branch, removal slack %.3f ns" $delay_cells [worst_removal $falling_resets]]
+
+# Repair setup at slow and hold at both corners
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose -report_file_name $flow_dir/8_cts.placement.rpt
+global_connect
+
+estimate_parasitics -placement
+report_stage_timing 8_cts
+report_design_area
+
+save_stage 8_cts

@@ -1,0 +1,43 @@
+# Timing ECO on the routed layout
+
+source [file dirname [info script]]/common.tcl
+
+set ::clock_tree_built 1
+open_stage 10_detail_route 1 {slow fast}
+set_propagated_clock [all_clocks]
+set_dont_use $layout_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Time the routed wires
+extract_parasitics -for_timing -ext_model_file $platform_dir/$extraction_rules
+report_stage_timing 11_eco.routed
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/11_eco.routed.limits.rpt
+
+# Repair the last slew, load, setup and hold misses
+# Fillers come out first, so that new cells find room, and the touched nets
+# are routed again from what is left of their wires.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -few_cells
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer $route_bottom -top_routing_layer $route_top \
+  -output_drc $flow_dir/11_eco.drc.rpt -verbose 1
+
+# Fill the rows again
+filler_placement $filler_cells
+global_connect
+check_placement -verbose -report_file_name $flow_dir/11_eco.placement.rpt
+detailed_route -check_only -output_drc $flow_dir/11_eco.check.rpt
+check_antennas -report_file $flow_dir/11_eco.antenna.rpt
+
+# Time the result
+extract_parasitics -for_timing -ext_model_file $platform_dir/$extraction_rules
+report_stage_timing 11_eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/11_eco.limits.rpt
+report_design_area
+
+save_stage 11_eco
+write_def $flow_dir/final.def
