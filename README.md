@@ -1,0 +1,63 @@
+# Octans
+
+Octans is a standalone annealing chip for knapsack and scheduling problems in
+IHP SG13G2. It holds a problem of up to 512 binary variables and 2,048
+inequality constraints with integer penalties, evaluates one trial flip in
+every cycle of its 115 MHz core clock, and commits every accepted flip without
+a stall. A controller loads the problem through an 8-bit double data rate load
+port, runs and reads it over SPI, and is told by the `done` and `irq` pins
+when a run ends. The chip is one flat level, `octans`, with 50 pads, eleven
+SRAMs and about 31,000 standard cells.
+
+![Routed layout](runs/routed_layout.png)
+
+**Status: not signed off.** The last whole sign-off run ends in SIGNOFF FAIL
+(see the table and `signoff/pending`). The figures below name the run that
+made them; the commit of each run is in `runs/runs.csv` and its record.
+
+## Targets
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Core clock, setup at slow_1p08V_125C in func and bist | 8.695 ns | met, worst slack +0.061 ns | first_signoff |
+| Hold at slow and fast, func and bist | met | met, worst slack +0.116 ns (fast) | first_signoff |
+| Setup and hold in shift mode | met | setup met (+0.452 ns); hold -2.833 ns, removal -2.306 ns: **open** | first_signoff |
+| Throughput | 1 candidate per cycle | 1.000 (`bench_candidates_per_cycle`) | first_signoff, bench |
+| Flops behind clock gates | at least 90% | 94.2% of 5,949 in the synthesized netlist | synthesis of 23 December |
+| Idle standard-cell power | at most 15% of full load | see "Power" below | own checks |
+| Half-load core power, SRAMs included | at most 65% of full load | see "Power" below | own checks |
+| SRAM chip selects | none at idle, none on unused banks at half load | none | own checks on the routed layout of 22 December |
+| Static IR drop | 1.6% per rail at full load (2% at 1.25 times) | 0.15% (1.82 mV), on a power figure averaged over the whole workload run | first_signoff |
+| Core utilization, core less keep-out | 52% | 53.2% | first_signoff |
+| Standard cells | about 31,000 | 31,412 after synthesis, 43,749 placed with scan, tree and repair | first_signoff |
+| DRC and LVS | clean | LVS clean; DRC 11,764 markers in the supply bond pads, fixed after that run and not yet judged again | first_signoff |
+
+Figures that rest on the SRAM power model, which the kit gives at the typical
+corner only, are estimates.
+
+## Building
+
+The project builds from its own checkout with the installed tools. It needs
+the `signoff` command, which is the project's sign-off, and the tools named
+in `tools/README.rst` (synthesis, place and route, simulation and equivalence,
+with their versions and the step each one runs), OpenROAD, KLayout,
+Verilator, Python 3 and, for `make model`, the Debian package rumur.
+
+| Command | What it does |
+| --- | --- |
+| `make ci` | the test command: sign-off of the RTL bench, mutants and coverage, the flow through detailed placement with its checks and the equivalence proof, sign-off's early run on the placed design, and the model and own-check tests |
+| `make signoff` | rebuilds everything from a clean checkout to GDS and runs the whole sign-off and the own checks |
+| `make sim` | every testbench run in Verilator |
+| `make model` | the pipeline model check (outside CI) |
+| `make own-checks` | scan shift, unknown outputs, BIST, power, clock gating and chip selects on the layout |
+
+`build/` may be a link to a folder elsewhere. A stage is redone when the
+content of its inputs changes.
+
+## Documents
+
+- `doc/plan.rst`: the specification, with the pipeline, floorplan, clocks, grid, scan and BIST
+- `doc/interface.rst`: ports, SPI frames, registers, load packets and resets
+- `doc/design_review.rst`: the review findings and what covers them
+- `doc/constraints.rst`, `doc/testbench.rst`, `doc/verification.rst`, `doc/checks.rst`
+- `runs/`: the table of runs and a record of each run that decided something
