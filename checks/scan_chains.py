@@ -51,6 +51,12 @@ def successors(netlist, net):
             if cell.name.startswith("sg13g2_IOPad"):
                 if instance.name.startswith("g_scan[") and instance.name.endswith("u_pad_out") and pin == "c2p":
                     found.append((instance, inverted))
+            elif instance.name.startswith("scan_out_gate_") and pin == "A":
+                # Pass the gate that test_mode opens before each scan output pad
+                output = netlist.net(instance, cell.outputs()[0])
+                if output not in visited:
+                    visited.add(output)
+                    pending.append((output, inverted))
             elif through is not None and pin == through[0]:
                 output = netlist.net(instance, cell.outputs()[0])
                 if output not in visited:

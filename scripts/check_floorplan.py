@@ -354,7 +354,16 @@ def main():
             faults.check(previous is not None and source_net(pin_net.get(scan_input)) == previous, "scan",
                          f"chain {chain}: {name} is not fed by the element before it")
             previous = pin_net.get((name, "Q"))
-        faults.check(previous is not None and source_net(pin_net.get((found_out[0], "c2p"))) == previous, "scan",
+        # Pass the gate that holds scan_out at 0 in function
+        gate = f"scan_out_gate_{chain}"
+        pad_net = source_net(pin_net.get((found_out[0], "c2p")))
+        if pad_net is not None and pad_net == pin_net.get((gate, "X")):
+            test_mode_pads = [name for name in pads if fnmatch.fnmatchcase(name, settings.get("test_mode_pad", ""))]
+            test_mode_net = pin_net.get((test_mode_pads[0], "p2c")) if len(test_mode_pads) == 1 else None
+            faults.check(test_mode_net is not None and source_net(pin_net.get((gate, "B"))) == test_mode_net, "scan",
+                         f"chain {chain}: {gate} is not gated by test_mode")
+            pad_net = source_net(pin_net.get((gate, "A")))
+        faults.check(previous is not None and pad_net == previous, "scan",
                      f"chain {chain} does not end at {found_out[0]}")
     print(f"check floorplan: {len(chains)} chains with {lengths} flops checked")
 
