@@ -59,7 +59,7 @@ module octans_bank_ram (
   // while its simulation model returns the old word, so the pipeline must never do it.
   always @(posedge clk) begin
     if (!bist_enable)
-      assert (!(read_enable && write_enable && read_address == write_address))
+      assert ((read_enable && write_enable && read_address == write_address) !== 1'b1)
         else $error("bank read and write of address %0d at one edge", read_address);
   end
 

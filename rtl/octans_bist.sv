@@ -204,7 +204,7 @@ module octans_bist
   // Check the start rule
   // Control starts the BIST only while it is idle.
   always @(posedge clk) begin
-    assert (!(start && busy))
+    assert ((start && busy) !== 1'b1)
       else $error("BIST start while it runs");
   end
 

@@ -447,7 +447,7 @@ module octans_control
   // The SPI side sends one access at a time, so no request meets a constraint readout.
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(reg_request && readout_waiting))
+      assert ((reg_request && readout_waiting) !== 1'b1)
         else $error("register request during a constraint readout");
     end
   end

@@ -317,9 +317,9 @@ module octans_lane
   // Check that host accesses stay out of the pipeline
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(host_read && member_s2))
+      assert ((host_read && member_s2) !== 1'b1)
         else $error("lane host read during a member read");
-      assert (!(host_write && commit_s8))
+      assert ((host_write && commit_s8) !== 1'b1)
         else $error("lane host write during a commit");
     end
   end

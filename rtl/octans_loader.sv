@@ -289,9 +289,9 @@ module octans_loader
   // Check the host port rules
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(|bank_read && |bank_write))
+      assert ((|bank_read && |bank_write) !== 1'b1)
         else $error("host bank read and write in one cycle");
-      assert (!(readout_request && (readout_pending || read_access || read_data_ready)))
+      assert ((readout_request && (readout_pending || read_access || read_data_ready)) !== 1'b1)
         else $error("readout requested before the previous one returned");
     end
   end

@@ -218,9 +218,9 @@ module octans_sequencer
   // The loader and CLEAR_STATE act only while the annealer is halted, and no commit is then in flight.
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(loader_membership_write && issue_enable))
+      assert ((loader_membership_write && issue_enable) !== 1'b1)
         else $error("membership load write during issue");
-      assert (!(commit && (state_write || state_clear)))
+      assert ((commit && (state_write || state_clear)) !== 1'b1)
         else $error("state load or clear during a commit");
     end
   end
