@@ -325,3 +325,11 @@ local tree in the west strip beside its pads, and ``spi_clk`` a tree near the
 SPI pads. After the tree the mode constraints are read again, so that the
 port budgets count from the clock arrivals, and hold is repaired at the slow
 and fast corners with a margin of 0.1 ns into the SRAMs.
+
+RTL freeze
+==========
+
+The RTL was frozen on 23 December 2026, after the first whole sign-off run and
+the own checks of that layout. From then on an RTL change needs a reason from
+a report, a review or a failing test, and its commit names it. Coverage of the
+RTL by the testbench is judged in CI from the freeze on.

@@ -347,6 +347,8 @@ def generate(folder):
 
 def generated_here(path):
     """Tell the files of this generator from other test inputs in the same folder."""
+    if not os.path.isfile(path):
+        return False
     with open(path) as handle:
         return handle.readline().rstrip("\n") == HEADER
 
