@@ -10,3 +10,4 @@ route_pad_stubs,2026-12-23,inferred clock gates,routed ECO and GDS,0.000,0.000,0
 shift_modes_trial,2026-12-23,inferred clock gates,routed ECO,-2.460,-20.371,-2.189,54,0,1961951,func and shift scenes with the test muxes fed at the pad; worse in both modes and taken back
 first_signoff,2026-12-23,inferred clock gates,whole sign-off,0.000,0.000,-2.833,93,11764,1967240,SIGNOFF FAIL: routing (30 ports on TopMetal2) and drc (Pad.kR 10429 and Pad.gR 1335 in supply bond pads); func and bist met; shift hold and removal open; IR 0.15 %; LVS passed
 ports_and_bond_vias,2026-12-23,inferred clock gates,routed ECO and GDS,0.000,0.000,-2.833,93,,1967240,signal ports on Metal5 and no vias in the supply bond pads; routing passed with --only; drc and lvs not run again
+release_signoff,2026-12-23,inferred clock gates,whole sign-off,0.000,0.000,-2.833,93,0,1967240,drc and routing passed; only shift hold and removal open; IR 1.04 % at 134.4 mW; LVS passed

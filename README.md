@@ -11,26 +11,30 @@ SRAMs and about 31,000 standard cells.
 
 ![Routed layout](runs/routed_layout.png)
 
-**Status: not signed off.** The last whole sign-off run ends in SIGNOFF FAIL
-(see the table and `signoff/pending`). The figures below name the run that
-made them; the commit of each run is in `runs/runs.csv` and its record.
+**Status: not signed off.** The last whole sign-off run, `release_signoff`
+(`runs/release_signoff.rst`), passes every check but the shift mode's hold and
+removal, which stand open in `signoff/pending`. Every figure below names the
+run that made it, and `runs/runs.csv` lists the runs. The RTL is frozen since
+23 December 2026.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at slow_1p08V_125C in func and bist | 8.695 ns | met, worst slack +0.061 ns | first_signoff |
-| Hold at slow and fast, func and bist | met | met, worst slack +0.116 ns (fast) | first_signoff |
-| Setup and hold in shift mode | met | setup met (+0.452 ns); hold -2.833 ns, removal -2.306 ns: **open** | first_signoff |
-| Throughput | 1 candidate per cycle | 1.000 (`bench_candidates_per_cycle`) | first_signoff, bench |
-| Flops behind clock gates | at least 90% | 94.2% of 5,949 in the synthesized netlist | synthesis of 23 December |
-| Idle standard-cell power | at most 15% of full load | see "Power" below | own checks |
-| Half-load core power, SRAMs included | at most 65% of full load | see "Power" below | own checks |
-| SRAM chip selects | none at idle, none on unused banks at half load | none | own checks on the routed layout of 22 December |
-| Static IR drop | 1.6% per rail at full load (2% at 1.25 times) | 0.15% (1.82 mV), on a power figure averaged over the whole workload run | first_signoff |
-| Core utilization, core less keep-out | 52% | 53.2% | first_signoff |
-| Standard cells | about 31,000 | 31,412 after synthesis, 43,749 placed with scan, tree and repair | first_signoff |
-| DRC and LVS | clean | LVS clean; DRC 11,764 markers in the supply bond pads, fixed after that run and not yet judged again | first_signoff |
+| Core clock, setup at slow_1p08V_125C in func and bist | 8.695 ns | met, worst slack +0.061 ns | release_signoff |
+| Hold at slow and fast, func and bist | met | met, worst slack +0.116 ns (fast) | release_signoff |
+| Setup and hold in shift mode | met | setup met (+0.452 ns); hold -2.833 ns and removal -2.306 ns: **open** | release_signoff |
+| Throughput | 1 candidate per cycle | 1.000 (`bench_candidates_per_cycle`) | release_signoff |
+| Flops behind clock gates | at least 90% | 94.2% (5,605 of 5,949) | own checks, runs/own_checks.rst |
+| Idle standard-cell power | at most 15% of full load | 11.5% (5.50 of 47.90 mW) | own checks |
+| Half-load core power, SRAMs included | at most 65% of full load | 57.9% (72.5 of 125.3 mW, estimate) | own checks |
+| SRAM chip selects | none at idle, none on unused banks at half load | none | own checks |
+| Static IR drop | 1.6% per rail at full load (2% at 1.25 times) | 1.04% (12.5 mV at 134.4 mW, estimate) | release_signoff |
+| Core utilization, core less keep-out | 52% | 53.2% | release_signoff |
+| Standard cells | about 31,000 | 29,755 logic cells, 31,412 after synthesis, 43,749 placed | release_signoff |
+| DRC and LVS | clean | clean | release_signoff |
+| Scan | four balanced chains | 1,488, 1,487, 1,487, 1,487 flops, shift simulated | own checks |
+| BIST | March test of all SRAMs, read over SPI | passes on the routed netlist | own checks |
 
 Figures that rest on the SRAM power model, which the kit gives at the typical
 corner only, are estimates.
