@@ -12,7 +12,8 @@ SRAMs and about 31,000 standard cells.
 ![Routed layout](runs/routed_layout.png)
 
 **Status: not signed off.** The last whole sign-off run, `release_signoff`
-(`runs/release_signoff.rst`), passes every check but the shift mode's hold and
+(`runs/release_signoff.rst`, layout built from commit 694fd5c, which later
+commits rebuild bit for bit), passes every check but the shift mode's hold and
 removal, which stand open in `signoff/pending`. Every figure below names the
 run that made it, and `runs/runs.csv` lists the runs. The RTL is frozen since
 23 December 2026.
