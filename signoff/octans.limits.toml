@@ -94,3 +94,18 @@ load_ff = 5000
 [[goal]]
 figure = "bench_candidates_per_cycle"
 min = 1.0
+
+# outline, fixed at RTL freeze: 746,800 um2 of placed cells and 1,220,442 um2 of
+# SRAMs at 52% of the core less the 250 um keep-out give a core of 1,961 um and,
+# with the 719 um that the pad ring adds, a square die of 2,680 um; the bounds
+# allow 2,670 to 2,690 um, which is 52.5% to 51.5% on those areas
+[[goal]]
+figure = "die_area_um2"
+min = 7128900
+max = 7236100
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 0.999
+max = 1.001
