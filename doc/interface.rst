@@ -96,7 +96,10 @@ Address  Name                Access  Fields
 
 STATUS bits are 0 RUNNING (issuing candidates), 1 DRAINING, 2 DONE, 3 IRQ,
 4 BIST_BUSY, 5 LOADER_BUSY, 6 FIFO_EMPTY, 8 COMMAND_REFUSED, 9 ACCESS_REFUSED,
-10 PACKET_ERROR. Bits 8 to 10 are sticky and are cleared by CLEAR_IRQ.
+10 PACKET_ERROR, 11 ACCESS_DROPPED. Bits 8 to 11 are sticky and are cleared by
+CLEAR_IRQ. Bits 8 to 10 are also cleared by a soft reset. ACCESS_DROPPED is
+cleared only by CLEAR_IRQ and the chip reset, so that it survives the soft
+reset that caused it (see Resets).
 
 The BIST fail flags are bits 0 to 2 for the membership memories M0 to M2 and
 bit ``3 + b`` for bank ``b``.
@@ -191,9 +194,13 @@ Requests that meet
   and flagged; COMMAND is taken as specified.
 * A commit and a read of one constraint by a later candidate: see the
   specification, Pipeline.
-* A soft reset during a load transfer: the words in the FIFO and the packet in
-  progress are dropped, and ``load_ready`` is low until both domains are out of
-  reset. The controller must restart the packet.
+* A soft reset during a load transfer: the load port stops taking words
+  before the core enters reset. Words taken before that are passed to the
+  loader, the packet in progress is dropped with the reset, and
+  ``load_ready`` is low until both domains are out of reset. The controller
+  must restart the packet.
+* An SPI access during a soft reset: it is not performed, and ACCESS_DROPPED
+  is set (see Resets).
 * A soft reset during a run: the run ends at once without a drain and without
   DONE; SRAM contents that were written stay, so the constraint words may be
   left between two commits.
@@ -216,26 +223,70 @@ its clock after ``rst_n`` rises. The first SPI frame may start 200 ns after
 ``rst_n`` rises. ``load_ready`` rises only when both the load and core
 domains are out of reset. SRAM contents are not cleared by any reset.
 
-A soft reset holds the core and load domains in reset for about 16 core
-cycles. It enters each domain's reset synchronizer as data, so the core domain
-enters reset two core cycles after the command and the load domain two to
-three ``load_clk`` cycles after it, and both are released through their
-synchronizers, so the two FIFO pointers restart together. ``load_ready`` falls
-within three ``load_clk`` cycles of the command, and words taken in that time
-are dropped with the packet in progress. The SPI frame that carries it completes. The next SPI frame may
-start 500 ns after that frame ends. The core side of each SPI handshake
-restarts from the level that it sees at the SPI side, so no access is
-repeated or lost.
+A soft reset runs in four steps, timed by the core domain:
+
+1. The load port stops. ``load_ready`` falls, and the load port takes no
+   further word, within 200 ns of the 40th rising ``spi_sclk`` edge of the
+   frame that carries SOFT_RESET. Words taken before that are passed to the
+   loader.
+2. When the core domain sees the load port stopped, the core and load domains
+   enter reset. The core domain is held in reset for 16 core cycles, and the
+   load domain is in reset for part of that time, so the two FIFO pointers
+   restart together.
+3. The core domain is released.
+4. The load domain is released two to three ``load_clk`` cycles after the
+   core domain, and only then can ``load_ready`` rise.
+
+The sequence ends, with ``load_ready`` free to rise, within 1 us of that
+edge. The next SPI frame may start 1 us after the frame that carries the
+command ends.
+
+An SPI access whose request reaches the core side while the core domain is in
+reset, or before the core domain is released in step 3, is not performed. A
+read then returns 0. Every such access sets ACCESS_DROPPED in STATUS, which
+only CLEAR_IRQ and the chip reset clear, so a controller that breaks the
+1 us rule can see that an access was lost. No access is performed twice.
 
 The SPI frame logic is held in reset while ``rst_n`` is low or ``spi_cs_n`` is
 high, and leaves it when ``spi_cs_n`` falls. The write request, address and
 data registers are cleared only by ``rst_n``.
 
 No port accepts a transfer while the logic behind it is in reset: ``load_ready``
-is low, and an SPI access whose request reaches the core while the core is in
-reset is not performed (a read returns 0).
+is low, and an SPI access that meets the reset is dropped and flagged as
+above.
 
 There is no reset of the load domain alone.
+
+Scan test
+=========
+
+The chip has four scan chains of about 1,490 flops each, which run from
+``scan_in[k]`` to ``scan_out[k]``. Every flop of the core, load and SPI
+domains is on a chain, and a lock-up latch is placed where a chain changes
+domain. In test mode the core, load and SPI domains are all clocked from
+``core_clk``, and each reset synchronizer passes ``rst_n`` straight through.
+
+You must hold these inputs through a scan test:
+
+============================================  =========  =====================================
+Input                                         Value      Reason
+============================================  =========  =====================================
+``test_mode``                                 1          selects the test clocks and resets
+``rst_n``                                     1          keeps every register out of reset
+``spi_sclk``, ``load_clk``                    0          not selected by the test clock muxes
+``spi_cs_n``                                  1          no SPI frame
+``spi_mosi``, ``load_data``, ``load_valid``,  0          functional data, ignored in shift
+``load_last``
+============================================  =========  =====================================
+
+A shift is done with ``scan_en`` at 1. The tester changes ``scan_in[3:0]``
+0 ns to 10 ns after each rising edge of ``core_clk`` and samples
+``scan_out[3:0]`` before the next rising edge, at a period of 40 ns. The
+first bit out of a chain is the bit held by its last flop. A capture is one
+``core_clk`` pulse with ``scan_en`` at 0 and the held inputs unchanged.
+``scan_en`` changes only while ``core_clk`` is low, at least 10 ns away from
+its edges. Chain lengths and order are written by the layout flow to its
+scan chain report.
 
 Memory BIST
 ===========
