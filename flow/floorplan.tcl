@@ -23,11 +23,23 @@ foreach inst [$block getInsts] {
 }
 puts [format "Floorplan: standard cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
-# Size the core for the target utilization over the core less the keep-out
-set needed [expr {($cell_area * $cell_growth + $macro_area) / $target_utilization + $keepout_size ** 2}]
-set side [expr {sqrt($needed)}]
+# Fit the core inside the frozen die, on whole sites and rows
+foreach library [$db getLibs] {
+  if {[set found [$library findSite $site]] ne "NULL"} {
+    set site_master $found
+  }
+}
+set site_width [expr {[$site_master getWidth] / 1000.0}]
+set row_height [expr {[$site_master getHeight] / 1000.0}]
+set pad_depth [expr {[[$db findMaster sg13g2_IOPadIn] getHeight] / 1000.0}]
+set margin [expr {$pad_ring_offset + $pad_depth + $ring_space}]
+set die_side $die_size
+set core_lx [expr {ceil($margin / $site_width) * $site_width}]
+set core_ly [expr {ceil($margin / $row_height) * $row_height}]
+set core_ux [expr {$core_lx + floor(($die_side - $margin - $core_lx) / $site_width) * $site_width}]
+set core_uy [expr {$core_ly + floor(($die_side - $margin - $core_ly) / $row_height) * $row_height}]
 
-# Hold the core to what the macro columns need
+# Check that the macro columns fit
 set membership_master [$db findMaster $membership_cell]
 set bank_master [$db findMaster $bank_cell]
 set membership_width [expr {[$membership_master getWidth] / 1000.0}]
@@ -39,27 +51,9 @@ set least_width [expr {max(2 * $membership_width + $spine_width,
 set least_height [expr {$strip_width + 3 * $macro_halo + $membership_height + $membership_channel
                         + 4 * $bank_height + 2 * $lane_channel + 2 * $macro_halo
                         + $membership_height + $south_space}]
-if {$side < max($least_width, $least_height)} {
-  puts [format "Floorplan: the macro columns set the core (%.0f um), not the utilization (%.0f um)" \
-    [expr {max($least_width, $least_height)}] $side]
-  set side [expr {max($least_width, $least_height)}]
+if {$core_ux - $core_lx < $least_width || $core_uy - $core_ly < $least_height} {
+  error [format "the macro columns need a core of %.0f x %.0f um" $least_width $least_height]
 }
-
-# Snap the core to whole sites and rows
-foreach library [$db getLibs] {
-  if {[set found [$library findSite $site]] ne "NULL"} {
-    set site_master $found
-  }
-}
-set site_width [expr {[$site_master getWidth] / 1000.0}]
-set row_height [expr {[$site_master getHeight] / 1000.0}]
-set pad_depth [expr {[[$db findMaster sg13g2_IOPadIn] getHeight] / 1000.0}]
-set margin [expr {$pad_ring_offset + $pad_depth + $ring_space}]
-set core_lx [expr {ceil($margin / $site_width) * $site_width}]
-set core_ly [expr {ceil($margin / $row_height) * $row_height}]
-set core_ux [expr {$core_lx + ceil($side / $site_width) * $site_width}]
-set core_uy [expr {$core_ly + ceil($side / $row_height) * $row_height}]
-set die_side [expr {ceil((max($core_ux, $core_uy) + $margin) / 10.0) * 10.0}]
 
 # Leave the keep-out and its ring band out of the rows
 set keepout_lx [expr {$core_ux - $keepout_size}]
@@ -266,7 +260,7 @@ make_strip spi_strip [concat $spi_strip_cells [lmap inst $spi_reset_gates {plain
 
 # Report the sizes for the checker
 set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly) - $keepout_size ** 2}]
-puts [format "Floorplan: expected utilization %.1f %% after growth of %.2f" \
-  [expr {100.0 * ($cell_area * $cell_growth + $macro_area) / $core_area}] $cell_growth]
+puts [format "Floorplan: synthesized cells and SRAMs fill %.1f %% of the core less the keep-out" \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 save_stage 1_floorplan

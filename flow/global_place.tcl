@@ -6,6 +6,31 @@ open_stage 4_grid
 set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Thin out the cells at the lane channel mouths
+# Every wire from a channel to the spine turns down beside the pair's lower
+# bank, so the vertical layers there fill up before the rest of the spine.
+lassign [core_box] core_lx core_ly core_ux core_uy
+set middle [expr {($core_lx + $core_ux) / 2.0}]
+foreach inst [instances_of {*u_bank_ram.u_macro}] {
+  if {[$inst getOrient] ne "MX"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set top [expr {[$box yMax] / 1000.0 + $mouth_height / 2.0}]
+  set bottom [expr {[$box yMin] / 1000.0 - $macro_halo}]
+  if {[$box xMax] / 1000.0 < $middle} {
+    set edge [expr {[$box xMax] / 1000.0 + $macro_halo}]
+    set mouth [list $edge $bottom [expr {$edge + $mouth_width}] $top]
+  } else {
+    set edge [expr {[$box xMin] / 1000.0 - $macro_halo}]
+    set mouth [list [expr {$edge - $mouth_width}] $bottom $edge $top]
+  }
+  set blockage [odb::dbBlockage_create [ord::get_db_block] {*}[lmap value $mouth {microns $value}]]
+  $blockage setMaxDensity $mouth_density
+  puts [format "Global place: mouth of %s at (%.0f %.0f %.0f %.0f) up to %d %%" \
+    [plain_name $inst] {*}$mouth $mouth_density]
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement

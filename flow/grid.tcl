@@ -169,6 +169,19 @@ proc pad_stubs {net_name} {
           }
         }
       }
+      # A wire of the own net that the stub neither meets nor clears leaves a spacing fault
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $layer
+              || [$sbox yMin] / 1000.0 >= $high || [$sbox yMax] / 1000.0 <= $low} {
+            continue
+          }
+          set gap [expr {max([$sbox xMin] / 1000.0 - $x1, $x0 - [$sbox xMax] / 1000.0)}]
+          if {$gap > 0.0 && $gap < 3.0} {
+            set clear 0
+          }
+        }
+      }
       if {$clear} {
         set placed 1
         break

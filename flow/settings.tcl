@@ -16,15 +16,17 @@ set corners {
 }
 
 # Floorplan
+# The die is the frozen outline of the specification's limits, a square of
+# 2,680 um, which puts the routed cells and SRAMs at 52% of the core less the
+# keep-out.
+set die_size 2680.0
 set target_utilization 0.52
-set utilization_tolerance 0.02
-# Scan flops, repair buffers and the scan_en tree come on top of the synthesized area.
-set cell_growth 1.22
+set utilization_tolerance 0.005
 set keepout_size 250.0
 # Rows stop this far short of the keep-out so that the core ring can follow the notch.
 set notch_band 20.0
 set pad_ring_offset 140.0
-set ring_space 35.0
+set ring_space 40.5
 set pad_corner sg13g2_Corner
 set pad_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 set bond_pad bondpad_70x70
@@ -67,7 +69,7 @@ set spi_strip_margin 100.0
 
 # Macros
 set macro_halo 30.0
-set lane_channel 300.0
+set lane_channel 318.0
 set membership_channel 80.0
 set spine_width 350.0
 set south_space 60.0
@@ -110,6 +112,12 @@ set synchronizer_first_stage {*sync*.stage*}
 # scan flop by now, and the kit's own flow bars the strong reset flop.
 set layout_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfrbp_2}
 set place_density 0.52
+# The spine beside each pair's lower bank, where the lane channel's wires turn
+# down, takes cells only up to this density, from the bank's halo to half the
+# mouth height above its top edge.
+set mouth_width 160.0
+set mouth_height 120.0
+set mouth_density 25
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
