@@ -21,6 +21,8 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
 -include checks/checks.mk
+-include checks/power_reports.mk
+include scripts/reports.mk
 
 .PHONY: all ci synth counts floorplan macros scan_swap grid global_place scan_stitch detail_place cts global_route detail_route eco \
   picture timing check-constraints check-floorplan check-floorplan-fails ci-flow clean-flow

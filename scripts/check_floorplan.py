@@ -143,8 +143,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--chains", required=True)
+    parser.add_argument("--chains")
+    parser.add_argument("--routed", action="store_true", help="measure the utilization of a routed DEF alone")
+    parser.add_argument("--tolerance", type=float, help="utilization tolerance, a fraction")
+    parser.add_argument("--signoff-report", help="sign-off's report.json, for its own utilization figure")
     args = parser.parse_args()
+    if not args.routed and not args.chains:
+        parser.error("--chains is needed unless --routed is given")
     faults = Faults()
 
     print(f"check floorplan: reading {args.settings}")
@@ -180,6 +185,10 @@ def main():
             width, height = height, width
         return (x, y, x + width, y + height)
 
+    if args.routed:
+        routed_utilization(args, settings, design, sizes, classes, core, keepout, faults)
+        return report(faults, "the routed layout meets the utilization target")
+
     # Utilization of cells and macros over the core less the keep-out
     cell_area = 0.0
     macro_area = 0.0
@@ -193,7 +202,7 @@ def main():
     area = (core[2] - core[0]) * (core[3] - core[1]) - keepout_size ** 2
     utilization = (cell_area + macro_area) / area
     target = float(settings["target_utilization"])
-    tolerance = float(settings["utilization_tolerance"])
+    tolerance = args.tolerance if args.tolerance is not None else float(settings["utilization_tolerance"])
     print(f"check floorplan: utilization {100 * utilization:.1f} % (cells {cell_area:.0f} um2, "
           f"macros {macro_area:.0f} um2), target {100 * target:.0f} +/- {100 * tolerance:.0f} %")
     faults.check(abs(utilization - target) <= tolerance, "utilization",
@@ -406,13 +415,78 @@ def main():
     return report(faults)
 
 
-def report(faults):
+def routed_utilization(args, settings, design, sizes, classes, core, keepout, faults):
+    """Cells and SRAMs over the core less the keep-out, on the routed layout."""
+    groups = {}
+    for name, (master, location) in design["components"].items():
+        kind = classes.get(master, "")
+        if kind == "BLOCK":
+            group = "SRAM"
+        elif kind in ("CORE", "CORE ANTENNACELL", "CORE TIEHIGH", "CORE TIELOW"):
+            group = "cells"
+        elif kind == "CORE SPACER":
+            group = "fillers"
+        elif kind in ("CORE WELLTAP", "ENDCAP PRE", "ENDCAP POST") or kind.startswith("ENDCAP"):
+            group = "taps"
+        elif kind.startswith("PAD") or kind == "COVER":
+            group = "pad ring"
+        else:
+            faults.check(False, "utilization", f"{name} ({master}) has LEF class '{kind}', which the check does not sort")
+            continue
+        faults.check(location is not None, "utilization", f"{name} ({master}) is not placed")
+        width, height = sizes.get(master, (0.0, 0.0))
+        count, area = groups.get(group, (0, 0.0))
+        groups[group] = (count + 1, area + width * height)
+
+    print("check floorplan: components of the routed layout by group")
+    for group in ("cells", "SRAM", "fillers", "taps", "pad ring"):
+        count, area = groups.get(group, (0, 0.0))
+        counted = "counted" if group in ("cells", "SRAM") else "not counted"
+        print(f"check floorplan:   {group:9s} {count:7d} instances {area:12.1f} um2  {counted}")
+
+    # Core box from the rows, and the keep-out that the rows leave free
+    width, height = core[2] - core[0], core[3] - core[1]
+    keepout_size = keepout[2] - keepout[0]
+    row_height = sizes.get("sg13g2_inv_1", (0, 3.78))[1]
+    rows_in_keepout = sum(1 for x, y, end in design["rows"] if overlaps((x, y, end, y + row_height), keepout))
+    faults.check(rows_in_keepout == 0, "utilization", f"{rows_in_keepout} rows reach into the keep-out")
+    row_area = sum((end - x) * row_height for x, y, end in design["rows"])
+    core_area = width * height
+    area = core_area - keepout_size ** 2
+    cell_area = groups.get("cells", (0, 0.0))[1]
+    sram_area = groups.get("SRAM", (0, 0.0))[1]
+    utilization = (cell_area + sram_area) / area
+    print(f"check floorplan: core box {width:.2f} x {height:.2f} um = {core_area:.1f} um2, "
+          f"keep-out {keepout_size:.1f} x {keepout_size:.1f} um = {keepout_size ** 2:.1f} um2")
+    print(f"check floorplan: core less the keep-out {area:.1f} um2, rows cover {row_area:.1f} um2")
+    print(f"check floorplan: cells {cell_area:.1f} um2 + SRAM {sram_area:.1f} um2 = {cell_area + sram_area:.1f} um2")
+    print(f"check floorplan: utilization over the core box alone {100 * (cell_area + sram_area) / core_area:.2f} %")
+
+    # Sign-off's own figure, over the core box
+    if args.signoff_report:
+        import json
+        figures = json.load(open(args.signoff_report))["checks"]["placement"]["figures"]
+        values = {name: figures[name]["value"] for name in
+                  ("cell_area_um2", "macro_area_um2", "core_area_um2", "utilisation_pct")}
+        print(f"check floorplan: sign-off counts cells {values['cell_area_um2']:.1f} um2, "
+              f"SRAM {values['macro_area_um2']:.1f} um2 over the core box {values['core_area_um2']:.1f} um2, "
+              f"{values['utilisation_pct']:.2f} %")
+
+    target = float(settings["target_utilization"])
+    tolerance = args.tolerance if args.tolerance is not None else float(settings["utilization_tolerance"])
+    print(f"check floorplan: utilization {100 * utilization:.2f} % of the core less the keep-out, "
+          f"target {100 * target:.1f} +/- {100 * tolerance:.1f} %")
+    faults.check(abs(utilization - target) <= tolerance + 1e-9, "utilization",
+                 f"utilization {100 * utilization:.2f} % is outside {100 * target:.1f} +/- {100 * tolerance:.1f} %")
+
+
+def report(faults, verdict="the placed layout meets the floorplan and scan targets"):
     for group, message in faults.items:
         print(f"check floorplan: FAIL {group}: {message}")
     if faults.items:
         print(f"check floorplan: {len(faults.items)} faults")
         return 1
-    print("check floorplan: the placed layout meets the floorplan and scan targets")
+    print(f"check floorplan: {verdict}")
     return 0
 
 
@@ -422,6 +496,6 @@ if __name__ == "__main__":
     except KeyError as error:
         print(f"check floorplan: the settings lack {error}, so the check cannot run")
         sys.exit(2)
-    except (OSError, AttributeError, ValueError) as error:
+    except (OSError, AttributeError, ValueError, TypeError) as error:
         print(f"check floorplan: cannot read the inputs: {error}")
         sys.exit(2)
