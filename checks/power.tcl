@@ -39,6 +39,13 @@ if {$parasitics eq "extract" && $::env(POWER_SPEF) ne ""} {
   puts "Power: extracting the routed wires"
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+
+  # Hand the wires to the timer through a SPEF file, because the extraction
+  # alone leaves them in the database and power would see pin loads only
+  set spef [file rootname $report].spef
+  write_spef $spef
+  read_spef $spef
+  puts "Power: wrote and read $spef"
 } elseif {$parasitics eq "estimate"} {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
@@ -58,3 +65,22 @@ report_power -digits 6 >> $report
 report_power -instances $memory_cells -digits 6 >> $report
 report_activity_annotation >> $report
 puts "Power: wrote $report"
+
+# Write each instance's power with its clock network and data clocks
+set table_path [file rootname $report].instances.tsv
+set table [open $table_path w]
+puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\tclock_network\tdata_clocks"
+foreach inst [get_cells *] {
+  set network {}
+  set domains {}
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+    foreach clock [get_property $pin clocks] { lappend network [get_name $clock] }
+    foreach clock [get_property $pin clock_domains] { lappend domains [get_name $clock] }
+  }
+  set name [string map {\\ {}} [get_full_name $inst]]
+  set watts [lrange [sta::instance_power $inst [sta::cmd_scene]] 0 2]
+  puts $table [join [list $name [get_property $inst ref_name] {*}$watts \
+    [join [lsort -unique $network] ,] [join [lsort -unique $domains] ,]] \t]
+}
+close $table
+puts "Power: wrote $table_path"
