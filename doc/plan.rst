@@ -247,38 +247,51 @@ changes, so the entry and exit sequences leave those cycles idle.
 Floorplan
 =========
 
-The die is square and its core is sized for 52% utilization, counting the
-standard cells and the SRAMs over the core area less the keep-out. The sizes
-follow from the areas below. The standard-cell area is the synthesized area
-times a growth of 1.22 for scan flops, the clock trees and repair buffers,
-which the first placement measured (placed cells were 1.23 times the
-synthesized area).
+The die is a square of 2,680 um, frozen at RTL freeze as the outline of the
+specification's limits (2,670 um to 2,690 um). It was derived for 52%
+utilization, counting the standard cells and the SRAMs over the core area
+less the keep-out, from the areas of the release layout of the first 2,640 um
+die:
 
 =====================================  =====================================
 Item                                   Area
 =====================================  =====================================
 3 membership SRAMs, 784.48 x 191.34 um  450,300 um2
 8 bank SRAMs, 702.83 x 136.97 um       770,100 um2
-standard cells after placement         about 708,000 um2 (first placement)
+standard cells after routing           746,800 um2
 keep-out, 250 um square                62,500 um2
 =====================================  =====================================
 
 With those figures the core less the keep-out must hold (450,300 + 770,100 +
-708,000) / 0.52 = 3.71 mm2, so the core is about 1.94 mm square. The pad
-ring adds 180 um of pads and 140 um of clearance on each side, which gives a
-die of about 2.66 mm. The flow computes the core from the netlist at each run,
-and the figures of each run are in its record.
+746,800) / 0.52 = 3.78 mm2, so the core is about 1.96 mm square. Each side
+of the die holds 140 um of clearance, 180 um of pads and 40.5 um for the core
+ring between the pads and the rows, so the core is 1,958 x 1,954 um on the
+site and row grid. Routed cells and SRAMs then fill 52.1% of the core less
+the keep-out, and ``make check-utilization-routed`` holds each routed layout
+to 52% within half a point.
+
+Against the first die the core gained about 37 um in each direction. The
+width all goes to the spine, since the east bank column sits on the core
+edge and the west column beside the west strip. The height goes to the two
+lane channels (318 um instead of 300 um each), where the routes to the spine
+start.
 
 The SRAM signal pins all lie on the macros' bottom edge on Metal2, so every
 macro faces its logic. The membership memories M0 and M1 sit at the north edge
 with their pins down, above the SPI and control logic, and M2 sits at the
 south with its pins up, above the loader and BIST. The banks form two columns
 of four. Within a column the banks pair face to face (bank 0 pins down, bank 1
-pins up, and so on), so that two lanes share a channel of 300 um between
+pins up, and so on), so that two lanes share a channel of 318 um between
 their SRAMs and form their pair sum there. The spine between the columns is
-350 um wide and holds the sequencer, the state, the final sum and the accept
-unit, so the decision reaches every lane within about 1 mm. Macros keep a halo
-of 30 um.
+about 390 um wide between the halos and holds the sequencer, the state, the
+final sum and the accept unit, so the decision reaches every lane within
+about 1 mm. Macros keep a halo of 30 um.
+
+Every wire from a lane channel to the spine turns down beside the lower bank
+of its pair, so global placement allows at most 25% cell density in a strip
+160 um wide beside each such bank, from its lower halo to 60 um above its top
+edge. Without it the vertical layers overflowed there by 110 tracks at global
+route on the first die.
 
 Two strips of standard cells, 80 um wide, run along the west and north core
 edges. The west strip holds the load capture, the FIFO write side and the
