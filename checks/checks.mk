@@ -49,12 +49,13 @@ ANNOTATED_MIN_PCT := 95
 .PHONY: own-checks own-checks-bad check-unknowns check-unknowns-rtl check-unknowns-synth \
   check-unknowns-layout check-scan check-bist check-power check-gating check-gating-synth \
   check-selects power-activity layout-netlist check-unknowns-bad check-scan-bad check-bist-bad \
-  check-power-bad check-gating-bad check-selects-bad
+  check-power-bad check-gating-bad check-selects-bad check-scan-held-bad check-scan-sdf check-bist-sdf \
+  check-scan-sdf-bad check-bist-sdf-bad final-netlist-sims
 
 own-checks: check-unknowns check-scan check-bist check-power check-gating check-selects
 
-own-checks-bad: check-unknowns-bad check-scan-bad check-bist-bad check-power-bad check-gating-bad \
-  check-selects-bad
+own-checks-bad: check-unknowns-bad check-scan-bad check-scan-held-bad check-bist-bad check-power-bad \
+  check-gating-bad check-selects-bad
 
 # Write a file list: $(1) list, $(2) design and bench files
 define file_list
@@ -118,6 +119,62 @@ check-bist: layout-netlist
 	@$(CHECK_RUN) --log $(CHECKS_DIR)/bist/layout.log --pass-word "CHECK PASS" \
 	  -- $(SIM) $(SIM_NETLIST_FLAGS) -f $(CHECKS_DIR)/bist/layout.f +check=bist
 
+# Scan shift and BIST with the delays of the routed layout
+# The SDF is written from the routed layout and the parasitics that sign-off extracted from it, one
+# file for each corner. The tool include gives SIM_SDF, the option that annotates the file after it
+# (bench scope first), SIM_TIMING_FLAGS, and the patterns of the simulator's annotation and timing
+# check summaries, which the run must match in full.
+SIM_SDF ?=
+SIM_TIMING_FLAGS ?=
+SIM_SDF_SUMMARY ?=
+SIM_TIMING_SUMMARY ?=
+SDF_CORNERS ?= typ slow fast
+SDF_SPEF_DIR ?= $(BUILD)/signoff-full/parasitics
+SDF_DIR := $(CHECKS_DIR)/sdf
+sdf_spef = $(SDF_SPEF_DIR)/$(word 2,$(subst :, ,$(filter $(1):%,typ:typ_1p20V_25C slow:slow_1p08V_125C fast:fast_1p32V_m40C))).spef
+CHECK_SDF_RUN = $(CHECK_RUN) --sdf-summary '$(SIM_SDF_SUMMARY)' --timing-summary '$(SIM_TIMING_SUMMARY)'
+
+define need_sim_sdf
+	@test -n "$(SIM_SDF)" -a -n "$(SIM_SDF_SUMMARY)" -a -n "$(SIM_TIMING_SUMMARY)" \
+	  || { echo "checks: FAIL the tool include sets no SIM_SDF, SIM_SDF_SUMMARY or SIM_TIMING_SUMMARY"; exit 1; }
+endef
+
+.PRECIOUS: $(SDF_DIR)/%.sdf
+$(SDF_DIR)/%.sdf: layout-netlist
+	$(call need_file,$(call sdf_spef,$*),parasitics of the $* corner)
+	@mkdir -p $(SDF_DIR)
+	@echo "checks: SDF of $(LAYOUT_DEF) at the $* corner, parasitics $(call sdf_spef,$*)"
+	@LAYOUT_DEF=$(LAYOUT_COPY) SDF_CORNER=$* SDF_SPEF=$(call sdf_spef,$*) SDF_FILE=$@ \
+	  $(PLACE_AND_ROUTE) checks/sdf.tcl > $(SDF_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(SDF_DIR)/$*.log; echo "checks: FAIL cannot write the SDF"; exit 1; }
+	@grep "^SDF: " $(SDF_DIR)/$*.log
+
+check-scan-sdf: $(addprefix check-scan-sdf-,$(SDF_CORNERS))
+check-bist-sdf: $(addprefix check-bist-sdf-,$(SDF_CORNERS))
+
+check-scan-sdf-%: $(SDF_DIR)/%.sdf check-scan
+	$(need_sim_sdf)
+	@$(CHECK_SDF_RUN) --left-out $<.left_out --log $(CHECKS_DIR)/scan/shift_$*.log --pass-word "CHECK PASS" \
+	  -- $(SIM) $(SIM_TIMING_FLAGS) -f $(CHECKS_DIR)/scan/layout.f -f $(CHECKS_DIR)/scan/chains.args \
+	  $(SIM_SDF)checks_tb.dut=$< +check=scan +core_period_ns=40
+
+check-bist-sdf-%: $(SDF_DIR)/%.sdf check-bist
+	$(need_sim_sdf)
+	@$(CHECK_SDF_RUN) --left-out $<.left_out --log $(CHECKS_DIR)/bist/layout_$*.log --pass-word "CHECK PASS" \
+	  -- $(SIM) $(SIM_TIMING_FLAGS) -f $(CHECKS_DIR)/bist/layout.f $(SIM_SDF)checks_tb.dut=$< +check=bist
+
+# Both runs on the final netlist, with their figures
+FINAL_FIGURES := $(CHECKS_DIR)/final_netlist/figures.txt
+
+final-netlist-sims: check-scan check-bist check-scan-sdf check-bist-sdf
+	@mkdir -p $(dir $(FINAL_FIGURES))
+	@{ echo "layout $$(cat $(CHECKS_DIR)/layout/source.txt)"; \
+	  echo "parasitics $(foreach corner,$(SDF_CORNERS),$(call sdf_spef,$(corner)))"; \
+	  for log in $(CHECKS_DIR)/scan/shift*.log $(CHECKS_DIR)/bist/layout*.log; do \
+	    grep -h "^FIGURE \|CHECK \|annotated\|violation" $$log | sed "s|^|$$(basename $$log .log): |"; \
+	  done; } > $(FINAL_FIGURES)
+	@echo "checks: figures in $(FINAL_FIGURES)"
+
 # Activity of the three workloads on the layout netlist, and their power
 POWER_WORKLOADS := workload:run half_load:run idle:idle
 POWER_PARASITICS = $(if $(filter $(ROUTED_DEF),$(LAYOUT_DEF)),extract,estimate)
@@ -167,9 +224,33 @@ check-scan-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
 	@$(PYTHON) checks/scan_chains.py tests/cases/scan_sce_tied.v --args $(CHECKS_DIR)/bad/scan.args
 	$(call file_list,$(CHECKS_DIR)/bad/scan.f,tests/cases/scan_sce_tied.v checks/checks_tb.sv)
-	@$(CHECK_BAD) --pass-word "CHECK PASS" --says "chain 2: the marker never reached scan_out" --log $(CHECKS_DIR)/bad/scan.log \
+	@$(CHECK_BAD) --pass-word "CHECK PASS" --says "chain 2: the walking one never reached scan_out" --log $(CHECKS_DIR)/bad/scan.log \
 	  -- $(SIM) $(SIM_NETLIST_FLAGS) -f $(CHECKS_DIR)/bad/scan.f -f $(CHECKS_DIR)/bad/scan.args \
 	  +check=scan +core_period_ns=40
+
+check-scan-held-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@$(PYTHON) checks/scan_chains.py tests/cases/scan_small.v --args $(CHECKS_DIR)/bad/scan_small.args
+	$(call file_list,$(CHECKS_DIR)/bad/scan_held.f,tests/cases/scan_small.v checks/checks_tb.sv tests/cases/scan_held_toggle.sv)
+	@$(CHECK_BAD) --pass-word "CHECK PASS" --says "FAIL held inputs changed" --log $(CHECKS_DIR)/bad/scan_held.log \
+	  -- $(SIM) $(SIM_NETLIST_FLAGS) -f $(CHECKS_DIR)/bad/scan_held.f -f $(CHECKS_DIR)/bad/scan_small.args \
+	  +check=scan +core_period_ns=40
+
+check-scan-sdf-bad:
+	$(need_sim_sdf)
+	@mkdir -p $(CHECKS_DIR)/bad
+	@$(PYTHON) checks/scan_chains.py tests/cases/scan_small.v --args $(CHECKS_DIR)/bad/scan_small.args
+	$(call file_list,$(CHECKS_DIR)/bad/scan_sdf.f,tests/cases/scan_small.v checks/checks_tb.sv)
+	@$(CHECK_BAD) --pass-word "CHECK PASS" --says "after the capture" --log $(CHECKS_DIR)/bad/scan_sdf.log \
+	  -- $(SIM) $(SIM_TIMING_FLAGS) -f $(CHECKS_DIR)/bad/scan_sdf.f -f $(CHECKS_DIR)/bad/scan_small.args \
+	  $(SIM_SDF)checks_tb.dut=tests/cases/scan_en_late.sdf +check=scan +core_period_ns=40
+
+check-bist-sdf-bad: layout-netlist
+	$(need_sim_sdf)
+	$(call file_list,$(CHECKS_DIR)/bad/bist_sdf.f,$(LAYOUT_NETLIST) checks/checks_tb.sv)
+	@$(CHECK_BAD) --pass-word "CHECK PASS" --says "BIST fail flag of bank 0" --log $(CHECKS_DIR)/bad/bist_sdf.log \
+	  -- $(SIM) $(SIM_TIMING_FLAGS) -f $(CHECKS_DIR)/bad/bist_sdf.f \
+	  $(SIM_SDF)checks_tb.dut=tests/cases/bist_sram_late.sdf +check=bist
 
 check-bist-bad: CHECK_MODELS := $(filter-out %/RM_IHPSG13_2P_256x32_c2_bm_bist.v,$(CHECK_MODELS))
 check-bist-bad:

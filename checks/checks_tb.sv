@@ -20,7 +20,6 @@ module checks_tb;
   localparam real LOAD_PERIOD = 20.0;
   localparam real SPI_HALF = 20.0;
   localparam int SCAN_CHAINS = 4;
-  localparam int SCAN_PATTERN = 256;
 
   logic       core_clk;
   logic       rst_n;
@@ -91,13 +90,18 @@ module checks_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
+  // The scan test holds load_clk low
   initial begin
     load_clk = 1'b0;
-    #3.3;
-    forever #(LOAD_PERIOD / 2.0) load_clk = ~load_clk;
+    if (!$test$plusargs("check=scan")) begin
+      #3.3;
+      forever #(LOAD_PERIOD / 2.0) load_clk = ~load_clk;
+    end
   end
 
   // SPI master, mode 0
+  realtime write_done = 0.0;
+
   task automatic spi_frame(input logic [7:0] command, input logic [31:0] data, input int clocks,
                            output logic [31:0] read_data);
     logic [39:0] bits;
@@ -108,6 +112,7 @@ module checks_tb;
     #(SPI_HALF);
     for (int edge_number = 1; edge_number <= clocks; edge_number++) begin
       spi_sclk = 1'b1;
+      if (edge_number == 40) write_done = $realtime;
       if (edge_number >= 17 && edge_number <= 48) read_data = {read_data[30:0], spi_miso};
       #(SPI_HALF);
       spi_sclk = 1'b0;
@@ -220,12 +225,20 @@ module checks_tb;
     logic [31:0] value;
     logic [31:0] status;
     realtime start;
+    realtime irq_at = -1.0;
     int polls;
 
     chip_reset();
+    spi_write(REG_IRQ_ENABLE, 32'h2);
     spi_write(REG_COMMAND, CMD_BIST_START);
-    start = $realtime;
+    start = write_done;
     say("BIST_START sent");
+    fork
+      begin
+        @(posedge irq);
+        irq_at = $realtime;
+      end
+    join_none
     spi_read(REG_BIST_RESULT, value);
     if (!value[BIST_BUSY]) fail($sformatf("BIST_RESULT 0x%08x, not busy after BIST_START", value));
 
@@ -238,6 +251,14 @@ module checks_tb;
       say($sformatf("BIST_RESULT 0x%08x", value));
     end while (value[BIST_BUSY] === 1'b1 && polls < 25);
     say($sformatf("BIST ended within %0.0f core cycles", ($realtime - start) / core_period));
+    if (irq_at < 0.0) begin
+      fail("irq never rose for BIST finished");
+    end else begin
+      say($sformatf("irq rose %0.0f core cycles after the BIST_START write, up to three load_clk cycles late",
+                    (irq_at - start) / core_period));
+      $display("FIGURE bist_cycles_to_irq %0.0f", (irq_at - start) / core_period);
+    end
+    $display("FIGURE bist_result 0x%08x", value);
 
     // Fail flags are bits 0 to 2 for M0 to M2 and 3 + b for bank b
     for (int ram = 0; ram < 11; ram++) begin
@@ -252,18 +273,49 @@ module checks_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // Scan shift through every chain
+  // Scan shift and capture through every chain
 
-  int scan_length[SCAN_CHAINS];
-  int scan_invert[SCAN_CHAINS];
+  int  scan_length[SCAN_CHAINS];
+  int  scan_invert[SCAN_CHAINS];
+  int  scan_flops[SCAN_CHAINS];
+  int  scan_head_falling[SCAN_CHAINS];
+  bit  scan_holding = 1'b0;
+  bit  scan_timing = 1'b0;
+  real last_rise = 0.0;
+  real last_fall = 0.0;
+
+  always @(posedge core_clk) last_rise = $realtime;
+  always @(negedge core_clk) last_fall = $realtime;
+
+  // Inputs that the scan protocol holds
+  wire [15:0] scan_held = {test_mode, rst_n, spi_sclk, load_clk, spi_cs_n, spi_mosi, load_data, load_valid,
+                           load_last};
+  localparam logic [15:0] SCAN_HELD_VALUES = {1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 8'h00, 1'b0, 1'b0};
+
+  always @(scan_held)
+    if (scan_holding)
+      fail($sformatf("held inputs changed to %b (test_mode, rst_n, spi_sclk, load_clk, spi_cs_n, spi_mosi, load_data, load_valid, load_last)",
+                     scan_held));
+
+  // The bench's own drive must keep to the protocol windows
+  always @(scan_en)
+    if (scan_timing && (core_clk !== 1'b0 || $realtime - last_fall < 10.0 - 0.001
+                        || last_fall + core_period / 2.0 - $realtime < 10.0 - 0.001))
+      fail($sformatf("scan_en changed %0.3f ns after the falling edge", $realtime - last_fall));
+
+  always @(scan_in)
+    if (scan_timing && (core_clk !== 1'b1 || $realtime - last_rise > 10.0 + 0.001))
+      fail($sformatf("scan_in changed %0.3f ns after the rising edge", $realtime - last_rise));
 
   task automatic check_scan();
     int longest;
+    int flush;
+    int capture;
     int cycles;
-    int first_one[SCAN_CHAINS];
-    bit pattern[SCAN_CHAINS][];
-    bit seen[SCAN_CHAINS][];
-    int wrong[SCAN_CHAINS];
+    int cycle;
+    bit pattern[SCAN_CHAINS][$];
+    logic seen[SCAN_CHAINS][];
+    real drive_at[3] = '{1.0, 5.0, 9.0};
 
     longest = 0;
     for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
@@ -272,68 +324,116 @@ module checks_tb;
         finish_check();
       end
       if (!$value$plusargs($sformatf("scan_invert_%0d=%%d", chain), scan_invert[chain])) scan_invert[chain] = 0;
+      if (!$value$plusargs($sformatf("scan_flops_%0d=%%d", chain), scan_flops[chain])) scan_flops[chain] = -1;
+      if (!$value$plusargs($sformatf("scan_head_falling_%0d=%%d", chain), scan_head_falling[chain]))
+        scan_head_falling[chain] = 0;
       if (scan_length[chain] > longest) longest = scan_length[chain];
-      say($sformatf("chain %0d expects %0d shift clocks", chain, scan_length[chain]));
+      say($sformatf("chain %0d: %0d flops in the chain report, %0d shift clocks expected",
+                    chain, scan_flops[chain], scan_length[chain]));
     end
 
-    // Hold shift mode from the start, with rst_n inactive
-    rst_n = 1'b1;
+    // Build the stream of each chain: before the capture zeros, a walking one, zeros and 0011,
+    // after it 0011, zeros, a walking one and zeros. The stream after the capture starts
+    // with a one, so that a chain that misses the first shift after the capture shows it.
+    flush = longest + 8;
+    for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+      repeat (flush) pattern[chain].push_back(1'b0);
+      pattern[chain].push_back(1'b1);
+      repeat (flush) pattern[chain].push_back(1'b0);
+      for (int bit_number = 0; bit_number < flush; bit_number++) pattern[chain].push_back(bit_number % 4 >= 2);
+      capture = pattern[chain].size();
+      pattern[chain].push_back(1'b0);
+      for (int bit_number = 0; bit_number < flush; bit_number++)
+        pattern[chain].push_back(bit_number % 4 < 2);
+      repeat (flush) pattern[chain].push_back(1'b0);
+      pattern[chain].push_back(1'b1);
+      repeat (flush) pattern[chain].push_back(1'b0);
+    end
+    cycles = pattern[0].size();
+    say($sformatf("%0d clocks: walking one and 0011 of %0d bits each, capture at clock %0d, then the same again",
+                  cycles, flush, capture));
+
+    // Hold the protocol's inputs before the first edge
     test_mode = 1'b1;
-    scan_en = 1'b1;
+    rst_n = 1'b1;
+    spi_sclk = 1'b0;
+    load_clk = 1'b0;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    load_data = 8'h00;
+    load_valid = 1'b0;
+    load_last = 1'b0;
     scan_in = 4'b0000;
+    @(negedge core_clk);
+    #10.0;
+    scan_en = 1'b1;
+    #0.001;
+    if (scan_held !== SCAN_HELD_VALUES) fail($sformatf("held inputs are %b", scan_held));
+    scan_holding = 1'b1;
+    scan_timing = 1'b1;
 
-    // Flush zeros, then a one followed by a random pattern
-    cycles = 2 * (longest + 16) + SCAN_PATTERN;
-    for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
-      pattern[chain] = new[cycles];
-      seen[chain] = new[cycles];
-      for (int cycle = 0; cycle < cycles; cycle++) begin
-        if (cycle < longest + 16) pattern[chain][cycle] = 1'b0;
-        else if (cycle == longest + 16) pattern[chain][cycle] = 1'b1;
-        else pattern[chain][cycle] = 1'($urandom);
-      end
-      first_one[chain] = -1;
-      wrong[chain] = 0;
-    end
-
-    // Drive scan_in 5 ns after each rising edge and sample scan_out 2 ns before the next
+    // Drive scan_in after each rising edge and sample scan_out 2 ns before the next
+    for (int chain = 0; chain < SCAN_CHAINS; chain++) seen[chain] = new[cycles];
     @(posedge core_clk);
-    for (int cycle = 0; cycle < cycles; cycle++) begin
-      #5.0;
+    for (cycle = 0; cycle < cycles; cycle++) begin
+      #(drive_at[cycle % 3]);
       for (int chain = 0; chain < SCAN_CHAINS; chain++) scan_in[chain] = pattern[chain][cycle];
-      #(core_period - 7.0);
-      for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
-        seen[chain][cycle] = scan_out[chain];
-        if (cycle >= longest + 16 && $isunknown(scan_out[chain])) begin
-          wrong[chain]++;
-          if (wrong[chain] <= 3) fail($sformatf("chain %0d: scan_out unknown at shift %0d", chain, cycle));
-        end
-        if (first_one[chain] < 0 && cycle > longest && scan_out[chain] === !scan_invert[chain]) first_one[chain] = cycle;
+      if (cycle == capture || cycle == capture + 1) begin
+        @(negedge core_clk);
+        #10.0;
+        scan_en = cycle != capture;
+        if (cycle == capture) say("capture clock, scan_en 0");
+        #(core_period / 2.0 - 12.0);
+      end else begin
+        #(core_period - 2.0 - drive_at[cycle % 3]);
       end
+      for (int chain = 0; chain < SCAN_CHAINS; chain++) seen[chain][cycle] = scan_out[chain];
       @(posedge core_clk);
-      if (cycle % 1000 == 999) say($sformatf("%0d shift clocks", cycle + 1));
+      if (cycle % 2000 == 1999) say($sformatf("%0d clocks", cycle + 1));
     end
+    scan_holding = 1'b0;
+    scan_timing = 1'b0;
 
-    // The marker gives the length, and every later bit must follow it
+    // Compare every bit out with the stream, except those that the capture loaded
     for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+      int length;
       int measured;
-      int mismatches;
-      measured = first_one[chain] < 0 ? -1 : first_one[chain] - (longest + 16);
-      mismatches = 0;
-      if (measured >= 0) begin
-        for (int cycle = longest + 16; cycle + measured < cycles; cycle++)
-          if (seen[chain][cycle + measured] !== (pattern[chain][cycle] ^ scan_invert[chain][0])) mismatches++;
+      int compared;
+      int wrong;
+      int wrong_after;
+      int unknown_captured;
+
+      length = scan_length[chain];
+      measured = -1;
+      for (int out = flush; out <= capture && measured < 0; out++)
+        if (seen[chain][out] === !scan_invert[chain][0]) measured = out - flush;
+      compared = 0;
+      wrong = 0;
+      wrong_after = 0;
+      unknown_captured = 0;
+      for (int out = length; out < cycles; out++) begin
+        // A chain whose first flop takes scan_in on the falling edge loses the bit after the capture too
+        if (out > capture && out <= capture + length + scan_head_falling[chain]) begin
+          if ($isunknown(seen[chain][out])) unknown_captured++;
+          continue;
+        end
+        compared++;
+        if (seen[chain][out] !== (pattern[chain][out - length] ^ scan_invert[chain][0])) begin
+          wrong++;
+          if (out > capture) wrong_after++;
+          if (wrong <= 3)
+            fail($sformatf("chain %0d: clock %0d %s the capture, scan_out %b, expected %b", chain, out,
+                           out > capture ? "after" : "before", seen[chain][out],
+                           pattern[chain][out - length] ^ scan_invert[chain][0]));
+        end
       end
-      if (measured < 0) begin
-        fail($sformatf("chain %0d: the marker never reached scan_out", chain));
-        continue;
-      end
-      say($sformatf("chain %0d: %0d shift clocks measured, %0d expected, %0d of %0d pattern bits differ",
-                    chain, measured, scan_length[chain], mismatches, cycles - (longest + 16) - measured));
+      say($sformatf("chain %0d: walking one out after %0d clocks, %0d expected, %0d of %0d bits differ, %0d of them after the capture, %0d captured bits unknown",
+                    chain, measured, length, wrong, compared, wrong_after, unknown_captured));
       $display("FIGURE scan_chain_%0d_clocks %0d", chain, measured);
-      if (measured != scan_length[chain])
-        fail($sformatf("chain %0d: length %0d, expected %0d", chain, measured, scan_length[chain]));
-      if (mismatches != 0) fail($sformatf("chain %0d: %0d pattern bits differ", chain, mismatches));
+      $display("FIGURE scan_chain_%0d_bits %0d", chain, compared);
+      if (measured < 0) fail($sformatf("chain %0d: the walking one never reached scan_out", chain));
+      else if (measured != length) fail($sformatf("chain %0d: length %0d, expected %0d", chain, measured, length));
+      if (wrong != 0) fail($sformatf("chain %0d: %0d bits differ", chain, wrong));
     end
     finish_check();
   endtask

@@ -95,8 +95,10 @@ def trace_chain(netlist, chain):
 
 
 def shift_clocks(netlist, elements):
-    """Shift clocks from scan_in to scan_out, by the edges at which each element takes its data."""
+    """Shift clocks from scan_in to scan_out, by the edges at which each element takes its data,
+    and whether the first element takes scan_in at a falling edge."""
     time = APPLY_AT
+    head_falling = None
     for instance, _ in elements:
         cell = instance.cell
         if cell.sequential == "flop":
@@ -111,7 +113,9 @@ def shift_clocks(netlist, elements):
                 raise NetlistError(f"{instance.name} is clocked from {root} in shift, not core_clk")
             open_high = (pin == "GATE") != inverted
             time = latch_pass(time, 0.0 if open_high else 0.5)
-    return math.ceil(time - SAMPLE_AT)
+        if head_falling is None:
+            head_falling = cell.sequential == "flop" and time % 1.0 == 0.5 or cell.sequential != "flop" and open_high
+    return math.ceil(time - SAMPLE_AT), bool(head_falling)
 
 
 def read_report(path):
@@ -147,16 +151,18 @@ def main():
             elements, inverted = trace_chain(netlist, chain)
             flops = [instance.name for instance, _ in elements if instance.cell.sequential == "flop"]
             latches = len(elements) - len(flops)
-            clocks = shift_clocks(netlist, elements)
+            clocks, head_falling = shift_clocks(netlist, elements)
             total += len(flops)
             print(f"scan chains: chain {chain} holds {len(flops)} flops and {latches} latches, "
-                  f"{clocks} shift clocks{', inverting' if inverted else ''}", flush=True)
+                  f"{clocks} shift clocks{', inverting' if inverted else ''}"
+                  f"{', first flop on the falling edge' if head_falling else ''}", flush=True)
             if reported is not None and reported[chain] != flops:
                 differ = next((index for index, (left, right) in enumerate(zip(reported[chain], flops))
                                if left != right), min(len(flops), len(reported[chain])))
                 raise NetlistError(f"chain {chain} differs from the report at flop {differ} "
                                    f"({len(reported[chain])} flops reported)")
-            plusargs += [f"+scan_length_{chain}={clocks}", f"+scan_invert_{chain}={int(inverted)}"]
+            plusargs += [f"+scan_length_{chain}={clocks}", f"+scan_invert_{chain}={int(inverted)}",
+                         f"+scan_flops_{chain}={len(flops)}", f"+scan_head_falling_{chain}={int(head_falling)}"]
     except (NetlistError, OSError, ValueError) as error:
         print(f"scan chains: FAIL {error}")
         return 1
