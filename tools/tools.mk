@@ -8,6 +8,15 @@ EQUIVALENCE := eqcheck
 SIM = poppy sim --threads $(THREADS) --seed 1
 SIM_NETLIST_FLAGS := -nospecify
 
+# SDF annotation of the final netlist and the simulator's summaries
+# A violation of a timing check only counts in the summary, so the run fails on
+# the count. An SDF without a typ field annotates zero delays, so the SDF is
+# written with its typ field filled.
+SIM_SDF := -sdf typ:
+SIM_TIMING_FLAGS := --violations error
+SIM_SDF_SUMMARY := cells (?P<cells_applied>\d+)/(?P<cells>\d+) matched.*IOPATH (?P<paths>\d+) \((?P<paths_applied>\d+) applied\); INTERCONNECT/PORT (?P<wires>\d+) \((?P<wires_applied>\d+) applied, (?P<wires_unresolved>\d+) unresolved.*TIMINGCHECK (?P<checks>\d+) \((?P<checks_applied>\d+) applied\).*parse errors (?P<errors>\d+)
+SIM_TIMING_SUMMARY := timing checks .*: (?P<violations>\d+) violation
+
 # Synthesis by the project's script
 SYNTHESIZE = $(SYNTHESIS) tools/synth.tcl
 
