@@ -75,7 +75,9 @@ LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 FINAL_DEF := $(FLOW_DIR)/final.def
 GDS := $(FLOW_DIR)/octans.gds
 
-.PHONY: gds views routed-picture clock-report power-sources signoff-slack signoff
+include flow/views.mk
+
+.PHONY: gds routed-picture clock-report power-sources signoff-slack signoff
 
 # Stream the routed layout with the cells' layouts, then seal and fill it
 gds: eco
@@ -91,30 +93,6 @@ gds: eco
 	@$(STAMP) --name fill --key $(FLOW_DIR)/fill.key \
 	  --inputs flow/fill.py $(FLOW_DIR)/seal_ring.key --outputs $(GDS) --log $(FLOW_DIR)/fill.log \
 	  -- $(LAYOUT_PYTHON) flow/fill.py --input $(FLOW_DIR)/octans_sealed.gds --def $(FINAL_DEF) --output $(GDS)
-
-# Hand-off views, each written in a session of its own
-# The kit's extraction rules hold one model, so the flow writes one SPEF, and
-# the SPEF of each corner is taken from the last whole sign-off run, which
-# extracts every corner with its own RC.
-VIEWS_DIR := $(BUILD)/views
-VIEW_CORNERS := slow typical fast
-SIGNOFF_PARASITICS := $(BUILD)/signoff-full/parasitics
-
-views: gds
-	@mkdir -p $(VIEWS_DIR)
-	cp $(GDS) $(VIEWS_DIR)/octans.gds
-	@test -n "$$(ls $(SIGNOFF_PARASITICS)/*.spef 2>/dev/null)" \
-	  || { echo "views: no SPEF of the corners in $(SIGNOFF_PARASITICS); run make signoff first"; exit 1; }
-	@test $(SIGNOFF_PARASITICS)/../report.json -nt $(FINAL_DEF) \
-	  || { echo "views: the sign-off run is older than $(FINAL_DEF); run make signoff first"; exit 1; }
-	cp $(SIGNOFF_PARASITICS)/*.spef $(VIEWS_DIR)/
-	@$(foreach view,lef netlist sdc spef,\
-	  echo "views: $(view)" && VIEW=$(view) VIEWS_DIR=$(VIEWS_DIR) \
-	  $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEWS_DIR)/$(view).log 2>&1 &&) true
-	@$(foreach corner,$(VIEW_CORNERS),\
-	  echo "views: liberty at $(corner)" && VIEW=liberty CORNER=$(corner) VIEWS_DIR=$(VIEWS_DIR) \
-	  $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEWS_DIR)/liberty_$(corner).log 2>&1 &&) true
-	@ls $(VIEWS_DIR)
 
 # Picture of the routed layout
 routed-picture: eco
