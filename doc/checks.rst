@@ -18,11 +18,14 @@ below. Results and logs go to ``build/checks/``.
 =========================  ==========================================================  ==============================
 Target                     Measures                                                    Reads
 =========================  ==========================================================  ==============================
-``check-scan``             shift through each of the four scan chains                  layout netlist, chain report
+``check-scan``             shift and capture through each of the four scan chains      layout netlist, chain report
+``check-scan-sdf``         the same with the delays of the routed layout               layout, sign-off's parasitics
+``check-bist-sdf``         BIST over SPI with the delays of the routed layout          layout, sign-off's parasitics
 ``check-unknowns``         no unknown control output after reset                       RTL, synthesized and layout netlists
 ``check-bist``             memory BIST started and read over SPI                       layout netlist
 ``check-power``            idle and half-load power against full load                  layout, three bench workloads
 ``check-selects``          SRAM chip selects at idle and at half load                  the power runs' activity
+``power-reports``          power by unit, domain and SRAM, and static IR drop          the power runs, the layout
 ``check-gating``           share of flops behind a clock gate                          layout netlist
 ``check-gating-synth``     the same on the synthesized netlist                         synthesized netlist
 ``own-checks-bad``         every check above on its bad input, which it must fail      ``tests/cases``
@@ -59,22 +62,77 @@ as in the flow's chain report (``build/flow/scan_chains.txt``), and every flop
 of the netlist must be on a chain.
 
 From the clock of each element in shift mode, the script derives how many
-shift clocks a bit takes from ``scan_in`` to ``scan_out``. A rising-edge flop
-takes its data at the next rising edge, a falling-edge flop at the next
-falling edge, and a lock-up latch passes it when it next opens. With the
-data applied 5 ns after a rising edge and ``scan_out`` sampled 2 ns before the
-next one, a chain of rising-edge flops alone takes as many clocks as it has
-flops. A chain that starts with falling-edge flops, or crosses a clock domain
-through a lock-up latch, can take one clock fewer or more.
+shift clocks a bit takes from ``scan_in`` to ``scan_out``, and whether the
+first flop takes ``scan_in`` on the falling edge. A rising-edge flop takes its
+data at the next rising edge, a falling-edge flop at the next falling edge,
+and a lock-up latch passes it when it next opens. A chain of rising-edge
+flops alone takes as many clocks as it has flops. A chain that starts with
+falling-edge flops, or crosses a clock domain through a lock-up latch, can
+take one clock fewer or more.
 
-The bench then holds ``test_mode`` and ``scan_en`` at 1 and ``rst_n`` at 1, runs
-``core_clk`` at 40 ns, and shifts zeros into all four chains until each is
-flushed, then a single one followed by random bits. A chain passes when the one reaches ``scan_out``
-after exactly the derived number of clocks and every later bit follows it.
+The bench drives the protocol of the Octans interface specification (Scan
+test). It holds ``test_mode`` and ``rst_n`` at 1, ``spi_cs_n`` at 1 and
+``spi_sclk``, ``load_clk``, ``spi_mosi``, ``load_data``, ``load_valid`` and
+``load_last`` at 0, and fails if any of them changes while the test runs.
+``core_clk`` runs at 40 ns. ``scan_in`` changes 1, 5 or 9 ns after each rising
+edge, in turn, and ``scan_out`` is sampled 2 ns before the next rising edge.
+``scan_en`` changes 10 ns after a falling edge, and the bench fails its own
+drive if ``scan_in`` or ``scan_en`` leaves those windows.
 
-The check leaves out capture cycles and any timing. The cell models have no
-delay, so a hold fault in a chain shows only in the sign-off timing of the
-shift mode.
+Each chain gets the same stream, built from ``F`` bits, where ``F`` is the
+longest chain plus 8:
+
+#. ``F`` zeros, a walking one and ``F`` zeros, then ``F`` bits of 0011
+#. one capture clock, with ``scan_en`` at 0 for one ``core_clk`` pulse
+#. ``F`` bits of 0011 starting with 11, then ``F`` zeros, a walking one and ``F`` zeros
+
+A chain passes when the walking one reaches ``scan_out`` after exactly the
+derived number of clocks and every bit out matches the stream, before and
+after the capture. The bits that the capture loads are not predicted, so the
+bench skips the clocks in which they come out. It skips one clock more on a
+chain whose first flop takes ``scan_in`` on the falling edge, since that edge
+of the capture pulse takes the bit driven just after it. The stream after the
+capture starts with a one, so that a chain that still captures on the first
+clock after it fails.
+
+In zero delay the check shows that the chains are connected, have the
+reported lengths, and shift again after a capture. The runs with delays
+below add the timing of the routed layout.
+
+Runs with delays
+----------------
+
+``make check-scan-sdf`` and ``make check-bist-sdf`` repeat the two checks on
+the layout netlist with the delays of the routed layout, at each corner of
+``SDF_CORNERS`` (by default ``typ slow fast``), and ``check-scan-sdf-typ``
+runs one corner. ``checks/sdf.tcl`` reads the layout with the Liberty of the
+corner and the parasitics that sign-off extracted from the same layout
+(``SDF_SPEF_DIR``, by default ``build/signoff-release/parasitics``), and
+writes ``build/checks/sdf/CORNER.sdf`` with the cell delays, the wire delays
+and the timing checks of every cell, pad and SRAM. You must point
+``SDF_SPEF_DIR`` at a sign-off run of the layout that you check, because
+parasitics of another layout leave nets without wires.
+
+===========  ==============================  ==============================  ==================================
+Corner       Standard cells                  Pads                            SRAMs
+===========  ==============================  ==============================  ==================================
+typ          ``typ_1p20V_25C``               ``typ_1p2V_3p3V_25C``           ``typ_1p20V_25C``
+slow         ``slow_1p08V_125C``             ``slow_1p08V_3p0V_125C``        ``slow_1p08V_125C``
+fast         ``fast_1p32V_m40C``             ``fast_1p32V_3p6V_m40C``        ``fast_1p32V_m55C``
+===========  ==============================  ==============================  ==================================
+
+The SRAMs keep their functional model, which has no specify block. The
+simulator times them at their pins from the SDF (clock to data out, and
+their timing checks). The bond pads and antenna diodes have no model, and
+``sdf.tcl`` counts the wire entries that end on them. The run fails unless
+every cell, path and timing check of the SDF is annotated and exactly those
+wire entries are left over, and it fails on any timing check violation. The
+simulator's SDF option and the patterns of its summaries come from the tool
+include.
+
+``make final-netlist-sims`` runs both checks in zero delay and with delays,
+and collects their figures and verdicts in
+``build/checks/final_netlist/figures.txt``, headed by the layout they ran on.
 
 Control outputs after reset
 ===========================
@@ -94,11 +152,15 @@ not check the values of the outputs, which the testbench does.
 Memory BIST
 ===========
 
-The bench resets the chip, writes BIST_START to COMMAND, checks that
+The bench resets the chip, enables the BIST-finished interrupt, writes
+BIST_START to COMMAND, checks that
 BIST_RESULT shows busy, and polls BIST_RESULT every 1,000 core cycles until
 busy clears. It then requires BIST_RESULT to be exactly finished and passed
 (``0x00060000``), names each SRAM whose fail flag is set, and requires STATUS
-to show BIST_BUSY clear. The SRAMs are the kit's behavioural models, so the
+to show BIST_BUSY clear. It prints the number of core cycles from the
+BIST_START write to the rise of ``irq`` (``FIGURE bist_cycles_to_irq``), which
+includes up to three ``load_clk`` cycles of the interrupt's own delay, and
+fails if ``irq`` never rises. The SRAMs are the kit's behavioural models, so the
 check shows that the BIST logic of the netlist runs March C- to the end over
 SPI on fault-free memories. It says nothing about faults inside the
 macros.
@@ -128,7 +190,11 @@ the netlist run must print the same run times as the RTL run.
 ``checks/activity.py`` then moves the activity from nets to cell pins, and
 ``checks/power.tcl`` reads the layout with the typical Liberty of the cells,
 pads and SRAMs, adds parasitics and reports power. Parasitics are extracted
-from a routed layout, or estimated from the placement before routing.
+from a routed layout, or estimated from the placement before routing. The
+extraction is written to a SPEF file and read back, because the timer does
+not see the extracted wires otherwise and would count pin loads alone.
+``LAYOUT_SPEF=...`` takes a SPEF file of the same layout in place of the
+extraction.
 
 ``checks/power_targets.py`` compares the workloads. Standard-cell power is the
 sequential, combinational and clock groups. Core power adds the SRAMs. Pad
@@ -169,6 +235,51 @@ therefore has to name the bench figures ``run_start_ns`` and ``run_end_ns``.
 ``build/checks/power/summary.txt`` gives the full-load core power and the
 power of each SRAM, so that you can compare the two results.
 
+Power and IR-drop reports
+-------------------------
+
+``make power-reports`` runs the three workloads as ``check-power`` does and
+then breaks each one down. ``checks/power.tcl`` writes the power of every
+instance with the clocks of its clock network and of its data pins, and
+``checks/power_reports.py`` sums it by unit, by clock domain, for the clock
+tree and for each SRAM. A unit is an instance of ``u_core`` such as
+``u_core.g_bank[3].u_lane`` or ``u_core.u_sequencer``. A cell whose name
+carries no unit, such as a synthesized gate or a repair buffer, is given the
+unit of the nearest named cell that it is connected to, over nets of at most
+32 pins. The report counts the cells placed by name and by connection. The
+clock tree is every cell whose output carries a clock, split into buffers and
+clock gates. Its power includes the switching of the clock nets, which is
+charged to their drivers, but not the clock pins of the flops, which stay with
+the sequential group.
+
+The same tables give the share of each window in which every chip select is
+high. Chip selects are registered on the SRAM clock, so this equals the share
+of cycles with the SRAM selected.
+
+``checks/power_ir.tcl`` then solves the static drop of VDD and VSS in the
+layout tool with ``analyze_power_grid``. Every instance gets its power from
+the workload's table by ``set_pdnsim_inst_power``, and the grid is fed at the
+twelve supply-pad feed points of the ``[power]`` sources of the sign-off
+configuration, each a 20 um square. Full load is solved once more with every
+instance power scaled by 1.25.
+
+================================================================  ========
+Target of the requirements                                        Limit
+================================================================  ========
+static drop on VDD and on VSS at 1.25 times full-load power       2% of 1.2 V
+no chip select at idle                                            none
+no chip select of a disabled bank (4 to 7) at half load           none
+================================================================  ========
+
+The idle and half-load targets of ``check-power`` are judged again from the
+same figures. Results go to ``build/power_reports/``: a report per workload
+(``workload.txt``, ``half_load.txt``, ``idle.txt``), ``summary.txt`` with the
+table of all three and the verdicts, and ``ir_full_load.png``, the drop map of
+both rails at full load on one colour scale. The target fails when a report
+section is missing, a figure cannot be parsed, the power by instance does not
+add up to the timer's groups within 1%, or the IR run did not take the power
+of the analysis.
+
 SRAM chip selects
 =================
 
@@ -208,9 +319,139 @@ reason.
 Target                    Input                                  Must report
 ========================  =====================================  =======================================================
 ``check-scan-bad``        ``scan_sce_tied.v``                    chain 2, whose first flop has its scan enable tied low
+``check-scan-held-bad``   ``scan_held_toggle.sv``                a held input that changes, ``spi_cs_n`` pulsed low
+``check-scan-sdf-bad``    ``scan_en_late.sdf``                   bits that differ after the capture, ``scan_en`` 15 ns late
+``check-bist-sdf-bad``    ``bist_sram_late.sdf``                 bank 0, whose SRAM data out comes 12 ns after its clock
 ``check-unknowns-bad``    ``unknowns_unreset.sv``                ``done`` unknown, from a register that no reset clears
 ``check-bist-bad``        ``bist_stuck_bit.v``                   every bank, from a bank SRAM model with a stuck bit
 ``check-power-bad``       ``power_idle_high/``                   idle standard-cell power at 32% of full load
+``power-reports-bad``     ``power_reports_bad/``                 bank 2 selected at idle, VDD drop 2.5% at 1.25 times load
 ``check-gating-bad``      ``gating_low.v``                       two of five flops gated
 ``check-selects-bad``     ``selects_bad.v`` and its two tables   bank 2 selected at idle, bank 6 written at half load
 ========================  =====================================  =======================================================
+
+The three scan cases with ``scan_held_toggle.sv`` and ``scan_en_late.sdf``
+run on ``scan_small.v``, four chains of two flops with ``scan_en`` through one
+buffer. ``check-bist-sdf-bad`` annotates ``bist_sram_late.sdf`` alone on the
+layout netlist, so every other cell runs with zero delay.
+
+Layout reports
+==============
+
+Three more targets read the routed layout and its sign-off run. They live in
+``scripts/reports.mk`` and take no flow step as a prerequisite, so you run
+them after ``make gds`` and ``make signoff``. A missing file, a line that
+cannot be parsed or a report cut short fails each of them.
+
+================================  ==================================================  ==========================================
+Target                            Measures                                            Reads
+================================  ==================================================  ==========================================
+``worst-paths``                   ten worst setup and hold paths by class             sign-off's ``timing/MODE/CORNER/``
+``check-utilization-routed``      cells and SRAMs over the core less the keep-out     ``build/flow/final.def``
+``check-keepout``                 no shape in the keep-out on any layer               ``build/flow/octans.gds``, the DEF's rows
+``reports-bad``                   each of the three on its bad input                  ``tests/cases``
+================================  ==================================================  ==========================================
+
+Worst paths by class
+--------------------
+
+``scripts/path_classes.py`` reads ``sta.tsv``, ``setup.rpt`` and
+``hold.rpt`` of every mode (func, bist, shift) and corner of a sign-off run,
+which you name with ``SIGNOFF_OUT=...`` (by default ``build/signoff-full``).
+It writes ``build/worst_paths.rst`` with a table per mode and corner. The
+rows are the worst path to each endpoint, as the timer lists them in
+``sta.tsv``. Setup includes recovery and output setup, and hold includes
+removal and output hold, as in sign-off's own figures. Each path is put in the
+first class that fits:
+
+===============  ==================================================================
+Class            Path
+===============  ==================================================================
+ports            starts or ends at a port
+crossings        launch and capture clocks differ, ends in a synchronizer, or is
+                 covered by a ``set_max_delay`` of the constraints as read
+reset            recovery or removal check
+scan             ends at a scan data input (SCD) or a lock-up latch
+membership read  starts at a membership SRAM output
+bank read        starts at a bank SRAM output
+SRAM inputs      ends at an SRAM pin
+accept loop      starts or ends in ``u_sequencer``, ``u_adder_tree`` or ``u_accept``
+forwarding       starts or ends at a lane's ``bypass_*``, ``commit_match_*``, S7 or
+                 S8 register
+lane pipeline    other lane registers
+BIST             ``u_bist`` registers
+other            none of the above
+===============  ==================================================================
+
+A second table gives the worst slack of each class and what limits it: the
+data delay and its number of stages, the largest single delay, the input delay
+of a port and the clock skew. These figures come from the full path in the
+report, which holds only five paths per path group, so a class whose worst
+path is not among them shows its slack and endpoint alone. The script also
+fails when the worst slack of a report differs from that of ``sta.tsv``,
+because the two files then come from different runs.
+
+Routed utilization
+------------------
+
+``check_floorplan.py --routed`` measures the routed DEF against the target of
+52% of the core less the 250 um keep-out, within 0.5 percentage points. The
+core is the bounding box of the rows, which stop short of the keep-out. Cells
+count when their LEF class is ``CORE`` (logic, buffers, the clock tree and tie
+cells) or ``CORE ANTENNACELL``. Fillers (``CORE SPACER``), well taps and end
+caps, which the kit does not use, pads, corner cells, pad fillers and bond
+pads do not count, because they fill space rather than use it. The SRAMs
+(``BLOCK``) count with their full LEF area. The check prints every figure,
+and sign-off's own utilization when a ``report.json`` is at hand. Sign-off
+counts the same cells but divides by the whole core box.
+
+On the release layout (``build/flow/final.def``, sign-off run
+``build/signoff-release``):
+
+===========================================  =============
+Figure                                       Value
+===========================================  =============
+cells, 43,749 instances                      746,800 um2
+SRAMs, 11 instances                          1,220,440 um2
+fillers, 97,746 instances (not counted)      1,080,807 um2
+core box, 1920.96 x 1924.02 um               3,695,965 um2
+core less the keep-out                       3,633,465 um2
+utilization over the core less the keep-out  54.14%
+sign-off's utilization over the core box     53.23%
+===========================================  =============
+
+The release layout therefore fails the check, by 1.64 points over the upper
+limit of 52.5%.
+
+Keep-out
+--------
+
+``scripts/check_keepout.py`` runs in the Python that has the ``klayout``
+module (``PYTHON_EXE``). It takes the core from the rows of the routed DEF and
+the keep-out as the 250 um square (``keepout_size`` in ``flow/settings.tcl``)
+in its south-east corner, and prints both. The keep-out lies inside the core,
+so no shape of any layer, fill included, may reach into it. The one exception
+is a die outline box on 189/0, 189/4 or 39/4 that covers the whole die. A
+shape that only abuts the keep-out is not counted. The check fails on every
+other shape and prints the count of each layer and datatype. It also fails
+when no placement blockage of the DEF matches the keep-out, since the fill
+step takes its keep-out from that blockage.
+
+On the release layout (``build/flow/octans.gds``) the keep-out is empty but for
+the die outline on 39/4 and 189/4, and the check takes about 3 s.
+
+Bad inputs of the layout reports
+--------------------------------
+
+========================================  ===================================  ==============================================
+Target                                    Input                                Must report
+========================================  ===================================  ==============================================
+``worst-paths-bad``                       ``worst_paths_cut/``                 a setup report cut short in its second path
+``check-utilization-routed-bad``          ``utilization_routed_bad.def``       51.00%, outside 52 +/- 0.5%
+``check-keepout-bad``                     ``keepout_bad.gds`` and ``.def``     one shape each on 8/0 and 10/22
+========================================  ===================================  ==============================================
+
+The inputs are generated by ``worst_paths_cut.sh`` (from a sign-off run),
+``utilization_routed_bad.py`` and ``keepout_bad.py`` beside them. The
+utilization case is 51.0%, inside the placed check's 2 points, and its
+fillers would bring it to 52.0% if they were counted.
