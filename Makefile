@@ -77,7 +77,7 @@ GDS := $(FLOW_DIR)/octans.gds
 
 include flow/views.mk
 
-.PHONY: gds routed-picture clock-report power-sources signoff-slack signoff
+.PHONY: gds routed-picture clock-report power-sources signoff-slack signoff handoff release
 
 # Stream the routed layout with the cells' layouts, then seal and fill it
 gds: eco
@@ -124,10 +124,29 @@ signoff-slack: gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only slack,electrical --out $(BUILD)/signoff-slack
 
 # Every level from a clean checkout to GDS, the whole sign-off run and the own checks
+# The run records its figures in runs/signoff.csv and takes the checks that
+# only a release runs. Every check runs even when one before it fails.
+SIGNOFF_FLAGS ?= --record --release
+LAYOUT_CHECKS := own-checks check-utilization-routed check-keepout worst-paths
+
 signoff: gds
-	@status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-full || status=1; \
-	  $(if $(wildcard checks/checks.mk),$(MAKE) --no-print-directory own-checks || status=1;) \
+	@status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-full \
+	  || status=1; \
+	  for check in $(LAYOUT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	  if [ $$status -ne 0 ]; then echo "signoff: sign-off or an own check failed"; fi; exit $$status
+
+# Hand-off reports and views of the signed-off layout
+HANDOFF_STEPS := power-reports final-netlist-sims views views-check views-check-bad
+
+handoff: gds
+	@status=0; for step in $(HANDOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; \
+	  if [ $$status -ne 0 ]; then echo "handoff: a report, view or check failed"; fi; exit $$status
+
+# Sign-off and hand-off in one run from a clean checkout
+release:
+	@status=0; $(MAKE) --no-print-directory signoff || status=1; \
+	  $(MAKE) --no-print-directory handoff || status=1; \
+	  if [ $$status -ne 0 ]; then echo "release: FAIL"; else echo "release: PASS"; fi; exit $$status
 
 # Picture of the placed layout
 picture: detail_place
@@ -187,7 +206,7 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	$(SIGNOFF) run signoff/octans.toml --early $(FLOW_DIR)/7_detail_place.def --out $(BUILD)/signoff-early
 	$(MAKE) --no-print-directory model-test cases-check
-	$(MAKE) --no-print-directory check-unknowns-rtl own-checks-bad
+	$(MAKE) --no-print-directory check-unknowns-rtl own-checks-bad reports-bad power-reports-bad
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR)
