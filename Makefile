@@ -157,7 +157,7 @@ picture: detail_place
 	  $(LAYOUT_VIEWER) -no_init -threads $(THREADS) -exit flow/image.tcl
 
 # Placed timing in the functional and BIST modes
-TIMING_MODES := func bist
+TIMING_MODES := func bist shift
 
 timing: detail_place
 	@$(foreach mode,$(TIMING_MODES),\

@@ -40,6 +40,9 @@ bist   0              0            0            1
 shift  1              1            timed        free
 =====  =============  ===========  ===========  =====================================
 
+The shift mode also holds the inputs that the scan protocol holds, as
+described in Scan shift mode below.
+
 ``scan_in`` reaches only the scan data pins of the chain heads, which
 ``scan_en`` deselects in func and bist, so its value does not matter there.
 Holding it leaves those pins with no unclocked path, which check_setup would
@@ -88,7 +91,7 @@ Ports                                              Clock     Edge               
 ``load_ready``, ``done``, ``irq`` (out)            load_clk  rising              0.0       9.0
 ``spi_cs_n``, ``spi_mosi`` (in)                    spi_clk   falling             0.0       16.0
 ``spi_miso`` (out)                                 spi_clk   rising              0.0       8.0
-every other port in shift mode                     core_clk  rising              0.0       10.0
+``scan_in`` and every output in shift mode         core_clk  rising              0.0       10.0
 =================================================  ========  ==================  ========  ========
 
 The load inputs carry one byte on each edge, so each gets a delay against
@@ -98,18 +101,128 @@ inverted SPI clock and is checked 8 ns before the next rising edge.
 ``spi_cs_n`` also releases the SPI frame logic from reset, so its budget times
 that release as recovery before the first rising ``spi_sclk`` edge.
 
-In shift mode the tester drives every other port against ``core_clk`` with the
-10 ns budget of the Octans annealer implementation plan, section Ports and
-pads. ``rst_n`` is a timed tester input there, because test mode bypasses the
-reset synchronizers. ``load_clk`` and ``spi_sclk`` get no delay, because the
-test clock muxes block them, and ``test_mode`` and ``scan_en`` are held
-constant.
+In shift mode ``scan_in`` and the outputs are timed against ``core_clk`` with
+the tester's budget from the Octans interface specification, section Scan
+test. Every other input is held constant there and has no delay.
 
 Every input, clocks included, is driven by ``sg13g2_buf_4``, and every output
 carries 5 pF. The load is written as 5.0 because the kit's Liberty counts
 capacitance in pF. The output pads' Liberty limit (2.1 pF at the slow corner)
 is below that load, so their outside pins are listed in the sign-off
 configuration, which then holds them to their delay tables' range.
+
+Scan shift mode
+===============
+
+The shift SDC takes the scan protocol of the Octans interface specification,
+section Scan test. In a shift the tester runs ``core_clk`` at 40 ns with
+``scan_en`` at 1, changes ``scan_in[3:0]`` 0 ns to 10 ns after each rising
+edge and samples ``scan_out[3:0]`` before the next one. Every other input is
+held for the whole test, and the SDC holds each of them by case analysis, with
+the reason written above the line.
+
+============================================  =====  ===================================================
+Input                                         Value  Reason for the case analysis
+============================================  =====  ===================================================
+``test_mode``                                 1      selects ``core_clk`` at both test clock muxes and
+                                                     passes ``rst_n`` through every reset synchronizer
+``scan_en``                                   1      selects the scan data pin of every flop and opens
+                                                     the clock gates
+``rst_n``                                     1      no reset is asserted or released, so the reset pins
+                                                     have no recovery or removal check
+``spi_sclk``, ``load_clk``                    0      not selected by the test clock muxes
+``spi_cs_n``                                  1      no SPI frame starts, and in test mode it does not
+                                                     reset the SPI frame logic
+``spi_mosi``, ``load_data``, ``load_valid``,  0      reach only the functional data pins, which
+``load_last``                                        ``scan_en`` deselects
+============================================  =====  ===================================================
+
+The last row matters because the kit's Liberty gives the scan flops' ``D`` pin
+setup and hold checks with no condition on ``SCE``. Without the case analysis
+the timer checks ``spi_mosi`` and the load inputs into ``D`` in shift, although
+the scan mux ignores ``D`` there. Sign-off requires that the reset does not
+keep one value in every mode, and ``rst_n`` held at 1 meets that, because func
+and bist leave it free.
+
+``scan_in`` keeps the tester's budget of 0 ns to 10 ns after the rising
+``core_clk`` edge at its port. Every output keeps an output delay of 10 ns,
+because check_setup reports an output without one as unconstrained, although
+the tester samples only ``scan_out``. The capture pulse (``scan_en`` at 0 with
+the same held inputs) is not a mode of the SDC, and ``scan_en`` itself, which
+the protocol changes only while ``core_clk`` is low and at least 10 ns from its
+edges, is not timed in any mode.
+
+Test clock latency
+------------------
+
+In test mode the test clock muxes take ``core_clk`` from a leaf of the core
+domain's tree, so the load and SPI registers see it late. In the sign-off run
+of the table below, the SPI registers on the inverted clock see it 4.10 ns
+after the port at the slow corner. Two kinds of shift path depend on this
+latency.
+
+* The chain heads. At the slow corner ``scan_in`` reaches the scan data pin
+  of a chain's first flop as early as 0.5 ns after its port, against about
+  3.5 ns of clock latency at a lane register, so hold repair puts 7 to 10 delay
+  cells before each of the three heads in the core domain. The fourth head
+  (``scan_in[0]``) is a register on the inverted SPI clock and needs none.
+  Setup in shift has more than 9 ns to spare at every corner.
+* ``spi_miso``. The register on the inverted SPI clock launches it on the
+  falling edge, at 20 ns. Its output pad into the 5 pF board load takes
+  3.68 ns and the register's clock-to-output 0.54 ns, so with the 10 ns budget
+  and the 1.2 ns setup uncertainty the clock may reach that register at most
+  4.58 ns after the port at the slow corner. The sign-off run had 0.48 ns to
+  spare. You must keep the test clock path to the SPI domain within that
+  latency when you change the clock tree or the floorplan.
+
+The lock-up latches keep the chains' domain changes clear of hold. In the
+same run the worst hold slack into or out of a latch in shift was 0.16 ns, at
+the fast corner (into ``scan_lockup_1``).
+
+Repair in the layout flow
+-------------------------
+
+The tree builder sees only func, because in shift ``core_clk`` reaches the
+load and SPI registers through the test clock muxes, and the builder would
+then balance their trees against the core's. Once the tree is built, the
+clock tree, global route and ECO stages read the bist and shift SDC files
+beside func's and time six scenes: func, bist and shift, each at the slow and
+fast corners. Setup and hold repair in those stages look at all six, and hold
+is repaired to the same 0.1 ns margin in each mode. Each stage writes the worst
+setup and hold slack of every scene to its log (the func scenes are named
+``slow`` and ``fast``). Detailed routing does not time or repair.
+
+The flow's extraction of the routed layout puts about 1.85 pF on the net
+between each pad and its port, where sign-off's extraction finds 0.23 pF. At
+the ECO the flow therefore reports ``spi_miso`` in shift at -2.74 ns, where
+sign-off finds +0.48 ns. Setup repair leaves that end as it is. Judge that path
+from sign-off alone.
+
+The release layout's placement was taken through the clock tree, global
+route, detailed route and ECO stages with these constraints and the six
+scenes, and judged by ``--only slack,electrical``. The table gives sign-off's
+worst slacks in ns, with the release sign-off run before them.
+
+=====  ======  ================  ================  ================  ================
+Mode   Corner  Setup             Hold              Recovery          Removal
+=====  ======  ================  ================  ================  ================
+func   slow    0.061 to 0.128    0.325 to 0.250    0.531 to 0.462    0.550 to 0.795
+func   fast    2.651 to 2.637    0.116 to 0.115    2.227 to 2.330    0.225 to 0.284
+bist   slow    0.061 to 0.128    0.325 to 0.250    0.531 to 0.462    0.550 to 0.795
+bist   fast    2.651 to 2.637    0.116 to 0.115    2.227 to 2.330    0.225 to 0.284
+shift  slow    0.452 to 0.479    -2.833 to 0.250   6.528 to none     -2.306 to none
+shift  fast    5.253 to 5.263    -1.242 to 0.115   7.935 to none     -1.042 to none
+=====  ======  ================  ================  ================  ================
+
+The shift setup figures are those of ``spi_miso`` (output setup). The worst
+register setup in shift went from 5.258 ns to 10.662 ns at the slow corner.
+Before, 12 endpoints missed hold in shift (``spi_mosi`` into ``D`` and
+``scan_in`` into the chain heads) and 141 to 222 missed removal (``rst_n``).
+After, nothing fails in any mode at any corner, and the electrical check
+passed (28 of 28). The sdc, constrained, exceptions and crossings checks
+passed on the same layout. The slack check itself still fails until the two
+rows of ``signoff/pending`` for hold and removal in shift are removed, since
+nothing fails under them.
 
 Variation and design rules
 ==========================
@@ -129,8 +242,8 @@ one core period (8.695 ns), the shortest period on either side, with
 in the cycle that it changes. There are no clock groups, no false path for
 setup and no multicycle path, and no exception lies inside one clock. The
 last row of the table below is a disabled arc, which repeats what case
-analysis does. The shift mode has no exception, since one clock times every
-path there.
+analysis does. The shift mode has no exception besides its case analysis,
+since one clock times every path there.
 
 =====================  ============================================  ==================================================
 Crossing               SDC target                                    Reason
@@ -201,7 +314,7 @@ other          ``read_hold``                                          read data,
 =============  =====================================================  ====================================================
 
 The two ``rst_n`` entries apply to func and bist. The shift mode needs no
-entry, because ``rst_n`` is timed there and sign-off does not search a mode
+entry, because ``rst_n`` is held at 1 there and sign-off does not search a mode
 that only shifts the chains. Synthesis merges the top bit of each Gray pointer
 with the top bit of its binary count, so the synchroniser entries also name
 ``write_binary[4]`` and ``read_binary[4]``, which then cross in their place.
@@ -263,8 +376,9 @@ comparator), the load port's hold slack 0.064 ns (``load_valid``), the
 budget's 0 ns minimum, while the test muxes give the load and SPI registers up
 to 2.8 ns of clock latency. Hold misses on 15 endpoints (worst ``spi_mosi`` at
 -2.19 ns) and removal on 102 to 115 (worst ``rst_n`` to the SPI access
-registers at -1.83 ns). The flow repairs hold with the func SDC only, so these
-stay open in ``signoff/pending`` until it repairs shift as well.
+registers at -1.83 ns). The flow then repaired hold with the func SDC only.
+Scan shift mode above gives the figures with the protocol's case analysis and
+hold repair in every mode.
 
 The placed DEF has the stitched chains with two lock-up latches, and every
 exception matched a path there. Before the scan outputs were bounded, the

@@ -2,7 +2,8 @@
 
 source [file dirname [info script]]/common.tcl
 
-open_stage 7_detail_place 1 {slow fast}
+open_stage 7_detail_place 0 {slow fast}
+read_sdc -mode func $sdc_file
 set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
@@ -144,8 +145,23 @@ detailed_placement
 # Read the constraints again against the built tree
 set ::clock_tree_built 1
 read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+
+# Add the test modes at both corners
+# They come in only now, because in shift core_clk reaches the load and SPI
+# registers through the test clock muxes, and the tree builder would balance
+# those trees against the core's.
+foreach mode $test_modes {
+  read_sdc -mode $mode [file join [file dirname $sdc_file] octans_$mode.sdc]
+  foreach corner {slow fast} {
+    define_scene ${mode}_$corner -mode $mode -liberty [lmap library [get_libs *_${corner}_*] {get_name $library}]
+  }
+}
+foreach mode [concat func $test_modes] {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode func
 
 # Give the SPI registers on the inverted clock a reset branch of their own
 # spi_cs_n releases them on the edge that launches it, so their removal check
@@ -246,7 +262,7 @@ while {[llength $falling_resets] > 0 && [worst_removal $falling_resets] < $hold_
 }
 puts [format "Clock tree: %d delay cells on that branch, removal slack %.3f ns" $delay_cells [worst_removal $falling_resets]]
 
-# Repair setup at slow and hold at both corners
+# Repair setup, and hold in every mode at both corners
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
@@ -257,6 +273,10 @@ global_connect
 
 estimate_parasitics -placement
 report_stage_timing 8_cts
+foreach scene [get_scenes] {
+  puts [format "Timing: 8_cts scene %s setup %.3f ns, hold %.3f ns" [get_name $scene] \
+    [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+}
 report_design_area
 
 save_stage 8_cts

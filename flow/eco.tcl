@@ -3,17 +3,35 @@
 source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1
-open_stage 10_detail_route 1 {slow fast}
-set_propagated_clock [all_clocks]
+open_stage 10_detail_route 0 {slow fast}
+read_sdc -mode func $sdc_file
+
+# Time the test modes beside func
+foreach mode $test_modes {
+  read_sdc -mode $mode [file join [file dirname $sdc_file] octans_$mode.sdc]
+  foreach corner {slow fast} {
+    define_scene ${mode}_$corner -mode $mode -liberty [lmap library [get_libs *_${corner}_*] {get_name $library}]
+  }
+}
+foreach mode [concat func $test_modes] {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode func
+
 set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Time the routed wires
 extract_parasitics -for_timing -ext_model_file $platform_dir/$extraction_rules
 report_stage_timing 11_eco.routed
+foreach scene [get_scenes] {
+  puts [format "Timing: 11_eco.routed scene %s setup %.3f ns, hold %.3f ns" [get_name $scene] \
+    [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/11_eco.routed.limits.rpt
 
-# Repair the last slew, load, setup and hold misses
+# Repair the last slew, load and setup misses, and hold in every mode
 # Fillers come out first, so that new cells find room, and the touched nets
 # are routed again from what is left of their wires.
 remove_fillers
@@ -36,6 +54,10 @@ check_antennas -report_file $flow_dir/11_eco.antenna.rpt
 # Time the result
 extract_parasitics -for_timing -ext_model_file $platform_dir/$extraction_rules
 report_stage_timing 11_eco
+foreach scene [get_scenes] {
+  puts [format "Timing: 11_eco scene %s setup %.3f ns, hold %.3f ns" [get_name $scene] \
+    [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/11_eco.limits.rpt
 report_design_area
 

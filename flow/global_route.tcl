@@ -3,8 +3,22 @@
 source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1
-open_stage 8_cts 1 {slow fast}
-set_propagated_clock [all_clocks]
+open_stage 8_cts 0 {slow fast}
+read_sdc -mode func $sdc_file
+
+# Time the test modes beside func
+foreach mode $test_modes {
+  read_sdc -mode $mode [file join [file dirname $sdc_file] octans_$mode.sdc]
+  foreach corner {slow fast} {
+    define_scene ${mode}_$corner -mode $mode -liberty [lmap library [get_libs *_${corner}_*] {get_name $library}]
+  }
+}
+foreach mode [concat func $test_modes] {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode func
+
 set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
@@ -17,7 +31,7 @@ global_route -guide_file $flow_dir/9_global_route.guide \
 estimate_parasitics -global_routing
 report_stage_timing 9_global_route.before_repair
 
-# Repair timing on the routed wires, then route what changed
+# Repair setup, and hold in every mode at both corners, then route what changed
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -33,6 +47,10 @@ global_connect
 
 estimate_parasitics -global_routing
 report_stage_timing 9_global_route
+foreach scene [get_scenes] {
+  puts [format "Timing: 9_global_route scene %s setup %.3f ns, hold %.3f ns" [get_name $scene] \
+    [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+}
 report_design_area
 
 save_stage 9_global_route

@@ -142,6 +142,8 @@ set hold_margin 0.1
 set reset_delay_cell sg13g2_dlygate4sd3_1
 set spi_release_pad *u_pad_spi_cs_n
 set frozen_reset_pads {*u_pad_rst_n *u_pad_spi_cs_n}
+# Modes timed beside func from the tree on, each by its own constraints file
+set test_modes {bist shift}
 
 # Global route
 # Metal2 and Metal3 give up the most capacity, since pin access crowds them and
