@@ -42,6 +42,22 @@ proc open_stage {name {constraints 1} {corner_names slow}} {
   source $platform_dir/setRC.tcl
 }
 
+# Add each test mode as scenes at the slow and fast corners, all clocks propagated
+proc read_test_modes {} {
+  global test_modes sdc_file
+  foreach mode $test_modes {
+    read_sdc -mode $mode [file join [file dirname $sdc_file] octans_$mode.sdc]
+    foreach corner {slow fast} {
+      define_scene ${mode}_$corner -mode $mode -liberty [lmap library [get_libs *_${corner}_*] {get_name $library}]
+    }
+  }
+  foreach mode [concat func $test_modes] {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
+
 # Write the timing summary and worst paths of a stage
 proc report_stage_timing {name} {
   global flow_dir

@@ -151,17 +151,7 @@ source $platform_dir/setRC.tcl
 # They come in only now, because in shift core_clk reaches the load and SPI
 # registers through the test clock muxes, and the tree builder would balance
 # those trees against the core's.
-foreach mode $test_modes {
-  read_sdc -mode $mode [file join [file dirname $sdc_file] octans_$mode.sdc]
-  foreach corner {slow fast} {
-    define_scene ${mode}_$corner -mode $mode -liberty [lmap library [get_libs *_${corner}_*] {get_name $library}]
-  }
-}
-foreach mode [concat func $test_modes] {
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
-set_mode func
+read_test_modes
 
 # Give the SPI registers on the inverted clock a reset branch of their own
 # spi_cs_n releases them on the edge that launches it, so their removal check

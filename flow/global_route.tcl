@@ -7,17 +7,7 @@ open_stage 8_cts 0 {slow fast}
 read_sdc -mode func $sdc_file
 
 # Time the test modes beside func
-foreach mode $test_modes {
-  read_sdc -mode $mode [file join [file dirname $sdc_file] octans_$mode.sdc]
-  foreach corner {slow fast} {
-    define_scene ${mode}_$corner -mode $mode -liberty [lmap library [get_libs *_${corner}_*] {get_name $library}]
-  }
-}
-foreach mode [concat func $test_modes] {
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
-set_mode func
+read_test_modes
 
 set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
