@@ -245,12 +245,14 @@ check-scan-sdf-bad:
 	  -- $(SIM) $(SIM_TIMING_FLAGS) -f $(CHECKS_DIR)/bad/scan_sdf.f -f $(CHECKS_DIR)/bad/scan_small.args \
 	  $(SIM_SDF)checks_tb.dut=tests/cases/scan_en_late.sdf +check=scan +core_period_ns=40
 
-check-bist-sdf-bad: layout-netlist
+# The late SRAM is annotated over the layout's typical SDF, so that the bad run
+# differs from check-bist-sdf-typ in that one macro only.
+check-bist-sdf-bad: $(SDF_DIR)/typ.sdf
 	$(need_sim_sdf)
 	$(call file_list,$(CHECKS_DIR)/bad/bist_sdf.f,$(LAYOUT_NETLIST) checks/checks_tb.sv)
-	@$(CHECK_BAD) --pass-word "CHECK PASS" --says "BIST fail flag of bank 0" --log $(CHECKS_DIR)/bad/bist_sdf.log \
-	  -- $(SIM) $(SIM_TIMING_FLAGS) -f $(CHECKS_DIR)/bad/bist_sdf.f \
-	  $(SIM_SDF)checks_tb.dut=tests/cases/bist_sram_late.sdf +check=bist
+	@$(CHECK_SDF_RUN) --must-fail --left-out $<.left_out --pass-word "CHECK PASS" --says "BIST fail flag of bank 0" \
+	  --log $(CHECKS_DIR)/bad/bist_sdf.log -- $(SIM) $(SIM_TIMING_FLAGS) -f $(CHECKS_DIR)/bad/bist_sdf.f \
+	  $(SIM_SDF)checks_tb.dut=$< $(SIM_SDF)checks_tb.dut=tests/cases/bist_sram_late.sdf +check=bist
 
 check-bist-bad: CHECK_MODELS := $(filter-out %/RM_IHPSG13_2P_256x32_c2_bm_bist.v,$(CHECK_MODELS))
 check-bist-bad:

@@ -20,6 +20,7 @@ module checks_tb;
   localparam real LOAD_PERIOD = 20.0;
   localparam real SPI_HALF = 20.0;
   localparam int SCAN_CHAINS = 4;
+  localparam real BIST_CLOCK_START = 100.0;
 
   logic       core_clk;
   logic       rst_n;
@@ -84,9 +85,14 @@ module checks_tb;
   endtask
 
   // Clocks
+  // Start core_clk late in the BIST check. At the slow corner the reset that
+  // the bench asserts at time zero is still settling through the lane
+  // datapaths at the first clock edge, and the kit models flag setup and hold
+  // on flops and SRAMs that the reset holds anyway.
   initial begin
     core_clk = 1'b0;
     void'($value$plusargs("core_period_ns=%f", core_period));
+    if ($test$plusargs("check=bist")) #(BIST_CLOCK_START);
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 

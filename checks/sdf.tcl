@@ -64,4 +64,29 @@ puts "SDF: $left_out wire loads on cells left out of the layout netlist"
 
 # Write the SDF, the arcs of set and reset included
 write_sdf -digits 4 -include_typ -no_timestamp -compute_unused_arcs $::env(SDF_FILE)
+
+# Time the SRAM reads of the BIST ports
+# The kit's SRAM Liberty has no arc from A_BIST_CLK or B_BIST_CLK to the data
+# out, so without these lines a BIST read takes the model's own 1 ns at every
+# corner. Each BIST clock gets the clock-to-output of its port's functional
+# clock, which drives the same output pins into the same load.
+set in [open $::env(SDF_FILE)]
+set text [read $in]
+close $in
+set out [open $::env(SDF_FILE) w]
+set bist_arcs 0
+foreach line [split [string trimright $text \n] \n] {
+  puts $out $line
+  if {[regexp {^(\s*)\(IOPATH ([AB])_CLK ([AB])_DOUT(\[\d+\].*)$} $line -> indent clock_port data_port rest]
+      && $clock_port eq $data_port} {
+    puts $out "${indent}(IOPATH (posedge ${clock_port}_BIST_CLK) ${data_port}_DOUT$rest"
+    incr bist_arcs
+  }
+}
+close $out
+if {$bist_arcs == 0} {
+  puts "SDF: FAIL no SRAM data out arc to copy to the BIST clocks"
+  exit 1
+}
+puts "SDF: $bist_arcs SRAM data out arcs copied to the BIST clocks"
 puts "SDF: wrote $::env(SDF_FILE)"

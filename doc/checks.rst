@@ -123,12 +123,27 @@ fast         ``fast_1p32V_m40C``             ``fast_1p32V_3p6V_m40C``        ``f
 
 The SRAMs keep their functional model, which has no specify block. The
 simulator times them at their pins from the SDF (clock to data out, and
-their timing checks). The bond pads and antenna diodes have no model, and
+their timing checks). The kit's SRAM Liberty has no arc from a BIST clock
+(``A_BIST_CLK``, ``B_BIST_CLK``) to the data out, so ``sdf.tcl`` gives each
+BIST clock the clock-to-output of its port's functional clock. Without these
+arcs a BIST read would come 1 ns after its clock at every corner, from the
+model's own default, and the BIST runs would not time the SRAM reads. The
+BIST read delay is therefore an estimate.
+
+The bond pads and antenna diodes have no model, and
 ``sdf.tcl`` counts the wire entries that end on them. The run fails unless
 every cell, path and timing check of the SDF is annotated and exactly those
 wire entries are left over, and it fails on any timing check violation. The
 simulator's SDF option and the patterns of its summaries come from the tool
 include.
+
+The scan runs also depend on the hold time of the path from each
+``scan_in`` pad to the first flop of its chain. The bench changes ``scan_in``
+as early as 1 ns after the rising edge of ``core_clk``, so that path must be
+longer than the clock's insertion delay to that flop, as sign-off's shift
+mode requires with its minimum input delay of 0 ns. If it is not, the first
+flop takes the new bit at the same edge, and the chain loses bits without any
+timing check violation, because the flop sees a clean setup of the wrong bit.
 
 ``make final-netlist-sims`` runs both checks in zero delay and with delays,
 and collects their figures and verdicts in
@@ -152,8 +167,9 @@ not check the values of the outputs, which the testbench does.
 Memory BIST
 ===========
 
-The bench resets the chip, enables the BIST-finished interrupt, writes
-BIST_START to COMMAND, checks that
+The bench asserts the reset at time zero, starts ``core_clk`` 100 ns later
+and releases the reset at 200 ns. It then enables the BIST-finished
+interrupt, writes BIST_START to COMMAND, checks that
 BIST_RESULT shows busy, and polls BIST_RESULT every 1,000 core cycles until
 busy clears. It then requires BIST_RESULT to be exactly finished and passed
 (``0x00060000``), names each SRAM whose fail flag is set, and requires STATUS
@@ -321,7 +337,7 @@ Target                    Input                                  Must report
 ``check-scan-bad``        ``scan_sce_tied.v``                    chain 2, whose first flop has its scan enable tied low
 ``check-scan-held-bad``   ``scan_held_toggle.sv``                a held input that changes, ``spi_cs_n`` pulsed low
 ``check-scan-sdf-bad``    ``scan_en_late.sdf``                   bits that differ after the capture, ``scan_en`` 15 ns late
-``check-bist-sdf-bad``    ``bist_sram_late.sdf``                 bank 0, whose SRAM data out comes 12 ns after its clock
+``check-bist-sdf-bad``    ``bist_sram_late.sdf``                 bank 0, with BIST read data 12 ns after its BIST clock
 ``check-unknowns-bad``    ``unknowns_unreset.sv``                ``done`` unknown, from a register that no reset clears
 ``check-bist-bad``        ``bist_stuck_bit.v``                   every bank, from a bank SRAM model with a stuck bit
 ``check-power-bad``       ``power_idle_high/``                   idle standard-cell power at 32% of full load
@@ -332,8 +348,11 @@ Target                    Input                                  Must report
 
 The three scan cases with ``scan_held_toggle.sv`` and ``scan_en_late.sdf``
 run on ``scan_small.v``, four chains of two flops with ``scan_en`` through one
-buffer. ``check-bist-sdf-bad`` annotates ``bist_sram_late.sdf`` alone on the
-layout netlist, so every other cell runs with zero delay.
+buffer. ``check-bist-sdf-bad`` annotates ``bist_sram_late.sdf`` over the
+layout's typical SDF, so the bad run differs from ``check-bist-sdf-typ`` in the
+read delay of one SRAM only. The delay is on ``A_BIST_CLK``, the clock of the
+BIST reads. A delay on ``A_CLK`` is never seen by the BIST and was shown not
+to fail the check.
 
 Layout reports
 ==============
