@@ -5,12 +5,14 @@ module octans_control
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 chip_rst_n,
   input  logic                 reg_request,
   input  logic                 reg_write,
   input  logic [6:0]           reg_address,
   input  logic [31:0]          reg_write_data,
   output logic [31:0]          reg_read_data,
   output logic                 reg_read_valid,
+  input  logic                 request_dropped,
   output logic                 issue_enable,
   input  logic                 last_in_sweep,
   output logic                 restart,
@@ -110,6 +112,7 @@ module octans_control
   logic command_refused;
   logic access_refused;
   logic packet_error;
+  logic access_dropped;
   logic run_source;
   logic bist_source;
   logic bist_done_seen;
@@ -352,6 +355,16 @@ module octans_control
     end
   end
 
+  // Flag accesses dropped by a soft reset
+  // The flag is on the chip reset, so that it outlives the soft reset that caused it.
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      access_dropped <= 1'b0;
+    end else begin
+      access_dropped <= (access_dropped && !clear_irq) || request_dropped;
+    end
+  end
+
   // Move the state and constraint pointers
   assign constraint_read = read_request && (reg_address == ADDRESS_CONSTRAINT_DATA);
   assign constraint_refused = constraint_read && (!halted || bist_busy);
@@ -402,7 +415,7 @@ module octans_control
   always_comb begin
     case (reg_address)
       ADDRESS_ID:                 register_value = CHIP_ID;
-      ADDRESS_STATUS:             register_value = {21'd0, packet_error, access_refused, command_refused, 1'b0, fifo_empty, loader_busy, bist_busy, irq, done, draining, running};
+      ADDRESS_STATUS:             register_value = {20'd0, access_dropped, packet_error, access_refused, command_refused, 1'b0, fifo_empty, loader_busy, bist_busy, irq, done, draining, running};
       ADDRESS_CONFIG:             register_value = {8'd0, 8'(banks), 6'd0, size};
       ADDRESS_KNEE:               register_value = {9'd0, knee};
       ADDRESS_SEED:               register_value = seed;

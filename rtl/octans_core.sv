@@ -26,9 +26,14 @@ module octans_core #(
   // Clocks and resets
   logic load_domain_clk;
   logic spi_domain_clk;
+  logic chip_rst_n;
   logic core_rst_n;
+  logic core_open;
   logic load_rst_n;
   logic soft_reset;
+  logic load_stop;
+  logic load_stopping;
+  logic load_stopped;
 
   // Register access from SPI
   logic        reg_request;
@@ -37,6 +42,7 @@ module octans_core #(
   logic [31:0] reg_write_data;
   logic [31:0] reg_read_data;
   logic        reg_read_valid;
+  logic        request_dropped;
 
   // Load path
   logic        capture_valid;
@@ -158,31 +164,38 @@ module octans_core #(
   );
 
   octans_reset_control u_reset_control (
-    .core_clk   (core_clk),
-    .load_clk   (load_domain_clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .soft_reset (soft_reset),
-    .core_rst_n (core_rst_n),
-    .load_rst_n (load_rst_n)
+    .core_clk     (core_clk),
+    .load_clk     (load_domain_clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .soft_reset   (soft_reset),
+    .load_stopped (load_stopped),
+    .load_stop    (load_stop),
+    .chip_rst_n   (chip_rst_n),
+    .core_open    (core_open),
+    .core_rst_n   (core_rst_n),
+    .load_rst_n   (load_rst_n)
   );
 
   // Host side
   octans_spi_slave u_spi_slave (
-    .spi_clk        (spi_domain_clk),
-    .rst_n          (rst_n),
-    .test_mode      (test_mode),
-    .spi_cs_n       (spi_cs_n),
-    .spi_mosi       (spi_mosi),
-    .spi_miso       (spi_miso),
-    .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
-    .reg_request    (reg_request),
-    .reg_write      (reg_write),
-    .reg_address    (reg_address),
-    .reg_write_data (reg_write_data),
-    .reg_read_data  (reg_read_data),
-    .reg_read_valid (reg_read_valid)
+    .spi_clk         (spi_domain_clk),
+    .rst_n           (rst_n),
+    .test_mode       (test_mode),
+    .spi_cs_n        (spi_cs_n),
+    .spi_mosi        (spi_mosi),
+    .spi_miso        (spi_miso),
+    .core_clk        (core_clk),
+    .chip_rst_n      (chip_rst_n),
+    .core_rst_n      (core_rst_n),
+    .core_open       (core_open),
+    .reg_request     (reg_request),
+    .reg_write       (reg_write),
+    .reg_address     (reg_address),
+    .reg_write_data  (reg_write_data),
+    .reg_read_data   (reg_read_data),
+    .reg_read_valid  (reg_read_valid),
+    .request_dropped (request_dropped)
   );
 
   octans_load_capture u_load_capture (
@@ -191,6 +204,9 @@ module octans_core #(
     .load_data  (load_data),
     .load_valid (load_valid),
     .load_last  (load_last),
+    .stop       (load_stop),
+    .stopping   (load_stopping),
+    .stopped    (load_stopped),
     .word_valid (capture_valid),
     .word       (capture_word),
     .word_last  (capture_last)
@@ -202,6 +218,7 @@ module octans_core #(
     .scan_en        (scan_en),
     .write_valid    (capture_valid),
     .write_data     ({capture_last, capture_word}),
+    .stopping       (load_stopping),
     .load_ready     (load_ready),
     .read_clk       (core_clk),
     .read_rst_n     (core_rst_n),
@@ -245,12 +262,14 @@ module octans_core #(
   octans_control #(.NUM_BANKS(NUM_BANKS)) u_control (
     .clk                             (core_clk),
     .rst_n                           (core_rst_n),
+    .chip_rst_n                      (chip_rst_n),
     .reg_request                     (reg_request),
     .reg_write                       (reg_write),
     .reg_address                     (reg_address),
     .reg_write_data                  (reg_write_data),
     .reg_read_data                   (reg_read_data),
     .reg_read_valid                  (reg_read_valid),
+    .request_dropped                 (request_dropped),
     .issue_enable                    (issue_enable),
     .last_in_sweep                   (last_in_sweep),
     .restart                         (restart),

@@ -6,6 +6,9 @@ module octans_load_capture
   input  logic [7:0]  load_data,
   input  logic        load_valid,
   input  logic        load_last,
+  input  logic        stop,
+  output logic        stopping,
+  output logic        stopped,
   output logic        word_valid,
   output logic [15:0] word,
   output logic        word_last
@@ -17,6 +20,31 @@ module octans_load_capture
   logic       fall_valid;
   logic [7:0] fall_byte;
   logic       fall_last;
+  logic       port_closed;
+  logic       flush_wait;
+
+  // Stop taking words for a soft reset
+  // Words are ignored from the edge at which load_ready is first seen low,
+  // which falls with the same synchronized level. The acknowledge follows two
+  // edges later, once the last word taken has been written to the FIFO.
+  octans_sync u_stop_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (stop),
+    .q     (stopping)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_closed <= 1'b0;
+      flush_wait <= 1'b0;
+      stopped <= 1'b0;
+    end else begin
+      port_closed <= stopping;
+      flush_wait <= port_closed;
+      stopped <= flush_wait;
+    end
+  end
 
   // Capture the low byte on the rising edge
   always_ff @(posedge clk or negedge rst_n) begin
@@ -24,7 +52,7 @@ module octans_load_capture
       rise_valid <= 1'b0;
       rise_byte <= 8'd0;
     end else begin
-      rise_valid <= load_valid;
+      rise_valid <= load_valid && !port_closed;
       rise_byte <= load_data;
     end
   end

@@ -6,6 +6,7 @@ module octans_load_fifo
   input  logic        scan_en,
   input  logic        write_valid,
   input  logic [16:0] write_data,
+  input  logic        stopping,
   output logic        load_ready,
   input  logic        read_clk,
   input  logic        read_rst_n,
@@ -88,7 +89,7 @@ module octans_load_fifo
     end else begin
       write_binary <= write_binary_next;
       write_gray <= binary_to_gray(write_binary_next);
-      load_ready <= accepting_synced && used_next <= READY_USED;
+      load_ready <= accepting_synced && !stopping && used_next <= READY_USED;
     end
   end
 

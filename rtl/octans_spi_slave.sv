@@ -8,13 +8,16 @@ module octans_spi_slave
   input  logic        spi_mosi,
   output logic        spi_miso,
   input  logic        core_clk,
+  input  logic        chip_rst_n,
   input  logic        core_rst_n,
+  input  logic        core_open,
   output logic        reg_request,
   output logic        reg_write,
   output logic [6:0]  reg_address,
   output logic [31:0] reg_write_data,
   input  logic [31:0] reg_read_data,
-  input  logic        reg_read_valid
+  input  logic        reg_read_valid,
+  output logic        request_dropped
 );
 
   localparam logic [5:0] COMMAND_END = 6'd7;
@@ -39,8 +42,8 @@ module octans_spi_slave
 
   logic        request_level;
   logic        last_seen;
-  logic [2:0]  settle;
   logic        request_seen;
+  logic        request_taken;
   logic [31:0] read_hold;
 
   // Hold the frame logic in reset between frames
@@ -117,34 +120,42 @@ module octans_spi_slave
   assign spi_miso = miso_bit;
 
   // Synchronize the request toggle
+  // The synchronizer and last_seen are on the chip reset, so that they keep
+  // the SPI side's level through a soft reset and no access is repeated.
   octans_sync u_request_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (chip_rst_n),
     .d     (access_toggle),
     .q     (request_level)
   );
 
   // Detect a new access
-  // Changes are ignored for three cycles after reset, until the synchronizer
-  // shows the level at the SPI side, so an access that came during the reset
-  // is dropped and none is repeated.
-  assign request_seen = settle[2] && request_level != last_seen;
+  // An access that arrives from the start of a soft reset until the core
+  // domain is released is consumed and flagged instead of performed.
+  assign request_seen = request_level != last_seen;
+  assign request_taken = request_seen && core_open;
+
+  always_ff @(posedge core_clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      last_seen <= 1'b0;
+      request_dropped <= 1'b0;
+    end else begin
+      last_seen <= request_level;
+      request_dropped <= request_seen && !core_open;
+    end
+  end
 
   // Capture the access and issue the request
   // access_* are sampled without a synchronizer and are stable, because they
   // change at the same spi_clk edge as the toggle, two core edges before.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      settle <= 3'd0;
-      last_seen <= 1'b0;
       reg_request <= 1'b0;
       reg_write <= 1'b0;
       reg_address <= 7'd0;
       reg_write_data <= 32'd0;
     end else begin
-      settle <= {settle[1:0], 1'b1};
-      last_seen <= request_level;
-      reg_request <= request_seen;
+      reg_request <= request_taken;
       if (request_seen) begin
         reg_write <= access_write;
         reg_address <= access_address;
@@ -154,12 +165,15 @@ module octans_spi_slave
   end
 
   // Hold the read data for the SPI side
-  // A reset clears it, so a read that the core never performed returns 0.
+  // A reset or a dropped access clears it, so a read that the core never
+  // performed returns 0.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_hold <= 32'd0;
     end else if (reg_read_valid) begin
       read_hold <= reg_read_data;
+    end else if (request_dropped) begin
+      read_hold <= 32'd0;
     end
   end
 

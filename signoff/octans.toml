@@ -89,14 +89,14 @@ reason = "rst_n is asserted asynchronously and released through the reset synchr
 # Synchronizers into the core domain
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_spi_slave.access_toggle", "u_core.u_load_fifo.write_gray", "u_core.u_load_fifo.write_binary[4]"]
-reason = "SPI request toggle and Gray write pointer of the load FIFO, whose top bit synthesis shares with the binary count's"
+from = ["u_core.u_spi_slave.access_toggle", "u_core.u_load_fifo.write_gray", "u_core.u_load_fifo.write_binary[4]", "u_core.u_load_capture.stopped"]
+reason = "SPI request toggle, Gray write pointer of the load FIFO, whose top bit synthesis shares with the binary count's, and the load port's acknowledge that it has stopped for a soft reset"
 
 # Synchronizers into the load domain
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_load_fifo.read_gray", "u_core.u_load_fifo.read_binary[4]", "u_core.u_load_fifo.accepting", "u_core.u_control.done", "u_core.u_control.irq", "u_core.u_reset_control.soft_hold"]
-reason = "Gray read pointer of the load FIFO with its top bit merged as for the write pointer, the core's consent to load, the done and interrupt levels for the status pins, and the soft reset into the load reset synchronizer"
+from = ["u_core.u_load_fifo.read_gray", "u_core.u_load_fifo.read_binary[4]", "u_core.u_load_fifo.accepting", "u_core.u_control.done", "u_core.u_control.irq", "u_core.u_reset_control.load_stop", "u_core.u_reset_control.load_hold"]
+reason = "Gray read pointer of the load FIFO with its top bit merged as for the write pointer, the core's consent to load, the done and interrupt levels for the status pins, and the soft reset's stop request to the load port and hold into the load reset synchronizer"
 
 # Held data
 [[crossing]]
