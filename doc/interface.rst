@@ -234,8 +234,8 @@ A soft reset runs in four steps, timed by the core domain:
    load domain is in reset for part of that time, so the two FIFO pointers
    restart together.
 3. The core domain is released.
-4. The load domain is released two to three ``load_clk`` cycles after the
-   core domain, and only then can ``load_ready`` rise.
+4. The load domain is released after the core domain, within three
+   ``load_clk`` cycles, and only then can ``load_ready`` rise.
 
 The sequence ends, with ``load_ready`` free to rise, within 1 us of that
 edge. The next SPI frame may start 1 us after the frame that carries the
