@@ -26,7 +26,7 @@ set keepout_size 250.0
 # Rows stop this far short of the keep-out so that the core ring can follow the notch.
 set notch_band 20.0
 set pad_ring_offset 140.0
-set ring_space 40.5
+set ring_space 38.5
 set pad_corner sg13g2_Corner
 set pad_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 set bond_pad bondpad_70x70
@@ -115,7 +115,7 @@ set place_density 0.52
 # The spine beside each pair's lower bank, where the lane channel's wires turn
 # down, takes cells only up to this density, from the bank's halo to half the
 # mouth height above its top edge.
-set mouth_width 160.0
+set mouth_width 120.0
 set mouth_height 120.0
 set mouth_density 25
 set tie_high {sg13g2_tiehi L_HI}
