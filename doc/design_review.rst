@@ -2,11 +2,13 @@
 Design review
 =============
 
-The plan was reviewed twice before and during design work, by readers who
-had no part in it and who worked concrete cases through it. The table keeps
-each fault that they showed, the fix, and the test or run that covers it. The
-first review was of the Octans annealer implementation plan (the Octans plan
-review); the second added the cases numbered S1 to S6.
+The plan was reviewed twice before and during design work by working
+concrete cases through it, and the landed design once more, by reading its
+RTL, layout and records. The table keeps each fault that the reviews showed,
+the fix, and the test or run that covers it. The first review was of the
+Octans annealer implementation plan (the Octans plan review), the second
+added the cases numbered S1 to S6, and the review of the landed design added
+C1 to C7.
 
 .. list-table::
    :header-rows: 1
@@ -138,6 +140,71 @@ review); the second added the cases numbered S1 to S6.
      - Every index match, broadcast and write is qualified by a valid
        candidate with a nonzero coefficient.
      - bench run ``collisions``, pipeline model check
+   * - C1
+     - A soft reset entered the core and load reset synchronizers as data,
+       so the core domain was in reset two core cycles after the command
+       while the load port, with ``load_ready`` high, took words for two to
+       three more ``load_clk`` cycles. Those words were taken and dropped.
+     - high
+     - A sequencer stops the load port first, waits for its acknowledge,
+       holds the core for 16 cycles with the load domain in reset behind
+       it, and releases the core before the load domain. RTL change after
+       the freeze.
+     - bench run ``soft_reset`` (a SOFT_RESET at every phase of
+       ``load_clk`` against a continuous stream, and a packet in the first
+       cycle after ``load_ready`` rises), which failed on the RTL before the
+       fix
+   * - C2
+     - An SPI access whose request reached the core during a soft reset was
+       not performed, and the controller could not see that.
+     - medium
+     - The request synchronizer survives the soft reset. Such an access is
+       consumed and sets the sticky STATUS bit ACCESS_DROPPED, which only
+       CLEAR_IRQ and the chip reset clear. RTL change after the freeze.
+     - bench run ``soft_reset`` (a write and a read during the reset, and
+       the first frame that the specification allows after it)
+   * - C3
+     - The README gave 53.2% utilization for the core less the keep-out,
+       which is sign-off's figure over the whole core box. Over the core
+       less the keep-out the same layout gave 54.1%.
+     - medium
+     - The die is the frozen 2,680 um outline with a core of 1,962.7 x
+       1,961.8 um, and the project's check measures the routed layout over
+       the core less the keep-out, within half a point of 52%.
+     - ``make check-utilization-routed``
+   * - C4
+     - Global routing left 93 tracks of overflow on 79 edges, on Metal2
+       and Metal4 where the upper lane channels meet the spine.
+     - medium
+     - The extra core width widens the spine, the lane channels are 318 um,
+       and placement caps the cell density at 25% in the spine beside each
+       pair's lower bank, where the channel wires turn down.
+     - congestion maps before and after in the closing run's record
+   * - C5
+     - Four mutants survived: ``soft_hold`` and
+       ``load_capture.rise_valid`` without reset, a bank's read enable left
+       on during the S2/S8 bypass, and the BIST membership comparator stuck
+       off.
+     - medium
+     - Better tests, with the design unchanged: a bench run from a random
+       start state, a bench model of the two-port SRAM that returns an
+       unknown word when port A reads the address that port B writes at the
+       same edge, and a BIST run with a stuck bit in a membership SRAM.
+     - bench runs ``random_start`` and ``bist``, sign-off's mutants check
+   * - C6
+     - Full-load power read 134.4 mW in sign-off and 125.3 mW in the own
+       power check, with no reason given.
+     - low
+     - The own check extracted the routed wires but never handed them to
+       the timer, so switching power saw pin loads only. It now writes and
+       reads a SPEF and agrees with sign-off within 0.6 mW.
+     - ``make check-power``, ``make power-reports``
+   * - C7
+     - The worst paths of each mode and corner were not in the run records.
+     - low
+     - ``make worst-paths`` lists the ten worst setup and hold paths of
+       each mode and corner by class from the sign-off output.
+     - the closing run's record
 
 Checked and found sound
 =======================

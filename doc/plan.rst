@@ -264,13 +264,13 @@ keep-out, 250 um square                62,500 um2
 
 With those figures the core less the keep-out must hold (450,300 + 770,100 +
 746,800) / 0.52 = 3.78 mm2, so the core is about 1.96 mm square. Each side
-of the die holds 140 um of clearance, 180 um of pads and 40.5 um for the core
-ring between the pads and the rows, so the core is 1,958 x 1,954 um on the
-site and row grid. Routed cells and SRAMs then fill 52.1% of the core less
-the keep-out, and ``make check-utilization-routed`` holds each routed layout
+of the die holds 140 um of clearance, 180 um of pads and 38.5 um for the core
+ring between the pads and the rows, so the core is 1,962.7 x 1,961.8 um on
+the site and row grid. Routed cells and SRAMs then fill 52.0% of the core
+less the keep-out, and ``make check-utilization-routed`` holds each routed layout
 to 52% within half a point.
 
-Against the first die the core gained about 37 um in each direction. The
+Against the first die the core gained about 40 um in each direction. The
 width all goes to the spine, since the east bank column sits on the core
 edge and the west column beside the west strip. The height goes to the two
 lane channels (318 um instead of 300 um each), where the routes to the spine
@@ -289,7 +289,7 @@ about 1 mm. Macros keep a halo of 30 um.
 
 Every wire from a lane channel to the spine turns down beside the lower bank
 of its pair, so global placement allows at most 25% cell density in a strip
-160 um wide beside each such bank, from its lower halo to 60 um above its top
+120 um wide beside each such bank, from its lower halo to 60 um above its top
 edge. Without it the vertical layers overflowed there by 110 tracks at global
 route on the first die.
 
