@@ -120,5 +120,5 @@ workload = "test=workload"
 from_ns = "run_start_ns"
 to_ns = "run_end_ns"
 # Feed points where the grid meets the six VDD and six VSS pads, as written by flow/power_sources.tcl (make power-sources)
-sources.VDD = [["TopMetal2", 2380.000, 1036.995], ["TopMetal2", 539.000, 2379.250], ["TopMetal2", 1559.000, 2379.250], ["TopMetal2", 737.000, 300.750], ["TopMetal2", 1294.000, 300.750], ["TopMetal2", 300.000, 2086.495]]
-sources.VSS = [["TopMetal2", 2370.000, 879.655], ["TopMetal1", 1267.000, 2370.000], ["TopMetal1", 2137.000, 2370.000], ["TopMetal1", 1003.000, 310.000], ["TopMetal1", 1568.000, 310.000], ["TopMetal2", 310.000, 720.655]]
+sources.VDD = [["TopMetal2", 2380.000, 1033.995], ["TopMetal2", 539.000, 2379.250], ["TopMetal2", 1559.000, 2379.250], ["TopMetal2", 738.000, 300.750], ["TopMetal2", 1295.000, 300.750], ["TopMetal2", 300.000, 2086.495]]
+sources.VSS = [["TopMetal2", 2370.000, 876.655], ["TopMetal1", 1263.000, 2370.000], ["TopMetal1", 2133.000, 2370.000], ["TopMetal1", 1000.000, 310.000], ["TopMetal1", 1573.000, 310.000], ["TopMetal2", 310.000, 720.655]]
