@@ -59,7 +59,6 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=half_load",
       "+test=idle",
       "+test=collisions",
       "+test=extremes",
@@ -68,7 +67,9 @@
       "+test=resets",
       "+test=load_port",
       "+test=spi",
-      "+test=bist"
+      "+test=bist",
+      "+test=soft_reset",
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/plan.rst",

@@ -22,7 +22,8 @@ load_clk     20 ns, free running, started 3.3 ns after time zero so that its pha
 load inputs  one word a ``load_clk`` cycle, bits 7:0 for the rising edge and bits 15:8
              with ``load_last`` for the falling edge, changed at a random time between
              1.0 and 4.5 ns after each edge, random data while ``load_valid`` is low
-load_ready   sampled at each rising edge. Once it is seen low, the controller finishes
+load_ready   taken 0.5 ns before each rising edge, as a controller sees it at that
+             edge. Once it is seen low, the controller finishes
              the word in progress and sends at most two more words, which is the most
              that the specification allows.
 SPI          mode 0 at 25 MHz, ``spi_mosi`` changed 8 ns after each falling edge,
@@ -42,10 +43,17 @@ leaves flops uncleared, and the first load words after reset are lost.
 
 A write frame carries 40 clocks and a read frame 48. Bits after the 40th
 repeat the byte 0x85, which would read as a write of SEED if the chip lost
-count of a frame. After a SOFT_RESET command the next frame waits 500 ns, and
+count of a frame. After a SOFT_RESET command the next frame waits 1 us, and
 the load controller drops its queue, waits until it sees ``load_ready`` low
 and restarts the packet when ``load_ready`` rises. While ``rst_n`` is low the
 controller sends random valid words, which the chip must ignore.
+
+The soft_reset run breaks two rules on purpose. It starts frames 100 ns after
+a SOFT_RESET frame instead of 1 us, and it clocks the command byte of a read,
+or a whole write, at 1 GHz. At 25 MHz the earliest request after a SOFT_RESET
+frame reaches the core about 420 ns after its 40th rising edge, which can be
+after the core is released, so no request could be placed inside the reset.
+The frame logic works at any rate in a simulation without delays.
 
 Runs
 ====
@@ -57,63 +65,89 @@ its FIFO empty, applies ``NAME.regs.hex``, writes START, waits for the
 (CANDIDATES, ACCEPTS, SIGNATURE, POSITION, the 16 STATE_DATA words and each
 loaded constraint word).
 
-==========  =================================================================================
-Run         Checks
-==========  =================================================================================
-workload    Full load (eight banks, every candidate accepted). CANDIDATES equals
-            RUN_CYCLES, and RUN_CYCLES lies within 36 cycles below the core cycles that
-            the testbench counts from the 40th edge of the START frame to the ``done`` pin.
-            STATUS, ``done`` and ``irq`` after the run, and ``irq`` falling on CLEAR_IRQ.
-half_load   The same problem with banks 0 to 3, with the same throughput checks.
-idle        Loads the workload problem and never starts. Registers and every expected
-            value are read, the chip idles for 40 us with ``load_ready`` high and ``done``
-            and ``irq`` low, and everything is read again unchanged.
-collisions  16 variables on two indexes a bank, so that candidates meet at every pipeline
-            distance from 1 to 8, with accepts and rejects mixed and non-members whose
-            index field matches. Then, after a reset each, the greedy case (zero mantissa)
-            and ``s7_forward``, the counterexample that the pipeline model gives without
-            the S7 replacement.
-extremes    The penalty difference at ``a = -2048`` and excesses at the load limit (the
-            Octans plan review, finding 4). Then, after a reset, ``bench_full``: 512
-            variables with indexes that reach bit 7, three sweeps with accepts and rejects.
-two_jobs    Eight banks, then four banks with a loaded state and memberships left in the
-            disabled banks, without a reset between. The disabled banks' words must be
-            unchanged.
-halt        HALT about 1,000 cycles after START and again in the next frame. CANDIDATES
-            must match the cycles between the two commands, ``done`` must follow HALT
-            within 36 cycles, and SIGNATURE, ACCEPTS, POSITION, the constraint words and
-            the state must match the model's table for that candidate count. HALT while
-            halted changes nothing. Then the case is reloaded and run to the end.
-resets      Random traffic before the first reset. ``rst_n`` in mid-run at 200 ns, with the
-            first frame 200 ns after release and the first load word in the cycle after
-            ``load_ready`` rises. SOFT_RESET in mid-run, with the first frame 500 ns
-            later: no ``done``, counters and registers cleared. SOFT_RESET and ``rst_n``
-            each during a load transfer at eight phases against both clocks, each followed
-            by a short packet that must land intact with no PACKET_ERROR. Write frames cut
-            at 1 to 39 clocks and a read cut at 30 clocks during a load transfer write
-            nothing. All three resets together in mid-run. Each reset ends with a full
-            case run.
-load_port   Bad headers (unknown type, ``load_last`` on a header), half-valid words between
-            the words of a case, a membership record cut short and a constraint word cut in
-            half. PACKET_ERROR is set and cleared by CLEAR_IRQ, the cut words are not
-            written, and the case still runs to the model's result. Then START between two
-            packets of a stream that resumes as soon as START has acted, so that
-            ``load_ready`` falls in mid-packet with overrun words in flight. The run must
-            match the model and every streamed word must land.
-spi         Every register, with masks, unlisted addresses reading 0 and read-only
-            registers ignoring writes. Writes whose ``spi_cs_n`` rises 0.1 ns after the
-            last falling edge, back to back. Frames of 48, 136 and 39 clocks. START refused
-            for ``n`` of 15 and 513 and inside a packet. Refused writes, readout, START,
-            CLEAR_STATE and BIST_START during a run, then HALT and START together, with the
-            halt compared with the model's table. Pointer wrap of STATE_DATA and of
-            CONSTRAINT_DATA from index 255 to the next bank. Then every word of bank 5
-            read while one-word load packets rewrite that same word every 60 ns: each
-            read must return a whole old or new word.
-bist        BIST_RESULT 0 after reset, BIST_BUSY during BIST, START refused during BIST,
-            BIST_RESULT finished and passed, 5,120 to 5,736 core cycles from the command
-            to ``irq``, ``irq`` and CLEAR_IRQ, every bank left at zero by the last March
-            element, BIST_START refused during a run, then a case reloaded and run.
-==========  =================================================================================
+============  ===============================================================================
+Run           Checks
+============  ===============================================================================
+workload      Full load (eight banks, every candidate accepted). CANDIDATES equals
+              RUN_CYCLES, and RUN_CYCLES lies within 36 cycles below the core cycles that
+              the testbench counts from the 40th edge of the START frame to the ``done``
+              pin. STATUS, ``done`` and ``irq`` after the run, and ``irq`` falling on
+              CLEAR_IRQ. Then, after a reset, the same problem with banks 0 to 3
+              (``half_load``), with the same throughput checks.
+idle          Loads the workload problem and never starts. Registers and every expected
+              value are read, the chip idles for 40 us with ``load_ready`` high and ``done``
+              and ``irq`` low, and everything is read again unchanged.
+collisions    16 variables on two indexes a bank, so that candidates meet at every pipeline
+              distance from 1 to 8, with accepts and rejects mixed and non-members whose
+              index field matches. Then, after a reset each, the greedy case (zero mantissa)
+              and ``s7_forward``, the counterexample that the pipeline model gives without
+              the S7 replacement.
+extremes      The penalty difference at ``a = -2048`` and excesses at the load limit (the
+              Octans plan review, finding 4). Then, after a reset, ``bench_full``: 512
+              variables with indexes that reach bit 7, three sweeps with accepts and rejects.
+two_jobs      Eight banks, then four banks with a loaded state and memberships left in the
+              disabled banks, without a reset between. The disabled banks' words must be
+              unchanged.
+halt          HALT about 1,000 cycles after START and again in the next frame. CANDIDATES
+              must match the cycles between the two commands, ``done`` must follow HALT
+              within 36 cycles, and SIGNATURE, ACCEPTS, POSITION, the constraint words and
+              the state must match the model's table for that candidate count. HALT while
+              halted changes nothing. Then the case is reloaded and run to the end.
+resets        Random traffic before the first reset. ``rst_n`` in mid-run at 200 ns, with the
+              first frame 200 ns after release and the first load word in the cycle after
+              ``load_ready`` rises. SOFT_RESET in mid-run, with the first frame 1 us
+              later: no ``done``, counters and registers cleared. SOFT_RESET and ``rst_n``
+              each during a load transfer at eight phases against both clocks, each followed
+              by a short packet that must land intact with no PACKET_ERROR. Write frames cut
+              at 1 to 39 clocks and a read cut at 30 clocks during a load transfer write
+              nothing. All three resets together in mid-run. Each reset ends with a full
+              case run.
+load_port     Bad headers (unknown type, ``load_last`` on a header), half-valid words between
+              the words of a case, a membership record cut short and a constraint word cut in
+              half. PACKET_ERROR is set and cleared by CLEAR_IRQ, the cut words are not
+              written, and the case still runs to the model's result. Then START between two
+              packets of a stream that resumes as soon as START has acted, so that
+              ``load_ready`` falls in mid-packet with overrun words in flight. The run must
+              match the model and every streamed word must land.
+spi           Every register, with masks, unlisted addresses reading 0 and read-only
+              registers ignoring writes. Writes whose ``spi_cs_n`` rises 0.1 ns after the
+              last falling edge, back to back. Frames of 48, 136 and 39 clocks. START refused
+              for ``n`` of 15 and 513 and inside a packet. Refused writes, readout, START,
+              CLEAR_STATE and BIST_START during a run, then HALT and START together, with the
+              halt compared with the model's table. Pointer wrap of STATE_DATA and of
+              CONSTRAINT_DATA from index 255 to the next bank. Then every word of bank 5
+              read while one-word load packets rewrite that same word every 60 ns: each
+              read must return a whole old or new word.
+bist          BIST_RESULT 0 after reset, BIST_BUSY during BIST, START refused during
+              BIST, BIST_RESULT finished and passed, 5,120 to 5,736 core cycles from the
+              command to ``irq``, ``irq`` and CLEAR_IRQ, every bank left at zero by the
+              last March element, BIST_START refused during a run, then a case reloaded
+              and run.
+soft_reset    A SOFT_RESET frame against an unbroken load stream, 40 times, with the 40th
+              rising ``spi_sclk`` edge moved in 0.5 ns steps over one ``load_clk``
+              period and spread over the ``core_clk`` period. ``load_ready`` must be low
+              200 ns after that edge, stay low for at least 16 core cycles and rise
+              again within 1 us and one load cycle of it. No constraint word may be
+              written from a word sent after ``load_ready`` fell (at most the word in
+              progress and two more). A packet sent in the first cycle after
+              ``load_ready`` rises must land, with STATUS idle and no PACKET_ERROR.
+              Then SPI accesses inside a soft reset: a read returns 0, a write leaves
+              SEED at 0, each sets ACCESS_DROPPED, which survives two more soft resets
+              and is cleared by CLEAR_IRQ. The first read and write 1 us after a
+              SOFT_RESET frame are performed. At 25 MHz, a write sent 100 ns after the
+              frame is performed, and a read sent then either returns ID or returns 0
+              with ACCESS_DROPPED set.
+random_start  Every register and memory starts from random values
+              (``+verilator+rand+reset+2 +verilator+seed+7``), and ``rst_n`` is held
+              for the 200 ns minimum. ``load_ready`` must rise no earlier than the second
+              rising ``load_clk`` edge after release and within 10 load cycles, the first
+              frame 200 ns after release must read STATUS as 0x40, and ID, every
+              register and BIST_RESULT must read their reset values with ``done`` and
+              ``irq`` low. Then a second chip reset with valid words sent up to the
+              second rising ``load_clk`` edge after release, none of which may be taken,
+              a SOFT_RESET during a load transfer, a short packet after each that must
+              land, and the ``bench_smoke`` case run to the model's result.
+============  ===============================================================================
 
 Checks in every run
 -------------------
@@ -160,40 +194,59 @@ TEST=spi``, or call the binary directly::
    build/bench/obj/octans_tb +test=halt +period_ns=8.695
 
 ``+cases=FOLDER`` reads the case files from another folder, and
-``+test=smoke`` runs ``bench_smoke`` alone. The build uses
-small functional models of the kit's pad, inverter, multiplexer and clock gate
-cells (``tb/kit_cells.v``) and the kit's SRAM models. The sign-off bench
-check builds its own cell models, so ``tb/kit_cells.v`` must not be listed
-among the bench files in ``design.json``.
+``+test=smoke`` runs ``bench_smoke`` alone. The random_start run needs
+``+verilator+rand+reset+2 +verilator+seed+7`` as well, which ``make sim``
+adds. The build uses small functional models of the kit's pad, inverter,
+multiplexer and clock gate cells (``tb/kit_cells.v``), the bench model of
+the bank SRAM below and the kit's model of the membership SRAM. The sign-off bench check builds its own cell models, so
+``tb/kit_cells.v`` must not be listed among the bench files in
+``design.json``.
+
+Bank SRAM model
+===============
+
+The bench model of the bank SRAM (``tb/bank_sram_model.v``, for
+RM_IHPSG13_2P_256x32_c2_bm_bist) is written from the port list and the read
+and write behaviour in the IHP SG13G2 SRAM datasheet, and the sign-off
+configuration names it as the macro's model, so the sign-off bench, coverage,
+mutant and gate-level runs use it too. It behaves as the kit's functional
+model (one-cycle read, bit mask, write-through on a port that reads and
+writes, the BIST ports selected by ``A_BIST_EN`` and ``B_BIST_EN``), except
+that a read on one port of the word that the other port writes at the same
+clock edge returns a random word. The datasheet gives the two ports no
+conflict handling, and the kit's model returns the old word there. Both ports
+are served from one ``always`` block, so that a read and a write at a shared
+edge are seen together whether the two clocks rise in the same evaluation
+step or not. The membership SRAMs use the kit's functional model.
 
 Run times
 =========
 
-The times below are the wall times of the sign-off bench check
-(``signoff run signoff/octans.toml --only design,bench``) on the committed RTL
-and cases. The check builds the testbench in about five minutes, which is not
-counted.
+The times below are the wall times that ``make sim
+BENCH_DIR=/var/cache/octans/bench/sim3`` printed on the RTL of the working
+tree with the new soft reset sequence, on a machine shared with other builds.
+The build, about ten minutes on that machine, is not counted.
 
-==========  ===========  ==============
-Run         Wall time    Simulated time
-==========  ===========  ==============
-workload    0.32 s       0.41 ms
-half_load   0.23 s       0.26 ms
-idle        0.69 s       0.81 ms
-collisions  0.25 s       0.47 ms
-extremes    2.19 s       2.31 ms
-two_jobs    0.75 s       0.68 ms
-halt        0.44 s       0.35 ms
-resets      1.18 s       1.25 ms
-load_port   0.90 s       0.93 ms
-spi         1.74 s       1.73 ms
-bist        0.38 s       0.24 ms
-total       9.05 s
-==========  ===========  ==============
+============  ===========
+Run           Wall time
+============  ===========
+workload      0.57 s
+idle          0.68 s
+collisions    0.40 s
+extremes      1.92 s
+two_jobs      0.59 s
+halt          0.33 s
+resets        1.15 s
+load_port     0.80 s
+spi           1.49 s
+bist          0.21 s
+soft_reset    0.53 s
+random_start  0.16 s
+total         8.88 s
+============  ===========
 
-The machine was shared with other jobs, and an earlier check of the same runs
-without ``s7_forward`` took 6.2 s in all, so expect the wall times to vary by
-about half.
+The sign-off bench check (``signoff run signoff/octans.toml --only
+design,bench,coverage``) passed all twelve runs on the same RTL.
 
 The workload run prints ``FIGURE cycles 2000`` and ``FIGURE
 candidates_per_cycle 1.000000`` (1,984 candidates in 1,984 RUN_CYCLES). It
@@ -210,20 +263,21 @@ The following are not checked from the ports:
   show one.
 * A BIST fail flag, since that needs a faulty SRAM.
 * Port A of a bank left enabled while the S2 and S8 candidates share an index.
-  The lane takes the forwarded word either way and the kit's model returns the
-  old word, so only the SRAM wrapper's assertion can show it.
-* A soft reset hold or a load capture flop that ``rst_n`` fails to clear. The
-  hold counter is still cleared, so the hold ends one cycle after release, and
-  the capture flop is rewritten at the first rising edge of a word. Neither
-  reaches a port under the port rules.
-* A random start state in the sign-off RTL runs, which start from zeros. The
-  gate-level runs start from random states and from all ones. Every run also
-  passed with Verilator's random and all-ones reset values on the RTL when
-  its assertions were compiled out. With them compiled in, the assertions in
+  The bank model returns a random word for that read, but no run fails at the
+  ports with that change planted, because the lane takes the forwarded word. Only the SRAM wrapper's
+  assertion shows it, and sign-off's mutant runs leave assertions out.
+* A soft reset hold flop that ``rst_n`` fails to clear. Its next state is 0
+  once the hold counter is cleared, so a chip reset of the 200 ns minimum
+  clears it within one core cycle and nothing reaches a port.
+* A random start state in the sign-off RTL runs other than random_start,
+  which start from zeros. The gate-level runs start from random states and
+  from all ones. With the RTL assertions compiled in, the assertions in
   ``octans_sequencer.sv`` (membership load write during issue),
   ``octans_control.sv`` (register request during a constraint readout) and
   ``octans_loader.sv`` (host bank read and write in one cycle) can fail on
   the first clock edge of a random start, before any reset.
+* An SPI request placed inside a soft reset at 25 MHz. The soft_reset run
+  reaches the reset only with its 1 GHz frames.
 * Read frames longer than 48 clocks, which the interface specification does
   not define.
 
@@ -243,3 +297,15 @@ Where the specification leaves a choice, the testbench takes these readings:
 * The BIST takes between 5,120 core cycles (ten accesses to each of the 512
   membership words) and 5,736, which is about 5,200 with 10% and one register
   access to spare.
+* A synchronizer has at least two stages, so the load domain is still in
+  reset at the second rising ``load_clk`` edge after ``rst_n`` rises, and
+  ``load_ready`` cannot rise before that edge.
+* After SOFT_RESET, ``load_ready`` rises within 1 us and one load cycle of the
+  40th rising ``spi_sclk`` edge, because the register that drives it can rise
+  only at the load edge after the sequence ends.
+* A word sent after ``load_ready`` has fallen for a soft reset is judged taken
+  when a constraint word that it completes is written. A word taken and then
+  cleared by the reset is not seen at the ports.
+* A write frame sent 100 ns after a SOFT_RESET frame at 25 MHz reaches the
+  core about 1.7 us after the 40th edge, after the sequence has ended, so it
+  must be performed.

@@ -54,6 +54,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = "tb/bank_sram_model.v"
 
 # Board side of the output pads
 [[timing.macro_pin]]

@@ -44,6 +44,7 @@ module octans_tb;
   localparam int COMMAND_REFUSED = 8;
   localparam int ACCESS_REFUSED = 9;
   localparam int PACKET_ERROR = 10;
+  localparam int ACCESS_DROPPED = 11;
   localparam logic [31:0] STATUS_IDLE = 32'h40;
 
   // BIST_RESULT bits
@@ -53,13 +54,16 @@ module octans_tb;
 
   // Port timing
   localparam real LOAD_PERIOD = 20.0;
+  localparam real LOAD_START = 3.3;
   localparam real LOAD_MIN_DELAY = 1.0;
   localparam real LOAD_MAX_DELAY = 4.5;
   localparam real SPI_HALF = 20.0;
   localparam real RESET_LOW = 200.0;
   localparam real FIRST_FRAME_DELAY = 200.0;
   localparam real FRAME_GAP = 100.0;
-  localparam real SOFT_RESET_GAP = 500.0;
+  localparam real SOFT_RESET_GAP = 1000.0;
+  localparam real SOFT_RESET_STOP = 200.0;
+  localparam real SOFT_RESET_END = 1000.0;
   localparam int SOFT_RESET_CYCLES = 16;
   localparam int DRAIN_CYCLES = 9;
   localparam int ACCESS_CYCLES = 16;
@@ -118,6 +122,7 @@ module octans_tb;
   longint  core_cycle = 0;
   longint  load_cycle = 0;
   realtime rst_low_since = 0.0;
+  realtime rst_release_time = 0.0;
 
   // Core clock from +period_ns
   real core_period = 8.695;
@@ -133,7 +138,7 @@ module octans_tb;
   // Load clock, drifting against core_clk
   initial begin
     load_clk = 1'b0;
-    #3.3;
+    #(LOAD_START);
     forever #(LOAD_PERIOD / 2.0) load_clk = ~load_clk;
   end
 
@@ -223,18 +228,23 @@ module octans_tb;
   real     spi_mosi_delay = 8.0;
   logic [7:0] spi_tail = 8'h85;
   real     spi_cs_delay = 5.0;
+  int      spi_fast_edges = 0;
+  real     spi_fast_half = 0.5;
   longint  spi_write_cycle = 0;
   realtime spi_write_time = 0.0;
+  realtime spi_request_time = 0.0;
   realtime spi_frame_start = 0.0;
   realtime spi_frame_end = 0.0;
   event    spi_write_edge;
 
   // Send one frame. Bits after the 40th repeat spi_tail, which reads as a write of SEED if the chip
-  // loses count of a frame.
+  // loses count of a frame. The first spi_fast_edges clocks run at spi_fast_half, far above the
+  // specified 25 MHz, only to place a request inside a soft reset.
   task automatic spi_frame(input logic [7:0] command, input logic [31:0] data, input int clocks,
                            output logic [31:0] read_data);
     logic [39:0] bits;
     bit reading;
+    real half;
 
     bits = {command, data};
     reading = !command[7];
@@ -245,27 +255,35 @@ module octans_tb;
     spi_cs_n = 1'b0;
     spi_frame_start = $realtime;
     spi_mosi = bits[39];
-    #(SPI_HALF);
+    #(spi_fast_edges > 0 ? spi_fast_half : SPI_HALF);
 
     for (int edge_number = 1; edge_number <= clocks; edge_number++) begin
+      half = (edge_number <= spi_fast_edges) ? spi_fast_half : SPI_HALF;
       spi_sclk = 1'b1;
       if (edge_number == 40) begin
         spi_write_cycle = core_cycle;
         spi_write_time = $realtime;
         -> spi_write_edge;
       end
+      if ((reading && edge_number == 8) || (!reading && edge_number == 40)) spi_request_time = $realtime;
       if (reading && edge_number >= 17 && edge_number <= 48) begin
         if (reset_acted && $isunknown(spi_miso)) fail($sformatf("spi_miso unknown in read of 0x%02x", command[6:0]));
         read_data = {read_data[30:0], spi_miso};
       end else if (reset_acted && spi_miso !== 1'b0) begin
         fail($sformatf("spi_miso is %b at rising edge %0d of frame 0x%02x", spi_miso, edge_number, command));
       end
-      #(SPI_HALF);
+      #(half);
       spi_sclk = 1'b0;
       if (edge_number < clocks) begin
-        #(spi_mosi_delay);
-        spi_mosi = (edge_number < 40) ? bits[39 - edge_number] : spi_tail[7 - edge_number % 8];
-        #(SPI_HALF - spi_mosi_delay);
+        if (edge_number + 1 <= spi_fast_edges) begin
+          #(half / 2.0);
+          spi_mosi = bits[39 - edge_number];
+          #(half / 2.0);
+        end else begin
+          #(spi_mosi_delay);
+          spi_mosi = (edge_number < 40) ? bits[39 - edge_number] : spi_tail[7 - edge_number % 8];
+          #(SPI_HALF - spi_mosi_delay);
+        end
       end
     end
 
@@ -344,6 +362,14 @@ module octans_tb;
     return LOAD_MIN_DELAY + real'($urandom % 3501) / 1000.0;
   endfunction
 
+  // Take load_ready 0.5 ns before each rising edge, as a controller sees it at that edge
+  logic        load_ready_seen = 1'b0;
+
+  always @(negedge load_clk) begin
+    #(LOAD_PERIOD / 2.0 - 0.5);
+    load_ready_seen = load_ready;
+  end
+
   initial begin : load_driver
     logic [18:0] word;
     word = '0;
@@ -353,7 +379,7 @@ module octans_tb;
     forever begin
       // Sample load_ready, drive the upper byte
       @(posedge load_clk);
-      if (load_ready === 1'b1) begin
+      if (load_ready_seen === 1'b1) begin
         if (load_limited) begin
           load_ready_rise = $realtime;
           load_resume_pending = 1'b1;
@@ -405,6 +431,37 @@ module octans_tb;
         load_valid = 1'b0;
       end
     end
+  end
+
+  // Log whole words at the port and load_ready edges
+  typedef struct {
+    realtime     rise_time;
+    logic [15:0] word;
+    logic        last;
+  } port_word_t;
+
+  port_word_t  port_words[$];
+  bit          port_log = 1'b0;
+  logic        port_rise_valid = 1'b0;
+  logic [7:0]  port_rise_data = 8'h00;
+  realtime     port_rise_time = 0.0;
+  realtime     ready_fell_at = 0.0;
+  realtime     ready_rose_at = 0.0;
+
+  always @(posedge load_clk) begin
+    port_rise_valid = load_valid;
+    port_rise_data = load_data;
+    port_rise_time = $realtime;
+  end
+
+  always @(negedge load_clk) begin
+    if (port_log && port_rise_valid === 1'b1 && load_valid === 1'b1)
+      port_words.push_back('{port_rise_time, {load_data, port_rise_data}, load_last});
+  end
+
+  always @(load_ready) begin
+    if (load_ready === 1'b0) ready_fell_at = $realtime;
+    if (load_ready === 1'b1) ready_rose_at = $realtime;
   end
 
   task automatic load_word(input logic [15:0] word, input bit last = 1'b0);
@@ -625,6 +682,7 @@ module octans_tb;
     load_garbage = 1'b0;
     #(2 * LOAD_PERIOD);
     rst_n = 1'b1;
+    rst_release_time = $realtime;
     spi_free_at = $realtime + FIRST_FRAME_DELAY;
     state_pointer = -1;
     constraint_pointer = -1;
@@ -867,6 +925,10 @@ module octans_tb;
     check_after_run("workload", 1'b1);
     clear_irq("workload");
     expect_status("workload after CLEAR_IRQ", STATUS_IDLE | (32'd1 << DONE));
+
+    // Then half the banks, after a reset
+    chip_reset();
+    test_half_load();
   endtask
 
   task automatic test_half_load();
@@ -1450,6 +1512,330 @@ module octans_tb;
     check_case_expects("collisions");
   endtask
 
+  // ------------------------------------------------------------------
+  // Soft reset against the load port
+
+  localparam int SWEEP_PASSES = 40;
+  localparam real SWEEP_STEP = 0.5;
+  localparam int STREAM_BANK = 6;
+  localparam int STREAM_PACKETS = 10;
+  localparam int STREAM_UNITS = 16;
+  localparam int RESTART_BANK = 5;
+
+  function automatic real phase_of(input real time_ns, input real first_edge, input real period);
+    real since;
+    since = time_ns - first_edge;
+    return since - period * $floor(since / period);
+  endfunction
+
+  function automatic real load_rise_after(input real time_ns, input int count);
+    real edges;
+    edges = $floor((time_ns - LOAD_START - LOAD_PERIOD / 2.0) / LOAD_PERIOD) + real'(count);
+    return LOAD_START + LOAD_PERIOD / 2.0 + LOAD_PERIOD * edges;
+  endfunction
+
+  function automatic logic [31:0] stream_word(input int pass, input int unit);
+    return {8'(pass + 1), 8'hA5, 16'(unit)};
+  endfunction
+
+  function automatic logic [31:0] restart_word(input int pass, input int unit);
+    return {8'(pass + 1), 8'h5B, 16'(unit)};
+  endfunction
+
+  // Pick a 40th edge time at a load phase and near a core phase
+  function automatic real sweep_edge_time(input real earliest, input real load_offset, input real core_target);
+    real best_time;
+    real best_error;
+    real candidate;
+    real error;
+    best_time = 0.0;
+    best_error = 1.0e9;
+    for (int step = 0; step < 400; step++) begin
+      candidate = load_rise_after(earliest, 1 + step) + load_offset;
+      error = phase_of(candidate - core_target, core_period / 2.0, core_period);
+      if (error > core_period / 2.0) error = core_period - error;
+      if (error < best_error) begin
+        best_error = error;
+        best_time = candidate;
+      end
+      if (error <= 0.25) break;
+    end
+    return best_time;
+  endfunction
+
+  // Wait until the controller has used its overrun after seeing load_ready low
+  task automatic wait_load_stalled(input realtime limit, output bit stalled);
+    stalled = 1'b0;
+    while ($realtime < limit) begin
+      @(negedge load_clk);
+      #(LOAD_MAX_DELAY + 0.5);
+      if (load_limited && load_allowance == 0 && !load_active) begin
+        stalled = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  // One SOFT_RESET against a full load stream
+  task automatic soft_reset_sweep_pass(input int pass);
+    int stream_role[$];
+    int count;
+    int after_fall;
+    int units_checked;
+    real load_offset;
+    real core_target;
+    real edge_time;
+    realtime edge40;
+    realtime fell;
+    realtime rose;
+    bit stalled;
+    logic [31:0] value;
+    logic [31:0] status;
+    int restart_index;
+    int first_restart;
+
+    // Queue the stream, with the role of each word
+    port_words.delete();
+    port_log = 1'b1;
+    for (int packet = 0; packet < STREAM_PACKETS; packet++) begin
+      load_word(16'h2000 | 16'(STREAM_BANK << 8) | 16'((packet * STREAM_UNITS) % 256));
+      stream_role.push_back(-1);
+      for (int unit = packet * STREAM_UNITS; unit < (packet + 1) * STREAM_UNITS; unit++) begin
+        load_word(stream_word(pass, unit)[15:0]);
+        load_word(stream_word(pass, unit)[31:16], unit == (packet + 1) * STREAM_UNITS - 1);
+        stream_role.push_back(2 * unit);
+        stream_role.push_back(2 * unit + 1);
+      end
+    end
+
+    // Place the 40th edge of the frame
+    load_offset = SWEEP_STEP * pass;
+    core_target = core_period * (real'(pass) * 0.381966 - $floor(real'(pass) * 0.381966));
+    edge_time = sweep_edge_time((spi_free_at > $realtime ? spi_free_at : $realtime) + 1700.0, load_offset,
+                                core_target);
+    #(edge_time - 1580.0 - $realtime);
+    spi_command(CMD_SOFT_RESET);
+    edge40 = spi_write_time;
+    check(edge40 > edge_time - 0.01 && edge40 < edge_time + 0.01,
+          $sformatf("sweep pass %0d: 40th edge at %0.3f ns, wanted %0.3f ns", pass, edge40, edge_time));
+
+    // Check that the port stops within 200 ns
+    #(edge40 + SOFT_RESET_STOP + 0.01 - $realtime);
+    check(load_ready === 1'b0,
+          $sformatf("sweep pass %0d: load_ready high %0.0f ns after the 40th edge of SOFT_RESET", pass,
+                    SOFT_RESET_STOP));
+    fell = ready_fell_at;
+
+    // Restart the packet once the overrun is sent
+    wait_load_stalled(edge40 + 2.0 * SOFT_RESET_END, stalled);
+    check(stalled, $sformatf("sweep pass %0d: load controller never stalled", pass));
+    load_flush();
+    restart_index = (2 * pass) % 256;
+    load_word(16'h2000 | 16'(RESTART_BANK << 8) | 16'(restart_index));
+    for (int unit = 0; unit < 2; unit++) begin
+      load_word(restart_word(pass, unit)[15:0]);
+      load_word(restart_word(pass, unit)[31:16], unit == 1);
+    end
+
+    // Check the end of the sequence
+    while (load_ready !== 1'b1 && $realtime < edge40 + 2.0 * SOFT_RESET_END) @(posedge load_clk);
+    rose = ready_rose_at;
+    check(load_ready === 1'b1 && rose <= edge40 + SOFT_RESET_END + LOAD_PERIOD,
+          $sformatf("sweep pass %0d: load_ready rose %0.1f ns after the 40th edge", pass, rose - edge40));
+    check(rose - fell >= SOFT_RESET_CYCLES * core_period,
+          $sformatf("sweep pass %0d: load_ready low for only %0.1f ns", pass, rose - fell));
+    wait_load_sent();
+    port_log = 1'b0;
+
+    // Find the words sent after the fall
+    count = port_words.size();
+    check(count >= 5 && count - 5 <= stream_role.size(),
+          $sformatf("sweep pass %0d: %0d words seen at the port", pass, count));
+    if (count < 5) return;
+    first_restart = count - 5;
+    check(port_words[first_restart].word == (16'h2000 | 16'(RESTART_BANK << 8) | 16'(restart_index))
+          && port_words[first_restart].rise_time - rose <= 2.0 * LOAD_PERIOD + 0.01,
+          $sformatf("sweep pass %0d: restart packet not sent in the cycle after load_ready rose", pass));
+    after_fall = 0;
+    units_checked = 0;
+    for (int word = 0; word < first_restart; word++) begin
+      if (port_words[word].rise_time <= fell) continue;
+      after_fall++;
+      if (stream_role[word] >= 0 && stream_role[word] % 2 == 1) begin
+        int unit;
+        unit = stream_role[word] / 2;
+        read_constraint(STREAM_BANK, unit % 256, value);
+        check(value !== stream_word(pass, unit),
+              $sformatf("sweep pass %0d: constraint %0d/%0d written from a word sent %0.1f ns after load_ready fell",
+                        pass, STREAM_BANK, unit % 256, port_words[word].rise_time - fell));
+        units_checked++;
+      end
+    end
+
+    // Read back the restart packet
+    wait_loader_idle();
+    for (int unit = 0; unit < 2; unit++) begin
+      read_constraint(RESTART_BANK, restart_index + unit, value);
+      check_equal($sformatf("sweep pass %0d restart constraint %0d/%0d", pass, RESTART_BANK, restart_index + unit),
+                  value, restart_word(pass, unit));
+    end
+    read_status(status);
+    check_equal($sformatf("sweep pass %0d STATUS after the restart packet", pass), status, STATUS_IDLE);
+    note($sformatf("sweep pass %0d: edge at load phase %0.1f ns, core phase %0.2f ns, load_ready fell %0.1f ns and rose %0.1f ns after it, %0d stream words before the fall, %0d after, %0d constraint words checked",
+                   pass, phase_of(edge40, LOAD_START + LOAD_PERIOD / 2.0, LOAD_PERIOD),
+                   phase_of(edge40, core_period / 2.0, core_period), fell - edge40, rose - edge40,
+                   first_restart - after_fall, after_fall, units_checked));
+  endtask
+
+  // SPI frames that meet a soft reset
+  task automatic test_soft_reset();
+    logic [31:0] value;
+    logic [31:0] status;
+    realtime edge40;
+    realtime command_end;
+
+    // Sweep the 40th edge over a load period
+    for (int pass = 0; pass < SWEEP_PASSES; pass++) soft_reset_sweep_pass(pass);
+
+    // Read and write inside the reset. The command byte of the read and the whole write run at
+    // 1 GHz, because at 25 MHz no request can reach the core before it is released.
+    expect_register("SEED before the dropped write", REG_SEED, 32'h0);
+    spi_cs_delay = 0.1;
+    spi_command(CMD_SOFT_RESET);
+    edge40 = spi_write_time;
+    spi_free_at = spi_frame_end + FRAME_GAP;
+    spi_fast_edges = 8;
+    spi_read(REG_ID, value);
+    note($sformatf("read request %0.1f ns after the 40th edge of SOFT_RESET", spi_request_time - edge40));
+    check_equal("ID read inside a soft reset", value, 32'h0);
+    spi_free_at = spi_frame_end + SOFT_RESET_GAP;
+    expect_status("after a read inside a soft reset", STATUS_IDLE | (32'd1 << ACCESS_DROPPED));
+
+    spi_command(CMD_SOFT_RESET);
+    edge40 = spi_write_time;
+    spi_free_at = spi_frame_end + FRAME_GAP;
+    spi_fast_edges = 40;
+    spi_write(REG_SEED, 32'h5EED_0BAD);
+    note($sformatf("write request %0.1f ns after the 40th edge of SOFT_RESET", spi_request_time - edge40));
+    spi_fast_edges = 0;
+    spi_free_at = spi_frame_end + SOFT_RESET_GAP;
+    expect_register("SEED after a write inside a soft reset", REG_SEED, 32'h0);
+    expect_status("after a write inside a soft reset", STATUS_IDLE | (32'd1 << ACCESS_DROPPED));
+
+    // Keep ACCESS_DROPPED through a soft reset, then take the first frames allowed
+    spi_command(CMD_SOFT_RESET);
+    command_end = spi_frame_end;
+    spi_read(REG_ID, value);
+    check(spi_frame_start - command_end < SOFT_RESET_GAP + 0.01, "read after SOFT_RESET is late");
+    check_equal("ID in the first frame after SOFT_RESET", value, CHIP_ID);
+    spi_command(CMD_SOFT_RESET);
+    command_end = spi_frame_end;
+    spi_write(REG_SEED, 32'h1234_5678);
+    check(spi_frame_start - command_end < SOFT_RESET_GAP + 0.01, "write after SOFT_RESET is late");
+    expect_register("SEED written in the first frame after SOFT_RESET", REG_SEED, 32'h1234_5678);
+    expect_status("after two more soft resets", STATUS_IDLE | (32'd1 << ACCESS_DROPPED));
+    spi_command(CMD_CLEAR_IRQ);
+    expect_status("after CLEAR_IRQ", STATUS_IDLE);
+    expect_register("SEED after CLEAR_IRQ", REG_SEED, 32'h1234_5678);
+
+    // At 25 MHz, a write sent 100 ns after the frame arrives after the sequence has ended
+    spi_command(CMD_SOFT_RESET);
+    spi_free_at = spi_frame_end + FRAME_GAP;
+    spi_write(REG_SEED, 32'h0000_5EED);
+    spi_free_at = spi_frame_end + SOFT_RESET_GAP;
+    expect_register("SEED written 100 ns after SOFT_RESET at 25 MHz", REG_SEED, 32'h0000_5EED);
+
+    // A read sent 100 ns after the frame is either performed or dropped and flagged
+    spi_command(CMD_SOFT_RESET);
+    edge40 = spi_write_time;
+    spi_free_at = spi_frame_end + FRAME_GAP;
+    spi_read(REG_ID, value);
+    spi_free_at = spi_frame_end + SOFT_RESET_GAP;
+    read_status(status);
+    note($sformatf("read 100 ns after SOFT_RESET at 25 MHz, request %0.1f ns after the 40th edge: ID 0x%08x, STATUS 0x%08x",
+                   spi_request_time - edge40, value, status));
+    check((value == CHIP_ID && status == STATUS_IDLE) || (value == 32'h0 && status == (STATUS_IDLE | 32'd1 << ACCESS_DROPPED)),
+          $sformatf("read 100 ns after SOFT_RESET returned 0x%08x with STATUS 0x%08x", value, status));
+    spi_cs_delay = 5.0;
+    spi_command(CMD_CLEAR_IRQ);
+    expect_status("at the end", STATUS_IDLE);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Random start state
+
+  task automatic test_random_start();
+    logic [31:0] value;
+    realtime released;
+    bit finished;
+    bit stalled;
+    int count;
+
+    // Check load_ready against the release of rst_n
+    released = rst_release_time;
+    while (load_ready !== 1'b1 && $realtime < released + 10 * LOAD_PERIOD + 1.0) @(posedge load_clk);
+    note($sformatf("load_ready rose %0.1f ns after rst_n", ready_rose_at - released));
+    check(load_ready === 1'b1 && ready_rose_at > released && ready_rose_at <= released + 10 * LOAD_PERIOD,
+          $sformatf("load_ready rose %0.1f ns after rst_n from a random start", ready_rose_at - released));
+    check(ready_rose_at >= load_rise_after(released, 2) - 0.01,
+          $sformatf("load_ready rose %0.1f ns after rst_n, before a synchronizer can release the load domain",
+                    ready_rose_at - released));
+
+    // Check every reset value
+    expect_status("from a random start", STATUS_IDLE);
+    check(spi_frame_start - released < FIRST_FRAME_DELAY + 1.0, "first frame after rst_n is late");
+    expect_register("ID from a random start", REG_ID, CHIP_ID);
+    expect_register("CONFIG from a random start", REG_CONFIG, 32'h0);
+    expect_register("KNEE from a random start", REG_KNEE, 32'h0);
+    expect_register("SEED from a random start", REG_SEED, 32'h0);
+    expect_register("IRQ_ENABLE from a random start", REG_IRQ_ENABLE, 32'h0);
+    expect_register("CANDIDATES from a random start", REG_CANDIDATES, 32'h0);
+    expect_register("ACCEPTS from a random start", REG_ACCEPTS, 32'h0);
+    expect_register("RUN_CYCLES from a random start", REG_RUN_CYCLES, 32'h0);
+    expect_register("SIGNATURE from a random start", REG_SIGNATURE, 32'h0);
+    expect_register("POSITION from a random start", REG_POSITION, 32'h0);
+    for (int j = 0; j < 16; j++)
+      expect_register($sformatf("SCHEDULE[%0d] from a random start", j), REG_SCHEDULE + 7'(j), 32'h0);
+    expect_register("STATE_POINTER from a random start", REG_STATE_POINTER, 32'h0);
+    expect_register("CONSTRAINT_POINTER from a random start", REG_CONSTRAINT_POINTER, 32'h0);
+    expect_register("BIST_RESULT from a random start", REG_BIST_RESULT, 32'h0);
+    check(done === 1'b0 && irq === 1'b0 && load_ready === 1'b1,
+          $sformatf("done %b, irq %b, load_ready %b from a random start", done, irq, load_ready));
+
+    // Send valid words through rst_n and up to the second load_clk edge after its release. A
+    // synchronizer of two or more stages still holds the load domain in reset at that edge, so
+    // none of these words may be taken.
+    rst_n = 1'b0;
+    load_flush();
+    load_limited = 1'b1;
+    load_allowance = 0;
+    load_garbage = 1'b1;
+    #(RESET_LOW);
+    rst_n = 1'b1;
+    rst_release_time = $realtime;
+    spi_free_at = $realtime + FIRST_FRAME_DELAY;
+    state_pointer = -1;
+    constraint_pointer = -1;
+    #(load_rise_after($realtime, 2) + 1.0 - $realtime);
+    load_garbage = 1'b0;
+    check_load_after_reset("words sent up to the second load_clk edge after rst_n", 2);
+
+    // Soft reset in mid-traffic
+    queue_case_load("bench_smoke", count);
+    while (load_words_sent < 40) @(posedge load_clk);
+    spi_command(CMD_SOFT_RESET);
+    wait_load_stalled(spi_write_time + 2.0 * SOFT_RESET_END, stalled);
+    check(stalled, "load controller never stalled after SOFT_RESET");
+    load_flush();
+    check_load_after_reset("SOFT_RESET from a random start", 1);
+    expect_status("after SOFT_RESET from a random start", STATUS_IDLE);
+    check(done === 1'b0 && irq === 1'b0, "done or irq high after SOFT_RESET");
+
+    // Short load and run
+    run_case("bench_smoke", 20000, finished);
+    if (finished) check_after_run("bench_smoke", 1'b1);
+  endtask
+
   task automatic test_smoke();
     bit finished;
     expect_register("ID", REG_ID, CHIP_ID);
@@ -1519,6 +1905,8 @@ module octans_tb;
     else if (test_name == "spi") test_spi();
     else if (test_name == "bist") test_bist();
     else if (test_name == "smoke") test_smoke();
+    else if (test_name == "soft_reset") test_soft_reset();
+    else if (test_name == "random_start") test_random_start();
     else fail({"unknown test ", test_name});
 
     finish_bench();
