@@ -77,7 +77,7 @@ GDS := $(FLOW_DIR)/octans.gds
 
 include flow/views.mk
 
-.PHONY: gds routed-picture clock-report power-sources signoff-slack signoff handoff release
+.PHONY: gds routed-picture layout-picture congestion-map clock-report power-sources signoff-slack signoff handoff release
 
 # Stream the routed layout with the cells' layouts, then seal and fill it
 gds: eco
@@ -101,6 +101,21 @@ routed-picture: eco
 	  --log $(FLOW_DIR)/routed_picture.log \
 	  -- env QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=$(FLOW_DIR)/octans_routed.png SHOW_NETS=1 IMAGE_WIDTH=600 \
 	  $(LAYOUT_VIEWER) -no_init -threads $(THREADS) -exit flow/image.tcl
+
+# Picture of the routed layout's floorplan, without the grid and the wires, with cell density
+layout-picture: eco
+	@$(STAMP) --name layout_picture --key $(FLOW_DIR)/layout_picture.key \
+	  --inputs flow/image.tcl $(FLOW_DIR)/11_eco.key --outputs $(FLOW_DIR)/octans_layout.png \
+	  --log $(FLOW_DIR)/layout_picture.log \
+	  -- env QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=$(FLOW_DIR)/octans_layout.png SHOW_GRID=0 SHOW_DENSITY=1 \
+	  IMAGE_WIDTH=600 $(LAYOUT_VIEWER) -no_init -threads $(THREADS) -exit flow/image.tcl
+
+# Congestion map of global routing, with the overflowing edges in red
+CONGESTION_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MEMORY_CELLS:%=$(SRAM_DIR)/lef/%.lef)
+
+congestion-map: global_route
+	$(PYTHON) scripts/congestion_map.py --def $(FLOW_DIR)/9_global_route.def --lef $(CONGESTION_LEF) \
+	  --congestion $(FLOW_DIR)/9_global_route.incremental.rpt --output $(FLOW_DIR)/congestion.png
 
 # Clock arrival by domain and gated branch, at the slow and fast corners
 clock-report: eco

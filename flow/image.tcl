@@ -11,13 +11,17 @@ foreach memory $memory_cells {
 }
 read_def $::env(DEF)
 
-# Show cells, macros, blockages and the grid, and signal wires only when asked
+# Show cells, macros, blockages and the grid, signal wires only when asked, and the grid unless told not to
 set wires [expr {[info exists ::env(SHOW_NETS)] && $::env(SHOW_NETS)}]
+set grid [expr {![info exists ::env(SHOW_GRID)] || $::env(SHOW_GRID)}]
 set options {}
 foreach {control value} [list \
-  Nets/Signal $wires Nets/Clock $wires Nets/Power true Nets/Ground true \
+  Nets/Signal $wires Nets/Clock $wires Nets/Power $grid Nets/Ground $grid \
   Misc/Instances/Names false Misc/Regions true \
 ] {
   lappend options -display_option [list $control $value]
+}
+if {[info exists ::env(SHOW_DENSITY)] && $::env(SHOW_DENSITY)} {
+  lappend options -display_option [list {Heat Maps/Placement Density} true]
 }
 save_image -width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1200}] {*}$options $::env(IMAGE)
