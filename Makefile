@@ -189,8 +189,13 @@ check-constraints: detail_place
 	$(PYTHON) scripts/check_constraints.py --setup $(FLOW_DIR)/7_detail_place.check_setup.rpt \
 	  --no-match '$(SYNTHESIS_NO_MATCH)' $(SYNTH_DIR)/synth.log $(FLOW_DIR)/[1-7]_*.log
 
+# The placed layout still lacks the clock trees and the repairs of the later
+# stages, about 2% of the core, so it is held to 2 points around the target;
+# check-utilization-routed holds the routed layout to the specification's half point.
+PLACED_UTILIZATION_TOLERANCE := 0.02
+
 check-floorplan: detail_place
-	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --tolerance $(PLACED_UTILIZATION_TOLERANCE) \
 	  --def $(FLOW_DIR)/7_detail_place.def --chains $(FLOW_DIR)/scan_chains.txt
 
 # Show that the checkers catch a bad floorplan and bad constraints

@@ -204,9 +204,9 @@ def main():
     target = float(settings["target_utilization"])
     tolerance = args.tolerance if args.tolerance is not None else float(settings["utilization_tolerance"])
     print(f"check floorplan: utilization {100 * utilization:.1f} % (cells {cell_area:.0f} um2, "
-          f"macros {macro_area:.0f} um2), target {100 * target:.0f} +/- {100 * tolerance:.0f} %")
+          f"macros {macro_area:.0f} um2), target {100 * target:.1f} +/- {100 * tolerance:.1f} %")
     faults.check(abs(utilization - target) <= tolerance, "utilization",
-                 f"utilization {100 * utilization:.1f} % is outside {100 * target:.0f} +/- {100 * tolerance:.0f} %")
+                 f"utilization {100 * utilization:.1f} % is outside {100 * target:.1f} +/- {100 * tolerance:.1f} %")
 
     # Keep-out empty on every layer, and blocked for cells, wires and fill
     for name, (master, location) in components.items():
