@@ -11,3 +11,7 @@ shift_modes_trial,2026-12-23,inferred clock gates,routed ECO,-2.460,-20.371,-2.1
 first_signoff,2026-12-23,inferred clock gates,whole sign-off,0.000,0.000,-2.833,93,11764,1967240,SIGNOFF FAIL: routing (30 ports on TopMetal2) and drc (Pad.kR 10429 and Pad.gR 1335 in supply bond pads); func and bist met; shift hold and removal open; IR 0.15 %; LVS passed
 ports_and_bond_vias,2026-12-23,inferred clock gates,routed ECO and GDS,0.000,0.000,-2.833,93,,1967240,signal ports on Metal5 and no vias in the supply bond pads; routing passed with --only; drc and lvs not run again
 release_signoff,2026-12-23,inferred clock gates,whole sign-off,0.000,0.000,-2.833,93,0,1967240,drc and routing passed; only shift hold and removal open; IR 1.04 % at 134.4 mW; LVS passed
+outline_2680,2026-12-23,inferred clock gates,global route,0.000,0.000,0.101,47,,1949043,2680 um die with the old 35 um ring space: core 1969 um and 51.1% at global route; the wider spine halved the overflow
+mouth_caps,2026-12-23,inferred clock gates,routed ECO,0.000,0.000,0.107,1,0,1960777,25% density caps beside each pair's lower bank from its lower halo to 60 um above its top; a VSS pad stub 1.06 um from its own strap fixed in the grid script
+shift_protocol,2026-12-23,inferred clock gates,routed ECO and sign-off slack,0.000,0.000,0.115,51,0,1967492,release placement with the shift protocol's case analysis and six-scene repair: shift hold -2.833 to +0.250 ns and no removal check; func and bist setup +0.128 ns
+closure_layout,2026-12-23,soft reset sequencer,routed ECO,0.000,0.000,0.138,2,0,1968998,new RTL on the 2680 um die with ring space 38.5 um and 120 um caps: core 1962.7 x 1961.8 um and 51.98% of the core less the keep-out
