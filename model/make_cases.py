@@ -349,8 +349,9 @@ def generated_here(path):
     """Tell the files of this generator from other test inputs in the same folder."""
     if not os.path.isfile(path):
         return False
-    with open(path) as handle:
-        return handle.readline().rstrip("\n") == HEADER
+    # Read bytes, since the folder also holds binary test inputs such as a GDS
+    with open(path, "rb") as handle:
+        return handle.readline().rstrip(b"\n") == HEADER.encode()
 
 
 def main():
