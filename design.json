@@ -67,7 +67,7 @@
       "+test=resets",
       "+test=load_port",
       "+test=spi",
-      "+test=bist",
+      "+test=bist +membership_fault=g_membership[1]",
       "+test=soft_reset",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7"
     ]

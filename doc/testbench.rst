@@ -55,6 +55,14 @@ frame reaches the core about 420 ns after its 40th rising edge, which can be
 after the core is released, so no request could be placed inside the reset.
 The frame logic works at any rate in a simulation without delays.
 
+The soft_reset run takes the times of the ``load_ready`` edges from its own
+edge log, which copies ``$realtime`` into a variable before it is stored,
+because Verilator truncates ``$realtime`` to whole nanoseconds inside an
+assignment pattern. The time in ``ready_fell_at`` is not used there. In the
+pass logs before this change it was 100 ns later than the fall that the edge
+log shows, with no edge between the two, so every pass counted the words sent
+after the fall as sent before it and judged none of them.
+
 Runs
 ====
 
@@ -122,14 +130,22 @@ bist          BIST_RESULT 0 after reset, BIST_BUSY during BIST, START refused du
               BIST, BIST_RESULT finished and passed, 5,120 to 5,736 core cycles from the
               command to ``irq``, ``irq`` and CLEAR_IRQ, every bank left at zero by the
               last March element, BIST_START refused during a run, then a case reloaded
-              and run.
+              and run. Then a second BIST with a stuck data bit in the membership SRAM
+              that ``+membership_fault`` names (see below). BIST_RESULT must show
+              finished, not passed and exactly that SRAM's fail flag, before and after
+              CLEAR_IRQ, and ``irq`` must rise.
 soft_reset    A SOFT_RESET frame against an unbroken load stream, 40 times, with the 40th
               rising ``spi_sclk`` edge moved in 0.5 ns steps over one ``load_clk``
-              period and spread over the ``core_clk`` period. ``load_ready`` must be low
-              200 ns after that edge, stay low for at least 16 core cycles and rise
-              again within 1 us and one load cycle of it. No constraint word may be
-              written from a word sent after ``load_ready`` fell (at most the word in
-              progress and two more). A packet sent in the first cycle after
+              period and spread over the ``core_clk`` period. The stream is queued as
+              the SOFT_RESET frame starts, so that ``load_valid`` is high across the
+              fall of ``load_ready`` in every pass. Every ``load_ready`` edge of the
+              pass is logged: none may come before the 40th edge, exactly one (a fall)
+              within the next 200 ns, and the next one is the rise, at least 16 core
+              cycles later and within 1 us and one load cycle of the 40th edge. The
+              fall and rise times come from this log. No
+              constraint word may be written from a word sent after ``load_ready`` fell
+              (at most the word in progress and two more), and every pass must have
+              at least one such constraint word to judge. A packet sent in the first cycle after
               ``load_ready`` rises must land, with STATUS idle and no PACKET_ERROR.
               Then SPI accesses inside a soft reset: a read returns 0, a write leaves
               SEED at 0, each sets ACCESS_DROPPED, which survives two more soft resets
@@ -195,10 +211,10 @@ TEST=spi``, or call the binary directly::
 
 ``+cases=FOLDER`` reads the case files from another folder, and
 ``+test=smoke`` runs ``bench_smoke`` alone. The random_start run needs
-``+verilator+rand+reset+2 +verilator+seed+7`` as well, which ``make sim``
-adds. The build uses small functional models of the kit's pad, inverter,
-multiplexer and clock gate cells (``tb/kit_cells.v``), the bench model of
-the bank SRAM below and the kit's model of the membership SRAM. The sign-off bench check builds its own cell models, so
+``+verilator+rand+reset+2 +verilator+seed+7`` as well, and the bist run
+needs ``+membership_fault=g_membership[1]``. ``make sim`` adds both. The build uses small functional models of the kit's pad, inverter,
+multiplexer and clock gate cells (``tb/kit_cells.v``) and the bench models
+of both SRAMs below. The sign-off bench check builds its own cell models, so
 ``tb/kit_cells.v`` must not be listed among the bench files in
 ``design.json``.
 
@@ -217,36 +233,75 @@ clock edge returns a random word. The datasheet gives the two ports no
 conflict handling, and the kit's model returns the old word there. Both ports
 are served from one ``always`` block, so that a read and a write at a shared
 edge are seen together whether the two clocks rise in the same evaluation
-step or not. The membership SRAMs use the kit's functional model.
+step or not.
+
+Membership SRAM model
+=====================
+
+The bench model of the membership SRAM (``tb/membership_sram_model.v``, for
+RM_IHPSG13_1P_512x64_c2_bm_bist) is written from the macro's port list in the
+kit's Liberty and LEF views and the read and write behaviour in the IHP SG13G2
+SRAM datasheet. It behaves as the kit's functional model (one-cycle read, bit
+mask, write-through, the BIST port selected by ``A_BIST_EN``). The sign-off
+configuration names it as the macro's model, like the bank model.
+
+The model can make one data bit stuck on every read of one instance. The fault
+is off unless ``+membership_fault=TEXT`` is given, and then only the instance
+whose path contains TEXT is faulty. The bist run uses ``g_membership[1]``
+and expects the fail flag of M1 (BIST_RESULT bit 1), taking the flag number
+from the brackets. The fault is armed when ``A_BIST_EN`` rises for the second
+BIST session, so that the first BIST of the run passes and the case run after
+it reads clean words. A session counts only after 512 BIST writes, so that
+``A_BIST_EN`` toggling before the first reset of a random start state arms
+nothing.
+
+==================================  ========  =========================================
+Plusarg                             Default   Meaning
+==================================  ========  =========================================
+``+membership_fault=TEXT``          none      part of the faulty instance's path
+``+membership_fault_bit=N``         37        the stuck data bit
+``+membership_fault_value=V``       1         its value on reads (0 or 1)
+``+membership_fault_session=S``     2         the BIST session that arms the fault
+==================================  ========  =========================================
 
 Run times
 =========
 
 The times below are the wall times that ``make sim
-BENCH_DIR=/var/cache/octans/bench/sim3`` printed on the RTL of the working
-tree with the new soft reset sequence, on a machine shared with other builds.
-The build, about ten minutes on that machine, is not counted.
+BENCH_DIR=/var/cache/octans/bench2/sim`` printed with the membership SRAM
+model and the second BIST pass, on a machine shared with other builds. The
+build, about 13 minutes there, is not counted.
 
 ============  ===========
 Run           Wall time
 ============  ===========
-workload      0.57 s
-idle          0.68 s
-collisions    0.40 s
-extremes      1.92 s
-two_jobs      0.59 s
-halt          0.33 s
-resets        1.15 s
-load_port     0.80 s
-spi           1.49 s
-bist          0.21 s
-soft_reset    0.53 s
-random_start  0.16 s
-total         8.88 s
+workload      0.51 s
+idle          0.61 s
+collisions    0.37 s
+extremes      1.73 s
+two_jobs      0.66 s
+halt          0.39 s
+resets        1.30 s
+load_port     0.86 s
+spi           1.62 s
+bist          0.29 s
+soft_reset    0.80 s
+random_start  0.17 s
+total         9.40 s
 ============  ===========
 
-The sign-off bench check (``signoff run signoff/octans.toml --only
-design,bench,coverage``) passed all twelve runs on the same RTL.
+In that run every soft_reset pass saw three stream words after the fall of
+``load_ready`` and judged one or two constraint words, and the fall came 87.5
+to 110.5 ns after the 40th edge. With the comparator of the membership BIST
+stuck at 0, planted in a copy of the RTL, the bist run failed with
+BIST_RESULT 0x00060000 (finished and passed) where 0x00020002 was expected.
+
+The sign-off mutant check (``signoff run signoff/octans.toml --only
+mutants``) passed on this bench with three survivors. One of them, the
+membership comparator's condition for ``group_fail`` stuck at 0, still lets
+the faulty pass flag M1 with a stuck-at-1 or stuck-at-0 bit in M0, M1 or M2,
+so a single stuck bit cannot catch it. The sign-off bench, coverage and
+gate-level checks were not run on this bench.
 
 The workload run prints ``FIGURE cycles 2000`` and ``FIGURE
 candidates_per_cycle 1.000000`` (1,984 candidates in 1,984 RUN_CYCLES). It
@@ -261,7 +316,8 @@ The following are not checked from the ports:
 * The readout and loader meeting on one bank word at the same edge. The spi
   run makes such meetings likely, but only the SRAM wrapper's assertion can
   show one.
-* A BIST fail flag, since that needs a faulty SRAM.
+* A BIST fail flag of a bank or of M0 and M2. Only M1 gets a faulty model,
+  and only with one stuck-at-1 bit.
 * Port A of a bank left enabled while the S2 and S8 candidates share an index.
   The bank model returns a random word for that read, but no run fails at the
   ports with that change planted, because the lane takes the forwarded word. Only the SRAM wrapper's

@@ -51,6 +51,7 @@ sdc = ["constraints/octans_shift.sdc"]
 # Memories
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = "tb/membership_sram_model.v"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -6,12 +6,10 @@ BENCH_PERIOD_NS ?= 8.695
 BENCH_CASES ?= tests/cases
 BENCH_TESTS ?= workload idle collisions extremes two_jobs halt resets load_port spi bist soft_reset random_start
 BENCH_RANDOM_ARGS ?= +verilator+rand+reset+2 +verilator+seed+7
+BENCH_BIST_ARGS ?= +membership_fault=g_membership[1]
 
-# Bench models of the kit's cells and the bank SRAM, and the kit's model of the membership SRAM
-SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-BENCH_MODELS := tb/kit_cells.v tb/bank_sram_model.v \
-  $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+# Bench models of the kit's cells and both SRAMs
+BENCH_MODELS := tb/kit_cells.v tb/bank_sram_model.v tb/membership_sram_model.v
 BENCH_RTL := $(wildcard rtl/*.sv)
 BENCH_SOURCES := tb/octans_tb.sv
 BENCH_BINARY := $(BENCH_DIR)/obj/octans_tb
@@ -36,8 +34,8 @@ sim: $(BENCH_BINARY)
 	@failed=0; total_start=$$(date +%s.%N); \
 	for test in $(BENCH_TESTS); do \
 	  start=$$(date +%s.%N); \
-	  case $$test in random_start) extra='$(BENCH_RANDOM_ARGS)' ;; *) extra='' ;; esac; \
-	  $(BENCH_BINARY) +test=$$test $$extra +cases=$(BENCH_CASES) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$test.log 2>&1; \
+	  case $$test in random_start) extra='$(BENCH_RANDOM_ARGS)' ;; bist) extra='$(BENCH_BIST_ARGS)' ;; *) extra='' ;; esac; \
+	  set -f; $(BENCH_BINARY) +test=$$test $$extra +cases=$(BENCH_CASES) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$test.log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  verdict=$$(grep -v "^- " $(BENCH_DIR)/$$test.log | tail -1); \
 	  case "$$verdict" in "BENCH PASS") ;; *) verdict="FAIL ($$verdict)"; failed=1 ;; esac; \
@@ -47,5 +45,5 @@ sim: $(BENCH_BINARY)
 	exit $$failed
 
 sim-run: $(BENCH_BINARY)
-	$(BENCH_BINARY) +test=$(TEST) $(if $(filter random_start,$(TEST)),$(BENCH_RANDOM_ARGS)) +cases=$(BENCH_CASES) +period_ns=$(BENCH_PERIOD_NS) 2>&1 | tee $(BENCH_DIR)/$(TEST).log
+	$(BENCH_BINARY) +test=$(TEST) $(if $(filter random_start,$(TEST)),$(BENCH_RANDOM_ARGS))$(if $(filter bist,$(TEST)),'$(BENCH_BIST_ARGS)') +cases=$(BENCH_CASES) +period_ns=$(BENCH_PERIOD_NS) 2>&1 | tee $(BENCH_DIR)/$(TEST).log
 	@test "$$(grep -v '^- ' $(BENCH_DIR)/$(TEST).log | tail -1)" = "BENCH PASS"

@@ -1453,6 +1453,9 @@ module octans_tb;
     longint irq_rise_cycle;
     longint length;
     bit finished;
+    string fault_name;
+    int open;
+    int fault_flag;
 
     // Run BIST, timed by irq
     expect_register("BIST_RESULT after reset", REG_BIST_RESULT, 32'h0);
@@ -1510,6 +1513,35 @@ module octans_tb;
     check(status[COMMAND_REFUSED] && !status[BIST_BUSY], $sformatf("BIST_START during a run, STATUS 0x%08x", status));
     wait_done(100000, finished);
     check_case_expects("collisions");
+
+    // Run BIST again with the stuck bit of +membership_fault
+    if (!$value$plusargs("membership_fault=%s", fault_name)) begin
+      fail("no +membership_fault=NAME[k] for the faulty BIST pass");
+      return;
+    end
+    open = 0;
+    while (open < fault_name.len() && fault_name[open] != "[") open++;
+    fault_flag = fault_name.substr(open + 1, fault_name.len() - 1).atoi();
+    if (open >= fault_name.len() || fault_flag > 2) begin
+      fail({"+membership_fault=", fault_name, " names no membership SRAM M0 to M2"});
+      return;
+    end
+    note($sformatf("BIST with a stuck bit in %s, flag %0d expected", fault_name, fault_flag));
+    spi_command(CMD_CLEAR_IRQ);
+    spi_write(REG_IRQ_ENABLE, 32'h2);
+    spi_command(CMD_BIST_START);
+    start = spi_write_cycle;
+    do begin
+      spi_read(REG_BIST_RESULT, value);
+    end while (value[BIST_RESULT_BUSY] && core_cycle - start < 20000);
+    note($sformatf("faulty BIST finished within %0d core cycles", core_cycle - start));
+    check_equal("BIST_RESULT with a faulty membership SRAM", value,
+                (32'd1 << BIST_RESULT_FINISHED) | (32'd1 << fault_flag));
+    #((STATUS_LOAD_CYCLES + 2) * LOAD_PERIOD);
+    check(irq === 1'b1, "irq low after the faulty BIST finished");
+    clear_irq("bist");
+    expect_register("BIST_RESULT after CLEAR_IRQ", REG_BIST_RESULT,
+                    (32'd1 << BIST_RESULT_FINISHED) | (32'd1 << fault_flag));
   endtask
 
   // ------------------------------------------------------------------
@@ -1576,6 +1608,62 @@ module octans_tb;
     end
   endtask
 
+  // Log every load_ready edge of a sweep pass
+  typedef struct {
+    realtime edge_time;
+    logic    level;
+  } ready_edge_t;
+
+  ready_edge_t ready_edges[$];
+  bit          ready_log = 1'b0;
+  realtime     ready_edge_time = 0.0;
+
+  // Copy the time first, because Verilator truncates $realtime inside an assignment pattern
+  always @(load_ready) begin
+    ready_edge_time = $realtime;
+    if (ready_log) ready_edges.push_back('{ready_edge_time, load_ready});
+  end
+
+  // Check that load_ready is high up to the 40th edge, falls exactly once within the stop window
+  // and next changes when it rises at the end of the sequence. The fall and rise times come from
+  // this log, not from ready_fell_at, which Verilator can also update while load_ready stays low.
+  task automatic check_ready_edges(input int pass, input realtime edge40, output realtime fell,
+                                   output realtime rose, output int window_edges);
+    int early_edges;
+    int late_edges;
+    string edges;
+    early_edges = 0;
+    late_edges = 0;
+    window_edges = 0;
+    fell = 0.0;
+    rose = 0.0;
+    edges = "";
+    foreach (ready_edges[i]) begin
+      if (ready_edges[i].edge_time <= edge40) begin
+        early_edges++;
+      end else if (ready_edges[i].edge_time <= edge40 + SOFT_RESET_STOP + 0.01) begin
+        window_edges++;
+        if (ready_edges[i].level === 1'b0 && fell == 0.0) fell = ready_edges[i].edge_time;
+        edges = {edges, $sformatf(" %s at %0.1f ns", ready_edges[i].level === 1'b0 ? "fall" : "rise",
+                                  ready_edges[i].edge_time - edge40)};
+      end else begin
+        late_edges++;
+        if (ready_edges[i].level === 1'b1 && rose == 0.0) rose = ready_edges[i].edge_time;
+      end
+    end
+    check(early_edges == 0,
+          $sformatf("sweep pass %0d: %0d load_ready edges while the stream ran before the 40th edge",
+          pass, early_edges));
+    check(window_edges == 1 && fell > 0.0,
+          $sformatf("sweep pass %0d: load_ready edges within %0.0f ns of the 40th edge:%s", pass, SOFT_RESET_STOP,
+                    window_edges == 0 ? " none" : edges));
+    check(late_edges == 1 && rose > 0.0,
+          $sformatf("sweep pass %0d: %0d load_ready edges between the stop window and the end of the sequence",
+                    pass, late_edges));
+    if (fell == 0.0) fell = edge40 + SOFT_RESET_STOP;
+    if (rose == 0.0) rose = $realtime;
+  endtask
+
   // One SOFT_RESET against a full load stream
   task automatic soft_reset_sweep_pass(input int pass);
     int stream_role[$];
@@ -1593,10 +1681,22 @@ module octans_tb;
     logic [31:0] status;
     int restart_index;
     int first_restart;
+    int window_edges;
+    realtime last_before_fall;
 
-    // Queue the stream, with the role of each word
+    // Place the 40th edge of the frame
+    load_offset = SWEEP_STEP * pass;
+    core_target = core_period * (real'(pass) * 0.381966 - $floor(real'(pass) * 0.381966));
+    edge_time = sweep_edge_time((spi_free_at > $realtime ? spi_free_at : $realtime) + 1700.0, load_offset,
+                                core_target);
+    #(edge_time - 1580.0 - $realtime);
+
+    // Queue the stream as the frame starts, with the role of each word. Its 330 words last
+    // 6.6 us, so load_valid is still high when load_ready falls 1.8 us later at the latest.
     port_words.delete();
     port_log = 1'b1;
+    ready_edges.delete();
+    ready_log = 1'b1;
     for (int packet = 0; packet < STREAM_PACKETS; packet++) begin
       load_word(16'h2000 | 16'(STREAM_BANK << 8) | 16'((packet * STREAM_UNITS) % 256));
       stream_role.push_back(-1);
@@ -1607,13 +1707,6 @@ module octans_tb;
         stream_role.push_back(2 * unit + 1);
       end
     end
-
-    // Place the 40th edge of the frame
-    load_offset = SWEEP_STEP * pass;
-    core_target = core_period * (real'(pass) * 0.381966 - $floor(real'(pass) * 0.381966));
-    edge_time = sweep_edge_time((spi_free_at > $realtime ? spi_free_at : $realtime) + 1700.0, load_offset,
-                                core_target);
-    #(edge_time - 1580.0 - $realtime);
     spi_command(CMD_SOFT_RESET);
     edge40 = spi_write_time;
     check(edge40 > edge_time - 0.01 && edge40 < edge_time + 0.01,
@@ -1624,7 +1717,6 @@ module octans_tb;
     check(load_ready === 1'b0,
           $sformatf("sweep pass %0d: load_ready high %0.0f ns after the 40th edge of SOFT_RESET", pass,
                     SOFT_RESET_STOP));
-    fell = ready_fell_at;
 
     // Restart the packet once the overrun is sent
     wait_load_stalled(edge40 + 2.0 * SOFT_RESET_END, stalled);
@@ -1639,7 +1731,8 @@ module octans_tb;
 
     // Check the end of the sequence
     while (load_ready !== 1'b1 && $realtime < edge40 + 2.0 * SOFT_RESET_END) @(posedge load_clk);
-    rose = ready_rose_at;
+    ready_log = 1'b0;
+    check_ready_edges(pass, edge40, fell, rose, window_edges);
     check(load_ready === 1'b1 && rose <= edge40 + SOFT_RESET_END + LOAD_PERIOD,
           $sformatf("sweep pass %0d: load_ready rose %0.1f ns after the 40th edge", pass, rose - edge40));
     check(rose - fell >= SOFT_RESET_CYCLES * core_period,
@@ -1658,8 +1751,12 @@ module octans_tb;
           $sformatf("sweep pass %0d: restart packet not sent in the cycle after load_ready rose", pass));
     after_fall = 0;
     units_checked = 0;
+    last_before_fall = 0.0;
     for (int word = 0; word < first_restart; word++) begin
-      if (port_words[word].rise_time <= fell) continue;
+      if (port_words[word].rise_time <= fell) begin
+        last_before_fall = port_words[word].rise_time;
+        continue;
+      end
       after_fall++;
       if (stream_role[word] >= 0 && stream_role[word] % 2 == 1) begin
         int unit;
@@ -1672,6 +1769,10 @@ module octans_tb;
       end
     end
 
+    check(fell - last_before_fall <= LOAD_PERIOD + 0.01 && units_checked > 0,
+          $sformatf("sweep pass %0d: stream not running across the fall of load_ready (last word %0.1f ns before it, %0d constraint words to judge)",
+                    pass, fell - last_before_fall, units_checked));
+
     // Read back the restart packet
     wait_loader_idle();
     for (int unit = 0; unit < 2; unit++) begin
@@ -1681,10 +1782,10 @@ module octans_tb;
     end
     read_status(status);
     check_equal($sformatf("sweep pass %0d STATUS after the restart packet", pass), status, STATUS_IDLE);
-    note($sformatf("sweep pass %0d: edge at load phase %0.1f ns, core phase %0.2f ns, load_ready fell %0.1f ns and rose %0.1f ns after it, %0d stream words before the fall, %0d after, %0d constraint words checked",
+    note($sformatf("sweep pass %0d: edge at load phase %0.1f ns, core phase %0.2f ns, load_ready fell %0.1f ns and rose %0.1f ns after it, %0d load_ready edges in the stop window, %0d stream words before the fall, %0d after, %0d constraint words checked",
                    pass, phase_of(edge40, LOAD_START + LOAD_PERIOD / 2.0, LOAD_PERIOD),
                    phase_of(edge40, core_period / 2.0, core_period), fell - edge40, rose - edge40,
-                   first_restart - after_fall, after_fall, units_checked));
+                   window_edges, first_restart - after_fall, after_fall, units_checked));
   endtask
 
   // SPI frames that meet a soft reset
