@@ -139,9 +139,10 @@ signoff-slack: gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only slack,electrical --out $(BUILD)/signoff-slack
 
 # Every level from a clean checkout to GDS, the whole sign-off run and the own checks
-# The run records its figures in runs/signoff.csv and takes the checks that
-# only a release runs. Every check runs even when one before it fails.
-SIGNOFF_FLAGS ?= --record --release
+# The run records its figures in runs/signoff.csv, which is then committed.
+# A release run compares its figures with that record instead, so it takes
+# --release in place of --record. Every check runs even when one before it fails.
+SIGNOFF_FLAGS ?= --record
 LAYOUT_CHECKS := own-checks check-utilization-routed check-keepout worst-paths
 
 signoff: gds
@@ -157,9 +158,9 @@ handoff: gds
 	@status=0; for step in $(HANDOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; \
 	  if [ $$status -ne 0 ]; then echo "handoff: a report, view or check failed"; fi; exit $$status
 
-# Sign-off and hand-off in one run from a clean checkout
+# Release sign-off against the committed record, and the hand-off
 release:
-	@status=0; $(MAKE) --no-print-directory signoff || status=1; \
+	@status=0; $(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
 	  $(MAKE) --no-print-directory handoff || status=1; \
 	  if [ $$status -ne 0 ]; then echo "release: FAIL"; else echo "release: PASS"; fi; exit $$status
 
