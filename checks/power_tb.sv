@@ -47,10 +47,24 @@ module checks_power_tb;
   always @(negedge bench.spi_cs_n) if (in_window && window_kind == "idle") window_fault("SPI frame in an idle window");
   always @(posedge bench.load_valid) if (in_window && window_kind == "idle") window_fault("load word in an idle window");
 
+  // Keep the window of the first job of the run
+  // The workload run goes on to a half-load job after a chip reset, which
+  // sets the bench's run times again.
+  real first_start_ns = 0.0;
+  real first_end_ns = 0.0;
+
+  always @(bench.run_start_time) begin
+    if (first_start_ns == 0.0 && bench.run_start_time > 0.0) first_start_ns = bench.run_start_time;
+  end
+
+  always @(bench.run_done_time) begin
+    if (first_end_ns == 0.0 && bench.run_done_time > first_start_ns && first_start_ns > 0.0) first_end_ns = bench.run_done_time;
+  end
+
   // Give the run window of the bench, which prints it only for some runs
   final begin
-    if (bench.run_start_time > 0.0) $display("MARK run_start_ns %0.1f", bench.run_start_time);
-    if (bench.run_done_time > 0.0) $display("MARK run_end_ns %0.1f", bench.run_done_time);
+    if (first_start_ns > 0.0) $display("MARK run_start_ns %0.1f", first_start_ns);
+    if (first_end_ns > 0.0) $display("MARK run_end_ns %0.1f", first_end_ns);
     if (window_errors > 0) $display("ACTIVITY FAIL %0d faults in the window", window_errors);
   end
 
