@@ -2,36 +2,32 @@
 Power and IR-drop reports
 =============================
 
-``make power-reports BUILD=/var/cache/octans/power FLOW_DIR=build/flow
-THREADS=3`` ran on the routed layout of the release sign-off run
-(``build/flow/final.def``, the layout that ``release_signoff.rst`` judged). It
-took 6 minutes and ended with ``power reports: PASS``. Power is at
-typ_1p20V_25C with parasitics extracted from the routed wires. SRAM power comes
-from the kit's typical-only Liberty model, so every figure below that includes
-the SRAMs (core and total power, and the IR drops, which rest on the total) is
-an estimate.
+``make power-reports`` ran on the closing layout in the clone of the release
+run (``release_1_0.rst``, layout of commit 35b7f7a, scripts of commit
+2d1852f) as part of ``make handoff``. It ended with ``power reports: PASS``.
+Power is at typ_1p20V_25C with parasitics extracted from the routed wires.
+SRAM power comes from the kit's typical-only Liberty model, so every figure
+below that includes the SRAMs (SRAM, core and total power, and the IR drops,
+which rest on the total) is an estimate.
 
 Workloads
 =========
 
 Each workload is a run of the top-level testbench on the layout netlist. The
-activity is taken over the window that ``doc/checks.rst`` describes, which
-leaves out the loading and the readout.
+activity is taken over the sustained window of the run, which leaves out the
+loading and the readout and 500 ns at each end.
 
-==========  =============  ===========================  ===========  ========  =====
-Workload    Bench run      Window                       Netlist run  Activity  Power
-==========  =============  ===========================  ===========  ========  =====
-full load   ``workload``   16.4 us, 1,886 core cycles   20 s         65 s      68 s
-half load   ``half_load``  16.4 us, 1,888 core cycles   13 s         40 s      55 s
-idle        ``idle``       39.0 us, 4,485 core cycles   16 s         7 s       46 s
-==========  =============  ===========================  ===========  ========  =====
+==========  =========================================  ===========================
+Workload    Bench run and job                          Window
+==========  =========================================  ===========================
+full load   ``workload``, first job, all eight banks   16.4 us, 1,886 core cycles
+half load   ``half_load``, banks 0 to 3                16.4 us, 1,888 core cycles
+idle        ``idle``, problem loaded, not started      39.0 us, 4,485 core cycles
+==========  =========================================  ===========================
 
-Full load enables all eight banks and half load banks 0 to 3. The times are
-wall-clock times of the netlist simulation, of the move of its activity to the
-cell pins and of the power analysis with its extraction.
-The full-load case accepts every candidate (``candidates_per_cycle 1.000000``).
-The idle window holds a loaded problem that was never started, with all clocks
-running, so the anneal is at rest rather than halted in mid-run.
+The full-load case accepts every candidate (``candidates_per_cycle 1.0``).
+The idle window holds a loaded problem that was never started, with all
+clocks running, so the annealer is halted but not in mid-run.
 
 Results
 =======
@@ -39,53 +35,63 @@ Results
 ===========  ==========  ==========  ========  ========  ========  =======  =======
 Workload     Std. cells  Clock tree  SRAMs     Core      Total     VDD      VSS
 ===========  ==========  ==========  ========  ========  ========  =======  =======
-full load    56.39 mW    13.87 mW    77.37 mW  133.76    133.84    13.5 mV  11.5 mV
-half load    35.65 mW    10.40 mW    42.60 mW  78.25     78.33     9.2 mV   8.7 mV
-idle         6.83 mW     5.37 mW     0.00 mW   6.83      6.91      1.5 mV   1.4 mV
-1.25 x full                                              167.30    16.9 mV  14.4 mV
+full load    57.06 mW    14.06 mW    77.37 mW  134.43    134.49    13.9 mV  11.3 mV
+half load    36.01 mW    10.50 mW    42.60 mW  78.61     78.67     9.1 mV   8.7 mV
+idle         6.85 mW     5.28 mW     0.00 mW   6.85      6.91      1.8 mV   1.6 mV
+1.25 x full                                              168.12    17.4 mV  14.1 mV
 ===========  ==========  ==========  ========  ========  ========  =======  =======
 
-Standard-cell power includes the clock tree. SRAM, core and total power and
-the drops are estimates.
+Standard-cell power includes the clock tree. Core and total are in mW.
 
 =============================================================  ============  =============
 Target of the specification                                    Limit         Result
 =============================================================  ============  =============
-idle standard-cell power against full load                     15%           12.1%
+idle standard-cell power against full load                     15%           12.0%
 half-load core power, SRAMs included, against full load        65%           58.5%
 chip selects at idle                                           none          none
 chip selects of banks 4 to 7 at half load                      none          none
-VDD drop at 1.25 times full-load power                         2%            1.41%
-VSS drop at 1.25 times full-load power                         2%            1.20%
+VDD drop at 1.25 times full-load power                         2%            1.45%
+VSS drop at 1.25 times full-load power                         2%            1.18%
 =============================================================  ============  =============
 
 From ``build/power_reports/workload.txt``::
 
-  Standard cells by clock domain (clock tree included)
-                       cells   internal  switching    leakage   total mW
-    core_clk           38823     38.689     16.833     0.0088     55.530
-    load_clk             967      0.706      0.155     0.0004      0.861
-    spi_clk              346      0.002      0.000     0.0001      0.002
+  Totals by group (timer)
+                     internal  switching    leakage   total mW
+    Sequential         27.648      3.153     0.0042     30.805
+    Combinational       4.314      7.877     0.0046     12.195
+    Clock               7.392      6.668     0.0009     14.061
+    Macro              77.365      0.000     0.0025     77.368
+    Total             116.746     17.733     0.0122    134.492
 
-  Clock tree, its cells and the nets they drive
-    buffers and inverters of core_clk    1928      6.164      6.129     0.0006     12.294
-    clock gates of core_clk              541      1.223      0.130     0.0002      1.353
+  Static IR drop at 134.492 mW of instance power, fed at the 12 supply-pad feed points
+    VDD  worst  13.90 mV (1.16%), average 10.00 mV, at (1585.9, 1194.5) um, FILLER_220_2555
+    VSS  worst  11.30 mV (0.94%), average  8.25 mV, at (1232.2, 1304.4) um, _42568_
 
-  Static IR drop at 133.842 mW of instance power, fed at the 12 supply-pad feed points
-    VDD  worst  13.50 mV (1.13%), average 10.20 mV, at (1499.5, 1092.0) um, clkbuf_leaf_71_core_clk_tap_rest13146
-    VSS  worst  11.50 mV (0.96%), average  8.35 mV, at (1466.4, 1202.0) um, FILLER_223_2311
+The eight lanes take 3.9 to 4.6 mW each, the sequencer 3.1 mW and the
+acceptance unit 2.6 mW. Most logic cells have no hierarchical name and are
+given the unit of their nearest named neighbour, so the split between
+neighbouring units is approximate. At full load each bank SRAM has ``A_MEN``
+asserted for 92 to 97% of the window and ``B_MEN`` for all of it, and each
+membership SRAM for all of it. The worst drop of both rails lies in the
+middle of the die, in the spine between the SRAM columns, farthest from the
+feed points at the pads (picture below, both rails, 0 to 13.9 mV).
 
-The eight lanes take 4.0 to 4.6 mW each, the sequencer 3.1 mW and the
-acceptance unit 2.5 mW. Of the 43,800 logic cells, 8,006 belong to a unit by
-their name and 35,780 by their nearest named neighbour, so the split between
-neighbouring units is approximate. Each bank SRAM has ``A_MEN`` asserted for
-92 to 97% of the full-load window and ``B_MEN`` for all of it. The worst drop
-of both rails lies near the middle of the die, in the standard-cell rows
-between the SRAMs, farthest from the feed points at the edges
-(``build/power_reports/ir_full_load.png``).
+.. image:: ir_full_load.png
+
+The feed points are the twelve where the grid meets the VDD and VSS pads, as
+``signoff/octans.toml`` gives them. Sign-off's own IR check on the same layout
+gave 1.07% (12.8 mV) at its 135.3 mW (``release_1_0.rst``); this report feeds
+20 um squares at the same points where sign-off feeds the pads' pin boxes,
+and sign-off sets the kit's layer resistances itself, which was not traced
+further.
 
 Two totals at full load
 =======================
+
+This comparison was made on the release layout of the 2,640 um die
+(``release_signoff.rst``), where the difference was first seen. On the
+closing layout the own check gives 134.43 mW and sign-off 135.34 mW.
 
 Sign-off gave 134.4 mW for the full-load workload and ``check-power`` gave
 125.3 mW (``own_checks.rst``). The breakdowns show where they part:
@@ -129,8 +135,9 @@ target feeds 1.25 times 133.84 mW into the grid. The IR figure of sign-off
 Open points
 ===========
 
-- The drop at full load is 13.5 mV here and 12.5 mV in sign-off at nearly the
-  same power. Sign-off sets the kit's layer and via resistances and feeds the
+- The drop at full load was 13.5 mV here and 12.5 mV in sign-off at nearly
+  the same power on the release layout of the 2,640 um die, and is 13.9 mV
+  against 12.8 mV on the closing layout. Sign-off sets the kit's layer and via resistances and feeds the
   grid through the pads' pin boxes on their layers, where this check feeds
   20 um squares at the same points on the grid's top layer with the layout
   tool's own resistances. The difference was not traced further.
@@ -142,5 +149,4 @@ Open points
 - The split by unit is a heuristic for cells without a hierarchical name.
 - The window figures were not rerun without the 500 ns margins, so the share
   of the remaining 0.5 mW that the window accounts for is not known.
-- The lead's closing layout has not been run. The reports name the layout
-  they read in their first lines.
+- The reports name the layout they read in their first lines.
