@@ -2,6 +2,33 @@
 BIST on the final netlist
 ===========================
 
+Closing layout
+==============
+
+``make handoff`` ran the BIST check over SPI on the layout netlist of the
+closing layout in the clone of the release run (``release_1_0.rst``, layout
+of commit 35b7f7a), without delays and with the SDF of each corner (see
+``final_netlist_scan.rst`` for what the SDF holds). Every run passed:
+
+=======================  ==============  ============  ======  ===========
+Run                      Delays          BIST_RESULT   Cycles  Violations
+=======================  ==============  ============  ======  ===========
+``check-bist``           none            0x00060000    5,133   not checked
+``check-bist-sdf-typ``   SDF at typ      0x00060000    5,133   0
+``check-bist-sdf-slow``  SDF at slow     0x00060000    5,133   0
+``check-bist-sdf-fast``  SDF at fast     0x00060000    5,133   0
+=======================  ==============  ============  ======  ===========
+
+BIST_RESULT 0x00060000 is finished and passed with no fail flag. The cycles
+are counted from the BIST_START write to the rise of ``irq``. The BIST read
+delays of the SRAMs are copied from their functional ports and are an
+estimate. ``check-bist-sdf-bad`` (12 ns on bank 0's BIST read) failed as it
+must on the release layout of the 2,640 um die and was not repeated here.
+
+Release layout of the 2,640 um die
+==================================
+
+
 The BIST check ran on the layout netlist written from ``build/flow/final.def``,
 the layout of the ``release_signoff`` run. The bench resets the chip, enables
 the BIST-finished interrupt, writes BIST_START over SPI at a core clock of

@@ -2,6 +2,48 @@
 Scan on the final netlist
 ===========================
 
+Closing layout
+==============
+
+``make handoff`` ran the scan check on the layout netlist of the closing
+layout in the clone of the release run (``release_1_0.rst``, layout of commit
+35b7f7a), without delays and with an SDF of each corner written by
+``checks/sdf.tcl`` from the routed DEF and sign-off's SPEF of the same layout
+(cell delays, wire delays and timing checks; the SRAMs at their pins, with the
+functional clock-to-output arcs copied onto the BIST clocks as an estimate).
+The bench drives the protocol of the Octans interface specification (Scan
+test) at 40 ns, with a walking one and 0011 before and after one capture
+clock, and compares every bit out.
+
+========================  ==================================  ================================  ===========
+Run                       Delays                              Bits that differ (chains 0 to 3)  Violations
+========================  ==================================  ================================  ===========
+``check-scan``            none                                0, 0, 0, 0                        not checked
+``check-scan-sdf-typ``    SDF at typ                          0, 0, 0, 0                        0
+``check-scan-sdf-slow``   SDF at slow                         0, 0, 0, 0                        0
+``check-scan-sdf-fast``   SDF at fast                         0, 0, 0, 0                        0
+========================  ==================================  ================================  ===========
+
+The chains hold 1,491 (with 2 lock-up latches), 1,490, 1,490 and 1,490
+flops, and the walking one came out after 1,490 clocks on each. Every SDF was
+annotated in full but for 41 wire entries on cells that the layout netlist
+leaves out (bond pads and antenna diodes)::
+
+  359.700 us  scan: chain 1: walking one out after 1490 clocks, 1490 expected, 0 of 6011 bits differ, 0 of them after the capture, 25 captured bits unknown
+  359.700 us  scan: CHECK PASS
+  [tchk] timing checks (report-only, unit 1ps): 0 violation(s) on 0 instance(s)
+  checks: SDF annotated 41854 of 41854 cells, 153094 of 153094 paths, 106390 of 106439 wires (41 unresolved), 119919 of 119919 timing checks
+
+The hold failures of the first flops of chains 1 to 3, which the sections
+below found on the release layout of the 2,640 um die, are gone: the flow now
+repairs hold in the shift mode, and put delay cells between each ``scan_in``
+pad and its chain head (``shift_closure.rst``). The captured bits are not
+predicted, and the unknown ones among them are not explained.
+
+Release layout of the 2,640 um die
+==================================
+
+
 The scan check ran on the layout netlist written from ``build/flow/final.def``,
 the layout of the ``release_signoff`` run. The chain report is the flow's
 ``build/flow/scan_chains.txt`` of the same layout. The bench drives the
