@@ -179,7 +179,8 @@ C1 to C7.
      - The extra core width widens the spine, the lane channels are 318 um,
        and placement caps the cell density at 25% in the spine beside each
        pair's lower bank, where the channel wires turn down.
-     - congestion maps before and after in the closing run's record
+     - congestion maps before and after in the run record of the outline;
+       2 tracks on 2 edges remain
    * - C5
      - Four mutants survived: ``soft_hold`` and
        ``load_capture.rise_valid`` without reset, a bank's read enable left
@@ -190,7 +191,10 @@ C1 to C7.
        start state, a bench model of the two-port SRAM that returns an
        unknown word when port A reads the address that port B writes at the
        same edge, and a BIST run with a stuck bit in a membership SRAM.
-     - bench runs ``random_start`` and ``bist``, sign-off's mutants check
+     - bench runs ``random_start`` and ``bist``, sign-off's mutants check.
+       The ``rise_valid`` mutant is caught, ``soft_hold`` no longer exists,
+       and the read-enable and comparator mutants still survive (see the
+       release run's record)
    * - C6
      - Full-load power read 134.4 mW in sign-off and 125.3 mW in the own
        power check, with no reason given.
@@ -204,7 +208,7 @@ C1 to C7.
      - low
      - ``make worst-paths`` lists the ten worst setup and hold paths of
        each mode and corner by class from the sign-off output.
-     - the closing run's record
+     - ``runs/worst_paths.rst``
 
 Checked and found sound
 =======================
