@@ -16,3 +16,5 @@ mouth_caps,2026-12-23,inferred clock gates,routed ECO,0.000,0.000,0.107,1,0,1960
 shift_protocol,2026-12-23,inferred clock gates,routed ECO and sign-off slack,0.000,0.000,0.115,51,0,1967492,release placement with the shift protocol's case analysis and six-scene repair: shift hold -2.833 to +0.250 ns and no removal check; func and bist setup +0.128 ns
 closure_layout,2026-12-23,soft reset sequencer,routed ECO,0.000,0.000,0.138,2,0,1968998,new RTL on the 2680 um die with ring space 38.5 um and 120 um caps: core 1962.7 x 1961.8 um and 51.98% of the core less the keep-out
 closure_trial,2026-12-23,soft reset sequencer,whole sign-off,0.000,0.000,0.130,2,0,1968998,28 checks passed; record failed only for want of --record; slack passed in func and bist and shift; IR 1.07 % at 135.3 mW; LVS and DRC passed
+release_record,2026-12-23,soft reset sequencer,whole sign-off with --record,0.000,0.000,0.130,2,0,1968998,clean checkout of 35b7f7a rebuilt to GDS; SIGNOFF PASS octans: 29 passed; figures recorded in runs/signoff.csv
+release_1_0,2026-12-23,soft reset sequencer,whole sign-off with --release,0.000,0.000,0.130,2,0,1968998,same build at 30b41a4; SIGNOFF PASS octans: 30 passed; own checks and hand-off passed on the same layout
