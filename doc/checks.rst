@@ -424,23 +424,23 @@ pads do not count, because they fill space rather than use it. The SRAMs
 and sign-off's own utilization when a ``report.json`` is at hand. Sign-off
 counts the same cells but divides by the whole core box.
 
-On the release layout (``build/flow/final.def``, sign-off run
-``build/signoff-release``):
+On the layout of release 1.0 (``runs/release_1_0.rst``) and, for
+comparison, on the layout of the earlier 2,640 um die:
 
-===========================================  =============
-Figure                                       Value
-===========================================  =============
-cells, 43,749 instances                      746,800 um2
-SRAMs, 11 instances                          1,220,440 um2
-fillers, 97,746 instances (not counted)      1,080,807 um2
-core box, 1920.96 x 1924.02 um               3,695,965 um2
-core less the keep-out                       3,633,465 um2
-utilization over the core less the keep-out  54.14%
-sign-off's utilization over the core box     53.23%
-===========================================  =============
+===========================================  ==============  ==============
+Figure                                       2,640 um die    Release 1.0
+===========================================  ==============  ==============
+cells                                        746,800 um2     748,558 um2
+SRAMs, 11 instances                          1,220,440 um2   1,220,440 um2
+core box                                     1920.96 x       1962.72 x
+                                             1924.02 um      1961.82 um
+core less the keep-out                       3,633,465 um2   3,788,003 um2
+utilization over the core less the keep-out  54.14%          51.98%
+sign-off's utilization over the core box     53.23%          51.14%
+===========================================  ==============  ==============
 
-The release layout therefore fails the check, by 1.64 points over the upper
-limit of 52.5%.
+The earlier layout failed the check, by 1.64 points over the upper limit of
+52.5%, and the release layout passes it.
 
 Keep-out
 --------
