@@ -392,7 +392,9 @@ synchroniser/u_core.u_load_fifo.read_gray) have one cause. Chain 0 leaves the
 load domain right after ``u_load_reset_sync.stage``, so that first stage also
 feeds the lock-up latch ``scan_lockup_1``. The stitching keeps first stages off
 the ends of chains, and must keep them off the end of each domain's part of a
-chain as well. Both items stay open in ``signoff/pending``.
+chain as well. In the release run (``runs/release_1_0.rst``) the crossings
+check passed all 11 items, slack passed all 57 in every mode and corner, and
+``signoff/pending`` holds no row.
 
 An earlier RTL built the test bypass of ``octans_reset_sync`` from gates with a
 consensus term, so that ``rst_n`` reached the reset pins of 5,423 core and 338
