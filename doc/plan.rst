@@ -1,6 +1,6 @@
-==========================
+===========================
 Octans design specification
-==========================
+===========================
 
 Octans is a standalone annealing chip for knapsack and scheduling problems.
 It holds a problem of up to 512 binary variables and 2,048 inequality

@@ -1,6 +1,6 @@
-=========================
+==========================
 CI trials in a fresh clone
-=========================
+==========================
 
 ``.ci/run`` was run three times in a fresh clone with an empty HOME before
 landing, on commits 694fd5c, f1157be and 6da03ce.
@@ -20,3 +20,15 @@ on a folder of bad inputs in ``tests/cases``::
 The comparison skips folders since 0746fa0. The third trial passed every step
 and exited 0 in about 20 minutes (bench 367 s, coverage 407 s and mutants in
 parallel, then the flow, early sign-off and the model and own-check tests).
+
+Two more trials ran for release 1.0. The first, on 79da5cb, passed the
+sign-off checks, the flow, the equivalence proof and the model tests, and
+failed in ``make cases-check``, which read the first line of every file in
+``tests/cases`` as text and stopped on the keep-out check's bad GDS::
+
+  UnicodeDecodeError: 'utf-8' codec can't decode byte 0xea in position 11: invalid continuation byte
+
+The case check reads bytes since 91b6d08. The second, on 7aedcca, passed
+every step and exited 0 in 13 minutes (bench 571 s, mutants 691 s, coverage
+708 s, then the flow, early sign-off, the model tests and the bad inputs of
+the own checks, the layout reports and the power reports).

@@ -1,6 +1,6 @@
-=================
+==================
 Floorplan bring-up
-=================
+==================
 
 The floorplan, pad ring, macro placement and power grid were brought up on
 the placeholder units, which synthesize to the pads, the eleven SRAMs, the

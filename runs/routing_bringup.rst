@@ -1,6 +1,6 @@
-===============
+================
 Routing bring-up
-===============
+================
 
 These runs took the placed design of the first placement through the clock
 tree, global and detailed routing and the routed ECO (stages ``cts``,
