@@ -10,27 +10,27 @@ given here once.
 Ports
 =====
 
-=============  =====  ===========  =====================================================================
-Port           Dir    Clock        Function
-=============  =====  ===========  =====================================================================
-core_clk       in     (clock)      115 MHz core clock (8.695 ns)
-rst_n          in     async        chip reset, active low
-spi_sclk       in     (clock)      SPI clock, mode 0, up to 25 MHz, runs only inside a frame
-spi_cs_n       in     spi_sclk     frame select, active low
-spi_mosi       in     spi_sclk     data in, sampled on the rising edge, valid 16 ns after the falling edge
-spi_miso       out    spi_sclk     data out, launched on the falling edge
-done           out    load_clk     run finished
-irq            out    load_clk     interrupt, level
-load_clk       in     (clock)      forwarded 50 MHz load clock, free running while powered
-load_data[7:0] in     load_clk     load byte, one on each edge
-load_valid     in     load_clk     byte valid, sampled on each edge
-load_last      in     load_clk     last word of a packet, sampled on each edge
-load_ready     out    load_clk     the chip can take words
-test_mode      in     static       0 in function; 1 selects the scan clocks and reset bypass
-scan_en        in     static       scan shift enable
-scan_in[3:0]   in     core_clk     scan chain inputs (test mode)
-scan_out[3:0]  out    core_clk     scan chain outputs (test mode)
-=============  =====  ===========  =====================================================================
+==============  =====  ===========  ============================================================================
+Port            Dir    Clock        Function
+==============  =====  ===========  ============================================================================
+core_clk        in     (clock)      115 MHz core clock (8.695 ns)
+rst_n           in     async        chip reset, active low
+spi_sclk        in     (clock)      SPI clock, mode 0, up to 25 MHz, runs only inside a frame
+spi_cs_n        in     spi_sclk     frame select, active low
+spi_mosi        in     spi_sclk     data in, sampled on the rising edge, valid 16 ns after the falling edge
+spi_miso        out    spi_sclk     data out, launched on the falling edge
+done            out    load_clk     run finished
+irq             out    load_clk     interrupt, level
+load_clk        in     (clock)      forwarded 50 MHz load clock, free running while powered
+load_data[7:0]  in     load_clk     load byte, one on each edge
+load_valid      in     load_clk     byte valid, sampled on each edge
+load_last       in     load_clk     last word of a packet, sampled on each edge
+load_ready      out    load_clk     the chip can take words
+test_mode       in     static       0 in function; 1 selects the scan clocks and reset bypass
+scan_en         in     static       scan shift enable
+scan_in[3:0]    in     core_clk     scan chain inputs (test mode)
+scan_out[3:0]   out    core_clk     scan chain outputs (test mode)
+==============  =====  ===========  ============================================================================
 
 In function ``test_mode`` and ``scan_en`` must be held at 0, and ``scan_out``
 is held at 0 by a gate with ``test_mode`` before each pad.
