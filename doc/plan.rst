@@ -22,16 +22,16 @@ A problem has ``n`` binary variables ``x[i]`` (16 <= n <= 512) and up to 256
 constraints in each of ``NUM_BANKS`` banks (8 in this build). A smaller problem
 is padded by the host with variables that have no memberships and zero cost.
 
-================  =========  ==========================================================
-Quantity          Format     Meaning
-================  =========  ==========================================================
-index ``k``       8 bits     constraint number within its bank
-coefficient ``a`` 12 bits    signed; ``a = 0`` means no membership in that bank
-cost ``c``        16 bits    signed linear cost of setting the variable
-excess ``e``      24 bits    signed, the constraint's sum minus its bound
-weight ``w``      8 bits     unsigned penalty weight
-knee ``K``        23 bits    unsigned, global
-================  =========  ==========================================================
+===================  =========  ==========================================================
+Quantity             Format     Meaning
+===================  =========  ==========================================================
+index ``k``          8 bits     constraint number within its bank
+coefficient ``a``    12 bits    signed; ``a = 0`` means no membership in that bank
+cost ``c``           16 bits    signed linear cost of setting the variable
+excess ``e``         24 bits    signed, the constraint's sum minus its bound
+weight ``w``         8 bits     unsigned penalty weight
+knee ``K``           23 bits    unsigned, global
+===================  =========  ==========================================================
 
 Each variable has at most one membership in each bank. The host loads each
 initial excess with a magnitude of at most 2^23 - 2^20 - 1, and the excesses
@@ -253,22 +253,23 @@ utilization, counting the standard cells and the SRAMs over the core area
 less the keep-out, from the areas of the release layout of the first 2,640 um
 die:
 
-=====================================  =====================================
-Item                                   Area
-=====================================  =====================================
+======================================  ===========
+Item                                    Area
+======================================  ===========
 3 membership SRAMs, 784.48 x 191.34 um  450,300 um2
-8 bank SRAMs, 702.83 x 136.97 um       770,100 um2
-standard cells after routing           746,800 um2
-keep-out, 250 um square                62,500 um2
-=====================================  =====================================
+8 bank SRAMs, 702.83 x 136.97 um        770,100 um2
+standard cells after routing            746,800 um2
+keep-out, 250 um square                 62,500 um2
+======================================  ===========
 
 With those figures the core less the keep-out must hold (450,300 + 770,100 +
 746,800) / 0.52 = 3.78 mm2, so the core is about 1.96 mm square. Each side
 of the die holds 140 um of clearance, 180 um of pads and 38.5 um for the core
 ring between the pads and the rows, so the core is 1,962.7 x 1,961.8 um on
-the site and row grid. Routed cells and SRAMs then fill 52.0% of the core
-less the keep-out, and ``make check-utilization-routed`` holds each routed layout
-to 52% within half a point.
+the site and row grid. Routed cells and SRAMs then fill 51.98% of the core
+less the keep-out in release 1.0 (``runs/release_1_0.rst``), and ``make
+check-utilization-routed`` holds each routed layout to 52% within half a
+point.
 
 Against the first die the core gained about 40 um in each direction. The
 width all goes to the spine, since the east bank column sits on the core
