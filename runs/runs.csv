@@ -18,3 +18,4 @@ closure_layout,2026-12-23,soft reset sequencer,routed ECO,0.000,0.000,0.138,2,0,
 closure_trial,2026-12-23,soft reset sequencer,whole sign-off,0.000,0.000,0.130,2,0,1968998,28 checks passed; record failed only for want of --record; slack passed in func and bist and shift; IR 1.07 % at 135.3 mW; LVS and DRC passed
 release_record,2026-12-23,soft reset sequencer,whole sign-off with --record,0.000,0.000,0.130,2,0,1968998,clean checkout of 35b7f7a rebuilt to GDS; SIGNOFF PASS octans: 29 passed; figures recorded in runs/signoff.csv
 release_1_0,2026-12-23,soft reset sequencer,whole sign-off with --release,0.000,0.000,0.130,2,0,1968998,same build at 30b41a4; SIGNOFF PASS octans: 30 passed; own checks and hand-off passed on the same layout
+release_attempt,2026-12-23,soft reset sequencer,make release from a clean checkout,,,,2,,1968998,stopped at sign-off before any check: --record and --release cannot be combined; the rebuild to GDS itself matched the closing layout bit for bit
