@@ -35,16 +35,16 @@ modes = ["func", "bist"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
-# clocks, test modes
+# clocks, test modes: shift, and the capture pulse between two shifts
 [[timing.clock]]
 name = ["core_clk"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
 [[timing.clock]]
 name = ["load_clk", "spi_clk"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 optional = true
@@ -79,7 +79,7 @@ against = "pin"
 # tester budget in the test modes
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 against = "pin"
