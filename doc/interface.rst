@@ -282,11 +282,27 @@ Input                                         Value      Reason
 A shift is done with ``scan_en`` at 1. The tester changes ``scan_in[3:0]``
 0 ns to 10 ns after each rising edge of ``core_clk`` and samples
 ``scan_out[3:0]`` before the next rising edge, at a period of 40 ns. The
-first bit out of a chain is the bit held by its last flop. A capture is one
-``core_clk`` pulse with ``scan_en`` at 0 and the held inputs unchanged.
-``scan_en`` changes only while ``core_clk`` is low, at least 10 ns away from
-its edges. Chain lengths and order are written by the layout flow to its
-scan chain report.
+first bit out of a chain is the bit held by its last flop. Chain lengths and
+order are written by the layout flow to its scan chain report.
+
+A capture is exactly one ``core_clk`` pulse at the 40 ns test period with
+``scan_en`` at 0 and the held inputs unchanged. Every flop then takes its
+functional data, and each clock gate follows its functional enable. The
+registers on the inverted clock (``spi_miso`` launch and the load port's
+falling-edge bytes) capture on the falling edge of that pulse, the others on
+its rising edge. A pattern runs as follows:
+
+1. Shift the pattern in with ``scan_en`` at 1.
+2. After the last shift edge, drive ``scan_en`` to 0 while ``core_clk`` is low,
+   0 ns to 10 ns after its falling edge.
+3. Apply the capture pulse.
+4. Drive ``scan_en`` back to 1 while ``core_clk`` is low, 0 ns to 10 ns after
+   the falling edge of the capture pulse.
+5. Shift the response out, and the next pattern in.
+
+``scan_en`` changes only in that window, so that it settles before the next
+rising edge and does not change under the registers on the inverted clock.
+Both test modes are timed with these budgets (see the constraint guide).
 
 Memory BIST
 ===========

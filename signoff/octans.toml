@@ -48,6 +48,10 @@ sdc = ["constraints/octans_bist.sdc"]
 name = "shift"
 sdc = ["constraints/octans_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/octans_capture.sdc"]
+
 # Memories
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
