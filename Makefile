@@ -43,10 +43,12 @@ counts: synth
 
 # Layout stages, each from the checkpoint of the one before
 # stage: name, step before, checkpoint, key of the step before
+STAGE_SCRIPTS_detail_place := flow/scan_enable_tree.tcl
+
 define stage
 $(1): $(2)
 	@$$(STAMP) --name $(1) --key $(FLOW_DIR)/$(3).key \
-	  --inputs flow/common.tcl flow/settings.tcl flow/$(1).tcl $$(SDC_FILES) $(4) \
+	  --inputs flow/common.tcl flow/settings.tcl flow/$(1).tcl $$(STAGE_SCRIPTS_$(1)) $$(SDC_FILES) $(4) \
 	  --outputs $(FLOW_DIR)/$(3).odb $(FLOW_DIR)/$(3).def --log $(FLOW_DIR)/$(3).log \
 	  -- $$(PLACE_AND_ROUTE) flow/$(1).tcl
 endef
@@ -77,7 +79,7 @@ GDS := $(FLOW_DIR)/octans.gds
 
 include flow/views.mk
 
-.PHONY: gds routed-picture layout-picture congestion-map clock-report power-sources signoff-slack signoff handoff release
+.PHONY: gds routed-picture layout-picture congestion-map clock-report clock-report-bad scan-enable-report power-sources signoff-slack signoff handoff release
 
 # Stream the routed layout with the cells' layouts, then seal and fill it
 gds: eco
@@ -117,12 +119,49 @@ congestion-map: global_route
 	$(PYTHON) scripts/congestion_map.py --def $(FLOW_DIR)/9_global_route.def --lef $(CONGESTION_LEF) \
 	  --congestion $(FLOW_DIR)/9_global_route.incremental.rpt --output $(FLOW_DIR)/congestion.png
 
-# Clock arrival by domain and gated branch, at the slow and fast corners
+# Clock arrival by domain and gated branch, in the functional and test clocking at the slow and fast corners
+# The figures are read with sign-off's parasitics of the routed layout. bist has
+# the clocks of func, and shift and capture share the test clocking.
+SPEF_DIR ?= $(BUILD)/signoff-full/parasitics
+CLOCK_MODES := func test
+REPORT_CORNERS := slow fast
+corner_spef = $(SPEF_DIR)/$(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C).spef
+
+define need_spef
+	@$(foreach corner,$(REPORT_CORNERS),test -f $(call corner_spef,$(corner)) \
+	  || { echo "$@: FAIL parasitics $(call corner_spef,$(corner)) are missing"; exit 1; } &&) true
+endef
+
 clock-report: eco
-	@$(foreach corner,slow fast,\
-	  STAGE=11_eco CORNER=$(corner) $(PLACE_AND_ROUTE) flow/clock_report.tcl > $(FLOW_DIR)/clock_report_$(corner).log 2>&1 &&) true
-	$(PYTHON) scripts/clock_skew.py slow=$(FLOW_DIR)/11_eco.clock.slow.tsv fast=$(FLOW_DIR)/11_eco.clock.fast.tsv \
-	  --output $(FLOW_DIR)/11_eco.clock_skew.txt
+	$(need_spef)
+	@$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(REPORT_CORNERS),\
+	  echo "clock-report: $(mode) mode at $(corner)" && \
+	  STAGE=11_eco MODE=$(mode) CORNER=$(corner) SPEF=$(call corner_spef,$(corner)) \
+	  $(PLACE_AND_ROUTE) flow/clock_report.tcl > $(FLOW_DIR)/clock_report_$(mode)_$(corner).log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/clock_report_$(mode)_$(corner).log; exit 1; } &&)) true
+	$(PYTHON) scripts/clock_skew.py $(addprefix --corner ,$(REPORT_CORNERS)) \
+	  $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(REPORT_CORNERS),\
+	  $(mode).$(corner)=$(FLOW_DIR)/11_eco.clock.$(mode).$(corner).tsv)) --output $(FLOW_DIR)/11_eco.clock_skew.txt
+
+# Show that the clock summary fails on an unparsed line, an empty table and a missing corner
+clock-report-bad:
+	$(PYTHON) scripts/expect_failure.py --says "unparsed line" \
+	  -- $(PYTHON) scripts/clock_skew.py test.slow=tests/cases/clock_test_slow_unparsed.tsv \
+	  test.fast=tests/cases/clock_test_fast_empty.tsv
+	$(PYTHON) scripts/expect_failure.py --says "no sinks" \
+	  -- $(PYTHON) scripts/clock_skew.py test.fast=tests/cases/clock_test_fast_empty.tsv \
+	  test.slow=tests/cases/clock_test_slow_unparsed.tsv
+	$(PYTHON) scripts/expect_failure.py --says "no table of test mode at the fast corner" \
+	  -- $(PYTHON) scripts/clock_skew.py test.slow=tests/cases/clock_test_slow_unparsed.tsv
+
+# Scan enable tree from its pad to every scan flop and clock gate, in shift at the slow and fast corners
+scan-enable-report: eco
+	$(need_spef)
+	@$(foreach corner,$(REPORT_CORNERS),\
+	  STAGE=11_eco CORNER=$(corner) SPEF=$(call corner_spef,$(corner)) \
+	  $(PLACE_AND_ROUTE) flow/scan_enable_report.tcl > $(FLOW_DIR)/scan_enable_$(corner).log 2>&1 \
+	  || { grep "^Scan enable: " $(FLOW_DIR)/scan_enable_$(corner).log; tail -3 $(FLOW_DIR)/scan_enable_$(corner).log; exit 1; } \
+	  && grep "^Scan enable: " $(FLOW_DIR)/scan_enable_$(corner).log &&) true
 
 # Feed points of the supplies at their pads, for the sign-off configuration
 power-sources: eco

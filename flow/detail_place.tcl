@@ -10,7 +10,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 repair_tie_fanout [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
 
-# Buffer high fanout nets, scan_en among them, and repair slew and load
+# Build the scan enable tree
+source [file dirname [info script]]/scan_enable_tree.tcl
+
+# Buffer the other high fanout nets, and repair slew and load
 estimate_parasitics -placement
 repair_design
 

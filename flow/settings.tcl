@@ -105,6 +105,8 @@ set scan_enable_pad *u_pad_scan_en
 set test_mode_pad *u_pad_test_mode
 set scan_out_gate_cell sg13g2_and2_1
 set max_fanout 8
+# Scan enable tree from the flops up: small buffers at the pins, larger ones above
+set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set synchronizer_first_stage {*sync*.stage*}
 
 # Placement
@@ -143,7 +145,7 @@ set reset_delay_cell sg13g2_dlygate4sd3_1
 set spi_release_pad *u_pad_spi_cs_n
 set frozen_reset_pads {*u_pad_rst_n *u_pad_spi_cs_n}
 # Modes timed beside func from the tree on, each by its own constraints file
-set test_modes {bist shift}
+set test_modes {bist shift capture}
 
 # Global route
 # Metal2 and Metal3 give up the most capacity, since pin access crowds them and
@@ -161,3 +163,11 @@ set route_top Metal5
 
 # ECO
 set extraction_rules rcx_patterns.rules
+
+# Parasitics
+# Resistance of one via cut in ohms, as the technology LEF and sign-off give it.
+# The platform's RC script sets a tenth of these, and the router's extraction
+# takes them from there.
+set via_resistance {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+# Capacitance against the nominal extraction rules, by corner, as sign-off times them
+set capacitance_scale {slow 1.12 fast 0.88 typical 1.0}
