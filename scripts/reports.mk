@@ -13,13 +13,26 @@ FINAL_GDS ?= $(FLOW_DIR)/octans.gds
 # The specification's utilization limit, 52% of the core less the keep-out, within half a point
 ROUTED_UTILIZATION_TOLERANCE := 0.005
 
-.PHONY: worst-paths worst-paths-bad check-utilization-routed check-utilization-routed-bad \
+.PHONY: test-mode-paths worst-paths worst-paths-bad check-utilization-routed check-utilization-routed-bad \
   check-keepout check-keepout-bad reports-bad
 
 # Worst paths of every mode and corner, by class
 worst-paths:
 	@mkdir -p $(BUILD)
 	$(PYTHON) scripts/path_classes.py --signoff $(SIGNOFF_OUT) --output $(BUILD)/worst_paths.rst
+
+# Worst shift and capture paths by domain pair, with sign-off's parasitics
+TEST_MODE_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+
+test-mode-paths:
+	@$(foreach mode,shift capture,$(foreach entry,$(TEST_MODE_CORNERS),\
+	  echo "test mode paths: $(mode) at $(word 1,$(subst :, ,$(entry)))" && \
+	  MODE=$(mode) CORNER=$(word 1,$(subst :, ,$(entry))) LAYOUT_DEF=$(ROUTED_DEF) \
+	  SPEF=$(SIGNOFF_OUT)/parasitics/$(word 2,$(subst :, ,$(entry))).spef \
+	  REPORT=$(FLOW_DIR)/test_mode_paths.$(mode).$(word 1,$(subst :, ,$(entry))).tsv \
+	  $(PLACE_AND_ROUTE) flow/test_mode_paths.tcl > $(FLOW_DIR)/test_mode_paths.$(mode).$(word 1,$(subst :, ,$(entry))).log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/test_mode_paths.$(mode).$(word 1,$(subst :, ,$(entry))).log; exit 1; } &&)) true
+	@grep -h "Test mode paths: " $(FLOW_DIR)/test_mode_paths.*.log
 
 # Utilization of the routed layout
 check-utilization-routed:
