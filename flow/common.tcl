@@ -1,6 +1,7 @@
 # Common stage steps
 
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/parasitics.tcl
 
 set flow_dir $::env(FLOW_DIR)
 set sdc_file $::env(SDC)
@@ -38,8 +39,10 @@ proc open_stage {name {constraints 1} {corner_names slow}} {
   read_db $flow_dir/$name.odb
   if {$constraints} {
     read_sdc $sdc_file
+    load_pad_nets
   }
   source $platform_dir/setRC.tcl
+  set_via_resistance
 }
 
 # Add each test mode as scenes at the slow and fast corners, all clocks propagated
@@ -55,6 +58,7 @@ proc read_test_modes {} {
     set_mode $mode
     set_propagated_clock [all_clocks]
   }
+  load_pad_nets [concat func $test_modes]
   set_mode func
 }
 

@@ -146,6 +146,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
+set_via_resistance
 
 # Add the test modes at both corners
 # They come in only now, because in shift core_clk reaches the load and SPI
@@ -230,6 +231,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+set_via_resistance
 proc worst_removal {pins} {
   estimate_parasitics -placement
   set worst 1e9

@@ -13,7 +13,7 @@ set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Time the routed wires
-extract_parasitics -for_timing -ext_model_file $platform_dir/$extraction_rules
+extract_routed_parasitics
 report_stage_timing 11_eco.routed
 foreach scene [get_scenes] {
   puts [format "Timing: 11_eco.routed scene %s setup %.3f ns, hold %.3f ns" [get_name $scene] \
@@ -42,7 +42,7 @@ detailed_route -check_only -output_drc $flow_dir/11_eco.check.rpt
 check_antennas -report_file $flow_dir/11_eco.antenna.rpt
 
 # Time the result
-extract_parasitics -for_timing -ext_model_file $platform_dir/$extraction_rules
+extract_routed_parasitics
 report_stage_timing 11_eco
 foreach scene [get_scenes] {
   puts [format "Timing: 11_eco scene %s setup %.3f ns, hold %.3f ns" [get_name $scene] \

@@ -36,27 +36,6 @@ proc constraints_without_driver {target_dir} {
   puts "views: dropped $dropped set_driving_cell line(s) for the timing model"
 }
 
-# Scale the capacitance unit of a nominal SPEF for a corner
-proc write_corner_spef {nominal target scale} {
-  set input [open $nominal]
-  set output [open $target w]
-  set scaled 0
-  while {[gets $input line] >= 0} {
-    if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
-      puts $output [format "*C_UNIT %g %s" [expr {$value * $scale}] $unit]
-      set scaled 1
-      break
-    }
-    puts $output $line
-  }
-  if {!$scaled} {
-    error "$nominal has no *C_UNIT line in its header"
-  }
-  fcopy $input $output
-  close $input
-  close $output
-}
-
 switch $view {
   lef {
     open_stage 11_eco 0 $corner
