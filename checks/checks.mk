@@ -50,7 +50,7 @@ ANNOTATED_MIN_PCT := 95
   check-unknowns-layout check-scan check-bist check-power check-gating check-gating-synth \
   check-selects power-activity layout-netlist check-unknowns-bad check-scan-bad check-bist-bad \
   check-power-bad check-gating-bad check-selects-bad check-scan-held-bad check-scan-sdf check-bist-sdf \
-  check-scan-sdf-bad check-bist-sdf-bad final-netlist-sims
+  check-scan-sdf-bad check-bist-sdf-bad final-netlist-sims check-capture check-capture-sdf check-capture-sdf-bad
 
 own-checks: check-unknowns check-scan check-bist check-power check-gating check-selects
 
@@ -163,14 +163,46 @@ check-bist-sdf-%: $(SDF_DIR)/%.sdf check-bist
 	@$(CHECK_SDF_RUN) --left-out $<.left_out --log $(CHECKS_DIR)/bist/layout_$*.log --pass-word "CHECK PASS" \
 	  -- $(SIM) $(SIM_TIMING_FLAGS) -f $(CHECKS_DIR)/bist/layout.f $(SIM_SDF)checks_tb.dut=$< +check=bist
 
-# Both runs on the final netlist, with their figures
+# Scan capture of a random pattern, without delays and with those of the routed layout
+# Each run writes every bit that comes out of the chains after the capture clock, and the runs with
+# delays must give the same bits as the run without.
+CAPTURE_DIR := $(CHECKS_DIR)/capture
+CAPTURE_SEED ?= 1
+CAPTURE_CORNERS ?= slow fast
+CAPTURE_ARGS = +check=capture +core_period_ns=40 +capture_seed=$(CAPTURE_SEED)
+CAPTURE_REFERENCE := $(CAPTURE_DIR)/zero_delay.txt
+
+check-capture: check-scan
+	@mkdir -p $(CAPTURE_DIR)
+	@rm -f $(CAPTURE_REFERENCE)
+	@$(CHECK_RUN) --log $(CAPTURE_DIR)/capture.log --pass-word "CHECK PASS" \
+	  -- $(SIM) $(SIM_NETLIST_FLAGS) -f $(CHECKS_DIR)/scan/layout.f -f $(CHECKS_DIR)/scan/chains.args \
+	  $(CAPTURE_ARGS) +capture_file=$(CAPTURE_REFERENCE)
+	@$(CHECK_RUN) --log $(CAPTURE_DIR)/capture_unknowns.log --pass-word "CHECK PASS" \
+	  -- $(PYTHON) checks/capture_compare.py $(LAYOUT_NETLIST) --expected $(CAPTURE_REFERENCE)
+
+check-capture-sdf: $(addprefix check-capture-sdf-,$(CAPTURE_CORNERS))
+
+check-capture-sdf-%: $(SDF_DIR)/%.sdf check-capture
+	$(need_sim_sdf)
+	@rm -f $(CAPTURE_DIR)/sdf_$*.txt
+	@$(CHECK_SDF_RUN) --left-out $<.left_out --log $(CAPTURE_DIR)/capture_$*.log --pass-word "CHECK PASS" \
+	  -- $(SIM) $(SIM_TIMING_FLAGS) -f $(CHECKS_DIR)/scan/layout.f -f $(CHECKS_DIR)/scan/chains.args \
+	  $(SIM_SDF)checks_tb.dut=$< $(CAPTURE_ARGS) +capture_file=$(CAPTURE_DIR)/sdf_$*.txt
+	@$(CHECK_RUN) --log $(CAPTURE_DIR)/capture_compare_$*.log --pass-word "CHECK PASS" \
+	  -- $(PYTHON) checks/capture_compare.py $(LAYOUT_NETLIST) --expected $(CAPTURE_REFERENCE) \
+	  --actual $(CAPTURE_DIR)/sdf_$*.txt
+
+# Scan, capture and BIST runs on the final netlist, with their figures
 FINAL_FIGURES := $(CHECKS_DIR)/final_netlist/figures.txt
 
-final-netlist-sims: check-scan check-bist check-scan-sdf check-bist-sdf
+final-netlist-sims: check-scan check-bist check-scan-sdf check-bist-sdf check-capture check-capture-sdf
 	@mkdir -p $(dir $(FINAL_FIGURES))
 	@{ echo "layout $$(cat $(CHECKS_DIR)/layout/source.txt)"; \
 	  echo "parasitics $(foreach corner,$(SDF_CORNERS),$(call sdf_spef,$(corner)))"; \
-	  for log in $(CHECKS_DIR)/scan/shift*.log $(CHECKS_DIR)/bist/layout*.log; do \
+	  for log in $(CHECKS_DIR)/scan/shift*.log $(CHECKS_DIR)/bist/layout*.log $(CAPTURE_DIR)/capture.log \
+	    $(CAPTURE_DIR)/capture_unknowns.log $(foreach corner,$(CAPTURE_CORNERS),$(CAPTURE_DIR)/capture_$(corner).log \
+	    $(CAPTURE_DIR)/capture_compare_$(corner).log); do \
 	    grep -h "^FIGURE \|CHECK \|annotated\|violation" $$log | sed "s|^|$$(basename $$log .log): |"; \
 	  done; } > $(FINAL_FIGURES)
 	@echo "checks: figures in $(FINAL_FIGURES)"
@@ -244,6 +276,26 @@ check-scan-sdf-bad:
 	@$(CHECK_BAD) --pass-word "CHECK PASS" --says "after the capture" --log $(CHECKS_DIR)/bad/scan_sdf.log \
 	  -- $(SIM) $(SIM_TIMING_FLAGS) -f $(CHECKS_DIR)/bad/scan_sdf.f -f $(CHECKS_DIR)/bad/scan_small.args \
 	  $(SIM_SDF)checks_tb.dut=tests/cases/scan_en_late.sdf +check=scan +core_period_ns=40
+
+# The last wire of the path from the core flop read_gray[2] to the first stage of its synchronizer in
+# the load domain is made slower than the test clock in a copy of the fast SDF. Nothing changes in shift, and no timing
+# check fires, so the compare alone must find the stale bit captured by that stage.
+CAPTURE_BAD_FLOP := u_core.u_load_fifo.u_read_pointer_sync.stage[2]$$_DFF_PN0_
+CAPTURE_BAD_SDF := $(CHECKS_DIR)/bad/capture_fast.sdf
+
+# The stale bit differs from the captured one with seed 1, not with every seed
+check-capture-sdf-bad: override CAPTURE_SEED := 1
+check-capture-sdf-bad: $(SDF_DIR)/fast.sdf check-capture
+	$(need_sim_sdf)
+	@mkdir -p $(CHECKS_DIR)/bad
+	@$(PYTHON) checks/capture_bad_sdf.py $< --sink '$(CAPTURE_BAD_FLOP)/D' --delay 45 --output $(CAPTURE_BAD_SDF)
+	@rm -f $(CHECKS_DIR)/bad/capture.txt
+	@$(CHECK_SDF_RUN) --left-out $<.left_out --log $(CHECKS_DIR)/bad/capture.log --pass-word "CHECK PASS" \
+	  -- $(SIM) $(SIM_TIMING_FLAGS) -f $(CHECKS_DIR)/scan/layout.f -f $(CHECKS_DIR)/scan/chains.args \
+	  $(SIM_SDF)checks_tb.dut=$(CAPTURE_BAD_SDF) $(CAPTURE_ARGS) +capture_file=$(CHECKS_DIR)/bad/capture.txt
+	@$(CHECK_BAD) --pass-word "CHECK PASS" --says 'FAIL chain 0: $(CAPTURE_BAD_FLOP) (bit' \
+	  --log $(CHECKS_DIR)/bad/capture_compare.log -- $(PYTHON) checks/capture_compare.py $(LAYOUT_NETLIST) \
+	  --expected $(CAPTURE_REFERENCE) --actual $(CHECKS_DIR)/bad/capture.txt
 
 # The late SRAM is annotated over the layout's typical SDF, so that the bad run
 # differs from check-bist-sdf-typ in that one macro only.

@@ -96,10 +96,10 @@ module checks_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
-  // The scan test holds load_clk low
+  // The scan tests hold load_clk low
   initial begin
     load_clk = 1'b0;
-    if (!$test$plusargs("check=scan")) begin
+    if (!$test$plusargs("check=scan") && !$test$plusargs("check=capture")) begin
       #3.3;
       forever #(LOAD_PERIOD / 2.0) load_clk = ~load_clk;
     end
@@ -305,13 +305,49 @@ module checks_tb;
 
   // The bench's own drive must keep to the protocol windows
   always @(scan_en)
-    if (scan_timing && (core_clk !== 1'b0 || $realtime - last_fall < 10.0 - 0.001
-                        || last_fall + core_period / 2.0 - $realtime < 10.0 - 0.001))
+    if (scan_timing && (core_clk !== 1'b0 || $realtime - last_fall > 10.0 + 0.001))
       fail($sformatf("scan_en changed %0.3f ns after the falling edge", $realtime - last_fall));
 
   always @(scan_in)
     if (scan_timing && (core_clk !== 1'b1 || $realtime - last_rise > 10.0 + 0.001))
       fail($sformatf("scan_in changed %0.3f ns after the rising edge", $realtime - last_rise));
+
+  // Chain lengths from the plusargs that checks/scan_chains.py writes
+  task automatic read_chains();
+    for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+      if (!$value$plusargs($sformatf("scan_length_%0d=%%d", chain), scan_length[chain])) begin
+        fail($sformatf("no +scan_length_%0d", chain));
+        finish_check();
+      end
+      if (!$value$plusargs($sformatf("scan_invert_%0d=%%d", chain), scan_invert[chain])) scan_invert[chain] = 0;
+      if (!$value$plusargs($sformatf("scan_flops_%0d=%%d", chain), scan_flops[chain])) scan_flops[chain] = -1;
+      if (!$value$plusargs($sformatf("scan_head_falling_%0d=%%d", chain), scan_head_falling[chain]))
+        scan_head_falling[chain] = 0;
+      say($sformatf("chain %0d: %0d flops in the chain report, %0d shift clocks expected",
+                    chain, scan_flops[chain], scan_length[chain]));
+    end
+  endtask
+
+  // Hold the protocol's inputs, then raise scan_en after a falling edge
+  task automatic start_scan_test(input real enable_after_fall);
+    test_mode = 1'b1;
+    rst_n = 1'b1;
+    spi_sclk = 1'b0;
+    load_clk = 1'b0;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    load_data = 8'h00;
+    load_valid = 1'b0;
+    load_last = 1'b0;
+    scan_in = 4'b0000;
+    @(negedge core_clk);
+    #(enable_after_fall);
+    scan_en = 1'b1;
+    #0.001;
+    if (scan_held !== SCAN_HELD_VALUES) fail($sformatf("held inputs are %b", scan_held));
+    scan_holding = 1'b1;
+    scan_timing = 1'b1;
+  endtask
 
   task automatic check_scan();
     int longest;
@@ -323,20 +359,10 @@ module checks_tb;
     logic seen[SCAN_CHAINS][];
     real drive_at[3] = '{1.0, 5.0, 9.0};
 
+    read_chains();
     longest = 0;
-    for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
-      if (!$value$plusargs($sformatf("scan_length_%0d=%%d", chain), scan_length[chain])) begin
-        fail($sformatf("no +scan_length_%0d", chain));
-        finish_check();
-      end
-      if (!$value$plusargs($sformatf("scan_invert_%0d=%%d", chain), scan_invert[chain])) scan_invert[chain] = 0;
-      if (!$value$plusargs($sformatf("scan_flops_%0d=%%d", chain), scan_flops[chain])) scan_flops[chain] = -1;
-      if (!$value$plusargs($sformatf("scan_head_falling_%0d=%%d", chain), scan_head_falling[chain]))
-        scan_head_falling[chain] = 0;
+    for (int chain = 0; chain < SCAN_CHAINS; chain++)
       if (scan_length[chain] > longest) longest = scan_length[chain];
-      say($sformatf("chain %0d: %0d flops in the chain report, %0d shift clocks expected",
-                    chain, scan_flops[chain], scan_length[chain]));
-    end
 
     // Build the stream of each chain: before the capture zeros, a walking one, zeros and 0011,
     // after it 0011, zeros, a walking one and zeros. The stream after the capture starts
@@ -359,24 +385,7 @@ module checks_tb;
     say($sformatf("%0d clocks: walking one and 0011 of %0d bits each, capture at clock %0d, then the same again",
                   cycles, flush, capture));
 
-    // Hold the protocol's inputs before the first edge
-    test_mode = 1'b1;
-    rst_n = 1'b1;
-    spi_sclk = 1'b0;
-    load_clk = 1'b0;
-    spi_cs_n = 1'b1;
-    spi_mosi = 1'b0;
-    load_data = 8'h00;
-    load_valid = 1'b0;
-    load_last = 1'b0;
-    scan_in = 4'b0000;
-    @(negedge core_clk);
-    #10.0;
-    scan_en = 1'b1;
-    #0.001;
-    if (scan_held !== SCAN_HELD_VALUES) fail($sformatf("held inputs are %b", scan_held));
-    scan_holding = 1'b1;
-    scan_timing = 1'b1;
+    start_scan_test(10.0);
 
     // Drive scan_in after each rising edge and sample scan_out 2 ns before the next
     for (int chain = 0; chain < SCAN_CHAINS; chain++) seen[chain] = new[cycles];
@@ -445,6 +454,132 @@ module checks_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Scan capture of a random pattern, unloaded to a file
+
+  int unsigned capture_state;
+
+  // Draw one bit, xorshift32
+  function automatic bit capture_bit();
+    capture_state ^= capture_state << 13;
+    capture_state ^= capture_state >> 17;
+    capture_state ^= capture_state << 5;
+    return capture_state[31];
+  endfunction
+
+  task automatic check_capture();
+    int longest;
+    int load_clocks;
+    int unload_clocks;
+    int cycles;
+    int seed;
+    int file;
+    real enable_at;
+    string file_name;
+    bit stream[SCAN_CHAINS][];
+    logic seen[SCAN_CHAINS][];
+    real drive_at[3] = '{1.0, 5.0, 9.0};
+
+    read_chains();
+    longest = 0;
+    for (int chain = 0; chain < SCAN_CHAINS; chain++)
+      if (scan_length[chain] + scan_head_falling[chain] > longest)
+        longest = scan_length[chain] + scan_head_falling[chain];
+    if (!$value$plusargs("capture_file=%s", file_name)) begin
+      fail("no +capture_file");
+      finish_check();
+    end
+    if (!$value$plusargs("capture_seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("scan_en_after_fall_ns=%f", enable_at)) enable_at = 2.0;
+    if (seed == 0 || enable_at < 0.0 || enable_at > 10.0) begin
+      fail($sformatf("seed %0d or scan_en %0.3f ns after the falling edge is out of range", seed, enable_at));
+      finish_check();
+    end
+
+    // Draw both patterns as one stream, the first to load and the second to shift in during the unload
+    // Every flop holds a bit of the first pattern at the capture, and the last 8 bits out of each chain
+    // are bits of the second.
+    load_clocks = longest + 8;
+    unload_clocks = longest + 8;
+    cycles = load_clocks + unload_clocks;
+    capture_state = seed;
+    for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+      stream[chain] = new[cycles];
+      seen[chain] = new[unload_clocks];
+    end
+    for (int cycle = 0; cycle < cycles; cycle++)
+      for (int chain = 0; chain < SCAN_CHAINS; chain++) stream[chain][cycle] = capture_bit();
+    say($sformatf("seed %0d: %0d clocks to load, one capture clock, %0d clocks to unload, scan_en %0.1f ns after the falling edge",
+                  seed, load_clocks, unload_clocks, enable_at));
+
+    start_scan_test(enable_at);
+
+    // Load, capture at the rising edge after clock load_clocks - 1 and unload
+    // scan_en falls after the falling edge before the capture edge and rises after the falling edge
+    // that follows it, so that falling-edge flops capture at that edge as well.
+    @(posedge core_clk);
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      #(drive_at[cycle % 3]);
+      for (int chain = 0; chain < SCAN_CHAINS; chain++) scan_in[chain] = stream[chain][cycle];
+      if (cycle == load_clocks - 1 || cycle == load_clocks) begin
+        @(negedge core_clk);
+        #(enable_at);
+        scan_en = cycle != load_clocks - 1;
+        if (cycle == load_clocks - 1) say("capture clock, scan_en 0");
+        #(core_period / 2.0 - 2.0 - enable_at);
+      end else begin
+        #(core_period - 2.0 - drive_at[cycle % 3]);
+      end
+      if (cycle >= load_clocks)
+        for (int chain = 0; chain < SCAN_CHAINS; chain++) seen[chain][cycle - load_clocks] = scan_out[chain];
+      @(posedge core_clk);
+      if (cycle % 2000 == 1999) say($sformatf("%0d clocks", cycle + 1));
+    end
+    scan_holding = 1'b0;
+    scan_timing = 1'b0;
+
+    // Check the second pattern behind the captured bits
+    // A bit driven in the first unload clock comes out after the chain length, except on a chain whose
+    // first flop takes scan_in on the falling edge, which captures in place of that bit.
+    for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+      int captured;
+      int unknown;
+      int wrong;
+
+      captured = scan_length[chain] + scan_head_falling[chain];
+      unknown = 0;
+      wrong = 0;
+      for (int out = 0; out < captured; out++)
+        if ($isunknown(seen[chain][out])) unknown++;
+      for (int out = captured; out < unload_clocks; out++)
+        if (seen[chain][out] !== (stream[chain][load_clocks + out - scan_length[chain]] ^ scan_invert[chain][0])) wrong++;
+      say($sformatf("chain %0d: %0d bits out, %0d of them captured, %0d captured bits unknown, %0d of %0d shifted-in bits differ",
+                    chain, unload_clocks, captured, unknown, wrong, unload_clocks - captured));
+      $display("FIGURE capture_chain_%0d_unknown %0d", chain, unknown);
+      if (wrong != 0) fail($sformatf("chain %0d: %0d bits of the second pattern differ after the captured bits", chain, wrong));
+    end
+
+    // Write every bit out, the first after the capture clock first
+    file = $fopen(file_name, "w");
+    if (file == 0) begin
+      fail($sformatf("cannot write %s", file_name));
+      finish_check();
+    end
+    $fdisplay(file, "capture seed %0d load %0d unload %0d scan_en_after_fall_ns %0.3f", seed, load_clocks,
+              unload_clocks, enable_at);
+    for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+      string bits;
+      bits = "";
+      for (int out = 0; out < unload_clocks; out++) bits = {bits, $sformatf("%b", seen[chain][out])};
+      $fdisplay(file, "chain %0d length %0d head_falling %0d invert %0d bits %s", chain, scan_length[chain],
+                scan_head_falling[chain], scan_invert[chain], bits);
+    end
+    $fdisplay(file, "end");
+    $fclose(file);
+    say($sformatf("wrote %s", file_name));
+    finish_check();
+  endtask
+
+  // ------------------------------------------------------------------
 
   initial begin
     rst_n = 1'b1;
@@ -472,6 +607,7 @@ module checks_tb;
     if (check_name == "unknowns") check_unknowns();
     else if (check_name == "bist") check_bist();
     else if (check_name == "scan") check_scan();
+    else if (check_name == "capture") check_capture();
     else begin
       fail({"unknown check ", check_name});
       finish_check();

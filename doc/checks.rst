@@ -20,6 +20,8 @@ Target                     Measures                                             
 =========================  ==========================================================  ==============================
 ``check-scan``             shift and capture through each of the four scan chains      layout netlist, chain report
 ``check-scan-sdf``         the same with the delays of the routed layout               layout, sign-off's parasitics
+``check-capture``          captured bits of a random pattern, without delays           layout netlist, chain report
+``check-capture-sdf``      the same bits with the delays of the routed layout          layout, sign-off's parasitics
 ``check-bist-sdf``         BIST over SPI with the delays of the routed layout          layout, sign-off's parasitics
 ``check-unknowns``         no unknown control output after reset                       RTL, synthesized and layout netlists
 ``check-bist``             memory BIST started and read over SPI                       layout netlist
@@ -76,8 +78,9 @@ test). It holds ``test_mode`` and ``rst_n`` at 1, ``spi_cs_n`` at 1 and
 ``load_last`` at 0, and fails if any of them changes while the test runs.
 ``core_clk`` runs at 40 ns. ``scan_in`` changes 1, 5 or 9 ns after each rising
 edge, in turn, and ``scan_out`` is sampled 2 ns before the next rising edge.
-``scan_en`` changes 10 ns after a falling edge, and the bench fails its own
-drive if ``scan_in`` or ``scan_en`` leaves those windows.
+``scan_en`` changes 10 ns after a falling edge. The bench fails its own drive
+if ``scan_in`` leaves its window, or if ``scan_en`` changes while ``core_clk``
+is high or more than 10 ns after the falling edge.
 
 Each chain gets the same stream, built from ``F`` bits, where ``F`` is the
 longest chain plus 8:
@@ -145,9 +148,79 @@ mode requires with its minimum input delay of 0 ns. If it is not, the first
 flop takes the new bit at the same edge, and the chain loses bits without any
 timing check violation, because the flop sees a clean setup of the wrong bit.
 
-``make final-netlist-sims`` runs both checks in zero delay and with delays,
-and collects their figures and verdicts in
+``make final-netlist-sims`` runs the scan, capture and BIST checks in zero
+delay and with delays, and collects their figures and verdicts in
 ``build/checks/final_netlist/figures.txt``, headed by the layout they ran on.
+
+Scan capture
+============
+
+The shift check skips the bits that the capture loads. ``make check-capture``
+looks at them: it loads a random pattern into the four chains, applies one
+capture clock and unloads every captured bit, on the layout netlist without
+delays. ``make check-capture-sdf`` runs the same pattern with the delays of
+the routed layout at each corner of ``CAPTURE_CORNERS`` (by default ``slow
+fast``), and ``check-capture-sdf-fast`` runs one corner. Every captured bit of
+a run with delays must equal the bit of the run without delays. The SDF, the
+annotation rules and the timing checks are those of the shift runs.
+
+The bench (``+check=capture``) holds the inputs and drives ``scan_in`` as the
+shift check does, at the same 40 ns clock. It draws the bits of all four
+chains from a 32-bit xorshift generator seeded with ``CAPTURE_SEED`` (1 unless
+you set it), so that every run of one seed shifts the same bits. ``L`` is the
+longest chain's count of captured bits plus 8.
+
+#. ``L`` clocks with ``scan_en`` at 1 load the first pattern.
+#. ``scan_en`` falls 2 ns after the falling edge before the capture edge.
+   One ``core_clk`` pulse follows with ``scan_en`` at 0. Flops clocked on
+   the rising edge capture at its rising edge, and those on an inverted
+   clock (the SPI output and the falling-edge load registers) at its falling
+   edge.
+#. ``scan_en`` rises 2 ns after that falling edge, and ``L`` more clocks
+   unload the chains while a second pattern is shifted in.
+
+The Octans interface specification (Scan test) lets ``scan_en`` change from 0
+to 10 ns after a falling edge. The bench uses the early end of that window, so
+that the runs with delays time the hold of ``scan_en`` at the flops that
+capture on the falling edge. ``+scan_en_after_fall_ns=`` moves it within the
+window.
+
+The bench samples ``scan_out`` 2 ns before each rising edge of the unload and
+fails unless the last bits out of each chain are the start of the second
+pattern. It writes every bit out after the capture edge, as ``0``, ``1``,
+``x`` or ``z``, to ``build/checks/capture/zero_delay.txt`` or
+``sdf_CORNER.txt``, one line per chain, under a header with the seed and the
+clock counts.
+
+``checks/capture_compare.py`` traces the chains in the layout netlist as
+``scan_chains.py`` does. It follows the bit that each flop captured from the
+falling edge of the capture pulse through the rest of its chain, with the
+clock edge of each flop and the open phase of each lock-up latch, to the
+unload clock at which it reaches ``scan_out``. The flops of a chain must fill
+its captured bits exactly. Without ``--actual`` it lists the flops whose
+captured bit is unknown in the run without delays, and counts them per chain.
+With it, each bit is judged as follows:
+
+=================  ===========================  ==========================
+Without delays     With delays                  Result
+=================  ===========================  ==========================
+``0`` or ``1``     the same                     equal
+``0`` or ``1``     the other, ``x`` or ``z``    differs
+``x`` or ``z``     ``0`` or ``1``               differs
+``x`` or ``z``     ``x`` or ``z``               unknown in both, left out
+=================  ===========================  ==========================
+
+A differing bit fails the check and is reported with its chain, flop and
+position. The check also fails on a missing file, a file cut short, a chain of
+another length and two runs of different seeds or clocks. It prints the
+captured bits compared, those unknown in both runs and those that differ, for
+each chain.
+
+The run without delays is the reference, and nothing predicts the captured
+bits from the RTL. A race between the core, load and SPI domains, which the
+test clock muxes join in test mode, shows only on flops whose source changes
+at the capture edge, which for one random pattern is about half of them. You
+can run other patterns with ``CAPTURE_SEED=...``.
 
 Control outputs after reset
 ===========================
@@ -331,20 +404,21 @@ Every check is shown to fail on a small bad input in ``tests/cases``, and
 ``make own-checks-bad`` passes only when each one fails for the stated
 reason.
 
-========================  =====================================  =======================================================
-Target                    Input                                  Must report
-========================  =====================================  =======================================================
-``check-scan-bad``        ``scan_sce_tied.v``                    chain 2, whose first flop has its scan enable tied low
-``check-scan-held-bad``   ``scan_held_toggle.sv``                a held input that changes, ``spi_cs_n`` pulsed low
-``check-scan-sdf-bad``    ``scan_en_late.sdf``                   bits that differ after the capture, ``scan_en`` 15 ns late
-``check-bist-sdf-bad``    ``bist_sram_late.sdf``                 bank 0, with BIST read data 12 ns after its BIST clock
-``check-unknowns-bad``    ``unknowns_unreset.sv``                ``done`` unknown, from a register that no reset clears
-``check-bist-bad``        ``bist_stuck_bit.v``                   every bank, from a bank SRAM model with a stuck bit
-``check-power-bad``       ``power_idle_high/``                   idle standard-cell power at 32% of full load
-``power-reports-bad``     ``power_reports_bad/``                 bank 2 selected at idle, VDD drop 2.5% at 1.25 times load
-``check-gating-bad``      ``gating_low.v``                       two of five flops gated
-``check-selects-bad``     ``selects_bad.v`` and its two tables   bank 2 selected at idle, bank 6 written at half load
-========================  =====================================  =======================================================
+==========================  =====================================  =======================================================
+Target                      Input                                  Must report
+==========================  =====================================  =======================================================
+``check-scan-bad``          ``scan_sce_tied.v``                    chain 2, whose first flop has its scan enable tied low
+``check-scan-held-bad``     ``scan_held_toggle.sv``                a held input that changes, ``spi_cs_n`` pulsed low
+``check-scan-sdf-bad``      ``scan_en_late.sdf``                   bits that differ after the capture, ``scan_en`` 15 ns late
+``check-bist-sdf-bad``      ``bist_sram_late.sdf``                 bank 0, with BIST read data 12 ns after its BIST clock
+``check-capture-sdf-bad``   ``capture_fast.sdf``, generated        the load-domain flop behind a core wire made 45 ns slow
+``check-unknowns-bad``      ``unknowns_unreset.sv``                ``done`` unknown, from a register that no reset clears
+``check-bist-bad``          ``bist_stuck_bit.v``                   every bank, from a bank SRAM model with a stuck bit
+``check-power-bad``         ``power_idle_high/``                   idle standard-cell power at 32% of full load
+``power-reports-bad``       ``power_reports_bad/``                 bank 2 selected at idle, VDD drop 2.5% at 1.25 times load
+``check-gating-bad``        ``gating_low.v``                       two of five flops gated
+``check-selects-bad``       ``selects_bad.v`` and its two tables   bank 2 selected at idle, bank 6 written at half load
+==========================  =====================================  =======================================================
 
 The three scan cases with ``scan_held_toggle.sv`` and ``scan_en_late.sdf``
 run on ``scan_small.v``, four chains of two flops with ``scan_en`` through one
@@ -353,6 +427,18 @@ layout's typical SDF, so the bad run differs from ``check-bist-sdf-typ`` in the
 read delay of one SRAM only. The delay is on ``A_BIST_CLK``, the clock of the
 BIST reads. A delay on ``A_CLK`` is never seen by the BIST and was shown not
 to fail the check.
+
+``check-capture-sdf-bad`` runs after ``check-capture``.
+``checks/capture_bad_sdf.py`` copies the layout's fast SDF to
+``build/checks/bad/capture_fast.sdf`` and sets the last wire of the path
+from the core flop ``u_core.u_load_fifo.read_gray[2]`` to
+``u_core.u_load_fifo.u_read_pointer_sync.stage[2]``, the first synchronizer
+stage in the load domain, to 45 ns, longer than the test clock. That wire
+carries no scan data and its value changes far from any clock edge, so the
+shift and every timing check still pass, and the stage captures the bit that
+its source held one clock before the capture. The compare must name that
+flop. The two bits differ with seed 1. A seed that makes them equal leaves
+the bad input undetected, and the target then fails.
 
 Layout reports
 ==============
