@@ -4,16 +4,35 @@ source [file dirname [info script]]/common.tcl
 
 set stage $::env(STAGE)
 set corner $::env(CORNER)
-open_stage $stage 1 $corner
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+
+# Pick the constraints of the mode
+# Shift and capture share one clocking, and capture holds scan_en at 0 as the
+# functional modes do, so its constraints stand for both test modes.
+set mode_constraints [dict create func $sdc_file test [file join [file dirname $sdc_file] octans_capture.sdc]]
+if {![dict exists $mode_constraints $mode]} {
+  puts "Clock report: FAIL unknown mode $mode, not func or test"
+  exit 1
+}
+set constraints [dict get $mode_constraints $mode]
+
+# Read the checkpoint, the constraints and the parasitics
+open_stage $stage 0 $corner
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_sdc $constraints
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-if {[info exists ::env(SPEF)]} {
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  if {![file readable $::env(SPEF)]} {
+    puts "Clock report: FAIL cannot read the parasitics $::env(SPEF)"
+    exit 1
+  }
   read_spef $::env(SPEF)
+  set parasitics "SPEF $::env(SPEF)"
 } else {
   estimate_parasitics -placement
+  set parasitics "placement estimate"
 }
+puts "Clock report: $stage in $mode mode at $corner, [file tail $constraints], $parasitics"
 
 # Find the output pin that drives a net
 proc driver_of {net} {
@@ -26,11 +45,14 @@ proc driver_of {net} {
 }
 
 # Trace a clock pin up to its pad, noting the gate or branch root nearest the pad
-# A test clock mux passes its functional input, as in the functional modes.
+# A test clock mux passes its functional input (A0) in the functional modes and
+# the test clock (A1) in the test modes. The mux is the root of its domain's
+# branch, so the core clock cells above it do not rename the branch.
 proc trace_clock {iterm} {
-  global branch_roots root_gates
+  global branch_roots root_gates test_clock_muxes mode clock_drivers
   set branch ""
   set inverted 0
+  set behind_mux 0
   set net [$iterm getNet]
   for {set depth 0} {$depth < 64} {incr depth} {
     if {$net eq "NULL"} {
@@ -43,26 +65,36 @@ proc trace_clock {iterm} {
     set inst [$driver getInst]
     set name [plain_name $inst]
     set master [[$inst getMaster] getName]
-    foreach pattern $branch_roots {
-      if {[string match $pattern $name]} {
+    dict set clock_drivers $name/[[$driver getMTerm] getName] 1
+    if {!$behind_mux} {
+      foreach pattern $branch_roots {
+        if {[string match $pattern $name]} {
+          set branch $name
+        }
+      }
+      if {$branch eq "" && [string match core_clk_tap_* $name]} {
         set branch $name
       }
-    }
-    if {$branch eq "" && [string match core_clk_tap_* $name]} {
-      set branch $name
     }
     switch -glob $master {
       sg13g2_IOPad* { return [list $name $branch $inverted] }
       sg13g2_*lgcp_* {
         foreach pattern $root_gates {
-          if {[string match $pattern $name]} {
+          if {!$behind_mux && [string match $pattern $name]} {
             set branch $name
           }
         }
         set input CLK
       }
       sg13g2_inv_* { set input A; set inverted [expr {!$inverted}] }
-      sg13g2_mux2_* { set input A0 }
+      sg13g2_mux2_* {
+        if {![llength [lsearch -all -inline [lmap pattern $test_clock_muxes {string match $pattern $name}] 1]]} {
+          error "clock of [plain_name [$iterm getInst]] passes $name, which is no test clock mux"
+        }
+        set branch $name
+        set behind_mux 1
+        set input [expr {$mode eq "test" ? "A1" : "A0"}]
+      }
       default { set input A }
     }
     set next [$inst findITerm $input]
@@ -75,10 +107,15 @@ proc trace_clock {iterm} {
 }
 
 # Write one line a sink: pad, branch, inversion, instance, late and early arrival of the active edge
-set branch_roots {core_clk_accept* *u_load_clock_mux.u_cell *u_spi_clock_mux.u_cell}
-set output [open $flow_dir/$stage.clock.$corner.tsv w]
+set test_clock_muxes {*u_load_clock_mux.u_cell *u_spi_clock_mux.u_cell}
+set branch_roots [concat core_clk_accept* $test_clock_muxes]
+set table $flow_dir/$stage.clock.$mode.$corner.tsv
+set output [open $table w]
+puts $output "# $stage, mode $mode, corner $corner, constraints [file tail $constraints], parasitics $parasitics"
 puts $output "pad\tbranch\tinverted\tsink\tlate_ns\tearly_ns"
 set count 0
+set unclocked {}
+set clock_drivers [dict create]
 foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
   set inst_name [get_full_name [get_cells -of_objects $pin]]
   set db_inst [[ord::get_db_block] findInst $inst_name]
@@ -90,6 +127,7 @@ foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
   if {$late eq "" || $early eq ""} {
+    lappend unclocked [get_full_name $pin]
     continue
   }
 
@@ -99,7 +137,7 @@ foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
     set late [expr {$late - $half}]
     set early [expr {$early - $half}]
   }
-  puts $output [join [list $pad $branch $inverted [get_full_name $pin] $late $early] "\t"]
+  puts $output [join [list $pad $branch $inverted [get_full_name $pin] [format %.4f $late] [format %.4f $early]] "\t"]
   incr count
 }
 
@@ -108,7 +146,30 @@ foreach inst [instances_of $root_gates] {
   set pin [get_pins "[$inst getName]/CLK"]
   lassign [trace_clock [$inst findITerm CLK]] pad branch inverted
   puts $output [join [list $pad "root gate input" 0 [get_full_name $pin] \
-    [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]] "\t"]
+    [format %.4f [get_property $pin arrival_max_rise]] [format %.4f [get_property $pin arrival_min_rise]]] "\t"]
 }
+puts $output "# clock pins without a clock: [llength $unclocked]"
 close $output
-puts "Clock report: $count sinks of $stage at $corner written"
+
+# Fail on a clock net that the parasitics leave out
+# Such a net is timed without its extracted wire, which a SPEF of another
+# layout or a cut-short extraction would otherwise hide.
+if {$parasitics ne "placement estimate"} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set unannotated [lmap line [lrange [split [sta::redirect_string_end] "\n"] 1 end] {string map {\\ {}} [string trim $line]}]
+  set missing [lmap pin $unannotated {expr {[dict exists $clock_drivers $pin] ? $pin : [continue]}}]
+  if {[llength $missing]} {
+    puts "Clock report: FAIL [llength $missing] clock nets have no parasitics, first [lindex $missing 0]"
+    file delete $table
+    exit 1
+  }
+  puts "Clock report: every one of [dict size $clock_drivers] clock nets has parasitics"
+}
+
+# List the clock pins that no clock reaches
+foreach pin $unclocked {
+  puts "Clock report: no clock arrives at $pin"
+}
+puts "Clock report: $count sinks of $stage in $mode mode at $corner written to $table,\
+  [llength $unclocked] clock pins without a clock"
