@@ -266,7 +266,7 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	$(SIGNOFF) run signoff/octans.toml --early $(FLOW_DIR)/7_detail_place.def --out $(BUILD)/signoff-early
 	$(MAKE) --no-print-directory model-test cases-check
-	$(MAKE) --no-print-directory check-unknowns-rtl own-checks-bad reports-bad power-reports-bad
+	$(MAKE) --no-print-directory check-unknowns-rtl own-checks-bad reports-bad power-reports-bad clock-report-bad
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR)
