@@ -33,28 +33,54 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   wire [63:0] data    = A_BIST_EN ? A_BIST_DIN  : A_DIN;
   wire [63:0] mask    = A_BIST_EN ? A_BIST_BM   : A_BM;
 
-  // Stuck data bit, for the instance whose path contains +membership_fault
+  // Fault of the instance whose path contains +membership_fault
+  // A stuck data bit reads wrong at the output. A coupling fault writes the victim
+  // address's bit when a write makes the same bit of the aggressor address rise or fall.
   string  fault_name = "";
+  string  fault_kind = "stuck";
+  string  fault_edge = "rise";
   string  path = "";
   reg     faulty = 1'b0;
   reg     fault_armed = 1'b0;
   integer fault_bit = 37;
   integer fault_value = 1;
   integer fault_session = 2;
+  integer fault_aggressor = 5;
+  integer fault_victim = 300;
   integer sessions_done = 0;
   integer session_writes = 0;
+
+  // Group sweep of every instance in the 16 sessions after the faulty one
+  // Any +membership_fault also starts the sweep. Session k of the sweep reads one
+  // bit of the BIST's compare group k stuck, alternately at 0 and 1, so each
+  // group comparator is the only one of its memory to see a fault in some session.
+  localparam integer SWEEP_SESSIONS = 16;
+  reg     sweeping = 1'b0;
+  reg     sweep_armed = 1'b0;
+  integer sweep_group = 0;
 
   initial begin
     path = $sformatf("%m");
     if ($value$plusargs("membership_fault=%s", fault_name) && fault_name.len() > 0) begin
+      sweeping = 1'b1;
       for (int start = 0; start + fault_name.len() <= path.len(); start++)
         if (path.substr(start, start + fault_name.len() - 1) == fault_name) faulty = 1'b1;
     end
+    if (!$value$plusargs("membership_fault_session=%d", fault_session)) fault_session = 2;
     if (faulty) begin
+      if (!$value$plusargs("membership_fault_kind=%s", fault_kind)) fault_kind = "stuck";
       if (!$value$plusargs("membership_fault_bit=%d", fault_bit)) fault_bit = 37;
       if (!$value$plusargs("membership_fault_value=%d", fault_value)) fault_value = 1;
-      if (!$value$plusargs("membership_fault_session=%d", fault_session)) fault_session = 2;
-      $display("%m: data bit %0d will read as %0d from BIST session %0d", fault_bit, fault_value, fault_session);
+      if (!$value$plusargs("membership_fault_aggressor=%d", fault_aggressor)) fault_aggressor = 5;
+      if (!$value$plusargs("membership_fault_victim=%d", fault_victim)) fault_victim = 300;
+      if (!$value$plusargs("membership_fault_edge=%s", fault_edge)) fault_edge = "rise";
+      if (fault_kind == "stuck")
+        $display("%m: data bit %0d will read as %0d in BIST session %0d", fault_bit, fault_value, fault_session);
+      else if (fault_kind == "coupling")
+        $display("%m: bit %0d of address %0d will be written %0d as the same bit of address %0d makes a %s, in BIST session %0d",
+                 fault_bit, fault_victim, fault_value, fault_aggressor, fault_edge, fault_session);
+      else
+        $error("%m: unknown +membership_fault_kind=%s", fault_kind);
     end
   end
 
@@ -63,13 +89,20 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   always @(negedge A_BIST_EN) begin
     if (session_writes >= 512) sessions_done = sessions_done + 1;
     session_writes = 0;
+    fault_armed = 1'b0;
+    sweep_armed = 1'b0;
   end
 
-  // Arm the fault as its session starts
+  // Arm the fault or the sweep as its session starts
   always @(posedge A_BIST_EN) begin
-    if (faulty && !fault_armed && sessions_done + 1 >= fault_session) begin
+    if (faulty && sessions_done + 1 == fault_session) begin
       fault_armed = 1'b1;
-      $display("%m: data bit %0d stuck at %0d from %0t", fault_bit, fault_value, $time);
+      $display("%m: %s fault armed at bit %0d from %0t", fault_kind, fault_bit, $time);
+    end
+    if (sweeping && sessions_done + 1 > fault_session && sessions_done + 1 <= fault_session + SWEEP_SESSIONS) begin
+      sweep_group = sessions_done - fault_session;
+      sweep_armed = 1'b1;
+      $display("%m: sweep bit %0d stuck at %0d from %0t", sweep_bit(sweep_group), sweep_group % 2, $time);
     end
   end
 
@@ -80,14 +113,26 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
       memory[address] <= merged;
       if (read) data_out <= faulted(merged);
       if (A_BIST_EN) session_writes = session_writes + 1;
+      if (coupled(address, memory[address][fault_bit], merged[fault_bit]))
+        memory[fault_victim][fault_bit] <= fault_value[0];
     end else if (enable && read) begin
       data_out <= faulted(memory[address]);
     end
   end
 
+  function integer sweep_bit(input integer group);
+    sweep_bit = 4 * group + group % 4;
+  endfunction
+
+  function coupled(input [8:0] target, input old_bit, input new_bit);
+    coupled = fault_armed && fault_kind == "coupling" && target == fault_aggressor[8:0] &&
+              (fault_edge == "fall" ? (old_bit && !new_bit) : (!old_bit && new_bit));
+  endfunction
+
   function [63:0] faulted(input [63:0] word);
     faulted = word;
-    if (fault_armed) faulted[fault_bit] = fault_value[0];
+    if (fault_armed && fault_kind == "stuck") faulted[fault_bit] = fault_value[0];
+    if (sweep_armed) faulted[sweep_bit(sweep_group)] = sweep_group[0];
   endfunction
 
   assign A_DOUT = data_out;

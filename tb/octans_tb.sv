@@ -1542,6 +1542,20 @@ module octans_tb;
     clear_irq("bist");
     expect_register("BIST_RESULT after CLEAR_IRQ", REG_BIST_RESULT,
                     (32'd1 << BIST_RESULT_FINISHED) | (32'd1 << fault_flag));
+
+    // Sweep a stuck bit through the 16 compare groups of every membership SRAM
+    // Each pass faults one group in all three memories, so a group comparator
+    // that misses its fault leaves its memory's flag clear in that pass.
+    for (int group = 0; group < 16; group++) begin
+      spi_command(CMD_BIST_START);
+      start = spi_write_cycle;
+      do begin
+        spi_read(REG_BIST_RESULT, value);
+      end while (value[BIST_RESULT_BUSY] && core_cycle - start < 20000);
+      check_equal($sformatf("BIST_RESULT with group %0d faulted", group), value,
+                  (32'd1 << BIST_RESULT_FINISHED) | 32'h7);
+    end
+    note("group sweep of 16 BIST passes done");
   endtask
 
   // ------------------------------------------------------------------
