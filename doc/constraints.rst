@@ -22,26 +22,27 @@ Clock     Port        Period (ns)  Setup uncertainty  Hold uncertainty  Modes
 core_clk  core_clk    8.695        0.261 ns           0.05 ns           func, bist
 load_clk  load_clk    20.0         0.6 ns             0.05 ns           func, bist
 spi_clk   spi_sclk    40.0         1.2 ns             0.05 ns           func, bist
-core_clk  core_clk    40.0         1.2 ns             0.05 ns           shift
+core_clk  core_clk    40.0         1.2 ns             0.05 ns           shift, capture
 ========  ==========  ===========  =================  ================  ==========
 
-In shift mode the test clock muxes select ``core_clk`` for the load and SPI
-domains, so ``load_clk`` and ``spi_sclk`` reach no register there. The
-specification's limits make those two clocks optional in shift mode, and the
-shift SDC leaves them out.
+In the test modes (shift and capture) the test clock muxes select
+``core_clk`` for the load and SPI domains, so ``load_clk`` and ``spi_sclk``
+reach no register there. The specification's limits make those two clocks
+optional in the test modes, and the test SDC leaves them out.
 
 Each mode holds its test pins and the SRAM BIST selects by case analysis.
 
-=====  =============  ===========  ===========  =====================================
-Mode   ``test_mode``  ``scan_en``  ``scan_in``  ``A_BIST_EN``, ``B_BIST_EN`` of every SRAM
-=====  =============  ===========  ===========  =====================================
-func   0              0            0            0
-bist   0              0            0            1
-shift  1              1            timed        free
-=====  =============  ===========  ===========  =====================================
+=======  =============  ===========  ===========  =====================================
+Mode     ``test_mode``  ``scan_en``  ``scan_in``  ``A_BIST_EN``, ``B_BIST_EN`` of every SRAM
+=======  =============  ===========  ===========  =====================================
+func     0              0            0            0
+bist     0              0            0            1
+shift    1              timed        timed        free
+capture  1              0            timed        free
+=======  =============  ===========  ===========  =====================================
 
-The shift mode also holds the inputs that the scan protocol holds, as
-described in Scan shift mode below.
+The test modes also hold the inputs that the scan protocol holds, as
+described in Scan test modes below.
 
 ``scan_in`` reaches only the scan data pins of the chain heads, which
 ``scan_en`` deselects in func and bist, so its value does not matter there.
@@ -63,7 +64,9 @@ File                                    Holds                                   
                                         common files below
 ``constraints/octans_bist.sdc``         case analysis of the BIST mode, then the common  bist
                                         files below
-``constraints/octans_shift.sdc``        case analysis, test clock and tester budgets     shift
+``constraints/octans_shift.sdc``        ``scan_en`` budget, then the test file below     shift
+``constraints/octans_capture.sdc``      ``scan_en`` at 0, then the test file below       capture
+``constraints/octans_test.sdc``         held inputs, test clock and tester budgets       shift, capture
 ``constraints/octans_clocks.sdc``       the three functional clocks and their            func, bist
                                         uncertainty
 ``constraints/octans_common.sdc``       variation, board drive and load, fanout limit    every mode
@@ -91,7 +94,8 @@ Ports                                              Clock     Edge               
 ``load_ready``, ``done``, ``irq`` (out)            load_clk  rising              0.0       9.0
 ``spi_cs_n``, ``spi_mosi`` (in)                    spi_clk   falling             0.0       16.0
 ``spi_miso`` (out)                                 spi_clk   rising              0.0       8.0
-``scan_in`` and every output in shift mode         core_clk  rising              0.0       10.0
+``scan_in`` and every output in the test modes     core_clk  rising              0.0       10.0
+``scan_en`` (in), shift mode                       core_clk  falling             0.0       10.0
 =================================================  ========  ==================  ========  ========
 
 The load inputs carry one byte on each edge, so each gets a delay against
@@ -101,9 +105,11 @@ inverted SPI clock and is checked 8 ns before the next rising edge.
 ``spi_cs_n`` also releases the SPI frame logic from reset, so its budget times
 that release as recovery before the first rising ``spi_sclk`` edge.
 
-In shift mode ``scan_in`` and the outputs are timed against ``core_clk`` with
-the tester's budget from the Octans interface specification, section Scan
-test. Every other input is held constant there and has no delay.
+In the test modes ``scan_in`` and the outputs are timed against ``core_clk``
+with the tester's budget from the Octans interface specification, section
+Scan test. ``scan_en`` gets the same budget from the falling edge in shift, and
+is held at 0 in capture. Every other input is held constant there and has no
+delay.
 
 Every input, clocks included, is driven by ``sg13g2_buf_4``, and every output
 carries 5 pF. The load is written as 5.0 because the kit's Liberty counts
@@ -111,46 +117,66 @@ capacitance in pF. The output pads' Liberty limit (2.1 pF at the slow corner)
 is below that load, so their outside pins are listed in the sign-off
 configuration, which then holds them to their delay tables' range.
 
-Scan shift mode
+Scan test modes
 ===============
 
-The shift SDC takes the scan protocol of the Octans interface specification,
-section Scan test. In a shift the tester runs ``core_clk`` at 40 ns with
-``scan_en`` at 1, changes ``scan_in[3:0]`` 0 ns to 10 ns after each rising
-edge and samples ``scan_out[3:0]`` before the next one. Every other input is
-held for the whole test, and the SDC holds each of them by case analysis, with
-the reason written above the line.
+The test SDC files take the scan protocol of the Octans interface
+specification, section Scan test. The tester runs ``core_clk`` at 40 ns,
+changes ``scan_in[3:0]`` 0 ns to 10 ns after each rising edge and samples
+``scan_out[3:0]`` before the next one. A shift runs with ``scan_en`` at 1 and a
+capture is one pulse with ``scan_en`` at 0. Every other input is held for the
+whole test, and ``constraints/octans_test.sdc`` holds each of them by case
+analysis, with the reason written above the line.
 
 ============================================  =====  ===================================================
 Input                                         Value  Reason for the case analysis
 ============================================  =====  ===================================================
 ``test_mode``                                 1      selects ``core_clk`` at both test clock muxes and
                                                      passes ``rst_n`` through every reset synchronizer
-``scan_en``                                   1      selects the scan data pin of every flop and opens
-                                                     the clock gates
 ``rst_n``                                     1      no reset is asserted or released, so the reset pins
                                                      have no recovery or removal check
 ``spi_sclk``, ``load_clk``                    0      not selected by the test clock muxes
 ``spi_cs_n``                                  1      no SPI frame starts, and in test mode it does not
                                                      reset the SPI frame logic
-``spi_mosi``, ``load_data``, ``load_valid``,  0      reach only the functional data pins, which
-``load_last``                                        ``scan_en`` deselects
+``spi_mosi``, ``load_data``, ``load_valid``,  0      held by the tester, so a capture loads the same
+``load_last``                                        value on every pattern
 ============================================  =====  ===================================================
 
-The last row matters because the kit's Liberty gives the scan flops' ``D`` pin
-setup and hold checks with no condition on ``SCE``. Without the case analysis
-the timer checks ``spi_mosi`` and the load inputs into ``D`` in shift, although
-the scan mux ignores ``D`` there. Sign-off requires that the reset does not
-keep one value in every mode, and ``rst_n`` held at 1 meets that, because func
-and bist leave it free.
+The kit's Liberty gives the scan flops' ``D`` pin setup and hold checks with no
+condition on ``SCE``. So the shift mode times every functional path into ``D``
+at the test clock as well, and the capture mode adds the clock gates'
+functional enables, which ``scan_en`` at 1 overrides in a shift. Sign-off
+requires that the reset does not keep one value in every mode, and ``rst_n``
+held at 1 meets that, because func and bist leave it free.
 
 ``scan_in`` keeps the tester's budget of 0 ns to 10 ns after the rising
 ``core_clk`` edge at its port. Every output keeps an output delay of 10 ns,
 because check_setup reports an output without one as unconstrained, although
-the tester samples only ``scan_out``. The capture pulse (``scan_en`` at 0 with
-the same held inputs) is not a mode of the SDC, and ``scan_en`` itself, which
-the protocol changes only while ``core_clk`` is low and at least 10 ns from its
-edges, is not timed in any mode.
+the tester samples only ``scan_out``.
+
+Scan enable
+-----------
+
+The capture mode holds ``scan_en`` at 0, the value of the capture pulse. The
+shift mode leaves it free and gives it the tester's budget of 0 ns to 10 ns
+after the falling ``core_clk`` edge, the window in which the protocol lets it
+change. Its tree (about 6,500 pins: every scan enable pin, every clock gate's
+test enable) is then checked for setup at the next rising edge, which shifts
+or captures, and for hold at the registers on the inverted clock, which take
+the falling edge that launches it. Because ``scan_en`` is free there, the shift
+mode also times both data pins of every scan flop.
+
+Capture and the crossings
+-------------------------
+
+In the test modes every domain runs on ``core_clk``, so the paths between the
+core, load and SPI registers are paths of one clock. None of the crossing
+exceptions of func and bist carries over: the test SDC has no
+``set_max_delay``, no false path and no disabled arc, and every such path is
+timed for setup and hold with the clock latency that each domain sees through
+the test clock muxes. ``make test-mode-paths`` writes the worst path of each
+pair of domains in shift and capture, with sign-off's parasitics. Its figures
+are in the sign-off record of release 1.1 (``runs/release_1_1.rst``).
 
 Test clock latency
 ------------------
@@ -182,13 +208,13 @@ the fast corner (into ``scan_lockup_1``).
 Repair in the layout flow
 -------------------------
 
-The tree builder sees only func, because in shift ``core_clk`` reaches the
-load and SPI registers through the test clock muxes, and the builder would
-then balance their trees against the core's. Once the tree is built, the
-clock tree, global route and ECO stages read the bist and shift SDC files
-beside func's and time six scenes: func, bist and shift, each at the slow and
-fast corners. Setup and hold repair in those stages look at all six, and hold
-is repaired to the same 0.1 ns margin in each mode. Each stage writes the worst
+The tree builder sees only func, because in the test modes ``core_clk``
+reaches the load and SPI registers through the test clock muxes, and the
+builder would then balance their trees against the core's. Once the tree is
+built, the clock tree, global route and ECO stages read the bist, shift and
+capture SDC files beside func's and time eight scenes: each mode at the slow
+and fast corners. Setup and hold repair in those stages look at all eight, and
+hold is repaired to the same 0.1 ns margin in each mode. Each stage writes the worst
 setup and hold slack of every scene to its log (the func scenes are named
 ``slow`` and ``fast``). Detailed routing does not time or repair.
 
@@ -242,8 +268,8 @@ one core period (8.695 ns), the shortest period on either side, with
 in the cycle that it changes. There are no clock groups, no false path for
 setup and no multicycle path, and no exception lies inside one clock. The
 last row of the table below is a disabled arc, which repeats what case
-analysis does. The shift mode has no exception besides its case analysis,
-since one clock times every path there.
+analysis does. The shift and capture modes have no exception besides their
+case analysis, since one clock times every path there.
 
 =====================  ============================================  ==================================================
 Crossing               SDC target                                    Reason
@@ -286,7 +312,7 @@ Sign-off configuration
 ``signoff/octans.toml`` includes the specification's limits and adds what
 follows the implementation.
 
-* The modes func (the main one), bist and shift, each with its SDC file.
+* The modes func (the main one), bist, shift and capture, each with its SDC file.
 * The kit's three corners, each with the pad ring's Liberty as ``extra_lib``,
   and the pad and bond pad LEFs beside the kit's cell LEFs.
 * The two SRAM macros, which need no views of their own.

@@ -8,7 +8,7 @@ RTL, layout and records. The table keeps each fault that the reviews showed,
 the fix, and the test or run that covers it. The first review was of the
 Octans annealer implementation plan (the Octans plan review), the second
 added the cases numbered S1 to S6, and the review of the landed design added
-C1 to C7.
+C1 to C7. The review of release 1.0 added C8 to C12.
 
 .. list-table::
    :header-rows: 1
@@ -209,6 +209,63 @@ C1 to C7.
      - ``make worst-paths`` lists the ten worst setup and hold paths of
        each mode and corner by class from the sign-off output.
      - ``runs/worst_paths.rst``
+   * - C8
+     - The capture pulse of a scan test was timed in no mode, so hold
+       between the core, load and SPI registers, which share ``core_clk``
+       in test mode, was unchecked in a capture.
+     - high
+     - A capture mode with ``scan_en`` at 0 and no func crossing exception,
+       timed and repaired by the flow at both corners. On release 1.0 it met
+       at once, because the shift mode had already timed every ``D`` pin at
+       the test clock (the kit's ``D`` checks ignore ``SCE``) and the test
+       clock reached the load and SPI registers within 0.13 ns of the core's.
+     - sign-off slack in capture, ``make test-mode-paths``, the capture
+       simulation (``make check-capture-sdf``, ``check-capture-sdf-bad``),
+       ``runs/capture_trial.rst``
+   * - C9
+     - ``scan_en`` was timed in no mode, and reaches 6,518 scan enable and
+       clock gate test enable pins.
+     - medium
+     - The shift mode times it from the falling edge with the tester's
+       budget. It then missed setup by 0.89 ns on release 1.0: placement
+       had strung it on 1,158 weak repeaters, up to 26 deep. The flow now
+       draws a tree of at most eight loads a buffer.
+     - sign-off slack in shift, ``make scan-enable-report``
+   * - C10
+     - The mutant of the BIST membership comparator's condition stuck at 0
+       survived, with the cause not found. It disables one of the 48
+       compare groups (bits 3:0 of the first membership SRAM), so a stuck
+       bit or a coupling between two addresses in those bits would pass
+       BIST. The bench had faulted only another group.
+     - medium
+     - No other compare covers that group. With every group working, stuck
+       bits in index, coefficient and cost fields and eight coupling cases
+       between two addresses were all flagged, so the BIST is unchanged. The
+       bench now runs 16 more BIST passes after the faulty one, each with a
+       stuck bit in one compare group of every membership SRAM.
+     - bench run ``bist`` (fails with the mutant planted: BIST_RESULT
+       0x00020006, expected 0x00020007), sign-off's mutants check
+   * - C11
+     - The README gave only sign-off's clock skew over all registers, with
+       no insertion delay or skew of each clock and branch.
+     - low
+     - ``make clock-report`` gives insertion delay and skew of each domain
+       and gated branch in func and test mode at slow and fast, read with
+       sign-off's parasitics. The figures are in the integration guide.
+     - ``make clock-report``, ``clock-report-bad``,
+       ``runs/clock_report.rst``
+   * - C12
+     - The flow's extraction put 1.85 pF on each pad net against sign-off's
+       0.23 pF, so the flow read ``spi_miso`` in shift at -2.74 ns against
+       +0.48 ns and could not repair port paths.
+     - low
+     - The pad and bond pad pin shapes, which lie inside the cells'
+       obstructions, were extracted as wire. Pad nets without wire now
+       carry no load in the flow, vias get the LEF's resistance, and the
+       ECO stage reads its extraction at each corner's capacitance scale.
+     - ``flow/port_correlation.tcl``: 227 of 232 port path slacks within
+       50 ps of sign-off's on the release 1.0 database (``spi_miso`` +0.512
+       against +0.521 ns)
 
 Checked and found sound
 =======================
