@@ -2,7 +2,7 @@
 
 VIEWS_DIR := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
-VIEW_MODES := func bist shift
+VIEW_MODES := func bist shift capture
 VIEWS_CHECK_DIR := $(VIEWS_DIR)/check
 SIGNOFF_REPORT ?= $(BUILD)/signoff-full/report.json
 
