@@ -182,28 +182,40 @@ Test clock latency
 ------------------
 
 In test mode the test clock muxes take ``core_clk`` from a leaf of the core
-domain's tree, so the load and SPI registers see it late. In the sign-off run
-of the table below, the SPI registers on the inverted clock see it 4.10 ns
-after the port at the slow corner. Two kinds of shift path depend on this
-latency.
+domain's tree, which the tree builder chooses. In release 1.1 (``make
+clock-report`` with sign-off's parasitics) the mean clock arrival of each
+domain, and its offset from the core domain's, is:
 
-* The chain heads. At the slow corner ``scan_in`` reaches the scan data pin
-  of a chain's first flop as early as 0.5 ns after its port, against about
-  3.5 ns of clock latency at a lane register, so hold repair puts 7 to 10 delay
-  cells before each of the three heads in the core domain. The fourth head
+=====================  ==================  ==================
+Domain                 Slow (ns)           Fast (ns)
+=====================  ==================  ==================
+core                   3.585               1.512
+load                   3.467 (-0.119)      1.492 (-0.020)
+load, inverted clock   4.019 (+0.434)      1.744 (+0.232)
+SPI                    3.675 (+0.090)      1.554 (+0.042)
+SPI, inverted clock    4.156 (+0.571)      1.777 (+0.266)
+=====================  ==================  ==================
+
+The inverted-clock registers are counted from the falling edge. Two kinds of
+shift path depend on this latency.
+
+* The chain heads. ``scan_in`` reaches the scan data pin of a chain's first
+  flop as early as 0.5 ns after its port at the slow corner, against about
+  3.5 ns of clock latency at a lane register, so hold repair puts delay cells
+  before each of the three heads in the core domain. The fourth head
   (``scan_in[0]``) is a register on the inverted SPI clock and needs none.
-  Setup in shift has more than 9 ns to spare at every corner.
 * ``spi_miso``. The register on the inverted SPI clock launches it on the
-  falling edge, at 20 ns. Its output pad into the 5 pF board load takes
-  3.68 ns and the register's clock-to-output 0.54 ns, so with the 10 ns budget
+  falling edge, at 20 ns. Its output pad into the 5 pF board load takes about
+  3.6 ns and the register's clock-to-output 0.54 ns, so with the 10 ns budget
   and the 1.2 ns setup uncertainty the clock may reach that register at most
-  4.58 ns after the port at the slow corner. The sign-off run had 0.48 ns to
+  about 4.5 ns after the port at the slow corner. Release 1.1 has 0.32 ns to
   spare. You must keep the test clock path to the SPI domain within that
   latency when you change the clock tree or the floorplan.
 
-The lock-up latches keep the chains' domain changes clear of hold. In the
-same run the worst hold slack into or out of a latch in shift was 0.16 ns, at
-the fast corner (into ``scan_lockup_1``).
+Paths between domains see these offsets in capture and shift, with no
+exception. The worst hold slack between two domains in release 1.1 is
+0.145 ns at the fast corner (SPI access register into the core), and the
+lock-up latches keep the chains' domain changes clear of hold.
 
 Repair in the layout flow
 -------------------------
@@ -214,41 +226,23 @@ builder would then balance their trees against the core's. Once the tree is
 built, the clock tree, global route and ECO stages read the bist, shift and
 capture SDC files beside func's and time eight scenes: each mode at the slow
 and fast corners. Setup and hold repair in those stages look at all eight, and
-hold is repaired to the same 0.1 ns margin in each mode. Each stage writes the worst
-setup and hold slack of every scene to its log (the func scenes are named
-``slow`` and ``fast``). Detailed routing does not time or repair.
+hold is repaired to the same 0.1 ns margin in each mode. Each stage writes the
+worst setup and hold slack of every scene to its log (the func scenes are
+named ``slow`` and ``fast``). Detailed routing does not time or repair.
 
-The flow's extraction of the routed layout puts about 1.85 pF on the net
-between each pad and its port, where sign-off's extraction finds 0.23 pF. At
-the ECO the flow therefore reports ``spi_miso`` in shift at -2.74 ns, where
-sign-off finds +0.48 ns. Setup repair leaves that end as it is. Judge that path
-from sign-off alone.
-
-The release layout's placement was taken through the clock tree, global
-route, detailed route and ECO stages with these constraints and the six
-scenes, and judged by ``--only slack,electrical``. The table gives sign-off's
-worst slacks in ns, with the release sign-off run before them.
-
-=====  ======  ================  ================  ================  ================
-Mode   Corner  Setup             Hold              Recovery          Removal
-=====  ======  ================  ================  ================  ================
-func   slow    0.061 to 0.128    0.325 to 0.250    0.531 to 0.462    0.550 to 0.795
-func   fast    2.651 to 2.637    0.116 to 0.115    2.227 to 2.330    0.225 to 0.284
-bist   slow    0.061 to 0.128    0.325 to 0.250    0.531 to 0.462    0.550 to 0.795
-bist   fast    2.651 to 2.637    0.116 to 0.115    2.227 to 2.330    0.225 to 0.284
-shift  slow    0.452 to 0.479    -2.833 to 0.250   6.528 to none     -2.306 to none
-shift  fast    5.253 to 5.263    -1.242 to 0.115   7.935 to none     -1.042 to none
-=====  ======  ================  ================  ================  ================
-
-The shift setup figures are those of ``spi_miso`` (output setup). The worst
-register setup in shift went from 5.258 ns to 10.662 ns at the slow corner.
-Before, 12 endpoints missed hold in shift (``spi_mosi`` into ``D`` and
-``scan_in`` into the chain heads) and 141 to 222 missed removal (``rst_n``).
-After, nothing fails in any mode at any corner, and the electrical check
-passed (28 of 28). The sdc, constrained, exceptions and crossings checks
-passed on the same layout. The slack check itself still fails until the two
-rows of ``signoff/pending`` for hold and removal in shift are removed, since
-nothing fails under them.
+The flow's parasitics follow sign-off's (``flow/parasitics.tcl``). The nets
+between a pad and its port have no routed wire, since the pad pin abuts the
+bond pad and the port lies on it, but the router's extraction took the LEF
+shapes of both pins, which lie inside the cells' obstructions, for 1.6 pF of
+wire. The flow gives those nets no load. Vias get the technology LEF's
+resistance, where the platform's RC script sets a tenth of it, and the ECO
+stage reads its extraction with the slow and fast corners' capacitance
+scales (1.12 and 0.88), as sign-off extracts its corners. On the release 1.0
+database 227 of 232 port path slacks then agreed with sign-off's within 50 ps
+(``flow/port_correlation.tcl``). The flow read ``spi_miso`` in shift at
++0.512 ns against sign-off's +0.521 ns, where it read -2.70 ns before. The
+worst remaining difference, 100 ps, is one 860 um Metal4 net into a
+``scan_out`` pad.
 
 Variation and design rules
 ==========================
@@ -431,7 +425,8 @@ data, and the crossings check passes on both.
 Not yet run or judged
 =====================
 
-* Slack and the electrical limits were judged on a layout of an older RTL, and
-  the whole run (function, logic, layout and decks) has not been made.
 * In function and BIST the scan step gates each ``scan_out`` with
   ``test_mode``, so the pins are constant there and have no budget.
+* The test clock reaches the load and SPI domains from a leaf that the tree
+  builder picks. Nothing but the flow's capture and shift scenes, and ``make
+  test-mode-paths`` on each layout, keeps the offsets of the table above small.
