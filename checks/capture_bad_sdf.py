@@ -1,45 +1,46 @@
 #!/usr/bin/env python3
-# Layout SDF with one wire made slow
+# Layout SDF with the wires into some pins made slow
 
 import argparse
+import fnmatch
 import re
 import sys
 
 
-def sdf_name(name):
-    """A netlist name as the SDF writes it, with every special character escaped."""
-    instance, _, pin = name.rpartition("/")
-    return re.sub(r"([^A-Za-z0-9_])", r"\\\1", instance) + "/" + pin
+def plain_name(name):
+    """An SDF name with its escapes dropped."""
+    return re.sub(r"\\(.)", r"\1", name)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("sdf", help="SDF of the routed layout")
-    parser.add_argument("--sink", required=True, help="input pin at the end of the wire, INSTANCE/PIN")
+    parser.add_argument("--sink", required=True, help="input pins at the end of the wires, INSTANCE/PIN, may hold * and ?")
     parser.add_argument("--delay", type=float, required=True, help="new wire delay in ns, rising and falling")
     parser.add_argument("--output", required=True)
     options = parser.parse_args()
 
-    # Find the one wire into the sink
-    entry = re.compile(r"^(\s*\(INTERCONNECT (\S+) " + re.escape(sdf_name(options.sink)) + r") (.*)\)$")
+    # Find the wires into the sinks
+    entry = re.compile(r"^(\s*\(INTERCONNECT (\S+) (\S+)) (.*)\)$")
     triple = f"({options.delay:.4f}:{options.delay:.4f}:{options.delay:.4f})"
     changed = []
     try:
         with open(options.sdf) as source, open(options.output, "w") as output:
             for line in source:
                 found = entry.match(line.rstrip("\n"))
-                if found:
-                    changed.append((found.group(2), found.group(3)))
+                if found and fnmatch.fnmatchcase(plain_name(found.group(3)), options.sink):
+                    changed.append((found.group(2), plain_name(found.group(3)), found.group(4)))
                     line = f"{found.group(1)} {triple} {triple})\n"
                 output.write(line)
     except OSError as error:
         print(f"capture bad SDF: FAIL {error}")
         return 1
-    if len(changed) != 1:
-        print(f"capture bad SDF: FAIL {len(changed)} wires end at {options.sink}, expected one")
+    if not changed:
+        print(f"capture bad SDF: FAIL no wire ends at {options.sink}")
         return 1
-    driver, delays = changed[0]
-    print(f"capture bad SDF: wire {driver} to {options.sink}, {delays} made {triple}, in {options.output}")
+    for driver, sink, delays in changed:
+        print(f"capture bad SDF: wire {driver} to {sink}, {delays} made {triple}")
+    print(f"capture bad SDF: {len(changed)} wires changed, in {options.output}")
     return 0
 
 

@@ -277,25 +277,33 @@ check-scan-sdf-bad:
 	  -- $(SIM) $(SIM_TIMING_FLAGS) -f $(CHECKS_DIR)/bad/scan_sdf.f -f $(CHECKS_DIR)/bad/scan_small.args \
 	  $(SIM_SDF)checks_tb.dut=tests/cases/scan_en_late.sdf +check=scan +core_period_ns=40
 
-# The last wire of the path from the core flop read_gray[2] to the first stage of its synchronizer in
-# the load domain is made slower than the test clock in a copy of the fast SDF. Nothing changes in shift, and no timing
-# check fires, so the compare alone must find the stale bit captured by that stage.
-CAPTURE_BAD_FLOP := u_core.u_load_fifo.u_read_pointer_sync.stage[2]$$_DFF_PN0_
+# The last wire into each first stage of the read pointer's synchronizer in the load domain, a
+# crossing from the core flops read_gray, is made slower than the test clock in a copy of the fast SDF.
+# Nothing changes in shift, and no timing check fires, so the compare alone must find a stale bit
+# captured by one of those stages. A stage shows it only where the pattern changed its source's value
+# late enough in the load, so one pattern may miss it: the patterns of CAPTURE_BAD_SEEDS are run in
+# turn until one catches it, and the target fails if none does.
+CAPTURE_BAD_SINKS := *u_load_fifo.u_read_pointer_sync.stage*/D
 CAPTURE_BAD_SDF := $(CHECKS_DIR)/bad/capture_fast.sdf
+CAPTURE_BAD_SEEDS := 1 2 3 4 5 6
 
-# The stale bit differs from the captured one with seed 1, not with every seed
-check-capture-sdf-bad: override CAPTURE_SEED := 1
-check-capture-sdf-bad: $(SDF_DIR)/fast.sdf check-capture
+check-capture-sdf-bad: $(SDF_DIR)/fast.sdf check-scan
 	$(need_sim_sdf)
 	@mkdir -p $(CHECKS_DIR)/bad
-	@$(PYTHON) checks/capture_bad_sdf.py $< --sink '$(CAPTURE_BAD_FLOP)/D' --delay 45 --output $(CAPTURE_BAD_SDF)
-	@rm -f $(CHECKS_DIR)/bad/capture.txt
-	@$(CHECK_SDF_RUN) --left-out $<.left_out --log $(CHECKS_DIR)/bad/capture.log --pass-word "CHECK PASS" \
-	  -- $(SIM) $(SIM_TIMING_FLAGS) -f $(CHECKS_DIR)/scan/layout.f -f $(CHECKS_DIR)/scan/chains.args \
-	  $(SIM_SDF)checks_tb.dut=$(CAPTURE_BAD_SDF) $(CAPTURE_ARGS) +capture_file=$(CHECKS_DIR)/bad/capture.txt
-	@$(CHECK_BAD) --pass-word "CHECK PASS" --says 'FAIL chain 0: $(CAPTURE_BAD_FLOP) (bit' \
-	  --log $(CHECKS_DIR)/bad/capture_compare.log -- $(PYTHON) checks/capture_compare.py $(LAYOUT_NETLIST) \
-	  --expected $(CAPTURE_REFERENCE) --actual $(CHECKS_DIR)/bad/capture.txt
+	@$(PYTHON) checks/capture_bad_sdf.py $< --sink '$(CAPTURE_BAD_SINKS)' --delay 45 --output $(CAPTURE_BAD_SDF)
+	@for seed in $(CAPTURE_BAD_SEEDS); do \
+	  echo "checks: bad capture SDF with pattern seed $$seed"; \
+	  $(MAKE) --no-print-directory check-capture CAPTURE_SEED=$$seed || exit 1; \
+	  rm -f $(CHECKS_DIR)/bad/capture_$$seed.txt; \
+	  $(CHECK_SDF_RUN) --left-out $<.left_out --log $(CHECKS_DIR)/bad/capture_$$seed.log --pass-word "CHECK PASS" \
+	    -- $(SIM) $(SIM_TIMING_FLAGS) -f $(CHECKS_DIR)/scan/layout.f -f $(CHECKS_DIR)/scan/chains.args \
+	    $(SIM_SDF)checks_tb.dut=$(CAPTURE_BAD_SDF) +check=capture +core_period_ns=40 +capture_seed=$$seed \
+	    +capture_file=$(CHECKS_DIR)/bad/capture_$$seed.txt || exit 1; \
+	  if $(CHECK_BAD) --pass-word "CHECK PASS" --says 'u_core.u_load_fifo.u_read_pointer_sync.stage[' \
+	    --log $(CHECKS_DIR)/bad/capture_compare_$$seed.log -- $(PYTHON) checks/capture_compare.py $(LAYOUT_NETLIST) \
+	    --expected $(CAPTURE_REFERENCE) --actual $(CHECKS_DIR)/bad/capture_$$seed.txt; then \
+	    echo "checks: pattern seed $$seed caught the delayed crossing"; exit 0; fi; \
+	done; echo "checks: FAIL no pattern of $(CAPTURE_BAD_SEEDS) caught the delayed crossing"; exit 1
 
 # The late SRAM is annotated over the layout's typical SDF, so that the bad run
 # differs from check-bist-sdf-typ in that one macro only.

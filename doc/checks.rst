@@ -411,7 +411,7 @@ Target                      Input                                  Must report
 ``check-scan-held-bad``     ``scan_held_toggle.sv``                a held input that changes, ``spi_cs_n`` pulsed low
 ``check-scan-sdf-bad``      ``scan_en_late.sdf``                   bits that differ after the capture, ``scan_en`` 15 ns late
 ``check-bist-sdf-bad``      ``bist_sram_late.sdf``                 bank 0, with BIST read data 12 ns after its BIST clock
-``check-capture-sdf-bad``   ``capture_fast.sdf``, generated        the load-domain flop behind a core wire made 45 ns slow
+``check-capture-sdf-bad``   ``capture_fast.sdf``, generated        a load-domain stage behind a core wire made 45 ns slow
 ``check-unknowns-bad``      ``unknowns_unreset.sv``                ``done`` unknown, from a register that no reset clears
 ``check-bist-bad``          ``bist_stuck_bit.v``                   every bank, from a bank SRAM model with a stuck bit
 ``check-power-bad``         ``power_idle_high/``                   idle standard-cell power at 32% of full load
@@ -428,17 +428,19 @@ read delay of one SRAM only. The delay is on ``A_BIST_CLK``, the clock of the
 BIST reads. A delay on ``A_CLK`` is never seen by the BIST and was shown not
 to fail the check.
 
-``check-capture-sdf-bad`` runs after ``check-capture``.
 ``checks/capture_bad_sdf.py`` copies the layout's fast SDF to
-``build/checks/bad/capture_fast.sdf`` and sets the last wire of the path
-from the core flop ``u_core.u_load_fifo.read_gray[2]`` to
-``u_core.u_load_fifo.u_read_pointer_sync.stage[2]``, the first synchronizer
-stage in the load domain, to 45 ns, longer than the test clock. That wire
-carries no scan data and its value changes far from any clock edge, so the
-shift and every timing check still pass, and the stage captures the bit that
-its source held one clock before the capture. The compare must name that
-flop. The two bits differ with seed 1. A seed that makes them equal leaves
-the bad input undetected, and the target then fails.
+``build/checks/bad/capture_fast.sdf`` and sets the last wire into each of the
+five first stages of ``u_core.u_load_fifo.u_read_pointer_sync``, a crossing
+from the core flops ``read_gray`` into the load domain, to 45 ns, longer than
+the test clock. Those wires carry no scan data, so the shift and every timing
+check still pass, and a stage captures the bit that its source held before
+the last shift. The compare must name one of those stages. Whether a pattern
+shows the stale bit depends on what the pattern loads, so the target runs the
+patterns of seeds 1 to 6 in turn and stops at the first that catches it. It
+fails if none does. On the release 1.0 layout seed 1 caught it. On the
+release 1.1 layout seed 1 missed it and seed 2 caught it, with ``stage[1]``.
+The check itself runs one pattern (seed 1), so a real fault of this kind is
+found only where that pattern exercises it.
 
 Layout reports
 ==============
