@@ -6,7 +6,7 @@ import fnmatch
 import re
 import sys
 
-MODES = ["func", "bist", "shift"]
+MODES = ["func", "bist", "shift", "capture"]
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 # Classes in the order they are tried, each with what selects it
