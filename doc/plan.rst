@@ -216,8 +216,9 @@ Mode     Clocks                                          Held by case analysis
 =======  ==============================================  ===============================================
 func     as above                                        test_mode = 0, scan_en = 0, SRAM BIST_EN = 0
 bist     as above                                        test_mode = 0, scan_en = 0, SRAM BIST_EN = 1
-shift    core_clk 40 ns, also clocking the load and SPI  test_mode = 1, scan_en = 1
+shift    core_clk 40 ns, also clocking the load and SPI  test_mode = 1, scan_en timed in its window
          domains through the test clock muxes
+capture  as shift                                        test_mode = 1, scan_en = 0
 =======  ==============================================  ===============================================
 
 Power and test
@@ -237,7 +238,8 @@ In test mode the clock gates are forced open by ``scan_en``, the reset
 synchronizers are bypassed, and ``core_clk`` clocks all three domains. Scan
 flops replace every flop after the floorplan, and four chains of balanced
 length are stitched by location, with a lock-up latch where a chain crosses
-clock domains.
+clock domains. ``scan_en`` reaches about 6,500 scan enable and test enable
+pins through a buffer tree that the layout flow draws at detailed placement.
 
 Memory BIST runs a March C- test on all eleven SRAMs at 115 MHz through their
 BIST ports, with a comparator beside each SRAM. It is started and read over
