@@ -150,3 +150,22 @@ Open points
 - The window figures were not rerun without the 500 ns margins, so the share
   of the remaining 0.5 mW that the window accounts for is not known.
 - The reports name the layout they read in their first lines.
+
+Release 1.1
+===========
+
+``make power-reports`` ran again on the release 1.1 layout (the same netlist
+flow as the sign-off record of ``release_1_1.rst``, parasitics extracted at
+the typical corner). ``ir_full_load.png`` is now the picture of this run::
+
+  power reports: workload    cells mW  clock mW   SRAM mW   core mW  total mW  VDD mV  VSS mV
+  power reports: full load     56.962    14.289    77.368   134.329   134.401   14.50   12.20
+  power reports: half load     36.050    10.774    42.596    78.646    78.717    9.59    8.56
+  power reports: idle           6.860     5.373     0.002     6.862     6.935    2.01    1.47
+  power reports: x1.25 full                                           168.002   18.10   15.30
+  power reports: pass  VDD drop at 1.25 times full-load power: 1.51% (18.10 mV) (target at most 2%)
+  power reports: pass  VSS drop at 1.25 times full-load power: 1.27% (15.30 mV) (target at most 2%)
+  power reports: PASS
+
+Idle standard-cell power is 12.0% of full load and half-load core power
+58.5%, as in release 1.0. Every figure that counts the SRAMs is an estimate.
