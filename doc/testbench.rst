@@ -133,7 +133,9 @@ bist          BIST_RESULT 0 after reset, BIST_BUSY during BIST, START refused du
               and run. Then a second BIST with a stuck data bit in the membership SRAM
               that ``+membership_fault`` names (see below). BIST_RESULT must show
               finished, not passed and exactly that SRAM's fail flag, before and after
-              CLEAR_IRQ, and ``irq`` must rise.
+              CLEAR_IRQ, and ``irq`` must rise. Then 16 more BIST passes, each with a
+              stuck bit in one compare group of all three membership SRAMs: each must
+              flag all three.
 soft_reset    A SOFT_RESET frame against an unbroken load stream, 40 times, with the 40th
               rising ``spi_sclk`` edge moved in 0.5 ns steps over one ``load_clk``
               period and spread over the ``core_clk`` period. The stream is queued as
@@ -245,15 +247,23 @@ SRAM datasheet. It behaves as the kit's functional model (one-cycle read, bit
 mask, write-through, the BIST port selected by ``A_BIST_EN``). The sign-off
 configuration names it as the macro's model, like the bank model.
 
-The model can make one data bit stuck on every read of one instance. The fault
-is off unless ``+membership_fault=TEXT`` is given, and then only the instance
-whose path contains TEXT is faulty. The bist run uses ``g_membership[1]``
+The model can make one data bit stuck on every read of one instance, or
+couple two addresses, so that a write that makes a bit of the aggressor
+address rise or fall writes the same bit of the victim address. The fault is
+off unless ``+membership_fault=TEXT`` is given, and then only the instance
+whose path contains TEXT is faulty, in its session only. The bist run uses ``g_membership[1]``
 and expects the fail flag of M1 (BIST_RESULT bit 1), taking the flag number
 from the brackets. The fault is armed when ``A_BIST_EN`` rises for the second
 BIST session, so that the first BIST of the run passes and the case run after
 it reads clean words. A session counts only after 512 BIST writes, so that
 ``A_BIST_EN`` toggling before the first reset of a random start state arms
 nothing.
+
+Any ``+membership_fault`` also starts a sweep in the 16 BIST sessions after
+the faulty one. In session k every instance reads bit 4k + k mod 4 stuck,
+alternately at 0 and 1. That bit lies in the BIST's compare group k, which
+compares bits 4k to 4k + 3, so each of the 48 group comparators is the only
+one of its memory to see a fault in some session.
 
 ==================================  ========  =========================================
 Plusarg                             Default   Meaning
@@ -262,6 +272,10 @@ Plusarg                             Default   Meaning
 ``+membership_fault_bit=N``         37        the stuck data bit
 ``+membership_fault_value=V``       1         its value on reads (0 or 1)
 ``+membership_fault_session=S``     2         the BIST session that arms the fault
+``+membership_fault_kind=K``        stuck     ``stuck`` or ``coupling``
+``+membership_fault_aggressor=A``   5         address whose bit change triggers a coupling
+``+membership_fault_victim=V``      300       address that a coupling writes
+``+membership_fault_edge=E``        rise      ``rise`` or ``fall`` of the aggressor's bit
 ==================================  ========  =========================================
 
 Run times
@@ -296,12 +310,15 @@ to 110.5 ns after the 40th edge. With the comparator of the membership BIST
 stuck at 0, planted in a copy of the RTL, the bist run failed with
 BIST_RESULT 0x00060000 (finished and passed) where 0x00020002 was expected.
 
-The sign-off mutant check (``signoff run signoff/octans.toml --only
-mutants``) passed on this bench with three survivors. One of them, the
-membership comparator's condition for ``group_fail`` stuck at 0, still lets
-the faulty pass flag M1 with a stuck-at-1 or stuck-at-0 bit in M0, M1 or M2,
-so a single stuck bit cannot catch it. The sign-off bench, coverage and
-gate-level checks were not run on this bench.
+The sign-off mutant check of release 1.0 passed on this bench with three
+survivors. One of them, the membership comparator's condition stuck at 0,
+disables one of the 48 compare groups (bits 3:0 of the first membership
+SRAM), while the single stuck bit lay in another group. With the group sweep
+the bist run fails on that mutant (BIST_RESULT with group 0 faulted is
+0x00020006, expected 0x00020007), and the release 1.1 sign-off caught it
+(20 of 20 control mutants). Stuck bits in index, coefficient and cost fields
+and eight coupling cases between two addresses were all flagged by the RTL.
+With the sweep the bist run takes about 0.6 s.
 
 The workload run prints ``FIGURE cycles 2000`` and ``FIGURE
 candidates_per_cycle 1.000000`` (1,984 candidates in 1,984 RUN_CYCLES). It
