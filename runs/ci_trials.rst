@@ -32,3 +32,11 @@ The case check reads bytes since 91b6d08. The second, on 7aedcca, passed
 every step and exited 0 in 13 minutes (bench 571 s, mutants 691 s, coverage
 708 s, then the flow, early sign-off, the model tests and the bad inputs of
 the own checks, the layout reports and the power reports).
+
+Two trials ran for release 1.1. The first, on 4e9ef00, passed every step and
+exited 0 in 14 minutes (bench 659 s, mutants 775 s, coverage 784 s, beside the
+record sign-off run, then the flow, early sign-off with the capture mode, the
+model tests and the bad inputs, the clock summary's among them). The second,
+on 4259c66, after the capture check's bad-input target and the reports
+changed, passed every step and exited 0 in 14 minutes (bench 665 s, mutants
+762 s, coverage 772 s). Later commits change documents and records only.
