@@ -23,3 +23,5 @@ capture_trial,2026-12-23,soft reset sequencer,sign-off timing on the release 1.0
 scan_enable_tree,2026-12-23,soft reset sequencer,sign-off timing,0.000,0.000,0.109,1,0,,scan enable tree drawn at detailed placement and capture repaired in the flow: slack passed in all four modes (setup +0.175 ns)
 trial_signoff_1_1,2026-12-23,soft reset sequencer,whole sign-off,0.000,0.000,0.125,1,0,1974957,intermediate flow with pad-net loads and via resistance but not the per-corner ECO extraction: 29 checks passed and record failed for want of a new record (setup 0.058 against 0.242 recorded)
 flow_extraction,2026-12-23,soft reset sequencer,sign-off timing,0.000,0.000,0.133,1,0,1975060,flow parasitics following sign-off's: slack passed in all four modes (setup +0.119 ns); this layout equals release 1.1's bit for bit
+release_1_1_record,2026-12-23,soft reset sequencer,whole sign-off with --record,0.000,0.000,0.133,1,0,1975060,clean checkout of 946c4a3 rebuilt to GDS; SIGNOFF PASS octans: 29 passed in func bist shift and capture; figures recorded in runs/signoff.csv; own checks passed
+release_1_1,2026-12-23,soft reset sequencer,whole sign-off with --release,0.000,0.000,0.133,1,0,1975060,same build at 75e00e1; SIGNOFF PASS octans: 30 passed; hand-off reports and views passed on the same layout

@@ -9,47 +9,68 @@ port, runs and reads it over SPI, and is told by the `done` and `irq` pins
 when a run ends. The chip is one flat level, `octans`, with 50 pads, eleven
 SRAMs and about 31,000 standard cells, on a square die of 2,680 um.
 
-![Layout of release 1.0: SRAMs in red, cell density in the channels and the spine, the west and north strips in grey, the density caps hatched, the keep-out in the south-east corner](runs/layout.png)
+![Layout of release 1.1: SRAMs in red, cell density in the channels and the spine, the west and north strips in grey, the density caps hatched, the keep-out in the south-east corner](runs/layout.png)
 
-**Release 1.0: signed off.** Release 1.0 is commit 30b41a4. A clean
-checkout of 35b7f7a with an empty `build/` rebuilt
-every result to the sealed and filled GDS. Sign-off recorded that layout
-(`SIGNOFF PASS octans: 29 passed`), the record was committed as 30b41a4, and
-the release sign-off of the same build at that commit, which changes no input
-of the layout, ended `SIGNOFF PASS octans: 30 passed`. The own checks, the
-power and IR reports of three workloads, scan and BIST on the final netlist
-with delays and the hand-off views all passed on that layout
-(`runs/release_1_0.rst`). Every figure below names the run that made it,
+**Release 1.1: signed off.** Release 1.1 is commit 75e00e1. A clean
+checkout of 946c4a3 with an empty `build/` rebuilt every result to the sealed
+and filled GDS. Sign-off recorded that layout (`SIGNOFF PASS octans: 29
+passed`, in the modes func, bist, shift and capture), the record was
+committed, and the release sign-off of the same build, whose later commits
+change no input of the layout, ended `SIGNOFF PASS octans: 30 passed`. The own checks, the
+capture simulation, scan and BIST on the final netlist with delays, the power
+and IR reports of three workloads and the hand-off views ran on that layout
+(`runs/release_1_1.rst`). Every figure below names the run that made it,
 `runs/runs.csv` lists the runs, and `runs/signoff.csv` holds the recorded
-sign-off figures. The RTL is frozen since 23 December 2026; the two changes
-after the freeze are the soft reset sequence and the dropped-access flag of
-the review of the landed design (`doc/design_review.rst`, C1 and C2).
+sign-off figures.
+
+Release 1.0 (commit 30b41a4, `runs/release_1_0.rst`) stays buildable from its
+own commit. Release 1.1 changes, with the reason for each (`doc/design_review.rst`, C8 to C12):
+
+- The scan capture is a timed mode (`capture`, `scan_en` at 0, no exception
+  between the domains, which share `core_clk` in test mode), and the shift
+  mode times `scan_en` in the window the protocol gives it. Neither was timed
+  in release 1.0. The capture met at once on the release 1.0 layout
+  (`runs/capture_trial.rst`); `scan_en` missed setup by 0.89 ns.
+- The layout flow draws the `scan_en` tree at detailed placement, in place of
+  the chain of weak repeaters that placement had built, and repairs the
+  capture mode beside the others. `scan_en` now has 2.80 ns of setup slack.
+- The flow's parasitics follow sign-off's, so that it sees port paths as
+  sign-off does (`spi_miso` in shift read -2.70 ns in the flow against +0.52
+  ns at sign-off before).
+- A capture simulation of the routed netlist with SDF at slow and fast
+  compares every captured bit with the run without delays.
+- The BIST bench run faults every membership compare group, which catches
+  the comparator mutant that survived release 1.0. The RTL is unchanged.
+- The clock report gives insertion delay and skew of each domain and branch
+  in func and test mode (`runs/clock_report.rst`, `doc/integration.rst`).
 
 ## Targets
 
-Every figure is from the layout that commit 35b7f7a builds, which release
-1.0 signs off. The run column names the record under `runs/`:
-`release_1_0.rst`, `own_checks.rst`, `power_reports.rst` and the two
-`final_netlist_*.rst`.
+Every figure is from the layout that commit 946c4a3 builds, which release
+1.1 signs off. The run column names the record under `runs/`:
+`release_1_1.rst`, its own checks and hand-off, and `clock_report.rst`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Die outline | square, 2,670 to 2,690 um | 2,680 x 2,680 um, core 1,962.7 x 1,961.8 um | release_1_0 |
-| Core utilization, core less the keep-out | 52% within half a point | 51.98% (`make check-utilization-routed`) | release_1_0, own checks |
-| Core clock, setup at slow_1p08V_125C in func and bist | 8.695 ns | met, worst slack +0.242 ns | release_1_0 |
-| Setup in shift (40 ns test clock, slow) | met | met, +0.521 ns | release_1_0 |
-| Hold at slow, typical and fast, every mode | met | met, worst slack +0.130 ns (fast) | release_1_0 |
-| Throughput | 1 candidate per cycle | 1.0 (`bench_candidates_per_cycle`) | release_1_0 |
+| Die outline | square, 2,670 to 2,690 um | 2,680 x 2,680 um, core 1,962.7 x 1,961.8 um | release_1_1 |
+| Core utilization, core less the keep-out | 52% within half a point | 52.14% (`make check-utilization-routed`) | release_1_1, own checks |
+| Core clock, setup at slow_1p08V_125C in func and bist | 8.695 ns | met, worst slack +0.119 ns | release_1_1 |
+| Setup in shift and capture (40 ns test clock, slow) | met | met, +0.319 ns (`spi_miso`) | release_1_1 |
+| `scan_en` in shift, slow setup and fast hold | met | +2.795 ns, +0.280 ns | release_1_1 |
+| Hold at slow, typical and fast, every mode | met | met, worst slack +0.133 ns (fast) | release_1_1 |
+| Clock insertion at slow, core domain | (none) | 3.41 to 4.09 ns, mean 3.59 ns | clock_report |
+| Throughput | 1 candidate per cycle | 1.0 (`bench_candidates_per_cycle`) | release_1_1 |
 | Flops behind clock gates | at least 90% | 94.0% (5,605 of 5,961) | own checks |
-| Idle standard-cell power | at most 15% of full load | 12.0% (6.85 of 57.06 mW) | own checks, power reports |
-| Half-load core power, SRAMs included | at most 65% of full load | 58.5% (78.61 of 134.43 mW, estimate) | own checks, power reports |
-| SRAM chip selects | none at idle, none on unused banks at half load | none | own checks, power reports |
-| Static IR drop at full load | 1.6% per rail | 1.07% (12.8 mV at 135.3 mW, estimate) | release_1_0 |
-| Static IR drop at 1.25 times full load | 2% per rail | 1.45% VDD, 1.18% VSS (estimate) | power reports |
-| Standard cells | about 31,000 | 31,468 after synthesis, 29,805 logic cells, 43,813 placed | release_1_0 |
-| DRC and LVS | clean | 0 markers, LVS passed | release_1_0 |
+| Idle standard-cell power | at most 15% of full load | 12.04% | own checks |
+| Half-load core power, SRAMs included | at most 65% of full load | 58.55% (of 134.33 mW, estimate) | own checks |
+| SRAM chip selects | none at idle, none on unused banks at half load | none | own checks |
+| Static IR drop at full load | 1.6% per rail | 1.08% (13.0 mV at 135.1 mW, estimate) | release_1_1 |
+| Static IR drop at 1.25 times full load | 2% per rail | 1.51% VDD, 1.27% VSS (estimate) | power reports |
+| Standard cells | about 31,000 | 31,468 after synthesis, 29,805 logic cells, 44,355 placed | release_1_1 |
+| DRC and LVS | clean | 0 markers, LVS passed | release_1_1 |
 | Keep-out, 250 um square | empty on every layer, fill included | empty | own checks |
 | Scan | four balanced chains | 1,491, 1,490, 1,490, 1,490 flops, shifted with SDF at three corners | own checks, final netlist |
+| Scan capture | captured bits equal with and without delays | 5,929 captured bits equal at slow and fast (32 unknown in both runs, flops behind SRAM outputs) | final netlist |
 | BIST | March test of all SRAMs, read over SPI | passes on the routed netlist, with SDF at three corners | own checks, final netlist |
 
 Figures that rest on the SRAM power model, which the kit gives at the typical
@@ -57,16 +78,19 @@ corner only, are estimates.
 
 ## Open
 
-- Global routing leaves 2 tracks of overflow on 2 gcell edges at two lane
-  channel mouths, down from 110 on 92; detailed routing resolves them with no
-  violation (`runs/outline_and_congestion.rst`).
-- Three mutants survive, within the bars: the load hold's clear stuck at its
-  own value (no effect, not decided by the proof), a bank read enable left on
-  during the S2/S8 bypass (its word is never used), and the BIST membership
-  comparator's condition stuck at 0, which the stuck-bit BIST pass does not
-  catch for a reason not yet found.
-- `scan_en` and the scan capture pulse are not timed in any mode; the scan
-  protocol keeps `scan_en` static near clock edges (`doc/constraints.rst`).
+- Global routing leaves 1 track of overflow on 1 gcell edge; detailed routing
+  resolves it with no violation.
+- Two mutants survive, within the bars: the load hold's clear stuck at its
+  own value (no effect, not decided by the proof) and a bank read enable
+  left on during the S2/S8 bypass (its word is never used).
+- The capture simulation runs one random pattern, so a capture fault is found
+  only where that pattern exercises it. Its bad-input target needed the
+  second of its patterns to catch the planted delay on release 1.1.
+- The test clock reaches the load and SPI domains from a leaf of the core
+  tree that the tree builder picks; the flow's capture and shift scenes
+  repair what that leaves (`doc/constraints.rst`, Test clock latency).
+- The `scan_en` tree drawn by the flow is reworked by later repairs (1,594
+  cells, 4 to 18 deep, 3.0 to 8.6 ns at slow); it meets its timing.
 - Power and IR figures rest on the kit's typical-only SRAM model and are
   estimates.
 
@@ -87,6 +111,8 @@ Verilator, Python 3 and, for `make model`, the Debian package rumur.
 | `make sim` | every testbench run in Verilator |
 | `make model` | the pipeline model check (outside CI) |
 | `make own-checks` | scan shift, unknown outputs, BIST, power, clock gating and chip selects on the layout |
+| `make final-netlist-sims` | scan, capture and BIST on the routed netlist, without delays and with SDF |
+| `make clock-report`, `make scan-enable-report`, `make test-mode-paths` | clock insertion and skew, the `scan_en` tree, and the worst shift and capture paths by domain pair, with sign-off's parasitics |
 | `make views` | GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of each mode into `build/views/` |
 
 `build/` may be a link to a folder elsewhere. A stage is redone when the
