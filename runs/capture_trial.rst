@@ -79,4 +79,9 @@ cells, up to 26 levels deep, with 1.4 to 12.3 ns of insertion at the slow
 corner and a slew of up to 1.66 ns (``make scan-enable-report``). The fix is in
 the layout flow: the detailed placement stage removes that cone and draws a
 tree of at most eight loads a buffer by place (``flow/scan_enable_tree.tcl``).
-See ``runs/release_1_1.rst`` for the result.
+The first version of that script ran on the nets as the placer left them and
+found only 5 pins on the pad's net, so it drew nothing and the flow stopped at
+global route with the chain in place. The placer had already inserted the
+repeaters during timing-driven global placement. The script now removes every
+buffer and inverter of the cone first, restoring each load's polarity. See
+``runs/release_1_1.rst`` for the result.

@@ -77,7 +77,10 @@ stages' keys then named 2 threads, and ``make release`` would have rebuilt
 the layout and the GDS a third time. The release run was therefore started
 with the same sign-off command that ``make release`` runs, on the unchanged
 build. Use the flow's own thread count for every target that depends on a
-layout stage.
+layout stage. After the release run, ``make routed-picture THREADS=4`` rebuilt
+the stages once more with 4 threads, again with the same DEF, and drew
+``routed_layout_1_1.png``. ``layout.png`` is the picture of the same layout
+without wires.
 
 Figures
 =======

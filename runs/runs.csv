@@ -20,8 +20,10 @@ release_record,2026-12-23,soft reset sequencer,whole sign-off with --record,0.00
 release_1_0,2026-12-23,soft reset sequencer,whole sign-off with --release,0.000,0.000,0.130,2,0,1968998,same build at 30b41a4; SIGNOFF PASS octans: 30 passed; own checks and hand-off passed on the same layout
 release_attempt,2026-12-23,soft reset sequencer,make release from a clean checkout,,,,2,,1968998,stopped at sign-off before any check: --record and --release cannot be combined; the rebuild to GDS itself matched the closing layout bit for bit
 capture_trial,2026-12-23,soft reset sequencer,sign-off timing on the release 1.0 layout,0.000,0.000,0.130,2,0,1968998,new capture and shift constraints on the release 1.0 routed database: capture met at both corners; shift setup -0.890 ns from scan_en on 133 endpoints behind 1158 weak repeaters
+scan_enable_tree_first,2026-12-23,soft reset sequencer,detail placement,,,,,,,first tree script found 5 pins on the scan_en pad net because timing-driven global placement had already strung the chain; stopped at global route; the script now removes the repeater cone first
 scan_enable_tree,2026-12-23,soft reset sequencer,sign-off timing,0.000,0.000,0.109,1,0,,scan enable tree drawn at detailed placement and capture repaired in the flow: slack passed in all four modes (setup +0.175 ns)
 trial_signoff_1_1,2026-12-23,soft reset sequencer,whole sign-off,0.000,0.000,0.125,1,0,1974957,intermediate flow with pad-net loads and via resistance but not the per-corner ECO extraction: 29 checks passed and record failed for want of a new record (setup 0.058 against 0.242 recorded)
 flow_extraction,2026-12-23,soft reset sequencer,sign-off timing,0.000,0.000,0.133,1,0,1975060,flow parasitics following sign-off's: slack passed in all four modes (setup +0.119 ns); this layout equals release 1.1's bit for bit
 release_1_1_record,2026-12-23,soft reset sequencer,whole sign-off with --record,0.000,0.000,0.133,1,0,1975060,clean checkout of 946c4a3 rebuilt to GDS; SIGNOFF PASS octans: 29 passed in func bist shift and capture; figures recorded in runs/signoff.csv; own checks passed
 release_1_1,2026-12-23,soft reset sequencer,whole sign-off with --release,0.000,0.000,0.133,1,0,1975060,same build at 75e00e1; SIGNOFF PASS octans: 30 passed; hand-off reports and views passed on the same layout
+stray_rebuild,2026-12-23,soft reset sequencer,make layout-picture THREADS=2 during the record run,,,,,,1975060,the thread count is in every stage key so the layout was rebuilt from the floorplan with 2 threads; same DEF bit for bit; release run started as the sign-off command instead of make release
