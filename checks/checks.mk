@@ -48,7 +48,7 @@ ANNOTATED_MIN_PCT := 95
 
 .PHONY: own-checks own-checks-bad check-unknowns check-unknowns-rtl check-unknowns-synth \
   check-unknowns-layout check-scan check-bist check-power check-gating check-gating-synth \
-  check-selects power-activity layout-netlist check-unknowns-bad check-scan-bad check-bist-bad \
+  check-selects power-activity power-branches layout-netlist check-unknowns-bad check-scan-bad check-bist-bad \
   check-power-bad check-gating-bad check-selects-bad check-scan-held-bad check-scan-sdf check-bist-sdf \
   check-scan-sdf-bad check-bist-sdf-bad final-netlist-sims check-capture check-capture-sdf check-capture-sdf-bad
 
@@ -227,6 +227,11 @@ check-power: power-activity
 	@$(PYTHON) checks/power_targets.py $(CHECKS_DIR)/power --idle-max-pct $(IDLE_MAX_PCT) \
 	  --half-max-pct $(HALF_LOAD_MAX_PCT) --least-annotated-pct $(ANNOTATED_MIN_PCT) \
 	  --summary $(CHECKS_DIR)/power/summary.txt
+
+# Power of the three workloads by clock branch and by unit
+power-branches: power-activity
+	@$(PYTHON) checks/power_branches.py --netlist $(LAYOUT_NETLIST) --folder $(CHECKS_DIR)/power \
+	  --out $(CHECKS_DIR)/power/branches.txt
 
 # SRAM chip selects in the idle and half-load windows
 check-selects: power-activity
