@@ -8,7 +8,11 @@ RTL, layout and records. The table keeps each fault that the reviews showed,
 the fix, and the test or run that covers it. The first review was of the
 Octans annealer implementation plan (the Octans plan review), the second
 added the cases numbered S1 to S6, and the review of the landed design added
-C1 to C7. The review of release 1.0 added C8 to C12.
+C1 to C7. The review of release 1.0 added C8 to C12, and the review of
+release 1.1 added C13 to C16, and C17 was found while the release 1.2
+layout was built. The clock gating of release 1.2 changed the
+plan's clocking, so its changed sections had a plan review of their own,
+which worked concrete cases through them and added G1 to G8.
 
 .. list-table::
    :header-rows: 1
@@ -266,6 +270,130 @@ C1 to C7. The review of release 1.0 added C8 to C12.
      - ``flow/port_correlation.tcl``: 227 of 232 port path slacks within
        50 ps of sign-off's on the release 1.0 database (``spi_miso`` +0.512
        against +0.521 ns)
+   * - C13
+     - ``runs/worst_paths.rst`` was still the report of release 1.0, so the
+       worst paths of a signed-off layout with the capture mode were in no
+       record.
+     - low
+     - The report is written again from the release 1.2 sign-off run, with
+       the capture mode.
+     - ``make worst-paths``, ``runs/worst_paths.rst``
+   * - C14
+     - Two project files named folders of one build machine.
+     - low
+     - The release 1.1 record and the testbench guide now give folders
+       relative to the checkout.
+     - reading both files
+   * - C15
+     - ``make layout-picture THREADS=2`` rebuilt every stage of the layout,
+       because the thread count is in each stage's key, so the release run
+       of 1.1 was not started through ``make release``.
+     - low
+     - See the release 1.2 record for the make change.
+     - see the release 1.2 record
+   * - C16
+     - The flow drew the ``scan_en`` tree as 1,170 buffers in four levels,
+       and later repairs reworked it into 1,594 cells up to 18 deep.
+     - low
+     - See the release 1.2 record for the flow change.
+     - ``make scan-enable-report`` on the release 1.2 layout
+   * - C17
+     - The plan places the root-level clock gates at the hub, but the tree
+       builder moves each gate towards its registers. In release 1.1 lane
+       0's gate stood 160 um from the hub, and in the first release 1.2
+       layout the lane gates ended 300 to 900 um away, so the gated trees
+       started at different delays.
+     - low
+     - The flow holds the root-level gates at the hub (placement status
+       firm) once they are legalized, before the tree is built.
+     - ``make clock-report`` (root-level gate inputs within a few tens of
+       picoseconds), the layout picture
+   * - G1
+     - The reviewed text left open where the lane, membership and BIST
+       clock gates take their enables. Registered by the clock control,
+       they would pass the edge after the SRAM access that they serve, and
+       a loader write to a membership or bank SRAM would be lost.
+     - high
+     - The plan now states that those gates keep their enables from their
+       units, as in release 1.1, and that the units that drive them run
+       behind the host, run and BIST controller gates whenever they do.
+       The RTL was written so.
+     - bench runs ``workload``, ``load_port``, ``two_jobs``, ``spi`` and
+       ``bist`` (loads, readout and BIST through those gates)
+   * - G2
+     - The reviewed text had the linger cover "the last candidates of a
+       drain", which read as a linger counted from the last issue. Eight
+       edges from the last issue are shorter than the nine-cycle
+       issue-to-commit latency, so the last commit or DONE could be
+       blocked.
+     - high
+     - A run counts as activity until its drain ends and DONE is set, and
+       the linger counts from there, so the last commit and the interrupt
+       level fall inside it. The plan says so.
+     - bench runs ``workload``, ``halt`` and ``two_jobs`` (DONE and the
+       interrupt rise with no SPI traffic after the end), ``check-idle-clocks``
+   * - G3
+     - The reviewed text said the enables take "the synchronized level" of
+       an SPI request. A level that follows the request toggle would keep
+       the gates open after every odd-numbered access.
+     - medium
+     - The enables take the SPI slave's new-request strobe, high for the one
+       cycle in which the synchronized toggle differs from the last toggle
+       seen. The plan names it.
+     - ``check-idle-clocks`` (the idle window follows register accesses)
+   * - G4
+     - The reviewed structure put the lanes, sequencer, adder tree, accept
+       unit and BIST controller two gates below the trunk (a hub gate, then
+       their own) and the register file and loader one gate below. The
+       loader's worst path from a bank SRAM and the accept loop would lose
+       a gate delay, and the always-on registers, with one tied gate, would
+       not match either.
+     - medium
+     - Every core register now sits exactly one gate below the trunk end:
+       the always-on, host, run and BIST controller gates stand beside the
+       lane and membership gates at the hub, so there is no hub gate. The
+       hub's own net runs at idle, which costs the trunk and tap figures in
+       the release 1.2 power record.
+     - sign-off slack in func at slow, ``make clock-report``
+   * - G5
+     - Resets were not said to open the gates, and the enables' reset
+       values were not given.
+     - medium
+     - Every register takes its reset asynchronously, so no edge is needed
+       in reset, and the enables reset open with their count loaded, so
+       every gate passes eight edges after a reset and then closes. The plan
+       says so.
+     - bench runs ``resets``, ``soft_reset`` and ``random_start``,
+       ``check-unknowns``
+   * - G6
+     - The tied-high always-on gate would count its registers as gated in
+       the check that 90% of flops are behind clock gates.
+     - low
+     - The check leaves out a gate whose enable is tied high.
+     - ``check-gating``, ``check-gating-bad`` (``gating_tied.v``)
+   * - G7
+     - With the host, run and BIST controller gates forced open by
+       ``test_mode``, faults on their enable pins are not observed by scan.
+     - low
+     - Accepted: the enable registers are in the chains and are captured,
+       and only the gates' own enable pins are lost.
+     - not covered
+   * - G8
+     - The reviewed text said DONE and the interrupt sit behind the gate,
+       which read as the pins being on ``core_clk``.
+     - low
+     - The plan now says that the DONE and interrupt levels are core
+       registers behind the host gate and that the pins are driven from the
+       load domain's synchronizers, as before.
+     - sign-off crossings and slack in func
+
+The review also raised, without a case that showed a fault: a constraint
+readout during BIST and a state clear in the cycle of a commit (both refused
+by the register file, as the interface guide says), registers behind the run
+gate that run freely (the random generator steps only on an issue and is
+loaded by START), a load packet never ended (it keeps the host gate open,
+which is the loader's state and not idle), and SRAM accesses during scan
+shift (unchanged from release 1.1, covered by the scan simulations).
 
 Checked and found sound
 =======================

@@ -224,17 +224,84 @@ capture  as shift                                        test_mode = 1, scan_en 
 Power and test
 ==============
 
-Each lane and its bank SRAM sit behind a root-level clock gate. It is open
-while the bank is in use and the annealer runs or drains, and for a loader or
-readout access to that bank. The membership memories have a gate of their own,
-open while the annealer runs or the loader writes a record. The BIST clocks of
-the SRAMs have gates that are open only during BIST. An SRAM's chip select is
-asserted only for a real access, so none is asserted at idle and none on an
-unused bank at half load. The kit's clock gates are marked dont_use, so the
-clock gate wrapper instantiates them. The falling-edge registers of the DDR
-capture and of ``spi_miso`` are rising-edge flops on an inverted clock.
+The part idles between jobs, so idle power counts as much as full-load power.
+From release 1.2 on, the specification's targets are idle standard-cell power
+at most 6% of full load and half-load core power at most 65%, both measured by
+the own power check on the bench's three workloads at the typical corner on the
+routed layout. At idle ``core_clk`` reaches only the always-on registers below.
 
-In test mode the clock gates are forced open by ``scan_en``, the reset
+Every register of the core domain sits one clock gate below the end of the
+trunk, and the gates open for what their units do:
+
+==================  ==============================================  ===========================================================
+Gate                Registers                                       Open
+==================  ==============================================  ===========================================================
+always-on           reset control, the core side of the SPI slave,  always (its enable is tied high)
+                    the load FIFO's write pointer synchronizer, the
+                    clock control
+host                register file and run control, loader, load     a register access, a load word or packet, a run or drain,
+                    FIFO read pointer                               a constraint readout, BIST
+run                 sequencer, adder tree, accept unit              a register access, a load word or packet, a run or drain
+BIST controller     the BIST controller                             a register access, BIST
+lane (eight)        one lane and its bank SRAM                      the bank in use while the annealer runs or drains, a
+                                                                    loader or readout access to the bank
+membership          the three membership SRAMs                      a run, or a record written by the loader
+BIST clock (11)     one SRAM's BIST port                            BIST on that SRAM
+==================  ==============================================  ===========================================================
+
+The registers that must see ``core_clk`` at idle are those that notice work
+arriving while everything else is stopped: the request synchronizer and
+access registers of the SPI slave (a register access from the host), the
+write pointer synchronizer of the load FIFO (a load word), the reset
+synchronizers and the soft reset sequence, and the clock control itself. The
+register file, the loader, the run state and the DONE and interrupt levels
+change only in answer to one of those events, so they sit behind the host
+gate. The DONE and interrupt pins are driven from the load domain, whose
+synchronizers and tree run as before.
+
+The clock control registers the enables of the host, run and BIST controller
+gates on the always-on clock, so each enable settles a cycle ahead of the edge
+that it passes and cannot glitch. The lane, membership and BIST clock gates
+keep their enables from their units, as before, and those units run behind
+the host, run and BIST controller gates whenever they drive one. A register
+access opens the gates through the SPI slave's new-request strobe, which is
+high for the one cycle in which the synchronized request toggle differs from
+the last toggle seen. The slave registers the request and the enables
+register the strobe at the same edge, so the gates pass the next edge, on
+which the register file acts on the request, and SPI read latency is unchanged.
+A load word opens the host gate while the FIFO holds a word or the loader is
+within a packet, and the loader takes the first word one cycle later than
+before, which the FIFO absorbs. A run counts as activity from START until its
+drain ends and DONE is set. Every gate stays open for eight edges after the
+last activity that it serves, so the units behind it settle before it closes
+(the read strobe, the soft reset pulse, the interrupt level one edge after its
+source, the last commit one edge after the drain). Every register takes its
+reset asynchronously, and the enables reset open with their count loaded, so
+after a reset every gate passes eight edges and then closes.
+
+On the release 1.1 layout at the slow corner, the trunk reached the gates at
+the hub 2.6 ns after the ``core_clk`` port and the registers 3.4 to 4.1 ns
+after it, so an enable launched from an always-on register has the period
+less about 1.5 ns of clock offset to reach its gate.
+
+The release 1.1 layout shows where the idle power went. Its idle window drew
+6.86 mW of standard-cell power, 12.0% of the 56.96 mW at full load. The rest
+and accept branches, which had no root-level gate, drew 5.47 mW of it with
+their registers' clock pins, the trunk and hub 0.48 mW and the load domain's
+tree and registers 0.74 mW. The host and run gates stop the first of these,
+and the always-on branch adds a few tenths of a milliwatt, so idle power was
+expected near 3% of full load against the 6% target. The figures of each
+release stand in its power records.
+
+An SRAM's chip select is asserted only for a real access, so none is asserted
+at idle and none on an unused bank at half load. The kit's clock gates are
+marked dont_use, so the clock gate wrapper instantiates them. The
+falling-edge registers of the DDR capture and of ``spi_miso`` are rising-edge
+flops on an inverted clock.
+
+In test mode the lane, membership and BIST clock gates are forced open by
+``scan_en`` and the always-on, host, run and BIST controller gates by
+``test_mode``, the always-on clock drives the test clock muxes, the reset
 synchronizers are bypassed, and ``core_clk`` clocks all three domains. Scan
 flops replace every flop after the floorplan, and four chains of balanced
 length are stitched by location, with a lock-up latch where a chain crosses
@@ -333,14 +400,20 @@ Clock trees
 ===========
 
 ``core_clk`` enters at the middle of the north edge and runs as a trunk of
-strong buffers to a hub in the middle of the spine. The eight lane gates, the
-membership memories' gate and the accept unit branch off the hub at matched
-delay, and the tree below each gate is built by the tree builder with at most
-eight loads per buffer (the kit's fanout limit). ``load_clk`` has a short
-local tree in the west strip beside its pads, and ``spi_clk`` a tree near the
-SPI pads. After the tree the mode constraints are read again, so that the
-port budgets count from the clock arrivals, and hold is repaired at the slow
-and fast corners with a margin of 0.1 ns into the SRAMs.
+strong buffers to a hub in the middle of the spine. Every root-level gate
+branches off the hub at matched delay: the eight lane gates, the membership,
+always-on, host, run and BIST controller gates side by side at the hub, and
+the BIST clock gates beside their SRAMs. The lanes and the accept unit, which
+exchange the accept loop's signals, are thus each one gate below the trunk, as
+are the loader and the bank SRAMs that it reads. The accept unit's registers
+get their own branch below the run gate. The tree builder would move each gate
+towards its registers, so the flow holds the gates where they are placed. The
+tree below each gate is built by the tree builder with at most eight loads per
+buffer (the kit's fanout limit). ``load_clk`` has a short local tree in the
+west strip beside its pads, and ``spi_clk`` a tree near the SPI pads. After
+the tree the mode constraints are read again, so that the port budgets count
+from the clock arrivals, and hold is repaired at the slow and fast corners
+with a margin of 0.1 ns into the SRAMs.
 
 RTL freeze
 ==========
