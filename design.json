@@ -6,6 +6,7 @@
     "rtl/octans_adder_tree.sv",
     "rtl/octans_bank_ram.sv",
     "rtl/octans_bist.sv",
+    "rtl/octans_clock_control.sv",
     "rtl/octans_clock_gate.sv",
     "rtl/octans_clock_inverter.sv",
     "rtl/octans_clock_mux.sv",

@@ -33,6 +33,7 @@ module octans_control
   output logic [7:0]           readout_index,
   input  logic                 readout_valid,
   input  logic [31:0]          readout_data,
+  output logic                 readout_busy,
   output logic                 loader_enable,
   input  logic                 loader_busy,
   input  logic                 loader_error,
@@ -392,6 +393,7 @@ module octans_control
     end
   end
 
+  assign readout_busy = readout_waiting;
   assign state_read_index = state_pointer;
   assign readout_bank = constraint_pointer[10:8];
   assign readout_index = constraint_pointer[7:0];

@@ -24,6 +24,15 @@ module octans_core #(
   localparam int NUM_RAMS = NUM_BANKS + 3;
 
   // Clocks and resets
+  logic always_on_clk;
+  logic host_clk;
+  logic run_clk;
+  logic bist_unit_clk;
+  logic host_enable;
+  logic run_enable;
+  logic bist_unit_enable;
+  logic request_seen;
+  logic readout_busy;
   logic load_domain_clk;
   logic spi_domain_clk;
   logic chip_rst_n;
@@ -151,20 +160,65 @@ module octans_core #(
   // In test mode the core clock drives every domain, so that one tester clock shifts all chains.
   octans_clock_mux u_load_clock_mux (
     .functional_clk (load_clk),
-    .test_clk       (core_clk),
+    .test_clk       (always_on_clk),
     .test_mode      (test_mode),
     .clk            (load_domain_clk)
   );
 
   octans_clock_mux u_spi_clock_mux (
     .functional_clk (spi_sclk),
-    .test_clk       (core_clk),
+    .test_clk       (always_on_clk),
     .test_mode      (test_mode),
     .clk            (spi_domain_clk)
   );
 
+  // Root clock gates
+  // The always-on gate is never closed. It puts the registers that must run at
+  // idle one gate below the trunk, as every other core register is.
+  octans_clock_gate u_always_on_clock_gate (
+    .clk         (core_clk),
+    .enable      (1'b1),
+    .test_enable (test_mode),
+    .gated_clk   (always_on_clk)
+  );
+
+  octans_clock_gate u_host_clock_gate (
+    .clk         (core_clk),
+    .enable      (host_enable),
+    .test_enable (test_mode),
+    .gated_clk   (host_clk)
+  );
+
+  octans_clock_gate u_run_clock_gate (
+    .clk         (core_clk),
+    .enable      (run_enable),
+    .test_enable (test_mode),
+    .gated_clk   (run_clk)
+  );
+
+  octans_clock_gate u_bist_unit_clock_gate (
+    .clk         (core_clk),
+    .enable      (bist_unit_enable),
+    .test_enable (test_mode),
+    .gated_clk   (bist_unit_clk)
+  );
+
+  octans_clock_control u_clock_control (
+    .clk          (always_on_clk),
+    .rst_n        (core_rst_n),
+    .request_seen (request_seen),
+    .fifo_empty   (fifo_empty),
+    .loader_busy  (loader_busy),
+    .halted       (load_accepting),
+    .readout_busy (readout_busy),
+    .bist_busy    (bist_busy),
+    .host_enable  (host_enable),
+    .run_enable   (run_enable),
+    .bist_enable  (bist_unit_enable)
+  );
+
   octans_reset_control u_reset_control (
-    .core_clk     (core_clk),
+    .core_clk     (always_on_clk),
     .load_clk     (load_domain_clk),
     .rst_n        (rst_n),
     .test_mode    (test_mode),
@@ -185,7 +239,7 @@ module octans_core #(
     .spi_cs_n        (spi_cs_n),
     .spi_mosi        (spi_mosi),
     .spi_miso        (spi_miso),
-    .core_clk        (core_clk),
+    .core_clk        (always_on_clk),
     .chip_rst_n      (chip_rst_n),
     .core_rst_n      (core_rst_n),
     .core_open       (core_open),
@@ -195,6 +249,7 @@ module octans_core #(
     .reg_write_data  (reg_write_data),
     .reg_read_data   (reg_read_data),
     .reg_read_valid  (reg_read_valid),
+    .request_seen    (request_seen),
     .request_dropped (request_dropped)
   );
 
@@ -220,7 +275,8 @@ module octans_core #(
     .write_data     ({capture_last, capture_word}),
     .stopping       (load_stopping),
     .load_ready     (load_ready),
-    .read_clk       (core_clk),
+    .sync_clk       (always_on_clk),
+    .read_clk       (host_clk),
     .read_rst_n     (core_rst_n),
     .load_accepting (load_accepting),
     .read_valid     (fifo_valid),
@@ -230,7 +286,7 @@ module octans_core #(
   );
 
   octans_loader #(.NUM_BANKS(NUM_BANKS)) u_loader (
-    .clk                      (core_clk),
+    .clk                      (host_clk),
     .rst_n                    (core_rst_n),
     .fifo_valid               (fifo_valid),
     .fifo_data                (fifo_data),
@@ -260,7 +316,7 @@ module octans_core #(
 
   // Registers, schedule and run state
   octans_control #(.NUM_BANKS(NUM_BANKS)) u_control (
-    .clk                             (core_clk),
+    .clk                             (host_clk),
     .rst_n                           (core_rst_n),
     .chip_rst_n                      (chip_rst_n),
     .reg_request                     (reg_request),
@@ -290,6 +346,7 @@ module octans_core #(
     .readout_index                   (readout_index),
     .readout_valid                   (readout_valid),
     .readout_data                    (readout_data),
+    .readout_busy                    (readout_busy),
     .loader_enable                   (loader_enable),
     .loader_busy                     (loader_busy),
     .loader_error                    (loader_error),
@@ -326,7 +383,7 @@ module octans_core #(
   );
 
   octans_sequencer #(.NUM_BANKS(NUM_BANKS)) u_sequencer (
-    .clk                        (core_clk),
+    .clk                        (run_clk),
     .rst_n                      (core_rst_n),
     .issue_enable               (issue_enable),
     .restart                    (restart),
@@ -428,7 +485,7 @@ module octans_core #(
 
   // Sum and decision
   octans_adder_tree #(.NUM_BANKS(NUM_BANKS)) u_adder_tree (
-    .clk             (core_clk),
+    .clk             (run_clk),
     .rst_n           (core_rst_n),
     .bank_enable     (bank_enable),
     .penalty_change  (penalty_change),
@@ -439,7 +496,7 @@ module octans_core #(
   );
 
   octans_accept u_accept (
-    .clk                  (core_clk),
+    .clk                  (run_clk),
     .rst_n                (core_rst_n),
     .restart              (restart),
     .seed                 (seed),
@@ -462,7 +519,7 @@ module octans_core #(
   end
 
   octans_bist #(.NUM_BANKS(NUM_BANKS)) u_bist (
-    .clk                        (core_clk),
+    .clk                        (bist_unit_clk),
     .rst_n                      (core_rst_n),
     .start                      (bist_start),
     .busy                       (bist_busy),

@@ -8,6 +8,7 @@ module octans_load_fifo
   input  logic [16:0] write_data,
   input  logic        stopping,
   output logic        load_ready,
+  input  logic        sync_clk,
   input  logic        read_clk,
   input  logic        read_rst_n,
   input  logic        load_accepting,
@@ -119,8 +120,10 @@ module octans_load_fifo
   end
 
   // Bring the write pointer to the read side
+  // The synchronizer runs on the always-on clock, because a new word must
+  // open the read side's clock gate.
   octans_sync #(.WIDTH(5)) u_write_pointer_sync (
-    .clk   (read_clk),
+    .clk   (sync_clk),
     .rst_n (read_rst_n),
     .d     (write_gray),
     .q     (write_gray_synced)

@@ -17,6 +17,7 @@ module octans_spi_slave
   output logic [31:0] reg_write_data,
   input  logic [31:0] reg_read_data,
   input  logic        reg_read_valid,
+  output logic        request_seen,
   output logic        request_dropped
 );
 
@@ -42,7 +43,6 @@ module octans_spi_slave
 
   logic        request_level;
   logic        last_seen;
-  logic        request_seen;
   logic        request_taken;
   logic [31:0] read_hold;
 
