@@ -43,6 +43,9 @@ read_sdc $sdc_file
 # Keep the scan pads, whose core pins are unread until the chains are stitched
 set_dont_touch [get_cells -filter "ref_name =~ sg13g2_IOPad*" *]
 
+# Keep the always-on clock gate, whose enable is tied high
+set_dont_touch [get_cells -hierarchical *u_always_on_clock_gate*]
+
 synthesize -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
