@@ -58,13 +58,14 @@ set hub_net $trunk_net
 puts [format "Clock tree: core_clk trunk of %d buffers over %.0f um" [llength $trunk_cells] $trunk_length]
 
 # Gather the root-level gates round the hub
-# The lane and membership gates sit side by side at the hub, so that the
-# trunk reaches each at the same delay and their gated trees start together.
+# The lane, membership, always-on, host, run and BIST controller gates sit side
+# by side at the hub, so that the trunk reaches each at the same delay and
+# their gated trees start together.
 set gates [lsort -command {apply {{a b} {string compare [plain_name $a] [plain_name $b]}}} [instances_of $root_gates]]
 set index 0
 foreach gate $gates {
-  set column [expr {$index % 3 - 1}]
-  set row [expr {$index / 3 - 1}]
+  set column [expr {$index % 4 - 1.5}]
+  set row [expr {$index / 4 - 1}]
   $gate setLocation [microns [expr {$hub_x + $gate_pitch * $column}]] [microns [expr {$hub_y + $gate_pitch * $row}]]
   $gate setPlacementStatus PLACED
   incr index
@@ -94,8 +95,8 @@ proc unit_name {inst} {
   return $best.[plain_name $inst]
 }
 
-# Sort the hub's loads into the west lanes, the east lanes, the membership gate, the accept unit and the rest
-set groups [dict create west {} east {} centre {} accept {} rest {}]
+# Sort the hub's loads into the west lanes, the east lanes, the other gates and the rest
+set groups [dict create west {} east {} centre {} rest {}]
 foreach iterm [$hub_net getITerms] {
   if {[$iterm isOutputSignal]} {
     continue
@@ -108,22 +109,29 @@ foreach iterm [$hub_net getITerms] {
     } else {
       dict lappend groups centre $pin
     }
-  } elseif {[string match $accept_registers [unit_name $inst]]} {
-    dict lappend groups accept $pin
   } else {
     dict lappend groups rest $pin
   }
 }
 
-# Give the accept unit a branch of its own beside the membership gate
-set accept_root [insert_buffer -buffer_cell $tap_buffer -load_pins [dict get $groups accept] \
-  -location [list $hub_x [expr {$hub_y - $gate_pitch / 2.0}]] -buffer_name core_clk_accept -net_name core_clk_accept]
-dict lappend groups centre [get_pins [get_full_name $accept_root]/A]
-puts "Clock tree: accept unit branch drives [llength [dict get $groups accept]] registers and gates"
+# Give the accept unit a branch of its own below the run gate
+set run_gate [instances_of $run_gate_pattern]
+set run_net [[[lindex $run_gate 0] findITerm GCLK] getNet]
+set accept_pins {}
+foreach iterm [$run_net getITerms] {
+  if {![$iterm isOutputSignal] && [string match $accept_registers [unit_name [$iterm getInst]]]} {
+    lappend accept_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+}
+set run_box [[lindex $run_gate 0] getBBox]
+set accept_root [insert_buffer -buffer_cell $tap_buffer -load_pins $accept_pins \
+  -location [list [expr {[$run_box xMin] / 1000.0}] [expr {[$run_box yMin] / 1000.0 - $gate_pitch / 2.0}]] \
+  -buffer_name core_clk_accept -net_name core_clk_accept]
+puts "Clock tree: accept unit branch drives [llength $accept_pins] registers and gates"
 
 # Drive each group from a tap beside the hub
 set taps {}
-foreach {side dx dy} {west -2 0 east 2 0 centre 0 -2 rest 0 2} {
+foreach {side dx dy} {west -3 0 east 3 0 centre 0 -2 rest 0 2} {
   lappend taps [insert_buffer -buffer_cell $tap_buffer -load_pins [dict get $groups $side] \
     -location [list [expr {$hub_x + $dx * $gate_pitch}] [expr {$hub_y + $dy * $gate_pitch}]] \
     -buffer_name core_clk_tap_$side -net_name core_clk_tap_$side]
@@ -135,6 +143,13 @@ foreach cell [concat $trunk_cells $taps [list $accept_root]] {
   set_dont_touch $cell
 }
 detailed_placement
+
+# Hold the root-level gates at the hub
+# The tree builder otherwise moves each gate towards its registers, which
+# leaves the gated trees starting at different delays.
+foreach gate $gates {
+  $gate setPlacementStatus FIRM
+}
 
 # Build the trees below the hub and in the load and SPI domains
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $cluster_size \

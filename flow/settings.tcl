@@ -135,7 +135,9 @@ set tap_buffer sg13g2_buf_8
 set gate_pitch 30.0
 set trunk_pitch 250.0
 set core_clock_pad *u_pad_core_clk
-set root_gates {*u_lane_clock_gate.u_cell *u_membership_clock_gate.u_cell}
+set root_gates {*u_lane_clock_gate.u_cell *u_membership_clock_gate.u_cell *u_always_on_clock_gate.u_cell
+  *u_host_clock_gate.u_cell *u_run_clock_gate.u_cell *u_bist_unit_clock_gate.u_cell}
+set run_gate_pattern *u_run_clock_gate.u_cell
 set accept_registers {u_core.u_accept.*}
 set cluster_size 8
 set cluster_diameter 60.0
