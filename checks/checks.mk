@@ -42,20 +42,20 @@ POWER_SDC ?= constraints/octans_func.sdc
 
 # Targets of the specification
 GATED_MIN_PCT := 90
-IDLE_MAX_PCT := 15
+IDLE_MAX_PCT := 6
 HALF_LOAD_MAX_PCT := 65
 ANNOTATED_MIN_PCT := 95
 
 .PHONY: own-checks own-checks-bad check-unknowns check-unknowns-rtl check-unknowns-synth \
   check-unknowns-layout check-scan check-bist check-power check-gating check-gating-synth \
-  check-selects power-activity power-branches layout-netlist check-unknowns-bad check-scan-bad check-bist-bad \
+  check-selects check-idle-clocks check-idle-clocks-bad power-activity power-branches layout-netlist check-unknowns-bad check-scan-bad check-bist-bad \
   check-power-bad check-gating-bad check-selects-bad check-scan-held-bad check-scan-sdf check-bist-sdf \
   check-scan-sdf-bad check-bist-sdf-bad final-netlist-sims check-capture check-capture-sdf check-capture-sdf-bad
 
-own-checks: check-unknowns check-scan check-bist check-power check-gating check-selects
+own-checks: check-unknowns check-scan check-bist check-power check-idle-clocks check-gating check-selects
 
 own-checks-bad: check-unknowns-bad check-scan-bad check-scan-held-bad check-bist-bad check-power-bad \
-  check-gating-bad check-selects-bad
+  check-idle-clocks-bad check-gating-bad check-selects-bad
 
 # Write a file list: $(1) list, $(2) design and bench files
 define file_list
@@ -238,6 +238,33 @@ check-selects: power-activity
 	@$(PYTHON) checks/chip_selects.py --netlist $(LAYOUT_NETLIST) --idle $(CHECKS_DIR)/power/idle.nets.tsv \
 	  --half-load $(CHECKS_DIR)/power/half_load.nets.tsv --half-load-registers tests/cases/half_load.regs.hex
 
+# Clock edges at the registers of every gated branch in the idle window
+# Only the always-on gate's registers may be clocked while the chip idles.
+ALWAYS_ON_GATE := u_core.u_always_on_clock_gate.u_cell
+
+check-idle-clocks: power-activity
+	@$(PYTHON) checks/idle_clocks.py --netlist $(LAYOUT_NETLIST) --nets $(CHECKS_DIR)/power/idle.nets.tsv \
+	  --running $(ALWAYS_ON_GATE) --report $(CHECKS_DIR)/power/idle_clocks.txt
+
+# The idle run again on a copy of the layout netlist whose host gate enable is tied high
+IDLE_BAD_DIR := $(CHECKS_DIR)/bad/idle_clocks
+
+check-idle-clocks-bad: layout-netlist
+	@mkdir -p $(IDLE_BAD_DIR)
+	@$(PYTHON) checks/tie_gate_open.py --netlist $(LAYOUT_NETLIST) --gate u_core.u_host_clock_gate.u_cell \
+	  --out $(IDLE_BAD_DIR)/octans.v
+	$(call file_list,$(IDLE_BAD_DIR)/rtl.f,$(CHECK_RTL) tb/octans_tb.sv checks/power_tb.sv)
+	$(call file_list,$(IDLE_BAD_DIR)/layout.f,$(IDLE_BAD_DIR)/octans.v tb/octans_tb.sv checks/power_tb.sv)
+	@$(PYTHON) checks/power_workload.py --workload idle --window idle \
+	  --sim="$(SIM)" --netlist-flags="$(SIM_NETLIST_FLAGS)" \
+	  --rtl-list $(IDLE_BAD_DIR)/rtl.f --netlist-list $(IDLE_BAD_DIR)/layout.f \
+	  --netlist $(IDLE_BAD_DIR)/octans.v --parasitics none --sdc $(POWER_SDC) --openroad="$(OPENROAD)" \
+	  --threads $(THREADS) --timeout $(CHECK_TIMEOUT) --out $(IDLE_BAD_DIR)
+	@$(CHECK_BAD) --pass-word PASS --says "registers below u_core.u_host_clock_gate.u_cell are clocked at idle" \
+	  --log $(CHECKS_DIR)/bad/idle_clocks.log \
+	  -- $(PYTHON) checks/idle_clocks.py --netlist $(IDLE_BAD_DIR)/octans.v --nets $(IDLE_BAD_DIR)/idle.nets.tsv \
+	  --running $(ALWAYS_ON_GATE) --report $(IDLE_BAD_DIR)/idle_clocks.txt
+
 # Flops behind clock gates
 check-gating: layout-netlist
 	@$(PYTHON) checks/clock_gating.py $(LAYOUT_NETLIST) --minimum $(GATED_MIN_PCT) \
@@ -327,7 +354,7 @@ check-bist-bad:
 
 check-power-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
-	@$(CHECK_BAD) --pass-word PASS --says "FAIL idle standard-cell power 32.0% is above 15%" --log $(CHECKS_DIR)/bad/power.log \
+	@$(CHECK_BAD) --pass-word PASS --says "FAIL idle standard-cell power 32.0% is above 6%" --log $(CHECKS_DIR)/bad/power.log \
 	  -- $(PYTHON) checks/power_targets.py tests/cases/power_idle_high --idle-max-pct $(IDLE_MAX_PCT) \
 	  --half-max-pct $(HALF_LOAD_MAX_PCT) --least-annotated-pct $(ANNOTATED_MIN_PCT) \
 	  --summary $(CHECKS_DIR)/bad/power_summary.txt
@@ -336,6 +363,8 @@ check-gating-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
 	@$(CHECK_BAD) --pass-word PASS --says "FAIL 40.0% is below the 90% target" --log $(CHECKS_DIR)/bad/gating.log \
 	  -- $(PYTHON) checks/clock_gating.py tests/cases/gating_low.v --minimum $(GATED_MIN_PCT)
+	@$(CHECK_BAD) --pass-word PASS --says "FAIL 20.0% is below the 90% target" --log $(CHECKS_DIR)/bad/gating_tied.log \
+	  -- $(PYTHON) checks/clock_gating.py tests/cases/gating_tied.v --minimum $(GATED_MIN_PCT)
 
 check-selects-bad:
 	@mkdir -p $(CHECKS_DIR)/bad

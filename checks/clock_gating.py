@@ -8,7 +8,29 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from netlist import Netlist, NetlistError, kit_liberty_files, read_liberty, trace_clock
+from netlist import Netlist, NetlistError, is_buffer, kit_liberty_files, read_liberty, trace_clock
+
+
+def tied_open(netlist, gate):
+    """Whether a clock gate's enable is a constant 1 through buffers, so that it gates nothing."""
+    net = netlist.resolve(netlist.net(netlist.instances[gate], "GATE"))
+    inverted = False
+    for _ in range(20):
+        if net in ("1'b1", "1'h1"):
+            return not inverted
+        if net not in netlist.drivers:
+            return False
+        driver, _ = netlist.drivers[net]
+        if driver.cell.name.startswith("sg13g2_tiehi"):
+            return not inverted
+        if driver.cell.name.startswith("sg13g2_tielo"):
+            return inverted
+        through = is_buffer(driver.cell)
+        if through is None:
+            return False
+        net = netlist.resolve(netlist.net(driver, through[0]))
+        inverted ^= through[1]
+    return False
 
 
 def main():
@@ -29,12 +51,21 @@ def main():
         ungated_units = collections.Counter()
         gated = 0
         flops = 0
+        tied = {}
         latches = 0
         for instance in netlist.instances.values():
             kind = instance.cell.sequential
             if instance.cell.clock_gate or kind is None:
                 continue
             root, gates, inverted = trace_clock(netlist, instance)
+            # A gate whose enable is tied high matches delay and gates nothing
+            kept = []
+            for gate in gates:
+                if gate not in tied:
+                    tied[gate] = tied_open(netlist, gate)
+                if not tied[gate]:
+                    kept.append(gate)
+            gates = kept
             if kind == "latch":
                 latches += 1
                 continue

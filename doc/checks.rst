@@ -26,6 +26,8 @@ Target                     Measures                                             
 ``check-unknowns``         no unknown control output after reset                       RTL, synthesized and layout netlists
 ``check-bist``             memory BIST started and read over SPI                       layout netlist
 ``check-power``            idle and half-load power against full load                  layout, three bench workloads
+``check-idle-clocks``      no clock edge at a gated core register in the idle window   the idle run's activity
+``power-branches``         power of each workload by clock branch and by unit          the power runs' activity
 ``check-selects``          SRAM chip selects at idle and at half load                  the power runs' activity
 ``power-reports``          power by unit, domain and SRAM, and static IR drop          the power runs, the layout
 ``check-gating``           share of flops behind a clock gate                          layout netlist
@@ -292,7 +294,7 @@ power is reported but left out of both.
 =========================================================  ========
 Target of the requirements                                 Limit
 =========================================================  ========
-idle standard-cell power against full load                 15%
+idle standard-cell power against full load                 6%
 half-load core power, SRAMs included, against full load    65%
 =========================================================  ========
 
@@ -394,8 +396,28 @@ is at least 90% of the flops. Latches, the lock-up latches of the scan chains
 among them, are counted apart. The check lists the ungated flops by unit and
 writes the flops of each clock root and gate to ``build/checks/layout``.
 
-It counts flops, not their clock power, and treats a gate that is always open
-like any other.
+A gate whose enable is tied high, through buffers or not, gates nothing and
+is left out, so the registers behind the always-on gate count as ungated
+unless a leaf gate holds them. The check counts flops, not their clock power.
+
+Idle clocks
+===========
+
+``checks/idle_clocks.py`` traces the clock pin of every ``core_clk`` register
+in the layout netlist to its root-level gate (the clock gate wrapper's cell
+nearest the trunk; a leaf gate that synthesis inferred is not one) and counts
+the edges at that pin in the idle window of the power run. Only the registers
+below the always-on gate may see an edge. The check fails when any other
+register is clocked, when no register is behind a gate that closes, or when
+the always-on registers see no edge, since the window would then show
+nothing. The table of registers, clocked registers and edges by root-level
+gate goes to ``build/checks/power/idle_clocks.txt``.
+
+``make power-branches`` (``checks/power_branches.py``) splits each power run by
+clock branch (the trunk, each root-level gate or tap, the load and SPI trees)
+and by unit. A branch's figure is its clock cells and its registers' internal
+power, and a logic cell counts in the unit of the first register that it
+feeds. It is a report with no target.
 
 Bad inputs
 ==========
@@ -414,9 +436,12 @@ Target                      Input                                  Must report
 ``check-capture-sdf-bad``   ``capture_fast.sdf``, generated        a load-domain stage behind a core wire made 45 ns slow
 ``check-unknowns-bad``      ``unknowns_unreset.sv``                ``done`` unknown, from a register that no reset clears
 ``check-bist-bad``          ``bist_stuck_bit.v``                   every bank, from a bank SRAM model with a stuck bit
-``check-power-bad``         ``power_idle_high/``                   idle standard-cell power at 32% of full load
+``check-power-bad``         ``power_idle_high/``                   idle standard-cell power at 32% of full load (above 6%)
 ``power-reports-bad``       ``power_reports_bad/``                 bank 2 selected at idle, VDD drop 2.5% at 1.25 times load
-``check-gating-bad``        ``gating_low.v``                       two of five flops gated
+``check-idle-clocks-bad``   the layout netlist, host gate enable   registers below the host gate clocked at idle
+                            tied high (generated)
+``check-gating-bad``        ``gating_low.v``, ``gating_tied.v``    two of five flops gated; one of five, four behind a
+                                                                   gate whose enable is tied high
 ``check-selects-bad``       ``selects_bad.v`` and its two tables   bank 2 selected at idle, bank 6 written at half load
 ==========================  =====================================  =======================================================
 
