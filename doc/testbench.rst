@@ -281,9 +281,9 @@ Plusarg                             Default   Meaning
 Run times
 =========
 
-The times below are the wall times that ``make sim
-BENCH_DIR=/var/cache/octans/bench2/sim`` printed with the membership SRAM
-model and the second BIST pass, on a machine shared with other builds. The
+The times below are the wall times that ``make sim``, with ``BENCH_DIR`` set
+to a folder outside the checkout, printed with the membership SRAM model and
+the second BIST pass, on a machine shared with other builds. The
 build, about 13 minutes there, is not counted.
 
 ============  ===========

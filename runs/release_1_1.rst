@@ -23,7 +23,7 @@ input sits on a shallow leaf of the core tree.
 Runs
 ====
 
-The layout was built in a fresh clone (``/work/r11`` with an empty ``build/``)
+The layout was built in a fresh clone (with an empty ``build/``)
 at commit 946c4a3, with the flow's 4 threads. Later commits change documents,
 reports and checks, and no input of the layout.
 
