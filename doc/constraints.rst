@@ -131,8 +131,10 @@ analysis, with the reason written above the line.
 ============================================  =====  ===================================================
 Input                                         Value  Reason for the case analysis
 ============================================  =====  ===================================================
-``test_mode``                                 1      selects ``core_clk`` at both test clock muxes and
+``test_mode``                                 1      selects ``core_clk`` at both test clock muxes,
                                                      passes ``rst_n`` through every reset synchronizer
+                                                     and opens the always-on, host, run and BIST
+                                                     controller gates
 ``rst_n``                                     1      no reset is asserted or released, so the reset pins
                                                      have no recovery or removal check
 ``spi_sclk``, ``load_clk``                    0      not selected by the test clock muxes
@@ -160,8 +162,9 @@ Scan enable
 The capture mode holds ``scan_en`` at 0, the value of the capture pulse. The
 shift mode leaves it free and gives it the tester's budget of 0 ns to 10 ns
 after the falling ``core_clk`` edge, the window in which the protocol lets it
-change. Its tree (about 6,500 pins: every scan enable pin, every clock gate's
-test enable) is then checked for setup at the next rising edge, which shifts
+change. Its tree (about 6,500 pins: every scan enable pin and the test enable
+of every clock gate but the four root-level gates that ``test_mode`` holds
+open) is then checked for setup at the next rising edge, which shifts
 or captures, and for hold at the registers on the inverted clock, which take
 the falling edge that launches it. Because ``scan_en`` is free there, the shift
 mode also times both data pins of every scan flop.

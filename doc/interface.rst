@@ -287,7 +287,9 @@ order are written by the layout flow to its scan chain report.
 
 A capture is exactly one ``core_clk`` pulse at the 40 ns test period with
 ``scan_en`` at 0 and the held inputs unchanged. Every flop then takes its
-functional data, and each clock gate follows its functional enable. The
+functional data. The always-on, host, run and BIST controller clock gates
+are held open by ``test_mode``, and every other clock gate follows its
+functional enable. The
 registers on the inverted clock (``spi_miso`` launch and the load port's
 falling-edge bytes) capture on the falling edge of that pulse, the others on
 its rising edge. A pattern runs as follows:
