@@ -52,7 +52,9 @@ equivalence: synth
 # Prove the placed netlist equal to the RTL, with scan held off
 # The pads become wires in both designs, so that scan_en held at its port
 # reaches the scan flops, and the scan outputs are left out of both, since the
-# RTL ties them low and the chains drive them.
+# RTL ties them low and the chains drive them. The proof starts from a reset:
+# without one, eqcheck found no relation between the registers of the release
+# 1.2 netlist and ended with no answer (exit 2).
 LAYOUT_EQUIVALENCE_DIR := $(BUILD)/eqcheck_layout
 
 .PHONY: equivalence-layout
@@ -69,4 +71,5 @@ equivalence-layout: detail_place
 	cp -r $(SYNTH_DIR)/stages $(LAYOUT_EQUIVALENCE_DIR)/inputs/stages
 	sed -e 's|@LIBRARIES@|$(subst $(space),$(comma) ,$(KIT_LIBRARIES))|' tools/eqcheck.yaml > $(LAYOUT_EQUIVALENCE_DIR)/job.yaml
 	echo 'constants: {scan_en: 0}' >> $(LAYOUT_EQUIVALENCE_DIR)/job.yaml
+	printf 'reset: {rst_n: 0}\nreset_cycles: 4\n' >> $(LAYOUT_EQUIVALENCE_DIR)/job.yaml
 	cd $$(realpath $(LAYOUT_EQUIVALENCE_DIR)) && $(EQUIVALENCE) --config job.yaml
