@@ -27,3 +27,6 @@ flow_extraction,2026-12-23,soft reset sequencer,sign-off timing,0.000,0.000,0.13
 release_1_1_record,2026-12-23,soft reset sequencer,whole sign-off with --record,0.000,0.000,0.133,1,0,1975060,clean checkout of 946c4a3 rebuilt to GDS; SIGNOFF PASS octans: 29 passed in func bist shift and capture; figures recorded in runs/signoff.csv; own checks passed
 release_1_1,2026-12-23,soft reset sequencer,whole sign-off with --release,0.000,0.000,0.133,1,0,1975060,same build at 75e00e1; SIGNOFF PASS octans: 30 passed; hand-off reports and views passed on the same layout
 stray_rebuild,2026-12-23,soft reset sequencer,make layout-picture THREADS=2 during the record run,,,,,,1975060,the thread count is in every stage key so the layout was rebuilt from the floorplan with 2 threads; same DEF bit for bit; release run started as the sign-off command instead of make release
+idle_power_1_1,2026-12-23,soft reset sequencer,power runs on the rebuilt release 1.1 layout,,,,,,,make check-power and make power-branches: idle 6.860 mW (12.0%) of which 5.47 mW in the rest and accept branches with no root-level gate
+clock_gating_first,2026-12-23,clock gating (5e5d48c),routed with sign-off slack and power runs,0.000,0.000,0.125,5,,,setup +0.237 ns; idle 2.672 mW (4.7% of full load); root-level gates moved up to 900 um from the hub by the tree builder
+clock_gating_held,2026-12-23,clock gating (5e5d48c),routed with sign-off slack and power runs,0.000,0.000,0.100,4,,,gates held at the hub; setup +0.354 ns; idle 2.379 mW (4.3% of full load); half load 58.2%; no gated register clocked at idle
