@@ -48,14 +48,14 @@ ANNOTATED_MIN_PCT := 95
 
 .PHONY: own-checks own-checks-bad check-unknowns check-unknowns-rtl check-unknowns-synth \
   check-unknowns-layout check-scan check-bist check-power check-gating check-gating-synth \
-  check-selects check-idle-clocks check-idle-clocks-bad power-activity power-branches layout-netlist check-unknowns-bad check-scan-bad check-bist-bad \
+  check-selects check-idle-clocks check-idle-clocks-bad check-gates check-gates-bad power-activity power-branches layout-netlist check-unknowns-bad check-scan-bad check-bist-bad \
   check-power-bad check-gating-bad check-selects-bad check-scan-held-bad check-scan-sdf check-bist-sdf \
   check-scan-sdf-bad check-bist-sdf-bad final-netlist-sims check-capture check-capture-sdf check-capture-sdf-bad
 
-own-checks: check-unknowns check-scan check-bist check-power check-idle-clocks check-gating check-selects
+own-checks: check-unknowns check-scan check-bist check-power check-idle-clocks check-gates check-gating check-selects
 
 own-checks-bad: check-unknowns-bad check-scan-bad check-scan-held-bad check-bist-bad check-power-bad \
-  check-idle-clocks-bad check-gating-bad check-selects-bad
+  check-idle-clocks-bad check-gates-bad check-gating-bad check-selects-bad
 
 # Write a file list: $(1) list, $(2) design and bench files
 define file_list
@@ -90,6 +90,12 @@ check-unknowns-rtl:
 	$(call file_list,$(CHECKS_DIR)/unknowns/rtl.f,$(CHECK_RTL) checks/checks_tb.sv)
 	@$(CHECK_RUN) --log $(CHECKS_DIR)/unknowns/rtl.log --pass-word "CHECK PASS" \
 	  -- $(SIM) -f $(CHECKS_DIR)/unknowns/rtl.f +check=unknowns
+
+# Root-level clock gates close after each kind of activity, in the RTL
+check-gates:
+	$(call file_list,$(CHECKS_DIR)/gates/rtl.f,$(CHECK_RTL) checks/checks_tb.sv)
+	@$(CHECK_RUN) --log $(CHECKS_DIR)/gates/rtl.log --pass-word "CHECK PASS" \
+	  -- $(SIM) -f $(CHECKS_DIR)/gates/rtl.f +check=gates
 
 check-unknowns-synth:
 	$(call need_file,$(SYNTH_NETLIST),synthesized netlist)
@@ -347,6 +353,12 @@ check-bist-sdf-bad: $(SDF_DIR)/typ.sdf
 	  $(SIM_SDF)checks_tb.dut=$< $(SIM_SDF)checks_tb.dut=tests/cases/bist_sram_late.sdf +check=bist
 
 check-bist-bad: CHECK_MODELS := $(filter-out %/RM_IHPSG13_2P_256x32_c2_bm_bist.v,$(CHECK_MODELS))
+check-gates-bad:
+	$(call file_list,$(CHECKS_DIR)/bad/gates.f,$(filter-out rtl/octans_clock_control.sv,$(CHECK_RTL)) \
+	  tests/cases/clock_control_linger_stuck.sv checks/checks_tb.sv)
+	@$(CHECK_BAD) --pass-word "CHECK PASS" --says "the run gate passed" --log $(CHECKS_DIR)/bad/gates.log \
+	  -- $(SIM) -f $(CHECKS_DIR)/bad/gates.f +check=gates
+
 check-bist-bad:
 	$(call file_list,$(CHECKS_DIR)/bad/bist.f,tests/cases/bist_stuck_bit.v $(CHECK_RTL) checks/checks_tb.sv)
 	@$(CHECK_BAD) --pass-word "CHECK PASS" --says "BIST fail flag of bank 0" --log $(CHECKS_DIR)/bad/bist.log \

@@ -225,6 +225,94 @@ module checks_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Root-level clock gates close after each kind of activity
+
+  int always_on_edges = 0;
+  int host_edges = 0;
+  int run_edges = 0;
+  int bist_unit_edges = 0;
+
+  // Count the edges of the gated clocks in the RTL
+  // These names exist only in the RTL, so the check runs on it alone.
+  always @(posedge dut.u_core.always_on_clk) always_on_edges++;
+  always @(posedge dut.u_core.host_clk) host_edges++;
+  always @(posedge dut.u_core.run_clk) run_edges++;
+  always @(posedge dut.u_core.bist_unit_clk) bist_unit_edges++;
+
+  // Wait for the linger to run out, then see no edge on any gated clock
+  task automatic expect_closed(input string after, input int wait_cycles, input int cycles);
+    repeat (wait_cycles) @(posedge core_clk);
+    always_on_edges = 0;
+    host_edges = 0;
+    run_edges = 0;
+    bist_unit_edges = 0;
+    repeat (cycles) @(posedge core_clk);
+    #1.0;
+    say($sformatf("%s: %0d cycles, edges always-on %0d, host %0d, run %0d, BIST controller %0d",
+                  after, cycles, always_on_edges, host_edges, run_edges, bist_unit_edges));
+    if (always_on_edges < cycles - 1) fail($sformatf("%s: the always-on clock ran %0d of %0d edges", after, always_on_edges, cycles));
+    if (host_edges != 0) fail($sformatf("%s: the host gate passed %0d edges at idle", after, host_edges));
+    if (run_edges != 0) fail($sformatf("%s: the run gate passed %0d edges at idle", after, run_edges));
+    if (bist_unit_edges != 0) fail($sformatf("%s: the BIST controller gate passed %0d edges at idle", after, bist_unit_edges));
+  endtask
+
+  // Require that a gate passed some edges while its unit worked
+  task automatic expect_opened(input string during, input int host, input int run, input int bist);
+    if (host_edges == 0 && host) fail($sformatf("%s: the host gate never opened", during));
+    if (run_edges == 0 && run) fail($sformatf("%s: the run gate never opened", during));
+    if (bist_unit_edges == 0 && bist) fail($sformatf("%s: the BIST controller gate never opened", during));
+  endtask
+
+  task automatic check_gates();
+    logic [31:0] value;
+
+    chip_reset();
+    expect_closed("after reset", 50, 200);
+
+    // A register access opens the host, run and BIST controller gates
+    host_edges = 0;
+    run_edges = 0;
+    bist_unit_edges = 0;
+    spi_write(REG_IRQ_ENABLE, 32'h3);
+    repeat (20) @(posedge core_clk);
+    expect_opened("a register write", 1, 1, 1);
+    expect_closed("after a register write", 50, 200);
+    spi_read(REG_ID, value);
+    if (value !== CHIP_ID) fail($sformatf("ID reads 0x%08x", value));
+    expect_closed("after a register read", 50, 200);
+
+    // A state packet through the load port opens the host and run gates
+    host_edges = 0;
+    run_edges = 0;
+    load_word(16'h3000, 1'b0);
+    load_word(16'hA5A5, 1'b0);
+    load_word(16'h5A5A, 1'b1);
+    repeat (40) @(posedge core_clk);
+    expect_opened("a state packet", 1, 1, 0);
+    expect_closed("after a state packet", 50, 200);
+    spi_write(REG_STATE_POINTER, 32'h0);
+    spi_read(REG_STATE_DATA, value);
+    say($sformatf("STATE_DATA 0x%08x after a state packet of 0xA5A5 and 0x5A5A", value));
+
+    // BIST opens the BIST controller gate until it ends
+    bist_unit_edges = 0;
+    spi_write(REG_COMMAND, CMD_BIST_START);
+    do begin
+      #(1000 * core_period);
+      spi_read(REG_BIST_RESULT, value);
+    end while (value[BIST_BUSY] === 1'b1);
+    expect_opened("BIST", 1, 0, 1);
+    if (value[BIST_FINISHED] !== 1'b1) fail($sformatf("BIST_RESULT 0x%08x after BIST", value));
+    expect_closed("after BIST", 50, 200);
+
+    // A soft reset opens every gate and leaves them closed once it is over
+    spi_write(REG_COMMAND, CMD_SOFT_RESET);
+    repeat (200) @(posedge core_clk);
+    expect_closed("after a soft reset", 50, 200);
+    finish_check();
+  endtask
+
+  // ------------------------------------------------------------------
   // Memory BIST read over SPI
 
   task automatic check_bist();
@@ -608,6 +696,7 @@ module checks_tb;
     else if (check_name == "bist") check_bist();
     else if (check_name == "scan") check_scan();
     else if (check_name == "capture") check_capture();
+    else if (check_name == "gates") check_gates();
     else begin
       fail({"unknown check ", check_name});
       finish_check();

@@ -27,6 +27,7 @@ Target                     Measures                                             
 ``check-bist``             memory BIST started and read over SPI                       layout netlist
 ``check-power``            idle and half-load power against full load                  layout, three bench workloads
 ``check-idle-clocks``      no clock edge at a gated core register in the idle window   the idle run's activity
+``check-gates``            the host, run and BIST controller gates close after work    RTL, own bench
 ``power-branches``         power of each workload by clock branch and by unit          the power runs' activity
 ``check-selects``          SRAM chip selects at idle and at half load                  the power runs' activity
 ``power-reports``          power by unit, domain and SRAM, and static IR drop          the power runs, the layout
@@ -413,6 +414,15 @@ the always-on registers see no edge, since the window would then show
 nothing. The table of registers, clocked registers and edges by root-level
 gate goes to ``build/checks/power/idle_clocks.txt``.
 
+``check-gates`` runs the RTL in ``checks/checks_tb.sv`` with ``+check=gates``
+and counts the edges of the always-on, host, run and BIST controller clocks.
+After a reset, a register write, a register read, a state packet, a BIST run
+and a soft reset it waits 50 cycles and then requires 200 cycles with no edge
+on the three gated clocks and an edge in every cycle on the always-on clock.
+During the write, the packet and BIST it requires that the gates serving
+them opened. The locked bench cannot see a gate that stays open, so this is
+the test of the gates' closing.
+
 ``make power-branches`` (``checks/power_branches.py``) splits each power run by
 clock branch (the trunk, each root-level gate or tap, the load and SPI trees)
 and by unit. A branch's figure is its clock cells and its registers' internal
@@ -440,6 +450,8 @@ Target                      Input                                  Must report
 ``power-reports-bad``       ``power_reports_bad/``                 bank 2 selected at idle, VDD drop 2.5% at 1.25 times load
 ``check-idle-clocks-bad``   the layout netlist, host gate enable   registers below the host gate clocked at idle
                             tied high (generated)
+``check-gates-bad``         ``clock_control_linger_stuck.sv``      the run gate open at idle, from sign-off's surviving
+                                                                   mutant of the run gate's count
 ``check-gating-bad``        ``gating_low.v``, ``gating_tied.v``    two of five flops gated; one of five, four behind a
                                                                    gate whose enable is tied high
 ``check-selects-bad``       ``selects_bad.v`` and its two tables   bank 2 selected at idle, bank 6 written at half load
