@@ -169,6 +169,16 @@ or captures, and for hold at the registers on the inverted clock, which take
 the falling edge that launches it. Because ``scan_en`` is free there, the shift
 mode also times both data pins of every scan flop.
 
+The layout flow draws the tree at detailed placement, at most eight loads a
+buffer, and holds its nets under ``set_dont_touch``, so that the later
+repairs may resize its cells but add or remove none. The registers on the
+inverted clock, whose hold check wants ``scan_en`` late, hang on a branch of
+their own behind a buffer amid them (``flow/scan_enable_tree.tcl``), and the
+global route stage puts delay cells before that buffer until their hold check
+clears the hold margin by ``scan_enable_hold_room`` on the global routes
+(``flow/global_route.tcl``). ``make scan-enable-report`` shows the tree of the
+routed layout level by level.
+
 Capture and the crossings
 -------------------------
 

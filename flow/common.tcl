@@ -80,6 +80,33 @@ proc report_stage_timing {name} {
   close $summary
 }
 
+# Whether a register's clock comes through an inverter
+# Walks back from its clock pin through buffers, as far as 16 cells.
+proc on_inverted_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set cell [$driver getInst]
+    if {[string match sg13g2_inv_* [[$cell getMaster] getName]]} {
+      return 1
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 # Write a checkpoint and its DEF
 proc save_stage {name} {
   global flow_dir

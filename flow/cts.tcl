@@ -173,30 +173,6 @@ read_test_modes
 # spi_cs_n releases them on the edge that launches it, so their removal check
 # wants delay, while the same release must reach the rising-edge registers
 # before the next edge. Hold repair then pads this branch alone.
-proc on_inverted_clock {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set cell [$driver getInst]
-    if {[string match sg13g2_inv_* [[$cell getMaster] getName]]} {
-      return 1
-    }
-    set input [$cell findITerm A]
-    if {$input eq "NULL"} {
-      return 0
-    }
-    set net [$input getNet]
-  }
-  return 0
-}
 set falling_resets {}
 foreach inst [instances_of $spi_strip_cells] {
   if {[$inst findITerm RESET_B] ne "NULL" && [on_inverted_clock $inst]} {

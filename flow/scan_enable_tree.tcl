@@ -86,9 +86,32 @@ foreach load $loads {
   $iterm connect [expr {$inverted ? $complement : $scan_enable}]
 }
 
+# Part the pins of registers on an inverted clock off into a late branch
+# In shift these registers take the falling edge that launches scan_en, so
+# their hold check wants the change to reach them after their clock, which
+# comes through the test clock mux and an inverter later than the others'.
+# They get a branch of their own from a buffer amid them, which the global
+# route stage pads with delay cells once their clock is built and routed
+# (flow/global_route.tcl).
+set late NULL
+foreach iterm [$scan_enable getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || [$inst findITerm CLK] eq "NULL" || ![on_inverted_clock $inst]} {
+    continue
+  }
+  if {$late eq "NULL"} {
+    set late [odb::dbNet_create [ord::get_db_block] $scan_enable_late_net]
+  }
+  $iterm disconnect
+  $iterm connect $late
+}
+
 # Build each tree level by level from the pins up
+# Each net that the tree drives is listed, so that it can be kept as drawn.
+set scan_enable_nets {}
 proc build_tree {net prefix} {
-  global max_fanout scan_enable_buffers
+  global max_fanout scan_enable_buffers scan_enable_nets
+  lappend scan_enable_nets [$net getName]
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -107,7 +130,9 @@ proc build_tree {net prefix} {
       set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
       set name ${prefix}_${level}_$index
       set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] -buffer_name $name -net_name $name]
-      lappend next [list [[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm A] $x $y]
+      set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+      lappend next [list [$inst findITerm A] $x $y]
+      lappend scan_enable_nets [[[$inst findITerm X] getNet] getName]
       incr index
     }
     puts "Scan enable tree: [$net getName] level $level, [llength $groups] $cell"
@@ -116,7 +141,36 @@ proc build_tree {net prefix} {
   }
   puts "Scan enable tree: [$net getName] drives [llength $sinks] pins at the top"
 }
+
+# Build the late branch, and drive it by a buffer amid its top loads
+# The tree from the pad then reaches that buffer as one of its pins, so that
+# every wire of the branch is short and the delay cells that the global route
+# stage puts before the buffer see a sharp edge.
+if {$late ne "NULL"} {
+  puts "Scan enable tree: [llength [$late getITerms]] pins of registers on an inverted clock in a late branch"
+  build_tree $late scan_enable_late
+  set tops [lmap iterm [$late getITerms] {pin_location $iterm}]
+  set x [expr {[tcl::mathop::+ {*}[lmap top $tops {lindex $top 0}]] / [llength $tops]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap top $tops {lindex $top 1}]] / [llength $tops]}]
+  set root [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster [lindex $scan_enable_buffers end]] \
+    $scan_enable_late_root]
+  $root setLocation [microns $x] [microns $y]
+  $root setPlacementStatus PLACED
+  [$root findITerm A] connect $scan_enable
+  [$root findITerm X] connect $late
+}
+
 build_tree $scan_enable scan_enable
 if {$complement ne "NULL"} {
   build_tree $complement scan_enable_n
 }
+
+# Keep the tree as drawn
+# Without this, the repairs of this stage, the clock tree stage and the global
+# route stage took out buffers, strung inverter pairs and hold delays on it and
+# made it up to 18 cells deep (release 1.1). A net under set_dont_touch gets no
+# buffer from any repair and loses none, while its cells can still be resized.
+foreach name $scan_enable_nets {
+  set_dont_touch [get_nets $name]
+}
+puts "Scan enable tree: [llength $scan_enable_nets] nets kept as drawn"

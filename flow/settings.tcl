@@ -107,6 +107,11 @@ set scan_out_gate_cell sg13g2_and2_1
 set max_fanout 8
 # Scan enable tree from the flops up: small buffers at the pins, larger ones above
 set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# Late branch of the registers on an inverted clock: its root buffer and net
+set scan_enable_late_root scan_enable_late_root
+set scan_enable_late_net scan_enable_late
+# Hold slack beyond the margin that the global route stage gives that branch on its routes
+set scan_enable_hold_room 0.2
 set synchronizer_first_stage {*sync*.stage*}
 
 # Placement
