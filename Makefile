@@ -14,6 +14,9 @@ SYNTH_SDC := constraints/octans_synthesis.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc) $(SDC))
 NETLIST := $(SYNTH_DIR)/octans.v
 STAMP := $(PYTHON) scripts/stamp.py --times $(FLOW_DIR)/times.txt
+# The thread count of the built layout, which every layout stage holds a build to
+LAYOUT_THREADS_RECORD = $(FLOW_DIR)/layout_threads.txt
+LAYOUT_THREADS = $(PYTHON) scripts/layout_threads.py --record $(LAYOUT_THREADS_RECORD) --threads $(THREADS)
 
 export FLOW_DIR SDC NETLIST THREADS
 
@@ -25,9 +28,10 @@ include tools/tools.mk
 include scripts/reports.mk
 
 .PHONY: all ci synth counts floorplan macros scan_swap grid global_place scan_stitch detail_place cts global_route detail_route eco \
-  picture timing check-constraints check-floorplan check-floorplan-fails ci-flow clean-flow
+  picture timing check-constraints check-floorplan check-floorplan-fails ci-flow clean-flow layout-threads-bad
 
-all: picture check-floorplan
+all: detail_place
+	@$(MAKE) --no-print-directory picture check-floorplan
 
 $(SYNTH_DIR) $(FLOW_DIR):
 	mkdir -p $@
@@ -42,11 +46,15 @@ counts: synth
 	$(PYTHON) scripts/cell_counts.py $(NETLIST) --output $(SYNTH_DIR)/cell_counts.txt
 
 # Layout stages, each from the checkpoint of the one before
+# The thread count is part of each stage's key, so a stage stops before its
+# step when the layout was built with another count (scripts/layout_threads.py)
+# rather than build every stage again.
 # stage: name, step before, checkpoint, key of the step before
 STAGE_SCRIPTS_detail_place := flow/scan_enable_tree.tcl
 
 define stage
 $(1): $(2)
+	@$$(LAYOUT_THREADS) --target $(1)
 	@$$(STAMP) --name $(1) --key $(FLOW_DIR)/$(3).key \
 	  --inputs flow/common.tcl flow/settings.tcl flow/$(1).tcl $$(STAGE_SCRIPTS_$(1)) $$(SDC_FILES) $(4) \
 	  --outputs $(FLOW_DIR)/$(3).odb $(FLOW_DIR)/$(3).def --log $(FLOW_DIR)/$(3).log \
@@ -64,6 +72,30 @@ $(eval $(call stage,cts,detail_place,8_cts,$(FLOW_DIR)/7_detail_place.key))
 $(eval $(call stage,global_route,cts,9_global_route,$(FLOW_DIR)/8_cts.key))
 $(eval $(call stage,detail_route,global_route,10_detail_route,$(FLOW_DIR)/9_global_route.key))
 $(eval $(call stage,eco,detail_route,11_eco,$(FLOW_DIR)/10_detail_route.key))
+
+# Reports and pictures read the layout that the stages built and build none of
+# it, so that they run with any THREADS and never redo a stage.
+# need_layout: files that the target reads, target that builds them
+define need_layout
+	@$(foreach file,$(1),test -f $(file) \
+	  || { echo "$@: FAIL $(file) is missing; build the layout first with make $(2)"; exit 1; } &&) true
+endef
+
+# Show that a layout stage stops on another thread count than the built layout's,
+# and on a record that holds none
+LAYOUT_THREADS_BAD_DIR := $(BUILD)/layout_threads_bad
+# make of the bad case, named apart so that make -n prints it and runs nothing;
+# -o synth keeps it from synthesizing in a fresh build folder
+LAYOUT_THREADS_BAD_MAKE = $(MAKE) --no-print-directory -o synth
+
+layout-threads-bad:
+	@rm -rf $(LAYOUT_THREADS_BAD_DIR) && mkdir -p $(LAYOUT_THREADS_BAD_DIR)
+	@echo 4 > $(LAYOUT_THREADS_BAD_DIR)/layout_threads.txt
+	$(PYTHON) scripts/expect_failure.py --says "built with 4 threads" --says "Give THREADS=4" \
+	  -- sh -c '$(LAYOUT_THREADS_BAD_MAKE) floorplan THREADS=2 FLOW_DIR=$(LAYOUT_THREADS_BAD_DIR) || exit 1'
+	@echo four > $(LAYOUT_THREADS_BAD_DIR)/layout_threads.txt
+	$(PYTHON) scripts/expect_failure.py --says "holds no thread count" \
+	  -- $(PYTHON) scripts/layout_threads.py --record $(LAYOUT_THREADS_BAD_DIR)/layout_threads.txt --threads 4
 
 # Views of the kit for the GDS
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -97,7 +129,8 @@ gds: eco
 	  -- $(LAYOUT_PYTHON) flow/fill.py --input $(FLOW_DIR)/octans_sealed.gds --def $(FINAL_DEF) --output $(GDS)
 
 # Picture of the routed layout
-routed-picture: eco
+routed-picture:
+	$(call need_layout,$(FLOW_DIR)/11_eco.key $(FINAL_DEF),eco)
 	@$(STAMP) --name routed_picture --key $(FLOW_DIR)/routed_picture.key \
 	  --inputs flow/image.tcl $(FLOW_DIR)/11_eco.key --outputs $(FLOW_DIR)/octans_routed.png \
 	  --log $(FLOW_DIR)/routed_picture.log \
@@ -105,7 +138,8 @@ routed-picture: eco
 	  $(LAYOUT_VIEWER) -no_init -threads $(THREADS) -exit flow/image.tcl
 
 # Picture of the routed layout's floorplan, without the grid and the wires, with cell density
-layout-picture: eco
+layout-picture:
+	$(call need_layout,$(FLOW_DIR)/11_eco.key $(FINAL_DEF),eco)
 	@$(STAMP) --name layout_picture --key $(FLOW_DIR)/layout_picture.key \
 	  --inputs flow/image.tcl $(FLOW_DIR)/11_eco.key --outputs $(FLOW_DIR)/octans_layout.png \
 	  --log $(FLOW_DIR)/layout_picture.log \
@@ -115,7 +149,8 @@ layout-picture: eco
 # Congestion map of global routing, with the overflowing edges in red
 CONGESTION_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MEMORY_CELLS:%=$(SRAM_DIR)/lef/%.lef)
 
-congestion-map: global_route
+congestion-map:
+	$(call need_layout,$(FLOW_DIR)/9_global_route.def $(FLOW_DIR)/9_global_route.incremental.rpt,global_route)
 	$(PYTHON) scripts/congestion_map.py --def $(FLOW_DIR)/9_global_route.def --lef $(CONGESTION_LEF) \
 	  --congestion $(FLOW_DIR)/9_global_route.incremental.rpt --output $(FLOW_DIR)/congestion.png
 
@@ -132,7 +167,8 @@ define need_spef
 	  || { echo "$@: FAIL parasitics $(call corner_spef,$(corner)) are missing"; exit 1; } &&) true
 endef
 
-clock-report: eco
+clock-report:
+	$(call need_layout,$(FLOW_DIR)/11_eco.odb,eco)
 	$(need_spef)
 	@$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(REPORT_CORNERS),\
 	  echo "clock-report: $(mode) mode at $(corner)" && \
@@ -155,7 +191,8 @@ clock-report-bad:
 	  -- $(PYTHON) scripts/clock_skew.py test.slow=tests/cases/clock_test_slow_unparsed.tsv
 
 # Scan enable tree from its pad to every scan flop and clock gate, in shift at the slow and fast corners
-scan-enable-report: eco
+scan-enable-report:
+	$(call need_layout,$(FLOW_DIR)/11_eco.odb,eco)
 	$(need_spef)
 	@$(foreach corner,$(REPORT_CORNERS),\
 	  STAGE=11_eco CORNER=$(corner) SPEF=$(call corner_spef,$(corner)) \
@@ -164,7 +201,8 @@ scan-enable-report: eco
 	  && grep "^Scan enable: " $(FLOW_DIR)/scan_enable_$(corner).log &&) true
 
 # Feed points of the supplies at their pads, for the sign-off configuration
-power-sources: eco
+power-sources:
+	$(call need_layout,$(FLOW_DIR)/11_eco.odb,eco)
 	$(PLACE_AND_ROUTE) flow/power_sources.tcl > $(FLOW_DIR)/power_sources.log 2>&1 \
 	  || { tail -5 $(FLOW_DIR)/power_sources.log; exit 1; }
 	cat $(FLOW_DIR)/power_sources.toml
@@ -204,7 +242,8 @@ release:
 	  if [ $$status -ne 0 ]; then echo "release: FAIL"; else echo "release: PASS"; fi; exit $$status
 
 # Picture of the placed layout
-picture: detail_place
+picture:
+	$(call need_layout,$(FLOW_DIR)/7_detail_place.key $(FLOW_DIR)/7_detail_place.def,detail_place)
 	@$(STAMP) --name picture --key $(FLOW_DIR)/picture.key \
 	  --inputs flow/image.tcl $(FLOW_DIR)/7_detail_place.key --outputs $(FLOW_DIR)/octans.png \
 	  --log $(FLOW_DIR)/picture.log \
@@ -214,7 +253,8 @@ picture: detail_place
 # Placed timing in the functional and BIST modes
 TIMING_MODES := func bist shift
 
-timing: detail_place
+timing:
+	$(call need_layout,$(FLOW_DIR)/7_detail_place.key,detail_place)
 	@$(foreach mode,$(TIMING_MODES),\
 	  MODE=$(mode) MODE_SDC=constraints/octans_$(mode).sdc $(STAMP) --name timing_$(mode) \
 	  --key $(FLOW_DIR)/timing_$(mode).key --inputs flow/common.tcl flow/settings.tcl flow/report_timing.tcl \
@@ -225,7 +265,8 @@ timing: detail_place
 
 # Reports and checks of the placed layout
 
-check-constraints: detail_place
+check-constraints:
+	$(call need_layout,$(FLOW_DIR)/7_detail_place.check_setup.rpt,detail_place)
 	$(PYTHON) scripts/check_constraints.py --setup $(FLOW_DIR)/7_detail_place.check_setup.rpt \
 	  --no-match '$(SYNTHESIS_NO_MATCH)' $(SYNTH_DIR)/synth.log $(FLOW_DIR)/[1-7]_*.log
 
@@ -234,7 +275,8 @@ check-constraints: detail_place
 # check-utilization-routed holds the routed layout to the specification's half point.
 PLACED_UTILIZATION_TOLERANCE := 0.02
 
-check-floorplan: detail_place
+check-floorplan:
+	$(call need_layout,$(FLOW_DIR)/7_detail_place.def $(FLOW_DIR)/scan_chains.txt,detail_place)
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --tolerance $(PLACED_UTILIZATION_TOLERANCE) \
 	  --def $(FLOW_DIR)/7_detail_place.def --chains $(FLOW_DIR)/scan_chains.txt
 
@@ -266,7 +308,8 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	$(SIGNOFF) run signoff/octans.toml --early $(FLOW_DIR)/7_detail_place.def --out $(BUILD)/signoff-early
 	$(MAKE) --no-print-directory model-test cases-check
-	$(MAKE) --no-print-directory check-unknowns-rtl own-checks-bad reports-bad power-reports-bad clock-report-bad
+	$(MAKE) --no-print-directory check-unknowns-rtl own-checks-bad reports-bad power-reports-bad clock-report-bad \
+	  layout-threads-bad
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR)

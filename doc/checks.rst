@@ -487,6 +487,17 @@ Three more targets read the routed layout and its sign-off run. They live in
 them after ``make gds`` and ``make signoff``. A missing file, a line that
 cannot be parsed or a report cut short fails each of them.
 
+No picture, report or check of the layout takes a flow step as a
+prerequisite: each reads the layout already built, with any ``THREADS``, and
+fails on a missing file, naming the target that builds it. Only the stages
+and the targets that run them (``gds``, ``signoff``, ``handoff``, ``ci-flow``)
+build. The thread count is part of every stage's key, so the first stage built
+in an empty folder records it in ``build/flow/layout_threads.txt``, and a stage
+given another count stops with a message that names the count of the built
+layout (``scripts/layout_threads.py``). ``make layout-threads-bad`` shows a
+stage stop on a record of 4 threads with ``THREADS=2``, and on a record that
+holds no count.
+
 ================================  ==================================================  ==========================================
 Target                            Measures                                            Reads
 ================================  ==================================================  ==========================================

@@ -30,7 +30,8 @@ endef
 .PHONY: views views-check views-check-bad pad-table
 
 # Build every view from the closing layout, the SPEF before the timing models that read it
-views: gds
+views:
+	$(call need_layout,$(GDS) $(FINAL_DEF),gds)
 	@rm -rf $(VIEWS_DIR)
 	@mkdir -p $(VIEWS_DIR)
 	cp $(GDS) $(VIEWS_DIR)/octans.gds

@@ -117,7 +117,16 @@ Verilator, Python 3 and, for `make model`, the Debian package rumur.
 
 `build/` may be a link to a folder elsewhere. A stage is redone when the
 content of its inputs changes. The layout runs with 4 threads unless
-`THREADS` says otherwise, and the records were made with 4.
+`THREADS` says otherwise, and the records were made with 4. The thread count
+is part of every stage's key, so the first stage built in an empty
+`build/flow` records it in `build/flow/layout_threads.txt`, and a target that
+would build a stage with another count stops with a message instead of
+building the layout again (`make layout-threads-bad` shows it fail). The
+pictures and reports of the layout (`picture`, `layout-picture`,
+`routed-picture`, `congestion-map`, `timing`, `clock-report`,
+`scan-enable-report`, `test-mode-paths`, `power-sources`, `views`, the layout
+checks) read the built layout with any `THREADS` and build no stage: build it
+first with `make gds`.
 
 ## Documents
 
