@@ -58,7 +58,8 @@ equivalence: synth
 LAYOUT_EQUIVALENCE_DIR := $(BUILD)/eqcheck_layout
 
 .PHONY: equivalence-layout
-equivalence-layout: detail_place
+equivalence-layout:
+	$(call need_layout,$(FLOW_DIR)/7_detail_place.v,detail_place)
 	rm -rf $(LAYOUT_EQUIVALENCE_DIR)
 	mkdir -p $(LAYOUT_EQUIVALENCE_DIR)/inputs $(LAYOUT_EQUIVALENCE_DIR)/sources
 	$(SYNTHESIS) ref --top octans $(addprefix --lib ,$(KIT_LIBRARIES)) --all-boxes --remove-port scan_out \
