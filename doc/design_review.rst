@@ -285,18 +285,29 @@ which worked concrete cases through them and added G1 to G8.
        relative to the checkout.
      - reading both files
    * - C15
-     - ``make layout-picture THREADS=2`` rebuilt every stage of the layout,
-       because the thread count is in each stage's key, so the release run
-       of 1.1 was not started through ``make release``.
+     - ``make layout-picture THREADS=2`` rebuilt every layout stage, since
+       the thread count is part of each stage's key and the picture took
+       the ECO stage as a prerequisite, so the release run of 1.1 was not
+       started through ``make release``.
      - low
-     - See the release 1.2 record for the make change.
-     - see the release 1.2 record
+     - Pictures, reports, views and the placed checks read the built
+       layout and take no stage as a prerequisite. The first stage built
+       records its thread count in ``build/flow/layout_threads.txt``, and a
+       stage given another count stops with a message naming the built
+       count.
+     - ``make layout-threads-bad``, and ``make layout-picture THREADS=2``
+       after a 4-thread build built no stage (release 1.2 record)
    * - C16
-     - The flow drew the ``scan_en`` tree as 1,170 buffers in four levels,
-       and later repairs reworked it into 1,594 cells up to 18 deep.
+     - The ``scan_en`` tree drawn at detailed placement (1,170 buffers,
+       four levels) was reworked by the later repairs into 1,594 cells,
+       4 to 18 deep, with 3.0 to 8.6 ns of insertion at slow.
      - low
-     - See the release 1.2 record for the flow change.
-     - ``make scan-enable-report`` on the release 1.2 layout
+     - The tree's nets are held under set_dont_touch, so repairs only
+       resize its cells. The 42 registers on an inverted clock, whose hold
+       check wants ``scan_en`` late, have a branch of their own that the
+       global route stage pads with delay cells.
+     - ``make scan-enable-report`` and ``make test-mode-paths`` on the
+       release 1.2 layout (release 1.2 record)
    * - C17
      - The plan places the root-level clock gates at the hub, but the tree
        builder moves each gate towards its registers. In release 1.1 lane
