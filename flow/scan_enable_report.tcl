@@ -34,10 +34,18 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 puts "Scan enable: $layout at $corner, [file tail $constraints], $parasitics"
 
 # Find every scan enable pin: the scan flops' and the clock gates' test enables
+# The root-level gates whose test enable is test_mode are not on the tree.
 set enable_pins {sg13g2_sdf* SCE sg13g2_slgcp_* SCE sg13g2_slgcp_* TE}
+set test_mode_gates {*u_always_on_clock_gate.u_cell *u_host_clock_gate.u_cell *u_run_clock_gate.u_cell
+  *u_bist_unit_clock_gate.u_cell}
 set enables [dict create]
+set held_by_test_mode 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
+  if {[llength [lmap pattern $test_mode_gates {expr {[string match $pattern [plain_name $inst]] ? 1 : [continue]}}]]} {
+    incr held_by_test_mode
+    continue
+  }
   foreach {pattern pin} $enable_pins {
     if {[string match $pattern $master] && [$inst findITerm $pin] ne "NULL"} {
       dict set enables [plain_name $inst]/$pin $master
@@ -46,6 +54,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {[dict size $enables] == 0} {
   puts "Scan enable: FAIL no scan enable pin found"
+  exit 1
+}
+puts "Scan enable: $held_by_test_mode root-level clock gates take test_mode as their test enable and are left out"
+if {$held_by_test_mode != [llength $test_mode_gates]} {
+  puts "Scan enable: FAIL found $held_by_test_mode of the [llength $test_mode_gates] gates that test_mode holds open"
   exit 1
 }
 
