@@ -93,7 +93,7 @@ check-unknowns-rtl:
 
 # Root-level clock gates close after each kind of activity, in the RTL
 check-gates:
-	$(call file_list,$(CHECKS_DIR)/gates/rtl.f,$(CHECK_RTL) checks/checks_tb.sv)
+	$(call file_list,$(CHECKS_DIR)/gates/rtl.f,+define+CHECK_GATES $(CHECK_RTL) checks/checks_tb.sv)
 	@$(CHECK_RUN) --log $(CHECKS_DIR)/gates/rtl.log --pass-word "CHECK PASS" \
 	  -- $(SIM) -f $(CHECKS_DIR)/gates/rtl.f +check=gates
 
@@ -354,7 +354,7 @@ check-bist-sdf-bad: $(SDF_DIR)/typ.sdf
 
 check-bist-bad: CHECK_MODELS := $(filter-out %/RM_IHPSG13_2P_256x32_c2_bm_bist.v,$(CHECK_MODELS))
 check-gates-bad:
-	$(call file_list,$(CHECKS_DIR)/bad/gates.f,$(filter-out rtl/octans_clock_control.sv,$(CHECK_RTL)) \
+	$(call file_list,$(CHECKS_DIR)/bad/gates.f,+define+CHECK_GATES $(filter-out rtl/octans_clock_control.sv,$(CHECK_RTL)) \
 	  tests/cases/clock_control_linger_stuck.sv checks/checks_tb.sv)
 	@$(CHECK_BAD) --pass-word "CHECK PASS" --says "the run gate passed" --log $(CHECKS_DIR)/bad/gates.log \
 	  -- $(SIM) -f $(CHECKS_DIR)/bad/gates.f +check=gates

@@ -233,11 +233,14 @@ module checks_tb;
   int bist_unit_edges = 0;
 
   // Count the edges of the gated clocks in the RTL
-  // These names exist only in the RTL, so the check runs on it alone.
+  // These names exist only in the RTL, so the counters are built only for the
+  // gate check, whose file list defines CHECK_GATES.
+`ifdef CHECK_GATES
   always @(posedge dut.u_core.always_on_clk) always_on_edges++;
   always @(posedge dut.u_core.host_clk) host_edges++;
   always @(posedge dut.u_core.run_clk) run_edges++;
   always @(posedge dut.u_core.bist_unit_clk) bist_unit_edges++;
+`endif
 
   // Wait for the linger to run out, then see no edge on any gated clock
   task automatic expect_closed(input string after, input int wait_cycles, input int cycles);
@@ -266,6 +269,9 @@ module checks_tb;
   task automatic check_gates();
     logic [31:0] value;
 
+`ifndef CHECK_GATES
+    fail("the gate check needs the RTL and CHECK_GATES defined");
+`endif
     chip_reset();
     expect_closed("after reset", 50, 200);
 
