@@ -194,19 +194,20 @@ are in the sign-off record of release 1.1 (``runs/release_1_1.rst``).
 Test clock latency
 ------------------
 
-In test mode the test clock muxes take ``core_clk`` from a leaf of the core
-domain's tree, which the tree builder chooses. In release 1.1 (``make
-clock-report`` with sign-off's parasitics) the mean clock arrival of each
-domain, and its offset from the core domain's, is:
+In test mode the test clock muxes take ``core_clk`` from the always-on branch,
+one clock gate below the trunk like every core register, at a leaf that the
+tree builder chooses. In release 1.2 (``make clock-report`` with sign-off's
+parasitics) the mean clock arrival of each domain, and its offset from the
+core domain's, is:
 
 =====================  ==================  ==================
 Domain                 Slow (ns)           Fast (ns)
 =====================  ==================  ==================
-core                   3.585               1.512
-load                   3.467 (-0.119)      1.492 (-0.020)
-load, inverted clock   4.019 (+0.434)      1.744 (+0.232)
-SPI                    3.675 (+0.090)      1.554 (+0.042)
-SPI, inverted clock    4.156 (+0.571)      1.777 (+0.266)
+core                   3.258               1.368
+load                   3.162 (-0.096)      1.333 (-0.034)
+load, inverted clock   3.786 (+0.528)      1.603 (+0.235)
+SPI                    3.265 (+0.007)      1.383 (+0.015)
+SPI, inverted clock    3.771 (+0.513)      1.629 (+0.261)
 =====================  ==================  ==================
 
 The inverted-clock registers are counted from the falling edge. Two kinds of
@@ -221,13 +222,14 @@ shift path depend on this latency.
   falling edge, at 20 ns. Its output pad into the 5 pF board load takes about
   3.6 ns and the register's clock-to-output 0.54 ns, so with the 10 ns budget
   and the 1.2 ns setup uncertainty the clock may reach that register at most
-  about 4.5 ns after the port at the slow corner. Release 1.1 has 0.32 ns to
-  spare. You must keep the test clock path to the SPI domain within that
+  about 4.5 ns after the port at the slow corner. Release 1.2 has 0.72 ns to
+  spare (0.32 ns in release 1.1). You must keep the test clock path to the SPI domain within that
   latency when you change the clock tree or the floorplan.
 
 Paths between domains see these offsets in capture and shift, with no
-exception. The worst hold slack between two domains in release 1.1 is
-0.145 ns at the fast corner (SPI access register into the core), and the
+exception. The worst hold slack between two domains in release 1.2 is
+0.112 ns at the fast corner (SPI access register into the core's access
+register, ``make test-mode-paths``), and the
 lock-up latches keep the chains' domain changes clear of hold.
 
 Repair in the layout flow

@@ -317,8 +317,11 @@ which worked concrete cases through them and added G1 to G8.
      - low
      - The flow holds the root-level gates at the hub (placement status
        firm) once they are legalized, before the tree is built.
-     - ``make clock-report`` (root-level gate inputs within a few tens of
-       picoseconds), the layout picture
+     - the release 1.2 DEF (every root-level gate on its grid at the hub)
+       and ``make clock-report``: the gated branches' means agree within
+       0.15 ns at slow, though the gates' clock inputs spread over 0.74 ns,
+       because the tree builder delays the shallow branches ahead of their
+       gates
    * - G1
      - The reviewed text left open where the lane, membership and BIST
        clock gates take their enables. Registered by the clock control,

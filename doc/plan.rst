@@ -401,9 +401,10 @@ Clock trees
 
 ``core_clk`` enters at the middle of the north edge and runs as a trunk of
 strong buffers to a hub in the middle of the spine. Every root-level gate
-branches off the hub at matched delay: the eight lane gates, the membership,
-always-on, host, run and BIST controller gates side by side at the hub, and
-the BIST clock gates beside their SRAMs. The lanes and the accept unit, which
+branches off the hub: the eight lane gates, the membership, always-on, host,
+run and BIST controller gates side by side at the hub, and the BIST clock
+gates beside their SRAMs. The tree builder balances the registers below them,
+delaying the shallow branches ahead of their gates. The lanes and the accept unit, which
 exchange the accept loop's signals, are thus each one gate below the trunk, as
 are the loader and the bank SRAMs that it reads. The accept unit's registers
 get their own branch below the run gate. The tree builder would move each gate

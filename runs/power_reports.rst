@@ -169,3 +169,27 @@ the typical corner). ``ir_full_load.png`` is now the picture of this run::
 
 Idle standard-cell power is 12.0% of full load and half-load core power
 58.5%, as in release 1.0. Every figure that counts the SRAMs is an estimate.
+
+Release 1.2
+===========
+
+``make power-reports`` ran in the hand-off of the release 1.2 run
+(``release_1_2.rst``) on its layout. ``ir_full_load.png`` is now the picture
+of this run::
+
+  power reports: workload    cells mW  clock mW   SRAM mW   core mW  total mW  VDD mV  VSS mV
+  power reports: full load     55.697    13.244    77.368   133.065   133.136   13.60   11.30
+  power reports: half load     34.846     9.911    42.596    77.442    77.513    8.74    8.59
+  power reports: idle           2.432     1.405     0.002     2.435     2.507    1.23    1.05
+  power reports: x1.25 full                                           166.421   16.90   14.10
+  power reports: pass  idle standard-cell power, share of full load: 4.4% (target at most 6%)
+  power reports: pass  half-load core power with SRAMs, share of full load: 58.2% (target at most 65%)
+  power reports: pass  VDD drop at 1.25 times full-load power: 1.41% (16.90 mV) (target at most 2%)
+  power reports: pass  VSS drop at 1.25 times full-load power: 1.18% (14.10 mV) (target at most 2%)
+  power reports: PASS
+
+Idle standard-cell power fell from 6.860 mW (12.0% of full load) to 2.432 mW
+(4.4%), of which the clock network is 1.405 mW (5.373 mW before). The idle
+target is the specification's 6% from this release on. Half-load core power
+is 58.2% of full load (58.5% before). Every figure that counts the SRAMs is an
+estimate.

@@ -30,3 +30,7 @@ stray_rebuild,2026-12-23,soft reset sequencer,make layout-picture THREADS=2 duri
 idle_power_1_1,2026-12-23,soft reset sequencer,power runs on the rebuilt release 1.1 layout,,,,,,,make check-power and make power-branches: idle 6.860 mW (12.0%) of which 5.47 mW in the rest and accept branches with no root-level gate
 clock_gating_first,2026-12-23,clock gating (5e5d48c),routed with sign-off slack and power runs,0.000,0.000,0.125,5,,,setup +0.237 ns; idle 2.672 mW (4.7% of full load); root-level gates moved up to 900 um from the hub by the tree builder
 clock_gating_held,2026-12-23,clock gating (5e5d48c),routed with sign-off slack and power runs,0.000,0.000,0.100,4,,,gates held at the hub; setup +0.354 ns; idle 2.379 mW (4.3% of full load); half load 58.2%; no gated register clocked at idle
+release_1_2_record,2026-12-24,clock gating (5e5d48c),whole sign-off with --record,0.000,0.000,0.111,4,0,740054,clean checkout of 88628f7 rebuilt to GDS; SIGNOFF PASS octans: 29 passed in func bist shift and capture; setup +0.424 ns; own checks at 67990c7 passed; figures recorded in runs/signoff.csv
+release_1_2,2026-12-24,clock gating (5e5d48c),make release (sign-off with --release and hand-off),0.000,0.000,0.111,4,0,740054,same build at 33abf4e rebuilt nothing; SIGNOFF PASS octans: 30 passed; idle 2.432 mW (4.4% of full load); release: PASS
+ci_trial_1_2_first,2026-12-24,clock gating (5e5d48c),.ci/run in a fresh clone of ba9b636,,,,,,,failed in check-unknowns-bad: the checks bench named RTL signals for its gate check; fixed in 67990c7
+ci_trial_1_2,2026-12-24,clock gating (5e5d48c),.ci/run in a fresh clone of 67990c7,,,,,,,passed in 15 min

@@ -9,68 +9,90 @@ port, runs and reads it over SPI, and is told by the `done` and `irq` pins
 when a run ends. The chip is one flat level, `octans`, with 50 pads, eleven
 SRAMs and about 31,000 standard cells, on a square die of 2,680 um.
 
-![Layout of release 1.1: SRAMs in red, cell density in the channels and the spine, the west and north strips in grey, the density caps hatched, the keep-out in the south-east corner](runs/layout.png)
+![Layout of release 1.2: SRAMs in red, cell density in the channels and the spine, the west and north strips in grey, the density caps hatched, the keep-out in the south-east corner](runs/layout.png)
 
-**Release 1.1: signed off.** Release 1.1 is commit 75e00e1. A clean
-checkout of 946c4a3 with an empty `build/` rebuilt every result to the sealed
-and filled GDS. Sign-off recorded that layout (`SIGNOFF PASS octans: 29
+**Release 1.2: signed off.** Release 1.2 is commit 33abf4e. A clean
+checkout of 88628f7 with an empty `build/` rebuilt every result to the
+sealed and filled GDS. Sign-off recorded that layout (`SIGNOFF PASS octans: 29
 passed`, in the modes func, bist, shift and capture), the record was
-committed, and the release sign-off of the same build, whose later commits
-change no input of the layout, ended `SIGNOFF PASS octans: 30 passed`. The own checks, the
-capture simulation, scan and BIST on the final netlist with delays, the power
-and IR reports of three workloads and the hand-off views ran on that layout
-(`runs/release_1_1.rst`). Every figure below names the run that made it,
+committed (33abf4e), and `make release` on the same build, which rebuilt
+nothing, ended `SIGNOFF PASS octans: 30 passed` and `release: PASS`. The own checks, the capture
+simulation, scan and BIST on the final netlist with delays, the power and IR
+reports of three workloads and the hand-off views ran on that layout
+(`runs/release_1_2.rst`). Every figure below names the run that made it,
 `runs/runs.csv` lists the runs, and `runs/signoff.csv` holds the recorded
 sign-off figures.
 
-Release 1.0 (commit 30b41a4, `runs/release_1_0.rst`) stays buildable from its
-own commit. Release 1.1 changes, with the reason for each (`doc/design_review.rst`, C8 to C12):
+Releases 1.0 (commit 30b41a4, `runs/release_1_0.rst`) and 1.1 (commit
+75e00e1, `runs/release_1_1.rst`) stay buildable from their own commits.
+Release 1.2 takes the clock power out of the idle chip. The part idles
+between jobs in fanless cabinets, and release 1.1 spent 5.47 of its 6.86 mW
+of idle standard-cell power on clock branches that had no root-level gate
+(`runs/idle_power_1_1.rst`). Release 1.2 changes, with the reason for each
+(`doc/design_review.rst`, C13 to C17 and G1 to G8):
 
-- The scan capture is a timed mode (`capture`, `scan_en` at 0, no exception
-  between the domains, which share `core_clk` in test mode), and the shift
-  mode times `scan_en` in the window the protocol gives it. Neither was timed
-  in release 1.0. The capture met at once on the release 1.0 layout
-  (`runs/capture_trial.rst`); `scan_en` missed setup by 0.89 ns.
-- The layout flow draws the `scan_en` tree at detailed placement, in place of
-  the chain of weak repeaters that placement had built, and repairs the
-  capture mode beside the others. `scan_en` now has 2.80 ns of setup slack.
-- The flow's parasitics follow sign-off's, so that it sees port paths as
-  sign-off does (`spi_miso` in shift read -2.70 ns in the flow against +0.52
-  ns at sign-off before).
-- A capture simulation of the routed netlist with SDF at slow and fast
-  compares every captured bit with the run without delays.
-- The BIST bench run faults every membership compare group, which catches
-  the comparator mutant that survived release 1.0. The RTL is unchanged.
-- The clock report gives insertion delay and skew of each domain and branch
-  in func and test mode (`runs/clock_report.rst`, `doc/integration.rst`).
+- Every core register sits one clock gate below the trunk. An always-on gate
+  (enable tied high, for delay matching) clocks the 119 registers that notice
+  work at idle: the SPI slave's core side, the load FIFO's write pointer
+  synchronizer, reset control and the new clock control. A host gate (register
+  file, loader, FIFO read pointer), a run gate (sequencer, adder tree, accept
+  unit) and a BIST controller gate open for a register access, a load word, a
+  run, a readout or BIST, with enables registered on the always-on clock and
+  held eight edges after the last activity. The interface is unchanged. The
+  plan's changed sections had a review of their own (G1 to G8), whose
+  structure finding made every gate one level below the trunk.
+- Idle standard-cell power fell from 6.86 mW (12.0% of full load) to 2.43 mW
+  (4.4%), against the specification's target of 6% from this release on.
+  Half-load core power is 58.2% of full load (58.5% before).
+- The tree builder had moved the root-level gates towards their registers
+  (C17); the flow now holds them at the hub.
+- The `scan_en` tree stays as drawn, with a late branch for the registers on
+  the inverted clock (C16), and pictures and reports build no stage, while a
+  stage given another thread count stops (C15).
+- New own checks: no gated core register is clocked in the idle window
+  (`make check-idle-clocks`), the host, run and BIST controller gates close
+  after each kind of work (`make check-gates`, which catches sign-off's one
+  surviving mutant of the new gating), and the gating share leaves out a gate
+  whose enable is tied high. `make power-branches` splits power by clock
+  branch and unit.
+- The placed netlist's equivalence proof now starts from a reset
+  (`tools/README.rst`).
+
+| Power of the standard cells at typical (`make power-reports`) | Release 1.1 | Release 1.2 |
+| --- | --- | --- |
+| Full load | 56.96 mW | 55.70 mW |
+| Half load, core with SRAMs, share of full load | 58.5% | 58.2% |
+| Idle | 6.86 mW, 12.0% | 2.43 mW, 4.4% |
+| Idle clock network | 5.37 mW | 1.41 mW |
 
 ## Targets
 
-Every figure is from the layout that commit 946c4a3 builds, which release
-1.1 signs off. The run column names the record under `runs/`:
-`release_1_1.rst`, its own checks and hand-off, and `clock_report.rst`.
+Every figure is from the layout that commit 88628f7 builds, which release
+1.2 signs off. The run column names the record under `runs/`:
+`release_1_2.rst`, its own checks and hand-off, and `clock_report.rst`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Die outline | square, 2,670 to 2,690 um | 2,680 x 2,680 um, core 1,962.7 x 1,961.8 um | release_1_1 |
-| Core utilization, core less the keep-out | 52% within half a point | 52.14% (`make check-utilization-routed`) | release_1_1, own checks |
-| Core clock, setup at slow_1p08V_125C in func and bist | 8.695 ns | met, worst slack +0.119 ns | release_1_1 |
-| Setup in shift and capture (40 ns test clock, slow) | met | met, +0.319 ns (`spi_miso`) | release_1_1 |
-| `scan_en` in shift, slow setup and fast hold | met | +2.795 ns, +0.280 ns | release_1_1 |
-| Hold at slow, typical and fast, every mode | met | met, worst slack +0.133 ns (fast) | release_1_1 |
-| Clock insertion at slow, core domain | (none) | 3.41 to 4.09 ns, mean 3.59 ns | clock_report |
-| Throughput | 1 candidate per cycle | 1.0 (`bench_candidates_per_cycle`) | release_1_1 |
-| Flops behind clock gates | at least 90% | 94.0% (5,605 of 5,961) | own checks |
-| Idle standard-cell power | at most 15% of full load | 12.04% | own checks |
-| Half-load core power, SRAMs included | at most 65% of full load | 58.55% (of 134.33 mW, estimate) | own checks |
+| Die outline | square, 2,670 to 2,690 um | 2,680 x 2,680 um, core 1,962.7 x 1,961.8 um | release_1_2 |
+| Core utilization, core less the keep-out | 52% within half a point | 51.76% (`make check-utilization-routed`) | release_1_2, own checks |
+| Core clock, setup at slow_1p08V_125C in func and bist | 8.695 ns | met, worst slack +0.424 ns | release_1_2 |
+| Setup in shift and capture (40 ns test clock, slow) | met | met, +0.722 ns (`spi_miso`) | release_1_2 |
+| `scan_en` in shift, slow setup and fast hold | met | +6.025 ns, +0.199 ns | release_1_2 (`make test-mode-paths`) |
+| Hold at slow, typical and fast, every mode | met | met, worst slack +0.111 ns (fast) | release_1_2 |
+| Clock insertion at slow, core domain | (none) | 2.99 to 4.10 ns, mean 3.26 ns | clock_report |
+| Throughput | 1 candidate per cycle | 1.0 (`bench_candidates_per_cycle`) | release_1_2 |
+| Flops behind clock gates | at least 90% | 95.6% (5,713 of 5,976; the tied-open always-on gate not counted) | own checks |
+| Idle standard-cell power | at most 6% of full load (from release 1.2) | 4.4% (2.43 of 55.70 mW) | own checks, power reports |
+| Gated core registers clocked at idle | none | none of 5,859 (`make check-idle-clocks`) | own checks |
+| Half-load core power, SRAMs included | at most 65% of full load | 58.2% (of 133.07 mW, estimate) | own checks |
 | SRAM chip selects | none at idle, none on unused banks at half load | none | own checks |
-| Static IR drop at full load | 1.6% per rail | 1.08% (13.0 mV at 135.1 mW, estimate) | release_1_1 |
-| Static IR drop at 1.25 times full load | 2% per rail | 1.51% VDD, 1.27% VSS (estimate) | power reports |
-| Standard cells | about 31,000 | 31,468 after synthesis, 29,805 logic cells, 44,355 placed | release_1_1 |
-| DRC and LVS | clean | 0 markers, LVS passed | release_1_1 |
+| Static IR drop at full load | 1.6% per rail | 1.04% VDD, 0.97% VSS (at 133.5 mW, estimate) | release_1_2 |
+| Static IR drop at 1.25 times full load | 2% per rail | 1.41% VDD, 1.18% VSS (estimate) | power reports |
+| Standard cells | about 31,000 | 31,599 after synthesis, 29,978 logic cells, 43,076 placed | release_1_2 |
+| DRC and LVS | clean | 0 markers, LVS passed | release_1_2 |
 | Keep-out, 250 um square | empty on every layer, fill included | empty | own checks |
-| Scan | four balanced chains | 1,491, 1,490, 1,490, 1,490 flops, shifted with SDF at three corners | own checks, final netlist |
-| Scan capture | captured bits equal with and without delays | 5,929 captured bits equal at slow and fast (32 unknown in both runs, flops behind SRAM outputs) | final netlist |
+| Scan | four balanced chains | 1,494 flops each, shifted with SDF at three corners | own checks, final netlist |
+| Scan capture | captured bits equal with and without delays | 5,850 captured bits equal at slow and fast (126 unknown in both runs) | final netlist |
 | BIST | March test of all SRAMs, read over SPI | passes on the routed netlist, with SDF at three corners | own checks, final netlist |
 
 Figures that rest on the SRAM power model, which the kit gives at the typical
@@ -78,19 +100,24 @@ corner only, are estimates.
 
 ## Open
 
-- Global routing leaves 1 track of overflow on 1 gcell edge; detailed routing
-  resolves it with no violation.
-- Two mutants survive, within the bars: the load hold's clear stuck at its
-  own value (no effect, not decided by the proof) and a bank read enable
-  left on during the S2/S8 bypass (its word is never used).
-- The capture simulation runs one random pattern, so a capture fault is found
-  only where that pattern exercises it. Its bad-input target needed the
-  second of its patterns to catch the planted delay on release 1.1.
-- The test clock reaches the load and SPI domains from a leaf of the core
-  tree that the tree builder picks; the flow's capture and shift scenes
-  repair what that leaves (`doc/constraints.rst`, Test clock latency).
-- The `scan_en` tree drawn by the flow is reworked by later repairs (1,594
-  cells, 4 to 18 deep, 3.0 to 8.6 ns at slow); it meets its timing.
+- Global routing leaves 4 tracks of overflow on 4 gcell edges (1 on 1 in
+  release 1.1); detailed routing resolves them with no violation.
+- Three mutants survive, within the bars (27 of 30 caught, 20 of 20 control):
+  the load hold's clear stuck at its own value, a bank read enable left on
+  during the S2/S8 bypass, and, new, bit 0 of the run gate's linger count
+  inverted, which holds the run gate open for ever. The locked bench cannot
+  see a gate that stays open; `make check-gates` catches that mutant
+  (`check-gates-bad`).
+- The capture simulation runs one random pattern. 126 captured bits are
+  unknown in both of its runs (32 in release 1.1), and the cause was not
+  looked into.
+- The root-level gates stand at the hub, but the tree builder delays the
+  shallow branches ahead of their gates, so the gates' clock inputs spread
+  over 0.74 ns at slow while the registers' branch means agree within 0.15 ns.
+- The faults on the enable pins of the four gates that `test_mode` holds open
+  are not observed by scan.
+- The eleven BIST clock gates hang on a tap that runs at idle (0.34 mW); a
+  second gate level would stop it and is not taken.
 - Power and IR figures rest on the kit's typical-only SRAM model and are
   estimates.
 
