@@ -137,7 +137,7 @@ Verilator, Python 3 and, for `make model`, the Debian package rumur.
 | `make release` | the same sign-off with `--release`, which compares its figures with the committed record, and then `make handoff` |
 | `make sim` | every testbench run in Verilator |
 | `make model` | the pipeline model check (outside CI) |
-| `make own-checks` | scan shift, unknown outputs, BIST, power, clock gating and chip selects on the layout |
+| `make own-checks` | scan shift, unknown outputs, BIST, power, idle clocks, the gates' closing (RTL), clock gating and chip selects on the layout |
 | `make final-netlist-sims` | scan, capture and BIST on the routed netlist, without delays and with SDF |
 | `make clock-report`, `make scan-enable-report`, `make test-mode-paths` | clock insertion and skew, the `scan_en` tree, and the worst shift and capture paths by domain pair, with sign-off's parasitics |
 | `make views` | GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of each mode into `build/views/` |
