@@ -40,3 +40,17 @@ model tests and the bad inputs, the clock summary's among them). The second,
 on 4259c66, after the capture check's bad-input target and the reports
 changed, passed every step and exited 0 in 14 minutes (bench 665 s, mutants
 762 s, coverage 772 s). Later commits change documents and records only.
+
+Release 1.2
+===========
+
+The first trial for release 1.2, on ba9b636, passed the sign-off checks, the
+flow and the placed netlist's equivalence proof, and failed in
+``check-unknowns-bad``::
+
+  checks/checks_tb.sv:237: error: u_core is not declared in the scope that the path reaches
+
+The new gate check in the checks bench named RTL signals, which a netlist or
+a bad RTL case lacks. The counters are built only for the gate check since
+67990c7. The trials on 67990c7 and on 541b3a6 passed every step and exited 0,
+in 15 and 18.5 minutes.

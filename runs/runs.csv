@@ -33,4 +33,4 @@ clock_gating_held,2026-12-23,clock gating (5e5d48c),routed with sign-off slack a
 release_1_2_record,2026-12-24,clock gating (5e5d48c),whole sign-off with --record,0.000,0.000,0.111,4,0,740054,clean checkout of 88628f7 rebuilt to GDS; SIGNOFF PASS octans: 29 passed in func bist shift and capture; setup +0.424 ns; own checks at 67990c7 passed; figures recorded in runs/signoff.csv
 release_1_2,2026-12-24,clock gating (5e5d48c),make release (sign-off with --release and hand-off),0.000,0.000,0.111,4,0,740054,same build at 33abf4e rebuilt nothing; SIGNOFF PASS octans: 30 passed; idle 2.432 mW (4.4% of full load); release: PASS
 ci_trial_1_2_first,2026-12-24,clock gating (5e5d48c),.ci/run in a fresh clone of ba9b636,,,,,,,failed in check-unknowns-bad: the checks bench named RTL signals for its gate check; fixed in 67990c7
-ci_trial_1_2,2026-12-24,clock gating (5e5d48c),.ci/run in a fresh clone of 67990c7,,,,,,,passed in 15 min
+ci_trial_1_2,2026-12-24,clock gating (5e5d48c),.ci/run in fresh clones of 67990c7 and 541b3a6,,,,,,,passed in 15 and 18.5 min
