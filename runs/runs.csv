@@ -34,3 +34,6 @@ release_1_2_record,2026-12-24,clock gating (5e5d48c),whole sign-off with --recor
 release_1_2,2026-12-24,clock gating (5e5d48c),make release (sign-off with --release and hand-off),0.000,0.000,0.111,4,0,740054,same build at 33abf4e rebuilt nothing; SIGNOFF PASS octans: 30 passed; idle 2.432 mW (4.4% of full load); release: PASS
 ci_trial_1_2_first,2026-12-24,clock gating (5e5d48c),.ci/run in a fresh clone of ba9b636,,,,,,,failed in check-unknowns-bad: the checks bench named RTL signals for its gate check; fixed in 67990c7
 ci_trial_1_2,2026-12-24,clock gating (5e5d48c),.ci/run in fresh clones of 67990c7 and 541b3a6,,,,,,,passed in 15 and 18.5 min
+scan_enable_tree_held,2026-12-23,soft reset sequencer,routed with sign-off timing (trial folder),,,-1.840,,,,scan_en tree nets held as drawn: shift hold failed at the 42 inverted-clock registers (-1.84 ns slow; -0.92 ns fast)
+scan_enable_late_branch,2026-12-23,soft reset sequencer,routed with sign-off timing (trial folder),0.000,0.000,0.108,5,0,,late branch padded at global route: 1182 cells 4 deep (9 late); scan_en setup +7.082 hold +0.339 ns; func setup +0.076 ns
+equivalence_layout_no_reset,2026-12-23,clock gating (5e5d48c),make equivalence-layout,,,,,,,no answer after 432 s (no relation between the registers); with rst_n named as reset it proved in 15 s
