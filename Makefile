@@ -50,7 +50,7 @@ counts: synth
 # step when the layout was built with another count (scripts/layout_threads.py)
 # rather than build every stage again.
 # stage: name, step before, checkpoint, key of the step before
-STAGE_SCRIPTS_detail_place := flow/scan_enable_tree.tcl
+STAGE_SCRIPTS_detail_place := flow/scan_enable_tree.tcl flow/spare_cells.tcl flow/spare_sites.py
 
 define stage
 $(1): $(2)

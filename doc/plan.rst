@@ -416,6 +416,83 @@ the tree the mode constraints are read again, so that the port budgets count
 from the clock arrivals, and hold is repaired at the slow and fast corners
 with a margin of 0.1 ns into the SRAMs.
 
+Spare cells
+===========
+
+From release 1.3 the base layout carries spare cells, so that a fix can be
+made in the metal and via layers alone once the base layers are made. The
+spares must serve a fix of one register and up to about ten gates within
+about 100 um of any standard cell, which is the size of the first such change
+(a third interrupt source, release 1.4) and of the usual late fix of a control
+register or a decode.
+
+A group holds the kinds that such a fix needs, taken from the design's own
+cell use, and three ties:
+
+==============  =====================  =====  ==========================
+Kind            Cell                   Count  Inputs tied
+==============  =====================  =====  ==========================
+register        ``sg13g2_sdfrbpq_1``   1      RESET_B high, the rest low
+NAND            ``sg13g2_nand2_1``     1      high
+NOR             ``sg13g2_nor2_1``      1      low
+AND-OR-invert   ``sg13g2_a21oi_1``     1      high
+OR-AND-invert   ``sg13g2_o21ai_1``     1      low
+multiplexer     ``sg13g2_mux2_1``      1      low
+inverter        ``sg13g2_inv_1``       1      low
+buffer          ``sg13g2_buf_2``       1      high
+tie high        ``sg13g2_tiehi``       1
+tie low         ``sg13g2_tielo``       2
+==============  =====================  =====  ==========================
+
+The register is the design's own scan flop with an asynchronous reset, so a
+new register resets like its neighbours. The AND-OR and OR-AND gates also
+serve as a second NAND or NOR with one input tied, and the multiplexer holds a
+register's value under an enable. Each tie drives at most eight pins, the
+kit's fanout limit, so the 20 tied pins of a group need three ties. A group is
+25.4 um wide and two rows high, 151 um2 of cells. A fix of ten gates takes
+cells from the two or three nearest groups.
+
+The groups are placed by the flow after global placement, once the repairs of
+that stage have placed their buffers, and before detailed placement. A greedy
+cover takes group centres on the rows until every cell, and every row site
+within 30 um of a cell, lies within 96 um of a centre, and the cells of the
+register file, the loader and the SPI slave within 80 um, so that the host
+logic, where most late fixes fall, has its groups closer together. Each group
+then goes to the least crowded place within 20 um of its centre that lies on
+rows and clear of the keep-out and of other groups. The cover follows the
+cells, so the lane channels, the spine, the west and north strips and the
+south rows all get groups in proportion to their area, and the lane channel
+mouths take a group only where no other place reaches their cells. The 30 um
+of rows round the cells allow for the buffers that later repairs add, and the
+4 um between the 96 um of the cover and the 100 um of the fix allow for the
+move to a free place.
+
+On release 1.3 the cover takes 168 groups (``make detail_place``, from its log):
+159 for every cell and the rows beside them, 6 more by the host logic and 3
+for cells that the first places left too far. Each cell of a group lies within
+13 um of the group's centre, so the figure that the routed layout must meet is
+every kind within 115 um of every standard cell. ``make check-spares``
+measures it.
+
+The 168 groups add 25,300 um2 of cells. Routed utilization is then 52.42% of
+the core less the keep-out (release 1.2: 51.76%), inside the half-point band.
+Spare cells count in utilization like other cells.
+
+Every input of a spare is tied within its group, the flop's RESET_B high and
+its clock, data, scan data and scan enable low, so that an unused spare draws
+leakage only. Outputs are left open. The groups are fixed in place and named
+``spare_<group>_<kind>``, one pattern that the checks use to leave them out.
+They are placed after the scan chains are stitched, so no chain holds them,
+and their clock pins are on ties, so the tree builder never sees them. The
+gates, the ties and the tie nets are dont_touch, so that repairs neither
+resize nor buffer them. The flops are not, because a dont_touch register
+stops the tree builder. The lane channel mouths turn soft once the groups are
+placed, since their density limit has served global placement and a fixed cell
+under a partial blockage fails legalization.
+
+The spare flops count as ungated flops in the clock gating share, the harder
+reading, since they are registers of the netlist that no gate serves.
+
 RTL freeze
 ==========
 

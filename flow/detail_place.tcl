@@ -17,6 +17,9 @@ source [file dirname [info script]]/scan_enable_tree.tcl
 estimate_parasitics -placement
 repair_design
 
+# Place the spare cells among the cells placed so far, each group on its own ties
+source [file dirname [info script]]/spare_cells.tcl
+
 detailed_placement
 
 # Repair setup on the placed wires, then legalize again
