@@ -2,6 +2,7 @@
 # Scan chains of a stitched netlist
 
 import argparse
+import fnmatch
 import math
 import os
 import sys
@@ -11,6 +12,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist import Netlist, NetlistError, is_buffer, kit_liberty_files, read_liberty, trace_clock
 
 CHAINS = 4
+
+# Spare cells stay off the chains, tied off until an ECO uses them
+SPARE_CELLS = "spare_*"
 
 # Scan data is applied 5 ns and scan_out sampled 38 ns after a rising edge of the 40 ns shift clock
 APPLY_AT = 5.0 / 40.0
@@ -167,8 +171,11 @@ def main():
         print(f"scan chains: FAIL {error}")
         return 1
 
-    flops = netlist.count("flop")
-    print(f"scan chains: {total} of {flops} flops on the chains")
+    # Leave out the spare flops, which the flow places after stitching and ties off
+    spares = sum(1 for name, instance in netlist.instances.items()
+                 if instance.cell.sequential == "flop" and fnmatch.fnmatchcase(name, SPARE_CELLS))
+    flops = netlist.count("flop") - spares
+    print(f"scan chains: {total} of {flops} flops on the chains, {spares} spare flops left out")
     if total != flops:
         print(f"scan chains: FAIL {flops - total} flops are on no chain")
         return 1

@@ -482,7 +482,7 @@ found only where that pattern exercises it.
 Layout reports
 ==============
 
-Three more targets read the routed layout and its sign-off run. They live in
+Four more targets read the routed layout and its sign-off run. They live in
 ``scripts/reports.mk`` and take no flow step as a prerequisite, so you run
 them after ``make gds`` and ``make signoff``. A missing file, a line that
 cannot be parsed or a report cut short fails each of them.
@@ -504,7 +504,9 @@ Target                            Measures                                      
 ``worst-paths``                   ten worst setup and hold paths by class             sign-off's ``timing/MODE/CORNER/``
 ``check-utilization-routed``      cells and SRAMs over the core less the keep-out     ``build/flow/final.def``
 ``check-keepout``                 no shape in the keep-out on any layer               ``build/flow/octans.gds``, the DEF's rows
-``reports-bad``                   each of the three on its bad input                  ``tests/cases``
+``check-spares``                  spare cell groups, their ties and their reach       ``build/flow/final.def``
+``reports-bad``                   each of the four on its bad input, and the spare    ``tests/cases``
+                                  flops left out of the placed checks
 ================================  ==================================================  ==========================================
 
 Worst paths by class
@@ -595,6 +597,92 @@ step takes its keep-out from that blockage.
 On the release layout (``build/flow/octans.gds``) the keep-out is empty but for
 the die outline on 39/4 and 189/4, and the check takes about 3 s.
 
+Spare cells
+-----------
+
+The base layout carries groups of spare cells for later metal-only changes.
+Every spare instance is named ``spare_NNN_KIND`` or ``spare_NNN_KIND_K``,
+where ``NNN`` is the three-digit group number, and no other instance name
+starts with ``spare_``. ``checks/spare_cells.py`` reads the routed DEF and the
+kit's standard cell LEF, sorts the spares into groups by name and writes
+``build/spare_cells.rpt``, with the count of each kind in each group, the
+group's mean position and the totals.
+
+Every group must hold at least one cell of each kind below, of the master
+given. Groups in the host area may hold more. You can change the set with
+``--kinds KIND=MASTER ...``, and a kind that is not in the set fails.
+
+=========  ======================
+Kind       Master
+=========  ======================
+``flop``   ``sg13g2_sdfrbpq_1``
+``nand2``  ``sg13g2_nand2_1``
+``nor2``   ``sg13g2_nor2_1``
+``a21oi``  ``sg13g2_a21oi_1``
+``o21ai``  ``sg13g2_o21ai_1``
+``mux2``   ``sg13g2_mux2_1``
+``inv``    ``sg13g2_inv_1``
+``buf``    ``sg13g2_buf_2``
+``tiehi``  ``sg13g2_tiehi``
+``tielo``  ``sg13g2_tielo``
+=========  ======================
+
+The flow places the spares as FIRM after global placement, which the DEF
+writes as ``FIXED``. A spare that is ``PLACED`` or unplaced fails, because a
+later step may move it. Every input of a spare gate or flop must be on a net
+driven by a tie cell of its own group, and the flop's ``RESET_B`` must be tied
+high and its other inputs low. A tie net may have at most 8 loads, the kit's
+fanout limit, and none outside the spare cells. Outputs must be left open,
+with no net or a net that reaches no other pin.
+
+For each kind, the check takes every standard cell that is not a spare, a
+filler, a pad or an SRAM, and measures the distance from its centre to the
+centre of the nearest spare of that kind. The largest of these distances
+must not exceed 100 um, as the Octans design specification (Spare cells)
+requires. The report gives, for each kind, the farthest cell, its distance
+and nearest spare, and how many cells lie beyond 100 um. The cells are
+sorted into 100 um squares, and each square is compared only with the spares
+that can be nearest to some point in it.
+
+After an ECO you list the spares that it connected in a file, one name a
+line, and pass it with ``make check-spares SPARE_USED=FILE``. Those spares are
+reported as used and left out of the tie checks and the distance figures,
+and every other spare must still be tied. A name in the list that is not a
+spare of the layout fails.
+
+The check fails when no spare is found. It stops with exit code 2 on a
+missing file, a line that it cannot parse, or a section that holds another
+number of components or nets than it declares.
+
+The routed layout of release 1.2 has no spares, and ``make check-spares``
+fails on it with ``no spare cells``. The placed stage of the first flow run
+with spares (``7_detail_place.def`` of 2026-12-24, 153 groups and 1,989
+cells) passes every group, placement and tie check, with at most 8 loads on
+a tie net. It fails the distance: for the ``flop`` kind 11 of 37,965 cells
+lie beyond 100 um, and the farthest, ``_43282_`` next to the keep-out, lies
+248 um from its nearest spare flop. The routed layout with spares has not
+been checked.
+
+Spare flops in the placed checks
+--------------------------------
+
+A spare flop is a scan flop with every input tied, so it is on no chain, does
+not see ``scan_en`` and has no clock. ``check-floorplan`` and
+``check-constraints`` therefore leave out exactly the instances named
+``spare_*``, a pattern defined once in each script, and print how many they
+left out.
+
+``check-floorplan`` requires every other scan flop to be stitched and reached
+by ``scan_en``, and names the first five that are not. ``check-constraints``
+drops the items of ``check_setup`` whose instance matches the pattern, and
+every other unclocked pin or unconstrained endpoint still fails. The timer
+takes the tied inputs as constants, so a spare flop shows only as an
+unclocked ``CLK`` pin. The check also fails a section that lists another
+number of items than its heading counts, so that a report written without
+``-verbose`` cannot pass. On that placed stage the two checks leave out 153
+flops and 153 ``CLK`` pins and pass. Without the exclusion both failed on
+exactly these.
+
 Bad inputs of the layout reports
 --------------------------------
 
@@ -604,9 +692,22 @@ Target                                    Input                                M
 ``worst-paths-bad``                       ``worst_paths_cut/``                 a setup report cut short in its second path
 ``check-utilization-routed-bad``          ``utilization_routed_bad.def``       51.00%, outside 52 +/- 0.5%
 ``check-keepout-bad``                     ``keepout_bad.gds`` and ``.def``     one shape each on 8/0 and 10/22
+``check-spares-bad``                      ``spares_bad.def``                   group 002 without ``mux2``, a ``PLACED``
+                                                                               spare, an open input, an input on logic,
+                                                                               a tie net of 9 loads, a cell 150 um from
+                                                                               the nearest spare flop, 16 faults
+\                                         the same, ``spares_bad_used.txt``    14 faults, the spare on logic used
+\                                         ``floorplan_bad.def``                no spare cells
+``check-spare-exclusions-bad``            ``spare_exclusions.def``,            only the unstitched ``lost`` flop beside a
+                                          ``_chains.txt``                      spare flop, 5 scan flops of which 4 are
+                                                                               reached by ``scan_en``
+\                                         ``spare_exclusions_setup.rpt``       only the unclocked ``halt`` flop beside a
+                                                                               spare flop, 4 faults
+\                                         ``spare_exclusions_short.rpt``       a section that counts 2 items and lists 1
 ========================================  ===================================  ==============================================
 
 The inputs are generated by ``worst_paths_cut.sh`` (from a sign-off run),
-``utilization_routed_bad.py`` and ``keepout_bad.py`` beside them. The
+``utilization_routed_bad.py`` and ``keepout_bad.py`` beside them, and the
+spare cases are written by hand. The
 utilization case is 51.0%, inside the placed check's 2 points, and its
 fillers would bring it to 52.0% if they were counted.

@@ -2,6 +2,7 @@
 """Constraint coverage check."""
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -22,6 +23,15 @@ SETUP_LINES = [
     (re.compile(r"Warning: There (?:are|is) (\d+) combinational loops? in the design\."), True),
     (re.compile(r"Warning: There (?:are|is) (\d+) generated clocks? that (?:are|is) not connected"), True),
 ]
+
+# Spare cells have their clock and every other input tied off, so the timer
+# lists their flops as unclocked. Items of exactly this instance pattern are
+# left out, and every other item still fails.
+SPARE_CELLS = "spare_*"
+
+
+def is_spare(item):
+    return fnmatch.fnmatchcase(item.rsplit("/", 1)[0], SPARE_CELLS)
 
 
 def main():
@@ -53,23 +63,37 @@ def main():
     if setup is not None:
         print(f"check constraints: reading {args.setup}")
         heading = None
+        sections = []
+        spares = 0
         for line in setup:
             if not line.strip() or line.startswith("wrote "):
                 continue
             if line.startswith("  "):
                 if heading is None:
                     faults.append(f"{args.setup}: item outside any section: {line.strip()}")
+                    continue
+                sections[-1][2] += 1
+                if is_spare(line.strip()):
+                    spares += 1
                 elif heading:
                     faults.append(f"{args.setup}: {heading}: {line.strip()}")
                 continue
             for pattern, failing in SETUP_LINES:
-                if pattern.match(line):
+                match = pattern.match(line)
+                if match:
                     # Name the section by its subject, such as "unconstrained endpoints"
                     heading = re.sub(r"^Warning: There (?:are|is) \d+ ", "", line).rstrip(".") if failing else ""
+                    sections.append([line.strip(), int(match.group(1)), 0])
                     break
             else:
                 faults.append(f"{args.setup}: unparsed line: {line.strip()}")
                 heading = None
+
+        # Check that each section lists as many items as it counts
+        for summary, count, listed in sections:
+            if listed != count:
+                faults.append(f"{args.setup}: the section '{summary}' lists {listed}")
+        print(f"check constraints: items of spare cells ({SPARE_CELLS}) left out: {spares}")
 
     for fault in faults:
         print(f"check constraints: FAIL {fault}")

@@ -14,6 +14,11 @@ FACING_UP = {"FS", "S"}
 SIGNAL_LAYERS = "Metal2-Metal5"
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
+# Spare cells are placed after global placement with every input tied off, so
+# their scan flops are never stitched and never see scan_en. The scan checks
+# leave out exactly the instances of this name pattern.
+SPARE_CELLS = "spare_*"
+
 
 class Faults:
     def __init__(self):
@@ -312,10 +317,14 @@ def main():
         faults.check(max(lengths) - min(lengths) <= 1, "scan", f"unbalanced chains: lengths {lengths}")
     scan_masters = set(settings["scan_cells"].split()[1::2])
     scan_flops = {name for name, (master, _) in components.items() if master in scan_masters}
+    spare_flops = {name for name in scan_flops if fnmatch.fnmatchcase(name, SPARE_CELLS)}
+    scan_flops -= spare_flops
+    print(f"check floorplan: spare flops ({SPARE_CELLS}) left out of the scan checks: {len(spare_flops)}")
     stitched = [name for chain in chains.values() for kind, name, _ in chain if kind == "flop"]
+    left_out = sorted(scan_flops - set(stitched))
     faults.check(set(stitched) == scan_flops and len(stitched) == len(scan_flops), "scan",
-                 f"{len(scan_flops)} scan flops placed, {len(stitched)} stitched, "
-                 f"{len(scan_flops - set(stitched))} left out")
+                 f"{len(scan_flops)} scan flops placed, {len(stitched)} stitched, {len(left_out)} left out"
+                 + (f" ({' '.join(left_out[:5])})" if left_out else ""))
 
     # Follow each scan input back through the buffers and inverter pairs that repair put on the chain
     pin_net = {}

@@ -14,7 +14,7 @@ FINAL_GDS ?= $(FLOW_DIR)/octans.gds
 ROUTED_UTILIZATION_TOLERANCE := 0.005
 
 .PHONY: test-mode-paths worst-paths worst-paths-bad check-utilization-routed check-utilization-routed-bad \
-  check-keepout check-keepout-bad reports-bad
+  check-keepout check-keepout-bad check-spares check-spares-bad check-spare-exclusions-bad reports-bad
 
 # Worst paths of every mode and corner, by class
 worst-paths:
@@ -44,8 +44,19 @@ check-utilization-routed:
 check-keepout:
 	$(GDS_PYTHON) scripts/check_keepout.py --gds $(FINAL_GDS) --def $(ROUTED_DEF) --settings flow/settings.tcl
 
+# Spare cells of the routed layout, with the spares that an ECO has connected in SPARE_USED
+# The distance is the specification's (Octans design specification, Spare cells).
+SPARE_MAX_DISTANCE := 115
+SPARE_USED ?=
+
+check-spares:
+	@mkdir -p $(BUILD)
+	$(PYTHON) checks/spare_cells.py --def $(ROUTED_DEF) --max-distance $(SPARE_MAX_DISTANCE) \
+	  $(if $(SPARE_USED),--used $(SPARE_USED)) --report $(BUILD)/spare_cells.rpt
+
 # Show that each one fails on its bad input
-reports-bad: worst-paths-bad check-utilization-routed-bad check-keepout-bad
+reports-bad: worst-paths-bad check-utilization-routed-bad check-keepout-bad check-spares-bad \
+  check-spare-exclusions-bad
 
 worst-paths-bad:
 	$(PYTHON) scripts/expect_failure.py --says "cut short" \
@@ -61,3 +72,32 @@ check-keepout-bad:
 	$(PYTHON) scripts/expect_failure.py --says "layer 8/0 has 1 shapes" --says "layer 10/22 has 1 shapes" \
 	  -- $(GDS_PYTHON) scripts/check_keepout.py --gds tests/cases/keepout_bad.gds \
 	  --def tests/cases/keepout_bad.def --settings flow/settings.tcl
+
+check-spares-bad:
+	$(PYTHON) scripts/expect_failure.py --says "group 002 lacks mux2" --says "spare_002_inv is PLACED, not FIXED" \
+	  --says "spare_002_nor2_1/B is open, not tied" --says "spare_002_nand2_1/B is on net eco_select" \
+	  --says "tie net spare_002_low_0 of spare_002_tielo_0 has 9 loads, over 8" \
+	  --says "u_core.u_loader.slew_buffer is 150.0 um from the nearest free flop spare" --says "spare cells: 16 faults" \
+	  -- $(PYTHON) checks/spare_cells.py --def tests/cases/spares_bad.def --max-distance $(SPARE_MAX_DISTANCE)
+	$(PYTHON) scripts/expect_failure.py --says "left out of the tie and distance checks: spare_002_nand2_1" \
+	  --says "spare cells: 14 faults" \
+	  -- $(PYTHON) checks/spare_cells.py --def tests/cases/spares_bad.def --max-distance $(SPARE_MAX_DISTANCE) \
+	  --used tests/cases/spares_bad_used.txt
+	$(PYTHON) scripts/expect_failure.py --says "no spare cells" \
+	  -- $(PYTHON) checks/spare_cells.py --def tests/cases/floorplan_bad.def
+
+# Only the real flop beside a spare one may be reported
+check-spare-exclusions-bad:
+	$(PYTHON) scripts/expect_failure.py \
+	  --says 'scan: 5 scan flops placed, 4 stitched, 1 left out (u_core.u_control.lost$$_DFF_PP0_)' \
+	  --says 'scan_en reaches 4 of 5 scan flops' \
+	  -- $(PYTHON) scripts/check_floorplan.py --settings tests/cases/floorplan_bad_settings.tcl \
+	  --def tests/cases/spare_exclusions.def --chains tests/cases/spare_exclusions_chains.txt
+	$(PYTHON) scripts/expect_failure.py \
+	  --says 'unclocked register/latch pins: u_core.u_control.halt$$_DFF_PP0_/CLK' \
+	  --says 'unconstrained endpoints: u_core.u_control.halt$$_DFF_PP0_/SCE' --says 'check constraints: 4 faults' \
+	  -- $(PYTHON) scripts/check_constraints.py --setup tests/cases/spare_exclusions_setup.rpt \
+	  tests/cases/spare_exclusions.log
+	$(PYTHON) scripts/expect_failure.py --says "unclocked register/latch pins.' lists 1" \
+	  -- $(PYTHON) scripts/check_constraints.py --setup tests/cases/spare_exclusions_short.rpt \
+	  tests/cases/spare_exclusions.log
