@@ -92,6 +92,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--expected", required=True, help="bits of the run without delays")
     parser.add_argument("--actual", help="bits of the run with delays, compared with the expected bits")
+    parser.add_argument("--unknown-max", type=int, help="most captured bits that may be unknown without delays")
     options = parser.parse_args()
 
     try:
@@ -145,6 +146,8 @@ def main():
             print(f"FIGURE capture_chain_{chain}_unknown {len(unknown)}")
             faults += [f"chain {chain}: {bit_name(order, out)} is unknown" for out in unknown if out not in order]
         print(f"capture: {total} captured bits unknown, which a run with delays must leave unknown or fail")
+        if options.unknown_max is not None and total > options.unknown_max:
+            faults.append(f"{total} captured bits unknown without delays, at most {options.unknown_max} allowed")
     else:
         # Compare every bit, skipping only those unknown in both runs
         for chain in range(CHAINS):

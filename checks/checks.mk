@@ -55,7 +55,7 @@ ANNOTATED_MIN_PCT := 95
 own-checks: check-unknowns check-scan check-bist check-power check-idle-clocks check-gates check-gating check-selects
 
 own-checks-bad: check-unknowns-bad check-scan-bad check-scan-held-bad check-bist-bad check-power-bad \
-  check-idle-clocks-bad check-gates-bad check-gating-bad check-selects-bad
+  check-idle-clocks-bad check-gates-bad check-gating-bad check-selects-bad check-capture-unknowns-bad
 
 # Write a file list: $(1) list, $(2) design and bench files
 define file_list
@@ -178,6 +178,11 @@ CAPTURE_CORNERS ?= slow fast
 CAPTURE_ARGS = +check=capture +core_period_ns=40 +capture_seed=$(CAPTURE_SEED)
 CAPTURE_REFERENCE := $(CAPTURE_DIR)/zero_delay.txt
 
+# Captured bits that may stay unknown without delays
+# The bench clears the SRAMs with the memory BIST before the pattern, so every
+# captured bit is known. A bit unknown in both runs would go uncompared.
+CAPTURE_UNKNOWN_MAX ?= 0
+
 check-capture: check-scan
 	@mkdir -p $(CAPTURE_DIR)
 	@rm -f $(CAPTURE_REFERENCE)
@@ -185,7 +190,8 @@ check-capture: check-scan
 	  -- $(SIM) $(SIM_NETLIST_FLAGS) -f $(CHECKS_DIR)/scan/layout.f -f $(CHECKS_DIR)/scan/chains.args \
 	  $(CAPTURE_ARGS) +capture_file=$(CAPTURE_REFERENCE)
 	@$(CHECK_RUN) --log $(CAPTURE_DIR)/capture_unknowns.log --pass-word "CHECK PASS" \
-	  -- $(PYTHON) checks/capture_compare.py $(LAYOUT_NETLIST) --expected $(CAPTURE_REFERENCE)
+	  -- $(PYTHON) checks/capture_compare.py $(LAYOUT_NETLIST) --expected $(CAPTURE_REFERENCE) \
+	  --unknown-max $(CAPTURE_UNKNOWN_MAX)
 
 check-capture-sdf: $(addprefix check-capture-sdf-,$(CAPTURE_CORNERS))
 
@@ -342,6 +348,15 @@ check-capture-sdf-bad: $(SDF_DIR)/fast.sdf check-scan
 	    --expected $(CAPTURE_REFERENCE) --actual $(CHECKS_DIR)/bad/capture_$$seed.txt; then \
 	    echo "checks: pattern seed $$seed caught the delayed crossing"; exit 0; fi; \
 	done; echo "checks: FAIL no pattern of $(CAPTURE_BAD_SEEDS) caught the delayed crossing"; exit 1
+
+# A capture file of the small chains with one captured bit unknown
+.PHONY: check-capture-unknowns-bad
+
+check-capture-unknowns-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@$(CHECK_BAD) --pass-word "CHECK PASS" --says "1 captured bits unknown without delays, at most 0 allowed" \
+	  --log $(CHECKS_DIR)/bad/capture_unknowns.log -- $(PYTHON) checks/capture_compare.py tests/cases/scan_small.v \
+	  --expected tests/cases/capture_unknown.txt --unknown-max 0
 
 # The late SRAM is annotated over the layout's typical SDF, so that the bad run
 # differs from check-bist-sdf-typ in that one macro only.

@@ -85,14 +85,14 @@ module checks_tb;
   endtask
 
   // Clocks
-  // Start core_clk late in the BIST check. At the slow corner the reset that
-  // the bench asserts at time zero is still settling through the lane
-  // datapaths at the first clock edge, and the kit models flag setup and hold
-  // on flops and SRAMs that the reset holds anyway.
+  // Start core_clk late in the BIST and capture checks, which both reset the
+  // chip at time zero. At the slow corner that reset is still settling through
+  // the lane datapaths at the first clock edge, and the kit models flag setup
+  // and hold on flops and SRAMs that the reset holds anyway.
   initial begin
     core_clk = 1'b0;
     void'($value$plusargs("core_period_ns=%f", core_period));
-    if ($test$plusargs("check=bist")) #(BIST_CLOCK_START);
+    if ($test$plusargs("check=bist") || $test$plusargs("check=capture")) #(BIST_CLOCK_START);
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
@@ -567,6 +567,8 @@ module checks_tb;
     int cycles;
     int seed;
     int file;
+    int polls;
+    logic [31:0] value;
     real enable_at;
     string file_name;
     bit stream[SCAN_CHAINS][];
@@ -604,6 +606,32 @@ module checks_tb;
       for (int chain = 0; chain < SCAN_CHAINS; chain++) stream[chain][cycle] = capture_bit();
     say($sformatf("seed %0d: %0d clocks to load, one capture clock, %0d clocks to unload, scan_en %0.1f ns after the falling edge",
                   seed, load_clocks, unload_clocks, enable_at));
+
+    // Clear every SRAM with the memory BIST before the pattern
+    // No reset clears the SRAMs, and the load writes only a few of their words, so
+    // the registers that take SRAM read data would capture unknown bits. The test
+    // program runs BIST before the patterns, and its last March element leaves
+    // every word at zero.
+    chip_reset();
+    spi_write(REG_COMMAND, CMD_BIST_START);
+    say("BIST_START sent to clear the SRAMs");
+    polls = 0;
+    do begin
+      #(1000 * core_period);
+      spi_read(REG_BIST_RESULT, value);
+      polls++;
+    end while (value[BIST_BUSY] === 1'b1 && polls < 25);
+    say($sformatf("BIST_RESULT 0x%08x after %0d polls", value, polls));
+    if (value !== (32'd1 << BIST_FINISHED | 32'd1 << BIST_PASSED)) begin
+      fail($sformatf("BIST_RESULT 0x%08x, expected finished and passed (0x00060000), so the SRAMs are not clear", value));
+      finish_check();
+    end
+
+    // Enter test mode while core_clk is low
+    // The test clock muxes then switch between two low clocks and cut no pulse.
+    @(negedge core_clk);
+    #1.0;
+    test_mode = 1'b1;
 
     start_scan_test(enable_at);
 

@@ -173,6 +173,12 @@ chains from a 32-bit xorshift generator seeded with ``CAPTURE_SEED`` (1 unless
 you set it), so that every run of one seed shifts the same bits. ``L`` is the
 longest chain's count of captured bits plus 8.
 
+Before the pattern, the bench asserts ``rst_n`` for 200 ns, clears every SRAM
+with the memory BIST over SPI at the 40 ns test clock, fails unless
+BIST_RESULT reads 0x00060000, and raises ``test_mode`` while ``core_clk`` is
+low. Without that, the flops above the SRAMs capture the models' unknown
+words (the Octans testbench guide, section Scan capture unknowns).
+
 #. ``L`` clocks with ``scan_en`` at 1 load the first pattern.
 #. ``scan_en`` falls 2 ns after the falling edge before the capture edge.
    One ``core_clk`` pulse follows with ``scan_en`` at 0. Flops clocked on
@@ -201,7 +207,9 @@ falling edge of the capture pulse through the rest of its chain, with the
 clock edge of each flop and the open phase of each lock-up latch, to the
 unload clock at which it reaches ``scan_out``. The flops of a chain must fill
 its captured bits exactly. Without ``--actual`` it lists the flops whose
-captured bit is unknown in the run without delays, and counts them per chain.
+captured bit is unknown in the run without delays, counts them per chain, and
+fails when more than ``--unknown-max`` of them are unknown
+(``CAPTURE_UNKNOWN_MAX``, 0 unless you set it).
 With it, each bit is judged as follows:
 
 =================  ===========================  ==========================
@@ -436,26 +444,27 @@ Every check is shown to fail on a small bad input in ``tests/cases``, and
 ``make own-checks-bad`` passes only when each one fails for the stated
 reason.
 
-==========================  =====================================  =======================================================
-Target                      Input                                  Must report
-==========================  =====================================  =======================================================
-``check-scan-bad``          ``scan_sce_tied.v``                    chain 2, whose first flop has its scan enable tied low
-``check-scan-held-bad``     ``scan_held_toggle.sv``                a held input that changes, ``spi_cs_n`` pulsed low
-``check-scan-sdf-bad``      ``scan_en_late.sdf``                   bits that differ after the capture, ``scan_en`` 15 ns late
-``check-bist-sdf-bad``      ``bist_sram_late.sdf``                 bank 0, with BIST read data 12 ns after its BIST clock
-``check-capture-sdf-bad``   ``capture_fast.sdf``, generated        a load-domain stage behind a core wire made 45 ns slow
-``check-unknowns-bad``      ``unknowns_unreset.sv``                ``done`` unknown, from a register that no reset clears
-``check-bist-bad``          ``bist_stuck_bit.v``                   every bank, from a bank SRAM model with a stuck bit
-``check-power-bad``         ``power_idle_high/``                   idle standard-cell power at 32% of full load (above 6%)
-``power-reports-bad``       ``power_reports_bad/``                 bank 2 selected at idle, VDD drop 2.5% at 1.25 times load
-``check-idle-clocks-bad``   the layout netlist, host gate enable   registers below the host gate clocked at idle
-                            tied high (generated)
-``check-gates-bad``         ``clock_control_linger_stuck.sv``      the run gate open at idle, from sign-off's surviving
-                                                                   mutant of the run gate's count
-``check-gating-bad``        ``gating_low.v``, ``gating_tied.v``    two of five flops gated; one of five, four behind a
-                                                                   gate whose enable is tied high
-``check-selects-bad``       ``selects_bad.v`` and its two tables   bank 2 selected at idle, bank 6 written at half load
-==========================  =====================================  =======================================================
+===============================  =====================================  =======================================================
+Target                           Input                                  Must report
+===============================  =====================================  =======================================================
+``check-scan-bad``               ``scan_sce_tied.v``                    chain 2, whose first flop has its scan enable tied low
+``check-scan-held-bad``          ``scan_held_toggle.sv``                a held input that changes, ``spi_cs_n`` pulsed low
+``check-scan-sdf-bad``           ``scan_en_late.sdf``                   bits that differ after the capture, ``scan_en`` 15 ns late
+``check-capture-unknowns-bad``   ``capture_unknown.txt``                one captured bit unknown on ``scan_small.v``, above 0
+``check-bist-sdf-bad``           ``bist_sram_late.sdf``                 bank 0, with BIST read data 12 ns after its BIST clock
+``check-capture-sdf-bad``        ``capture_fast.sdf``, generated        a load-domain stage behind a core wire made 45 ns slow
+``check-unknowns-bad``           ``unknowns_unreset.sv``                ``done`` unknown, from a register that no reset clears
+``check-bist-bad``               ``bist_stuck_bit.v``                   every bank, from a bank SRAM model with a stuck bit
+``check-power-bad``              ``power_idle_high/``                   idle standard-cell power at 32% of full load (above 6%)
+``power-reports-bad``            ``power_reports_bad/``                 bank 2 selected at idle, VDD drop 2.5% at 1.25 times load
+``check-idle-clocks-bad``        the layout netlist, host gate enable   registers below the host gate clocked at idle
+                                 tied high (generated)
+``check-gates-bad``              ``clock_control_linger_stuck.sv``      the run gate open at idle, from sign-off's surviving
+                                                                        mutant of the run gate's count
+``check-gating-bad``             ``gating_low.v``, ``gating_tied.v``    two of five flops gated; one of five, four behind a
+                                                                        gate whose enable is tied high
+``check-selects-bad``            ``selects_bad.v`` and its two tables   bank 2 selected at idle, bank 6 written at half load
+===============================  =====================================  =======================================================
 
 The three scan cases with ``scan_held_toggle.sv`` and ``scan_en_late.sdf``
 run on ``scan_small.v``, four chains of two flops with ``scan_en`` through one

@@ -325,6 +325,100 @@ candidates_per_cycle 1.000000`` (1,984 candidates in 1,984 RUN_CYCLES). It
 also prints ``run_start_ns`` and ``run_end_ns`` for the run, and the idle run
 prints ``idle_start_ns`` and ``idle_end_ns``, as power windows.
 
+Scan capture unknowns
+=====================
+
+The scan capture check runs in the own checks bench (``checks/checks_tb.sv``,
+``+check=capture``), which the Octans own checks guide describes in its
+section Scan capture. A captured bit that is unknown without delays is left
+out of the comparison with the runs with delays, so it would hide a capture
+mismatch there and every fault behind it. ``make check-capture`` therefore
+fails when more than ``CAPTURE_UNKNOWN_MAX`` captured bits are unknown (0
+unless you set it).
+
+Every flop of the chip is on a chain, so the pattern sets them all, and the
+clock gates' latches take known enables. The only state that a pattern does
+not set is the content of the eleven SRAMs. No reset clears them, and the
+shift writes only a few words. Through release 1.2 the bench applied the
+pattern straight after power-up, so the SRAMs held the kit model's unknown
+words and each register that took SRAM read data at the capture edge
+captured unknown bits. These were all 126 unknown bits of the release 1.2
+layout with seed 1:
+
+==================  ===========================================================  ====
+SRAM read data      Registers that capture it                                    Bits
+==================  ===========================================================  ====
+M0                  ``u_sequencer.g_member[1]`` and ``[2]``, index and             40
+                    coefficient
+M1                  ``u_sequencer.g_member[3]`` and ``[4]``, index and             56
+                    coefficient, and ``u_sequencer.cost_s2``
+M2                  ``u_sequencer.g_member[5]``, index and coefficient             20
+bank 3, port A      ``g_bank[3].u_lane.weight_s4`` and ``u_bist.fail[6]``           9
+bank 2, port A      ``u_bist.fail[5]``                                              1
+==================  ===========================================================  ====
+
+The sources were found with two probes that are not kept as checks. A
+simulator probe found all 5,976 scan flops, both lock-up latches and the
+latches of all 562 clock gates known when ``scan_en`` fell for the capture,
+while the read data of M0 to M2 and of banks 1 to 4 and 6 were wholly
+unknown. A trace of the ``D`` cone of each unknown flop in the layout netlist
+reached only flops, tie cells and the SRAM outputs in the table.
+
+How many bits are unknown depends on the pattern, because the flops that
+enable or select the SRAM data into these registers are on the chains too
+(``valid[1]`` and the bank enables for the membership fields, ``member_s3``
+and ``bypass_s3`` in a lane, the BIST's check strobes). Release 1.2 added
+flops to the chains, so seed 1 loads other values into them. The root clock gates that release 1.2 added are held open by
+``test_mode`` in capture and are not a source. The count per seed without
+delays was:
+
+============  ==============================  ==============================
+Seed          Release 1.1 layout              Release 1.2 layout
+============  ==============================  ==============================
+1             32                              126
+2             104                             187
+3             87                              80
+4             88                              32
+5             50                              142
+6             48                              183
+============  ==============================  ==============================
+
+With seed 1 the 32 bits of release 1.1 were ``u_loader.readout_data`` (24,
+bank read data) and ``g_bank[1].u_lane.weight_s4`` (8).
+
+The bench now prepares the chip as a test program does before its scan
+patterns. It asserts ``rst_n`` for 200 ns with ``core_clk`` started 100 ns
+late, as in the BIST check, runs the memory BIST over SPI at the 40 ns test
+clock and fails unless BIST_RESULT reads 0x00060000. It then raises
+``test_mode`` 1 ns after a falling edge of ``core_clk`` and starts the shift.
+The last March element leaves every SRAM word at zero, and the shift writes
+only known data, so every SRAM read at the capture edge is known. On the
+release 1.2 layout the capture runs gave:
+
+==================================  ======================  ======================
+Seed 1, release 1.2 layout          Bench before            Bench with the BIST
+==================================  ======================  ======================
+captured bits unknown, no delays    126                     0
+captured bits compared, slow        5,850                   5,976
+captured bits compared, fast        5,850                   5,976
+bits that differ, slow and fast     0                       0
+timing check violations             0                       0
+==================================  ======================  ======================
+
+Seeds 2 to 6 also left no bit unknown without delays, on both layouts. Only
+seed 1 ran with delays. ``make check-capture-sdf-bad`` still caught the
+delayed crossing with seed 1 (``u_load_fifo.u_read_pointer_sync.stage[3]`` is
+0 without delays and 1 with them), as it did with the bench before.
+``make check-capture-unknowns-bad`` runs the compare on
+``tests/cases/capture_unknown.txt``, a capture file of ``scan_small.v`` with
+one unknown bit, and must report it above the limit.
+
+No unknown source of the design is left in the capture check. The check does
+rest on the BIST running first. If your test program applies scan patterns to
+a chip whose SRAMs were not written since power-up, the registers in the
+first table capture unknown data, and you must run the BIST before the
+patterns or mask those bits. The SRAMs are the kit's functional models.
+
 Limits
 ======
 
