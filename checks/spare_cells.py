@@ -10,8 +10,7 @@ import sys
 SPARE_NAME = re.compile(r"spare_(\d{3})_([a-z][a-z0-9]*?)(?:_(\d+))?$")
 
 KINDS = ["flop=sg13g2_sdfrbpq_1", "nand2=sg13g2_nand2_1", "nor2=sg13g2_nor2_1", "a21oi=sg13g2_a21oi_1",
-         "o21ai=sg13g2_o21ai_1", "mux2=sg13g2_mux2_1", "inv=sg13g2_inv_1", "buf=sg13g2_buf_2",
-         "tiehi=sg13g2_tiehi", "tielo=sg13g2_tielo"]
+         "mux2=sg13g2_mux2_1", "inv=sg13g2_inv_1", "tiehi=sg13g2_tiehi", "tielo=sg13g2_tielo"]
 TIE_LEVELS = {"tiehi": "high", "tielo": "low"}
 
 # Flop inputs tied high, the others low

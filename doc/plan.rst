@@ -427,30 +427,30 @@ about 100 um of any standard cell, which is the size of the first such change
 register or a decode.
 
 A group holds the kinds that such a fix needs, taken from the design's own
-cell use, and three ties:
+cell use, and two ties:
 
-==============  =====================  =====  ==========================
+==============  =====================  =====  =================================
 Kind            Cell                   Count  Inputs tied
-==============  =====================  =====  ==========================
-register        ``sg13g2_sdfrbpq_1``   1      RESET_B high, the rest low
+==============  =====================  =====  =================================
+register        ``sg13g2_sdfrbpq_1``   1      RESET_B high, the others low
 NAND            ``sg13g2_nand2_1``     1      high
 NOR             ``sg13g2_nor2_1``      1      low
 AND-OR-invert   ``sg13g2_a21oi_1``     1      high
-OR-AND-invert   ``sg13g2_o21ai_1``     1      low
-multiplexer     ``sg13g2_mux2_1``      1      low
-inverter        ``sg13g2_inv_1``       1      low
-buffer          ``sg13g2_buf_2``       1      high
+multiplexer     ``sg13g2_mux2_1``      1      A1 high, A0 and S low
+inverter        ``sg13g2_inv_1``       1      high
 tie high        ``sg13g2_tiehi``       1
-tie low         ``sg13g2_tielo``       2
-==============  =====================  =====  ==========================
+tie low         ``sg13g2_tielo``       1
+==============  =====================  =====  =================================
 
 The register is the design's own scan flop with an asynchronous reset, so a
-new register resets like its neighbours. The AND-OR and OR-AND gates also
-serve as a second NAND or NOR with one input tied, and the multiplexer holds a
-register's value under an enable. Each tie drives at most eight pins, the
-kit's fanout limit, so the 20 tied pins of a group need three ties. A group is
-25.4 um wide and two rows high, 151 um2 of cells. A fix of ten gates takes
-cells from the two or three nearest groups.
+new register resets like its neighbours. The AND-OR-invert gate also serves
+as a NOR or a NAND with one input left on its tie, the multiplexer holds a
+register's value under an enable, and a buffer is an inverter pair. Each tie
+drives at most eight pins, the kit's fanout limit, so the 16 tied pins of a
+group need the two ties and no more gates fit on them. A third tie for more
+gates would cost 7.3 um2 a group, and the utilization band leaves no room for
+it (see below). A group is 16.8 um wide and two rows high, 125 um2 of cells. A
+fix of ten gates takes cells from the two or three nearest groups.
 
 The groups are placed by the flow after global placement, once the repairs of
 that stage have placed their buffers, and before detailed placement. A greedy
@@ -467,31 +467,82 @@ of rows round the cells allow for the buffers that later repairs add, and the
 4 um between the 96 um of the cover and the 100 um of the fix allow for the
 move to a free place.
 
-On release 1.3 the cover takes 168 groups (``make detail_place``, from its log):
-159 for every cell and the rows beside them, 6 more by the host logic and 3
-for cells that the first places left too far. Each cell of a group lies within
-13 um of the group's centre, so the figure that the routed layout must meet is
-every kind within 115 um of every standard cell. ``make check-spares``
-measures it.
+On release 1.3 the cover takes 175 groups (``make detail_place``, from its
+log): 159 for every cell and the rows beside them, 6 more by the host logic
+and 10 for cells that the first places left too far. Each cell of a group
+lies within 9 um of the group's centre, so the figure that the routed layout
+must meet is every kind within 110 um of every standard cell, and ``make
+check-spares`` measures it (106 um on release 1.3).
 
-The 168 groups add 25,300 um2 of cells. Routed utilization is then 52.42% of
-the core less the keep-out (release 1.2: 51.76%), inside the half-point band.
-Spare cells count in utilization like other cells.
+The 175 groups add 21,900 um2 of cells. Routed utilization is then 52.35% of
+the core less the keep-out (release 1.2: 51.76%), inside the half-point band,
+with 5,700 um2 of room left. The repairs of the later stages moved the
+figure by up to 0.16 points between trial placements of the groups, which is
+why a third tie and more gates in each group did not fit. Spare cells count
+in utilization like other cells.
 
 Every input of a spare is tied within its group, the flop's RESET_B high and
 its clock, data, scan data and scan enable low, so that an unused spare draws
 leakage only. Outputs are left open. The groups are fixed in place and named
 ``spare_<group>_<kind>``, one pattern that the checks use to leave them out.
 They are placed after the scan chains are stitched, so no chain holds them,
-and their clock pins are on ties, so the tree builder never sees them. The
+and their clock pins are on ties, so no clock tree reaches them. The
 gates, the ties and the tie nets are dont_touch, so that repairs neither
 resize nor buffer them. The flops are not, because a dont_touch register
-stops the tree builder. The lane channel mouths turn soft once the groups are
-placed, since their density limit has served global placement and a fixed cell
-under a partial blockage fails legalization.
+stops the tree builder even with its clock on a tie. ``make check-spares``
+counts every kind of every group on the routed layout, so a flop that a later
+step removed or resized would fail it. A fixed cell under a partial blockage
+fails legalization, so each lane channel mouth that holds a group is cut into
+boxes round the group, each with the mouth's density limit.
 
 The spare flops count as ungated flops in the clock gating share, the harder
 reading, since they are registers of the netlist that no gate serves.
+
+Metal-only ECO
+==============
+
+From release 1.3 the base (its RTL, constraints, flow scripts, synthesis
+script and tool versions) stays as release 1.3 has it, so that ``make``
+rebuilds the routed database of release 1.3 exactly, and a change after it is
+made in the metal and via layers alone. Release 1.3 commits a digest of its
+base (``eco/base_1_3.digest``, written by ``make base-digest``): every placed
+cell with its place and orientation, fill included, and a hash of each
+front-end layer of the GDS, fill included. Before an ECO runs, ``make``
+compares the rebuilt base with that digest and stops on any difference, and
+it compares the ECO's own DEF and GDS with it again at the end.
+
+An ECO lives in ``eco/<name>/``: a patch of the RTL and one of the testbench,
+which ``make`` applies to a copy under ``build/``, and a layout script that
+starts from the routed database of the base. The script connects spare cells
+to the nets of the base, removes the wires of every net whose pins changed,
+tied spares included, and routes those nets again, incrementally. No cell is
+added, moved or resized. The ECO has its own sign-off configuration, whose
+design is the patched copy, whose synthesized netlist is the patched RTL's,
+and whose frozen items are the ports, pins, pin order, outline and base
+layers of the start database.
+
+ECO 1 (release 1.4) adds the packet-error interrupt source of the interface
+specification (IRQ_ENABLE bit 2). It maps onto the two spare groups nearest
+the IRQ_ENABLE, ``irq`` and read data registers of the control unit:
+
+============================  ===================================  ============
+Function                      Logic                                Spares
+============================  ===================================  ============
+IRQ_ENABLE bit 2              register on the host clock and the   flop
+                              core reset
+its write                     hold unless the IRQ_ENABLE write     mux2
+                              enable of the base is asserted
+interrupt                     ``irq_next | packet_error & bit 2``  a21oi, inv
+read-back                     read data bit 2 ``| bit 2`` on a     nor2, nand2,
+                              read of address 0x06 with no          nand2, inv,
+                              constraint read waiting              o21ai
+============================  ===================================  ============
+
+The new register takes the clock and reset of IRQ_ENABLE bits 0 and 1, so it
+resets at the chip reset and the soft reset like them, and adds one sink to
+the host clock branch. It is not on a scan chain. The write enable and the
+address decode of IRQ_ENABLE are nets of the base netlist, so the change
+needs one register and eight gates.
 
 RTL freeze
 ==========

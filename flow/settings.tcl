@@ -129,19 +129,20 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
 # Spare cells
-# One group holds a register and seven gates, each input on one of the group's
-# ties, eight pins to a tie at most (the kit's fanout limit). Groups reach every
-# cell within spare_radius, and the host units' cells within spare_host_radius.
+# One group holds a register and five gates in two rows, each input on one of
+# the group's two ties, eight pins to a tie (the kit's fanout limit). Groups
+# reach every cell within spare_radius, and the host units' cells within
+# spare_host_radius.
 set spare_prefix spare_
 set spare_kinds {
-  flop sg13g2_sdfrbpq_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1
-  mux2 sg13g2_mux2_1 inv sg13g2_inv_1 buf sg13g2_buf_2 tiehi sg13g2_tiehi tielo_0 sg13g2_tielo tielo_1 sg13g2_tielo
+  flop sg13g2_sdfrbpq_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 a21oi sg13g2_a21oi_1 mux2 sg13g2_mux2_1
+  inv sg13g2_inv_1 tiehi sg13g2_tiehi tielo sg13g2_tielo
 }
 set spare_ties {
-  high {tiehi L_HI {flop RESET_B nand2 A nand2 B a21oi A1 a21oi A2 a21oi B1 buf A}}
-  low_0 {tielo_0 L_LO {flop CLK flop D flop SCD flop SCE nor2 A nor2 B inv A}}
-  low_1 {tielo_1 L_LO {o21ai A1 o21ai A2 o21ai B1 mux2 A0 mux2 A1 mux2 S}}
+  high {tiehi L_HI {flop RESET_B nand2 A nand2 B a21oi A1 a21oi A2 a21oi B1 mux2 A1 inv A}}
+  low {tielo L_LO {flop CLK flop D flop SCD flop SCE nor2 A nor2 B mux2 A0 mux2 S}}
 }
+set spare_row_width 17.0
 set spare_radius 100.0
 set spare_margin 4.0
 # Rows this near a placed cell count as cells, since later repairs put buffers there

@@ -42,7 +42,7 @@ close $file
 # Choose the group places
 exec python3 [file dirname [info script]]/spare_sites.py --placement $spare_input --output $spare_output \
   --radius $spare_radius --margin $spare_margin --reach $spare_reach --host {*}$spare_host_units --host-radius $spare_host_radius \
-  --search $spare_search >@ stdout 2>@ stderr
+  --search $spare_search --row-width $spare_row_width >@ stdout 2>@ stderr
 
 # Create each group's cells where the query put them, and fix them there
 set groups {}
@@ -59,13 +59,56 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-# Make the lane channel mouths soft
-# Their density limit has served global placement, and a fixed cell under a
-# partial blockage fails legalization.
-foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
-    $blockage setSoft
+# Cut each group out of the lane channel mouths
+# A fixed cell under a partial blockage fails legalization, so a mouth that
+# holds a group is split into boxes round it, each with the mouth's density.
+proc cut_box {box hole} {
+  lassign $box x0 y0 x1 y1
+  lassign $hole hx0 hy0 hx1 hy1
+  if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} {
+    return [list $box]
   }
+  set pieces {}
+  foreach piece [list [list $x0 $y0 $hx0 $y1] [list $hx1 $y0 $x1 $y1] \
+      [list [expr {max($x0, $hx0)}] $y0 [expr {min($x1, $hx1)}] $hy0] \
+      [list [expr {max($x0, $hx0)}] $hy1 [expr {min($x1, $hx1)}] $y1]] {
+    lassign $piece px0 py0 px1 py1
+    if {$px1 > $px0 && $py1 > $py0} {
+      lappend pieces $piece
+    }
+  }
+  return $pieces
+}
+set holes [dict create]
+foreach inst [instances_of [list ${spare_prefix}*]] {
+  regexp "^${spare_prefix}(\\d+)_" [$inst getName] -> group
+  set box [$inst getBBox]
+  set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[dict exists $holes $group]} {
+    lassign [dict get $holes $group] x0 y0 x1 y1
+    set edges [list [expr {min($x0, [lindex $edges 0])}] [expr {min($y0, [lindex $edges 1])}] \
+      [expr {max($x1, [lindex $edges 2])}] [expr {max($y1, [lindex $edges 3])}]]
+  }
+  dict set holes $group $edges
+}
+foreach blockage [$block getBlockages] {
+  set density [$blockage getMaxDensity]
+  if {$density <= 0 || $density >= 100} {
+    continue
+  }
+  set box [$blockage getBBox]
+  set pieces [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+  dict for {group hole} $holes {
+    set pieces [concat {*}[lmap piece $pieces {cut_box $piece $hole}]]
+  }
+  if {[llength $pieces] == 1} {
+    continue
+  }
+  odb::dbBlockage_destroy $blockage
+  foreach piece $pieces {
+    [odb::dbBlockage_create $block {*}$piece] setMaxDensity $density
+  }
+  puts "Spare cells: a mouth cut into [llength $pieces] boxes round its groups"
 }
 
 # Tie every input to a tie of its own group

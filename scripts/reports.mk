@@ -46,7 +46,7 @@ check-keepout:
 
 # Spare cells of the routed layout, with the spares that an ECO has connected in SPARE_USED
 # The distance is the specification's (Octans design specification, Spare cells).
-SPARE_MAX_DISTANCE := 115
+SPARE_MAX_DISTANCE := 110
 SPARE_USED ?=
 
 check-spares:
