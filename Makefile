@@ -26,6 +26,7 @@ include tools/tools.mk
 -include checks/checks.mk
 -include checks/power_reports.mk
 include scripts/reports.mk
+include eco/base.mk
 
 .PHONY: all ci synth counts floorplan macros scan_swap grid global_place scan_stitch detail_place cts global_route detail_route eco \
   picture timing check-constraints check-floorplan check-floorplan-fails ci-flow clean-flow layout-threads-bad
@@ -220,7 +221,7 @@ signoff-slack: gds
 # A release run compares its figures with that record instead, so it takes
 # --release in place of --record. Every check runs even when one before it fails.
 SIGNOFF_FLAGS ?= --record
-LAYOUT_CHECKS := own-checks check-utilization-routed check-keepout worst-paths
+LAYOUT_CHECKS := own-checks check-utilization-routed check-keepout check-spares base-digest-check worst-paths
 
 signoff: gds
 	@status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-full \
@@ -309,7 +310,7 @@ ci:
 	$(SIGNOFF) run signoff/octans.toml --early $(FLOW_DIR)/7_detail_place.def --out $(BUILD)/signoff-early
 	$(MAKE) --no-print-directory model-test cases-check
 	$(MAKE) --no-print-directory check-unknowns-rtl own-checks-bad reports-bad power-reports-bad clock-report-bad \
-	  layout-threads-bad
+	  layout-threads-bad base-digest-bad-cases
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR)

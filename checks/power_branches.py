@@ -17,6 +17,7 @@ CLOCK_PINS = ("CLK", "GATE", "GATE_N", "A_CLK", "B_CLK")
 WORKLOADS = ("workload", "half_load", "idle")
 PHYSICAL = re.compile(r"sg13g2_(fill_\d+|Filler\d+|antennanp|Corner)$")
 TITLES = {"workload": "full load", "half_load": "half load", "idle": "idle"}
+TIES = ("sg13g2_tiehi", "sg13g2_tielo")
 
 
 def clock_chain(netlist, instance, pin):
@@ -30,6 +31,9 @@ def clock_chain(netlist, instance, pin):
             raise NetlistError(f"clock net {net} of {instance.name} has no driver")
         driver, _ = netlist.drivers[net]
         chain.append(driver.name)
+        # A spare register's clock sits on a tie until an ECO uses it
+        if driver.cell.name in TIES:
+            return "tie", list(reversed(chain))
         through = is_buffer(driver.cell)
         if through is not None:
             net = netlist.resolve(netlist.net(driver, through[0]))
@@ -49,6 +53,8 @@ def branch_of(port, chain, netlist):
         return "load tree"
     if port == "spi_sclk":
         return "SPI tree"
+    if port == "tie":
+        return "tied clocks"
     if port != "core_clk":
         return f"{port} tree"
     for name in chain:
