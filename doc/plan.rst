@@ -522,27 +522,33 @@ and whose frozen items are the ports, pins, pin order, outline and base
 layers of the start database.
 
 ECO 1 (release 1.4) adds the packet-error interrupt source of the interface
-specification (IRQ_ENABLE bit 2). It maps onto the two spare groups nearest
-the IRQ_ENABLE, ``irq`` and read data registers of the control unit:
+specification (IRQ_ENABLE bit 2). Each part maps onto the spare groups
+nearest the register that it joins:
 
-============================  ===================================  ============
-Function                      Logic                                Spares
-============================  ===================================  ============
-IRQ_ENABLE bit 2              register on the host clock and the   flop
-                              core reset
-its write                     hold unless the IRQ_ENABLE write     mux2
-                              enable of the base is asserted
-interrupt                     ``irq_next | packet_error & bit 2``  a21oi, inv
-read-back                     read data bit 2 ``| bit 2`` on a     nor2, nand2,
-                              read of address 0x06 with no          nand2, inv,
-                              constraint read waiting              o21ai
-============================  ===================================  ============
+==================  =======================================  ==================
+Function            Logic                                    Spares
+==================  =======================================  ==================
+IRQ_ENABLE bit 2    register on the host clock and the core  flop (group A)
+                    reset of bits 0 and 1
+its write           hold unless the base's IRQ_ENABLE        mux2 (group A)
+                    write enable is asserted
+interrupt           ``irq`` D input ``| PACKET_ERROR & bit   a21oi, inv
+                    2``                                      (group A)
+read-back           read data bit 2 D input ``| bit 2`` on   nor2, nand2,
+                    a read of address 0x06 with no           a21oi, inv
+                    constraint read waiting                  (group B), nand2,
+                                                             nor2 (group C)
+==================  =======================================  ==================
 
-The new register takes the clock and reset of IRQ_ENABLE bits 0 and 1, so it
-resets at the chip reset and the soft reset like them, and adds one sink to
-the host clock branch. It is not on a scan chain. The write enable and the
-address decode of IRQ_ENABLE are nets of the base netlist, so the change
-needs one register and eight gates.
+Group A is the one nearest the IRQ_ENABLE and ``irq`` registers, B and C the
+two nearest the read data register. ``irq`` here is the control unit's
+register on the core clock, whose level reaches the ``irq`` pin through the
+``load_clk`` synchronizer that serves bits 0 and 1, so the ECO adds no
+crossing. PACKET_ERROR is the sticky STATUS bit, which CLEAR_IRQ and the soft
+reset already clear. The new register resets at the chip reset and the soft
+reset like bits 0 and 1, adds one sink to the host clock branch and is not on
+a scan chain. The write enable and the address decode of IRQ_ENABLE are nets
+of the base netlist, so the change needs one register and nine gates.
 
 RTL freeze
 ==========
