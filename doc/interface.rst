@@ -80,7 +80,7 @@ Address  Name                Access  Fields
 0x03     CONFIG              RW      9:0 problem size ``n``; 23:16 bank enable (bit ``b`` for bank ``b``)
 0x04     KNEE                RW      22:0 knee ``K``
 0x05     SEED                RW      31:0 random seed
-0x06     IRQ_ENABLE          RW      0 run finished, 1 BIST finished
+0x06     IRQ_ENABLE          RW      0 run finished, 1 BIST finished, 2 packet error (from release 1.4)
 0x08     CANDIDATES          R       candidates issued since the last start
 0x09     ACCEPTS             R       candidates accepted and committed since the last start
 0x0A     RUN_CYCLES          R       core cycles with RUNNING set since the last start
@@ -142,9 +142,15 @@ It lets a testbench check every accepted flip and their order from the ports.
 
 ``done`` follows DONE. ``irq`` is asserted while a source is pending and
 enabled: the run-finished source is set when DONE rises, and the
-BIST-finished source when BIST finishes. ``done`` and ``irq`` are driven from
-``load_clk`` registers, up to three ``load_clk`` cycles after the core sets
-them.
+BIST-finished source when BIST finishes. From release 1.4, IRQ_ENABLE bit 2
+enables a third source, the packet error, and ``irq`` is then also asserted
+while STATUS.PACKET_ERROR is set. CLEAR_IRQ clears it with the sticky bit.
+``done`` and ``irq`` are driven from ``load_clk`` registers, up to three
+``load_clk`` cycles after the core sets them.
+
+IRQ_ENABLE reads back the bits written. The chip reset and the soft reset
+clear all three bits. In releases before 1.4, bit 2 reads as 0 and is
+ignored on writes.
 
 Load port
 =========

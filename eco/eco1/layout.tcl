@@ -1,0 +1,203 @@
+# ECO 1 layout
+
+source [file dirname [info script]]/../../flow/common.tcl
+
+set base_db $::env(BASE_DB)
+set eco_dir $::env(ECO_DIR)
+read_kit slow
+read_db $base_db
+set block [ord::get_db_block]
+
+# Find base cells and nets by their plain names
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [plain_name $inst] $inst
+}
+proc cell {name} {
+  global cells
+  if {![dict exists $cells $name]} {
+    error "ECO 1: the base has no cell $name"
+  }
+  return [dict get $cells $name]
+}
+proc output_net {name pin} {
+  set net [[[cell $name] findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "ECO 1: $name/$pin drives no net"
+  }
+  return $net
+}
+proc base_net {name driver_master} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO 1: the base has no net $name"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $driver_master} {
+      return $net
+    }
+  }
+  error "ECO 1: net $name is not driven by a $driver_master"
+}
+
+# Registers that the change joins
+set enable_flop {u_core.u_control.interrupt_enable[0]$_DFFE_PN0P_}
+set irq_flop {u_core.u_control.irq$_DFF_PN0_}
+set read_flop {u_core.u_control.reg_read_data[2]$_DFFE_PN0P_}
+set host_clock [[[cell $enable_flop] findITerm CLK] getNet]
+set core_reset [[[cell $enable_flop] findITerm RESET_B] getNet]
+set irq_next_old [[[cell $irq_flop] findITerm D] getNet]
+set read_next_old [[[cell $read_flop] findITerm D] getNet]
+
+# Signals of the register file that it reads
+# The write enable of IRQ_ENABLE and the decode of its address are single nets
+# of the base netlist, which the base digest holds unchanged.
+set write_data [output_net {u_core.u_spi_slave.reg_write_data[2]$_DFFE_PN0P_} Q]
+set packet_error [output_net {u_core.u_control.packet_error$_DFF_PN0_} Q]
+set request [output_net {u_core.u_spi_slave.reg_request$_DFF_PN0_} Q]
+set write [output_net {u_core.u_spi_slave.reg_write$_DFFE_PN0P_} Q]
+set waiting [output_net {u_core.u_control.readout_waiting$_DFFE_PN0P_} Q]
+set enable_write [base_net _19283_ sg13g2_nor2b_1]
+set enable_address [base_net _19282_ sg13g2_nor2_1]
+
+# Take the spare groups nearest the registers that each part joins
+proc nearest_groups {names count {taken {}}} {
+  global spare_prefix
+  set targets [lmap name $names {[cell $name] getLocation}]
+  set distances {}
+  foreach inst [instances_of [list ${spare_prefix}*_flop]] {
+    lassign [$inst getLocation] x y
+    set total 0.0
+    foreach target $targets {
+      set total [expr {$total + hypot($x - [lindex $target 0], $y - [lindex $target 1]) / 1000.0}]
+    }
+    regexp "^${spare_prefix}(\\d+)_flop$" [$inst getName] -> group
+    if {$group in $taken} {
+      continue
+    }
+    lappend distances [list $group [expr {$total / [llength $targets]}]]
+  }
+  set nearest [lrange [lsort -real -index 1 $distances] 0 [expr {$count - 1}]]
+  foreach entry $nearest {
+    puts [format "ECO 1: spare group %s, %.0f um from %s" {*}$entry [join $names {, }]]
+  }
+  return [lmap entry $nearest {lindex $entry 0}]
+}
+set group_a [nearest_groups [list $enable_flop $irq_flop] 1]
+lassign [nearest_groups [list $read_flop] 2 [list $group_a]] group_b group_c
+
+# Start the incremental route before the netlist changes
+global_route -start_incremental
+
+# Connect a spare pin to a net, and keep both nets for rerouting
+set touched {}
+# A used spare and its tie net lose the dont_touch that kept the repairs off them.
+proc join_pin {group kind pin net} {
+  global spare_prefix touched
+  set inst [cell ${spare_prefix}${group}_$kind]
+  $inst setDoNotTouch 0
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $old setDoNotTouch 0
+    lappend touched $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  lappend touched $net
+}
+proc new_net {name} {
+  return [odb::dbNet_create [ord::get_db_block] $name]
+}
+proc move_pin {name pin net} {
+  global touched
+  set iterm [[cell $name] findITerm $pin]
+  lappend touched [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  lappend touched $net
+}
+
+# Hold IRQ_ENABLE bit 2 in a spare register on the host clock and core reset
+set enable [new_net eco1_irq_enable_2]
+set enable_next [new_net eco1_irq_enable_2_next]
+join_pin $group_a flop CLK $host_clock
+join_pin $group_a flop RESET_B $core_reset
+join_pin $group_a flop D $enable_next
+join_pin $group_a flop Q $enable
+join_pin $group_a mux2 A0 $enable
+join_pin $group_a mux2 A1 $write_data
+join_pin $group_a mux2 S $enable_write
+join_pin $group_a mux2 X $enable_next
+
+# Add the packet error source to the interrupt
+set irq_low [new_net eco1_irq_next_n]
+set irq_next [new_net eco1_irq_next]
+join_pin $group_a a21oi A1 $packet_error
+join_pin $group_a a21oi A2 $enable
+join_pin $group_a a21oi B1 $irq_next_old
+join_pin $group_a a21oi Y $irq_low
+join_pin $group_a inv A $irq_low
+join_pin $group_a inv Y $irq_next
+move_pin $irq_flop D $irq_next
+
+# Return bit 2 on a read of IRQ_ENABLE with no constraint read waiting
+# The OR into the read data takes the a21oi with A2 left on its tie high.
+set idle_read [new_net eco1_read_idle]
+set address_request [new_net eco1_read_address_n]
+set enable_read [new_net eco1_read_enable_n]
+set read_bit [new_net eco1_read_bit]
+set read_low [new_net eco1_read_data_2_next_n]
+set read_next [new_net eco1_read_data_2_next]
+join_pin $group_b nor2 A $write
+join_pin $group_b nor2 B $waiting
+join_pin $group_b nor2 Y $idle_read
+join_pin $group_b nand2 A $enable_address
+join_pin $group_b nand2 B $request
+join_pin $group_b nand2 Y $address_request
+join_pin $group_c nand2 A $idle_read
+join_pin $group_c nand2 B $enable
+join_pin $group_c nand2 Y $enable_read
+join_pin $group_c nor2 A $address_request
+join_pin $group_c nor2 B $enable_read
+join_pin $group_c nor2 Y $read_bit
+join_pin $group_b a21oi A1 $read_next_old
+join_pin $group_b a21oi B1 $read_bit
+join_pin $group_b a21oi Y $read_low
+join_pin $group_b inv A $read_low
+join_pin $group_b inv Y $read_next
+move_pin $read_flop D $read_next
+
+# Route the touched nets again from their pins
+set touched [lsort -unique [lmap net $touched {expr {$net eq "NULL" ? [continue] : $net}}]]
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer $route_bottom -top_routing_layer $route_top \
+  -output_drc $eco_dir/eco1.drc.rpt -verbose 1
+
+# Check what the router left
+check_placement -verbose -report_file_name $eco_dir/eco1.placement.rpt
+detailed_route -check_only -output_drc $eco_dir/eco1.check.rpt
+check_antennas -report_file $eco_dir/eco1.antenna.rpt
+
+# Record the used spares and the rerouted nets
+set file [open $eco_dir/used_spares.txt w]
+foreach {group kinds} [list $group_a {flop mux2 a21oi inv} $group_b {nor2 nand2 a21oi inv} $group_c {nand2 nor2}] {
+  foreach kind $kinds {
+    puts $file ${spare_prefix}${group}_$kind
+  }
+}
+close $file
+set file [open $eco_dir/rerouted_nets.txt w]
+foreach net $touched {
+  puts $file [plain_name $net]
+}
+close $file
+puts "ECO 1: [llength $touched] nets routed again"
+
+write_db $eco_dir/11_eco.odb
+write_def $eco_dir/final.def
