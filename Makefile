@@ -26,6 +26,7 @@ include tools/tools.mk
 -include checks/checks.mk
 -include checks/power_reports.mk
 include scripts/reports.mk
+include eco/eco.mk
 include eco/base.mk
 
 .PHONY: all ci synth counts floorplan macros scan_swap grid global_place scan_stitch detail_place cts global_route detail_route eco \
@@ -216,24 +217,28 @@ SIGNOFF_CORES ?= 8
 signoff-slack: gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only slack,electrical --out $(BUILD)/signoff-slack
 
-# Every level from a clean checkout to GDS, the whole sign-off run and the own checks
+# Both levels from a clean checkout to GDS, the whole sign-off run of each and the own checks
+# The base is built and signed off first, then ECO 1 on its routed database.
 # The run records its figures in runs/signoff.csv, which is then committed.
 # A release run compares its figures with that record instead, so it takes
 # --release in place of --record. Every check runs even when one before it fails.
 SIGNOFF_FLAGS ?= --record
 LAYOUT_CHECKS := own-checks check-utilization-routed check-keepout check-spares base-digest-check worst-paths
 
-signoff: gds
+signoff: gds eco1-gds eco1-synth
 	@status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-full \
 	  || status=1; \
+	  $(SIGNOFF) run signoff/octans_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO1_DIR)/signoff-full \
+	  || status=1; \
 	  for check in $(LAYOUT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	  $(MAKE) --no-print-directory eco1-checks || status=1; \
 	  if [ $$status -ne 0 ]; then echo "signoff: sign-off or an own check failed"; fi; exit $$status
 
-# Hand-off reports and views of the signed-off layout
+# Hand-off reports and views of the layout that ships, the ECO's
 HANDOFF_STEPS := power-reports final-netlist-sims views views-check views-check-bad
 
-handoff: gds
-	@status=0; for step in $(HANDOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; \
+handoff: eco1-gds
+	@status=0; for step in $(HANDOFF_STEPS); do $(ECO1_MAKE) $$step || status=1; done; \
 	  if [ $$status -ne 0 ]; then echo "handoff: a report, view or check failed"; fi; exit $$status
 
 # Release sign-off against the committed record, and the hand-off
@@ -298,16 +303,24 @@ ci-flow: counts detail_place
 	  if [ $$status -ne 0 ]; then echo "ci-flow: a check failed"; fi; exit $$status
 
 # Continuous integration, the test command of the README
-# Sign-off judges the bench, mutants and coverage on the RTL, the flow runs to a
-# placed and stitched design with its own checks and the equivalence proof,
-# sign-off's early run holds the placed design's constraints to the limits,
-# and the model and own-check tests close it.
+# Sign-off judges the bench, mutants and coverage on the RTL of the base and of
+# ECO 1 side by side, the flow runs to a placed and stitched design with its own
+# checks and the equivalence proof, sign-off's early runs hold the placed base
+# and the ECO's resynthesized netlist to the limits, and the model and own-check
+# tests close it.
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 
-ci:
-	$(SIGNOFF) run signoff/octans.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-ci
+ci: eco1-synth
+	@status=0; \
+	  $(SIGNOFF) run signoff/octans.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-ci \
+	    > $(BUILD)/signoff-ci.log 2>&1 & base=$$!; \
+	  $(SIGNOFF) run signoff/octans_eco1.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-ci-eco1 \
+	    > $(BUILD)/signoff-ci-eco1.log 2>&1 & eco=$$!; \
+	  wait $$base || status=1; wait $$eco || status=1; \
+	  cat $(BUILD)/signoff-ci.log $(BUILD)/signoff-ci-eco1.log; exit $$status
 	$(MAKE) --no-print-directory ci-flow
 	$(SIGNOFF) run signoff/octans.toml --early $(FLOW_DIR)/7_detail_place.def --out $(BUILD)/signoff-early
+	$(SIGNOFF) run signoff/octans_eco1.toml --early $(ECO1_NETLIST) --out $(BUILD)/signoff-early-eco1
 	$(MAKE) --no-print-directory model-test cases-check
 	$(MAKE) --no-print-directory check-unknowns-rtl own-checks-bad reports-bad power-reports-bad clock-report-bad \
 	  layout-threads-bad base-digest-bad-cases

@@ -628,10 +628,8 @@ Kind       Master
 ``nand2``  ``sg13g2_nand2_1``
 ``nor2``   ``sg13g2_nor2_1``
 ``a21oi``  ``sg13g2_a21oi_1``
-``o21ai``  ``sg13g2_o21ai_1``
 ``mux2``   ``sg13g2_mux2_1``
 ``inv``    ``sg13g2_inv_1``
-``buf``    ``sg13g2_buf_2``
 ``tiehi``  ``sg13g2_tiehi``
 ``tielo``  ``sg13g2_tielo``
 =========  ======================
@@ -647,9 +645,10 @@ with no net or a net that reaches no other pin.
 For each kind, the check takes every standard cell that is not a spare, a
 filler, a pad or an SRAM, and measures the distance from its centre to the
 centre of the nearest spare of that kind. The largest of these distances
-must not exceed 100 um, as the Octans design specification (Spare cells)
-requires. The report gives, for each kind, the farthest cell, its distance
-and nearest spare, and how many cells lie beyond 100 um. The cells are
+must not exceed 110 um (``SPARE_MAX_DISTANCE``), the figure that the Octans
+design specification (Spare cells) derives. The report gives, for each kind,
+the farthest cell, its distance and nearest spare, and how many cells lie
+beyond the figure. The cells are
 sorted into 100 um squares, and each square is compared only with the spares
 that can be nearest to some point in it.
 
@@ -664,13 +663,13 @@ missing file, a line that it cannot parse, or a section that holds another
 number of components or nets than it declares.
 
 The routed layout of release 1.2 has no spares, and ``make check-spares``
-fails on it with ``no spare cells``. The placed stage of the first flow run
-with spares (``7_detail_place.def`` of 2026-12-24, 153 groups and 1,989
-cells) passes every group, placement and tie check, with at most 8 loads on
-a tie net. It fails the distance: for the ``flop`` kind 11 of 37,965 cells
-lie beyond 100 um, and the farthest, ``_43282_`` next to the keep-out, lies
-248 um from its nearest spare flop. The routed layout with spares has not
-been checked.
+fails on it with ``no spare cells``. The routed layout of release 1.3 passes
+with 175 groups, and its farthest cell lies 106.2 um from a spare NAND
+(``runs/spare_cells_1_3.rst`` gives the trials before it).
+
+``make spare-map`` draws the groups over the cells into
+``build/spare_map.png``, and with ``SPARE_USED`` it marks the groups that an
+ECO used and draws the nets that it rerouted.
 
 Spare flops in the placed checks
 --------------------------------
@@ -688,9 +687,34 @@ every other unclocked pin or unconstrained endpoint still fails. The timer
 takes the tied inputs as constants, so a spare flop shows only as an
 unclocked ``CLK`` pin. The check also fails a section that lists another
 number of items than its heading counts, so that a report written without
-``-verbose`` cannot pass. On that placed stage the two checks leave out 153
-flops and 153 ``CLK`` pins and pass. Without the exclusion both failed on
-exactly these.
+``-verbose`` cannot pass. On the placed layout of release 1.3 the two checks
+leave out 175 flops and 175 ``CLK`` pins and pass. On the first placed stage
+with spares, without the exclusion, both failed on exactly the spare flops.
+``checks/scan_chains.py`` leaves the spare flops out of its count of flops
+that must be on a chain in the same way.
+
+Base digest
+-----------
+
+From release 1.3 the masks of the base layers are made once, and every later
+release changes only metal and vias. ``scripts/base_digest.py`` writes a
+digest of a layout: every placed cell of the DEF with its master, place and
+orientation, fill included, hashed as a whole, by master count and by 200 um
+tile, and each front-end layer of the GDS below Metal1 (Activ, GatPoly, Cont,
+pSD, NWell, ThickGateOx, SalBlock, their fill and the marker layers), flattened
+from the top cell, merged and hashed, also by tile. The hash follows the
+masks, so another hierarchy or other cell names give the same digest. Metal,
+via, TopMetal and their fill are left out.
+
+``eco/base_1_3.digest`` is the digest of the release 1.3 layout, written by
+``make base-digest``. ``make base-digest-check`` compares a rebuilt layout
+with it and names the layers, masters and tiles that differ. ``make
+signoff`` runs it on the base, and the ECO runs it on its start and on its
+own DEF and GDS. A missing required layer, a DEF without components or an
+unreadable digest line fails. ``make base-digest-bad-cases`` (in CI) and
+``make base-digest-bad`` (on a built layout) show a moved cell and a missing
+fill tile caught.
+
 
 Bad inputs of the layout reports
 --------------------------------

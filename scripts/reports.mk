@@ -14,7 +14,7 @@ FINAL_GDS ?= $(FLOW_DIR)/octans.gds
 ROUTED_UTILIZATION_TOLERANCE := 0.005
 
 .PHONY: test-mode-paths worst-paths worst-paths-bad check-utilization-routed check-utilization-routed-bad \
-  check-keepout check-keepout-bad check-spares check-spares-bad check-spare-exclusions-bad reports-bad
+  check-keepout check-keepout-bad check-spares check-spares-bad check-spare-exclusions-bad spare-map reports-bad
 
 # Worst paths of every mode and corner, by class
 worst-paths:
@@ -53,6 +53,12 @@ check-spares:
 	@mkdir -p $(BUILD)
 	$(PYTHON) checks/spare_cells.py --def $(ROUTED_DEF) --max-distance $(SPARE_MAX_DISTANCE) \
 	  $(if $(SPARE_USED),--used $(SPARE_USED)) --report $(BUILD)/spare_cells.rpt
+
+# Map of the spare groups, with the cells and nets that an ECO used when SPARE_USED names its list
+spare-map:
+	@mkdir -p $(BUILD)
+	$(PYTHON) scripts/spare_map.py --def $(ROUTED_DEF) --lef $(CONGESTION_LEF) \
+	  $(if $(SPARE_USED),--used $(SPARE_USED) --nets $(dir $(SPARE_USED))rerouted_nets.txt) --output $(BUILD)/spare_map.png
 
 # Show that each one fails on its bad input
 reports-bad: worst-paths-bad check-utilization-routed-bad check-keepout-bad check-spares-bad \
