@@ -534,10 +534,11 @@ its write           hold unless the base's IRQ_ENABLE        mux2 (group A)
                     write enable is asserted
 interrupt           ``irq`` D input ``| PACKET_ERROR & bit   a21oi, inv
                     2``                                      (group A)
-read-back           read data bit 2 D input ``| bit 2`` on   nor2, nand2,
-                    a read of address 0x06 with no           a21oi, inv
+read-back term      bit 2 on a read of address 0x06 with no  nor2, nand2
                     constraint read waiting                  (group B), nand2,
                                                              nor2 (group C)
+read data bit 2     D input ``| term``, a multiplexer with   mux2 (group B)
+                    its A1 input on the tie high
 ==================  =======================================  ==================
 
 Group A is the one nearest the IRQ_ENABLE and ``irq`` registers, B and C the
@@ -548,7 +549,10 @@ crossing. PACKET_ERROR is the sticky STATUS bit, which CLEAR_IRQ and the soft
 reset already clear. The new register resets at the chip reset and the soft
 reset like bits 0 and 1, adds one sink to the host clock branch and is not on
 a scan chain. The write enable and the address decode of IRQ_ENABLE are nets
-of the base netlist, so the change needs one register and nine gates.
+of the base netlist, so the change needs one register and eight gates. Every
+net that the change taps is taken where its driver has room for one more
+load, up or down the buffers of that signal, so that no driver exceeds the
+kit's fanout limit of eight.
 
 RTL freeze
 ==========

@@ -60,6 +60,17 @@ set waiting [output_net {u_core.u_control.readout_waiting$_DFFE_PN0P_} Q]
 set enable_write [base_net _19283_ sg13g2_nor2b_1]
 set enable_address [base_net _19282_ sg13g2_nor2_1]
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
 # Take the spare groups nearest the registers that each part joins
 proc nearest_groups {names count {taken {}}} {
   global spare_prefix
@@ -84,7 +95,53 @@ proc nearest_groups {names count {taken {}}} {
   return [lmap entry $nearest {lindex $entry 0}]
 }
 set group_a [nearest_groups [list $enable_flop $irq_flop] 1]
-lassign [nearest_groups [list $read_flop] 2 [list $group_a]] group_b group_c
+# The read-back joins the read data bit where the base's logic drives it, 270 um
+# from the register, so that a spare drives that wire rather than the base's
+# small gate.
+set read_driver [plain_name [[driver_of $read_next_old] getInst]]
+lassign [nearest_groups [list $read_driver] 2 [list $group_a]] group_b group_c
+
+# Find the net of a signal nearest a spare group that can take one more load
+# The signal is followed up through buffers to its source and down the
+# buffers below it, and every net on the way with fewer than max_fanout loads
+# is a candidate, so no driver exceeds the kit's fanout limit.
+proc tap {net group} {
+  global spare_prefix max_fanout
+  set source $net
+  while {[set driver [driver_of $source]] ne "NULL" && [is_buffer [$driver getInst]]} {
+    set source [[[$driver getInst] findITerm A] getNet]
+  }
+  lassign [[cell ${spare_prefix}${group}_flop] getLocation] x y
+  set best NULL
+  set queue [list $source]
+  while {[llength $queue]} {
+    set queue [lassign $queue candidate]
+    set loads 0
+    foreach iterm [$candidate getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      if {[is_buffer [$iterm getInst]]} {
+        lappend queue [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+    set driver [driver_of $candidate]
+    if {$loads >= $max_fanout || $driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {hypot($dx - $x, $dy - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "ECO 1: no net of [plain_name $net] has room for one more load"
+  }
+  return $best
+}
 
 # Start the incremental route before the netlist changes
 global_route -start_incremental
@@ -121,19 +178,19 @@ proc move_pin {name pin net} {
 # Hold IRQ_ENABLE bit 2 in a spare register on the host clock and core reset
 set enable [new_net eco1_irq_enable_2]
 set enable_next [new_net eco1_irq_enable_2_next]
-join_pin $group_a flop CLK $host_clock
-join_pin $group_a flop RESET_B $core_reset
+join_pin $group_a flop CLK [tap $host_clock $group_a]
+join_pin $group_a flop RESET_B [tap $core_reset $group_a]
 join_pin $group_a flop D $enable_next
 join_pin $group_a flop Q $enable
 join_pin $group_a mux2 A0 $enable
-join_pin $group_a mux2 A1 $write_data
-join_pin $group_a mux2 S $enable_write
+join_pin $group_a mux2 A1 [tap $write_data $group_a]
+join_pin $group_a mux2 S [tap $enable_write $group_a]
 join_pin $group_a mux2 X $enable_next
 
 # Add the packet error source to the interrupt
 set irq_low [new_net eco1_irq_next_n]
 set irq_next [new_net eco1_irq_next]
-join_pin $group_a a21oi A1 $packet_error
+join_pin $group_a a21oi A1 [tap $packet_error $group_a]
 join_pin $group_a a21oi A2 $enable
 join_pin $group_a a21oi B1 $irq_next_old
 join_pin $group_a a21oi Y $irq_low
@@ -142,18 +199,19 @@ join_pin $group_a inv Y $irq_next
 move_pin $irq_flop D $irq_next
 
 # Return bit 2 on a read of IRQ_ENABLE with no constraint read waiting
-# The OR into the read data takes the a21oi with A2 left on its tie high.
+# The OR into the read data takes a multiplexer with A1 left on its tie high,
+# whose A0-to-X path is the shortest that the spares give on the base's
+# critical path into that register.
 set idle_read [new_net eco1_read_idle]
 set address_request [new_net eco1_read_address_n]
 set enable_read [new_net eco1_read_enable_n]
 set read_bit [new_net eco1_read_bit]
-set read_low [new_net eco1_read_data_2_next_n]
 set read_next [new_net eco1_read_data_2_next]
-join_pin $group_b nor2 A $write
-join_pin $group_b nor2 B $waiting
+join_pin $group_b nor2 A [tap $write $group_b]
+join_pin $group_b nor2 B [tap $waiting $group_b]
 join_pin $group_b nor2 Y $idle_read
-join_pin $group_b nand2 A $enable_address
-join_pin $group_b nand2 B $request
+join_pin $group_b nand2 A [tap $enable_address $group_b]
+join_pin $group_b nand2 B [tap $request $group_b]
 join_pin $group_b nand2 Y $address_request
 join_pin $group_c nand2 A $idle_read
 join_pin $group_c nand2 B $enable
@@ -161,11 +219,9 @@ join_pin $group_c nand2 Y $enable_read
 join_pin $group_c nor2 A $address_request
 join_pin $group_c nor2 B $enable_read
 join_pin $group_c nor2 Y $read_bit
-join_pin $group_b a21oi A1 $read_next_old
-join_pin $group_b a21oi B1 $read_bit
-join_pin $group_b a21oi Y $read_low
-join_pin $group_b inv A $read_low
-join_pin $group_b inv Y $read_next
+join_pin $group_b mux2 A0 $read_next_old
+join_pin $group_b mux2 S $read_bit
+join_pin $group_b mux2 X $read_next
 move_pin $read_flop D $read_next
 
 # Route the touched nets again from their pins
@@ -186,7 +242,7 @@ check_antennas -report_file $eco_dir/eco1.antenna.rpt
 
 # Record the used spares and the rerouted nets
 set file [open $eco_dir/used_spares.txt w]
-foreach {group kinds} [list $group_a {flop mux2 a21oi inv} $group_b {nor2 nand2 a21oi inv} $group_c {nand2 nor2}] {
+foreach {group kinds} [list $group_a {flop mux2 a21oi inv} $group_b {nor2 nand2 mux2} $group_c {nand2 nor2}] {
   foreach kind $kinds {
     puts $file ${spare_prefix}${group}_$kind
   }
