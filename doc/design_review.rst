@@ -12,7 +12,12 @@ C1 to C7. The review of release 1.0 added C8 to C12, and the review of
 release 1.1 added C13 to C16, and C17 was found while the release 1.2
 layout was built. The clock gating of release 1.2 changed the
 plan's clocking, so its changed sections had a plan review of their own,
-which worked concrete cases through them and added G1 to G8.
+which worked concrete cases through them and added G1 to G8. The review of
+release 1.2 added C18 and C19. The spare cells of release 1.3 changed the
+floorplan and ECO 1 of release 1.4 the interface, so the plan of both had two
+plan reviews, each given the requirements and the changed sections: the
+Octans plan review of the spare cells and ECO 1 (R1 to R5) and the project's
+own (P1 to P15).
 
 .. list-table::
    :header-rows: 1
@@ -401,6 +406,188 @@ which worked concrete cases through them and added G1 to G8.
        load domain's synchronizers, as before.
      - sign-off crossings and slack in func
 
+   * - C18
+     - The base layout has no spare cells, so once its base layers are made
+       no change can be made in metal alone, and any functional change
+       costs a full mask set.
+     - medium
+     - Release 1.3 places 175 spare groups (a scan flop, NAND, NOR,
+       AND-OR-invert, multiplexer, inverter and two ties) after global
+       placement, and release 1.4 makes the first change, the packet-error
+       interrupt, in metal alone on them.
+     - ``make check-spares`` on the routed layout, sign-off of
+       ``octans_eco1`` with its frozen check
+   * - C19
+     - The capture simulation left 126 captured bits unknown in both runs
+       (32 in release 1.1), which hides the faults behind them.
+     - low
+     - All 126 were SRAM read data: the capture run started with no reset
+       and every SRAM held the model's unknown words. The capture bench now
+       resets the chip and clears the SRAMs by BIST first, and the
+       comparison fails on any unknown captured bit. No source in the
+       design remains.
+     - ``check-capture`` (0 unknown bits), ``check-capture-unknowns-bad``
+   * - R1
+     - The ECO's testbench would exceed twelve runs: the bench has twelve,
+       sign-off allows twelve, and the plan had the patch add a run.
+     - high
+     - The bench patch extends the ``load_port``, ``resets`` and
+       ``soft_reset`` runs and adds none.
+     - sign-off design and bench checks of ``octans_eco1``
+   * - R2
+     - Nothing tied the ECO's start to the base that was made: a later
+       change of the synthesis script, a tool version or the fill would give
+       another base, and the frozen check would still pass against it.
+     - high
+     - Release 1.3 commits a digest of its base (cells with place and
+       orientation, fill included, and each front-end GDS layer), and make
+       stops the ECO when the rebuilt start or the ECO's GDS differs.
+     - ``make eco1-start`` and ``eco1-digest-check``, ``base-digest-bad``
+   * - R3
+     - The placed-design checks in CI would fail on spare flops, which are
+       unstitched and unclocked.
+     - medium
+     - The floorplan, constraint and scan chain checks leave out exactly the
+       cells named ``spare_*``, with the reason in each script.
+     - ``check-spare-exclusions-bad`` (a real unstitched and a real
+       unclocked flop still fail)
+   * - R4
+     - CI left out the ECO level's mutants, coverage and early run, and two
+       serial levels double CI's time.
+     - medium
+     - CI runs the function checks and ``--early`` of both levels side by
+       side.
+     - CI, timed in a fresh clone (``runs/ci_trials.rst``)
+   * - R5
+     - Bit 2 of IRQ_ENABLE was given the chip reset while bits 0 and 1 take
+       the soft reset too, so after a soft reset with 7 written it would
+       read 4 and the next rejected packet would raise ``irq``.
+     - medium
+     - Bit 2 takes the reset of bits 0 and 1, the core reset, which the
+       chip reset and the soft reset both assert.
+     - patched bench: IRQ_ENABLE reads 0 after a soft reset and after a chip
+       reset with 7 written
+   * - P1
+     - A ten-gate fix needs two or three groups, and the cover holds only
+       the nearest group to 100 um. At the point farthest from a group the
+       second group can be 150 to 200 um away.
+     - high
+     - The plan now states what the layout gives: every kind within 110 um
+       of every cell (106 um measured), and a fix of ten gates drawn from
+       the two or three nearest groups. A twofold cover would take about
+       2.4 times the groups and 0.95 points of utilization, outside the
+       band, and the outline is the specification's.
+     - ``make check-spares`` (nearest spare of each kind). The distance to
+       the second group is not checked.
+   * - P2
+     - The ECO's register keeps its spare name, and the checks leave out
+       ``spare_*``, so its next-state logic could go unproved.
+     - high
+     - Sign-off's equivalence matches registers by function, not by name,
+       and proves the used spare flop equal to IRQ_ENABLE bit 2. The own
+       checks leave out spares by name only where a cell is off the chains
+       or unclocked, and ``check-spares`` takes the used spares as used.
+     - sign-off equiv of ``octans_eco1`` (6 of 6 items). A planted ECO
+       mutant was not run.
+   * - P3
+     - The interrupt term was read as joining a ``load_clk`` register with
+       no synchronizer.
+     - high
+     - It joins the D input of the control unit's ``irq`` register on the
+       core clock, whose level crosses to ``load_clk`` through the
+       synchronizer that bits 0 and 1 already use. The plan says so.
+     - sign-off crossings of ``octans_eco1``
+   * - P4
+     - It was not clear that CLEAR_IRQ clears PACKET_ERROR, so ``irq``
+       might stay asserted after CLEAR_IRQ with bit 2 set.
+     - medium
+     - PACKET_ERROR is sticky and cleared by CLEAR_IRQ in the base, as the
+       interface specification gives it, and the source is that bit, so
+       ``irq`` falls with it.
+     - patched bench, ``load_port`` run (CLEAR_IRQ with bit 2 set)
+   * - P5
+     - A synchronous soft reset would leave bit 2 set after SOFT_RESET.
+     - medium
+     - Bits 0 and 1 take the core reset asynchronously, and the soft reset
+       asserts it, so bit 2 on the same reset net clears with them (R5).
+     - patched bench, ``soft_reset`` and ``resets`` runs
+   * - P6
+     - The plan relies on the write enable and address decode of
+       IRQ_ENABLE surviving synthesis as nets.
+     - medium
+     - They are nets of the base netlist, which the digest freezes. The
+       ECO script finds each by name and driver and stops if either is
+       missing, and the equivalence proof covers what it builds on them.
+     - ``make eco1-layout``, sign-off equiv
+   * - P7
+     - Removing and rerouting the whole host clock leaf and reset nets
+       changes their delays on paths that the ECO does not touch, and a
+       hold miss could not be mended with new cells.
+     - medium
+     - Accepted: the router reroutes whole nets whose pins changed. The
+       ECO's sign-off times every mode at every corner, and the record of
+       release 1.4 gives the new paths' slack.
+     - sign-off slack and clocks of ``octans_eco1``
+   * - P8
+     - The gating share with spare flops counted as ungated had no figure.
+     - medium
+     - ``check-gating`` counts them as ungated and gives the share.
+     - ``check-gating`` on release 1.3 and the ECO (release records)
+   * - P9
+     - The digest might pass a resize, miss a changed script or tool, or
+       be overwritten.
+     - medium
+     - The cell listing holds each cell's master, place and orientation,
+       and the layers are hashed flat, so neither hierarchy nor names
+       matter. Any rebuilt base that differs stops the ECO with the layers
+       and tiles that differ. The committed digest is compared, never the
+       rebuilt one. Tool versions are not in the digest.
+     - ``base-digest-bad``
+   * - P10
+     - An ECO route could break an antenna rule with no room for a diode,
+       or a new fill could move the front-end fill.
+     - medium
+     - The ECO adds no cell. The fill of Activ and GatPoly depends only on
+       the die and the cells (read in the fill script, and tried on a copy
+       with its metal removed), and the digest compares every front-end
+       layer, Cont included, on the ECO's GDS.
+     - ``eco1-digest-check``, sign-off antenna, ``check-keepout`` on the
+       ECO's GDS
+   * - P11
+     - Soft mouths would let later repairs fill the lane channel mouths.
+     - medium
+     - The mouths keep their density limit and are cut only round the
+       groups that stand in them.
+     - release 1.3 layout, ``make congestion-map``
+   * - P12
+     - The ECO's gate simulations could run on the resynthesized netlist
+       rather than the ECO's own.
+     - medium
+     - The own checks and sign-off's gate simulation run on the netlist of
+       the ECO's layout. The resynthesized netlist serves only as the
+       reference of the equivalence proof.
+     - ``make eco1-checks``
+   * - P13
+     - The plan's reason for leaving spare flops without dont_touch read as
+       a contradiction, and a later step could remove them.
+     - low
+     - The text now says that a dont_touch register stops the tree builder
+       even with its clock on a tie, and ``check-spares`` counts every kind
+       of every group on the routed layout.
+     - ``make check-spares``
+   * - P14
+     - The ECO's new register is off the scan chains, so its logic is not
+       tested by scan.
+     - low
+     - Accepted for ECO 1: stitching it would change a chain's length and
+       the test program. It is listed as open.
+     - not covered
+   * - P15
+     - Utilization had little margin and its denominator was not stated.
+     - low
+     - The plan gives the figure over the core less the keep-out, as
+       ``check-utilization-routed`` does, with 5,700 um2 of room left.
+     - ``check-utilization-routed``
 The review also raised, without a case that showed a fault: a constraint
 readout during BIST and a state clear in the cycle of a commit (both refused
 by the register file, as the interface guide says), registers behind the run

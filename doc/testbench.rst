@@ -325,6 +325,45 @@ candidates_per_cycle 1.000000`` (1,984 candidates in 1,984 RUN_CYCLES). It
 also prints ``run_start_ns`` and ``run_end_ns`` for the run, and the idle run
 prints ``idle_start_ns`` and ``idle_end_ns``, as power windows.
 
+ECO 1 bench patch
+=================
+
+From release 1.4 the testbench of the ``octans_eco1`` level is the locked
+bench with ``eco/eco1/bench.patch`` applied, which ``make eco1-source``
+writes to ``build/eco1/source/tb/``. Sign-off allows twelve runs and the bench
+has twelve, so the patch adds checks to three runs and no run. The checks
+follow the interface specification (IRQ_ENABLE and the interrupt text of
+Commands and status), and ``irq`` is judged at the pin within the bound that
+the specification gives for the status pins: the access, three ``load_clk``
+cycles and the 11 ns output delay, about 210 ns.
+
+=============  ====================================================================
+Run            Added checks
+=============  ====================================================================
+``load_port``  IRQ_ENABLE writes of 3, 7 and 4 read back; a rejected packet with
+               bit 2 clear leaves ``irq`` low; with a packet error pending,
+               writing 7, 3 and 4 raises, lowers and raises ``irq``; a run
+               started and halted with the error pending keeps it high; with
+               both sources pending the enables 2, 1, 0, 4 and 7 give the
+               expected level at the pin; CLEAR_IRQ lowers ``irq`` and clears
+               STATUS; a rejected packet with bit 2 set raises ``irq``
+``resets``     with 7 written and a packet error pending, IRQ_ENABLE reads 0
+               after ``rst_n``, STATUS is idle and a write of 4 leaves ``irq`` low
+``soft_reset`` the same after SOFT_RESET
+``spi``        the IRQ_ENABLE read-back is compared over bits 2 to 0
+=============  ====================================================================
+
+The last change alters an expected value of the locked bench, whose
+IRQ_ENABLE check masked two bits, because bit 2 now reads back. Every other
+locked check stays as it is. On the RTL of release 1.3 the patched bench
+fails, as it must (``load_port``: 12 failures, among them ``IRQ_ENABLE
+written 7 is 0x00000003, expected 0x00000007``).
+
+The rise of ``irq`` after a rejected packet is bounded only through the
+STATUS polling that finds the error, because the interface gives no latency
+for the loader to reject a packet. The tight bound is checked on the enable
+writes and on CLEAR_IRQ.
+
 Scan capture unknowns
 =====================
 
