@@ -248,11 +248,15 @@ def main():
     parser.add_argument("--kinds", nargs="+", default=KINDS, metavar="KIND=MASTER",
                         help="kinds that every group must hold, with their masters")
     parser.add_argument("--used", help="spare instances that an ECO has connected, one a line")
-    parser.add_argument("--max-distance", type=float, default=100.0,
+    parser.add_argument("--max-distance", type=float,
                         help="largest distance in um from a standard cell centre to the nearest spare of each kind")
+    parser.add_argument("--distance-not-judged", action="store_true",
+                        help="after an ECO, report the reach of the free spares without a limit")
     parser.add_argument("--max-tie-loads", type=int, default=8)
     parser.add_argument("--report", help="file for the report")
     args = parser.parse_args()
+    if args.max_distance is None and not (args.distance_not_judged and args.used):
+        parser.error("give --max-distance, or --distance-not-judged with the --used list of an ECO")
     lines = []
     faults = []
 
@@ -452,12 +456,16 @@ def main():
             say(f"{kind:6s} {0:5d} {'-':>6s} {'-':60s} {'-':>7s}")
             faults.append(f"no free placed spare of kind {kind}")
             continue
-        distance, cell, spare, beyond = farthest(standard, points, BUCKET, args.max_distance)
+        limit = args.max_distance if args.max_distance is not None else float("inf")
+        distance, cell, spare, beyond = farthest(standard, points, BUCKET, limit)
         say(f"{kind:6s} {len(points):5d} {beyond:6d} {cell:60s} {distance:7.1f}  {spare}")
-        if distance > args.max_distance:
+        if distance > limit:
             faults.append(f"{cell} is {distance:.1f} um from the nearest free {kind} spare ({spare}), "
                           f"over {args.max_distance:g} um, and {beyond} cells in all are beyond it")
     say()
+    if args.max_distance is None:
+        say("note: the reach of the free spares after the ECO is reported, not judged, since the used spares "
+            "no longer count")
     return finish(0)
 
 

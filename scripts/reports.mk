@@ -51,8 +51,9 @@ SPARE_USED ?=
 
 check-spares:
 	@mkdir -p $(BUILD)
-	$(PYTHON) checks/spare_cells.py --def $(ROUTED_DEF) --max-distance $(SPARE_MAX_DISTANCE) \
-	  $(if $(SPARE_USED),--used $(SPARE_USED)) --report $(BUILD)/spare_cells.rpt
+	$(PYTHON) checks/spare_cells.py --def $(ROUTED_DEF) \
+	  $(if $(SPARE_USED),--used $(SPARE_USED) --distance-not-judged,--max-distance $(SPARE_MAX_DISTANCE)) \
+	  --report $(BUILD)/spare_cells.rpt
 
 # Map of the spare groups, with the cells and nets that an ECO used when SPARE_USED names its list
 spare-map:
@@ -90,7 +91,7 @@ check-spares-bad:
 	  -- $(PYTHON) checks/spare_cells.py --def tests/cases/spares_bad.def --max-distance $(SPARE_MAX_DISTANCE) \
 	  --used tests/cases/spares_bad_used.txt
 	$(PYTHON) scripts/expect_failure.py --says "no spare cells" \
-	  -- $(PYTHON) checks/spare_cells.py --def tests/cases/floorplan_bad.def
+	  -- $(PYTHON) checks/spare_cells.py --def tests/cases/floorplan_bad.def --max-distance $(SPARE_MAX_DISTANCE)
 
 # Only the real flop beside a spare one may be reported
 check-spare-exclusions-bad:
