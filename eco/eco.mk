@@ -11,7 +11,7 @@ ECO1_PATCHES := $(ECO1)/rtl.patch $(ECO1)/bench.patch
 
 # Copy the RTL and the bench, apply the ECO's patches and name the copy in a design file
 eco1-source:
-	@mkdir -p $(ECO1_DIR)
+	@mkdir -p $(ECO1_DIR) $(FLOW_DIR)
 	@$(STAMP) --name eco1_source --key $(ECO1_DIR)/source.key \
 	  --inputs rtl tb design.json $(ECO1_PATCHES) scripts/eco_source.py \
 	  --outputs $(ECO1_SOURCE)/design.json --log $(ECO1_DIR)/source.log \
@@ -20,7 +20,7 @@ eco1-source:
 
 # Synthesize the patched RTL with the base's script, for the equivalence proof of the ECO
 eco1-synth: eco1-source
-	@mkdir -p $(ECO1_SYNTH_DIR)
+	@mkdir -p $(ECO1_SYNTH_DIR) $(FLOW_DIR)
 	@$(STAMP) --name eco1_synth --key $(ECO1_SYNTH_DIR)/synth.key \
 	  --inputs tools/synth.tcl $(ECO1_DIR)/source.key $(SDC_FILES) --outputs $(ECO1_NETLIST) \
 	  --log $(ECO1_SYNTH_DIR)/synth.log \
