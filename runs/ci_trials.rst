@@ -54,3 +54,33 @@ The new gate check in the checks bench named RTL signals, which a netlist or
 a bad RTL case lacks. The counters are built only for the gate check since
 67990c7. The trials on 67990c7 and on 541b3a6 passed every step and exited 0,
 in 15 and 18.5 minutes.
+
+Releases 1.3 and 1.4
+====================
+
+CI now runs the bench, mutants and coverage of both levels, ``octans`` and
+``octans_eco1``, side by side, then the flow through detailed placement with
+its checks, sign-off's early run on the placed base and on the ECO's
+resynthesized netlist, and the bad inputs, ``base-digest-bad-cases`` among
+them. The first trial, on f80c8bd, stopped at once::
+
+  FileNotFoundError: [Errno 2] No such file or directory: 'build/flow/times.txt'
+  make: *** [eco/eco.mk:15: eco1-source] Error 1
+
+The ECO's first step keeps its time in the flow folder, which a fresh build
+does not have yet. Since 2b24456 the step makes it. The trial on 2b24456
+passed every step and exited 0 in 19.6 minutes:
+
+==========================  ================  ================
+Check                       ``octans``        ``octans_eco1``
+==========================  ================  ================
+bench                       PASS, 687 s       PASS, 822 s
+mutants                     PASS, 774 s       PASS, 917 s
+coverage                    PASS, 821 s       PASS, 1,002 s
+early                       PASS, 34 s        PASS, 21 s
+==========================  ================  ================
+
+The two levels share the machine, so each took about two minutes longer than
+the base alone did in release 1.2. CI stays near 20 minutes, so nothing
+moved out of it. Later commits change documents, records and the own checks'
+handling of an ECO only.

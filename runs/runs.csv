@@ -37,3 +37,14 @@ ci_trial_1_2,2026-12-24,clock gating (5e5d48c),.ci/run in fresh clones of 67990c
 scan_enable_tree_held,2026-12-23,soft reset sequencer,routed with sign-off timing (trial folder),,,-1.840,,,,scan_en tree nets held as drawn: shift hold failed at the 42 inverted-clock registers (-1.84 ns slow; -0.92 ns fast)
 scan_enable_late_branch,2026-12-23,soft reset sequencer,routed with sign-off timing (trial folder),0.000,0.000,0.108,5,0,,late branch padded at global route: 1182 cells 4 deep (9 late); scan_en setup +7.082 hold +0.339 ns; func setup +0.076 ns
 equivalence_layout_no_reset,2026-12-23,clock gating (5e5d48c),make equivalence-layout,,,,,,,no answer after 432 s (no relation between the registers); with rst_n named as reset it proved in 15 s
+spare_trial_a,2026-12-24,release 1.2 RTL,detail_place (stopped),,,,,,,spares placed before repair_design: 117 spare cells under the partial mouth blockages failed legalization (DPL-0033)
+spare_trial_b,2026-12-24,release 1.2 RTL,routed (make eco),0.000,0.000,0.125,7,0,,153 groups of 13 cells with soft mouths: utilization 52.56% (over the band); cells up to 132 um from a spare
+spare_trial_c,2026-12-24,release 1.2 RTL,routed (make eco),0.000,0.000,0.109,4,0,,144 groups placed after repair_design: utilization 52.26%; later repair buffers up to 139 um from a spare
+spare_trial_d,2026-12-24,release 1.2 RTL,routed (make eco),0.000,0.000,0.114,6,0,,168 groups covering rows within 30 um of cells: 52.42% and 112 um; soft mouths wrote a DEF that the DEF reader rejects
+spare_trial_e,2026-12-24,release 1.2 RTL,routed (make eco),0.000,0.000,0.129,6,0,,mouths cut round the groups: the same groups gave 52.58% (repairs added 6000 um2)
+spare_trial_f,2026-12-24,release 1.2 RTL,routed (make eco),0.000,0.000,0.107,6,0,,175 groups of a flop five gates and two ties: 52.35% and 106 um; taken for release 1.3
+release_1_3_record,2026-12-24,release 1.2 RTL,make signoff in a fresh clone of 00e18ac,0.000,0.000,0.105,6,0,762741,SIGNOFF PASS octans: 29 passed; own checks spares digest utilization keep-out passed; 87 min
+eco1_trial_first,2026-12-24,ECO 1 patch,ECO layout on the base (trial folder),0.000,0.000,0.105,,0,,sign-off electrical failed: the ECO put a ninth load on readout_waiting and on a reset buffer
+eco1_trial_tapped,2026-12-24,ECO 1 patch,ECO layout on the base (trial folder),-0.003,-0.003,0.105,,0,,taps with room for a load: fanout clean but the OR beside the read data register missed setup by 3 ps
+eco1_trial_driver,2026-12-24,ECO 1 patch,ECO layout on the base (trial folder),0.000,0.000,0.105,,0,,read-back on the groups nearest the base's driver: setup +0.227 ns on that path; fanout and slew clean
+ci_trial_1_4,2026-12-24,ECO 1 patch,.ci/run in a fresh clone of 2b24456,,,,,,,passed in 19.6 min with both levels' bench mutants and coverage side by side
