@@ -487,8 +487,10 @@ own (P1 to P15).
        and proves the used spare flop equal to IRQ_ENABLE bit 2. The own
        checks leave out spares by name only where a cell is off the chains
        or unclocked, and ``check-spares`` takes the used spares as used.
-     - sign-off equiv of ``octans_eco1`` (6 of 6 items). A planted ECO
-       mutant was not run.
+     - sign-off equiv of ``octans_eco1`` (6 of 6 items), and a planted
+       mutant of the ECO's layout (the spare multiplexer's inputs swapped in
+       the DEF), on which equiv fails: ``irq`` and ``reg_read_data[2]``
+       differ and the spare flop finds no partner (``runs/release_1_4.rst``)
    * - P3
      - The interrupt term was read as joining a ``load_clk`` register with
        no synchronizer.
