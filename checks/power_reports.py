@@ -42,10 +42,20 @@ def number(text, where):
 
 # Feed points
 
-def write_sources(config, stem):
+def power_table(config):
+    """The [power] table of a sign-off configuration, from the file or the files that it includes."""
     with open(config, "rb") as handle:
-        power = tomllib.load(handle).get("power", {})
-    sources = power.get("sources", {})
+        settings = tomllib.load(handle)
+    power = dict(settings.get("power", {}))
+    included = settings.get("include", [])
+    for path in [included] if isinstance(included, str) else included:
+        for key, value in power_table(path).items():
+            power.setdefault(key, value)
+    return power
+
+
+def write_sources(config, stem):
+    sources = power_table(config).get("sources", {})
     count = 0
     for rail in RAILS:
         points = sources.get(rail)
