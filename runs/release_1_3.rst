@@ -30,9 +30,37 @@ the GDS fill and 62 in sign-off, on a machine shared with other runs.
     power targets: half-load core power is 58.1% of full load (target at most 65%)
 
 The recorded figures are in ``runs/signoff.csv`` (rows ``octans``), committed
-from that clone. ``make handoff`` then ran on the same build for the capture
-check, scan and BIST with delays, the power and IR reports and the views
-(figures below).
+from that clone.
+
+Hand-off
+--------
+
+``make handoff`` then ran on the same build, which rebuilt nothing. Scan
+shift through all four chains and BIST passed on the final netlist without
+delays and with the SDF of the slow, typical and fast corners (42,216 of
+42,216 cells annotated, 37 of 108,701 wires unresolved as before, 0 timing
+check violations). The capture check, now after a chip reset and BIST
+(C19), captured 5,976 bits, none unknown, equal without delays and at slow
+and fast. The views and their read-back passed. The power reports failed at
+once::
+
+    power reports: FAIL signoff/octans.toml gives no [power] sources.VDD
+
+The feed points had moved to the shared configuration, which the report did
+not read. After the fix (e746d0a) ``make power-reports`` ran on the same build:
+
+==========  =========  =========  =========  =========  ======  ======
+Workload    Cells mW   Clock mW   SRAM mW    Core mW    VDD mV  VSS mV
+==========  =========  =========  =========  =========  ======  ======
+full load   55.390     12.821     77.368     132.758    13.60   11.50
+half load   34.591     9.585      42.596     77.187     8.89    8.67
+idle        2.346      1.325      0.002      2.349      1.01    0.90
+==========  =========  =========  =========  =========  ======  ======
+
+Idle standard-cell power is 4.2% of full load, half-load core power 58.1%,
+no chip select at idle or on an unused bank at half load, and the drop at
+1.25 times full load 1.42% on VDD and 1.20% on VSS (limit 2%). SRAM figures
+rest on the kit's typical-only model and are estimates.
 
 Against release 1.2
 -------------------
