@@ -5,6 +5,7 @@ import argparse
 import collections
 import hashlib
 import json
+import os
 import re
 import sys
 
@@ -101,9 +102,11 @@ def check_slack(args):
     with open(args.report) as handle:
         report = json.load(handle)
     figures = report.get("figures", {})
-    layout_inputs = {path: value for path, value in report.get("inputs", {}).items() if path.endswith("final.def")}
+    # An ECO's run also names its start, the base's routed DEF, so take the one given
+    layout_inputs = {path: value for path, value in report.get("inputs", {}).items()
+                     if os.path.normpath(path) == os.path.normpath(args.def_file)}
     if len(layout_inputs) != 1:
-        print(f"views-check: FAIL {args.report} names {len(layout_inputs)} routed DEFs among its inputs, not one")
+        print(f"views-check: FAIL {args.report} does not name {args.def_file} among its inputs")
         return 1
     (signed_def, signed_hash), = layout_inputs.items()
     if sha256(args.def_file) != signed_hash:
