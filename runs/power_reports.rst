@@ -193,3 +193,25 @@ Idle standard-cell power fell from 6.860 mW (12.0% of full load) to 2.432 mW
 target is the specification's 6% from this release on. Half-load core power
 is 58.2% of full load (58.5% before). Every figure that counts the SRAMs is an
 estimate.
+
+Releases 1.3 and 1.4
+====================
+
+``make power-reports`` ran on the release 1.3 record build (after the fix of
+e746d0a, which reads the feed points through the configuration's includes)
+and in the hand-off of the release 1.4 run on the ECO's layout.
+``ir_full_load.png`` is now the picture of the release 1.4 run::
+
+  workload    cells mW  clock mW   SRAM mW   core mW  total mW  VDD mV  VSS mV   (release 1.4)
+  full load     55.397    12.823    77.368   132.765   132.837   13.60   11.50
+  half load     34.598     9.587    42.596    77.194    77.266    8.89    8.67
+  idle           2.346     1.325     0.002     2.349     2.422    1.01    0.90
+  x1.25 full                                           166.047   17.00   14.40
+
+Release 1.3 differs by 0.007 mW at full and half load and not at idle
+(55.390, 34.591 and 2.346 mW of standard cells). Idle is 4.2% and half load
+58.1% of full load, and the drop at 1.25 times full load is 1.42% on VDD and
+1.20% on VSS in both. Against release 1.2 the idle clock network fell from
+1.405 to 1.325 mW and full-load cells from 55.697 to 55.39 mW, with the
+placement that the spare groups changed. Every figure that counts the SRAMs
+is an estimate.

@@ -6,120 +6,149 @@ inequality constraints with integer penalties, evaluates one trial flip in
 every cycle of its 115 MHz core clock, and commits every accepted flip without
 a stall. A controller loads the problem through an 8-bit double data rate load
 port, runs and reads it over SPI, and is told by the `done` and `irq` pins
-when a run ends. The chip is one flat level, `octans`, with 50 pads, eleven
-SRAMs and about 31,000 standard cells, on a square die of 2,680 um.
+when a run ends or a load packet is rejected. The chip is one flat level,
+`octans`, with 50 pads, eleven SRAMs, about 31,000 standard cells and 175
+groups of spare cells, on a square die of 2,680 um.
 
-![Layout of release 1.2: SRAMs in red, cell density in the channels and the spine, the west and north strips in grey, the density caps hatched, the keep-out in the south-east corner](runs/layout.png)
+![Layout of release 1.3, the base of release 1.4: SRAMs in red, cell density in the channels and the spine, the west and north strips in grey, the density caps hatched, the keep-out in the south-east corner](runs/layout.png)
 
-**Release 1.2: signed off.** Release 1.2 is commit 33abf4e. A clean
-checkout of 88628f7 with an empty `build/` rebuilt every result to the
-sealed and filled GDS. Sign-off recorded that layout (`SIGNOFF PASS octans: 29
-passed`, in the modes func, bist, shift and capture), the record was
-committed (33abf4e), and `make release` on the same build, which rebuilt
-nothing, ended `SIGNOFF PASS octans: 30 passed` and `release: PASS`. The own checks, the capture
-simulation, scan and BIST on the final netlist with delays, the power and IR
-reports of three workloads and the hand-off views ran on that layout
-(`runs/release_1_2.rst`). Every figure below names the run that made it,
-`runs/runs.csv` lists the runs, and `runs/signoff.csv` holds the recorded
-sign-off figures.
+**Releases 1.3 and 1.4: signed off.** Release 1.3 is commit f44d78c (its record) and
+release 1.4 is commit a28e707 (its record). A clean checkout of 00e18ac with
+an empty `build/` rebuilt the base to the sealed and filled GDS and signed it
+off (`SIGNOFF PASS octans: 29 passed`, in the modes func, bist, shift and
+capture, `runs/release_1_3.rst`). A clean checkout of 2874d9b, brought to
+e746d0a before its sign-off with no input of a layout stage changed, then ran
+one `make signoff` for both releases: it rebuilt the base, found it equal to
+the committed digest of release 1.3, built ECO 1 on it, and signed off both
+levels (`SIGNOFF PASS octans: 29 passed` with the same figures, and `SIGNOFF
+PASS octans_eco1: 30 passed`, the frozen check of the metal-only change
+included), with every own check of both layouts passing. `make handoff` on
+that build then ran the power and IR reports, scan, capture and BIST with
+delays and the views of the ECO's layout (`runs/release_1_4.rst`). Every
+figure below names the run that made it, `runs/runs.csv` lists the runs, and
+`runs/signoff.csv` holds the recorded figures of both levels.
 
-Releases 1.0 (commit 30b41a4, `runs/release_1_0.rst`) and 1.1 (commit
-75e00e1, `runs/release_1_1.rst`) stay buildable from their own commits.
-Release 1.2 takes the clock power out of the idle chip. The part idles
-between jobs in fanless cabinets, and release 1.1 spent 5.47 of its 6.86 mW
-of idle standard-cell power on clock branches that had no root-level gate
-(`runs/idle_power_1_1.rst`). Release 1.2 changes, with the reason for each
-(`doc/design_review.rst`, C13 to C17 and G1 to G8):
+Releases 1.0 (commit 30b41a4, `runs/release_1_0.rst`), 1.1 (commit 75e00e1,
+`runs/release_1_1.rst`) and 1.2 (commit 33abf4e, `runs/release_1_2.rst`) stay
+buildable from their own commits.
 
-- Every core register sits one clock gate below the trunk. An always-on gate
-  (enable tied high, for delay matching) clocks the 119 registers that notice
-  work at idle: the SPI slave's core side, the load FIFO's write pointer
-  synchronizer, reset control and the new clock control. A host gate (register
-  file, loader, FIFO read pointer), a run gate (sequencer, adder tree, accept
-  unit) and a BIST controller gate open for a register access, a load word, a
-  run, a readout or BIST, with enables registered on the always-on clock and
-  held eight edges after the last activity. The interface is unchanged. The
-  plan's changed sections had a review of their own (G1 to G8), whose
-  structure finding made every gate one level below the trunk.
-- Idle standard-cell power fell from 6.86 mW (12.0% of full load) to 2.43 mW
-  (4.4%), against the specification's target of 6% from this release on.
-  Half-load core power is 58.2% of full load (58.5% before).
-- The tree builder had moved the root-level gates towards their registers
-  (C17); the flow now holds them at the hub.
-- The `scan_en` tree stays as drawn, with a late branch for the registers on
-  the inverted clock (C16), and pictures and reports build no stage, while a
-  stage given another thread count stops (C15).
-- New own checks: no gated core register is clocked in the idle window
-  (`make check-idle-clocks`), the host, run and BIST controller gates close
-  after each kind of work (`make check-gates`, which catches sign-off's one
-  surviving mutant of the new gating), and the gating share leaves out a gate
-  whose enable is tied high. `make power-branches` splits power by clock
-  branch and unit.
-- The placed netlist's equivalence proof now starts from a reset
-  (`tools/README.rst`).
+### Release 1.3: spare cells in the base
 
-| Power of the standard cells at typical (`make power-reports`) | Release 1.1 | Release 1.2 |
-| --- | --- | --- |
-| Full load | 56.96 mW | 55.70 mW |
-| Half load, core with SRAMs, share of full load | 58.5% | 58.2% |
-| Idle | 6.86 mW, 12.0% | 2.43 mW, 4.4% |
-| Idle clock network | 5.37 mW | 1.41 mW |
+Once the base layers of a chip are made, a fix without spare cells costs a
+full mask set. Release 1.3 places 175 spare groups after global placement
+(C18 in `doc/design_review.rst`), each a scan flop with an asynchronous reset,
+a NAND, a NOR, an AND-OR-invert gate, a multiplexer, an inverter and a tie of
+each level, tied off, fixed and left out of the chains, the clock tree and
+the repairs. Every standard cell has each kind within 106 um (the
+specification's figure is 110 um), and the host logic has its groups closer
+together. The RTL, the testbench and the workloads are those of release 1.2.
+The plan of the groups had a review of its own (R1 to R5 and P1 to P15), and
+`runs/spare_cells_1_3.rst` records the six placement trials, whose first
+groups did not fit the utilization band. The worst setup path at slow moved
+from the loader's SRAM read-out (+0.424 ns in release 1.2) to the register
+file's read data bit 2 (+0.103 ns), whose long wire from its last gate the
+spare groups lengthened. The capture simulation's 126 unknown bits of release
+1.2 were SRAM read data at power-up; the capture run now clears the SRAMs by
+BIST first, as a test program must, and fails on any unknown bit (C19).
+
+From release 1.3 on, the base's RTL, constraints, flow scripts, synthesis
+script and tool versions stay as release 1.3 has them. `eco/base_1_3.digest`
+holds every placed cell with its place and orientation, fill included, and a
+hash of each front-end layer of the GDS, and `make` stops an ECO when the
+rebuilt base or the ECO's own GDS differs from it (`make base-digest-bad`
+shows it fail).
+
+![Spare groups of release 1.4 (orange), the three groups that ECO 1 used (red) and the 26 nets that it rerouted (blue), over the cells (light blue) and the SRAMs (grey)](runs/spare_map_eco1.png)
+
+### Release 1.4: ECO 1, the packet-error interrupt, in metal
+
+A controller's firmware asked for an interrupt when a load packet is rejected,
+instead of polling STATUS for PACKET_ERROR. From release 1.4, IRQ_ENABLE bit 2
+enables that source, and `irq` is then also asserted while
+STATUS.PACKET_ERROR is set (`doc/interface.rst`). The change is made in the
+metal and via layers of the routed release 1.3 base alone:
+
+- `eco/eco1/rtl.patch` and `eco/eco1/bench.patch` change a copy of the RTL and
+  the testbench under `build/eco1/source`; `rtl/` and `tb/` stay equal to the
+  locked copies. The bench patch adds checks to the `load_port`, `resets`,
+  `soft_reset` and `spi` runs and no run (`doc/testbench.rst`, ECO 1 bench
+  patch).
+- `eco/eco1/layout.tcl` starts from the base's routed database, maps the new
+  register and its write onto the spare group nearest IRQ_ENABLE and `irq`
+  and the read-back onto the two nearest the base gate that drives read data
+  bit 2, reconnects one flop and eight gates, and reroutes the 26 nets that it
+  touched. No cell is added, moved or resized.
+- `signoff/octans_eco1.toml` signs the ECO off with the locked limits, the
+  patched copy as its design, the resynthesized patched RTL for the
+  equivalence proof, and a frozen table of the ports, pins, pin order,
+  outline and base layers of the start.
 
 ## Targets
 
-Every figure is from the layout that commit 88628f7 builds, which release
-1.2 signs off. The run column names the record under `runs/`:
-`release_1_2.rst`, its own checks and hand-off, and `clock_report.rst`.
+The shipped part is the ECO's layout, release 1.4. Every figure is from the
+clean checkout of 2874d9b (at e746d0a) that built and signed off both levels (`make
+signoff`, `runs/release_1_4.rst`); the base column is the same run's
+`octans` level, whose figures equal those of the release 1.3 record run
+(`runs/release_1_3.rst`) to the last digit.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Release 1.4 (ECO 1, ships) | Release 1.3 (base) |
 | --- | --- | --- | --- |
-| Die outline | square, 2,670 to 2,690 um | 2,680 x 2,680 um, core 1,962.7 x 1,961.8 um | release_1_2 |
-| Core utilization, core less the keep-out | 52% within half a point | 51.76% (`make check-utilization-routed`) | release_1_2, own checks |
-| Core clock, setup at slow_1p08V_125C in func and bist | 8.695 ns | met, worst slack +0.424 ns | release_1_2 |
-| Setup in shift and capture (40 ns test clock, slow) | met | met, +0.722 ns (`spi_miso`) | release_1_2 |
-| `scan_en` in shift, slow setup and fast hold | met | +6.025 ns, +0.199 ns | release_1_2 (`make test-mode-paths`) |
-| Hold at slow, typical and fast, every mode | met | met, worst slack +0.111 ns (fast) | release_1_2 |
-| Clock insertion at slow, core domain | (none) | 2.99 to 4.10 ns, mean 3.26 ns | clock_report |
-| Throughput | 1 candidate per cycle | 1.0 (`bench_candidates_per_cycle`) | release_1_2 |
-| Flops behind clock gates | at least 90% | 95.6% (5,713 of 5,976; the tied-open always-on gate not counted) | own checks |
-| Idle standard-cell power | at most 6% of full load (from release 1.2) | 4.4% (2.43 of 55.70 mW) | own checks, power reports |
-| Gated core registers clocked at idle | none | none of 5,859 (`make check-idle-clocks`) | own checks |
-| Half-load core power, SRAMs included | at most 65% of full load | 58.2% (of 133.07 mW, estimate) | own checks |
-| SRAM chip selects | none at idle, none on unused banks at half load | none | own checks |
-| Static IR drop at full load | 1.6% per rail | 1.04% VDD, 0.97% VSS (at 133.5 mW, estimate) | release_1_2 |
-| Static IR drop at 1.25 times full load | 2% per rail | 1.41% VDD, 1.18% VSS (estimate) | power reports |
-| Standard cells | about 31,000 | 31,599 after synthesis, 29,978 logic cells, 43,076 placed | release_1_2 |
-| DRC and LVS | clean | 0 markers, LVS passed | release_1_2 |
-| Keep-out, 250 um square | empty on every layer, fill included | empty | own checks |
-| Scan | four balanced chains | 1,494 flops each, shifted with SDF at three corners | own checks, final netlist |
-| Scan capture | captured bits equal with and without delays | 5,850 captured bits equal at slow and fast (126 unknown in both runs) | final netlist |
-| BIST | March test of all SRAMs, read over SPI | passes on the routed netlist, with SDF at three corners | own checks, final netlist |
+| Die outline | square, 2,670 to 2,690 um | 2,680 x 2,680 um, core 1,962.7 x 1,961.8 um | the same |
+| Core utilization, core less the keep-out, spares included | 52% within half a point | 52.35% | 52.35% |
+| Core clock, setup at slow_1p08V_125C in func and bist | 8.695 ns | met, +0.226 ns (the ECO's read data path +0.227 ns) | met, +0.103 ns (release 1.2: +0.424 ns) |
+| Setup in shift and capture (40 ns test clock, slow) | met | +0.819 ns | +0.819 ns |
+| Hold at slow, typical and fast, every mode | met | +0.105 ns (fast) | +0.105 ns (fast) |
+| Throughput | 1 candidate per cycle | 1.0 | 1.0 |
+| Flops behind clock gates | at least 90% | 92.9% (5,714 of 6,151) | 92.9% (5,713 of 6,151; the 175 spare flops count as ungated) |
+| Idle standard-cell power | at most 6% of full load | 4.2% (2.346 of 55.397 mW) | 4.2% (2.346 of 55.390 mW) |
+| Gated core registers clocked at idle | none | none | none |
+| Half-load core power, SRAMs included | at most 65% of full load | 58.1% (estimate) | 58.1% (estimate) |
+| SRAM chip selects | none at idle, none on unused banks at half load | none | none |
+| Static IR drop at full load (sign-off) | 1.6% per rail | 1.06% (estimate) | 1.06% (estimate) |
+| Static IR drop at 1.25 times full load | 2% per rail | 1.42% VDD, 1.20% VSS (estimate) | 1.42% VDD, 1.20% VSS (estimate) |
+| Standard cells | about 31,000 | 31,549 after synthesis of the patched RTL, 44,522 placed | 31,599 after synthesis, 29,978 logic cells, 44,522 placed |
+| DRC and LVS | clean | 0 markers, LVS passed | 0 markers, LVS passed |
+| Keep-out, 250 um square | empty on every layer, fill included | empty | empty |
+| Scan | four balanced chains, spares outside | 1,494 flops each, spares and the ECO's register outside | 1,494 flops each, the 175 spare flops outside |
+| Scan capture | captured bits equal with and without delays | 5,976 bits equal at slow and fast, none unknown | 5,976 bits equal at slow and fast, none unknown |
+| BIST | March test of all SRAMs, read over SPI | passes, with SDF at three corners | passes, with SDF at three corners |
+| Spare cells | each kind within 110 um of every cell | 175 groups, 9 cells used; the free spares' reach is reported, 134 um at most (a free NAND, beside the register file) | 175 groups, 106 um at most |
+| Metal-only change | no cell added, moved or resized; base layers frozen | 0 added, moved, resized or removed; 30 nets rerouted; frozen check passed; DEF and GDS equal the base digest | rebuilt base equals its digest |
 
 Figures that rest on the SRAM power model, which the kit gives at the typical
 corner only, are estimates.
 
 ## Open
 
-- Global routing leaves 4 tracks of overflow on 4 gcell edges (1 on 1 in
-  release 1.1); detailed routing resolves them with no violation.
-- Three mutants survive, within the bars (27 of 30 caught, 20 of 20 control):
-  the load hold's clear stuck at its own value, a bank read enable left on
-  during the S2/S8 bypass, and, new, bit 0 of the run gate's linger count
-  inverted, which holds the run gate open for ever. The locked bench cannot
-  see a gate that stays open; `make check-gates` catches that mutant
-  (`check-gates-bad`).
-- The capture simulation runs one random pattern. 126 captured bits are
-  unknown in both of its runs (32 in release 1.1), and the cause was not
-  looked into.
-- The root-level gates stand at the hub, but the tree builder delays the
-  shallow branches ahead of their gates, so the gates' clock inputs spread
-  over 0.74 ns at slow while the registers' branch means agree within 0.15 ns.
-- The faults on the enable pins of the four gates that `test_mode` holds open
-  are not observed by scan.
-- The eleven BIST clock gates hang on a tap that runs at idle (0.34 mW); a
-  second gate level would stop it and is not taken.
+- `make release` (the second sign-off of the same build with `--release`)
+  was not run for release 1.3 or 1.4. Each was signed off once from a clean
+  checkout, with `--record`, and the base twice, with equal figures.
+- A fix of ten gates draws on the two or three nearest groups, and only the
+  nearest spare of each kind is checked (review P1). After ECO 1 the nearest
+  free NAND and NOR beside the register file lie 134 um away; `check-spares`
+  reports that reach on the ECO's layout without judging it.
+- The spare flops, and the register that ECO 1 built from one
+  (IRQ_ENABLE bit 2), are on no scan chain, so scan does not test that
+  register (P14). The enable-pin faults of the four gates that `test_mode`
+  holds open are not observed by scan either (G7).
+- Global routing leaves 6 tracks of overflow on 6 gcell edges (4 on 4 in
+  release 1.2); detailed routing resolves them with no violation.
+- Three mutants survive at both levels, within the bars (27 of 30 caught, 20
+  of 20 control): the load hold's clear stuck at its own value, a bank read
+  enable left on during the S2/S8 bypass, and bit 0 of the run gate's linger
+  count inverted, which `make check-gates` catches.
+- The capture check runs one random pattern with delays. It now runs BIST
+  first, as a test program must (`doc/integration.rst`, Test), and finds no
+  unknown captured bit (C19).
+- Sign-off counts 79 fewer logic cells on the ECO's layout than on the base
+  with the same placed cells; the cause was not looked into.
+- The eleven BIST clock gates hang on a tap that runs at idle (0.34 mW in
+  release 1.2), and the root-level gates' clock inputs spread over 0.74 ns
+  (release 1.2, not measured again).
 - Power and IR figures rest on the kit's typical-only SRAM model and are
   estimates.
+- The tool versions of the base are frozen in `tools/README.rst`, not in the
+  digest; a new version shows only as a digest mismatch.
 
 ## Building
 
@@ -127,20 +156,27 @@ The project builds from its own checkout with the installed tools. It needs
 the `signoff` command, which is the project's sign-off, and the tools named
 in `tools/README.rst` (synthesis, place and route, simulation and equivalence,
 with their versions and the step each one runs), OpenROAD, KLayout,
-Verilator, Python 3 and, for `make model`, the Debian package rumur.
+Verilator, Python 3, `patch` and, for `make model`, the Debian package rumur.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: sign-off of the RTL bench, mutants and coverage, the flow through detailed placement with its checks and the equivalence proof, sign-off's early run on the placed design, and the model, own-check and report-check tests |
-| `make signoff` | rebuilds everything to GDS, runs the whole sign-off with `--record` (commit `runs/signoff.csv` after it), the own checks, the routed utilization and keep-out checks and the worst paths |
-| `make handoff` | power and IR reports of three workloads, scan and BIST on the final netlist with delays, the hand-off views and their read-back |
-| `make release` | the same sign-off with `--release`, which compares its figures with the committed record, and then `make handoff` |
+| `make ci` | the test command: sign-off of the bench, mutants and coverage of both levels side by side, the flow through detailed placement with its checks and the equivalence proof, sign-off's early runs on the placed base and on the ECO's resynthesized netlist, and the model, own-check and report-check tests |
+| `make signoff` | rebuilds the base to GDS, checks it against `eco/base_1_3.digest`, builds ECO 1 on it and checks its DEF and GDS against the digest again, runs the whole sign-off of `octans` and then of `octans_eco1` with `--record` (commit `runs/signoff.csv` after it), and the own checks of both layouts |
+| `make handoff` | power and IR reports of three workloads, scan, capture and BIST on the final netlist with delays, the hand-off views and their read-back, all of the ECO's layout, which ships |
+| `make release` | the same two sign-offs with `--release`, which compare their figures with the committed record, and then `make handoff` |
+| `make eco1-gds` | the ECO alone on a built base: start check, layout script, GDS and digest check, into `build/eco1/` |
 | `make sim` | every testbench run in Verilator |
 | `make model` | the pipeline model check (outside CI) |
 | `make own-checks` | scan shift, unknown outputs, BIST, power, idle clocks, the gates' closing (RTL), clock gating and chip selects on the layout |
+| `make check-spares`, `make spare-map` | the spare groups, their ties and reach, and their map |
+| `make base-digest`, `make base-digest-check` | the digest of a built layout, and its comparison with the committed one |
 | `make final-netlist-sims` | scan, capture and BIST on the routed netlist, without delays and with SDF |
 | `make clock-report`, `make scan-enable-report`, `make test-mode-paths` | clock insertion and skew, the `scan_en` tree, and the worst shift and capture paths by domain pair, with sign-off's parasitics |
 | `make views` | GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of each mode into `build/views/` |
+
+The targets of the base work on `build/`, and those of the ECO on
+`build/eco1/`: a target of the list above runs on the ECO's layout when you
+give it `BUILD=build/eco1`, as `make signoff` and `make handoff` do.
 
 `build/` may be a link to a folder elsewhere. A stage is redone when the
 content of its inputs changes. The layout runs with 4 threads unless
@@ -149,17 +185,20 @@ is part of every stage's key, so the first stage built in an empty
 `build/flow` records it in `build/flow/layout_threads.txt`, and a target that
 would build a stage with another count stops with a message instead of
 building the layout again (`make layout-threads-bad` shows it fail). The
-pictures and reports of the layout (`picture`, `layout-picture`,
-`routed-picture`, `congestion-map`, `timing`, `clock-report`,
-`scan-enable-report`, `test-mode-paths`, `power-sources`, `views`, the layout
-checks) read the built layout with any `THREADS` and build no stage: build it
-first with `make gds`.
+pictures and reports of the layout read the built layout with any `THREADS`
+and build no stage: build it first with `make gds`.
+
+CI runs in about 20 minutes (19.6 in its last trial, `runs/ci_trials.rst`).
+The layout after detailed placement, the GDS, the ECO's layout and the whole
+sign-off of both levels run only in `make signoff`, which takes about three
+hours.
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with the pipeline, floorplan, clocks, grid, scan and BIST
+- `doc/plan.rst`: the specification, with the pipeline, floorplan, clocks, grid, scan, BIST, spare cells and the metal-only ECO
 - `doc/interface.rst`: ports, SPI frames, registers, load packets, resets and the scan protocol
 - `doc/integration.rst`: pads, supplies, clocks, power-up, test procedures and views, for the package and board
 - `doc/design_review.rst`: the review findings and what covers them
 - `doc/constraints.rst`, `doc/testbench.rst`, `doc/verification.rst`, `doc/checks.rst`
+- `eco/`: the ECO make include, the base digest and ECO 1's patches and layout script
 - `runs/`: the table of runs and a record of each run that decided something
