@@ -153,8 +153,10 @@ read-back first stopped on the slack comparison::
 
 The ECO's sign-off report also names the base's DEF, the start of its frozen
 check. The comparison now takes the input that is the given DEF (1b71505),
-and ``views-check`` and ``views-check-bad`` ran again on the same build
-(result below).
+and ``views-check`` and ``views-check-bad`` ran again on the same build:
+every view read back, and the 24 slacks of the views agreed with sign-off
+within 5 ps (``views-check: slack PASS``), while the bad inputs still
+failed.
 
 ==========  ====================  ====================
 Workload    Release 1.3, cells    Release 1.4, cells
