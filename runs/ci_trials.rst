@@ -83,4 +83,5 @@ early                       PASS, 34 s        PASS, 21 s
 The two levels share the machine, so each took about two minutes longer than
 the base alone did in release 1.2. CI stays near 20 minutes, so nothing
 moved out of it. Later commits change the power reports' reading of the
-sign-off configuration, documents and records only.
+sign-off configuration (``power-reports-bad`` passed after it), the views
+check's choice of DEF, documents and records only.
