@@ -171,6 +171,15 @@ half load 58.1% of full load, no chip select is asserted at idle or on an
 unused bank at half load, and the drop at 1.25 times full load is 1.42% on
 VDD and 1.20% on VSS, as in release 1.3.
 
+Pictures
+--------
+
+``routed_layout_1_4.png`` is the routed ECO layout with its grid and wires
+(``make routed-picture BUILD=build/eco1`` on the record build), and
+``spare_map_eco1.png`` marks the three groups that ECO 1 used and the nets
+that it rerouted. The placement picture of the README (``layout.png``) is
+the release 1.3 base, whose cells the ECO keeps in place.
+
 Not run
 -------
 
