@@ -74,3 +74,38 @@ equivalence-layout:
 	echo 'constants: {scan_en: 0}' >> $(LAYOUT_EQUIVALENCE_DIR)/job.yaml
 	printf 'reset: {rst_n: 0}\nreset_cycles: 4\n' >> $(LAYOUT_EQUIVALENCE_DIR)/job.yaml
 	cd $$(realpath $(LAYOUT_EQUIVALENCE_DIR)) && $(EQUIVALENCE) --config job.yaml
+
+# Installed tools against the versions frozen for the base
+# The base is rebuilt only with its own versions, so a build stops here before
+# its first stage rather than at the digest after a full rebuild.
+TOOL_VERSIONS := tools/versions.txt
+TOOL_VERSIONS_CHECK = $(PYTHON) tools/tool_versions.py --program gatesyn=$(SYNTHESIS) \
+  --program laypnr=$(firstword $(PLACE_AND_ROUTE)) --program eqcheck=$(EQUIVALENCE) \
+  --program poppy=$(firstword $(SIM)) --program openroad=$(LAYOUT_VIEWER) --program klayout=klayout \
+  --program klayout-python=$(LAYOUT_PYTHON)
+
+.PHONY: tool-versions tool-versions-bad
+tool-versions:
+	@$(TOOL_VERSIONS_CHECK) --frozen $(TOOL_VERSIONS)
+
+# Show that the check stops on a changed version, a missing tool, an unparsed
+# version line and a tool with no frozen version
+# The bad frozen files are copies of the frozen one with one line changed.
+TOOL_VERSIONS_BAD_DIR := $(BUILD)/tool_versions_bad
+MISSING_TOOL := $(TOOL_VERSIONS_BAD_DIR)/laypnr
+
+tool-versions-bad:
+	@mkdir -p $(TOOL_VERSIONS_BAD_DIR)
+	sed 's/^gatesyn  *0\.19\.0 /gatesyn         0.20.0 /' $(TOOL_VERSIONS) > $(TOOL_VERSIONS_BAD_DIR)/changed.txt
+	grep -v '^klayout ' $(TOOL_VERSIONS) > $(TOOL_VERSIONS_BAD_DIR)/no_klayout.txt
+	$(PYTHON) scripts/expect_failure.py \
+	  --says "synthesis: FAIL installed version" \
+	  --says "of gatesyn differs from the frozen version 0.20.0 (source 058d8684d804) of the base; the base rebuild stops here" \
+	  -- $(TOOL_VERSIONS_CHECK) --frozen $(TOOL_VERSIONS_BAD_DIR)/changed.txt
+	$(PYTHON) scripts/expect_failure.py \
+	  --says "floorplan to routed ECO: FAIL $(MISSING_TOOL) is not installed" \
+	  -- $(TOOL_VERSIONS_CHECK) --program laypnr=$(MISSING_TOOL) --frozen $(TOOL_VERSIONS)
+	$(PYTHON) scripts/expect_failure.py --says "synthesis: FAIL unparsed version line from echo --version" \
+	  -- $(TOOL_VERSIONS_CHECK) --program gatesyn=echo --frozen $(TOOL_VERSIONS)
+	$(PYTHON) scripts/expect_failure.py --says "tool versions: FAIL klayout has no frozen version" \
+	  -- $(TOOL_VERSIONS_CHECK) --frozen $(TOOL_VERSIONS_BAD_DIR)/no_klayout.txt
