@@ -38,8 +38,8 @@ all: detail_place
 $(SYNTH_DIR) $(FLOW_DIR):
 	mkdir -p $@
 
-# Synthesis
-synth: | $(SYNTH_DIR) $(FLOW_DIR)
+# Synthesis, once the installed tools are shown to be the base's
+synth: | tool-versions $(SYNTH_DIR) $(FLOW_DIR)
 	@$(STAMP) --name synth --key $(SYNTH_DIR)/synth.key \
 	  --inputs tools/synth.tcl $(RTL) $(SDC_FILES) --outputs $(NETLIST) --log $(SYNTH_DIR)/synth.log \
 	  -- $(SYNTHESIZE) $(SYNTH_DIR) $(SYNTH_SDC) $(RTL)
@@ -218,20 +218,42 @@ signoff-slack: gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only slack,electrical --out $(BUILD)/signoff-slack
 
 # Both levels from a clean checkout to GDS, the whole sign-off run of each and the own checks
-# The base is built and signed off first, then ECO 1 on its routed database.
-# The run records its figures in runs/signoff.csv, which is then committed.
-# A release run compares its figures with that record instead, so it takes
-# --release in place of --record. Every check runs even when one before it fails.
+# The two levels sign off side by side at 7 threads each, so that both fit the
+# 15 cores. The record run writes its figures into runs/signoff.csv, which is
+# then committed, and the reports and hand-off read its output folders. A
+# release run compares its figures with that record instead, writes into
+# folders of its own, and runs the own checks and the hand-off beside the two
+# sign-offs. Every check runs even when one before it fails.
 SIGNOFF_FLAGS ?= --record
+LEVEL_CORES := 7
+SIGNOFF_RUN_NAME ?= signoff-full
+BASE_SIGNOFF_OUT = $(BUILD)/$(SIGNOFF_RUN_NAME)
+ECO1_SIGNOFF_OUT = $(ECO1_DIR)/$(SIGNOFF_RUN_NAME)
 LAYOUT_CHECKS := own-checks check-utilization-routed check-keepout check-spares base-digest-check worst-paths
 
-signoff: gds eco1-gds eco1-synth
-	@status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-full \
-	  || status=1; \
-	  $(SIGNOFF) run signoff/octans_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO1_DIR)/signoff-full \
-	  || status=1; \
-	  for check in $(LAYOUT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+.PHONY: signoff-levels layout-checks release-checks release-built
+
+# Sign off both levels side by side, each with its log beside its output folder
+signoff-levels:
+	@echo "signoff: octans and octans_eco1 side by side, $(LEVEL_CORES) threads each, $(SIGNOFF_FLAGS)"
+	@status=0; start=$$(date +%s); \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(LEVEL_CORES) $(SIGNOFF_FLAGS) --out $(BASE_SIGNOFF_OUT) \
+	    > $(BASE_SIGNOFF_OUT).log 2>&1 & base=$$!; \
+	  $(SIGNOFF) run signoff/octans_eco1.toml -j $(LEVEL_CORES) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_OUT) \
+	    > $(ECO1_SIGNOFF_OUT).log 2>&1 & eco=$$!; \
+	  wait $$base || status=1; echo "signoff: octans finished after $$(( $$(date +%s) - start )) s"; \
+	  wait $$eco || status=1; echo "signoff: octans_eco1 finished after $$(( $$(date +%s) - start )) s"; \
+	  tail -n 1 $(BASE_SIGNOFF_OUT).log $(ECO1_SIGNOFF_OUT).log; exit $$status
+
+# Own checks of both layouts
+layout-checks:
+	@status=0; for check in $(LAYOUT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	  $(MAKE) --no-print-directory eco1-checks || status=1; \
+	  if [ $$status -ne 0 ]; then echo "layout-checks: an own check failed"; fi; exit $$status
+
+signoff: gds eco1-gds eco1-synth
+	@status=0; $(MAKE) --no-print-directory signoff-levels || status=1; \
+	  $(MAKE) --no-print-directory layout-checks || status=1; \
 	  if [ $$status -ne 0 ]; then echo "signoff: sign-off or an own check failed"; fi; exit $$status
 
 # Hand-off reports and views of the layout that ships, the ECO's
@@ -241,10 +263,27 @@ handoff: eco1-gds
 	@status=0; for step in $(HANDOFF_STEPS); do $(ECO1_MAKE) $$step || status=1; done; \
 	  if [ $$status -ne 0 ]; then echo "handoff: a report, view or check failed"; fi; exit $$status
 
-# Release sign-off against the committed record, and the hand-off
-release:
-	@status=0; $(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
-	  $(MAKE) --no-print-directory handoff || status=1; \
+# Show that the record run left every stage of both levels up to date
+release-built:
+	@STAMP_NO_REBUILD=1 $(MAKE) --no-print-directory gds eco1-gds eco1-synth \
+	  || { echo "release: FAIL a stage is not up to date with the record run; no stage is rebuilt here"; exit 1; }
+
+# Own checks and hand-off, which read the record run's sign-off output
+release-checks:
+	@status=0; $(MAKE) --no-print-directory layout-checks || status=1; \
+	  $(MAKE) --no-print-directory handoff || status=1; exit $$status
+
+# Release sign-off of the record run's build against the committed record, with
+# the own checks and the hand-off beside it
+release: release-built
+	@status=0; start=$$(date +%s); \
+	  $(MAKE) --no-print-directory signoff-levels SIGNOFF_FLAGS=--release SIGNOFF_RUN_NAME=signoff-release \
+	    > $(BUILD)/release-signoff.log 2>&1 & levels=$$!; \
+	  $(MAKE) --no-print-directory release-checks > $(BUILD)/release-checks.log 2>&1 & checks=$$!; \
+	  wait $$checks || status=1; echo "release: own checks and hand-off finished after $$(( $$(date +%s) - start )) s"; \
+	  wait $$levels || status=1; echo "release: sign-off finished after $$(( $$(date +%s) - start )) s"; \
+	  grep -h "^release\|^signoff\|FAIL\|^SIGNOFF\|: PASS" $(BUILD)/release-signoff.log; \
+	  grep -h "FAIL\|: PASS\|failed" $(BUILD)/release-checks.log | head -40; \
 	  if [ $$status -ne 0 ]; then echo "release: FAIL"; else echo "release: PASS"; fi; exit $$status
 
 # Picture of the placed layout
@@ -323,7 +362,7 @@ ci: eco1-synth
 	$(SIGNOFF) run signoff/octans_eco1.toml --early $(ECO1_NETLIST) --out $(BUILD)/signoff-early-eco1
 	$(MAKE) --no-print-directory model-test cases-check
 	$(MAKE) --no-print-directory check-unknowns-rtl own-checks-bad reports-bad power-reports-bad clock-report-bad \
-	  layout-threads-bad base-digest-bad-cases
+	  layout-threads-bad base-digest-bad-cases tool-versions-bad
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR)

@@ -57,6 +57,11 @@ def main():
                 print(f"{args.name}: up to date")
                 return 0
 
+    # Stop where a release run would build a stage again
+    if os.environ.get("STAMP_NO_REBUILD") == "1":
+        print(f"{args.name}: FAIL the step is not up to date, and this run rebuilds no stage", file=sys.stderr)
+        return 1
+
     if os.path.exists(args.key):
         os.remove(args.key)
     print(f"{args.name}: running", flush=True)
