@@ -109,3 +109,6 @@ tool-versions-bad:
 	  -- $(TOOL_VERSIONS_CHECK) --program gatesyn=echo --frozen $(TOOL_VERSIONS)
 	$(PYTHON) scripts/expect_failure.py --says "tool versions: FAIL klayout has no frozen version" \
 	  -- $(TOOL_VERSIONS_CHECK) --frozen $(TOOL_VERSIONS_BAD_DIR)/no_klayout.txt
+
+# Equivalence of a mutant of the reset control
+include tools/load_hold_proof.mk
