@@ -143,7 +143,8 @@ soft_reset    A SOFT_RESET frame against an unbroken load stream, 40 times, with
               fall of ``load_ready`` in every pass. Every ``load_ready`` edge of the
               pass is logged: none may come before the 40th edge, exactly one (a fall)
               within the next 200 ns, and the next one is the rise, at least 16 core
-              cycles later and within 1 us and one load cycle of the 40th edge. The
+              cycles and 16 ``load_clk`` cycles later and within 1 us and one load
+              cycle of the 40th edge. The
               fall and rise times come from this log. No
               constraint word may be written from a word sent after ``load_ready`` fell
               (at most the word in progress and two more), and every pass must have
@@ -179,6 +180,8 @@ cycle:
 * ``spi_miso`` is 0 outside a frame and outside the 32 data bits of a read.
 * ``load_ready`` stays low from 16 core cycles and four load cycles after
   START until five load cycles before ``done`` rises.
+* No bank SRAM reads on one port the word that its other port writes at the
+  same edge. The bank SRAM model reports this itself (see Bank SRAM model).
 
 Note that Verilator has two states, so the check for unknown values can only
 fail in a four-state simulator. In the gate-level runs from random start
@@ -211,6 +214,13 @@ TEST=spi``, or call the binary directly::
 
    build/bench/obj/octans_tb +test=halt +period_ns=8.695
 
+A run passes only when its last line is ``BENCH PASS`` and its log holds no
+``%Error`` and no ``BENCH FAIL``, as in sign-off, so an error that the bank
+SRAM model reports fails the run in ``make sim`` as well.
+``make bench-collision-bad`` shows the bank model's collision check failing
+(see Bank SRAM model), and ``make sim-eco1`` runs every test on the patched
+copy of the ECO 1 level (see ECO 1 bench patch).
+
 ``+cases=FOLDER`` reads the case files from another folder, and
 ``+test=smoke`` runs ``bench_smoke`` alone. The random_start run needs
 ``+verilator+rand+reset+2 +verilator+seed+7`` as well, and the bist run
@@ -226,16 +236,84 @@ Bank SRAM model
 The bench model of the bank SRAM (``tb/bank_sram_model.v``, for
 RM_IHPSG13_2P_256x32_c2_bm_bist) is written from the port list and the read
 and write behaviour in the IHP SG13G2 SRAM datasheet, and the sign-off
-configuration names it as the macro's model, so the sign-off bench, coverage,
-mutant and gate-level runs use it too. It behaves as the kit's functional
-model (one-cycle read, bit mask, write-through on a port that reads and
-writes, the BIST ports selected by ``A_BIST_EN`` and ``B_BIST_EN``), except
-that a read on one port of the word that the other port writes at the same
-clock edge returns a random word. The datasheet gives the two ports no
-conflict handling, and the kit's model returns the old word there. Both ports
-are served from one ``always`` block, so that a read and a write at a shared
-edge are seen together whether the two clocks rise in the same evaluation
-step or not.
+configuration names it as the macro's model for both levels, so the sign-off
+bench, coverage, mutant and gate-level runs use it too. It behaves as the
+kit's functional model (one-cycle read, bit mask, write-through on a port
+that reads and writes, the BIST ports selected by ``A_BIST_EN`` and
+``B_BIST_EN``). Both ports are served from one ``always`` block, so that a
+read and a write at a shared edge are seen together whether the two clocks
+rise in the same evaluation step or not.
+
+Collision check
+---------------
+
+A collision is a read on one port of the word that the other port writes at
+the same clock edge. The datasheet gives the two ports no conflict handling,
+so the word read is not defined, and the kit's model returns the old word
+there. This model returns a random word and reports the collision with
+``$error``, naming the instance, the port that reads and the address. The
+error stops the run and fails it in ``make sim`` and in sign-off.
+
+The design never makes a collision. A lane keeps port A deselected while its
+S2 and S8 candidates share an index and takes the S8 word instead (the
+bypass), the loader never reads and writes one bank in the same cycle, and
+the BIST either reads or writes. The bank wrapper (``octans_bank_ram.sv``)
+asserts the same rule in function mode, but sign-off's mutant runs leave
+assertions out. The model's report is a plain ``$error``, which those runs
+keep, and it holds in BIST as well.
+
+The check is armed once the chip's ``rst_n`` has been low for 60 ns. A
+gate-level run starts from random or all-ones state, and its pipeline can
+collide before the first reset, which sign-off does not judge. The model
+reads the pin as ``octans.rst_n``, an upward reference to the chip's top
+module. It resolves in the RTL and in the flat netlists, where the SRAM
+instances keep their macro type, so the model builds only inside ``octans``.
+A reference to the testbench would not do, because sign-off elaborates the
+RTL with the macro models and without the bench.
+
+``+bank_collision_check=0`` turns the report off and keeps the random word.
+No run of ``make sim`` or of sign-off sets it. The own checks, the scan
+capture check included, and the power runs compile the kit's SRAM models
+(``CHECK_MODELS`` in ``checks/checks.mk``) and not this one, so the check is
+not present there. The capture check's random pattern loads arbitrary lane
+state, which may well collide, and the kit's model returns the old word for
+it without a report.
+
+``make bench-collision-bad`` shows the check failing. It builds the bench in
+``BENCH_DIR/collision_bad`` with ``tests/cases/lane_bypass_read.sv`` in place
+of ``rtl/octans_lane.sv``. In that copy the lane of bank 7 keeps port A
+selected during the bypass, as if ``bypass_s2`` were stuck at 0 in
+``!bypass_s2`` (the lane finds its bank from its instance path), and the
+other banks are as the RTL has them. This is the bank read enable mutant of
+sign-off's draw. The build leaves the RTL assertions out, because the bank
+wrapper's own assertion would otherwise stop the run first. The target runs
+the collisions test and passes only when that run fails with the model's
+message for ``g_bank[7]``.
+
+In the run of ``make bench-collision-bad`` with ``BENCH_DIR`` set to
+``build/h-bench/bench``, the collisions run stopped at the first bypass of
+bank 7 with a commit, 88 ns after the bench logged the start of the run::
+
+   [45111000] %Error: bank_sram_model.v:139: Assertion failed in octans_tb.dut.u_core.g_bank[7].u_bank_ram.u_macro:
+   bank SRAM collision in octans_tb.dut.u_core.g_bank[7].u_bank_ram.u_macro: port A reads address 1, which port B
+   writes at the same edge
+   expect failure: the check failed as expected (bank SRAM collision in octans_tb.dut.u_core.g_bank[7].u_bank_ram.u_macro)
+
+The collisions case needs no new stimulus for this. Its generator takes the
+first seed whose run shows every collision pattern in every bank, among them
+two members of one constraint issued six cycles apart with the first
+accepted, which is an S2/S8 match with a commit. A probe build, not kept,
+with the bypass read in all eight lanes and the report printed instead of
+stopping counted these meetings in the collisions case:
+
+========  ====  ====  ====  ====  ====  ====  ====  ====
+Bank      0     1     2     3     4     5     6     7
+========  ====  ====  ====  ====  ====  ====  ====  ====
+Meetings  75    39    25    43    17    48    36    49
+========  ====  ====  ====  ====  ====  ====  ====  ====
+
+The same probe ended every run that it made (collisions, workload and halt)
+with ``BENCH PASS``, which shows that the read is invisible at the ports.
 
 Membership SRAM model
 =====================
@@ -281,34 +359,35 @@ Plusarg                             Default   Meaning
 Run times
 =========
 
-The times below are the wall times that ``make sim``, with ``BENCH_DIR`` set
-to a folder outside the checkout, printed with the membership SRAM model and
-the second BIST pass, on a machine shared with other builds. The
-build, about 13 minutes there, is not counted.
+The times below are the wall times that ``make sim BENCH_DIR=build/h-bench/bench``
+printed with the bank model's collision check armed, on a shared machine
+beside another bench build. The build, about 12 minutes there, is not
+counted.
 
 ============  ===========
 Run           Wall time
 ============  ===========
-workload      0.51 s
-idle          0.61 s
-collisions    0.37 s
-extremes      1.73 s
-two_jobs      0.66 s
-halt          0.39 s
-resets        1.30 s
-load_port     0.86 s
-spi           1.62 s
-bist          0.29 s
-soft_reset    0.80 s
-random_start  0.17 s
-total         9.40 s
+workload      0.69 s
+idle          0.80 s
+collisions    0.47 s
+extremes      1.79 s
+two_jobs      0.69 s
+halt          0.40 s
+resets        0.77 s
+load_port     0.50 s
+spi           1.02 s
+bist          0.69 s
+soft_reset    0.46 s
+random_start  0.11 s
+total         8.48 s
 ============  ===========
 
 In that run every soft_reset pass saw three stream words after the fall of
 ``load_ready`` and judged one or two constraint words, and the fall came 87.5
-to 110.5 ns after the 40th edge. With the comparator of the membership BIST
-stuck at 0, planted in a copy of the RTL, the bist run failed with
-BIST_RESULT 0x00060000 (finished and passed) where 0x00020002 was expected.
+to 110.5 ns after the 40th edge. In the earlier run that this table
+replaces, with the comparator of the membership BIST stuck at 0, planted in a
+copy of the RTL, the bist run failed with BIST_RESULT 0x00060000 (finished
+and passed) where 0x00020002 was expected.
 
 The sign-off mutant check of release 1.0 passed on this bench with three
 survivors. One of them, the membership comparator's condition stuck at 0,
@@ -318,12 +397,76 @@ the bist run fails on that mutant (BIST_RESULT with group 0 faulted is
 0x00020006, expected 0x00020007), and the release 1.1 sign-off caught it
 (20 of 20 control mutants). Stuck bits in index, coefficient and cost fields
 and eight coupling cases between two addresses were all flagged by the RTL.
-With the sweep the bist run takes about 0.6 s.
 
 The workload run prints ``FIGURE cycles 2000`` and ``FIGURE
 candidates_per_cycle 1.000000`` (1,984 candidates in 1,984 RUN_CYCLES). It
 also prints ``run_start_ns`` and ``run_end_ns`` for the run, and the idle run
 prints ``idle_start_ns`` and ``idle_end_ns``, as power windows.
+
+Sign-off mutants
+================
+
+Three mutants of sign-off's draw survived the bench of release 1.4 at both
+levels. Each now has a test, and the table gives it.
+
+======  ============================================  ============================================
+Mutant  Change                                        Test
+======  ============================================  ============================================
+12      the load hold cleared on the first core edge  the soft_reset run's low time of
+        of the release step, two core edges early     ``load_ready``, shown failing by
+        (``octans_reset_control.sv``, line 105)       ``make bench-load-hold-bad``
+15      bit 0 of the run gate's linger count          ``make check-gates``, shown failing by
+        inverted in its decrement                     ``make check-gates-bad``
+        (``octans_clock_control.sv``, line 57)
+27      the read enable of bank 7 left on during the  the bank model's collision check, in the
+        S2/S8 bypass (``octans_lane.sv``, line 134)   collisions run and every run with a bypass,
+                                                      shown failing by ``make bench-collision-bad``
+======  ============================================  ============================================
+
+Sign-off's bench, mutant and coverage checks of both levels, run side by side
+with ``--only design,bench,mutants,coverage`` on the release 1.5 sources before
+the record run, passed all twelve runs at each level. Of the 53 mutants listed
+at each level, 49 were caught, 3 were proved equivalent and one survived, so
+the bars of 26 of 30 and 14 of 20 were met with 20 of 20 in control logic.
+Mutant 27 was caught in the halt run, at the first bypass of bank 7 with a
+commit::
+
+   %Error: bank_sram_model.v: Assertion failed in octans_tb.dut.u_core.g_bank[7].u_bank_ram.u_macro:
+   bank SRAM collision in octans_tb.dut.u_core.g_bank[7].u_bank_ram.u_macro: port A reads address 0, which port B
+   writes at the same edge
+
+Mutant 12 was caught in the soft_reset run. It was first taken to be harmless
+at the ports, but the equivalence checker found it not equivalent at
+``load_ready`` (``make load-hold-proof``, see the tools guide), and a
+simulation showed the cause. The mutant releases the load domain one
+``load_clk`` cycle sooner, so ``load_ready`` stays low for 300 ns across each
+SOFT_RESET instead of the design's 320 ns (16 ``load_clk`` cycles at the
+bench's clocks). The soft_reset run now checks that low time in every pass,
+and ``make bench-load-hold-bad`` shows the check failing on
+``tests/cases/reset_control_load_hold_early.sv``. The 16 cycles are the
+design's sequence at the bench's clocks, not a limit of the specification,
+which asks only that the load domain is released after the core domain within
+three ``load_clk`` cycles. Mutant 15 is the only survivor at both levels, and
+line and branch coverage stayed at 99.813% and 99.366%.
+
+With ``--only gatesim --out build/h-bench/so-gatesim``, every run passed on
+the synthesized netlist and on the final netlist of the base, each from three
+random starts and from all ones, so the armed check stayed quiet in every
+gate-level run.
+
+The linger mutant keeps the run gate open at idle. The design review
+(finding R9) puts idle power with it at about 9% of full load, against the
+6% target of the Octans-CPA requirements (Targets), so the mutant breaks a
+target and is not harmless. The bench cannot see it, because it drives and
+reads the ports alone, and a bench check of the gate's enable inside the
+design would fail sign-off's design check and every gate-level run, whose
+netlists are flat. The own gate check ``make check-gates`` (Octans own
+checks, Clock gating) fails on exactly this mutant and is its test. It
+counts the run gate's edges at idle after each kind of activity and passed
+on the RTL, and ``make check-gates-bad`` ran it on
+``tests/cases/clock_control_linger_stuck.sv``, which failed after every
+activity with ``the run gate passed 201 edges at idle``. Sign-off's mutant
+check runs the bench alone, so the mutant still counts as a survivor there.
 
 ECO 1 bench patch
 =================
@@ -331,27 +474,27 @@ ECO 1 bench patch
 From release 1.4 the testbench of the ``octans_eco1`` level is the locked
 bench with ``eco/eco1/bench.patch`` applied, which ``make eco1-source``
 writes to ``build/eco1/source/tb/``. Sign-off allows twelve runs and the bench
-has twelve, so the patch adds checks to three runs and no run. The checks
+has twelve, so the patch adds checks to four runs and no run. The checks
 follow the interface specification (IRQ_ENABLE and the interrupt text of
 Commands and status), and ``irq`` is judged at the pin within the bound that
 the specification gives for the status pins: the access, three ``load_clk``
 cycles and the 11 ns output delay, about 210 ns.
 
-=============  ====================================================================
-Run            Added checks
-=============  ====================================================================
-``load_port``  IRQ_ENABLE writes of 3, 7 and 4 read back; a rejected packet with
-               bit 2 clear leaves ``irq`` low; with a packet error pending,
-               writing 7, 3 and 4 raises, lowers and raises ``irq``; a run
-               started and halted with the error pending keeps it high; with
-               both sources pending the enables 2, 1, 0, 4 and 7 give the
-               expected level at the pin; CLEAR_IRQ lowers ``irq`` and clears
-               STATUS; a rejected packet with bit 2 set raises ``irq``
-``resets``     with 7 written and a packet error pending, IRQ_ENABLE reads 0
-               after ``rst_n``, STATUS is idle and a write of 4 leaves ``irq`` low
-``soft_reset`` the same after SOFT_RESET
-``spi``        the IRQ_ENABLE read-back is compared over bits 2 to 0
-=============  ====================================================================
+==============  ====================================================================
+Run             Added checks
+==============  ====================================================================
+``load_port``   IRQ_ENABLE writes of 3, 7 and 4 read back; a rejected packet with
+                bit 2 clear leaves ``irq`` low; with a packet error pending,
+                writing 7, 3 and 4 raises, lowers and raises ``irq``; a run
+                started and halted with the error pending keeps it high; with
+                both sources pending the enables 2, 1, 0, 4 and 7 give the
+                expected level at the pin; CLEAR_IRQ lowers ``irq`` and clears
+                STATUS; a rejected packet with bit 2 set raises ``irq``
+``resets``      with 7 written and a packet error pending, IRQ_ENABLE reads 0
+                after ``rst_n``, STATUS is idle and a write of 4 leaves ``irq`` low
+``soft_reset``  the same after SOFT_RESET
+``spi``         the IRQ_ENABLE read-back is compared over bits 2 to 0
+==============  ====================================================================
 
 The last change alters an expected value of the locked bench, whose
 IRQ_ENABLE check masked two bits, because bit 2 now reads back. Every other
@@ -363,6 +506,18 @@ The rise of ``irq`` after a rejected packet is bounded only through the
 STATUS polling that finds the error, because the interface gives no latency
 for the loader to reject a packet. The tight bound is checked on the enable
 writes and on CLEAR_IRQ.
+
+For release 1.5 the patch was rebased on the new bench. Its hunks are those
+of release 1.4, moved only by the lines that release 1.5 added to
+``tb/octans_tb.sv``, so ``make eco1-source`` applies it exactly, with no
+offset or fuzz, and the copy holds every check of the bench. The collision
+check reaches the ECO level twice: sign-off's common configuration names the
+same bank model for both levels, and the copy under ``build/eco1/source/tb``
+carries the model for ``make sim-eco1``.
+
+``make sim-eco1 BENCH_ECO1_DIR=build/h-bench/eco1-bench`` built the patched
+bench from the copy and passed all twelve runs in 9.58 s, with the collision
+check armed.
 
 Scan capture unknowns
 =====================
@@ -463,15 +618,8 @@ Limits
 
 The following are not checked from the ports:
 
-* The readout and loader meeting on one bank word at the same edge. The spi
-  run makes such meetings likely, but only the SRAM wrapper's assertion can
-  show one.
 * A BIST fail flag of a bank or of M0 and M2. Only M1 gets a faulty model,
   and only with one stuck-at-1 bit.
-* Port A of a bank left enabled while the S2 and S8 candidates share an index.
-  The bank model returns a random word for that read, but no run fails at the
-  ports with that change planted, because the lane takes the forwarded word. Only the SRAM wrapper's
-  assertion shows it, and sign-off's mutant runs leave assertions out.
 * A soft reset hold flop that ``rst_n`` fails to clear. Its next state is 0
   once the hold counter is cleared, so a chip reset of the 200 ns minimum
   clears it within one core cycle and nothing reaches a port.

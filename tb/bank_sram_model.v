@@ -1,10 +1,5 @@
 // Bank SRAM bench model
-//
-// Functional model of RM_IHPSG13_2P_256x32_c2_bm_bist, written from the port list and read and
-// write behaviour in the IHP SG13G2 SRAM datasheet. The datasheet gives the two ports no conflict
-// handling, so a read of the word that the other port writes at the same clock edge is not
-// defined. The kit's functional model returns the old word there, which hides a design that
-// depends on it, so this model returns a random word.
+
 module RM_IHPSG13_2P_256x32_c2_bm_bist (
   input         A_CLK,
   input         A_MEN,
@@ -60,6 +55,23 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   reg        b_writing = 1'b0;
   reg [7:0]  a_edge_address = 8'd0;
   reg [7:0]  b_edge_address = 8'd0;
+
+  // Collision check, off with +bank_collision_check=0
+  integer    collision_check = 1;
+  reg        collision_armed = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("bank_collision_check=%d", collision_check)) collision_check = 1;
+  end
+
+  // Arm the check once rst_n has been low for 60 ns
+  // A gate-level run starts from random or all-ones state, whose pipeline can collide before the
+  // first reset. The model reads the pin through the chip's top, octans, in the RTL and in the
+  // flat netlists alike, so it builds only inside that chip.
+  always @(negedge octans.rst_n) begin
+    #60;
+    if (octans.rst_n === 1'b0) collision_armed = 1'b1;
+  end
 
   // Select the BIST ports
   wire        a_clock   = A_BIST_EN ? A_BIST_CLK  : A_CLK;
@@ -117,10 +129,15 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       end
     end
 
-    // Replace a read that meets a write of the other port
+    // Replace a read that meets a write of the other port, and report it once armed
+    // The datasheet leaves such a read undefined and the kit's model returns the old word, which
+    // would hide a design that depends on it.
     if ((a_rose || b_rose) && a_edge_time == b_edge_time && a_edge_address == b_edge_address) begin
       if (a_reading && b_writing) a_data_out <= $random;
       if (b_reading && a_writing) b_data_out <= $random;
+      if (collision_check != 0 && collision_armed && ((a_reading && b_writing) || (b_reading && a_writing)))
+        $error("bank SRAM collision in %m: port %s reads address %0d, which port %s writes at the same edge",
+               a_reading ? "A" : "B", a_edge_address, a_reading ? "B" : "A");
     end
   end
 

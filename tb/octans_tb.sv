@@ -65,6 +65,9 @@ module octans_tb;
   localparam real SOFT_RESET_STOP = 200.0;
   localparam real SOFT_RESET_END = 1000.0;
   localparam int SOFT_RESET_CYCLES = 16;
+  // The load_clk cycles that load_ready stays low across a soft reset at these clocks. The load
+  // domain is released two core edges after the core, and a release any earlier shows here first.
+  localparam int SOFT_RESET_LOAD_CYCLES = 16;
   localparam int DRAIN_CYCLES = 9;
   localparam int ACCESS_CYCLES = 16;
   localparam int STATUS_LOAD_CYCLES = 3;
@@ -1751,6 +1754,9 @@ module octans_tb;
           $sformatf("sweep pass %0d: load_ready rose %0.1f ns after the 40th edge", pass, rose - edge40));
     check(rose - fell >= SOFT_RESET_CYCLES * core_period,
           $sformatf("sweep pass %0d: load_ready low for only %0.1f ns", pass, rose - fell));
+    check(rose - fell > (SOFT_RESET_LOAD_CYCLES - 0.5) * LOAD_PERIOD,
+          $sformatf("sweep pass %0d: load_ready low for %0.1f ns, under the %0d load_clk cycles of the sequence",
+                    pass, rose - fell, SOFT_RESET_LOAD_CYCLES));
     wait_load_sent();
     port_log = 1'b0;
 

@@ -1,6 +1,6 @@
 --- a/tb/octans_tb.sv
 +++ b/tb/octans_tb.sv
-@@ -68,6 +68,7 @@
+@@ -71,6 +71,7 @@
    localparam int DRAIN_CYCLES = 9;
    localparam int ACCESS_CYCLES = 16;
    localparam int STATUS_LOAD_CYCLES = 3;
@@ -8,7 +8,7 @@
  
    // Case file sizes
    localparam int LOAD_DEPTH = 16384;
-@@ -733,6 +734,102 @@
+@@ -736,6 +737,102 @@
      check(irq === 1'b0, {name, ": irq still high after CLEAR_IRQ"});
    endtask
  
@@ -111,7 +111,7 @@
    // Check throughput
    task automatic check_throughput(input string name, input bit figures);
      logic [31:0] candidates;
-@@ -772,7 +869,7 @@
+@@ -775,7 +872,7 @@
        case (address)
          REG_CONFIG: mask = 32'h00FF_03FF;
          REG_KNEE: mask = 32'h007F_FFFF;
@@ -120,7 +120,7 @@
          default: mask = 32'hFFFF_FFFF;
        endcase
        spi_read(address, value);
-@@ -1035,6 +1132,7 @@
+@@ -1038,6 +1135,7 @@
      bit finished;
      logic [31:0] value;
      realtime released_at;
@@ -128,7 +128,7 @@
      int count;
  
      // Chip reset in mid-run
-@@ -1169,6 +1267,93 @@
+@@ -1172,6 +1270,93 @@
        wait_done(100000, finished);
        check_case_expects("halt");
      end
@@ -222,7 +222,7 @@
    endtask
  
    task automatic test_load_port();
-@@ -1178,8 +1363,10 @@
+@@ -1181,8 +1366,10 @@
      logic [31:0] words[$];
      logic [31:0] status;
      longint stalls;
@@ -233,7 +233,7 @@
      words = '{32'h0000_0101, 32'h0000_0202};
      load_constraint_packet(0, 250, words);
  
-@@ -1214,6 +1401,7 @@
+@@ -1217,6 +1404,7 @@
  
      read_status(status);
      check(status[PACKET_ERROR], $sformatf("no PACKET_ERROR after bad packets, STATUS 0x%08x", status));
@@ -241,7 +241,7 @@
      read_constraint(0, 250, value);
      check_equal("constraint 0/250 after a cut packet", value, 32'h7777_7777);
      read_constraint(0, 251, value);
-@@ -1224,6 +1412,7 @@
+@@ -1227,6 +1415,7 @@
      start_run();
      wait_done(100000, finished);
      check_case_expects("collisions");
@@ -249,7 +249,7 @@
  
      // Start a run between two packets and resume the stream once START has acted, so that
      // load_ready falls in mid-packet with the overrun words in flight
-@@ -1299,7 +1488,7 @@
+@@ -1302,7 +1491,7 @@
        expect_register("CONFIG", REG_CONFIG, data & 32'h00FF_03FF);
        expect_register("KNEE", REG_KNEE, data & 32'h007F_FFFF);
        expect_register("SEED", REG_SEED, data);
@@ -258,7 +258,7 @@
        expect_register("STATE_POINTER", REG_STATE_POINTER, data & 32'hF);
        expect_register("CONSTRAINT_POINTER", REG_CONSTRAINT_POINTER, data & 32'h7FF);
        for (int j = 0; j < 16; j++)
-@@ -1874,6 +2063,19 @@
+@@ -1880,6 +2069,19 @@
      spi_cs_delay = 5.0;
      spi_command(CMD_CLEAR_IRQ);
      expect_status("at the end", STATUS_IDLE);
