@@ -14,6 +14,7 @@ from netlist import Netlist, NetlistError, is_buffer, kit_liberty_files, read_li
 CHAINS = 4
 
 # Spare cells stay off the chains, tied off until an ECO uses them
+# A spare flop that an ECO lists as used must be on a chain like any other flop.
 SPARE_CELLS = "spare_*"
 
 # Scan data is applied 5 ns and scan_out sampled 38 ns after a rising edge of the 40 ns shift clock
@@ -138,10 +139,16 @@ def read_report(path):
     return chains
 
 
+def read_used(path):
+    with open(path) as handle:
+        return {line.strip() for line in handle if line.strip()}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--report", help="the flow's chain report, to compare with the netlist")
+    parser.add_argument("--used", help="spare cells that an ECO has connected, one a line")
     parser.add_argument("--args", required=True, help="plusargs file for the shift bench")
     options = parser.parse_args()
 
@@ -149,14 +156,21 @@ def main():
         print(f"scan chains: reading {options.netlist}", flush=True)
         netlist = Netlist(options.netlist, read_liberty(kit_liberty_files()))
         reported = read_report(options.report) if options.report else None
+        used = read_used(options.used) if options.used else set()
+        unknown = sorted(name for name in used
+                         if name not in netlist.instances or not fnmatch.fnmatchcase(name, SPARE_CELLS))
+        if unknown:
+            raise NetlistError(f"{options.used} names {', '.join(unknown)}, not spare cells of the netlist")
         plusargs = []
         total = 0
+        chained = set()
         for chain in range(CHAINS):
             elements, inverted = trace_chain(netlist, chain)
             flops = [instance.name for instance, _ in elements if instance.cell.sequential == "flop"]
             latches = len(elements) - len(flops)
             clocks, head_falling = shift_clocks(netlist, elements)
             total += len(flops)
+            chained.update(flops)
             print(f"scan chains: chain {chain} holds {len(flops)} flops and {latches} latches, "
                   f"{clocks} shift clocks{', inverting' if inverted else ''}"
                   f"{', first flop on the falling edge' if head_falling else ''}", flush=True)
@@ -171,11 +185,22 @@ def main():
         print(f"scan chains: FAIL {error}")
         return 1
 
-    # Leave out the spare flops, which the flow places after stitching and ties off
-    spares = sum(1 for name, instance in netlist.instances.items()
-                 if instance.cell.sequential == "flop" and fnmatch.fnmatchcase(name, SPARE_CELLS))
+    # Leave out the spare flops that no ECO uses, which the flow places after stitching and ties off
+    spare_flops = {name for name, instance in netlist.instances.items()
+                   if instance.cell.sequential == "flop" and fnmatch.fnmatchcase(name, SPARE_CELLS)}
+    used_flops = sorted(spare_flops & used)
+    spares = len(spare_flops) - len(used_flops)
     flops = netlist.count("flop") - spares
-    print(f"scan chains: {total} of {flops} flops on the chains, {spares} spare flops left out")
+    print(f"scan chains: {total} of {flops} flops on the chains, {spares} spare flops left out"
+          f"{f', {len(used_flops)} used by an ECO counted' if options.used else ''}")
+    for name in used_flops:
+        if name not in chained:
+            print(f"scan chains: FAIL used spare flop {name} is on no chain")
+            return 1
+    if total > flops:
+        print(f"scan chains: FAIL the chains hold {total - flops} flops more than the netlist has outside "
+              f"the spares left out")
+        return 1
     if total != flops:
         print(f"scan chains: FAIL {flops - total} flops are on no chain")
         return 1

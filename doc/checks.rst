@@ -64,7 +64,7 @@ Scan shift
 the lock-up latches to the ``scan_out`` pad, passing through buffers and
 noting any inversion. The flops of each chain must appear in the same order
 as in the flow's chain report (``build/flow/scan_chains.txt``), and every flop
-of the netlist must be on a chain.
+of the netlist must be on a chain but the spare flops, which it leaves out.
 
 From the clock of each element in shift mode, the script derives how many
 shift clocks a bit takes from ``scan_in`` to ``scan_out``, and whether the
@@ -104,6 +104,41 @@ clock after it fails.
 In zero delay the check shows that the chains are connected, have the
 reported lengths, and shift again after a capture. The runs with delays
 below add the timing of the routed layout.
+
+Chains of an ECO layout
+-----------------------
+
+An ECO that makes a spare flop into a register stitches it into a chain, and
+its layout step writes the chain report of its own layout beside its DEF
+(``build/eco1/flow/scan_chains.txt`` for ECO 1). ``eco1-checks`` runs
+``check-scan`` on the ECO's layout with ``SPARE_USED`` set to the ECO's list of
+used spares, which make passes to the script as ``--used``. The script then
+leaves out exactly the spare flops that are not in the list and counts the
+used ones with the other flops. A used spare flop that is on no chain fails
+the check with its name. Without a list, as on the base, every ``spare_*``
+flop is left out, and a chain that holds more flops than are counted fails.
+A name in the list that is not a spare cell of the netlist also fails.
+
+On the layout of ECO 1 (``make eco1-gds`` into a build folder of its own,
+then ``check-scan`` with ``SPARE_USED``) the check traces chain 2 with 1,495
+flops and the other three with 1,494, leaves out 174 spare flops, and the
+walking one leaves chain 2 after 1,495 clocks.
+
+``make check-scan-used-bad`` runs the script on small netlists in
+``tests/cases``, four chains of two flops and two tied spare flops. It must
+pass with no list, and with ``spare_001_flop`` listed as used and stitched
+into chain 0. It must fail on that list when the flop is off the chains, and
+on the stitched netlist without the list.
+
+``make eco1-scan-bad`` builds ECO 1 without its stitch (``ECO_STITCH=0`` to
+the layout script) into ``build/eco1/unstitched`` and runs the chain check on
+it with the ECO's list of used spares. It passes only when the check fails
+with ``used spare flop spare_146_flop is on no chain``. ``make
+eco1-connections`` compares that layout with the routed layout of release
+1.4: the pins of every used spare and every pin of every rerouted net must be
+equal (``eco/eco1/connections_1_4.txt``, written by
+``eco/eco1/connections.py``). ``eco1-checks`` runs both after the ECO's own
+checks.
 
 Runs with delays
 ----------------
@@ -691,7 +726,8 @@ number of items than its heading counts, so that a report written without
 leave out 175 flops and 175 ``CLK`` pins and pass. On the first placed stage
 with spares, without the exclusion, both failed on exactly the spare flops.
 ``checks/scan_chains.py`` leaves the spare flops out of its count of flops
-that must be on a chain in the same way.
+that must be on a chain in the same way, except those that an ECO lists as
+used (see Chains of an ECO layout).
 
 Base digest
 -----------

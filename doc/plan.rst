@@ -486,7 +486,9 @@ its clock, data, scan data and scan enable low, so that an unused spare draws
 leakage only. Outputs are left open. The groups are fixed in place and named
 ``spare_<group>_<kind>``, one pattern that the checks use to leave them out.
 They are placed after the scan chains are stitched, so no chain holds them,
-and their clock pins are on ties, so no clock tree reaches them. The
+and their clock pins are on ties, so no clock tree reaches them. A spare flop
+that an ECO makes into a register is stitched into a chain by the ECO itself
+(see Metal-only ECO), and the checks then count it with the other flops. The
 gates, the ties and the tie nets are dont_touch, so that repairs neither
 resize nor buffer them. The flops are not, because a dont_touch register
 stops the tree builder even with its clock on a tie. ``make check-spares``
@@ -547,12 +549,72 @@ register on the core clock, whose level reaches the ``irq`` pin through the
 ``load_clk`` synchronizer that serves bits 0 and 1, so the ECO adds no
 crossing. PACKET_ERROR is the sticky STATUS bit, which CLEAR_IRQ and the soft
 reset already clear. The new register resets at the chip reset and the soft
-reset like bits 0 and 1, adds one sink to the host clock branch and is not on
-a scan chain. The write enable and the address decode of IRQ_ENABLE are nets
-of the base netlist, so the change needs one register and eight gates. Every
-net that the change taps is taken where its driver has room for one more
-load, up or down the buffers of that signal, so that no driver exceeds the
-kit's fanout limit of eight.
+reset like bits 0 and 1 and adds one sink to the host clock branch. The write
+enable and the address decode of IRQ_ENABLE are nets of the base netlist, so
+the change needs one register and eight gates. Every net that the change taps
+is taken where its driver has room for one more load, up or down the buffers
+of that signal, so that no driver exceeds the kit's fanout limit of eight.
+
+The layout script finds the nets of the base from the registers that they
+serve, never by their synthesized names. The write enable is the select of
+the hold multiplexer in front of IRQ_ENABLE bit 0, which synthesis maps onto
+an AND-OR-invert gate: the input whose inverse is another input of that gate.
+Bit 1 must have the same select. The address decode is the input of the write
+enable's gate whose fan-in is the ``reg_address`` registers alone, and the
+base driver of read data bit 2 is the gate on that register's D input. Each
+query must find exactly one net, or the script stops.
+
+Scan chain of the ECO register
+------------------------------
+
+In release 1.4 the new register is on no chain. From release 1.5 ECO 1 is
+revised before its metal is made, still in the metal and via layers alone,
+and the register joins the chain that passes nearest it. On that chain the
+script takes the two neighbouring flops on the host clock branch whose hop the
+detour through the register lengthens least. The register and both neighbours
+are clocked from the host clock gate through buffers alone, so the new hops
+need no lock-up latch (the spare groups hold none). The register takes its
+scan input from the net that fed the neighbour after it, and its output feeds
+that neighbour's scan input. Its scan enable is the ``scan_en`` tree net
+nearest it whose buffer drives fewer than eight loads, outside the late branch
+of the registers on an inverted clock.
+
+=======================  =================================================
+Item                     ECO 1 from release 1.5
+=======================  =================================================
+chain                    2
+neighbour before         ``u_core.u_control.interrupt_enable[1]``, flop 982
+register                 ``spare_146_flop`` (IRQ_ENABLE bit 2), flop 983
+neighbour after          ``u_core.u_control.interrupt_enable[0]``, flop 984
+hop lengthened by        1.9 um
+scan enable              ``scan_enable_0_4169208``, 8 loads with the register
+=======================  =================================================
+
+The flops are counted from ``scan_in`` (``make eco1-gds`` into a build folder
+of its own, from the layout script's log). A hold fix on the new hops would
+take spare inverters in pairs, never a new cell, and none is needed. Sign-off's
+timing of that layout (``--only slack,electrical``) gives the two new hops
+at least +0.180 ns of hold at fast and +37.4 ns of setup at slow, in shift and
+capture alike, and every mode's worst setup and hold equal those of release
+1.4. The chains then hold these flops:
+
+=====  =====================  ======================
+Chain  Base and release 1.4   ECO 1 from release 1.5
+=====  =====================  ======================
+0      1,494                  1,494
+1      1,494                  1,494
+2      1,494                  1,495
+3      1,494                  1,494
+=====  =====================  ======================
+
+Chain 0 also holds the two lock-up latches of the base. The layout step of the
+ECO writes the scan chain report of its own layout, the base's report with
+the register after its neighbour, and the scan simulations and the test
+program read that report. The chain check of the ECO's layout leaves out
+exactly the spare flops that no ECO uses, so a used spare flop on no chain
+fails it. The ECO without the stitch (``ECO_STITCH=0``) makes the same
+connections as release 1.4, pin for pin, and release 1.4 stays buildable from
+its own commit.
 
 RTL freeze
 ==========

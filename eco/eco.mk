@@ -42,13 +42,17 @@ eco1-start: gds
 	@$(MAKE) --no-print-directory base-digest-check \
 	  || { echo "eco1: FAIL the rebuilt start differs from the base of release 1.3; the ECO stops here"; exit 1; }
 
+# The layout step writes the chain report of its own layout, with the new
+# register in its chain.
+ECO1_BASE := $(FLOW_DIR)/11_eco.key $(FLOW_DIR)/scan_chains.txt
+ECO1_BASE_ENV := BASE_DB=$(FLOW_DIR)/11_eco.odb BASE_CHAINS=$(FLOW_DIR)/scan_chains.txt
+
 eco1-layout: eco1-start
 	@mkdir -p $(ECO1_FLOW)
 	@$(STAMP) --name eco1_layout --key $(ECO1_FLOW)/11_eco.key \
-	  --inputs $(ECO1_LAYOUT_INPUTS) $(FLOW_DIR)/11_eco.key \
-	  --outputs $(ECO1_FLOW)/11_eco.odb $(ECO1_DEF) --log $(ECO1_FLOW)/eco1.log \
-	  -- env BASE_DB=$(FLOW_DIR)/11_eco.odb ECO_DIR=$(ECO1_FLOW) $(PLACE_AND_ROUTE) $(ECO1)/layout.tcl
-	@cp $(FLOW_DIR)/scan_chains.txt $(ECO1_FLOW)/scan_chains.txt
+	  --inputs $(ECO1_LAYOUT_INPUTS) $(ECO1_BASE) \
+	  --outputs $(ECO1_FLOW)/11_eco.odb $(ECO1_DEF) $(ECO1_FLOW)/scan_chains.txt --log $(ECO1_FLOW)/eco1.log \
+	  -- env $(ECO1_BASE_ENV) ECO_DIR=$(ECO1_FLOW) $(PLACE_AND_ROUTE) $(ECO1)/layout.tcl
 
 # Stream, seal and fill the ECO's layout with the base's scripts
 eco1-gds: eco1-layout
@@ -76,11 +80,49 @@ eco1-digest-check:
 # the patched RTL.
 ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1_DIR) SIGNOFF_CONFIG=signoff/octans_eco1.toml \
   CHECK_RTL="$(sort $(wildcard $(ECO1_SOURCE)/rtl/*.sv))" SPARE_USED=$(ECO1_FLOW)/used_spares.txt
-ECO1_LAYOUT_CHECKS := own-checks check-utilization-routed check-keepout check-spares worst-paths
+ECO1_LAYOUT_CHECKS := own-checks check-utilization-routed check-keepout check-spares worst-paths \
+  check-eco-register check-eco-register-bad
 
 signoff-eco1: eco1-gds eco1-synth
 	$(SIGNOFF) run signoff/octans_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO1_DIR)/signoff-full
 
 eco1-checks:
 	@status=0; for check in $(ECO1_LAYOUT_CHECKS); do $(ECO1_MAKE) $$check || status=1; done; \
+	  for check in $(ECO1_BAD_CASES); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	  if [ $$status -ne 0 ]; then echo "eco1-checks: an own check failed"; fi; exit $$status
+
+# The ECO without its scan stitch
+# The layout script leaves the register off the chains with ECO_STITCH=0, in a
+# folder of its own. This reads the base's database without comparing it with
+# the digest again, since the layout is not shipped.
+ECO1_UNSTITCHED := $(ECO1_DIR)/unstitched
+ECO1_UNSTITCHED_FLOW := $(ECO1_UNSTITCHED)/flow
+ECO1_BAD_CASES := eco1-scan-bad eco1-connections
+
+.PHONY: eco1-unstitched eco1-scan-bad eco1-connections
+
+eco1-unstitched:
+	@mkdir -p $(ECO1_UNSTITCHED_FLOW)
+	@$(STAMP) --name eco1_unstitched --key $(ECO1_UNSTITCHED_FLOW)/11_eco.key \
+	  --inputs $(ECO1_LAYOUT_INPUTS) $(ECO1_BASE) \
+	  --outputs $(ECO1_UNSTITCHED_FLOW)/final.def $(ECO1_UNSTITCHED_FLOW)/scan_chains.txt \
+	  --log $(ECO1_UNSTITCHED_FLOW)/eco1.log \
+	  -- env $(ECO1_BASE_ENV) ECO_DIR=$(ECO1_UNSTITCHED_FLOW) ECO_STITCH=0 $(PLACE_AND_ROUTE) $(ECO1)/layout.tcl
+
+# Show the ECO's chain check fail on the used spare flop that no chain holds
+eco1-scan-bad: eco1-unstitched
+	@$(MAKE) --no-print-directory BUILD=$(ECO1_UNSTITCHED) layout-netlist
+	@flop=$$(grep '_flop$$' $(ECO1_UNSTITCHED_FLOW)/used_spares.txt) && test -n "$$flop" \
+	  || { echo "eco1-scan-bad: FAIL no used spare flop in $(ECO1_UNSTITCHED_FLOW)/used_spares.txt"; exit 1; }; \
+	  $(PYTHON) scripts/expect_failure.py --says "used spare flop $$flop is on no chain" \
+	  -- $(PYTHON) checks/scan_chains.py $(ECO1_UNSTITCHED)/checks/layout/octans.v \
+	  --report $(ECO1_UNSTITCHED)/checks/layout/scan_chains.txt --used $(ECO1_UNSTITCHED_FLOW)/used_spares.txt \
+	  --args $(ECO1_UNSTITCHED)/checks/scan_bad.args
+
+# Compare the ECO without its stitch with release 1.4, pin by pin
+# connections_1_4.txt was written by connections.py from the routed layout of
+# the release 1.4 record run.
+eco1-connections: eco1-unstitched
+	$(PYTHON) $(ECO1)/connections.py --def $(ECO1_UNSTITCHED_FLOW)/final.def \
+	  --used $(ECO1_UNSTITCHED_FLOW)/used_spares.txt --rerouted $(ECO1_UNSTITCHED_FLOW)/rerouted_nets.txt \
+	  --compare $(ECO1)/connections_1_4.txt

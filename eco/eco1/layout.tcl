@@ -3,12 +3,18 @@
 source [file dirname [info script]]/../../flow/common.tcl
 
 set base_db $::env(BASE_DB)
+set base_chains $::env(BASE_CHAINS)
 set eco_dir $::env(ECO_DIR)
+# ECO_STITCH=0 leaves the new register off the chains, for the bad case of the chain check
+set stitch [expr {[info exists ::env(ECO_STITCH)] ? $::env(ECO_STITCH) : 1}]
+if {$stitch ni {0 1}} {
+  error "ECO 1: ECO_STITCH must be 0 or 1, not $stitch"
+}
 read_kit slow
 read_db $base_db
 set block [ord::get_db_block]
 
-# Find base cells and nets by their plain names
+# Find base cells by their plain names
 set cells [dict create]
 foreach inst [$block getInsts] {
   dict set cells [plain_name $inst] $inst
@@ -27,17 +33,113 @@ proc output_net {name pin} {
   }
   return $net
 }
-proc base_net {name driver_master} {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net eq "NULL"} {
-    error "ECO 1: the base has no net $name"
-  }
+proc driver_of {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $driver_master} {
-      return $net
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
   }
-  error "ECO 1: net $name is not driven by a $driver_master"
+  return NULL
+}
+proc is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+proc is_inverter {inst} {
+  return [string match sg13g2_inv_* [[$inst getMaster] getName]]
+}
+proc input_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+# Gate that makes a register's next state, behind its inverters and buffers
+proc data_gate {name} {
+  set net [[[cell $name] findITerm D] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![is_buffer $inst] && ![is_inverter $inst]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "ECO 1: no gate drives the data input of $name"
+}
+
+# Select of the hold multiplexer in front of a register with an enable
+# Synthesis maps the multiplexer onto an AND-OR-invert gate that takes the
+# register's own output with the select inverted and the new value with the
+# select itself, so the select is the input whose inverse is another input.
+proc hold_select {name} {
+  set gate [data_gate $name]
+  set inputs [input_nets $gate]
+  if {[[[cell $name] findITerm Q] getNet] ni $inputs} {
+    error "ECO 1: [plain_name $gate] in front of $name does not hold its output"
+  }
+  set selects {}
+  foreach net $inputs {
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && [is_inverter [$driver getInst]]} {
+      set select [[[$driver getInst] findITerm A] getNet]
+      if {$select in $inputs} {
+        lappend selects $select
+      }
+    }
+  }
+  if {[llength $selects] != 1} {
+    error "ECO 1: [plain_name $gate] in front of $name has [llength $selects] selects, not one"
+  }
+  return [lindex $selects 0]
+}
+
+# Registers in the fan-in of a net, through gates alone
+proc fanin_registers {net} {
+  set found {}
+  set queue [list $net]
+  set seen [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      lappend found "port [plain_name $net]"
+      continue
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      lappend found [plain_name $inst]
+      continue
+    }
+    foreach input [input_nets $inst] {
+      if {$input ni $seen} {
+        lappend seen $input
+        lappend queue $input
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Input of a gate whose fan-in is a set of registers alone
+proc input_from {inst pattern} {
+  set matches {}
+  foreach net [input_nets $inst] {
+    set registers [fanin_registers $net]
+    if {[llength $registers] && [llength [lsearch -all -inline -not -glob $registers $pattern]] == 0} {
+      lappend matches $net
+    }
+  }
+  if {[llength $matches] != 1} {
+    error "ECO 1: [plain_name $inst] has [llength $matches] inputs from $pattern alone, not one"
+  }
+  return [lindex $matches 0]
 }
 
 # Registers that the change joins
@@ -50,27 +152,24 @@ set irq_next_old [[[cell $irq_flop] findITerm D] getNet]
 set read_next_old [[[cell $read_flop] findITerm D] getNet]
 
 # Signals of the register file that it reads
-# The write enable of IRQ_ENABLE and the decode of its address are single nets
-# of the base netlist, which the base digest holds unchanged.
 set write_data [output_net {u_core.u_spi_slave.reg_write_data[2]$_DFFE_PN0P_} Q]
 set packet_error [output_net {u_core.u_control.packet_error$_DFF_PN0_} Q]
 set request [output_net {u_core.u_spi_slave.reg_request$_DFF_PN0_} Q]
 set write [output_net {u_core.u_spi_slave.reg_write$_DFFE_PN0P_} Q]
 set waiting [output_net {u_core.u_control.readout_waiting$_DFFE_PN0P_} Q]
-set enable_write [base_net _19283_ sg13g2_nor2b_1]
-set enable_address [base_net _19282_ sg13g2_nor2_1]
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
+# Find the write enable of IRQ_ENABLE at the select in front of bit 0
+set enable_write [hold_select $enable_flop]
+if {[hold_select {u_core.u_control.interrupt_enable[1]$_DFFE_PN0P_}] ne $enable_write} {
+  error "ECO 1: IRQ_ENABLE bits 0 and 1 have different write enables"
 }
-proc is_buffer {inst} {
-  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
-}
+set write_gate [[driver_of $enable_write] getInst]
+puts "ECO 1: IRQ_ENABLE write enable [plain_name $enable_write], from [plain_name $write_gate]"
+
+# Find the decode of its address among the inputs of the write enable's gate
+set enable_address [input_from $write_gate {u_core.u_spi_slave.reg_address\[*}]
+puts "ECO 1: IRQ_ENABLE address decode [plain_name $enable_address]"
+
 # Take the spare groups nearest the registers that each part joins
 proc nearest_groups {names count {taken {}}} {
   global spare_prefix
@@ -99,13 +198,14 @@ set group_a [nearest_groups [list $enable_flop $irq_flop] 1]
 # from the register, so that a spare drives that wire rather than the base's
 # small gate.
 set read_driver [plain_name [[driver_of $read_next_old] getInst]]
+puts "ECO 1: read data bit 2 driven by $read_driver"
 lassign [nearest_groups [list $read_driver] 2 [list $group_a]] group_b group_c
 
 # Find the net of a signal nearest a spare group that can take one more load
 # The signal is followed up through buffers to its source and down the
 # buffers below it, and every net on the way with fewer than max_fanout loads
 # is a candidate, so no driver exceeds the kit's fanout limit.
-proc tap {net group} {
+proc tap {net group {avoid {}}} {
   global spare_prefix max_fanout
   set source $net
   while {[set driver [driver_of $source]] ne "NULL" && [is_buffer [$driver getInst]]} {
@@ -122,7 +222,7 @@ proc tap {net group} {
         continue
       }
       incr loads
-      if {[is_buffer [$iterm getInst]]} {
+      if {[is_buffer [$iterm getInst]] && [plain_name [$iterm getInst]] ni $avoid} {
         lappend queue [[[$iterm getInst] findITerm X] getNet]
       }
     }
@@ -224,6 +324,96 @@ join_pin $group_b mux2 S $read_bit
 join_pin $group_b mux2 X $read_next
 move_pin $read_flop D $read_next
 
+# Read the chains of the base
+set chain_lines {}
+set file [open $base_chains]
+while {[gets $file line] >= 0} {
+  set words [regexp -all -inline {\S+} $line]
+  if {[llength $words] < 4 || [lindex $words 0] ne "chain" || [lindex $words 2] ni {flop lockup}} {
+    error "ECO 1: $base_chains: unparsed line: $line"
+  }
+  lappend chain_lines $words
+}
+close $file
+
+# Stitch the new register into the chain that passes nearest it
+# It goes between two neighbours on the host clock branch, so the hops need no
+# lock-up latch, and its scan enable comes off the scan_en tree where a buffer
+# has room for one more load, away from the late branch of the inverted clocks.
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {[set driver [driver_of $net]] ne "NULL" && [is_buffer [$driver getInst]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+set register ${spare_prefix}${group_a}_flop
+set host_branch [clock_root [cell $enable_flop]]
+lassign [[cell $register] getLocation] register_x register_y
+proc distance {inst} {
+  global register_x register_y
+  lassign [$inst getLocation] x y
+  return [expr {hypot($x - $register_x, $y - $register_y) / 1000.0}]
+}
+set nearest {}
+foreach words $chain_lines {
+  if {[lindex $words 2] eq "flop"} {
+    set spacing [distance [cell [lindex $words 3]]]
+    if {$nearest eq "" || $spacing < [lindex $nearest 1]} {
+      set nearest [list [lindex $words 1] $spacing [lindex $words 3]]
+    }
+  }
+}
+lassign $nearest host_chain spacing nearest_flop
+puts [format "ECO 1: chain %s passes nearest %s, %.0f um away at %s" $host_chain $register $spacing $nearest_flop]
+set hop {}
+set previous {}
+set position 0
+foreach words $chain_lines {
+  if {[lindex $words 1] ne $host_chain} {
+    continue
+  }
+  if {[lindex $words 2] ne "flop"} {
+    set previous {}
+    continue
+  }
+  set inst [cell [lindex $words 3]]
+  if {$previous ne "" && [clock_root $previous] eq $host_branch && [clock_root $inst] eq $host_branch} {
+    lassign [$previous getLocation] ax ay
+    lassign [$inst getLocation] bx by
+    set detour [expr {[distance $previous] + [distance $inst] - hypot($ax - $bx, $ay - $by) / 1000.0}]
+    if {$hop eq "" || $detour < [lindex $hop 2]} {
+      set hop [list [plain_name $previous] [plain_name $inst] $detour $position]
+    }
+  }
+  set previous $inst
+  incr position
+}
+if {$hop eq ""} {
+  error "ECO 1: chain $host_chain has no two neighbours on the host clock branch"
+}
+lassign $hop flop_before flop_after detour register_position
+puts [format "ECO 1: chain %s hop %s to %s, %.1f um longer through %s, which becomes flop %d of the chain" \
+  $host_chain $flop_before $flop_after $detour $register [expr {$register_position + 1}]]
+
+if {$stitch} {
+  set scan_hop [[[cell $flop_after] findITerm SCD] getNet]
+  set scan_enable [tap [[[cell $flop_after] findITerm SCE] getNet] $group_a [list $scan_enable_late_root]]
+  # The scan enable tree is dont_touch, which bars a new pin on its nets, so the
+  # flag is cleared for the connection and set again before the layout is written.
+  set kept [$scan_enable isDoNotTouch]
+  $scan_enable setDoNotTouch 0
+  join_pin $group_a flop SCD $scan_hop
+  join_pin $group_a flop SCE $scan_enable
+  move_pin $flop_after SCD $enable
+  puts "ECO 1: $register takes scan data from [plain_name $scan_hop] and scan enable from [plain_name $scan_enable]"
+  if {[clock_root [cell $register]] ne $host_branch} {
+    error "ECO 1: $register is not on the host clock branch"
+  }
+} else {
+  puts "ECO 1: $register left off the chains"
+}
+
 # Route the touched nets again from their pins
 set touched [lsort -unique [lmap net $touched {expr {$net eq "NULL" ? [continue] : $net}}]]
 foreach net $touched {
@@ -255,5 +445,19 @@ foreach net $touched {
 close $file
 puts "ECO 1: [llength $touched] nets routed again"
 
+# Write the chains of this layout, with the new register after its neighbour
+set file [open $eco_dir/scan_chains.txt w]
+foreach words $chain_lines {
+  puts $file [join $words]
+  if {$stitch && [lindex $words 1] eq $host_chain && [lindex $words 2] eq "flop" && [lindex $words 3] eq $flop_before} {
+    puts $file [join [list chain $host_chain flop $register {*}[lrange $words 4 end]]]
+  }
+}
+close $file
+
+# Keep the scan enable tree as drawn
+if {$stitch} {
+  $scan_enable setDoNotTouch $kept
+}
 write_db $eco_dir/11_eco.odb
 write_def $eco_dir/final.def
