@@ -55,7 +55,8 @@ ANNOTATED_MIN_PCT := 95
 own-checks: check-unknowns check-scan check-bist check-power check-idle-clocks check-gates check-gating check-selects
 
 own-checks-bad: check-unknowns-bad check-scan-bad check-scan-held-bad check-bist-bad check-power-bad \
-  check-idle-clocks-bad check-gates-bad check-gating-bad check-selects-bad check-capture-unknowns-bad
+  check-idle-clocks-bad check-gates-bad check-gating-bad check-selects-bad check-capture-unknowns-bad \
+  check-scan-used-bad
 
 # Write a file list: $(1) list, $(2) design and bench files
 define file_list
@@ -113,7 +114,7 @@ check-scan: layout-netlist
 	$(call need_file,$(CHECKS_DIR)/layout/scan_chains.txt,copy of the scan chain report)
 	@mkdir -p $(CHECKS_DIR)/scan
 	@$(PYTHON) checks/scan_chains.py $(LAYOUT_NETLIST) --report $(CHECKS_DIR)/layout/scan_chains.txt \
-	  --args $(CHECKS_DIR)/scan/chains.args
+	  $(if $(SPARE_USED),--used $(SPARE_USED)) --args $(CHECKS_DIR)/scan/chains.args
 	$(call file_list,$(CHECKS_DIR)/scan/layout.f,$(LAYOUT_NETLIST) checks/checks_tb.sv)
 	@$(CHECK_RUN) --log $(CHECKS_DIR)/scan/shift.log --pass-word "CHECK PASS" \
 	  -- $(SIM) $(SIM_NETLIST_FLAGS) -f $(CHECKS_DIR)/scan/layout.f -f $(CHECKS_DIR)/scan/chains.args \
@@ -204,6 +205,47 @@ check-capture-sdf-%: $(SDF_DIR)/%.sdf check-capture
 	@$(CHECK_RUN) --log $(CAPTURE_DIR)/capture_compare_$*.log --pass-word "CHECK PASS" \
 	  -- $(PYTHON) checks/capture_compare.py $(LAYOUT_NETLIST) --expected $(CAPTURE_REFERENCE) \
 	  --actual $(CAPTURE_DIR)/sdf_$*.txt
+
+# ECO register written over SPI, captured and read at its place in a scan chain
+# Its chain and its bit of the unload come from the layout's chain report and the
+# list of spares that the ECO used.
+ECO_REGISTER_DIR := $(CHECKS_DIR)/eco_register
+ECO_REGISTER_BAD_DIR := $(CHECKS_DIR)/bad/eco_register
+ECO_REGISTER_ARGS = +check=eco_register +core_period_ns=40
+
+.PHONY: check-eco-register check-eco-register-bad
+
+define eco_register_place
+	$(call need_file,$(CHECKS_DIR)/layout/scan_chains.txt,copy of the scan chain report)
+	$(call need_file,$(SPARE_USED),list of the spares that the ECO used)
+	@mkdir -p $(dir $(1))
+	@$(PYTHON) checks/eco_register.py $(LAYOUT_NETLIST) --report $(CHECKS_DIR)/layout/scan_chains.txt \
+	  --used-spares $(SPARE_USED) --args $(1)
+endef
+
+check-eco-register: layout-netlist
+	$(call eco_register_place,$(ECO_REGISTER_DIR)/register.args)
+	$(call file_list,$(ECO_REGISTER_DIR)/layout.f,$(LAYOUT_NETLIST) checks/checks_tb.sv)
+	@$(CHECK_RUN) --log $(ECO_REGISTER_DIR)/register.log --pass-word "CHECK PASS" \
+	  -- $(SIM) $(SIM_NETLIST_FLAGS) -f $(ECO_REGISTER_DIR)/layout.f -f $(ECO_REGISTER_DIR)/register.args \
+	  $(ECO_REGISTER_ARGS)
+
+# The same test on copies of the layout netlist with the register's output stuck at 0 and at 1
+# Each copy must fail at scan out in the pass that writes the other value.
+check-eco-register-bad: check-eco-register-stuck-0 check-eco-register-stuck-1
+
+check-eco-register-stuck-%: layout-netlist
+	$(call eco_register_place,$(ECO_REGISTER_BAD_DIR)/register_$*.args)
+	@$(PYTHON) checks/stick_output.py --netlist $(LAYOUT_NETLIST) --pin Q --value $* \
+	  --instance "$$(sed -n 's/^+eco_register=//p' $(ECO_REGISTER_BAD_DIR)/register_$*.args)" \
+	  --out $(ECO_REGISTER_BAD_DIR)/stuck_$*.v
+	$(call file_list,$(ECO_REGISTER_BAD_DIR)/stuck_$*.f,$(ECO_REGISTER_BAD_DIR)/stuck_$*.v checks/checks_tb.sv)
+	@place=$(ECO_REGISTER_BAD_DIR)/register_$*.args; \
+	  register=$$(sed -n 's/^+eco_register=//p' $$place); chain=$$(sed -n 's/^+eco_chain=//p' $$place); \
+	  bit=$$(sed -n 's/^+eco_bit=//p' $$place); invert=$$(sed -n 's/^+eco_invert=//p' $$place); \
+	  $(CHECK_BAD) --pass-word "CHECK PASS" --log $(ECO_REGISTER_BAD_DIR)/stuck_$*.log \
+	  --says "FAIL IRQ_ENABLE bit 2 ($$register) at bit $$bit of chain $$chain: expected $$(((1 - $*) ^ invert)), seen $$(($* ^ invert))" \
+	  -- $(SIM) $(SIM_NETLIST_FLAGS) -f $(ECO_REGISTER_BAD_DIR)/stuck_$*.f -f $$place $(ECO_REGISTER_ARGS)
 
 # Scan, capture and BIST runs on the final netlist, with their figures
 FINAL_FIGURES := $(CHECKS_DIR)/final_netlist/figures.txt
@@ -303,6 +345,19 @@ check-scan-bad:
 	@$(CHECK_BAD) --pass-word "CHECK PASS" --says "chain 2: the walking one never reached scan_out" --log $(CHECKS_DIR)/bad/scan.log \
 	  -- $(SIM) $(SIM_NETLIST_FLAGS) -f $(CHECKS_DIR)/bad/scan.f -f $(CHECKS_DIR)/bad/scan.args \
 	  +check=scan +core_period_ns=40
+
+# Spare flops on and off the chains, with and without an ECO's list of used spares
+.PHONY: check-scan-used-bad
+check-scan-used-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@$(PYTHON) checks/scan_chains.py tests/cases/scan_spares.v --args $(CHECKS_DIR)/bad/scan_spares.args
+	@$(PYTHON) checks/scan_chains.py tests/cases/scan_spares_stitched.v --used tests/cases/scan_spares_used.txt \
+	  --args $(CHECKS_DIR)/bad/scan_spares.args
+	@$(PYTHON) scripts/expect_failure.py --says "used spare flop spare_001_flop is on no chain" \
+	  -- $(PYTHON) checks/scan_chains.py tests/cases/scan_spares.v --used tests/cases/scan_spares_used.txt \
+	  --args $(CHECKS_DIR)/bad/scan_spares.args
+	@$(PYTHON) scripts/expect_failure.py --says "the chains hold 1 flops more" \
+	  -- $(PYTHON) checks/scan_chains.py tests/cases/scan_spares_stitched.v --args $(CHECKS_DIR)/bad/scan_spares.args
 
 check-scan-held-bad:
 	@mkdir -p $(CHECKS_DIR)/bad

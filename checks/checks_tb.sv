@@ -99,7 +99,7 @@ module checks_tb;
   // The scan tests hold load_clk low
   initial begin
     load_clk = 1'b0;
-    if (!$test$plusargs("check=scan") && !$test$plusargs("check=capture")) begin
+    if (!$test$plusargs("check=scan") && !$test$plusargs("check=capture") && !$test$plusargs("check=eco_register")) begin
       #3.3;
       forever #(LOAD_PERIOD / 2.0) load_clk = ~load_clk;
     end
@@ -702,6 +702,89 @@ module checks_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // ECO register written over SPI, captured and read at scan out
+
+  string eco_register = "";
+  int    eco_chain;
+  int    eco_bit;
+  int    eco_invert;
+
+  task automatic eco_register_pass(input logic [31:0] first, input logic [31:0] last);
+    logic [31:0] value;
+    logic seen;
+
+    // Write the other value of bit 2 first, so that the last write changes it
+    chip_reset();
+    spi_write(REG_IRQ_ENABLE, first);
+    spi_read(REG_IRQ_ENABLE, value);
+    if (value !== first) fail($sformatf("IRQ_ENABLE reads 0x%08x after a write of 0x%08x", value, first));
+    spi_write(REG_IRQ_ENABLE, last);
+    spi_read(REG_IRQ_ENABLE, value);
+    if (value !== last) fail($sformatf("IRQ_ENABLE reads 0x%08x after a write of 0x%08x", value, last));
+    say($sformatf("IRQ_ENABLE 0x%08x written after 0x%08x, reads 0x%08x", last, first, value));
+
+    // Enter test mode while core_clk is low, with scan_en still low
+    @(negedge core_clk);
+    #1.0;
+    test_mode = 1'b1;
+    scan_in = 4'b0000;
+    #0.001;
+    if (scan_held !== SCAN_HELD_VALUES) fail($sformatf("held inputs are %b", scan_held));
+    scan_holding = 1'b1;
+    scan_timing = 1'b1;
+
+    // Capture on the next rising edge, then shift
+    @(posedge core_clk);
+    say("capture clock, scan_en 0");
+    @(negedge core_clk);
+    #2.0;
+    scan_en = 1'b1;
+
+    // Sample scan_out 2 ns before each rising edge up to the register's bit
+    #(core_period / 2.0 - 4.0);
+    for (int out = 0; out <= eco_bit; out++) begin
+      if (out > 0) #(core_period - 2.0);
+      seen = scan_out[eco_chain];
+      @(posedge core_clk);
+    end
+    scan_holding = 1'b0;
+    scan_timing = 1'b0;
+    say($sformatf("chain %0d: bit %0d of the unload is %b, IRQ_ENABLE bit 2 written %b", eco_chain, eco_bit, seen,
+                  last[2]));
+    $display("FIGURE eco_register_bit_%0d %b", last[2], seen);
+    if (seen !== (last[2] ^ eco_invert[0]))
+      fail($sformatf("IRQ_ENABLE bit 2 (%s) at bit %0d of chain %0d: expected %b, seen %b", eco_register, eco_bit,
+                     eco_chain, last[2] ^ eco_invert[0], seen));
+
+    // Leave test mode
+    @(negedge core_clk);
+    #1.0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+  endtask
+
+  task automatic check_eco_register();
+    if (!$value$plusargs("eco_register=%s", eco_register) || !$value$plusargs("eco_chain=%d", eco_chain)
+        || !$value$plusargs("eco_bit=%d", eco_bit) || !$value$plusargs("eco_invert=%d", eco_invert)) begin
+      fail("no +eco_register, +eco_chain, +eco_bit or +eco_invert");
+      finish_check();
+    end
+    if (eco_chain < 0 || eco_chain >= SCAN_CHAINS || eco_bit < 0) begin
+      fail($sformatf("chain %0d or bit %0d is out of range", eco_chain, eco_bit));
+      finish_check();
+    end
+    say($sformatf("%s: chain %0d, bit %0d of the unload%s", eco_register, eco_chain, eco_bit,
+                  eco_invert ? ", inverted" : ""));
+
+    // Set bit 2, then clear it
+    // Bits 1 and 0 are always written opposite to bit 2. On the ECO's layout they are the
+    // register's neighbours in its chain, so a bit read one place off fails.
+    eco_register_pass(32'h0000_0003, 32'h0000_0004);
+    eco_register_pass(32'h0000_0004, 32'h0000_0003);
+    finish_check();
+  endtask
+
+  // ------------------------------------------------------------------
 
   initial begin
     rst_n = 1'b1;
@@ -731,6 +814,7 @@ module checks_tb;
     else if (check_name == "scan") check_scan();
     else if (check_name == "capture") check_capture();
     else if (check_name == "gates") check_gates();
+    else if (check_name == "eco_register") check_eco_register();
     else begin
       fail({"unknown check ", check_name});
       finish_check();
