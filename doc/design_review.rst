@@ -17,7 +17,9 @@ release 1.2 added C18 and C19. The spare cells of release 1.3 changed the
 floorplan and ECO 1 of release 1.4 the interface, so the plan of both had two
 plan reviews, each given the requirements and the changed sections: the
 Octans plan review of the spare cells and ECO 1 (R1 to R5) and the project's
-own (P1 to P15).
+own (P1 to P15). The review of release 1.4 added C20 to C25, and the plan of
+release 1.5, which closes those test gaps, had a plan review of its own (R6 to
+R9).
 
 .. list-table::
    :header-rows: 1
@@ -581,15 +583,107 @@ own (P1 to P15).
      - The ECO's new register is off the scan chains, so its logic is not
        tested by scan.
      - low
-     - Accepted for ECO 1: stitching it would change a chain's length and
-       the test program. It is listed as open.
-     - not covered
+     - Accepted for release 1.4, whose test program stayed as it was.
+       Fixed in release 1.5 (C22).
+     - see C22
    * - P15
      - Utilization had little margin and its denominator was not stated.
      - low
      - The plan gives the figure over the core less the keep-out, as
        ``check-utilization-routed`` does, with 5,700 um2 of room left.
      - ``check-utilization-routed``
+   * - C20
+     - Releases 1.3 and 1.4 were signed off with ``--record`` but never ran
+       ``make release``, the second sign-off of the same build against the
+       committed record, so neither passed its release bars.
+     - medium
+     - Release 1.5 runs ``make signoff`` from a clean checkout and then
+       ``make release`` on the same build. The release run first shows that
+       every stage of both levels is up to date (``release-built``) and
+       rebuilds none.
+     - record and release runs of release 1.5
+   * - C21
+     - Three mutants of sign-off's draw survive the bench at both levels:
+       the load hold's clear stuck at its own value, a bank read enable left
+       on during the S2/S8 bypass, and bit 0 of the run gate's linger count
+       inverted. Two had no test at all.
+     - medium
+     - The bank SRAM model of the bench reports a read of the address that
+       the other port writes at the same edge, and the ``collisions`` run
+       fails on the read enable mutant. ``check-gates`` is the linger
+       mutant's test. The load hold mutant is proved equal to the design at
+       the ports by the equivalence checker.
+     - sign-off mutants at both levels, ``bench-collision-bad``,
+       ``check-gates-bad``, ``load-hold-proof``
+   * - C22
+     - The register that ECO 1 built from a spare flop is on no scan chain
+       (formerly P14).
+     - medium
+     - The revised ECO stitches it, in metal and via layers, between two
+       neighbours on the host clock branch of the nearest chain, with its
+       scan enable from the ``scan_en`` tree. The chain grows to 1,495
+       flops, and the ECO's layout step writes its own chain report.
+     - ``check-scan`` and ``check-eco-register`` on the ECO's layout,
+       ``eco1-scan-bad``
+   * - C23
+     - The ECO's layout script found the IRQ_ENABLE write enable and address
+       decode by synthesized net names.
+     - low
+     - The script traces each from the register or port that it serves,
+       and the revised ECO makes the same connections as release 1.4 apart
+       from the scan stitch.
+     - ``make eco1-layout`` and its connection comparison
+   * - C24
+     - Sign-off's logic-cell count fell by 79 on the ECO's layout with the
+       same placed cells.
+     - low
+     - The cause is given in the record of release 1.5.
+     - release 1.5 record
+   * - C25
+     - The base's tool versions were frozen in the tools guide but checked
+       nowhere, so a new version showed only as a digest mismatch after a
+       full rebuild.
+     - low
+     - The base rebuild stops at its start, with a message that names the
+       step, when an installed version differs from the frozen one.
+     - ``tool-versions``, ``tool-versions-bad``
+   * - R6
+     - The record run and the release run each signed off two levels one
+       after the other, about 87 minutes a level at 8 threads, which with
+       the build and the checks does not fit one session twice.
+     - high
+     - The two levels sign off side by side at 7 threads each, the own
+       checks and the hand-off run beside the release sign-off, and both
+       runs keep one layout thread count.
+     - timed record and release runs of release 1.5
+   * - R7
+     - The ECO's make step copied the base's chain report, so the scan check
+       of a stitched ECO would trace 1,495 flops on a chain reported with
+       1,494, and with every ``spare_*`` flop left out it would expect 5,976
+       flops on chains and find 5,977.
+     - high
+     - The ECO's layout step writes its own chain report, and the ECO's
+       chain check leaves out exactly the spare flops that no ECO uses.
+     - ``check-scan`` on the ECO's layout, ``eco1-scan-bad`` (the same ECO
+       without the stitch)
+   * - R8
+     - A bench check of the run gate's enable inside the design would fail
+       sign-off's design check and stop every gate-level run, since the
+       netlists are flat. The bank mutant survived because the model
+       answered a collision with a random word that the bypass discards.
+     - medium
+     - No bench check reaches inside the design. The bank SRAM model reports
+       the collision as an error, and the capture check runs without it.
+     - sign-off mutants, ``bench-collision-bad``
+   * - R9
+     - The linger mutant keeps the run gate open at idle, about 9% of full
+       load against the 6% target, so a port equivalence proof would call a
+       broken target harmless.
+     - low
+     - ``check-gates``, which fails on exactly this mutant, is its test. Only
+       the load hold mutant goes to an equivalence proof.
+     - ``check-gates``, ``check-gates-bad``
+
 The review also raised, without a case that showed a fault: a constraint
 readout during BIST and a state clear in the cycle of a commit (both refused
 by the register file, as the interface guide says), registers behind the run
