@@ -140,6 +140,25 @@ equal (``eco/eco1/connections_1_4.txt``, written by
 ``eco/eco1/connections.py``). ``eco1-checks`` runs both after the ECO's own
 checks.
 
+The ECO register at scan out
+----------------------------
+
+``make check-eco-register`` runs on the ECO's layout netlist with the list of
+used spares. ``checks/eco_register.py`` finds the one used spare flop, its
+chain and its bit of the unload in the layout's chain report, after tracing
+that chain in the netlist. The test then writes IRQ_ENABLE over SPI with bit 2
+set and bits 1 and 0 clear, reads it back, enters test mode, gives one
+capture clock with ``scan_en`` low and shifts the chain out to the register's
+bit, which must be 1. A second pass writes the opposite values and must see
+0. Because the neighbours on the chain are IRQ_ENABLE bits 1 and 0, a bit
+read one place off fails both passes.
+``make check-eco-register-bad`` runs the same test on two copies of the
+netlist whose register output is tied to 0 and to 1
+(``checks/stick_output.py``), and passes only when each fails at scan out
+with the register's name, its bit and chain, and the expected and seen value.
+Both run in ``eco1-checks``. On the stitched layout of ECO 1 the register is
+bit 512 of chain 2's unload, and both passes took about 8 s.
+
 Runs with delays
 ----------------
 

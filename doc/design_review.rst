@@ -609,12 +609,14 @@ R9).
        inverted. Two had no test at all.
      - medium
      - The bank SRAM model of the bench reports a read of the address that
-       the other port writes at the same edge, and the ``collisions`` run
-       fails on the read enable mutant. ``check-gates`` is the linger
-       mutant's test. The load hold mutant is proved equal to the design at
-       the ports by the equivalence checker.
+       the other port writes at the same edge, and the ``collisions`` and
+       ``halt`` runs fail on the read enable mutant. ``check-gates`` is the
+       linger mutant's test. The load hold mutant was to be proved equal to
+       the design at the ports, but the equivalence checker found it not
+       equivalent at ``load_ready``, which rises one ``load_clk`` cycle early
+       after each soft reset, so the ``soft_reset`` run now checks that time.
      - sign-off mutants at both levels, ``bench-collision-bad``,
-       ``check-gates-bad``, ``load-hold-proof``
+       ``bench-load-hold-bad``, ``check-gates-bad``, ``load-hold-proof``
    * - C22
      - The register that ECO 1 built from a spare flop is on no scan chain
        (formerly P14).

@@ -126,3 +126,15 @@ eco1-connections: eco1-unstitched
 	$(PYTHON) $(ECO1)/connections.py --def $(ECO1_UNSTITCHED_FLOW)/final.def \
 	  --used $(ECO1_UNSTITCHED_FLOW)/used_spares.txt --rerouted $(ECO1_UNSTITCHED_FLOW)/rerouted_nets.txt \
 	  --compare $(ECO1)/connections_1_4.txt
+
+# Picture of the ECO register's scan stitch in the routed layout
+ECO1_STITCH_INPUTS := $(ECO1_DEF) $(ECO1_FLOW)/used_spares.txt $(ECO1_FLOW)/rerouted_nets.txt \
+  $(ECO1_FLOW)/scan_chains.txt
+
+.PHONY: eco1-stitch-picture
+
+eco1-stitch-picture:
+	$(call need_layout,$(ECO1_STITCH_INPUTS),eco1-layout)
+	$(LAYOUT_PYTHON) scripts/stitch_picture.py --def $(ECO1_DEF) --lef $(LAYOUT_LEF) \
+	  --used $(ECO1_FLOW)/used_spares.txt --rerouted $(ECO1_FLOW)/rerouted_nets.txt \
+	  --chains $(ECO1_FLOW)/scan_chains.txt --output $(ECO1_DIR)/stitch.png
