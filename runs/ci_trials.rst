@@ -85,3 +85,22 @@ the base alone did in release 1.2. CI stays near 20 minutes, so nothing
 moved out of it. Later commits change the power reports' reading of the
 sign-off configuration (``power-reports-bad`` passed after it), the views
 check's choice of DEF, documents and records only.
+
+Release 1.5
+-----------
+
+A fresh clone of e5a3718 ran ``.ci/run`` with an empty environment apart from
+the tool paths. It passed every step, the new bad cases among them
+(``tool-versions-bad``, ``bench-collision-bad``, ``bench-load-hold-bad``), in
+43.0 minutes. It ran beside the record run of release 1.5, whose two
+sign-offs took 14 of the 15 cores for most of that time, so its time says
+little about CI alone.
+
+==========================  ================  ================
+Check                       ``octans``        ``octans_eco1``
+==========================  ================  ================
+bench                       PASS, 676 s       PASS, 839 s
+mutants                     PASS, 784 s       PASS, 970 s
+coverage                    PASS, 843 s       PASS, 1,038 s
+early                       PASS              PASS
+==========================  ================  ================
