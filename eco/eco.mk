@@ -138,3 +138,23 @@ eco1-stitch-picture:
 	$(LAYOUT_PYTHON) scripts/stitch_picture.py --def $(ECO1_DEF) --lef $(LAYOUT_LEF) \
 	  --used $(ECO1_FLOW)/used_spares.txt --rerouted $(ECO1_FLOW)/rerouted_nets.txt \
 	  --chains $(ECO1_FLOW)/scan_chains.txt --output $(ECO1_DIR)/stitch.png
+
+# Setup and hold of the ECO register's scan hops in shift and capture, with sign-off's parasitics
+ECO1_HOPS_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+ECO1_SIGNOFF_SPEF ?= $(ECO1_DIR)/signoff-full/parasitics
+
+.PHONY: eco1-hops-report
+
+eco1-hops-report:
+	$(call need_layout,$(ECO1_DEF) $(ECO1_FLOW)/used_spares.txt $(ECO1_FLOW)/scan_chains.txt,eco1-layout)
+	@register=$$(grep '_flop$$' $(ECO1_FLOW)/used_spares.txt) && test -n "$$register" \
+	  || { echo "eco1-hops-report: FAIL no used spare flop"; exit 1; }; \
+	  rm -f $(ECO1_DIR)/hops.tsv; \
+	  for mode in shift capture; do for entry in $(ECO1_HOPS_CORNERS); do corner=$${entry%%:*}; \
+	    MODE=$$mode CORNER=$$corner LAYOUT_DEF=$(ECO1_DEF) SPEF=$(ECO1_SIGNOFF_SPEF)/$${entry##*:}.spef \
+	    REGISTER=$$register CHAINS=$(ECO1_FLOW)/scan_chains.txt REPORT=$(ECO1_DIR)/hops_$$mode.$$corner.tsv \
+	    $(PLACE_AND_ROUTE) flow/eco_hops.tcl > $(ECO1_DIR)/hops_$$mode.$$corner.log 2>&1 \
+	    || { tail -5 $(ECO1_DIR)/hops_$$mode.$$corner.log; exit 1; }; \
+	    cat $(ECO1_DIR)/hops_$$mode.$$corner.tsv >> $(ECO1_DIR)/hops.tsv; \
+	  done; done
+	@printf 'mode\tcorner\tendpoint\tsetup_ns\thold_ns\n'; cat $(ECO1_DIR)/hops.tsv
