@@ -1,5 +1,7 @@
 // Bank SRAM bench model
 
+`timescale 1ns / 1ps
+
 module RM_IHPSG13_2P_256x32_c2_bm_bist (
   input         A_CLK,
   input         A_MEN,
@@ -57,6 +59,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   reg [7:0]  b_edge_address = 8'd0;
 
   // Collision check, off with +bank_collision_check=0
+  localparam real COLLISION_ARM_NS = 1000.0;
   integer    collision_check = 1;
   reg        collision_armed = 1'b0;
 
@@ -64,13 +67,13 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     if (!$value$plusargs("bank_collision_check=%d", collision_check)) collision_check = 1;
   end
 
-  // Arm the check once rst_n has been low for 60 ns
+  // Arm the check after the first microsecond
   // A gate-level run starts from random or all-ones state, whose pipeline can collide before the
-  // first reset. The model reads the pin through the chip's top, octans, in the RTL and in the
-  // flat netlists alike, so it builds only inside that chip.
-  always @(negedge octans.rst_n) begin
-    #60;
-    if (octans.rst_n === 1'b0) collision_armed = 1'b1;
+  // first reset. Every testbench run holds rst_n low from about 330 ns, so the check arms once
+  // that reset has acted. The model reads nothing outside its ports, since it must build alone.
+  initial begin
+    #(COLLISION_ARM_NS);
+    collision_armed = 1'b1;
   end
 
   // Select the BIST ports
