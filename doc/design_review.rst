@@ -608,8 +608,8 @@ R9).
        on during the S2/S8 bypass, and bit 0 of the run gate's linger count
        inverted. Two had no test at all.
      - medium
-     - The bank SRAM model of the bench reports a read of the address that
-       the other port writes at the same edge, and the ``collisions`` and
+     - The bench's bank SRAM model reports a read of the address that the
+       other port writes at the same edge, and the ``collisions`` and
        ``halt`` runs fail on the read enable mutant. ``check-gates`` is the
        linger mutant's test. The load hold mutant was to be proved equal to
        the design at the ports, but the equivalence checker found it not
@@ -675,7 +675,8 @@ R9).
        answered a collision with a random word that the bypass discards.
      - medium
      - No bench check reaches inside the design. The bank SRAM model reports
-       the collision as an error, and the capture check runs without it.
+       the collision as an error once the bench's first reset has acted, and
+       the capture check runs without it.
      - sign-off mutants, ``bench-collision-bad``
    * - R9
      - The linger mutant keeps the run gate open at idle, about 9% of full

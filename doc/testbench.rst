@@ -250,9 +250,9 @@ Collision check
 A collision is a read on one port of the word that the other port writes at
 the same clock edge. The datasheet gives the two ports no conflict handling,
 so the word read is not defined, and the kit's model returns the old word
-there. This model returns a random word and reports the collision with
-``$error``, naming the instance, the port that reads and the address. The
-error stops the run and fails it in ``make sim`` and in sign-off.
+there. The bench's model returns a random word and reports the collision
+with ``$error``, naming the instance, the port that reads and the address.
+The error stops the run and fails it in ``make sim`` and in sign-off.
 
 The design never makes a collision. A lane keeps port A deselected while its
 S2 and S8 candidates share an index and takes the S8 word instead (the
@@ -262,22 +262,24 @@ asserts the same rule in function mode, but sign-off's mutant runs leave
 assertions out. The model's report is a plain ``$error``, which those runs
 keep, and it holds in BIST as well.
 
-The check is armed once the chip's ``rst_n`` has been low for 60 ns. A
-gate-level run starts from random or all-ones state, and its pipeline can
-collide before the first reset, which sign-off does not judge. The model
-reads the pin as ``octans.rst_n``, an upward reference to the chip's top
-module. It resolves in the RTL and in the flat netlists, where the SRAM
-instances keep their macro type, so the model builds only inside ``octans``.
-A reference to the testbench would not do, because sign-off elaborates the
-RTL with the macro models and without the bench.
+The check is armed 1 us into the run. A gate-level run starts from random or
+all-ones state, and its pipeline can collide before the first reset, which
+sign-off does not judge. Every run of the bench holds ``rst_n`` low from
+about 330 ns, so the chip is in reset when the check arms. The model reads
+nothing outside its own ports, because sign-off's macro check builds it
+alone. A first version that read the chip's ``rst_n`` as ``octans.rst_n``
+failed that check in the first record run of release 1.5 (``Can't find
+definition of scope/variable: 'octans'``), and a check bound to the SRAM
+from the testbench failed sign-off's design check, which refuses a bench
+that reaches inside the design.
 
-``+bank_collision_check=0`` turns the report off and keeps the random word.
-No run of ``make sim`` or of sign-off sets it. The own checks, the scan
-capture check included, and the power runs compile the kit's SRAM models
-(``CHECK_MODELS`` in ``checks/checks.mk``) and not this one, so the check is
-not present there. The capture check's random pattern loads arbitrary lane
-state, which may well collide, and the kit's model returns the old word for
-it without a report.
+``+bank_collision_check=0`` turns the report off. No run of ``make sim`` or
+of sign-off sets it. The own checks, the scan capture check included, compile
+the kit's SRAM models and not the testbench, so the check is not present
+there. The capture check's random pattern loads arbitrary lane state, which
+may well collide, and the kit's model returns the old word for it without a
+report. The power runs compile the testbench with the kit's models, so the check
+is not present there either.
 
 ``make bench-collision-bad`` shows the check failing. It builds the bench in
 ``BENCH_DIR/collision_bad`` with ``tests/cases/lane_bypass_read.sv`` in place

@@ -52,3 +52,4 @@ release_1_4_record,2026-12-24,ECO 1 patch,make signoff in a fresh clone of 2874d
 release_1_3_handoff,2026-12-24,release 1.2 RTL,make handoff on the record build of 00e18ac,,,,,,,scan capture BIST with SDF and views passed; power reports failed on the moved feed points and passed after e746d0a
 release_1_4_handoff,2026-12-24,ECO 1 patch,make handoff on the record build of 2874d9b,,,,,,,power and IR of the ECO's layout equal release 1.3 within 0.01 mW; capture 5976 bits none unknown; scan and BIST with SDF; views
 release_1_4_views_check,2026-12-24,ECO 1 patch,views-check and views-check-bad on the record build of 2874d9b,,,,,,,first failed on the ECO report's two routed DEFs; after 1b71505 24 slacks within 5 ps and the bad inputs failed
+release_1_5_record_1,2026-12-24,release 1.3 RTL; ECO 1 with scan stitch,make signoff in a fresh clone of e5a3718,0.000,0.000,0.105,6,0,762741,SIGNOFF FAIL at both levels on macros only (bank SRAM bench model could not build alone: upward reference to octans); all other checks and every own check of both layouts passed; ECO setup +0.226 ns; 118 min

@@ -12,6 +12,14 @@ groups of spare cells, on a square die of 2,680 um.
 
 ![Layout of release 1.3, the base of release 1.4: SRAMs in red, cell density in the channels and the spine, the west and north strips in grey, the density caps hatched, the keep-out in the south-east corner](runs/layout.png)
 
+**Release 1.5: not yet signed off.** Its changes have landed (below), and a
+CI trial from a fresh clone passed. Its first record run, a fresh clone of
+e5a3718, passed every check of both levels and every own check except
+sign-off's macro check, which could not build the bench's bank SRAM model
+alone (`runs/release_1_5.rst`); the fix landed after it. The record run and
+the release run from one clean checkout are still to come, so the table
+below still gives release 1.4, which is what ships until then.
+
 **Releases 1.3 and 1.4: signed off.** Release 1.3 is commit f44d78c (its record) and
 release 1.4 is commit a28e707 (its record). A clean checkout of 00e18ac with
 an empty `build/` rebuilt the base to the sealed and filled GDS and signed it
@@ -31,6 +39,47 @@ figure below names the run that made it, `runs/runs.csv` lists the runs, and
 Releases 1.0 (commit 30b41a4, `runs/release_1_0.rst`), 1.1 (commit 75e00e1,
 `runs/release_1_1.rst`) and 1.2 (commit 33abf4e, `runs/release_1_2.rst`) stay
 buildable from their own commits.
+
+### Release 1.5: test closure of the shipped part
+
+Release 1.5 closes the test gaps that the review of release 1.4 found (C20 to
+C25 in `doc/design_review.rst`) with the plan's changes, which had a plan
+review of their own (R6 to R9). The RTL, the three workloads and the base
+layout are those of release 1.3; the testbench and ECO 1 changed.
+
+- Three mutants of sign-off's draw had survived the bench since release 1.2.
+  The bench's bank SRAM model now reports a read of the address that the
+  other port writes at the same edge, so the read enable left on during the
+  S2/S8 bypass fails the collisions and halt runs. The load hold mutant was
+  planned to be proved harmless by the equivalence checker, but the checker
+  found it not equivalent at `load_ready`, which rises one `load_clk` cycle
+  early after each soft reset, so the soft_reset run now checks that time.
+  The run gate's linger mutant keeps the gate open at idle, about 9% of full
+  load against the 6% target, and `make check-gates` is its test. Sign-off's
+  mutants now leave only that one (`doc/testbench.rst`, Sign-off mutants).
+  `make bench-collision-bad` and `make bench-load-hold-bad` show the two new
+  checks failing on the mutated RTL.
+- ECO 1 is revised in metal and via layers alone: its register joins scan
+  chain 2 between IRQ_ENABLE bits 1 and 0, on the host clock branch, with its
+  scan enable from the `scan_en` tree, so that chain has 1,495 flops (C22).
+  The layout script finds the nets it taps by query from the registers they
+  serve (C23), and `make eco1-connections` shows the ECO without the stitch
+  making exactly release 1.4's connections. The ECO's layout step writes its
+  own chain report, the chain check leaves out only the unused spare flops,
+  and `make eco1-scan-bad` fails on the same ECO without the stitch (R7).
+  `make check-eco-register` writes the register over SPI, captures it and
+  reads it at its place in the chain, and fails on copies with its output
+  stuck at 0 or 1.
+- Synthesis stops before it starts when an installed tool differs from the
+  versions frozen in `tools/versions.txt` (C25, `make tool-versions-bad`).
+  The frozen KLayout Python module was corrected to 0.30.12, which wrote
+  every base GDS from release 1.3 on.
+- `make signoff` signs off the two levels side by side at 7 threads each,
+  and `make release` first shows that the record run's build is up to date
+  and then runs the release sign-offs beside the own checks and the hand-off
+  (R6, C20).
+
+![Scan stitch of the ECO 1 register on chain 2 in the routed layout: the register (purple) between IRQ_ENABLE bits 1 and 0 (green), its scan in (blue), scan out (magenta, clipped) and scan enable (amber), the ECO's other spare cells in red](runs/eco1_stitch_1_5.png)
 
 ### Release 1.3: spare cells in the base
 
@@ -120,35 +169,40 @@ corner only, are estimates.
 
 ## Open
 
-- `make release` (the second sign-off of the same build with `--release`)
-  was not run for release 1.3 or 1.4. Each was signed off once from a clean
-  checkout, with `--record`, and the base twice, with equal figures.
+- Release 1.5 has no passing record run and no release run yet. Its first
+  record run failed on sign-off's macro check alone, and after the fix a new
+  clean checkout must run `make signoff` and then `make release` on the same
+  build. That record run took 118 minutes, the two sign-offs side by side
+  about 70; `make release` has not run, and is expected to take about as
+  long as those two sign-offs, since it rebuilds nothing. Releases 1.3 and
+  1.4 never ran `make release` either.
+- Sign-off's mutant check still counts the run gate's linger mutant as a
+  survivor (49 of 53 caught, 3 equivalent), because it runs the bench alone.
+  `make check-gates` fails on exactly that mutant and is its test.
+- `make load-hold-proof` ends NOT-EQUIVALENT on the load hold mutant, as it
+  must now that the mutant is known to change `load_ready`; the target is
+  kept as the record of that finding and is not run by CI or `make signoff`.
+  Its witness was incomplete, and the port difference was shown in
+  simulation only.
+- The ECO register test runs without delays. The hand-off's scan shift and
+  capture runs with delays shift chain 2 with the register on it, but do not
+  write the register over SPI or check its bit.
 - A fix of ten gates draws on the two or three nearest groups, and only the
   nearest spare of each kind is checked (review P1). After ECO 1 the nearest
   free NAND and NOR beside the register file lie 134 um away; `check-spares`
   reports that reach on the ECO's layout without judging it.
-- The spare flops, and the register that ECO 1 built from one
-  (IRQ_ENABLE bit 2), are on no scan chain, so scan does not test that
-  register (P14). The enable-pin faults of the four gates that `test_mode`
-  holds open are not observed by scan either (G7).
+- The unused spare flops are on no scan chain. The enable-pin faults of the
+  four gates that `test_mode` holds open are not observed by scan either
+  (G7, accepted, since its fix is an RTL change of the frozen base).
+- The `scan_en` tree net that the ECO register joined has 8 loads, the
+  kit's limit, so a later ECO must tap another.
 - Global routing leaves 6 tracks of overflow on 6 gcell edges (4 on 4 in
   release 1.2); detailed routing resolves them with no violation.
-- Three mutants survive at both levels, within the bars (27 of 30 caught, 20
-  of 20 control): the load hold's clear stuck at its own value, a bank read
-  enable left on during the S2/S8 bypass, and bit 0 of the run gate's linger
-  count inverted, which `make check-gates` catches.
-- The capture check runs one random pattern with delays. It now runs BIST
-  first, as a test program must (`doc/integration.rst`, Test), and finds no
-  unknown captured bit (C19).
-- Sign-off counts 79 fewer logic cells on the ECO's layout than on the base
-  with the same placed cells; the cause was not looked into.
 - The eleven BIST clock gates hang on a tap that runs at idle (0.34 mW in
   release 1.2), and the root-level gates' clock inputs spread over 0.74 ns
   (release 1.2, not measured again).
 - Power and IR figures rest on the kit's typical-only SRAM model and are
   estimates.
-- The tool versions of the base are frozen in `tools/README.rst`, not in the
-  digest; a new version shows only as a digest mismatch.
 
 ## Building
 
@@ -161,13 +215,15 @@ Verilator, Python 3, `patch` and, for `make model`, the Debian package rumur.
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command: sign-off of the bench, mutants and coverage of both levels side by side, the flow through detailed placement with its checks and the equivalence proof, sign-off's early runs on the placed base and on the ECO's resynthesized netlist, and the model, own-check and report-check tests |
-| `make signoff` | rebuilds the base to GDS, checks it against `eco/base_1_3.digest`, builds ECO 1 on it and checks its DEF and GDS against the digest again, runs the whole sign-off of `octans` and then of `octans_eco1` with `--record` (commit `runs/signoff.csv` after it), and the own checks of both layouts |
+| `make signoff` | rebuilds the base to GDS, checks it against `eco/base_1_3.digest`, builds ECO 1 on it and checks its DEF and GDS against the digest again, runs the whole sign-off of `octans` and `octans_eco1` side by side at 7 threads each with `--record` (commit `runs/signoff.csv` after it), then the own checks of both layouts |
 | `make handoff` | power and IR reports of three workloads, scan, capture and BIST on the final netlist with delays, the hand-off views and their read-back, all of the ECO's layout, which ships |
-| `make release` | the same two sign-offs with `--release`, which compare their figures with the committed record, and then `make handoff` |
+| `make release` | on the record run's build: stops if any stage of either level would be built again (`release-built`), then the two sign-offs with `--release` into `build/signoff-release` and `build/eco1/signoff-release`, side by side, with the own checks of both layouts and `make handoff` running beside them on the record run's sign-off output |
 | `make eco1-gds` | the ECO alone on a built base: start check, layout script, GDS and digest check, into `build/eco1/` |
 | `make sim` | every testbench run in Verilator |
 | `make model` | the pipeline model check (outside CI) |
 | `make own-checks` | scan shift, unknown outputs, BIST, power, idle clocks, the gates' closing (RTL), clock gating and chip selects on the layout |
+| `make check-eco-register`, `make eco1-scan-bad`, `make eco1-connections`, `make eco1-stitch-picture` | the ECO register at scan out, the ECO's chain check on the ECO without its stitch, the unstitched ECO against release 1.4, and a picture of the stitch |
+| `make tool-versions` | the installed tools against the versions frozen for the base, before synthesis |
 | `make check-spares`, `make spare-map` | the spare groups, their ties and reach, and their map |
 | `make base-digest`, `make base-digest-check` | the digest of a built layout, and its comparison with the committed one |
 | `make final-netlist-sims` | scan, capture and BIST on the routed netlist, without delays and with SDF |
@@ -188,10 +244,13 @@ building the layout again (`make layout-threads-bad` shows it fail). The
 pictures and reports of the layout read the built layout with any `THREADS`
 and build no stage: build it first with `make gds`.
 
-CI runs in about 20 minutes (19.6 in its last trial, `runs/ci_trials.rst`).
-The layout after detailed placement, the GDS, the ECO's layout and the whole
-sign-off of both levels run only in `make signoff`, which takes about three
-hours.
+CI runs in about 20 minutes alone (19.6 in the release 1.4 trial; 43 beside
+a record run in the release 1.5 trial, `runs/ci_trials.rst`). The layout after
+detailed placement, the GDS, the ECO's layout and the whole sign-off of both
+levels run only in `make signoff`, which took 118 minutes in the first record
+run of release 1.5: 37 to build both layouts and their GDS, 70 for the two
+sign-offs side by side and 11 for the own checks. `make release` has not yet
+run.
 
 ## Documents
 
