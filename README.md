@@ -79,7 +79,7 @@ layout are those of release 1.3; the testbench and ECO 1 changed.
   and then runs the release sign-offs beside the own checks and the hand-off
   (R6, C20).
 
-![Scan stitch of the ECO 1 register on chain 2 in the routed layout: the register (purple) between IRQ_ENABLE bits 1 and 0 (green), its scan in (blue), scan out (magenta, clipped) and scan enable (amber), the ECO's other spare cells in red](runs/eco1_stitch_1_5.png)
+![Scan stitch of the ECO 1 register on chain 2 in the routed layout: the register (purple) between IRQ_ENABLE bits 1 and 0 (green), its scan in (blue), scan out (magenta, clipped) and scan enable (amber), the ECO's other spare cells in red; drawn by `make eco1-stitch-picture` from the ECO layout of the first record run of release 1.5](runs/eco1_stitch_1_5.png)
 
 ### Release 1.3: spare cells in the base
 
