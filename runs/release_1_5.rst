@@ -182,3 +182,7 @@ The own checks of both layouts then passed, among them the ECO's chain check
 ``eco1-connections``. Its figures are not entered in ``runs/signoff.csv``,
 since the run failed. The record run and the release run of release 1.5 are
 still to be made from a clean checkout with the fix.
+
+The verdict lines of both sign-offs are in ``runs/signoff_1_5_record_1.txt``,
+and ``runs/routed_layout_1_5.png`` is the routed picture of that run's ECO
+layout (``make routed-picture`` on its ECO build folder).
