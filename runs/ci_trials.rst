@@ -104,3 +104,16 @@ mutants                     PASS, 784 s       PASS, 970 s
 coverage                    PASS, 843 s       PASS, 1,038 s
 early                       PASS              PASS
 ==========================  ================  ================
+
+A second trial, on a fresh clone of 059ed18 (the time-armed bank model of
+9660e75 and the later records), passed every step in 43.4 minutes, again
+beside a record run of release 1.5, whose build then took 4 to 5 cores.
+
+==========================  ================  ================
+Check                       ``octans``        ``octans_eco1``
+==========================  ================  ================
+bench                       PASS, 661 s       PASS, 881 s
+mutants                     PASS, 769 s       PASS, 976 s
+coverage                    PASS, 810 s       PASS, 1,059 s
+early                       PASS              PASS
+==========================  ================  ================
