@@ -37,5 +37,5 @@ octans_eco1,period_ns,8.695
 octans_eco1,power_mw,133.297
 octans_eco1,setup_slack_ns,0.226493
 octans_eco1,synth_cells,31549
-octans_eco1,timed_endpoints,73632
-octans_eco1,wire_length_um,3.41303e+06
+octans_eco1,timed_endpoints,73637
+octans_eco1,wire_length_um,3.41302e+06
