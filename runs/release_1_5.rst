@@ -161,7 +161,8 @@ check 1 us into the run, after the bench's first reset has acted, and reads
 nothing outside its ports. ``make sim`` passed all twelve runs and
 ``bench-collision-bad`` failed as it must. Sign-off's design, macro, bench,
 gate-level and mutant checks of that version were started as this record was
-written and are not yet judged.
+written and ended with the session; the second record run below judged
+them.
 
 The figures of that run equal the trial's and release 1.4's where they
 overlap:
@@ -186,3 +187,44 @@ still to be made from a clean checkout with the fix.
 The verdict lines of both sign-offs are in ``runs/signoff_1_5_record_1.txt``,
 and ``runs/routed_layout_1_5.png`` is the routed picture of that run's ECO
 layout (``make routed-picture`` on its ECO build folder).
+
+Second record run
+-----------------
+
+A fresh clone of 059ed18, which holds the fix, ran ``make signoff``
+(``THREADS=4``) into an empty build folder. It took 114.9 minutes: 34.4 to
+build both layouts and their GDS, with the base and the ECO matching the
+committed digest, 68.4 for the two sign-offs side by side (``octans`` 59.6
+minutes, ``octans_eco1`` 68.4) and 12.1 for the own checks of both layouts.
+A CI trial of the same commit ran beside its first 43 minutes. Both levels
+were signed off::
+
+  SIGNOFF PASS octans: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS octans_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The macro check passed 11 of 11 items at each level, so the bank model
+builds alone. Mutants: 53 at each level, 49 caught, 3 proved equivalent and 1
+survivor (15, the linger count, whose test is ``check-gates``), with 20 of 20
+in control logic; coverage 99.813% of lines and 99.366% of branches; bench 17
+of 17 and gate-level simulation 24 of 24 runs at both levels.
+
+========================  ================  ================
+Figure                    ``octans``        ``octans_eco1``
+========================  ================  ================
+setup slack, slow         +0.103 ns         +0.226 ns
+hold slack                +0.105 ns         +0.105 ns
+synthesized cells         31,599            31,549
+power at full load        133.29 mW         133.30 mW
+wire length               3.410 m           3.413 m
+timed endpoints           unchanged         73,637 (73,632 in release 1.4)
+========================  ================  ================
+
+The ECO times five endpoints more than in release 1.4. The stitch gives the
+register's scan data and scan enable pins a driver, where they were tied
+before; the five endpoints were not listed one by one. Its other figures equal the first record run's and, where they overlap,
+release 1.4's. Every own check of both layouts passed, the ECO's chain check
+(5,977 flops on chains, 174 unused spare flops left out),
+``check-eco-register`` and its stuck copies, ``eco1-scan-bad`` and
+``eco1-connections`` among them. ``runs/signoff.csv`` holds the figures of
+this run (commit e19b635), and ``runs/signoff_1_5_record_2.txt`` its verdict
+lines and the four mutants that were not caught.
