@@ -228,3 +228,47 @@ release 1.4's. Every own check of both layouts passed, the ECO's chain check
 ``eco1-connections`` among them. ``runs/signoff.csv`` holds the figures of
 this run (commit e19b635), and ``runs/signoff_1_5_record_2.txt`` its verdict
 lines and the four mutants that were not caught.
+
+Release run
+-----------
+
+The clone of the second record run was brought to e19b635, which adds only
+records (the CI trial and ``runs/signoff.csv``), and ran ``make release``
+(``THREADS=4``) on the same build. It took 65.9 minutes.
+
+``release-built`` took 5.6 minutes: every stage of both levels, synthesis to
+fill and the ECO's source and synthesis, was up to date (21 stages, none
+rebuilt), and the base and the ECO's GDS matched ``eco/base_1_3.digest``
+again. The two sign-offs with ``--release`` then ran side by side at 7 threads
+each, ``octans`` for 47.9 minutes and ``octans_eco1`` for 60.3, with the own
+checks of both layouts and the hand-off of the ECO's layout beside them for
+the first 36.6 minutes::
+
+  SIGNOFF PASS octans: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS octans_eco1: 31 passed; not applicable: rebuilt, levels, faults
+  release: PASS
+
+The record check compared 22 figures of each level with ``runs/signoff.csv``
+and passed; every figure equals the record run's to the digits that the file
+keeps. The hand-off of the ECO's layout, with the register on chain 2:
+
+==========================================  ==========================================================================================
+Figure                                      Release run
+==========================================  ==========================================================================================
+Full-load core power (typical, estimate)    132.765 mW, SRAMs 77.368 mW
+Idle standard-cell power, share             4.2% (2.346 of 55.397 mW)
+Half-load core power, share (estimate)      58.1% (77.194 of 132.765 mW)
+IR drop at 1.25 times full load (estimate)  VDD 1.42% (17.00 mV), VSS 1.20% (14.40 mV)
+Chip selects at idle, unused banks at half  none, none
+Flops behind clock gates                    92.9% (5,714 of 6,151)
+Scan capture, zero delay against SDF        5,977 bits equal at slow and fast, none unknown
+BIST with SDF at three corners              passes
+Hand-off views read back                    GDS, abstract and timing of four modes at three corners pass; 24 slacks equal sign-off's
+==========================================  ==========================================================================================
+
+The figures of the power reports equal release 1.4's. The capture run shifts
+1,495 flops through chain 2, the ECO register among them. The verdict lines
+and report excerpts are in ``runs/signoff_1_5_release.txt``.
+
+``make release`` ran for the first time here; releases 1.3 and 1.4 never ran
+it.

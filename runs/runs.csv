@@ -57,3 +57,4 @@ release_1_5_bind_trial,2026-12-24,release 1.3 RTL; bench with a bound collision 
 release_1_5_model_fix,2026-12-24,release 1.3 RTL; time-armed bank model,make sim and bench-collision-bad; signoff --only lock design,,,,,,,12 of 12 runs pass; bad case fails as required; lock and design pass; macros bench gatesim mutants started and not judged at the end of the session
 ci_trial_1_5_b,2026-12-24,release 1.3 RTL; ECO 1 with scan stitch,.ci/run in a fresh clone of 059ed18,,,,,,,passed in 43.4 min beside the second record run; bench mutants coverage early at both levels; bad cases of the bank model and load hold
 release_1_5_record,2026-12-24,release 1.3 RTL; ECO 1 with scan stitch,make signoff in a fresh clone of 059ed18,0.000,0.000,0.105,6,0,762741,SIGNOFF PASS octans: 29 passed and octans_eco1: 30 passed; ECO setup +0.226 ns; mutants 49 caught 3 equivalent 1 survivor at each level; own checks of both layouts passed; 115 min
+release_1_5_release,2026-12-24,release 1.3 RTL; ECO 1 with scan stitch,make release on the build of release_1_5_record (clone at e19b635),0.000,0.000,0.105,6,0,762741,no stage rebuilt; SIGNOFF PASS octans: 30 passed and octans_eco1: 31 passed with --release and the record check; own checks and hand-off of the ECO layout passed; 66 min
