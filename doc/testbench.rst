@@ -456,6 +456,14 @@ the synthesized netlist and on the final netlist of the base, each from three
 random starts and from all ones, so the armed check stayed quiet in every
 gate-level run.
 
+The record run of release 1.5 (``make signoff`` in a clean checkout of
+059ed18, with the model armed by time) and its release run (``make release``
+on the same build) gave the same result at both levels: bench 17 of 17,
+gate-level simulation 24 of 24, macros 11 of 11, 49 of 53 mutants caught, 3
+proved equivalent (10, 29 and the ``valid[2]`` mutant, numbered 105 at
+``octans`` and 106 at ``octans_eco1``) and mutant 15 surviving, with 20 of 20
+in control logic (``runs/release_1_5.rst``).
+
 The linger mutant keeps the run gate open at idle. The design review
 (finding R9) puts idle power with it at about 9% of full load, against the
 6% target of the Octans-CPA requirements (Targets), so the mutant breaks a

@@ -12,13 +12,22 @@ groups of spare cells, on a square die of 2,680 um.
 
 ![Layout of release 1.3, the base of release 1.4: SRAMs in red, cell density in the channels and the spine, the west and north strips in grey, the density caps hatched, the keep-out in the south-east corner](runs/layout.png)
 
-**Release 1.5: not yet signed off.** Its changes have landed (below), and a
-CI trial from a fresh clone passed. Its first record run, a fresh clone of
-e5a3718, passed every check of both levels and every own check except
-sign-off's macro check, which could not build the bench's bank SRAM model
-alone (`runs/release_1_5.rst`); the fix landed after it. The record run and
-the release run from one clean checkout are still to come, so the table
-below still gives release 1.4, which is what ships until then.
+**Release 1.5: signed off and released.** Release 1.5 is commit 059ed18; the
+commits after it add records and documents only. A clean checkout of 059ed18
+with an empty `build/` ran `make signoff`: it rebuilt the base, found it and
+the ECO's layout equal to the committed digest, and signed off both levels
+(`SIGNOFF PASS octans: 29 passed`, `SIGNOFF PASS octans_eco1: 30 passed`),
+with every own check of both layouts passing, in 115 minutes. Its figures are
+in `runs/signoff.csv` (commit e19b635). `make release` on the same build then
+found no stage to rebuild and signed off both levels again with `--release`
+against that record (`SIGNOFF PASS octans: 30 passed`, `SIGNOFF PASS
+octans_eco1: 31 passed`), with the own checks and the hand-off of the ECO's
+layout beside it, in 66 minutes (`runs/release_1_5.rst`, verdicts in
+`runs/signoff_1_5_record_2.txt` and `runs/signoff_1_5_release.txt`). An
+earlier record run, of e5a3718, failed sign-off's macro check on the bench's
+bank SRAM model, which could not be built alone; 9660e75 fixed it. A CI trial
+of 059ed18 passed (`runs/ci_trials.rst`). The table below gives release 1.5,
+which ships.
 
 **Releases 1.3 and 1.4: signed off.** Release 1.3 is commit f44d78c (its record) and
 release 1.4 is commit a28e707 (its record). A clean checkout of 00e18ac with
@@ -79,7 +88,7 @@ layout are those of release 1.3; the testbench and ECO 1 changed.
   and then runs the release sign-offs beside the own checks and the hand-off
   (R6, C20).
 
-![Scan stitch of the ECO 1 register on chain 2 in the routed layout: the register (purple) between IRQ_ENABLE bits 1 and 0 (green), its scan in (blue), scan out (magenta, clipped) and scan enable (amber), the ECO's other spare cells in red; drawn by `make eco1-stitch-picture` from the ECO layout of the first record run of release 1.5](runs/eco1_stitch_1_5.png)
+![Scan stitch of the ECO 1 register on chain 2 in the routed layout: the register (purple) between IRQ_ENABLE bits 1 and 0 (green), its scan in (blue), scan out (magenta, clipped) and scan enable (amber), the ECO's other spare cells in red; drawn by `make eco1-stitch-picture` from the ECO layout of the first record run of release 1.5, and drawn the same, byte for byte, from the second](runs/eco1_stitch_1_5.png)
 
 ### Release 1.3: spare cells in the base
 
@@ -134,13 +143,18 @@ metal and via layers of the routed release 1.3 base alone:
 
 ## Targets
 
-The shipped part is the ECO's layout, release 1.4. Every figure is from the
-clean checkout of 2874d9b (at e746d0a) that built and signed off both levels (`make
-signoff`, `runs/release_1_4.rst`); the base column is the same run's
-`octans` level, whose figures equal those of the release 1.3 record run
-(`runs/release_1_3.rst`) to the last digit.
+The shipped part is the ECO's layout of release 1.5, ECO 1 with its register
+on scan chain 2. Every figure is from the release run of release 1.5 (`make
+release` on the build of the clean checkout of 059ed18 that `make signoff`
+built and signed off, `runs/release_1_5.rst`): sign-off figures from its
+`--release` runs, which equal the record run's, and the power, IR, capture
+and BIST figures from its hand-off of the ECO's layout. The base column is
+the same run's `octans` level and own checks of the base, whose figures
+equal those of the release 1.3 and 1.4 record runs to the last digit. Release
+1.4's ECO, without the stitch, had the same figures apart from the scan,
+capture and rerouted-net rows (`runs/release_1_4.rst`).
 
-| Target | Limit | Release 1.4 (ECO 1, ships) | Release 1.3 (base) |
+| Target | Limit | Release 1.5 (ECO 1 with the stitch, ships) | Release 1.3 (base) |
 | --- | --- | --- | --- |
 | Die outline | square, 2,670 to 2,690 um | 2,680 x 2,680 um, core 1,962.7 x 1,961.8 um | the same |
 | Core utilization, core less the keep-out, spares included | 52% within half a point | 52.35% | 52.35% |
@@ -158,24 +172,19 @@ signoff`, `runs/release_1_4.rst`); the base column is the same run's
 | Standard cells | about 31,000 | 31,549 after synthesis of the patched RTL, 44,522 placed | 31,599 after synthesis, 29,978 logic cells, 44,522 placed |
 | DRC and LVS | clean | 0 markers, LVS passed | 0 markers, LVS passed |
 | Keep-out, 250 um square | empty on every layer, fill included | empty | empty |
-| Scan | four balanced chains, spares outside | 1,494 flops each, spares and the ECO's register outside | 1,494 flops each, the 175 spare flops outside |
-| Scan capture | captured bits equal with and without delays | 5,976 bits equal at slow and fast, none unknown | 5,976 bits equal at slow and fast, none unknown |
+| Scan | four balanced chains, spares outside | 1,495 flops on chain 2 with the ECO's register, 1,494 on the others, the 174 unused spare flops outside | 1,494 flops each, the 175 spare flops outside |
+| Scan capture | captured bits equal with and without delays | 5,977 bits equal at slow and fast, none unknown | 5,976 bits equal at slow and fast, none unknown |
 | BIST | March test of all SRAMs, read over SPI | passes, with SDF at three corners | passes, with SDF at three corners |
 | Spare cells | each kind within 110 um of every cell | 175 groups, 9 cells used; the free spares' reach is reported, 134 um at most (a free NAND, beside the register file) | 175 groups, 106 um at most |
-| Metal-only change | no cell added, moved or resized; base layers frozen | 0 added, moved, resized or removed; 30 nets rerouted; frozen check passed; DEF and GDS equal the base digest | rebuilt base equals its digest |
+| Metal-only change | no cell added, moved or resized; base layers frozen | 0 added, moved, resized or removed; 32 nets rerouted (28 by the script); frozen check passed; DEF and GDS equal the base digest | rebuilt base equals its digest |
 
 Figures that rest on the SRAM power model, which the kit gives at the typical
 corner only, are estimates.
 
 ## Open
 
-- Release 1.5 has no passing record run and no release run yet. Its first
-  record run failed on sign-off's macro check alone, and after the fix a new
-  clean checkout must run `make signoff` and then `make release` on the same
-  build. That record run took 118 minutes, the two sign-offs side by side
-  about 70; `make release` has not run, and is expected to take about as
-  long as those two sign-offs, since it rebuilds nothing. Releases 1.3 and
-  1.4 never ran `make release` either.
+- Releases 1.3 and 1.4 never ran `make release`; release 1.5, which ships
+  their base unchanged, is the first that did.
 - Sign-off's mutant check still counts the run gate's linger mutant as a
   survivor (49 of 53 caught, 3 equivalent), because it runs the bench alone.
   `make check-gates` fails on exactly that mutant and is its test.
@@ -245,12 +254,15 @@ pictures and reports of the layout read the built layout with any `THREADS`
 and build no stage: build it first with `make gds`.
 
 CI runs in about 20 minutes alone (19.6 in the release 1.4 trial; 43 beside
-a record run in the release 1.5 trial, `runs/ci_trials.rst`). The layout after
-detailed placement, the GDS, the ECO's layout and the whole sign-off of both
-levels run only in `make signoff`, which took 118 minutes in the first record
-run of release 1.5: 37 to build both layouts and their GDS, 70 for the two
-sign-offs side by side and 11 for the own checks. `make release` has not yet
-run.
+a record run in both release 1.5 trials, `runs/ci_trials.rst`). The layout
+after detailed placement, the GDS, the ECO's layout and the whole sign-off of
+both levels run only in `make signoff`, which took 115 minutes in the record
+run of release 1.5 (clean checkout of 059ed18, 4 layout threads, 15 cores):
+34 to build both layouts and their GDS, 68 for the two sign-offs side by side
+and 12 for the own checks. `make release` took 66 minutes on that build: 6
+to show that no stage would be rebuilt and both GDS still match the digest,
+then 60 for the two sign-offs with `--release`, with the own checks and the
+hand-off running beside them for the first 37.
 
 ## Documents
 
