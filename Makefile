@@ -362,7 +362,8 @@ ci: eco1-synth
 	$(SIGNOFF) run signoff/octans_eco1.toml --early $(ECO1_NETLIST) --out $(BUILD)/signoff-early-eco1
 	$(MAKE) --no-print-directory model-test cases-check
 	$(MAKE) --no-print-directory check-unknowns-rtl own-checks-bad reports-bad power-reports-bad clock-report-bad \
-	  layout-threads-bad base-digest-bad-cases tool-versions-bad bench-collision-bad bench-load-hold-bad
+	  layout-threads-bad base-digest-bad-cases tool-versions-bad
+	$(MAKE) --no-print-directory -j2 --output-sync=target bench-collision-bad bench-load-hold-bad
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR)
