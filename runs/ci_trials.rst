@@ -117,3 +117,13 @@ mutants                     PASS, 769 s       PASS, 976 s
 coverage                    PASS, 810 s       PASS, 1,059 s
 early                       PASS              PASS
 ==========================  ================  ================
+
+A trial of ddb58df, alone on the machine, passed every step in 42.2 minutes.
+Sign-off's bench, mutant and coverage runs of both levels took 17 minutes, as
+in release 1.4, and the flow, the early sign-offs and the other bad inputs
+2.5. The two bench bad cases of release 1.5 then took 10.7
+(``bench-collision-bad``) and 11.9 minutes (``bench-load-hold-bad``) one after
+the other, almost all of it compiling the whole bench in the simulator with 4
+jobs. Since 30752db ``make ci`` builds the two side by side. The trial of
+30752db, alone on the machine, passed every step in 33.2 minutes, the two bad
+cases together in about 12.

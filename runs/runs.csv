@@ -58,3 +58,5 @@ release_1_5_model_fix,2026-12-24,release 1.3 RTL; time-armed bank model,make sim
 ci_trial_1_5_b,2026-12-24,release 1.3 RTL; ECO 1 with scan stitch,.ci/run in a fresh clone of 059ed18,,,,,,,passed in 43.4 min beside the second record run; bench mutants coverage early at both levels; bad cases of the bank model and load hold
 release_1_5_record,2026-12-24,release 1.3 RTL; ECO 1 with scan stitch,make signoff in a fresh clone of 059ed18,0.000,0.000,0.105,6,0,762741,SIGNOFF PASS octans: 29 passed and octans_eco1: 30 passed; ECO setup +0.226 ns; mutants 49 caught 3 equivalent 1 survivor at each level; own checks of both layouts passed; 115 min
 release_1_5_release,2026-12-24,release 1.3 RTL; ECO 1 with scan stitch,make release on the build of release_1_5_record (clone at e19b635),0.000,0.000,0.105,6,0,762741,no stage rebuilt; SIGNOFF PASS octans: 30 passed and octans_eco1: 31 passed with --release and the record check; own checks and hand-off of the ECO layout passed; 66 min
+ci_trial_1_5_c,2026-12-25,release 1.3 RTL; ECO 1 with scan stitch,.ci/run in a fresh clone of ddb58df alone,,,,,,,passed in 42.2 min; the two bench bad cases one after the other took 22.6 min
+ci_trial_1_5_d,2026-12-25,release 1.3 RTL; ECO 1 with scan stitch,.ci/run in a fresh clone of 30752db alone,,,,,,,passed in 33.2 min with the two bench bad cases side by side

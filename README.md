@@ -253,8 +253,10 @@ building the layout again (`make layout-threads-bad` shows it fail). The
 pictures and reports of the layout read the built layout with any `THREADS`
 and build no stage: build it first with `make gds`.
 
-CI runs in about 20 minutes alone (19.6 in the release 1.4 trial; 43 beside
-a record run in both release 1.5 trials, `runs/ci_trials.rst`). The layout
+CI runs in about 33 minutes alone (33.2 in the trial of 30752db; 19.6 in
+release 1.4, before the two bench bad cases of release 1.5, each of which
+compiles the whole bench for about 11 minutes and which run side by side;
+43 beside a record run, `runs/ci_trials.rst`). The layout
 after detailed placement, the GDS, the ECO's layout and the whole sign-off of
 both levels run only in `make signoff`, which took 115 minutes in the record
 run of release 1.5 (clean checkout of 059ed18, 4 layout threads, 15 cores):
