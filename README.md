@@ -13,7 +13,8 @@ groups of spare cells, on a square die of 2,680 um.
 ![Layout of release 1.3, the base of release 1.4: SRAMs in red, cell density in the channels and the spine, the west and north strips in grey, the density caps hatched, the keep-out in the south-east corner](runs/layout.png)
 
 **Release 1.5: signed off and released.** Release 1.5 is commit 059ed18; the
-commits after it add records and documents only. A clean checkout of 059ed18
+commits after it add records and documents, and run CI's two bench bad cases
+side by side (30752db), which changes no build input. A clean checkout of 059ed18
 with an empty `build/` ran `make signoff`: it rebuilt the base, found it and
 the ECO's layout equal to the committed digest, and signed off both levels
 (`SIGNOFF PASS octans: 29 passed`, `SIGNOFF PASS octans_eco1: 30 passed`),
