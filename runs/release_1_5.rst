@@ -272,3 +272,9 @@ and report excerpts are in ``runs/signoff_1_5_release.txt``.
 
 ``make release`` ran for the first time here; releases 1.3 and 1.4 never ran
 it.
+
+After the release run, the record build was brought to 8e67c77, which builds
+CI's two bench bad cases side by side and adds records and documents.
+``make release-built`` there found all 21 stages up to date and both GDS
+equal to the digest again, so the later commits change no input of the
+released layouts.

@@ -60,3 +60,4 @@ release_1_5_record,2026-12-24,release 1.3 RTL; ECO 1 with scan stitch,make signo
 release_1_5_release,2026-12-24,release 1.3 RTL; ECO 1 with scan stitch,make release on the build of release_1_5_record (clone at e19b635),0.000,0.000,0.105,6,0,762741,no stage rebuilt; SIGNOFF PASS octans: 30 passed and octans_eco1: 31 passed with --release and the record check; own checks and hand-off of the ECO layout passed; 66 min
 ci_trial_1_5_c,2026-12-25,release 1.3 RTL; ECO 1 with scan stitch,.ci/run in a fresh clone of ddb58df alone,,,,,,,passed in 42.2 min; the two bench bad cases one after the other took 22.6 min
 ci_trial_1_5_d,2026-12-25,release 1.3 RTL; ECO 1 with scan stitch,.ci/run in a fresh clone of 30752db alone,,,,,,,passed in 33.2 min with the two bench bad cases side by side
+release_1_5_built_check,2026-12-25,release 1.3 RTL; ECO 1 with scan stitch,make release-built on the record build brought to 8e67c77,,,,,,,21 stages up to date and both GDS equal to the digest: the commits after 059ed18 change no build input; 7.4 min
