@@ -34,6 +34,8 @@ module octans_core #(
   logic request_seen;
   logic readout_busy;
   logic load_domain_clk;
+  logic load_word_clk;
+  logic load_word_clock_enable;
   logic spi_domain_clk;
   logic chip_rst_n;
   logic core_rst_n;
@@ -175,32 +177,62 @@ module octans_core #(
   // Root clock gates
   // The always-on gate is never closed. It puts the registers that must run at
   // idle one gate below the trunk, as every other core register is.
+  // Every root gate takes its test enable from scan_en, so that shift passes
+  // every clock and capture passes each gate's pulse only when its enable,
+  // which shift loads into the clock control, is high. A fault on an enable
+  // pin is then seen at scan out.
   octans_clock_gate u_always_on_clock_gate (
     .clk         (core_clk),
     .enable      (1'b1),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (always_on_clk)
   );
 
   octans_clock_gate u_host_clock_gate (
     .clk         (core_clk),
     .enable      (host_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (host_clk)
   );
 
   octans_clock_gate u_run_clock_gate (
     .clk         (core_clk),
     .enable      (run_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (run_clk)
   );
 
   octans_clock_gate u_bist_unit_clock_gate (
     .clk         (core_clk),
     .enable      (bist_unit_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (bist_unit_clk)
+  );
+
+  // BIST clocks of the memories, one root-level gate each
+  // The layout puts these gates at the hub beside the other root-level gates,
+  // so that the long branches to the memories' BIST clock pins stop at idle
+  // and each memory's BIST clock is one gate below the trunk, as the BIST
+  // comparator's registers are.
+  for (genvar ram = 0; ram < NUM_RAMS; ram++) begin : g_bist_clock
+    octans_clock_gate u_bist_clock_gate (
+      .clk         (core_clk),
+      .enable      (bist_clock_enable[ram]),
+      .test_enable (scan_en),
+      .gated_clk   (bist_clk[ram])
+    );
+  end
+
+  // Root gate of the load domain
+  // It passes the load clock to the word assembly and the FIFO write side
+  // only while a word can arrive (octans_load_capture gives the enable). The
+  // capture registers, load_ready, the status pins, their synchronizers and
+  // the reset synchronizer stay on the free-running load clock.
+  octans_clock_gate u_load_clock_gate (
+    .clk         (load_domain_clk),
+    .enable      (load_word_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (load_word_clk)
   );
 
   octans_clock_control u_clock_control (
@@ -254,35 +286,38 @@ module octans_core #(
   );
 
   octans_load_capture u_load_capture (
-    .clk        (load_domain_clk),
-    .rst_n      (load_rst_n),
-    .load_data  (load_data),
-    .load_valid (load_valid),
-    .load_last  (load_last),
-    .stop       (load_stop),
-    .stopping   (load_stopping),
-    .stopped    (load_stopped),
-    .word_valid (capture_valid),
-    .word       (capture_word),
-    .word_last  (capture_last)
+    .clk               (load_domain_clk),
+    .word_clk          (load_word_clk),
+    .rst_n             (load_rst_n),
+    .load_data         (load_data),
+    .load_valid        (load_valid),
+    .load_last         (load_last),
+    .stop              (load_stop),
+    .stopping          (load_stopping),
+    .stopped           (load_stopped),
+    .word_clock_enable (load_word_clock_enable),
+    .word_valid        (capture_valid),
+    .word              (capture_word),
+    .word_last         (capture_last)
   );
 
   octans_load_fifo u_load_fifo (
-    .write_clk      (load_domain_clk),
-    .write_rst_n    (load_rst_n),
-    .scan_en        (scan_en),
-    .write_valid    (capture_valid),
-    .write_data     ({capture_last, capture_word}),
-    .stopping       (load_stopping),
-    .load_ready     (load_ready),
-    .sync_clk       (always_on_clk),
-    .read_clk       (host_clk),
-    .read_rst_n     (core_rst_n),
-    .load_accepting (load_accepting),
-    .read_valid     (fifo_valid),
-    .read_data      (fifo_data),
-    .read_pop       (fifo_pop),
-    .read_empty     (fifo_empty)
+    .write_clk       (load_domain_clk),
+    .write_gated_clk (load_word_clk),
+    .write_rst_n     (load_rst_n),
+    .scan_en         (scan_en),
+    .write_valid     (capture_valid),
+    .write_data      ({capture_last, capture_word}),
+    .stopping        (load_stopping),
+    .load_ready      (load_ready),
+    .sync_clk        (always_on_clk),
+    .read_clk        (host_clk),
+    .read_rst_n      (core_rst_n),
+    .load_accepting  (load_accepting),
+    .read_valid      (fifo_valid),
+    .read_data       (fifo_data),
+    .read_pop        (fifo_pop),
+    .read_empty      (fifo_empty)
   );
 
   octans_loader #(.NUM_BANKS(NUM_BANKS)) u_loader (
@@ -509,15 +544,6 @@ module octans_core #(
   );
 
   // Memory BIST
-  for (genvar ram = 0; ram < NUM_RAMS; ram++) begin : g_bist_clock
-    octans_clock_gate u_bist_clock_gate (
-      .clk         (core_clk),
-      .enable      (bist_clock_enable[ram]),
-      .test_enable (scan_en),
-      .gated_clk   (bist_clk[ram])
-    );
-  end
-
   octans_bist #(.NUM_BANKS(NUM_BANKS)) u_bist (
     .clk                        (bist_unit_clk),
     .rst_n                      (core_rst_n),

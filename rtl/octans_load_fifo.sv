@@ -2,6 +2,7 @@
 module octans_load_fifo
 (
   input  logic        write_clk,
+  input  logic        write_gated_clk,
   input  logic        write_rst_n,
   input  logic        scan_en,
   input  logic        write_valid,
@@ -78,25 +79,37 @@ module octans_load_fifo
   assign write_binary_next = write_binary + {4'd0, write_enable};
   assign used_next = write_binary_next - read_binary_synced;
 
-  // Advance the write pointer and decide load_ready
-  // The count after this edge's write is used, because up to five words
-  // can still arrive after load_ready falls: two in the capture stages, the
-  // word in progress when the controller sees it and two more.
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
+  // Advance the write pointer
+  // The pointer changes only with a write, so it runs on the gated clock of
+  // the write side, which the load port's root gate passes while a word can
+  // arrive.
+  always_ff @(posedge write_gated_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_binary <= 5'd0;
       write_gray <= 5'd0;
-      load_ready <= 1'b0;
     end else begin
       write_binary <= write_binary_next;
       write_gray <= binary_to_gray(write_binary_next);
+    end
+  end
+
+  // Decide load_ready
+  // The count after this edge's write is used, because up to five words
+  // can still arrive after load_ready falls: two in the capture stages, the
+  // word in progress when the controller sees it and two more. load_ready
+  // and the synchronizers that feed it run on the free-running clock, since
+  // the read side frees entries while the write side's gate is closed.
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      load_ready <= 1'b0;
+    end else begin
       load_ready <= accepting_synced && !stopping && used_next <= READY_USED;
     end
   end
 
   // Store the word
-  // Each entry has a clock gate of its own, so an idle load port clocks none
-  // of the storage.
+  // Each entry has a clock gate of its own below the write side's gate, so an
+  // idle load port clocks neither the storage nor the entry gates.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic entry_write;
     logic entry_clk;
@@ -104,7 +117,7 @@ module octans_load_fifo
     assign entry_write = write_enable && write_binary[3:0] == 4'(entry);
 
     octans_clock_gate u_entry_clock_gate (
-      .clk         (write_clk),
+      .clk         (write_gated_clk),
       .enable      (entry_write),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
