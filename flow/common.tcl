@@ -168,3 +168,81 @@ proc pad_instance {pattern} {
   }
   return [lindex $found 0]
 }
+
+# Place of an instance pin that the timer names, in microns
+proc pin_xy {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+# Middle of the spine between the bank columns, at half the bank height
+proc clock_hub {} {
+  global bank_cell
+  lassign [core_box] core_lx core_ly core_ux core_uy
+  set core_middle [expr {($core_lx + $core_ux) / 2.0}]
+  set west_edge $core_lx
+  set east_edge $core_ux
+  set bank_bottom $core_uy
+  set bank_top $core_ly
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $bank_cell} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / 1000.0}]
+    set x1 [expr {[$box xMax] / 1000.0}]
+    if {$x1 < $core_middle} {
+      set west_edge [expr {max($west_edge, $x1)}]
+    } else {
+      set east_edge [expr {min($east_edge, $x0)}]
+    }
+    set bank_bottom [expr {min($bank_bottom, [$box yMin] / 1000.0)}]
+    set bank_top [expr {max($bank_top, [$box yMax] / 1000.0)}]
+  }
+  return [list [expr {($west_edge + $east_edge) / 2.0}] [expr {($bank_bottom + $bank_top) / 2.0}] $west_edge $east_edge]
+}
+
+# Put a cell on the site of the row nearest to a point, in the row's orientation
+proc place_on_row {inst x y} {
+  set best ""
+  set distance 1e12
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > [microns $x] || [$box xMax] < [microns $x]} {
+      continue
+    }
+    set gap [expr {abs([$box yMin] - [microns $y])}]
+    if {$gap < $distance} {
+      set best $row
+      set distance $gap
+    }
+  }
+  set box [$best getBBox]
+  set site [[$best getSite] getWidth]
+  set left [expr {[$box xMin] + round(([microns $x] - [$box xMin]) / double($site)) * $site}]
+  $inst setOrient [$best getOrient]
+  $inst setLocation $left [$box yMin]
+}
+
+# Gather the root-level gates round the hub, in rows of root_gate_columns
+# The gates stand side by side, so that the trunk reaches each at the same
+# delay and their gated trees start together.
+proc place_root_gates {hub_x hub_y} {
+  global root_gates gate_pitch root_gate_columns
+  set gates [lsort -command {apply {{a b} {string compare [plain_name $a] [plain_name $b]}}} [instances_of $root_gates]]
+  set index 0
+  foreach gate $gates {
+    set column [expr {$index % $root_gate_columns - ($root_gate_columns - 1) / 2.0}]
+    set row [expr {$index / $root_gate_columns - 2}]
+    place_on_row $gate [expr {$hub_x + $gate_pitch * $column}] [expr {$hub_y + $gate_pitch * $row}]
+    $gate setPlacementStatus FIRM
+    incr index
+  }
+  return $gates
+}

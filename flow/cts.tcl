@@ -8,30 +8,9 @@ set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# Find the middle of the spine between the bank columns
+# Find the hub in the spine between the bank columns
 lassign [core_box] core_lx core_ly core_ux core_uy
-set core_middle [expr {($core_lx + $core_ux) / 2.0}]
-set west_edge $core_lx
-set east_edge $core_ux
-set bank_bottom $core_uy
-set bank_top $core_ly
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $bank_cell} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] / 1000.0}]
-  set x1 [expr {[$box xMax] / 1000.0}]
-  if {$x1 < $core_middle} {
-    set west_edge [expr {max($west_edge, $x1)}]
-  } else {
-    set east_edge [expr {min($east_edge, $x0)}]
-  }
-  set bank_bottom [expr {min($bank_bottom, [$box yMin] / 1000.0)}]
-  set bank_top [expr {max($bank_top, [$box yMax] / 1000.0)}]
-}
-set hub_x [expr {($west_edge + $east_edge) / 2.0}]
-set hub_y [expr {($bank_bottom + $bank_top) / 2.0}]
+lassign [clock_hub] hub_x hub_y west_edge east_edge
 puts [format "Clock tree: spine from %.1f to %.1f um, hub at (%.1f, %.1f)" $west_edge $east_edge $hub_x $hub_y]
 
 # Run the core clock trunk from its pad down the spine
@@ -58,18 +37,8 @@ set hub_net $trunk_net
 puts [format "Clock tree: core_clk trunk of %d buffers over %.0f um" [llength $trunk_cells] $trunk_length]
 
 # Gather the root-level gates round the hub
-# The lane, membership, always-on, host, run and BIST controller gates sit side
-# by side at the hub, so that the trunk reaches each at the same delay and
-# their gated trees start together.
-set gates [lsort -command {apply {{a b} {string compare [plain_name $a] [plain_name $b]}}} [instances_of $root_gates]]
-set index 0
-foreach gate $gates {
-  set column [expr {$index % 4 - 1.5}]
-  set row [expr {$index / 4 - 1}]
-  $gate setLocation [microns [expr {$hub_x + $gate_pitch * $column}]] [microns [expr {$hub_y + $gate_pitch * $row}]]
-  $gate setPlacementStatus PLACED
-  incr index
-}
+# The global placement stage put them there already, and they stay.
+set gates [place_root_gates $hub_x $hub_y]
 puts "Clock tree: [llength $gates] root-level gates at the hub"
 
 # Name a register by itself and an inferred clock gate by most of its registers
@@ -95,8 +64,8 @@ proc unit_name {inst} {
   return $best.[plain_name $inst]
 }
 
-# Sort the hub's loads into the west lanes, the east lanes, the other gates and the rest
-set groups [dict create west {} east {} centre {} rest {}]
+# Sort the hub's loads into the west and east lanes, the two halves of the BIST clock gates, the other gates and the rest
+set groups [dict create west {} east {} bist_west {} bist_east {} centre {} rest {}]
 foreach iterm [$hub_net getITerms] {
   if {[$iterm isOutputSignal]} {
     continue
@@ -106,6 +75,8 @@ foreach iterm [$hub_net getITerms] {
   if {$inst in $gates} {
     if {[regexp {g_bank\[(\d+)\]} [plain_name $inst] match bank]} {
       dict lappend groups [expr {$bank < 4 ? "west" : "east"}] $pin
+    } elseif {[regexp {g_bist_clock\[(\d+)\]} [plain_name $inst] match ram]} {
+      dict lappend groups [expr {$ram < 6 ? "bist_west" : "bist_east"}] $pin
     } else {
       dict lappend groups centre $pin
     }
@@ -131,7 +102,7 @@ puts "Clock tree: accept unit branch drives [llength $accept_pins] registers and
 
 # Drive each group from a tap beside the hub
 set taps {}
-foreach {side dx dy} {west -3 0 east 3 0 centre 0 -2 rest 0 2} {
+foreach {side dx dy} $hub_taps {
   lappend taps [insert_buffer -buffer_cell $tap_buffer -load_pins [dict get $groups $side] \
     -location [list [expr {$hub_x + $dx * $gate_pitch}] [expr {$hub_y + $dy * $gate_pitch}]] \
     -buffer_name core_clk_tap_$side -net_name core_clk_tap_$side]
@@ -155,6 +126,47 @@ foreach gate $gates {
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $cluster_size \
   -sink_clustering_max_diameter $cluster_diameter -max_skew $max_clock_skew
 set_propagated_clock [all_clocks]
+
+# Take the test clock muxes off the delay chain that the tree builder put before them
+# The builder balances the muxes' inputs against the core's registers, which
+# in revision B put a chain of small single-load buffers of about 0.7 ns there.
+# Every register behind the muxes then came later by that much, and spi_miso
+# missed its output budget in shift and capture. The chain's small buffers go,
+# and the leaf buffer of the muxes is driven from the net before them.
+proc single_load_buffer {net} {
+  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} {
+    return ""
+  }
+  if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] != 1} {
+    return ""
+  }
+  return [$driver getInst]
+}
+foreach mux [instances_of $test_clock_mux_cells] {
+  set leaf [lindex [lmap iterm [[[$mux findITerm A1] getNet] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+    continue
+  }
+  set net [[$leaf findITerm A] getNet]
+  set chain {}
+  while {[set buffer [single_load_buffer $net]] ne ""} {
+    lappend chain $buffer
+    set net [[$buffer findITerm A] getNet]
+  }
+  if {[llength $chain] == 0} {
+    continue
+  }
+  [$leaf findITerm A] connect $net
+  foreach buffer $chain {
+    set output [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    if {[llength [$output getITerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+  }
+  puts "Clock tree: [llength $chain] chain buffers before [plain_name $mux] taken out"
+}
 detailed_placement
 
 # Read the constraints again against the built tree
@@ -248,7 +260,7 @@ puts [format "Clock tree: %d delay cells on that branch, removal slack %.3f ns" 
 # Repair setup, and hold in every mode at both corners
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name $flow_dir/8_cts.placement.rpt

@@ -24,7 +24,7 @@ detailed_placement
 
 # Repair setup on the placed wires, then legalize again
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $flow_dir/7_detail_place.placement.rpt

@@ -31,6 +31,12 @@ foreach inst [instances_of {*u_bank_ram.u_macro}] {
     [plain_name $inst] {*}$mouth $mouth_density]
 }
 
+# Put the root-level gates at the clock hub
+# Their loads are then placed against the gates' final places, and so are the
+# scan enable pins that the next stages join to its tree.
+lassign [clock_hub] hub_x hub_y
+puts "Global place: [llength [place_root_gates $hub_x $hub_y]] root-level gates at the hub"
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement

@@ -1,9 +1,8 @@
 # Scan enable tree
 
 # Split a list of {pin x y} sinks at the median of its wider side until each group fits the fanout
-proc split_sinks {sinks} {
-  global max_fanout
-  if {[llength $sinks] <= $max_fanout} {
+proc split_sinks {sinks fanout} {
+  if {[llength $sinks] <= $fanout} {
     return [list $sinks]
   }
   set xs [lmap sink $sinks {lindex $sink 1}]
@@ -13,7 +12,7 @@ proc split_sinks {sinks} {
   set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $index $sinks]
   set middle [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 $middle-1]] [split_sinks [lrange $sorted $middle end]]]
+  return [concat [split_sinks [lrange $sorted 0 $middle-1] $fanout] [split_sinks [lrange $sorted $middle end] $fanout]]
 }
 
 # Location of a pin, in microns
@@ -110,7 +109,7 @@ foreach iterm [$scan_enable getITerms] {
 # Each net that the tree drives is listed, so that it can be kept as drawn.
 set scan_enable_nets {}
 proc build_tree {net prefix} {
-  global max_fanout scan_enable_buffers scan_enable_nets
+  global max_fanout scan_enable_leaf_fanout scan_enable_buffers scan_enable_nets
   lappend scan_enable_nets [$net getName]
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -121,7 +120,7 @@ proc build_tree {net prefix} {
   set level 0
   while {[llength $sinks] > $max_fanout} {
     set cell [lindex $scan_enable_buffers [expr {min($level, [llength $scan_enable_buffers] - 1)}]]
-    set groups [split_sinks $sinks]
+    set groups [split_sinks $sinks [expr {$level == 0 ? $scan_enable_leaf_fanout : $max_fanout}]]
     set next {}
     set index 0
     foreach group $groups {

@@ -59,7 +59,7 @@ set west_center_pad *load_clk
 
 # Cell strips beside the pads
 set strip_width 80.0
-set west_strip_cells {*u_load_capture.* *u_load_fifo.*write* *u_status_out.*}
+set west_strip_cells {*u_load_capture.* *u_load_fifo.*write* *u_status_out.* *u_load_clock_gate.*}
 set north_strip_cells {*u_reset_control.*}
 # The SPI logic stays over its own pads, since spi_cs_n also releases its
 # reset and leaves little time for wire before the first spi_sclk edge.
@@ -105,6 +105,8 @@ set scan_enable_pad *u_pad_scan_en
 set test_mode_pad *u_pad_test_mode
 set scan_out_gate_cell sg13g2_and2_1
 set max_fanout 8
+# The tree's last drivers take one load fewer, so that an ECO register can join a chain
+set scan_enable_leaf_fanout 7
 # Scan enable tree from the flops up: small buffers at the pins, larger ones above
 set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 # Late branch of the registers on an inverted clock: its root buffer and net
@@ -150,6 +152,10 @@ set spare_reach 30.0
 set spare_host_units {u_core.u_control. u_core.u_loader. u_core.u_spi_slave.}
 set spare_host_radius 80.0
 set spare_search 20.0
+# Groups keep this far off the wires of the worst register paths at placement
+set spare_path_count 600
+set spare_path_slack 2.0
+set spare_path_clearance 5.0
 
 # Routing
 set signal_layers Metal2-Metal5
@@ -161,11 +167,15 @@ set trunk_buffer sg13g2_buf_16
 set tap_buffer sg13g2_buf_8
 # Root-level gates and taps stand this far apart round the hub, to leave room for their wires
 set gate_pitch 30.0
+set root_gate_columns 4
 set trunk_pitch 250.0
 set core_clock_pad *u_pad_core_clk
 set root_gates {*u_lane_clock_gate.u_cell *u_membership_clock_gate.u_cell *u_always_on_clock_gate.u_cell
-  *u_host_clock_gate.u_cell *u_run_clock_gate.u_cell *u_bist_unit_clock_gate.u_cell}
+  *u_host_clock_gate.u_cell *u_run_clock_gate.u_cell *u_bist_unit_clock_gate.u_cell *u_bist_clock_gate.u_cell}
+# Taps of the hub by group, at these steps of gate_pitch from it, none above the fanout limit
+set hub_taps {west -4 0 east 4 0 bist_west -3 -3 bist_east 3 -3 centre 0 -3 rest 0 4}
 set run_gate_pattern *u_run_clock_gate.u_cell
+set test_clock_mux_cells {*u_load_clock_mux.u_cell *u_spi_clock_mux.u_cell}
 set accept_registers {u_core.u_accept.*}
 set cluster_size 8
 set cluster_diameter 60.0
@@ -183,7 +193,10 @@ set test_modes {bist shift capture}
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
-set setup_margin 0.05
+# Sign-off read release 1.3's setup 0.07 ns below the flow's last figure, so
+# repairing to 0.30 ns leaves the 0.20 ns goal of sign-off's configuration
+# with 0.03 ns to spare.
+set setup_margin 0.30
 
 # Detailed route and fill
 # Decap cells break the kit's rule M1.b, so the rows are filled with plain fillers.

@@ -37,6 +37,41 @@ foreach inst [$block getInsts] {
 foreach {kind master} $spare_kinds {
   puts $file [format "kind %s %s %.3f" $kind $master [expr {[[$db findMaster $master] getWidth] / 1000.0}]]
 }
+
+# Mark the wires of the worst register paths, which the groups keep off
+# A fixed group on such a wire pushes the path's cells aside in legalization,
+# which cost release 1.3 most of its setup margin on the register file's read
+# data. Each hop from a driver to a load is drawn as both of its L routes.
+set path_hops 0
+set path_ends 0
+foreach path_end [find_timing_paths -path_delay max -group_path_count $spare_path_count -endpoint_path_count 1 \
+    -sort_by_slack -slack_max $spare_path_slack] {
+  set start [get_property $path_end startpoint]
+  set end [get_property $path_end endpoint]
+  if {[get_property $start is_port] || [get_property $end is_port] || [get_property $end lib_pin_name] eq "RESET_B"} {
+    continue
+  }
+  set pins [lreverse [[$path_end path] pins]]
+  set pins [lrange $pins [lsearch -exact [lmap pin $pins {get_full_name $pin}] [get_full_name $start]] end]
+  incr path_ends
+  for {set index 0} {$index + 1 < [llength $pins]} {incr index} {
+    set from [lindex $pins $index]
+    set to [lindex $pins [expr {$index + 1}]]
+    if {[get_property $from direction] ne "output" || [get_property $to direction] ne "input"} {
+      continue
+    }
+    lassign [pin_xy $from] x0 y0
+    lassign [pin_xy $to] x1 y1
+    set band $spare_path_clearance
+    foreach box [list [list $x0 $y0 $x1 $y0] [list $x1 $y0 $x1 $y1] [list $x0 $y0 $x0 $y1] [list $x0 $y1 $x1 $y1]] {
+      lassign $box ax ay bx by
+      puts $file [format "path %.3f %.3f %.3f %.3f" [expr {min($ax, $bx) - $band}] [expr {min($ay, $by) - $band}] \
+        [expr {max($ax, $bx) + $band}] [expr {max($ay, $by) + $band}]]
+    }
+    incr path_hops
+  }
+}
+puts "Spare cells: $path_hops hops of $path_ends register paths below $spare_path_slack ns kept free"
 close $file
 
 # Choose the group places

@@ -11,7 +11,7 @@ BIN = 10.0
 
 # Read the placement that the layout stage wrote
 def read_placement(path):
-    placement = {"rows": [], "blockages": [], "partial": [], "fixed": [], "cells": [], "groups": []}
+    placement = {"rows": [], "blockages": [], "partial": [], "fixed": [], "paths": [], "cells": [], "groups": []}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
@@ -27,6 +27,8 @@ def read_placement(path):
                     placement["blockages"].append(tuple(map(float, fields[1:5])))
                 elif kind == "partial":
                     placement["partial"].append(tuple(map(float, fields[1:5])))
+                elif kind == "path":
+                    placement["paths"].append(tuple(map(float, fields[1:5])))
                 elif kind == "fixed":
                     placement["fixed"].append(tuple(map(float, fields[1:5])))
                 elif kind == "cell":
@@ -180,6 +182,19 @@ def main():
                 occupied[(bx, by)] = occupied.get((bx, by), 0.0) + width * height / (
                     (int((x + width) // BIN) - int(x // BIN) + 1) * (int((y + height) // BIN) - int(y // BIN) + 1))
 
+    # Index the wires of the worst paths in bins, which the groups keep off
+    path_bins = {}
+    for box in placement["paths"]:
+        for bx in range(int(box[0] // BIN), int(box[2] // BIN) + 1):
+            for by in range(int(box[1] // BIN), int(box[3] // BIN) + 1):
+                path_bins.setdefault((bx, by), []).append(box)
+
+    def on_path(box):
+        return any(overlaps(box, other)
+                   for bx in range(int(box[0] // BIN), int(box[2] // BIN) + 1)
+                   for by in range(int(box[1] // BIN), int(box[3] // BIN) + 1)
+                   for other in path_bins.get((bx, by), []))
+
     group_rows = pack(placement["groups"], args.row_width)
     group_width = max(sum(cell[2] for cell in row) for row in group_rows)
     group_height = len(group_rows) * row_height
@@ -209,7 +224,8 @@ def main():
                             for bx in range(int(box[0] // BIN), int(box[2] // BIN) + 1)
                             for by in range(int(box[1] // BIN), int(box[3] // BIN) + 1))
                 partial = any(overlaps(box, other) for other in placement["partial"])
-                cost = crowd + 1000.0 * partial + 10.0 * math.dist((x0 + group_width / 2, y0 + group_height / 2), center)
+                cost = crowd + 1000.0 * partial + 3000.0 * on_path(box) \
+                    + 10.0 * math.dist((x0 + group_width / 2, y0 + group_height / 2), center)
                 if best is None or cost < best[0]:
                     best = (cost, box)
         return best
@@ -235,6 +251,9 @@ def main():
             break
         stalled = len(far)
         pending = choose_centers(far, args.radius, lambda name: 1, candidates)
+
+    crossing = sum(on_path(box) for box in taken)
+    print(f"spare sites: {len(placement['paths'])} path boxes, {crossing} groups left on one")
 
     lines = []
     number = 0
