@@ -1,9 +1,9 @@
 # Octans scan test clock, held inputs and tester budgets
 
 # Test clock select
-# test_mode at 1 selects core_clk at both test clock muxes, passes rst_n
-# through every reset synchronizer and opens the always-on, host, run and
-# BIST controller clock gates (Octans interface specification, Scan test).
+# test_mode at 1 selects core_clk at both test clock muxes and passes rst_n
+# through every reset synchronizer (Octans interface specification, Scan
+# test). Every clock gate takes its test enable from scan_en.
 set_case_analysis 1 [get_ports test_mode]
 
 # Held inputs
