@@ -19,7 +19,10 @@ plan reviews, each given the requirements and the changed sections: the
 Octans plan review of the spare cells and ECO 1 (R1 to R5) and the project's
 own (P1 to P15). The review of release 1.4 added C20 to C25, and the plan of
 release 1.5, which closes those test gaps, had a plan review of its own (R6 to
-R9).
+R9). The review of release 1.5 added C26 and C27. Revision B (release 2.0)
+is a new base layout with changes to the RTL and the flow, and its plan had a
+plan review of its own (R10 and R11). The changes of revision B, each with its
+reason and its test, are listed after the table.
 
 .. list-table::
    :header-rows: 1
@@ -396,9 +399,12 @@ R9).
      - With the host, run and BIST controller gates forced open by
        ``test_mode``, faults on their enable pins are not observed by scan.
      - low
-     - Accepted: the enable registers are in the chains and are captured,
-       and only the gates' own enable pins are lost.
-     - not covered
+     - Accepted for releases 1.2 to 1.5: the enable registers are in the
+       chains and are captured, and only the gates' own enable pins are lost.
+       From release 2.0 the always-on, host, run and BIST controller gates
+       take their test enable from ``scan_en`` (Revision B changes).
+     - not covered up to release 1.5. From release 2.0
+       ``check-root-gates`` and ``check-root-gates-bad``
    * - G8
      - The reviewed text said DONE and the interrupt sit behind the gate,
        which read as the pins being on ``core_clk``.
@@ -652,7 +658,8 @@ R9).
    * - R6
      - The record run and the release run each signed off two levels one
        after the other, about 87 minutes a level at 8 threads, which with
-       the build and the checks does not fit one session twice.
+       the build and the checks does not fit twice into an eight-hour
+       working day of the build machine.
      - high
      - The two levels sign off side by side at 7 threads each, the own
        checks and the hand-off run beside the release sign-off, and both
@@ -686,6 +693,65 @@ R9).
      - ``check-gates``, which fails on exactly this mutant, is its test. Only
        the load hold mutant goes to an equivalence proof.
      - ``check-gates``, ``check-gates-bad``
+   * - C26
+     - Two committed records named folders of the build machine instead of
+       folders relative to the checkout, as C14 had found in two other
+       files: the header of ``eco/eco1/connections_1_4.txt`` and the macro
+       check's error lines in ``runs/signoff_1_5_record_1.txt``.
+     - low
+     - ``eco/eco1/connections.py`` names the DEF relative to the checkout,
+       under ``build/`` when it lies in the build folder (``--build`` names a
+       build folder elsewhere), and stops before writing when it can do
+       neither. No make target or script writes the verdict excerpts of
+       ``runs/signoff_1_5_record_*.txt``, so their paths were corrected in
+       the file. Both records now name ``build/``, with every figure
+       unchanged.
+     - the listing written again from the ECO layout of the release 1.4
+       record run, equal to the committed one byte for byte, and a search of
+       ``runs/`` and ``eco/`` for folders of the build machine (none left)
+   * - C27
+     - R6 measured the record and release runs against a time budget that
+       it did not state.
+     - low
+     - R6 now measures them against an eight-hour working day of the build
+       machine.
+     - R6
+   * - R10
+     - A second gate level on the SRAMs' BIST clocks would cut the worst
+       path where sign-off cannot see it. The plan hung the eleven BIST clock
+       gates below the BIST controller gate. The kit's Liberty gives the
+       SRAM's read data an arc from ``A_CLK`` alone, so sign-off's bist mode
+       times the compare path from the functional clock (bank 7's read data
+       to ``u_bist.fail[10]``, +0.226 ns, the worst setup path of release
+       1.5). A real BIST read launches on ``A_BIST_CLK``, which would pass
+       two gates against the comparator's one and arrive about 0.2 to 0.3 ns
+       later at slow, and sign-off would still pass.
+     - medium
+     - The eleven BIST clock gates move to the hub beside the other
+       root-level gates. Their long branches then stop at idle, and each
+       SRAM's BIST clock stays one gate below the trunk. The clock report
+       lists each SRAM's BIST clock arrival beside its functional clock
+       arrival, and the BIST runs with delays at three corners cover the
+       compare path, with the BIST read delay taken from the functional
+       clock's arc (an estimate).
+     - ``make clock-report`` (SRAM BIST clock table), ``check-bist-sdf`` at
+       three corners
+   * - R11
+     - Nothing made the flow reach the +0.20 ns setup target, and nothing
+       checked it. The flow repaired setup to a margin of 0.05 ns, and
+       release 1.3's base came out at +0.103 ns at sign-off. Revision B
+       synthesizes the register file's read data again, so a base between
+       +0.05 and +0.20 ns would be left alone, and the specification's limits
+       pass it at 0 ns.
+     - medium
+     - The flow repairs setup to a margin of 0.30 ns, because sign-off read
+       release 1.3's setup 0.07 ns below the flow's last figure. The sign-off
+       configuration of ``octans`` holds +0.20 ns of worst setup slack at
+       slow in func and bist as goals
+       (``setup_slack_func_slow_1p08V_125C_ns``,
+       ``setup_slack_bist_slow_1p08V_125C_ns``), and the record gives the
+       utilization after repair against the 52.5% ceiling.
+     - those goals in the record and release runs of release 2.0
 
 The review also raised, without a case that showed a fault: a constraint
 readout during BIST and a state clear in the cycle of a commit (both refused
@@ -694,6 +760,71 @@ gate that run freely (the random generator steps only on an issue and is
 loaded by START), a load packet never ended (it keeps the host gate open,
 which is the loader's state and not idle), and SRAM accesses during scan
 shift (unchanged from release 1.1, covered by the scan simulations).
+
+Revision B changes
+==================
+
+Revision B (release 2.0) is a new base layout, and these are its changes
+from release 1.5. It has no record yet, so every figure below is from an
+earlier release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Change
+     - Reason
+     - Test
+   * - ECO 1 in the RTL: IRQ_ENABLE bit 2 enables the packet-error
+       interrupt source in the control unit.
+     - It is the interface of release 1.4, which releases 1.4 and 1.5
+       shipped in the metal layers of the release 1.3 base. A new base
+       carries it in its own logic.
+     - the testbench with the ECO 1 bench patch applied (``load_port``,
+       ``resets``, ``soft_reset`` and ``spi`` runs)
+   * - The eleven BIST clock gates are placed at the hub beside the other
+       root-level gates, so each SRAM's BIST clock (``A_BIST_CLK``, and
+       ``B_BIST_CLK`` on the banks) is one gate below the trunk, as the BIST
+       comparator's registers are.
+     - In the idle breakdown by branch of release 1.2 (the clock gating
+       trial, second layout), the tap that fed the eleven gates beside their
+       SRAMs drew 0.33 mW. Hanging them below the BIST controller gate
+       instead would hide a late BIST read from sign-off (R10).
+     - ``make clock-report`` (SRAM BIST clock table), ``check-bist-sdf`` at
+       three corners
+   * - A root gate on the load clock (``u_core.u_load_clock_gate``) drives
+       the word assembly and the FIFO write side with its sixteen entry
+       gates. Its enable comes from free-running registers (the low byte's
+       valid, the stop sequence of a soft reset and a linger of four edges,
+       full after reset). The DDR capture flops, ``load_ready``, the ``done``
+       and ``irq`` pin registers, their synchronizers and the reset
+       synchronizer stay on the free-running load clock.
+     - Release 1.5 draws 0.76 mW of its 2.346 mW of idle standard-cell power
+       in the load domain (power reports of the hand-off in its release
+       run), and the word assembly and the FIFO write side need not run at
+       idle.
+     - ``check-gates`` (the gate passes every edge that a word needs and
+       none at idle), ``check-gates-load-bad``, bench runs ``load_port`` and
+       ``soft_reset`` (a soft reset at every phase of ``load_clk`` against a
+       continuous stream), and the idle power of ``make check-power``
+   * - The always-on, host, run and BIST controller gates take their test
+       enable from ``scan_en`` instead of ``test_mode``, so capture passes
+       each gate's pulse only when its enable, loaded by shift into the
+       clock control, is high.
+     - G7, accepted as open in release 1.5: faults on the enable pins of
+       those four gates were not observed in capture.
+     - ``check-root-gates``, ``check-root-gates-bad``
+   * - The spare groups are kept off the wires of the worst register paths.
+     - Release 1.3's groups lengthened the wire of the register file's read
+       data bit 2 and cut setup at slow from +0.424 to +0.103 ns.
+     - sign-off's setup goals at slow (R11), ``make check-spares`` (every
+       kind within 110 um)
+   * - The last buffers of the ``scan_en`` tree drive at most seven loads.
+     - ECO 1's register filled its leaf net to eight loads, the kit's
+       limit, so a later ECO register would have to tap another net. The
+       seven leave room for one.
+     - not checked. The floorplan check holds every net of the tree to
+       eight loads, not its leaves to seven.
 
 Checked and found sound
 =======================

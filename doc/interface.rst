@@ -150,7 +150,10 @@ while STATUS.PACKET_ERROR is set. CLEAR_IRQ clears it with the sticky bit.
 
 IRQ_ENABLE reads back the bits written. The chip reset and the soft reset
 clear all three bits. In releases before 1.4, bit 2 reads as 0 and is
-ignored on writes.
+ignored on writes. Releases 1.4 and 1.5 make bit 2 and its source in the
+metal layers of the release 1.3 base (ECO 1), and from release 2.0 they are
+part of the RTL. The bit behaves the same at the ports in every release that
+has it.
 
 Load port
 =========
@@ -293,9 +296,11 @@ order are written by the layout flow to its scan chain report.
 
 A capture is exactly one ``core_clk`` pulse at the 40 ns test period with
 ``scan_en`` at 0 and the held inputs unchanged. Every flop then takes its
-functional data. The always-on, host, run and BIST controller clock gates
-are held open by ``test_mode``, and every other clock gate follows its
-functional enable. The
+functional data. From release 2.0 every clock gate follows its functional
+enable, so a gate passes the capture pulse only when the shifted pattern sets
+its enable (the always-on gate's is tied high). In releases up to 1.5 the
+always-on, host, run and BIST controller clock gates are held open by
+``test_mode``, and every other clock gate follows its functional enable. The
 registers on the inverted clock (``spi_miso`` launch and the load port's
 falling-edge bytes) capture on the falling edge of that pulse, the others on
 its rising edge. A pattern runs as follows:

@@ -237,8 +237,8 @@ trunk, and the gates open for what their units do:
 Gate                Registers                                       Open
 ==================  ==============================================  ===========================================================
 always-on           reset control, the core side of the SPI slave,  always (its enable is tied high)
-                    the load FIFO's write pointer synchronizer, the
-                    clock control
+                    the load FIFO's write pointer synchronizer,
+                    the clock control
 host                register file and run control, loader, load     a register access, a load word or packet, a run or drain,
                     FIFO read pointer                               a constraint readout, BIST
 run                 sequencer, adder tree, accept unit              a register access, a load word or packet, a run or drain
@@ -299,14 +299,15 @@ marked dont_use, so the clock gate wrapper instantiates them. The
 falling-edge registers of the DDR capture and of ``spi_miso`` are rising-edge
 flops on an inverted clock.
 
-In test mode the lane, membership and BIST clock gates are forced open by
-``scan_en`` and the always-on, host, run and BIST controller gates by
-``test_mode``, the always-on clock drives the test clock muxes, the reset
-synchronizers are bypassed, and ``core_clk`` clocks all three domains. Scan
-flops replace every flop after the floorplan, and four chains of balanced
-length are stitched by location, with a lock-up latch where a chain crosses
-clock domains. ``scan_en`` reaches about 6,500 scan enable and test enable
-pins through a buffer tree that the layout flow draws at detailed placement.
+In test mode every clock gate is forced open by ``scan_en`` from release 2.0
+(up to release 1.5 the always-on, host, run and BIST controller gates are
+forced open by ``test_mode`` instead). The always-on clock drives the test
+clock muxes, the reset synchronizers are bypassed, and ``core_clk`` clocks
+all three domains. Scan flops replace every flop after the floorplan, and four
+chains of balanced length are stitched by location, with a lock-up latch where
+a chain crosses clock domains. ``scan_en`` reaches about 6,500 scan enable
+and test enable pins through a buffer tree that the layout flow draws at
+detailed placement.
 
 Memory BIST runs a March C- test on all eleven SRAMs at 115 MHz through their
 BIST ports, with a comparator beside each SRAM. It is started and read over
@@ -402,8 +403,9 @@ Clock trees
 ``core_clk`` enters at the middle of the north edge and runs as a trunk of
 strong buffers to a hub in the middle of the spine. Every root-level gate
 branches off the hub: the eight lane gates, the membership, always-on, host,
-run and BIST controller gates side by side at the hub, and the BIST clock
-gates beside their SRAMs. The tree builder balances the registers below them,
+run and BIST controller gates side by side at the hub, and from release 2.0
+the eleven BIST clock gates beside them (up to release 1.5 these stand beside
+their SRAMs). The tree builder balances the registers below them,
 delaying the shallow branches ahead of their gates. The lanes and the accept unit, which
 exchange the accept loop's signals, are thus each one gate below the trunk, as
 are the loader and the bank SRAMs that it reads. The accept unit's registers
@@ -623,3 +625,30 @@ The RTL was frozen on 23 December 2026, after the first whole sign-off run and
 the own checks of that layout. From then on an RTL change needs a reason from
 a report, a review or a failing test, and its commit names it. Coverage of the
 RTL by the testbench is judged in CI from the freeze on.
+
+Revision B
+==========
+
+Release 2.0 is revision B, a new base layout, and the freeze of the release
+1.3 base (see Metal-only ECO) ends with it. Its RTL carries ECO 1, and
+IRQ_ENABLE bit 2 is made in the base's own logic instead of in spare cells.
+The always-on, host, run and BIST controller gates take their test enable from
+``scan_en``, so that a capture passes each gate's pulse only when its enable
+is set and scan sees faults on the enable pins. A root gate on ``load_clk``,
+whose enable comes from free-running registers of the load capture, clocks the
+word assembly and the FIFO write side only while a word can arrive, because
+they ran at idle. The DDR capture flops, ``load_ready``, the status pins,
+their synchronizers and the reset synchronizer stay on the free-running clock.
+
+The layout places the eleven BIST clock gates at the hub, which stops their
+long branches at idle and keeps each SRAM's BIST clock one gate below the
+trunk, as the BIST comparators are. The other way to stop those branches, a
+second gate level below the BIST controller gate, would delay the BIST reads
+where sign-off cannot see it, since sign-off times them from the functional
+clock. The spare groups keep off the wires of the worst register paths, since
+release 1.3's groups lengthened the register file's read data wire and cost
+most of its setup margin. The last buffers of the ``scan_en`` tree drive at
+most seven loads, so that an ECO register can join a leaf, and setup is
+repaired to a margin of 0.30 ns towards the sign-off goal of +0.20 ns at slow.
+The design review gives the reason and the test of each change (Revision B
+changes).

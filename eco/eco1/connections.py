@@ -2,6 +2,7 @@
 # Connections of an ECO layout
 
 import argparse
+import os
 import sys
 
 
@@ -65,6 +66,17 @@ def read_nets(path, wanted_nets, wanted_cells):
     return nets, pins
 
 
+def checkout_name(path, build):
+    """A path relative to the checkout, under build/ when it lies in the build folder."""
+    real = os.path.realpath(path)
+    checkout = os.path.realpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
+    folders = [(os.path.realpath(build or os.path.join(checkout, "build")), "build"), (checkout, "")]
+    for folder, prefix in folders:
+        if os.path.commonpath([real, folder]) == folder:
+            return os.path.join(prefix, os.path.relpath(real, folder))
+    raise InputError(f"{path} lies outside the checkout and its build folder (give that folder as --build)")
+
+
 def listing(def_path, used_path, rerouted_path):
     used = read_list(used_path)
     rerouted = read_list(rerouted_path)
@@ -84,6 +96,7 @@ def main():
     parser.add_argument("--used", required=True, help="the ECO's list of used spares")
     parser.add_argument("--rerouted", required=True, help="the ECO's list of rerouted nets")
     parser.add_argument("--output", help="write the listing here")
+    parser.add_argument("--build", help="the build folder that holds the DEF, if not the checkout's build/")
     parser.add_argument("--compare", help="a listing that the layout must equal")
     options = parser.parse_args()
 
@@ -94,8 +107,9 @@ def main():
               f"{sum(line.startswith('used ') for line in lines)} used spares, "
               f"{sum(line.startswith('net ') for line in lines)} rerouted nets")
         if options.output:
+            source = checkout_name(options.def_path, options.build)
             with open(options.output, "w") as handle:
-                handle.write(f"# Written by eco/eco1/connections.py from {options.def_path}\n")
+                handle.write(f"# Written by eco/eco1/connections.py from {source}\n")
                 handle.write("\n".join(lines) + "\n")
         if options.compare:
             reference = [line for line in read_list(options.compare) if not line.startswith("#")]

@@ -1,4 +1,4 @@
-# Written by eco/eco1/connections.py from /var/cache/octans/r14-build/eco1/flow/final.def
+# Written by eco/eco1/connections.py from build/eco1/flow/final.def
 used spare_146_flop
 used spare_146_mux2
 used spare_146_a21oi
