@@ -25,8 +25,8 @@ include tools/tools.mk
 -include tb/bench.mk
 -include checks/checks.mk
 -include checks/power_reports.mk
+-include checks/root_gates.mk
 include scripts/reports.mk
-include eco/eco.mk
 include eco/base.mk
 
 .PHONY: all ci synth counts floorplan macros scan_swap grid global_place scan_stitch detail_place cts global_route detail_route eco \
@@ -156,7 +156,8 @@ congestion-map:
 	$(PYTHON) scripts/congestion_map.py --def $(FLOW_DIR)/9_global_route.def --lef $(CONGESTION_LEF) \
 	  --congestion $(FLOW_DIR)/9_global_route.incremental.rpt --output $(FLOW_DIR)/congestion.png
 
-# Clock arrival by domain and gated branch, in the functional and test clocking at the slow and fast corners
+# Clock arrival by domain and gated branch, in the functional and test clocking at the slow and fast corners,
+# and each SRAM's BIST clock beside its functional clock and the BIST comparator
 # The figures are read with sign-off's parasitics of the routed layout. bist has
 # the clocks of func, and shift and capture share the test clocking.
 SPEF_DIR ?= $(BUILD)/signoff-full/parasitics
@@ -181,7 +182,14 @@ clock-report:
 	  $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(REPORT_CORNERS),\
 	  $(mode).$(corner)=$(FLOW_DIR)/11_eco.clock.$(mode).$(corner).tsv)) --output $(FLOW_DIR)/11_eco.clock_skew.txt
 
-# Show that the clock summary fails on an unparsed line, an empty table and a missing corner
+# Show that the clock summary fails on an unparsed line, an empty table, a missing corner, and a table
+# that lacks an SRAM's functional or BIST clock pin or the BIST comparator's registers
+# The SRAM cases are copies of one whole table with a line taken out or changed,
+# and the whole table must pass first.
+CLOCK_BAD_DIR := $(BUILD)/clock_report_bad
+CLOCK_WHOLE := tests/cases/clock_test_slow_memories.tsv
+CLOCK_SUMMARY_SLOW = $(PYTHON) scripts/clock_skew.py --corner slow
+
 clock-report-bad:
 	$(PYTHON) scripts/expect_failure.py --says "unparsed line" \
 	  -- $(PYTHON) scripts/clock_skew.py test.slow=tests/cases/clock_test_slow_unparsed.tsv \
@@ -191,6 +199,35 @@ clock-report-bad:
 	  test.slow=tests/cases/clock_test_slow_unparsed.tsv
 	$(PYTHON) scripts/expect_failure.py --says "no table of test mode at the fast corner" \
 	  -- $(PYTHON) scripts/clock_skew.py test.slow=tests/cases/clock_test_slow_unparsed.tsv
+	@mkdir -p $(CLOCK_BAD_DIR)
+	$(CLOCK_SUMMARY_SLOW) test.slow=$(CLOCK_WHOLE) > $(CLOCK_BAD_DIR)/whole.txt
+	grep -v -F 'u_core.g_bank[7].u_bank_ram.u_macro/B_BIST_CLK' $(CLOCK_WHOLE) > $(CLOCK_BAD_DIR)/no_bist_clock.tsv
+	grep -v -F 'u_core.g_membership[0].u_membership_ram.u_macro/A_CLK' $(CLOCK_WHOLE) > $(CLOCK_BAD_DIR)/no_functional_clock.tsv
+	sed '/^# memory u_core.g_membership/s/ A_BIST_CLK//' $(CLOCK_WHOLE) > $(CLOCK_BAD_DIR)/cell_without_bist_clock.tsv
+	grep -v '^# memory u_core.g_bank' $(CLOCK_WHOLE) > $(CLOCK_BAD_DIR)/bank_not_named.tsv
+	grep -v '^# memory ' $(CLOCK_WHOLE) > $(CLOCK_BAD_DIR)/no_memories.tsv
+	grep -v -F 'u_core.u_bist.' $(CLOCK_WHOLE) > $(CLOCK_BAD_DIR)/no_comparator.tsv
+	grep -v '^[^#].*u_core\.u_bist\.fail\[10\]' $(CLOCK_WHOLE) > $(CLOCK_BAD_DIR)/comparator_unclocked.tsv
+	sed 's/^# memory \(u_core.g_bank[^:]*\):/# memory \1/' $(CLOCK_WHOLE) > $(CLOCK_BAD_DIR)/memory_unparsed.tsv
+	$(PYTHON) scripts/expect_failure.py \
+	  --says "no arrival at the BIST clock pin u_core.g_bank[7].u_bank_ram.u_macro/B_BIST_CLK" \
+	  -- $(CLOCK_SUMMARY_SLOW) test.slow=$(CLOCK_BAD_DIR)/no_bist_clock.tsv
+	$(PYTHON) scripts/expect_failure.py \
+	  --says "no arrival at the functional clock pin u_core.g_membership[0].u_membership_ram.u_macro/A_CLK" \
+	  -- $(CLOCK_SUMMARY_SLOW) test.slow=$(CLOCK_BAD_DIR)/no_functional_clock.tsv
+	$(PYTHON) scripts/expect_failure.py --says "has no BIST clock pin A_BIST_CLK beside port A's other clock" \
+	  -- $(CLOCK_SUMMARY_SLOW) test.slow=$(CLOCK_BAD_DIR)/cell_without_bist_clock.tsv
+	$(PYTHON) scripts/expect_failure.py --says "is a BIST clock pin of an SRAM that the table does not name" \
+	  -- $(CLOCK_SUMMARY_SLOW) test.slow=$(CLOCK_BAD_DIR)/bank_not_named.tsv
+	$(PYTHON) scripts/expect_failure.py --says "names no SRAM" \
+	  -- $(CLOCK_SUMMARY_SLOW) test.slow=$(CLOCK_BAD_DIR)/no_memories.tsv
+	$(PYTHON) scripts/expect_failure.py --says "names no BIST comparator register" \
+	  -- $(CLOCK_SUMMARY_SLOW) test.slow=$(CLOCK_BAD_DIR)/no_comparator.tsv
+	$(PYTHON) scripts/expect_failure.py \
+	  --says "no arrival at 1 of the 3 BIST comparator registers, first u_core.u_bist.fail[10]" \
+	  -- $(CLOCK_SUMMARY_SLOW) test.slow=$(CLOCK_BAD_DIR)/comparator_unclocked.tsv
+	$(PYTHON) scripts/expect_failure.py --says "unparsed line: # memory u_core.g_bank[7].u_bank_ram.u_macro A_BIST_CLK" \
+	  -- $(CLOCK_SUMMARY_SLOW) test.slow=$(CLOCK_BAD_DIR)/memory_unparsed.tsv
 
 # Scan enable tree from its pad to every scan flop and clock gate, in shift at the slow and fast corners
 scan-enable-report:
@@ -212,60 +249,55 @@ power-sources:
 # Sign-off of timing and limits between layouts, and the whole run
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/octans.toml
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 14
 
 signoff-slack: gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only slack,electrical --out $(BUILD)/signoff-slack
 
-# Both levels from a clean checkout to GDS, the whole sign-off run of each and the own checks
-# The two levels sign off side by side at 7 threads each, so that both fit the
-# 15 cores. The record run writes its figures into runs/signoff.csv, which is
-# then committed, and the reports and hand-off read its output folders. A
-# release run compares its figures with that record instead, writes into
-# folders of its own, and runs the own checks and the hand-off beside the two
-# sign-offs. Every check runs even when one before it fails.
+# From a clean checkout to GDS, the whole sign-off run and the own checks
+# The record run writes its figures into runs/signoff.csv, which is then
+# committed, and the reports and hand-off read its output folder. A release
+# run compares its figures with that record instead, writes into a folder of
+# its own, and runs the own checks and the hand-off beside the sign-off. Every
+# check runs even when one before it fails. The release run's sign-off takes
+# 8 threads, so that the own checks and the hand-off have the rest of the 15
+# cores beside it.
 SIGNOFF_FLAGS ?= --record
-LEVEL_CORES := 7
 SIGNOFF_RUN_NAME ?= signoff-full
-BASE_SIGNOFF_OUT = $(BUILD)/$(SIGNOFF_RUN_NAME)
-ECO1_SIGNOFF_OUT = $(ECO1_DIR)/$(SIGNOFF_RUN_NAME)
-LAYOUT_CHECKS := own-checks check-utilization-routed check-keepout check-spares base-digest-check worst-paths
+SIGNOFF_OUT = $(BUILD)/$(SIGNOFF_RUN_NAME)
+LAYOUT_CHECKS := own-checks check-power-revision-b check-utilization-routed check-keepout check-spares \
+  base-digest-check worst-paths check-root-gates
 
-.PHONY: signoff-levels layout-checks release-checks release-built
+.PHONY: signoff-run layout-checks release-checks release-built
 
-# Sign off both levels side by side, each with its log beside its output folder
-signoff-levels:
-	@echo "signoff: octans and octans_eco1 side by side, $(LEVEL_CORES) threads each, $(SIGNOFF_FLAGS)"
-	@status=0; start=$$(date +%s); \
-	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(LEVEL_CORES) $(SIGNOFF_FLAGS) --out $(BASE_SIGNOFF_OUT) \
-	    > $(BASE_SIGNOFF_OUT).log 2>&1 & base=$$!; \
-	  $(SIGNOFF) run signoff/octans_eco1.toml -j $(LEVEL_CORES) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_OUT) \
-	    > $(ECO1_SIGNOFF_OUT).log 2>&1 & eco=$$!; \
-	  wait $$base || status=1; echo "signoff: octans finished after $$(( $$(date +%s) - start )) s"; \
-	  wait $$eco || status=1; echo "signoff: octans_eco1 finished after $$(( $$(date +%s) - start )) s"; \
-	  tail -n 1 $(BASE_SIGNOFF_OUT).log $(ECO1_SIGNOFF_OUT).log; exit $$status
+# Sign off the layout, with the log beside its output folder
+signoff-run:
+	@echo "signoff: octans, $(SIGNOFF_CORES) threads, $(SIGNOFF_FLAGS)"
+	@start=$$(date +%s); status=0; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) \
+	    > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	  echo "signoff: octans finished after $$(( $$(date +%s) - start )) s"; tail -n 1 $(SIGNOFF_OUT).log; exit $$status
 
-# Own checks of both layouts
+# Own checks of the layout
 layout-checks:
 	@status=0; for check in $(LAYOUT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	  $(MAKE) --no-print-directory eco1-checks || status=1; \
 	  if [ $$status -ne 0 ]; then echo "layout-checks: an own check failed"; fi; exit $$status
 
-signoff: gds eco1-gds eco1-synth
-	@status=0; $(MAKE) --no-print-directory signoff-levels || status=1; \
+signoff: gds
+	@status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
 	  $(MAKE) --no-print-directory layout-checks || status=1; \
 	  if [ $$status -ne 0 ]; then echo "signoff: sign-off or an own check failed"; fi; exit $$status
 
-# Hand-off reports and views of the layout that ships, the ECO's
+# Hand-off reports and views of the layout
 HANDOFF_STEPS := power-reports final-netlist-sims views views-check views-check-bad
 
-handoff: eco1-gds
-	@status=0; for step in $(HANDOFF_STEPS); do $(ECO1_MAKE) $$step || status=1; done; \
+handoff: gds
+	@status=0; for step in $(HANDOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; \
 	  if [ $$status -ne 0 ]; then echo "handoff: a report, view or check failed"; fi; exit $$status
 
-# Show that the record run left every stage of both levels up to date
+# Show that the record run left every stage up to date
 release-built:
-	@STAMP_NO_REBUILD=1 $(MAKE) --no-print-directory gds eco1-gds eco1-synth \
+	@STAMP_NO_REBUILD=1 $(MAKE) --no-print-directory gds \
 	  || { echo "release: FAIL a stage is not up to date with the record run; no stage is rebuilt here"; exit 1; }
 
 # Own checks and hand-off, which read the record run's sign-off output
@@ -277,11 +309,11 @@ release-checks:
 # the own checks and the hand-off beside it
 release: release-built
 	@status=0; start=$$(date +%s); \
-	  $(MAKE) --no-print-directory signoff-levels SIGNOFF_FLAGS=--release SIGNOFF_RUN_NAME=signoff-release \
-	    > $(BUILD)/release-signoff.log 2>&1 & levels=$$!; \
+	  $(MAKE) --no-print-directory signoff-run SIGNOFF_FLAGS=--release SIGNOFF_RUN_NAME=signoff-release SIGNOFF_CORES=8 \
+	    > $(BUILD)/release-signoff.log 2>&1 & run=$$!; \
 	  $(MAKE) --no-print-directory release-checks > $(BUILD)/release-checks.log 2>&1 & checks=$$!; \
 	  wait $$checks || status=1; echo "release: own checks and hand-off finished after $$(( $$(date +%s) - start )) s"; \
-	  wait $$levels || status=1; echo "release: sign-off finished after $$(( $$(date +%s) - start )) s"; \
+	  wait $$run || status=1; echo "release: sign-off finished after $$(( $$(date +%s) - start )) s"; \
 	  grep -h "^release\|^signoff\|FAIL\|^SIGNOFF\|: PASS" $(BUILD)/release-signoff.log; \
 	  grep -h "FAIL\|: PASS\|failed" $(BUILD)/release-checks.log | head -40; \
 	  if [ $$status -ne 0 ]; then echo "release: FAIL"; else echo "release: PASS"; fi; exit $$status
@@ -342,24 +374,16 @@ ci-flow: counts detail_place
 	  if [ $$status -ne 0 ]; then echo "ci-flow: a check failed"; fi; exit $$status
 
 # Continuous integration, the test command of the README
-# Sign-off judges the bench, mutants and coverage on the RTL of the base and of
-# ECO 1 side by side, the flow runs to a placed and stitched design with its own
-# checks and the equivalence proof, sign-off's early runs hold the placed base
-# and the ECO's resynthesized netlist to the limits, and the model and own-check
-# tests close it.
+# Sign-off judges the bench, mutants and coverage on the RTL, the flow runs to
+# a placed and stitched design with its own checks and the equivalence proof,
+# sign-off's early run holds the placed design to the limits, and the model and
+# own-check tests close it.
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 
-ci: eco1-synth
-	@status=0; \
-	  $(SIGNOFF) run signoff/octans.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-ci \
-	    > $(BUILD)/signoff-ci.log 2>&1 & base=$$!; \
-	  $(SIGNOFF) run signoff/octans_eco1.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-ci-eco1 \
-	    > $(BUILD)/signoff-ci-eco1.log 2>&1 & eco=$$!; \
-	  wait $$base || status=1; wait $$eco || status=1; \
-	  cat $(BUILD)/signoff-ci.log $(BUILD)/signoff-ci-eco1.log; exit $$status
+ci:
+	$(SIGNOFF) run signoff/octans.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-ci
 	$(MAKE) --no-print-directory ci-flow
 	$(SIGNOFF) run signoff/octans.toml --early $(FLOW_DIR)/7_detail_place.def --out $(BUILD)/signoff-early
-	$(SIGNOFF) run signoff/octans_eco1.toml --early $(ECO1_NETLIST) --out $(BUILD)/signoff-early-eco1
 	$(MAKE) --no-print-directory model-test cases-check
 	$(MAKE) --no-print-directory check-unknowns-rtl own-checks-bad reports-bad power-reports-bad clock-report-bad \
 	  layout-threads-bad base-digest-bad-cases tool-versions-bad

@@ -36,7 +36,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--nets", required=True, help="the idle window's table of net toggles")
     parser.add_argument("--running", required=True,
-                        help="the one root-level gate whose registers see core_clk at idle; every other must not")
+                        help="the one root-level gate whose registers see core_clk at idle; every other gate's must not, "
+                        "those of the load clock's gates included")
     parser.add_argument("--report", required=True)
     options = parser.parse_args()
 
@@ -62,9 +63,10 @@ def main():
             if cell.sequential is None or cell.clock_gate:
                 continue
             port, chain = clock_chain(netlist, instance, clock_pin(cell))
-            if port != "core_clk":
-                continue
             gates = [name for name in chain if netlist.instances[name].cell.clock_gate]
+            # The load clock runs at idle, and only its gated registers are judged
+            if port != "core_clk" and not (port == "load_clk" and gates):
+                continue
             net = netlist.resolve(netlist.net(instance, clock_pin(cell)))
             plain = net.replace("\\", "").strip()
             if plain not in toggles and net not in toggles:

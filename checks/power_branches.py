@@ -50,7 +50,9 @@ def clock_chain(netlist, instance, pin):
 def branch_of(port, chain, netlist):
     """Name the branch of a clock path by its root and the first branch cell below the trunk."""
     if port == "load_clk":
-        return "load tree"
+        if any(name.endswith("u_load_clock_gate.u_cell") for name in chain):
+            return "load gated part"
+        return "load root"
     if port == "spi_sclk":
         return "SPI tree"
     if port == "tie":

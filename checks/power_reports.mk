@@ -9,6 +9,10 @@ SIGNOFF_CONFIG ?= signoff/octans.toml
 IR_SCALE := 1.25
 IR_MAX_PCT := 2
 
+# Targets of revision B, beside the specification's
+REVISION_B_IDLE_MAX_PCT := 3.5
+REVISION_B_HALF_LOAD_MAX_PCT := 58.6
+
 POWER_REPORTS_RUN = $(PYTHON) checks/power_reports.py --netlist $(1) --half-load-registers tests/cases/half_load.regs.hex \
   --idle-max-pct $(IDLE_MAX_PCT) --half-max-pct $(HALF_LOAD_MAX_PCT) --ir-max-pct $(IR_MAX_PCT) --ir-scale $(IR_SCALE)
 
@@ -22,7 +26,13 @@ define power_ir
 
 endef
 
-.PHONY: power-reports power-reports-bad
+.PHONY: power-reports power-reports-bad check-power-revision-b
+
+# Idle and half-load power against revision B's targets, from the layout's own power run
+check-power-revision-b: power-activity
+	@$(PYTHON) checks/power_targets.py $(CHECKS_DIR)/power --idle-max-pct $(REVISION_B_IDLE_MAX_PCT) \
+	  --half-max-pct $(REVISION_B_HALF_LOAD_MAX_PCT) --least-annotated-pct $(ANNOTATED_MIN_PCT) \
+	  --summary $(CHECKS_DIR)/power/summary_revision_b.txt
 
 power-reports: power-activity
 	@rm -rf $(POWER_REPORTS_DIR)
@@ -40,3 +50,7 @@ power-reports-bad:
 	  --says "FAIL VDD drop at 1.25 times full-load power" --log $(CHECKS_DIR)/bad/power_reports.log \
 	  -- $(call POWER_REPORTS_RUN,tests/cases/selects_bad.v) --folder tests/cases/power_reports_bad \
 	  --ir-folder tests/cases/power_reports_bad --out $(CHECKS_DIR)/bad/power_reports
+	@$(CHECK_BAD) --pass-word PASS --says "FAIL idle standard-cell power 32.0% is above 3.5%" \
+	  --log $(CHECKS_DIR)/bad/power_revision_b.log -- $(PYTHON) checks/power_targets.py tests/cases/power_idle_high \
+	  --idle-max-pct $(REVISION_B_IDLE_MAX_PCT) --half-max-pct $(REVISION_B_HALF_LOAD_MAX_PCT) \
+	  --least-annotated-pct $(ANNOTATED_MIN_PCT) --summary $(CHECKS_DIR)/bad/power_summary_revision_b.txt

@@ -51,8 +51,8 @@ def main():
                      f"{result['core_mw']:7.3f} mW {result['pad_mw']:7.3f} mW {result['annotated_pct']:6.1f}%   "
                      f"{result['parasitics']:<11} {'passes' if result['bench_passed_on_netlist'] else 'FAILS'}")
     lines += [
-        f"idle standard-cell power is {idle_pct:.1f}% of full load (target at most {options.idle_max_pct:.0f}%)",
-        f"half-load core power is {half_pct:.1f}% of full load (target at most {options.half_max_pct:.0f}%)",
+        f"idle standard-cell power is {idle_pct:.1f}% of full load (target at most {options.idle_max_pct:g}%)",
+        f"half-load core power is {half_pct:.1f}% of full load (target at most {options.half_max_pct:g}%)",
         f"full-load core power {full['core_mw']:.3f} mW, of which SRAMs {full['sram_mw']:.3f} mW",
     ]
     estimates = ["SRAM power comes from the kit's typical-only Liberty model, so every figure with SRAMs is an estimate"]
@@ -78,9 +78,9 @@ def main():
         if not result["bench_passed_on_netlist"]:
             failures.append(f"the bench fails {workload} on the netlist, so its activity is in doubt")
     if idle_pct > options.idle_max_pct:
-        failures.append(f"idle standard-cell power {idle_pct:.1f}% is above {options.idle_max_pct:.0f}%")
+        failures.append(f"idle standard-cell power {idle_pct:.1f}% is above {options.idle_max_pct:g}%")
     if half_pct > options.half_max_pct:
-        failures.append(f"half-load core power {half_pct:.1f}% is above {options.half_max_pct:.0f}%")
+        failures.append(f"half-load core power {half_pct:.1f}% is above {options.half_max_pct:g}%")
     for failure in failures:
         print(f"power targets: FAIL {failure}")
     if failures:

@@ -54,6 +54,34 @@ The BIST selects are found by a query on every cell whose reference is an
 SRAMs' Liberty has no arc on these pins, so the bist mode times the same paths
 as func. It stands as a mode of its own because the specification lists it.
 
+The same Liberty gives each SRAM's read data an arc from its functional clock
+only (``A_CLK``, and ``B_CLK`` on the two-port banks). The bist mode therefore
+times the BIST compare path, from the read data into the comparator registers
+``u_core.u_bist.fail`` and ``u_core.u_bist.group_fail``, as if the functional
+clock launched the read, although a BIST read is launched by the BIST clock
+(``A_BIST_CLK``, ``B_BIST_CLK``). From revision B the layout places the eleven
+BIST clock gates at the clock hub beside the other root-level gates, so that
+each SRAM's BIST clock is one gate below the core clock trunk, as the
+comparator registers are. A BIST clock that arrives later than its functional
+clock takes the difference from the slack that sign-off reports for the
+compare path. ``make clock-report`` lists each SRAM's BIST clock arrival
+beside its functional clock's and the comparator registers', with the
+differences, at the slow and fast corners, so that you can see whether any
+BIST clock is later. No timing check starts at a BIST clock, so the
+BIST runs with the delays of the routed layout at three corners (``make
+check-bist-sdf``) are the compare path's cover. Their BIST read delay is the
+clock-to-output of the port's functional clock, an estimate (Octans own
+checks, section Runs with delays).
+
+In release 1.5 the BIST clock gates stood beside their SRAMs, and the BIST
+clock of bank 0 arrived 0.155 ns after its functional clock at the slow
+corner (0.021 ns at fast). At bank 7, whose read into ``fail[10]`` is the
+worst setup path of the shipped layout (+0.226 ns in sign-off at slow), the
+BIST clock arrived 0.034 ns after the functional clock. These figures are
+from ``make clock-report`` on the base and ECO 1 layouts of the release 1.5
+record run, with that run's sign-off parasitics, and the two layouts give
+the same.
+
 Files
 =====
 
@@ -131,10 +159,8 @@ analysis, with the reason written above the line.
 ============================================  =====  ===================================================
 Input                                         Value  Reason for the case analysis
 ============================================  =====  ===================================================
-``test_mode``                                 1      selects ``core_clk`` at both test clock muxes,
+``test_mode``                                 1      selects ``core_clk`` at both test clock muxes and
                                                      passes ``rst_n`` through every reset synchronizer
-                                                     and opens the always-on, host, run and BIST
-                                                     controller gates
 ``rst_n``                                     1      no reset is asserted or released, so the reset pins
                                                      have no recovery or removal check
 ``spi_sclk``, ``load_clk``                    0      not selected by the test clock muxes
@@ -163,21 +189,28 @@ The capture mode holds ``scan_en`` at 0, the value of the capture pulse. The
 shift mode leaves it free and gives it the tester's budget of 0 ns to 10 ns
 after the falling ``core_clk`` edge, the window in which the protocol lets it
 change. Its tree (about 6,500 pins: every scan enable pin and the test enable
-of every clock gate but the four root-level gates that ``test_mode`` holds
-open) is then checked for setup at the next rising edge, which shifts
-or captures, and for hold at the registers on the inverted clock, which take
-the falling edge that launches it. Because ``scan_en`` is free there, the shift
+of every clock gate, the always-on, host, run and BIST unit gates included,
+but not the unused spare flops, whose scan enable is tied off) is then
+checked for setup at the next rising edge, which shifts or captures, and for
+hold at the registers on the inverted clock, which take the falling edge
+that launches it. Because ``scan_en`` is free there, the shift
 mode also times both data pins of every scan flop.
 
 The layout flow draws the tree at detailed placement, at most eight loads a
-buffer, and holds its nets under ``set_dont_touch``, so that the later
+buffer and seven at the last level, so that an ECO register can join any
+leaf, and holds its nets under ``set_dont_touch``, so that the later
 repairs may resize its cells but add or remove none. The registers on the
 inverted clock, whose hold check wants ``scan_en`` late, hang on a branch of
 their own behind a buffer amid them (``flow/scan_enable_tree.tcl``), and the
 global route stage puts delay cells before that buffer until their hold check
 clears the hold margin by ``scan_enable_hold_room`` on the global routes
 (``flow/global_route.tcl``). ``make scan-enable-report`` shows the tree of the
-routed layout level by level.
+routed layout level by level, the load count of its leaves, and the leaves
+of the host units (``u_core.u_control``, ``u_core.u_loader``,
+``u_core.u_spi_slave``) that have room for one more load. It also reports
+whether the always-on, host, run and BIST unit gates take their test enable
+from the tree or from ``test_mode``, as they did up to release 1.5, and fails
+on a mix of the two.
 
 Capture and the crossings
 -------------------------

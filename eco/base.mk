@@ -1,14 +1,15 @@
-# Base digest of release 1.3
+# Base digest of release 2.0
 
-# An ECO gives its own DEF and GDS, and a digest path beside them, for example
-#   make base-digest-check BASE_DEF=build/eco1/final.def BASE_GDS=build/eco1/octans.gds \
-#     BASE_DIGEST=build/eco1/base.digest
+# A metal ECO on this base gives its own DEF and GDS, and a digest path beside them, for example
+#   make base-digest-check BASE_DEF=build/eco2/final.def BASE_GDS=build/eco2/octans.gds \
+#     BASE_DIGEST=build/eco2/base.digest
 # Its DEF must hold the base's cells in the base's places, and its GDS the
 # base's front-end layers, fill included.
 BASE_DEF ?= $(FINAL_DEF)
 BASE_GDS ?= $(GDS)
 BASE_DIGEST ?= $(FLOW_DIR)/base.digest
-BASE_DIGEST_COMMITTED ?= eco/base_1_3.digest
+# eco/base_1_3.digest stays as the record of the base of releases 1.3 to 1.5.
+BASE_DIGEST_COMMITTED ?= eco/base_2_0.digest
 BASE_DIGEST_SCRIPT = $(LAYOUT_PYTHON) scripts/base_digest.py --threads $(THREADS)
 BASE_BAD_DIR := $(BUILD)/base_digest_bad
 

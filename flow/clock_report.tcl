@@ -78,6 +78,7 @@ proc trace_clock {iterm} {
     }
     switch -glob $master {
       sg13g2_IOPad* { return [list $name $branch $inverted] }
+      sg13g2_tie* { return [list $name tied $inverted] }
       sg13g2_*lgcp_* {
         foreach pattern $root_gates {
           if {!$behind_mux && [string match $pattern $name]} {
@@ -107,14 +108,20 @@ proc trace_clock {iterm} {
 }
 
 # Write one line a sink: pad, branch, inversion, instance, late and early arrival of the active edge
+# A clock pin that a tie cell holds, such as a spare flop's, is counted apart
+# from the pins that no clock reaches. The timer gives either kind an infinite
+# arrival, not an empty one.
 set test_clock_muxes {*u_load_clock_mux.u_cell *u_spi_clock_mux.u_cell}
 set branch_roots [concat core_clk_accept* $test_clock_muxes]
+set comparator_registers {{u_core.u_bist.fail\[*} {u_core.u_bist.group_fail\[*}}
 set table $flow_dir/$stage.clock.$mode.$corner.tsv
 set output [open $table w]
 puts $output "# $stage, mode $mode, corner $corner, constraints [file tail $constraints], parasitics $parasitics"
 puts $output "pad\tbranch\tinverted\tsink\tlate_ns\tearly_ns"
 set count 0
 set unclocked {}
+set tied {}
+set comparator_pins {}
 set clock_drivers [dict create]
 foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
   set inst_name [get_full_name [get_cells -of_objects $pin]]
@@ -122,11 +129,20 @@ foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
   if {$db_inst eq "NULL"} {
     set db_inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
   }
+  foreach pattern $comparator_registers {
+    if {[string match $pattern $inst_name]} {
+      lappend comparator_pins [get_full_name $pin]
+    }
+  }
   set iterm [$db_inst findITerm [get_property $pin lib_pin_name]]
   lassign [trace_clock $iterm] pad branch inverted
+  if {$branch eq "tied"} {
+    lappend tied [get_full_name $pin]
+    continue
+  }
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
-  if {$late eq "" || $early eq ""} {
+  if {$late eq "" || $early eq "" || abs($late) > 1e9 || abs($early) > 1e9} {
     lappend unclocked [get_full_name $pin]
     continue
   }
@@ -148,6 +164,20 @@ foreach inst [instances_of $root_gates] {
   puts $output [join [list $pad "root gate input" 0 [get_full_name $pin] \
     [format %.4f [get_property $pin arrival_max_rise]] [format %.4f [get_property $pin arrival_min_rise]]] "\t"]
 }
+
+# Name the SRAMs' clock pins and the BIST comparator's registers
+# The summary pairs each SRAM's BIST clock with its functional clock and the
+# comparator, and needs an arrival at every pin named here.
+set memories [lmap inst [[ord::get_db_block] getInsts] {
+  expr {[[$inst getMaster] getName] in $memory_cells ? [plain_name $inst] : [continue]}}]
+foreach memory [lsort -dictionary $memories] {
+  set pins [lmap pin [get_pins -of_objects [get_cells $memory] -filter "is_clock == 1"] {get_property $pin lib_pin_name}]
+  puts $output "# memory $memory: [lsort $pins]"
+}
+foreach pin [lsort -dictionary $comparator_pins] {
+  puts $output "# comparator $pin"
+}
+puts $output "# clock pins tied off: [llength $tied]"
 puts $output "# clock pins without a clock: [llength $unclocked]"
 close $output
 
@@ -172,4 +202,5 @@ foreach pin $unclocked {
   puts "Clock report: no clock arrives at $pin"
 }
 puts "Clock report: $count sinks of $stage in $mode mode at $corner written to $table,\
-  [llength $unclocked] clock pins without a clock"
+  with [llength $memories] SRAMs and [llength $comparator_pins] BIST comparator registers named,\
+  [llength $tied] clock pins tied off, [llength $unclocked] without a clock"

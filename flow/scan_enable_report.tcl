@@ -34,21 +34,26 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 puts "Scan enable: $layout at $corner, [file tail $constraints], $parasitics"
 
 # Find every scan enable pin: the scan flops' and the clock gates' test enables
-# The root-level gates whose test enable is test_mode are not on the tree.
+# The always-on, host, run and BIST unit gates took test_mode as their test
+# enable up to release 1.5 and take scan_en from revision B on. The report
+# finds which of the two drives them, and fails on a mix.
 set enable_pins {sg13g2_sdf* SCE sg13g2_slgcp_* SCE sg13g2_slgcp_* TE}
 set test_mode_gates {*u_always_on_clock_gate.u_cell *u_host_clock_gate.u_cell *u_run_clock_gate.u_cell
   *u_bist_unit_clock_gate.u_cell}
 set enables [dict create]
-set held_by_test_mode 0
+set enable_iterms [dict create]
+set test_mode_gate_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
-  if {[llength [lmap pattern $test_mode_gates {expr {[string match $pattern [plain_name $inst]] ? 1 : [continue]}}]]} {
-    incr held_by_test_mode
-    continue
-  }
   foreach {pattern pin} $enable_pins {
     if {[string match $pattern $master] && [$inst findITerm $pin] ne "NULL"} {
       dict set enables [plain_name $inst]/$pin $master
+      dict set enable_iterms [plain_name $inst]/$pin [$inst findITerm $pin]
+      foreach gate $test_mode_gates {
+        if {[string match $gate [plain_name $inst]]} {
+          lappend test_mode_gate_pins [plain_name $inst]/$pin
+        }
+      }
     }
   }
 }
@@ -56,9 +61,9 @@ if {[dict size $enables] == 0} {
   puts "Scan enable: FAIL no scan enable pin found"
   exit 1
 }
-puts "Scan enable: $held_by_test_mode root-level clock gates take test_mode as their test enable and are left out"
-if {$held_by_test_mode != [llength $test_mode_gates]} {
-  puts "Scan enable: FAIL found $held_by_test_mode of the [llength $test_mode_gates] gates that test_mode holds open"
+if {[llength $test_mode_gate_pins] != [llength $test_mode_gates]} {
+  puts "Scan enable: FAIL found the test enables of [llength $test_mode_gate_pins] of the\
+    [llength $test_mode_gates] always-on, host, run and BIST unit gates"
   exit 1
 }
 
@@ -71,6 +76,7 @@ set tree_cells [dict create]
 set level_cells [dict create]
 set level_pins [dict create]
 set tree_drivers {}
+set leaf_drivers [dict create]
 set unloaded {}
 set other_loads {}
 set depth 0
@@ -88,6 +94,21 @@ while {[llength $frontier]} {
       lappend tree_drivers $driver_name
     } else {
       lappend unloaded $driver_name
+    }
+    set enable_loads 0
+    set host_loads 0
+    foreach iterm $loads {
+      set load_name [plain_name [$iterm getInst]]
+      if {[dict exists $enables $load_name/[[$iterm getMTerm] getName]]} {
+        incr enable_loads
+        if {[llength [lmap unit $spare_host_units {expr {[string match $unit* $load_name] ? 1 : [continue]}}]]} {
+          incr host_loads
+        }
+      }
+    }
+    if {$enable_loads} {
+      lassign [[$driver getInst] getLocation] x y
+      dict set leaf_drivers $driver_name [list [llength $loads] $host_loads [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
     }
     foreach iterm $loads {
       set inst [$iterm getInst]
@@ -114,8 +135,60 @@ while {[llength $frontier]} {
   set frontier $next
 }
 
+# Find the cell that drives an enable pin, through buffers and inverters
+proc enable_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+    if {$driver eq ""} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match sg13g2_dlygate* \
+        [[$inst getMaster] getName]] && ![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+# Sort out the enable pins off the tree: tied spare flops and the gates that test_mode holds
+# An unused spare flop has its scan enable on a tie cell of its group. A spare
+# that an ECO has taken hangs on the tree like any scan flop.
+set test_mode_source [pad_instance $test_mode_pad]
+set tied_spares {}
+set test_mode_held {}
+set unreached {}
+foreach pin [dict keys $enables] {
+  if {[dict exists $reached $pin]} {
+    continue
+  }
+  set source [enable_source [dict get $enable_iterms $pin]]
+  set source_master [expr {$source ne "NULL" ? [[$source getMaster] getName] : ""}]
+  if {[string match $spare_prefix* $pin] && [string match sg13g2_tie* $source_master]} {
+    lappend tied_spares $pin
+  } elseif {$pin in $test_mode_gate_pins && $source eq $test_mode_source} {
+    lappend test_mode_held $pin
+  } else {
+    lappend unreached $pin
+  }
+}
+set test_mode_gates_on_tree [llength [lmap pin $test_mode_gate_pins {expr {[dict exists $reached $pin] ? $pin : [continue]}}]]
+if {[llength $test_mode_held] && $test_mode_gates_on_tree} {
+  puts "Scan enable: FAIL the always-on, host, run and BIST unit gates mix their test enables,\
+    [llength $test_mode_held] on test_mode and $test_mode_gates_on_tree on scan_en, first on test_mode\
+    [lindex $test_mode_held 0]"
+  exit 1
+}
+if {[llength $test_mode_held]} {
+  puts "Scan enable: the always-on, host, run and BIST unit gates take test_mode as their test enable, not scan_en"
+} else {
+  puts "Scan enable: the always-on, host, run and BIST unit gates are loads of the tree"
+}
+puts "Scan enable: [llength $tied_spares] spare flops with their scan enable tied off"
+
 # Fail on a scan enable pin that the pad does not reach, or reaches inverted
-set unreached [lmap pin [dict keys $enables] {expr {[dict exists $reached $pin] ? [continue] : $pin}}]
 set inverted_pins [lmap pin [dict keys $reached] {expr {[lindex [dict get $reached $pin] 1] ? $pin : [continue]}}]
 foreach pin [lrange $unreached 0 9] {
   puts "Scan enable: not reached from the pad: $pin"
@@ -124,8 +197,8 @@ foreach pin [lrange $inverted_pins 0 9] {
   puts "Scan enable: reached through an odd number of inverters: $pin"
 }
 if {[llength $unreached] || [llength $inverted_pins]} {
-  puts "Scan enable: FAIL [llength $unreached] of [dict size $enables] scan enable pins not reached from the pad,\
-    [llength $inverted_pins] reached inverted"
+  puts "Scan enable: FAIL [llength $unreached] of [dict size $enables] scan enable pins not reached from the pad\
+    nor held as a spare or by test_mode, [llength $inverted_pins] reached inverted"
   exit 1
 }
 
@@ -194,11 +267,15 @@ set report_file $flow_dir/$stage.scan_enable.$corner.txt
 set report [open $report_file w]
 puts $report "Scan enable tree of $layout at $corner, [file tail $constraints], $parasitics"
 puts $report ""
-puts $report "Pins"
+puts $report "Pins on the tree"
 foreach {kind label} {flop "scan flop SCE" gate "clock gate SCE"} {
   puts $report [format "  %-38s %6d" $label [llength [expr {[dict exists $figures $kind] ? [dict get $figures $kind] : {}}]]]
 }
-puts $report [format "  %-38s %6d" "all, every one reached" [llength $all_figures]]
+puts $report [format "  %-38s %6d" "all" [llength $all_figures]]
+puts $report [format "  %-38s %6d" "always-on, host, run, BIST unit SCE" $test_mode_gates_on_tree]
+puts $report "Pins off the tree"
+puts $report [format "  %-38s %6d" "the same gates' SCE on test_mode" [llength $test_mode_held]]
+puts $report [format "  %-38s %6d" "spare flop SCE tied off" [llength $tied_spares]]
 puts $report ""
 puts $report "Insertion delay in ns, late over both edges and early over both edges"
 puts $report [format "  %-38s %8s %8s %8s" group min mean max]
@@ -245,6 +322,34 @@ for {set level 0} {$level <= $top} {incr level} {
   puts $report [format "  %5d %6d %6d  %s" $level $count $pins [join $types ", "]]
 }
 puts $report ""
+
+# Count the loads of the leaf drivers, the cells whose nets reach enable pins
+set leaf_counts [dict create]
+dict for {driver figures} $leaf_drivers {
+  dict incr leaf_counts [lindex $figures 0]
+}
+set largest_leaf [tcl::mathfunc::max {*}[dict keys $leaf_counts]]
+puts $report "Leaf drivers by load count, at most $scan_enable_leaf_fanout as the flow builds them\
+  and $max_fanout by the kit's fanout limit"
+puts $report [format "  %5s %7s" loads drivers]
+foreach loads [lsort -integer [dict keys $leaf_counts]] {
+  puts $report [format "  %5d %7d" $loads [dict get $leaf_counts $loads]]
+}
+puts $report "Largest leaf load count: $largest_leaf"
+puts $report ""
+
+# List the host leaf drivers that can take one more load
+# An ECO register in the host units can join a chain from any of these.
+set host_leaves [dict filter $leaf_drivers script {driver figures} {expr {[lindex $figures 1] > 0}}]
+set host_room [dict filter $host_leaves script {driver figures} {expr {[lindex $figures 0] < $max_fanout}}]
+puts $report "Leaf drivers of the host units ([join [lmap unit $spare_host_units {string trimright $unit .}] {, }]):\
+  [dict size $host_leaves], of which [dict size $host_room] have room for one more load"
+puts $report [format "  %-38s %6s %6s %9s %9s" driver loads host {x (um)} {y (um)}]
+foreach driver [lsort -dictionary [dict keys $host_room]] {
+  lassign [dict get $host_room $driver] loads host x y
+  puts $report [format "  %-38s %6d %6d %9.1f %9.1f" $driver $loads $host $x $y]
+}
+puts $report ""
 puts $report "Cells that drive nothing: [llength $unloaded]"
 foreach driver $unloaded {
   puts $report "  $driver"
@@ -261,4 +366,6 @@ set late [lmap row $all_figures {lindex $row 0}]
 puts [format "Scan enable: %d pins, %d cells (%s), depth %d, late insertion from the pad %.3f to %.3f ns,\
   slew max %.3f ns" [llength $all_figures] $cell_total $types $top \
   [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] [lindex $slews end 4]]
+puts "Scan enable: [dict size $leaf_drivers] leaf drivers, largest load count $largest_leaf,\
+  [dict size $host_room] of the [dict size $host_leaves] host leaf drivers with room for one more load"
 puts "Scan enable: wrote $report_file"
