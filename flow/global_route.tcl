@@ -74,7 +74,10 @@ if {$late_root ne "NULL"} {
 }
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+# Change only the cells of paths under the margin
+# Sized all together here, the cells of paths that met grew by 0.3 points of
+# utilization in revision B and took the routed layout over the 52.5% ceiling.
+repair_timing -setup -setup_margin $setup_margin -few_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/9_global_route.incremental.rpt

@@ -180,7 +180,11 @@ set accept_registers {u_core.u_accept.*}
 set cluster_size 8
 set cluster_diameter 60.0
 set max_clock_skew 0.15
-set hold_margin 0.1
+# Hold slack that every repair leaves. Sign-off read release 1.3's hold 0.007 ns
+# below the flow's last figure, so 0.05 ns keeps a margin at sign-off with
+# fewer delay cells than the 0.1 ns of release 1.3 (52.69% against 52.32%
+# utilization in the trials of revision B).
+set hold_margin 0.05
 set reset_delay_cell sg13g2_dlygate4sd3_1
 set spi_release_pad *u_pad_spi_cs_n
 set frozen_reset_pads {*u_pad_rst_n *u_pad_spi_cs_n}
