@@ -122,20 +122,59 @@ foreach gate $gates {
   $gate setPlacementStatus FIRM
 }
 
+# Hold the test clock muxes off the always-on branch while the trees are built
+# The tree builder balanced the muxes' test inputs against the core's
+# registers and strung up to 1.5 ns of buffers before them, so every register
+# behind the muxes came later by that much, and spi_miso missed its output
+# budget in shift and capture. The muxes get a spur of their own instead.
+set always_on_net [[[lindex [instances_of $always_on_gate_cell] 0] findITerm GCLK] getNet]
+set test_muxes [instances_of $test_clock_mux_cells]
+foreach mux $test_muxes {
+  [$mux findITerm A1] disconnect
+}
+
 # Build the trees below the hub and in the load and SPI domains
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $cluster_size \
   -sink_clustering_max_diameter $cluster_diameter -max_skew $max_clock_skew
 set_propagated_clock [all_clocks]
 
-# Take the test clock muxes off the delay chain that the tree builder put before them
-# The builder balances the muxes' inputs against the core's registers, which
-# in revision B put a chain of small single-load buffers of about 0.7 ns there.
-# Every register behind the muxes then came later by that much, and spi_miso
-# missed its output budget in shift and capture. The chain's small buffers go,
-# and the leaf buffer of the muxes is driven from the net before them.
+# Run a spur from the always-on gate to each test clock mux
+# Its buffers stand up to trunk_pitch apart on the straight line from the
+# gate, the first beside it, so each mux's test input comes about as early as
+# the always-on registers do.
+set gate_box [[lindex [instances_of $always_on_gate_cell] 0] getBBox]
+set gate_x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2000.0}]
+set gate_y [expr {([$gate_box yMin] + [$gate_box yMax]) / 2000.0}]
+foreach mux $test_muxes {
+  [$mux findITerm A1] connect $always_on_net
+  set mux_box [$mux getBBox]
+  set mux_x [expr {([$mux_box xMin] + [$mux_box xMax]) / 2000.0}]
+  set mux_y [expr {([$mux_box yMin] + [$mux_box yMax]) / 2000.0}]
+  set length [expr {abs($mux_x - $gate_x) + abs($mux_y - $gate_y)}]
+  set stages [expr {max(1, int(ceil($length / $trunk_pitch)))}]
+  set pin [get_pins "[$mux getName]/A1"]
+  set name [string map {u_core. {} .u_cell {} . _} [plain_name $mux]]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set fraction [expr {double($stage) / $stages}]
+    set x [expr {$gate_x + ($mux_x - $gate_x) * $fraction}]
+    set y [expr {$gate_y + ($mux_y - $gate_y) * $fraction}]
+    set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins $pin -location [list $x $y] \
+      -buffer_name ${name}_spur_$stage -net_name ${name}_spur_$stage]
+    set_dont_touch $buffer
+  }
+  puts [format "Clock tree: spur of %d buffers over %.0f um to %s" $stages $length [plain_name $mux]]
+}
+# Take out the delay the tree builder put before the SRAM-only gates
+# The builder balances the membership and BIST clock gates, whose branches
+# hold only SRAM clock pins, against the register branches, with a chain of
+# small single-load buffers before each gate. That chain made the membership
+# SRAMs' clock 0.7 ns later than the BIST comparator registers', which cost
+# the read paths into them the most setup of the design. Each gate's clock
+# input is moved to the net before its chain.
 proc single_load_buffer {net} {
+  global chain_buffer_cells
   set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-  if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} {
+  if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $chain_buffer_cells} {
     return ""
   }
   if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] != 1} {
@@ -143,12 +182,8 @@ proc single_load_buffer {net} {
   }
   return [$driver getInst]
 }
-foreach mux [instances_of $test_clock_mux_cells] {
-  set leaf [lindex [lmap iterm [[[$mux findITerm A1] getNet] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-  if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
-    continue
-  }
-  set net [[$leaf findITerm A] getNet]
+foreach gate [instances_of $sram_gate_cells] {
+  set net [[$gate findITerm CLK] getNet]
   set chain {}
   while {[set buffer [single_load_buffer $net]] ne ""} {
     lappend chain $buffer
@@ -157,7 +192,7 @@ foreach mux [instances_of $test_clock_mux_cells] {
   if {[llength $chain] == 0} {
     continue
   }
-  [$leaf findITerm A] connect $net
+  [$gate findITerm CLK] connect $net
   foreach buffer $chain {
     set output [[$buffer findITerm X] getNet]
     odb::dbInst_destroy $buffer
@@ -165,7 +200,7 @@ foreach mux [instances_of $test_clock_mux_cells] {
       odb::dbNet_destroy $output
     }
   }
-  puts "Clock tree: [llength $chain] chain buffers before [plain_name $mux] taken out"
+  puts "Clock tree: [llength $chain] chain buffers before [plain_name $gate] taken out"
 }
 detailed_placement
 

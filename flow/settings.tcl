@@ -148,7 +148,9 @@ set spare_row_width 17.0
 set spare_radius 100.0
 set spare_margin 4.0
 # Rows this near a placed cell count as cells, since later repairs put buffers there
-set spare_reach 30.0
+# At 30 um, a buffer that revision B's repair put before the done pad lay 115 um
+# from the nearest spare NAND.
+set spare_reach 40.0
 set spare_host_units {u_core.u_control. u_core.u_loader. u_core.u_spi_slave.}
 set spare_host_radius 80.0
 set spare_search 20.0
@@ -176,6 +178,10 @@ set root_gates {*u_lane_clock_gate.u_cell *u_membership_clock_gate.u_cell *u_alw
 set hub_taps {west -4 0 east 4 0 bist_west -3 -3 bist_east 3 -3 centre 0 -3 rest 0 4}
 set run_gate_pattern *u_run_clock_gate.u_cell
 set test_clock_mux_cells {*u_load_clock_mux.u_cell *u_spi_clock_mux.u_cell}
+set always_on_gate_cell *u_always_on_clock_gate.u_cell
+# Gates whose branches hold only SRAM clock pins, and the cells of the delay chains before them
+set sram_gate_cells {*u_membership_clock_gate.u_cell *u_bist_clock_gate.u_cell}
+set chain_buffer_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 set accept_registers {u_core.u_accept.*}
 set cluster_size 8
 set cluster_diameter 60.0

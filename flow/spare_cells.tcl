@@ -34,6 +34,16 @@ foreach inst [$block getInsts] {
     puts $file [format "cell %s %.3f %.3f %.3f %.3f" [plain_name $inst] $x0 $y0 [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
   }
 }
+# Count each signal pad's core pin as a cell, since the repairs buffer the ports there
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match PAD* [$master getType]] || [$inst findITerm c2p] eq "NULL" && [$inst findITerm p2c] eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  puts $file [format "cell %s %.3f %.3f 0.000 0.000" [plain_name $inst] [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
+    [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
 foreach {kind master} $spare_kinds {
   puts $file [format "kind %s %s %.3f" $kind $master [expr {[[$db findMaster $master] getWidth] / 1000.0}]]
 }
