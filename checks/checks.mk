@@ -48,14 +48,14 @@ ANNOTATED_MIN_PCT := 95
 
 .PHONY: own-checks own-checks-bad check-unknowns check-unknowns-rtl check-unknowns-synth \
   check-unknowns-layout check-scan check-bist check-power check-gating check-gating-synth \
-  check-selects check-idle-clocks check-idle-clocks-bad check-gates check-gates-bad power-activity power-branches layout-netlist check-unknowns-bad check-scan-bad check-bist-bad \
+  check-selects check-idle-clocks check-idle-clocks-bad check-gates check-gates-bad check-gates-load-bad power-activity power-branches layout-netlist check-unknowns-bad check-scan-bad check-bist-bad \
   check-power-bad check-gating-bad check-selects-bad check-scan-held-bad check-scan-sdf check-bist-sdf \
   check-scan-sdf-bad check-bist-sdf-bad final-netlist-sims check-capture check-capture-sdf check-capture-sdf-bad
 
 own-checks: check-unknowns check-scan check-bist check-power check-idle-clocks check-gates check-gating check-selects
 
 own-checks-bad: check-unknowns-bad check-scan-bad check-scan-held-bad check-bist-bad check-power-bad \
-  check-idle-clocks-bad check-gates-bad check-gating-bad check-selects-bad check-capture-unknowns-bad \
+  check-idle-clocks-bad check-gates-bad check-gates-load-bad check-gating-bad check-selects-bad check-capture-unknowns-bad \
   check-scan-used-bad
 
 # Write a file list: $(1) list, $(2) design and bench files
@@ -428,6 +428,19 @@ check-gates-bad:
 	  tests/cases/clock_control_linger_stuck.sv checks/checks_tb.sv)
 	@$(CHECK_BAD) --pass-word "CHECK PASS" --says "the run gate passed" --log $(CHECKS_DIR)/bad/gates.log \
 	  -- $(SIM) -f $(CHECKS_DIR)/bad/gates.f +check=gates
+
+# The load gate held open by its linger, and opened too late for a word
+LOAD_CAPTURE_BAD_RTL := $(filter-out rtl/octans_load_capture.sv,$(CHECK_RTL))
+
+check-gates-load-bad:
+	$(call file_list,$(CHECKS_DIR)/bad/gates_load_linger.f,+define+CHECK_GATES $(LOAD_CAPTURE_BAD_RTL) \
+	  tests/cases/load_capture_linger_stuck.sv checks/checks_tb.sv)
+	@$(CHECK_BAD) --pass-word "CHECK PASS" --says "after reset: the load gate passed" \
+	  --log $(CHECKS_DIR)/bad/gates_load_linger.log -- $(SIM) -f $(CHECKS_DIR)/bad/gates_load_linger.f +check=gates
+	$(call file_list,$(CHECKS_DIR)/bad/gates_load_late.f,+define+CHECK_GATES $(LOAD_CAPTURE_BAD_RTL) \
+	  tests/cases/load_capture_enable_late.sv checks/checks_tb.sv)
+	@$(CHECK_BAD) --pass-word "CHECK PASS" --says "the load gate held back the edge at" \
+	  --log $(CHECKS_DIR)/bad/gates_load_late.log -- $(SIM) -f $(CHECKS_DIR)/bad/gates_load_late.f +check=gates
 
 check-bist-bad:
 	$(call file_list,$(CHECKS_DIR)/bad/bist.f,tests/cases/bist_stuck_bit.v $(CHECK_RTL) checks/checks_tb.sv)

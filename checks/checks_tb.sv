@@ -227,10 +227,25 @@ module checks_tb;
   // ------------------------------------------------------------------
   // Root-level clock gates close after each kind of activity
 
+  localparam int LOAD_CLOSE_EDGES = 8;
+  localparam int LOAD_IDLE_EDGES = 200;
+  localparam int LOAD_GAPS = 10;
+  localparam int STREAM_WORDS_MAX = 400;
+  localparam logic [15:0] STATE_HEADER = 16'h3000;
+
   int always_on_edges = 0;
   int host_edges = 0;
   int run_edges = 0;
   int bist_unit_edges = 0;
+  int load_word_edges = 0;
+  int load_edges_needed = 0;
+  int load_edges_missed = 0;
+  int arrivals_at_closed_gate = 0;
+  int arrivals_at_run_out = 0;
+  int ready_rises = 0;
+  realtime load_word_edge_at = -1.0;
+
+  always @(posedge load_ready) ready_rises++;
 
   // Count the edges of the gated clocks in the RTL
   // These names exist only in the RTL, so the counters are built only for the
@@ -240,6 +255,36 @@ module checks_tb;
   always @(posedge dut.u_core.host_clk) host_edges++;
   always @(posedge dut.u_core.run_clk) run_edges++;
   always @(posedge dut.u_core.bist_unit_clk) bist_unit_edges++;
+
+  always @(posedge dut.u_core.load_word_clk) begin
+    load_word_edges++;
+    load_word_edge_at = $realtime;
+  end
+
+  // Judge every free-running load edge at which the gated side has work
+  // The values are taken as the edge arrives, before its registers change. A
+  // low byte that is joined with its high byte needs the edge (the word
+  // assembly), and so does a joined word (the FIFO write). The arrivals are
+  // counted so that the check can show it ran the linger out on the edge that
+  // takes a low byte, and sent words to a closed gate.
+  always @(posedge dut.u_core.load_domain_clk) begin
+    automatic realtime edge_at = $realtime;
+    automatic logic joining = dut.u_core.u_load_capture.rise_valid && dut.u_core.u_load_capture.fall_valid;
+    automatic logic writing = dut.u_core.u_load_capture.word_valid;
+    automatic logic arriving = dut.u_core.u_load_capture.load_valid && !dut.u_core.u_load_capture.port_closed
+                               && dut.u_core.load_rst_n && !dut.u_core.u_load_capture.word_active;
+    if (arriving === 1'b1 && dut.u_core.u_load_capture.word_count == 0) arrivals_at_closed_gate++;
+    if (arriving === 1'b1 && dut.u_core.u_load_capture.word_count == 1) arrivals_at_run_out++;
+    if (joining === 1'b1 || writing === 1'b1) begin
+      load_edges_needed++;
+      #1.0;
+      if (load_word_edge_at != edge_at) begin
+        load_edges_missed++;
+        fail($sformatf("the load gate held back the edge at %0.1f ns that the %s needs", edge_at,
+                       writing ? "FIFO write" : "word assembly"));
+      end
+    end
+  end
 `endif
 
   // Wait for the linger to run out, then see no edge on any gated clock
@@ -249,25 +294,89 @@ module checks_tb;
     host_edges = 0;
     run_edges = 0;
     bist_unit_edges = 0;
+    load_word_edges = 0;
     repeat (cycles) @(posedge core_clk);
     #1.0;
-    say($sformatf("%s: %0d cycles, edges always-on %0d, host %0d, run %0d, BIST controller %0d",
-                  after, cycles, always_on_edges, host_edges, run_edges, bist_unit_edges));
+    say($sformatf("%s: %0d cycles, edges always-on %0d, host %0d, run %0d, BIST controller %0d, load %0d",
+                  after, cycles, always_on_edges, host_edges, run_edges, bist_unit_edges, load_word_edges));
     if (always_on_edges < cycles - 1) fail($sformatf("%s: the always-on clock ran %0d of %0d edges", after, always_on_edges, cycles));
     if (host_edges != 0) fail($sformatf("%s: the host gate passed %0d edges at idle", after, host_edges));
     if (run_edges != 0) fail($sformatf("%s: the run gate passed %0d edges at idle", after, run_edges));
     if (bist_unit_edges != 0) fail($sformatf("%s: the BIST controller gate passed %0d edges at idle", after, bist_unit_edges));
+    if (load_word_edges != 0) fail($sformatf("%s: the load gate passed %0d edges at idle", after, load_word_edges));
   endtask
 
   // Require that a gate passed some edges while its unit worked
-  task automatic expect_opened(input string during, input int host, input int run, input int bist);
+  task automatic expect_opened(input string during, input int host, input int run, input int bist, input int load);
     if (host_edges == 0 && host) fail($sformatf("%s: the host gate never opened", during));
     if (run_edges == 0 && run) fail($sformatf("%s: the run gate never opened", during));
     if (bist_unit_edges == 0 && bist) fail($sformatf("%s: the BIST controller gate never opened", during));
+    if (load_word_edges == 0 && load) fail($sformatf("%s: the load gate never opened", during));
+  endtask
+
+  // Give the load gate a few load_clk edges to close, then see none at idle
+  // Call it after a falling edge, since the windows end on falling edges, so
+  // that no gated edge falls on a boundary.
+  task automatic expect_load_closed(input string after);
+    int closing_edges;
+    load_word_edges = 0;
+    repeat (LOAD_CLOSE_EDGES) @(negedge load_clk);
+    closing_edges = load_word_edges;
+    load_word_edges = 0;
+    repeat (LOAD_IDLE_EDGES) @(negedge load_clk);
+    say($sformatf("%s: load gate edges %0d in the first %0d load cycles, %0d in the next %0d",
+                  after, closing_edges, LOAD_CLOSE_EDGES, load_word_edges, LOAD_IDLE_EDGES));
+    if (load_word_edges != 0)
+      fail($sformatf("%s: the load gate passed %0d edges at idle, from %0d load cycles on", after, load_word_edges,
+                     LOAD_CLOSE_EDGES));
+  endtask
+
+  // Send one load word, after some idle load cycles
+  // Call it on the first word of a packet after a falling edge; it returns
+  // just after the word's falling edge, so that a word sent with no idle
+  // cycle follows back to back.
+  task automatic stream_word(input logic [15:0] word, input bit last, input int idle_cycles);
+    repeat (idle_cycles) begin
+      load_valid = 1'b0;
+      load_last = 1'b0;
+      @(negedge load_clk);
+      #2.0;
+    end
+    load_data = word[7:0];
+    load_valid = 1'b1;
+    load_last = 1'b0;
+    @(posedge load_clk);
+    #2.0;
+    load_data = word[15:8];
+    load_last = last;
+    @(negedge load_clk);
+    #2.0;
+  endtask
+
+  task automatic end_stream();
+    load_valid = 1'b0;
+    load_last = 1'b0;
+  endtask
+
+  // Wait for load_ready to rise after a soft reset, on a falling load edge
+  task automatic wait_ready_rise(input string after, input int rises_before);
+    int cycles = 0;
+    while (ready_rises == rises_before && cycles < 200) begin
+      @(negedge load_clk);
+      cycles++;
+    end
+    if (ready_rises == rises_before) fail($sformatf("%s: load_ready did not rise within 200 load cycles", after));
   endtask
 
   task automatic check_gates();
     logic [31:0] value;
+    logic [31:0] expected;
+    logic [15:0] low_word;
+    logic [15:0] high_word;
+    int rises_before;
+    int words_sent;
+    int words_after_low;
+    bit ready_seen_low;
 
 `ifndef CHECK_GATES
     fail("the gate check needs the RTL and CHECK_GATES defined");
@@ -281,24 +390,52 @@ module checks_tb;
     bist_unit_edges = 0;
     spi_write(REG_IRQ_ENABLE, 32'h3);
     repeat (20) @(posedge core_clk);
-    expect_opened("a register write", 1, 1, 1);
+    expect_opened("a register write", 1, 1, 1, 0);
     expect_closed("after a register write", 50, 200);
     spi_read(REG_ID, value);
     if (value !== CHIP_ID) fail($sformatf("ID reads 0x%08x", value));
     expect_closed("after a register read", 50, 200);
 
-    // A state packet through the load port opens the host and run gates
+    // A state packet through the load port opens the host, run and load gates
     host_edges = 0;
     run_edges = 0;
-    load_word(16'h3000, 1'b0);
+    load_word_edges = 0;
+    load_word(STATE_HEADER, 1'b0);
     load_word(16'hA5A5, 1'b0);
     load_word(16'h5A5A, 1'b1);
     repeat (40) @(posedge core_clk);
-    expect_opened("a state packet", 1, 1, 0);
+    expect_opened("a state packet", 1, 1, 0, 1);
     expect_closed("after a state packet", 50, 200);
     spi_write(REG_STATE_POINTER, 32'h0);
     spi_read(REG_STATE_DATA, value);
     say($sformatf("STATE_DATA 0x%08x after a state packet of 0xA5A5 and 0x5A5A", value));
+    if (value !== 32'h5A5A_A5A5) fail($sformatf("STATE_DATA 0x%08x, expected 0x5a5aa5a5", value));
+
+    // Send state packets with 0 to 9 idle load cycles before each word
+    // The gate is closed when each header arrives, and one of the gaps makes
+    // the linger run out on the edge that takes a word's low byte.
+    for (int gap = 0; gap < LOAD_GAPS; gap++) begin
+      low_word = 16'h6100 + 16'(gap);
+      high_word = 16'h9E00 + 16'(gap);
+      @(negedge load_clk);
+      #2.0;
+      stream_word(STATE_HEADER | 16'(2 * gap), 1'b0, 0);
+      stream_word(low_word, 1'b0, gap);
+      stream_word(high_word, 1'b1, gap);
+      end_stream();
+      expect_load_closed($sformatf("after the last word, %0d idle cycles between words", gap));
+    end
+    spi_write(REG_STATE_POINTER, 32'h0);
+    for (int gap = 0; gap < LOAD_GAPS; gap++) begin
+      expected = {16'h9E00 + 16'(gap), 16'h6100 + 16'(gap)};
+      spi_read(REG_STATE_DATA, value);
+      if (value !== expected) fail($sformatf("STATE_DATA %0d is 0x%08x, expected 0x%08x", gap, value, expected));
+    end
+    say($sformatf("words sent to a closed load gate %0d, on the edge that ran out its linger %0d",
+                  arrivals_at_closed_gate, arrivals_at_run_out));
+    if (arrivals_at_closed_gate == 0) fail("no word was sent to a closed load gate");
+    if (arrivals_at_run_out == 0) fail("no word was sent on the edge that ran out the load gate's linger");
+    expect_closed("after the state packets", 50, 200);
 
     // BIST opens the BIST controller gate until it ends
     bist_unit_edges = 0;
@@ -307,14 +444,55 @@ module checks_tb;
       #(1000 * core_period);
       spi_read(REG_BIST_RESULT, value);
     end while (value[BIST_BUSY] === 1'b1);
-    expect_opened("BIST", 1, 0, 1);
+    expect_opened("BIST", 1, 0, 1, 0);
     if (value[BIST_FINISHED] !== 1'b1) fail($sformatf("BIST_RESULT 0x%08x after BIST", value));
     expect_closed("after BIST", 50, 200);
 
     // A soft reset opens every gate and leaves them closed once it is over
+    rises_before = ready_rises;
+    load_word_edges = 0;
     spi_write(REG_COMMAND, CMD_SOFT_RESET);
-    repeat (200) @(posedge core_clk);
+    wait_ready_rise("a soft reset", rises_before);
+    say($sformatf("a soft reset: load gate edges %0d until load_ready rose", load_word_edges));
+    expect_load_closed("after a soft reset");
     expect_closed("after a soft reset", 50, 200);
+
+    // Stream words into a soft reset
+    // The controller stops two words after it sees load_ready low, so words
+    // are in the capture stages when the port closes and are flushed during
+    // the stop sequence.
+    rises_before = ready_rises;
+    words_sent = 0;
+    words_after_low = 0;
+    ready_seen_low = 1'b0;
+    fork
+      begin
+        @(negedge load_clk);
+        #2.0;
+        stream_word(STATE_HEADER, 1'b0, 0);
+        while (words_after_low < 2 && words_sent < STREAM_WORDS_MAX) begin
+          if (ready_seen_low) words_after_low++;
+          stream_word(16'h7000 + 16'(words_sent), 1'b0, 0);
+          words_sent++;
+          if (load_ready === 1'b0) ready_seen_low = 1'b1;
+        end
+        end_stream();
+      end
+      begin
+        repeat (10) @(posedge load_clk);
+        spi_write(REG_COMMAND, CMD_SOFT_RESET);
+      end
+    join
+    if (!ready_seen_low) fail("load_ready never fell during the soft reset of the load stream");
+    load_word_edges = 0;
+    wait_ready_rise("a soft reset during a load stream", rises_before);
+    say($sformatf("a soft reset during a load stream: %0d words sent, load gate edges %0d from the end of the stream until load_ready rose",
+                  words_sent + 1, load_word_edges));
+    expect_load_closed("after the stop sequence of a soft reset during a load stream");
+    expect_closed("after a soft reset during a load stream", 50, 200);
+
+    say($sformatf("load edges that the gated side needed %0d, held back %0d", load_edges_needed, load_edges_missed));
+    if (load_edges_needed == 0) fail("no load edge was judged");
     finish_check();
   endtask
 

@@ -27,7 +27,7 @@ Target                     Measures                                             
 ``check-bist``             memory BIST started and read over SPI                       layout netlist
 ``check-power``            idle and half-load power against full load                  layout, three bench workloads
 ``check-idle-clocks``      no clock edge at a gated core register in the idle window   the idle run's activity
-``check-gates``            the host, run and BIST controller gates close after work    RTL, own bench
+``check-gates``            the root-level gates close after each kind of work          RTL, own bench
 ``power-branches``         power of each workload by clock branch and by unit          the power runs' activity
 ``check-selects``          SRAM chip selects at idle and at half load                  the power runs' activity
 ``power-reports``          power by unit, domain and SRAM, and static IR drop          the power runs, the layout
@@ -287,6 +287,86 @@ test clock muxes join in test mode, shows only on flops whose source changes
 at the capture edge, which for one random pattern is about half of them. You
 can run other patterns with ``CAPTURE_SEED=...``.
 
+Root clock gate enables
+=======================
+
+The always-on, host, run and BIST-unit gates of the core clock
+(``u_core.u_always_on_clock_gate.u_cell`` and the three beside it, each an
+``sg13g2_slgcp_1``) take their test enable ``SCE`` from ``scan_en``. Shift
+therefore passes every clock, and the capture pulse passes a gate only while
+its ``GATE`` pin is high. The host, run and BIST-unit enables are registers of
+the clock control, loaded by shift like any other flop, and the always-on
+gate's enable is tied high. A fault that holds ``GATE`` at 0 changes the
+captured bits, and ``make check-root-gates`` shows that it does on the layout
+netlist.
+
+For each gate, ``checks/stick_input.py`` writes a copy of the layout netlist
+whose ``GATE`` pin is held at 0 while the ``test_mode`` pad's net is high and
+follows its own net otherwise. The pin is not stuck in function mode because
+the capture run clears the SRAMs with the memory BIST first, which a closed
+host or always-on gate would stop. The capture bench (``+check=capture``) then
+runs on the good netlist and on each copy at every pattern seed of
+``ROOT_GATES_SEEDS`` (1 to 8 unless you set it), and ``checks/root_gates.py``
+compares the bits of each copy with the good bits of the same seed.
+
+A host, run or BIST-unit copy can only differ when the pattern loads a 1 into
+that gate's enable register, which about half the seeds do. A gate therefore
+passes when its copy differs from the good netlist at one seed at least, and
+fails when it gives the good bits at every seed. The script prints, for each
+gate and seed, the bits that differ and how many of them come from flops
+clocked through the gate in test mode. It also fails on a good capture with an
+unknown bit, a capture file of another seed or clock count, a gate that is not
+a clock gate of the netlist or clocks no chained flop, and any bench run that
+fails.
+
+====================================  ==========================================================
+Target                                Netlist
+====================================  ==========================================================
+``check-root-gates``                  the layout netlist and chain report of the build
+``check-root-gates-given``            ``ROOT_GATES_NETLIST`` and ``ROOT_GATES_CHAINS``, with
+                                      ``SPARE_USED`` for an ECO's layout
+``check-root-gates-bad``              a copy of the layout netlist with the four ``SCE`` pins on
+                                      the ``test_mode`` pad's net
+====================================  ==========================================================
+
+``make check-root-gates`` on the placed layout of revision B
+(``7_detail_place.def``, before the clock tree) passed with these figures, in
+40 simulations and 61 s:
+
+===================  ====================  ===================================
+Gate                 Chained flops behind  Seeds at which the copy differs
+===================  ====================  ===================================
+always-on            582                   1 to 8, 92 to 125 bits
+host                 1,163                 3, 5 and 6, 26 to 53 bits
+run                  1,129                 2, 5 and 7, 128 to 190 bits
+BIST unit            82                    2, 5 and 7, 9 to 30 bits
+===================  ====================  ===================================
+
+Every differing bit came from a flop behind the stuck gate. The same target on
+a routed layout of revision B (``final.def`` of the same build) gave the same
+figures in 73 s, and ``check-root-gates-bad`` caught its copy in 81 s.
+
+On the layout netlist of the shipped ECO 1 layout of release 1.5, whose four
+gates take ``SCE`` from ``test_mode``, ``make check-root-gates-given`` with its
+chain report and the ECO's list of used spares fails every gate, with 0 bits
+differing at all eight seeds:
+
+.. code-block:: text
+
+   root gates: FAIL u_core.u_host_clock_gate.u_cell with GATE stuck at 0 gives the good bits at every pattern seed (1 2 3 4 5 6 7 8)
+
+``make check-root-gates-bad`` needs no file of release 1.5.
+``checks/move_pins.py`` moves the four ``SCE`` pins of the layout netlist to
+the net of ``u_pad_test_mode``, as release 1.5 had them, and the same test
+runs on that copy. The target passes only when the test fails for each of
+the four gates with ``FAIL <gate> with GATE stuck at 0 gives the good bits at
+every pattern seed``. It runs in ``own-checks-bad``, and on the placed layout of
+revision B it took 71 s.
+
+The test covers ``GATE`` held at 0 on these four gates alone. ``GATE`` held at
+1, the eleven BIST clock gates, which clock only SRAM pins and no chained
+flop, and the load clock gate are not covered by it.
+
 Control outputs after reset
 ===========================
 
@@ -477,13 +557,63 @@ nothing. The table of registers, clocked registers and edges by root-level
 gate goes to ``build/checks/power/idle_clocks.txt``.
 
 ``check-gates`` runs the RTL in ``checks/checks_tb.sv`` with ``+check=gates``
-and counts the edges of the always-on, host, run and BIST controller clocks.
-After a reset, a register write, a register read, a state packet, a BIST run
-and a soft reset it waits 50 cycles and then requires 200 cycles with no edge
-on the three gated clocks and an edge in every cycle on the always-on clock.
-During the write, the packet and BIST it requires that the gates serving
-them opened. The locked bench cannot see a gate that stays open, so this is
-the test of the gates' closing.
+and counts the edges of the always-on, host, run and BIST controller clocks
+and of the load port's gated clock (``load_word_clk``, from
+``u_core.u_load_clock_gate``). After a reset, a register write, a register
+read, a state packet, a BIST run and each soft reset it waits 50 cycles and
+then requires 200 cycles with no edge on the four gated clocks and an edge in
+every cycle on the always-on clock. During the write, the packet and BIST it
+requires that the gates serving them opened. The locked bench cannot see a
+gate that stays open, so this is the test of the gates' closing.
+
+The load gate passes the free-running load clock to the word assembly and
+the FIFO write side, and its enable comes from registers on that clock. The
+check therefore also judges it edge by edge. At every rising edge of the load
+clock at which the capture holds a low byte and its high byte (the edge that
+joins them) or a joined word (the edge that writes it to the FIFO), the gated
+clock must rise at the same time, and a held-back edge fails with its time.
+The check then sends ten state packets, each to a closed gate, with 0 to 9
+idle load cycles before each data word, so that one gap makes the linger
+count run out on the edge that takes a word's low byte. It fails unless
+words were sent both to a closed gate and on that last edge of the linger,
+and every STATE_DATA word must read back as sent.
+
+The load gate must also close within 8 ``load_clk`` edges of the last word of
+each packet, of a soft reset at idle and of a soft reset sent into a stream of
+back-to-back words, and then pass no edge for 200 ``load_clk`` cycles. The
+stream stops two words after ``load_ready`` is seen low, so words are still
+in the capture stages when the port closes and are written during the stop
+sequence. The 8 edges are counted from the falling edge of the last word, or
+from the rise of ``load_ready`` that ends the soft reset.
+
+The run of ``make check-gates`` on the revision B RTL of commit 7056424
+(2026-12-25) passed with these counts of load gate edges:
+
+=====================================  ================================  =====================
+Activity                               Edges in the first 8 load cycles  Edges in the next 200
+=====================================  ================================  =====================
+last word of each of the ten packets   5                                 0
+soft reset at idle                     1                                 0
+soft reset during a load stream        1                                 0
+=====================================  ================================  =====================
+
+The gated side needed 158 load edges in that run and the gate passed every
+one. Of the words whose low byte came with no other load activity pending,
+21 found the gate closed and 2 came on the edge that ran the linger out.
+Note that the gate is open while the load domain is in reset, because the
+linger count is held full there. It passed 17 edges from the start of the
+SOFT_RESET frame at idle until ``load_ready`` rose, and 14 from the end of
+the stream (95 words) until ``load_ready`` rose.
+
+``make check-gates-load-bad`` runs the check on two copies of
+``octans_load_capture.sv`` under ``tests/cases``, each with one fault, and
+passes only when both fail for their reason. With the linger count never
+decremented, the gate passed 87 edges in the first idle window
+(``after reset: the load gate passed 87 edges at idle``) and every window
+after it. With the enable taken from the joined word, which sits behind the
+gate, no word that found the gate closed was joined. The gate held back 124
+of the 127 edges that the gated side needed, and the first state packet read
+back as ``STATE_DATA 0x00000000``.
 
 ``make power-branches`` (``checks/power_branches.py``) splits each power run by
 clock branch (the trunk, each root-level gate or tap, the load and SPI trees)
@@ -515,6 +645,10 @@ Target                           Input                                  Must rep
                                  tied high (generated)
 ``check-gates-bad``              ``clock_control_linger_stuck.sv``      the run gate open at idle, from sign-off's surviving
                                                                         mutant of the run gate's count
+``check-gates-load-bad``         ``load_capture_linger_stuck.sv``       the load gate open at idle after reset, from a linger
+                                                                        count that is never decremented
+\                                ``load_capture_enable_late.sv``        a word assembly edge held back, from an enable taken
+                                                                        from the joined word instead of the low byte
 ``check-gating-bad``             ``gating_low.v``, ``gating_tied.v``    two of five flops gated; one of five, four behind a
                                                                         gate whose enable is tied high
 ``check-selects-bad``            ``selects_bad.v`` and its two tables   bank 2 selected at idle, bank 6 written at half load

@@ -478,6 +478,80 @@ on the RTL, and ``make check-gates-bad`` ran it on
 activity with ``the run gate passed 201 edges at idle``. Sign-off's mutant
 check runs the bench alone, so the mutant still counts as a survivor there.
 
+Revision B
+----------
+
+Sign-off's early checks ran on the revision B RTL in the working tree,
+uncommitted, with the locked bench (``signoff run signoff/octans.toml --only
+lock,design,bench,mutants,coverage -j 5``, 2026-12-25). Every input file of
+that run equals the one that commit 7056424 holds. All five checks passed:
+
+==========  ================================================================
+Check       Result
+==========  ================================================================
+lock        3 of 3 items
+design      14 of 14 items
+bench       17 of 17 items, every one of the twelve runs ``BENCH PASS``,
+            1,099 s
+coverage    lines 99.814% (1,073 of 1,075), branches 99.372% (633 of 637)
+mutants     29 of 30 caught and 2 proved equivalent, 20 of 20 caught in
+            control logic and 1 proved equivalent, 1,938 s
+==========  ================================================================
+
+The lines and branches left uncovered are those of release 1.5
+(``octans_bist.sv`` lines 198 and 199, and the branches at
+``octans_bank_ram.sv`` line 61, ``octans_bist.sv`` line 198,
+``octans_lane.sv`` line 319 and ``octans_sequencer.sv`` line 195), so every
+new line of revision B was reached.
+
+The draw again lists 53 mutants, and 52 of them are changes of the release
+1.5 record run, some under another number or line because
+``octans_load_capture.sv`` and ``octans_load_fifo.sv`` grew. The FIFO write
+pointer mutant (``write_binary[4]`` stuck at 1) is no longer drawn. The
+IRQ_ENABLE write condition stuck at 1 (``octans_control.sv``, line 215,
+mutant 100) is new, and the random_start run caught it. The verdicts are those
+of release 1.5: mutants 10, 29 and 105 (the ``valid[2]`` mutant) were proved
+equivalent, and mutant 15, the run gate's linger, is the only survivor:
+
+.. code-block:: text
+
+   survivor 15 (all): rtl/octans_clock_control.sv:57: u_core.u_clock_control.run_count[0] inverted in
+   'run_count - COUNT_BITS'(run_count != '0)', in the logic of u_core.u_clock_control.run_count
+
+Sign-off's proof of mutant 15 ended ``Networks are not equivalent``, and the
+mutant breaks the idle power target as before, so it is not harmless.
+``make check-gates`` on the revision B RTL passed, and ``make check-gates-bad``
+failed on ``tests/cases/clock_control_linger_stuck.sv`` after every activity
+with ``the run gate passed 201 edges at idle``. That check stays its test.
+
+The bad copies of the three units in the table above
+(``lane_bypass_read.sv``, ``reset_control_load_hold_early.sv`` and
+``clock_control_linger_stuck.sv``) were compared with the revision B RTL.
+Revision B did not change ``octans_lane.sv``, ``octans_reset_control.sv`` or
+``octans_clock_control.sv``, and each copy differs from its unit only in its
+fault, with a title line that names the fault in two of them. On the
+revision B RTL, ``make bench-collision-bad`` stopped at the same bypass as
+before and ``make bench-load-hold-bad`` failed in the first sweep pass::
+
+   [45111000] %Error: bank_sram_model.v:142: Assertion failed in octans_tb.dut.u_core.g_bank[7].u_bank_ram.u_macro:
+   bank SRAM collision in octans_tb.dut.u_core.g_bank[7].u_bank_ram.u_macro: port A reads address 1, which port B
+   writes at the same edge
+   5.293 us  soft_reset: FAIL sweep pass 0: load_ready low for 300.0 ns, under the 16 load_clk cycles of the sequence
+
+No mutant of the draw lies in the load gate's enable or linger count
+(``octans_load_capture.sv``), in the gated write side of
+``octans_load_fifo.sv``, in the test enables of the root gates or in the BIST
+clock gates at the clock hub. Of the ECO 1 change, only the IRQ_ENABLE write
+condition was drawn. The load gate's linger is as hidden from the bench
+as the run gate's, because a count that never runs out only keeps the gate
+open. The locked bench, built with ``tests/cases/load_capture_linger_stuck.sv``
+in place of ``octans_load_capture.sv`` (``make -f tb/bench.mk sim`` with
+``BENCH_RTL`` set to that list), passed all twelve runs in 8.78 s.
+``make check-gates`` judges the load gate as well (Octans own checks, Idle
+clocks) and is the test of that fault. ``make check-gates-load-bad`` shows it
+failing on the same copy and on one whose enable opens the gate too late for
+a word.
+
 ECO 1 bench patch
 =================
 
