@@ -289,7 +289,7 @@ signoff: gds
 	  if [ $$status -ne 0 ]; then echo "signoff: sign-off or an own check failed"; fi; exit $$status
 
 # Hand-off reports and views of the layout
-HANDOFF_STEPS := power-reports final-netlist-sims views views-check views-check-bad
+HANDOFF_STEPS := power-reports power-branches final-netlist-sims views views-check views-check-bad
 
 handoff: gds
 	@status=0; for step in $(HANDOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; \

@@ -74,6 +74,8 @@ def branch_of(port, chain, netlist):
             return "accept branch"
         if plain.startswith("core_clk_tap_rest"):
             return "rest branch"
+        if plain.startswith("core_clk_tap_bist"):
+            return "BIST gates"
     return "trunk and hub"
 
 
