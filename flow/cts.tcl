@@ -139,9 +139,8 @@ clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $cluster_siz
 set_propagated_clock [all_clocks]
 
 # Run a spur from the always-on gate to each test clock mux
-# Its buffers stand up to trunk_pitch apart on the straight line from the
-# gate, the first beside it, so each mux's test input comes about as early as
-# the always-on registers do.
+# Its buffers stand up to spur_pitch apart on the straight line from the
+# gate, the first beside it.
 set gate_box [[lindex [instances_of $always_on_gate_cell] 0] getBBox]
 set gate_x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2000.0}]
 set gate_y [expr {([$gate_box yMin] + [$gate_box yMax]) / 2000.0}]
@@ -151,7 +150,7 @@ foreach mux $test_muxes {
   set mux_x [expr {([$mux_box xMin] + [$mux_box xMax]) / 2000.0}]
   set mux_y [expr {([$mux_box yMin] + [$mux_box yMax]) / 2000.0}]
   set length [expr {abs($mux_x - $gate_x) + abs($mux_y - $gate_y)}]
-  set stages [expr {max(1, int(ceil($length / $trunk_pitch)))}]
+  set stages [expr {max(1, int(ceil($length / $spur_pitch)))}]
   set pin [get_pins "[$mux getName]/A1"]
   set name [string map {u_core. {} .u_cell {} . _} [plain_name $mux]]
   for {set stage 0} {$stage < $stages} {incr stage} {
@@ -182,8 +181,36 @@ proc single_load_buffer {net} {
   }
   return [$driver getInst]
 }
-foreach gate [instances_of $sram_gate_cells] {
-  set net [[$gate findITerm CLK] getNet]
+# The load domain's leaf buffers and gates, and the always-on gate, lose theirs too
+# In shift the load domain is clocked from the always-on gate through its test
+# clock mux, and with the chains it came 1.6 ns after the core's registers,
+# over the port skew limit of 1.2 ns.
+set chain_ends {}
+foreach gate [instances_of [concat $sram_gate_cells $always_on_gate_cell $load_gate_cells]] {
+  lappend chain_ends [list [$gate getName] CLK]
+}
+foreach inst [instances_of $load_domain_cells] {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+      set leaf [list [[$iterm getInst] getName] A]
+      if {$leaf ni $chain_ends} {
+        lappend chain_ends $leaf
+      }
+    }
+  }
+}
+foreach entry $chain_ends {
+  lassign $entry name pin
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    continue
+  }
+  set end [$gate findITerm $pin]
+  set net [$end getNet]
   set chain {}
   while {[set buffer [single_load_buffer $net]] ne ""} {
     lappend chain $buffer
@@ -192,7 +219,7 @@ foreach gate [instances_of $sram_gate_cells] {
   if {[llength $chain] == 0} {
     continue
   }
-  [$gate findITerm CLK] connect $net
+  $end connect $net
   foreach buffer $chain {
     set output [[$buffer findITerm X] getNet]
     odb::dbInst_destroy $buffer
@@ -201,6 +228,27 @@ foreach gate [instances_of $sram_gate_cells] {
     }
   }
   puts "Clock tree: [llength $chain] chain buffers before [plain_name $gate] taken out"
+}
+
+# Move the always-on gate onto its tap, ahead of the tree builder's buffers
+# In shift the load and SPI domains are clocked from this gate through the test
+# clock muxes and their spur, and the buffers the builder put between the tap
+# and the gate made the load domain's registers the latest of the design.
+foreach gate [instances_of $always_on_gate_cell] {
+  set net [[$gate findITerm CLK] getNet]
+  set moved 0
+  while {1} {
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    incr moved
+  }
+  if {$moved > 0} {
+    [$gate findITerm CLK] connect $net
+    puts "Clock tree: [plain_name $gate] moved past $moved tree buffers onto [$net getName]"
+  }
 }
 detailed_placement
 

@@ -171,6 +171,9 @@ set tap_buffer sg13g2_buf_8
 set gate_pitch 30.0
 set root_gate_columns 4
 set trunk_pitch 250.0
+# The test clock muxes' spur takes fewer, farther buffers than the trunk, since
+# every stage of it makes the load domain later in shift against the core
+set spur_pitch 450.0
 set core_clock_pad *u_pad_core_clk
 set root_gates {*u_lane_clock_gate.u_cell *u_membership_clock_gate.u_cell *u_always_on_clock_gate.u_cell
   *u_host_clock_gate.u_cell *u_run_clock_gate.u_cell *u_bist_unit_clock_gate.u_cell *u_bist_clock_gate.u_cell}
@@ -182,6 +185,8 @@ set always_on_gate_cell *u_always_on_clock_gate.u_cell
 # Gates whose branches hold only SRAM clock pins, and the cells of the delay chains before them
 set sram_gate_cells {*u_membership_clock_gate.u_cell *u_bist_clock_gate.u_cell}
 set chain_buffer_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+set load_gate_cells {*u_load_clock_gate.u_cell *u_entry_clock_gate.u_cell}
+set load_domain_cells {*u_load_capture.* *u_load_fifo.* *u_status_out.* *u_reset_control.u_load_*}
 set accept_registers {u_core.u_accept.*}
 set cluster_size 8
 set cluster_diameter 60.0
