@@ -854,6 +854,8 @@ The routed layout of release 1.2 has no spares, and ``make check-spares``
 fails on it with ``no spare cells``. The routed layout of release 1.3 passes
 with 175 groups, and its farthest cell lies 106.2 um from a spare NAND
 (``runs/spare_cells_1_3.rst`` gives the trials before it).
+Revision B's groups also keep off the wires of the worst register paths at
+placement and cover each signal pad's core pin (``runs/revision_b_layout.rst``).
 
 ``make spare-map`` draws the groups over the cells into
 ``build/spare_map.png``, and with ``SPARE_USED`` it marks the groups that an
@@ -895,11 +897,13 @@ from the top cell, merged and hashed, also by tile. The hash follows the
 masks, so another hierarchy or other cell names give the same digest. Metal,
 via, TopMetal and their fill are left out.
 
-``eco/base_1_3.digest`` is the digest of the release 1.3 layout, written by
-``make base-digest``. ``make base-digest-check`` compares a rebuilt layout
-with it and names the layers, masters and tiles that differ. ``make
-signoff`` runs it on the base, and the ECO runs it on its start and on its
-own DEF and GDS. A missing required layer, a DEF without components or an
+``eco/base_2_0.digest`` is the digest of the release 2.0 (revision B)
+layout, written by ``make base-digest``, and ``eco/base_1_3.digest`` that of
+release 1.3, which releases 1.4 and 1.5 checked ECO 1 against. ``make
+base-digest-check`` compares a rebuilt layout with the release 2.0 digest and
+names the layers, masters and tiles that differ. ``make signoff`` runs it on
+the built layout, and a later metal ECO runs it on its start and on its own
+DEF and GDS. A missing required layer, a DEF without components or an
 unreadable digest line fails. ``make base-digest-bad-cases`` (in CI) and
 ``make base-digest-bad`` (on a built layout) show a moved cell and a missing
 fill tile caught.

@@ -505,10 +505,12 @@ reading, since they are registers of the netlist that no gate serves.
 Metal-only ECO
 ==============
 
-From release 1.3 the base (its RTL, constraints, flow scripts, synthesis
-script and tool versions) stays as release 1.3 has it, so that ``make``
-rebuilds the routed database of release 1.3 exactly, and a change after it is
-made in the metal and via layers alone. Release 1.3 commits a digest of its
+From release 1.3 to release 1.5 the base (its RTL, constraints, flow
+scripts, synthesis script and tool versions) stayed as release 1.3 has it, so
+that ``make`` rebuilt the routed database of release 1.3 exactly, and a change
+after it was made in the metal and via layers alone. From release 2.0 the
+base of revision B is frozen the same way, with its digest in
+``eco/base_2_0.digest``, and the text below holds for it with that digest. Release 1.3 commits a digest of its
 base (``eco/base_1_3.digest``, written by ``make base-digest``): every placed
 cell with its place and orientation, fill included, and a hash of each
 front-end layer of the GDS, fill included. Before an ECO runs, ``make``
