@@ -26,12 +26,15 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir
 # are routed again from what is left of their wires.
 remove_fillers
 global_route -start_incremental
-# Repair slew to 10% under each limit, since the rerouted wires can add some:
-# with no margin, a membership SRAM data pin of revision B ended at 0.634 ns
-# against its limit of 0.595 ns in sign-off.
+repair_design
+repair_timing -setup -setup_margin $setup_margin -few_cells
+repair_timing -hold -hold_margin $hold_margin
+
+# Repair the slew of the hold repair's delay cells, 10% under each limit
+# A delay cell that hold repair put before a membership SRAM data pin of
+# revision B drove it at 0.634 ns against its limit of 0.595 ns in sign-off.
 set eco_slew_margin 10
 repair_design -slew_margin $eco_slew_margin
-repair_timing -setup -setup_margin $setup_margin -few_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
