@@ -127,3 +127,14 @@ the other, almost all of it compiling the whole bench in the simulator with 4
 jobs. Since 30752db ``make ci`` builds the two side by side. The trial of
 30752db, alone on the machine, passed every step in 33.2 minutes, the two bad
 cases together in about 12.
+
+Release 2.0
+-----------
+
+From release 2.0 CI signs off one level. Two trials ran ``.ci/run`` in fresh
+clones with an empty environment, each beside a record run of release 2.0 on
+the same machine: c80b4d7 passed in 35.3 minutes and 8981a4a in 33.5. In a
+clone outside the project's folder sign-off's lock check reads
+``N/A (there is no ../shared/lock)``; the lock compares in the project's own
+CI. Sign-off's bench, mutants and coverage of the revision B RTL passed in
+both.

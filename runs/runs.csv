@@ -61,3 +61,12 @@ release_1_5_release,2026-12-24,release 1.3 RTL; ECO 1 with scan stitch,make rele
 ci_trial_1_5_c,2026-12-25,release 1.3 RTL; ECO 1 with scan stitch,.ci/run in a fresh clone of ddb58df alone,,,,,,,passed in 42.2 min; the two bench bad cases one after the other took 22.6 min
 ci_trial_1_5_d,2026-12-25,release 1.3 RTL; ECO 1 with scan stitch,.ci/run in a fresh clone of 30752db alone,,,,,,,passed in 33.2 min with the two bench bad cases side by side
 release_1_5_built_check,2026-12-25,release 1.3 RTL; ECO 1 with scan stitch,make release-built on the record build brought to 8e67c77,,,,,,,21 stages up to date and both GDS equal to the digest: the commits after 059ed18 change no build input; 7.4 min
+revb_trial_first_gr,2026-12-25,revision B RTL (7056424),global route (make gds at 4 threads),0.000,-0.315,0.100,2,,,func +0.343 ns; spi_miso missed its shift budget by 0.315 ns behind a 0.7 ns buffer chain that the tree builder put before the test clock muxes
+revb_trial_first_routed,2026-12-25,revision B RTL (7056424),timing ECO stage (f89f35b's predecessor),0.000,0.000,0.108,,0,775496,utilization 52.69% over the 52.5% ceiling; setup +0.304 ns func and +0.417 ns shift
+revb_trial_hold_few_cells,2026-12-25,revision B RTL (7056424),timing ECO stage on a copy of the placed database,0.000,0.000,0.072,,0,,hold margin 0.05 ns and failing-path repair at global route: utilization 52.32%; setup +0.330 ns
+revb_trial_sram_gates,2026-12-25,revision B RTL (7056424),timing ECO stage on a copy of the placed database,0.000,0.000,0.105,,0,,delay chains before the SRAM-only gates taken out: setup +0.548 ns func (was +0.234); utilization 52.39%
+release_2_0_record_1,2026-12-25,revision B RTL,make signoff in a clean checkout of c80b4d7,0.000,0.000,0.103,,0,763970,SIGNOFF FAIL octans: 28 passed; clocks failed on port skew in shift (load domain 1.64 ns from the mean; limit 1.2); setup +0.303 ns
+release_2_0_record_2,2026-12-25,revision B RTL,make signoff in a clean checkout of bbd70b1 brought to c644f39,0.000,0.000,,,,,stopped in DRC after electrical failed on one SRAM data pin's slew (0.634 ns; limit 0.595); the other checks that ran passed
+release_2_0_record,2026-12-25,revision B RTL,make signoff on run 2's build in a clone at aed7687 brought to 8981a4a,0.000,0.000,0.096,2,0,763131,SIGNOFF PASS octans: 29 passed; every own check passed; setup +0.439 ns func/bist and +0.649 ns shift; utilization 52.36%; idle 3.1%; 59 min
+ci_trial_2_0_a,2026-12-25,revision B RTL,.ci/run in a fresh clone of c80b4d7 beside a record run,,,,,,,passed in 35.3 min
+ci_trial_2_0_b,2026-12-25,revision B RTL,.ci/run in a fresh clone of 8981a4a beside a record run,,,,,,,passed in 33.5 min
