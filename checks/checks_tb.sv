@@ -21,6 +21,7 @@ module checks_tb;
   localparam real SPI_HALF = 20.0;
   localparam int SCAN_CHAINS = 4;
   localparam real BIST_CLOCK_START = 100.0;
+  localparam real INPUT_START_NS = 10.0;
 
   logic       core_clk;
   logic       rst_n;
@@ -94,6 +95,14 @@ module checks_tb;
     void'($value$plusargs("core_period_ns=%f", core_period));
     if ($test$plusargs("check=bist") || $test$plusargs("check=capture")) #(BIST_CLOCK_START);
     forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  // Drive load_data once the clocks' first edge has passed the tree
+  // Driven at time zero, it reached the load port's falling-edge capture flops
+  // 3.6 ns later, just ahead of the edge that core_clk's first value gives their
+  // inverted test clock at the slow corner, and the kit models flagged setup.
+  initial begin
+    #(INPUT_START_NS) load_data = 8'h00;
   end
 
   // The scan tests hold load_clk low
@@ -969,7 +978,6 @@ module checks_tb;
     spi_sclk = 1'b0;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
-    load_data = 8'h00;
     load_valid = 1'b0;
     load_last = 1'b0;
     test_mode = 1'b0;
