@@ -90,19 +90,15 @@ module checks_tb;
   // chip at time zero. At the slow corner that reset is still settling through
   // the lane datapaths at the first clock edge, and the kit models flag setup
   // and hold on flops and SRAMs that the reset holds anyway.
+  // core_clk takes its first value only once the inputs driven at time zero
+  // have settled: with both at time zero, scan_en reached the load port's
+  // falling-edge capture flops 3.6 ns later, just ahead of the edge that the
+  // first value gives their inverted test clock at the slow corner.
   initial begin
-    core_clk = 1'b0;
+    #(INPUT_START_NS) core_clk = 1'b0;
     void'($value$plusargs("core_period_ns=%f", core_period));
     if ($test$plusargs("check=bist") || $test$plusargs("check=capture")) #(BIST_CLOCK_START);
     forever #(core_period / 2.0) core_clk = ~core_clk;
-  end
-
-  // Drive load_data once the clocks' first edge has passed the tree
-  // Driven at time zero, it reached the load port's falling-edge capture flops
-  // 3.6 ns later, just ahead of the edge that core_clk's first value gives their
-  // inverted test clock at the slow corner, and the kit models flagged setup.
-  initial begin
-    #(INPUT_START_NS) load_data = 8'h00;
   end
 
   // The scan tests hold load_clk low
@@ -978,6 +974,7 @@ module checks_tb;
     spi_sclk = 1'b0;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
+    load_data = 8'h00;
     load_valid = 1'b0;
     load_last = 1'b0;
     test_mode = 1'b0;
