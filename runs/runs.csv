@@ -70,3 +70,5 @@ release_2_0_record_2,2026-12-25,revision B RTL,make signoff in a clean checkout 
 release_2_0_record,2026-12-25,revision B RTL,make signoff on run 2's build in a clone at aed7687 brought to 8981a4a,0.000,0.000,0.096,2,0,763131,SIGNOFF PASS octans: 29 passed; every own check passed; setup +0.439 ns func/bist and +0.649 ns shift; utilization 52.36%; idle 3.1%; 59 min
 ci_trial_2_0_a,2026-12-25,revision B RTL,.ci/run in a fresh clone of c80b4d7 beside a record run,,,,,,,passed in 35.3 min
 ci_trial_2_0_b,2026-12-25,revision B RTL,.ci/run in a fresh clone of 8981a4a beside a record run,,,,,,,passed in 33.5 min
+release_2_0_release,2026-12-25,revision B RTL,release-built then signoff-run --release then make handoff on the build of release_2_0_record,0.000,0.000,0.096,2,0,763131,SIGNOFF PASS octans: 30 passed with --release (record 22 of 22); hand-off power IR and views passed; scan SDF at slow failed on a bench start-up race (3 setup violations at 3.6 ns); 40 + 17 min
+release_2_0_final_sims,2026-12-25,revision B RTL,make final-netlist-sims at bed531a on the same build,,,,,,,scan and BIST with SDF at three corners and capture at slow and fast passed; 3.4 min

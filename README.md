@@ -7,48 +7,81 @@ every cycle of its 115 MHz core clock, and commits every accepted flip without
 a stall. A controller loads the problem through an 8-bit double data rate load
 port, runs and reads it over SPI, and is told by the `done` and `irq` pins
 when a run ends or a load packet is rejected. The chip is one flat level,
-`octans`, with 50 pads, eleven SRAMs, about 31,000 standard cells and 175
+`octans`, with 50 pads, eleven SRAMs, about 31,000 standard cells and 171
 groups of spare cells, on a square die of 2,680 um.
 
-![Layout of release 1.3, the base of release 1.4: SRAMs in red, cell density in the channels and the spine, the west and north strips in grey, the density caps hatched, the keep-out in the south-east corner](runs/layout.png)
+![Layout of release 2.0 (revision B), from the record build: SRAMs in red, cell density in the channels and the spine, the west and north strips in grey, the density caps hatched, the keep-out in the south-east corner](runs/layout_2_0.png)
 
-**Release 1.5: signed off and released.** Release 1.5 is commit 059ed18; the
-commits after it add records and documents, and run CI's two bench bad cases
-side by side (30752db), which changes no build input. A clean checkout of 059ed18
-with an empty `build/` ran `make signoff`: it rebuilt the base, found it and
-the ECO's layout equal to the committed digest, and signed off both levels
-(`SIGNOFF PASS octans: 29 passed`, `SIGNOFF PASS octans_eco1: 30 passed`),
-with every own check of both layouts passing, in 115 minutes. Its figures are
-in `runs/signoff.csv` (commit e19b635). `make release` on the same build then
-found no stage to rebuild and signed off both levels again with `--release`
-against that record (`SIGNOFF PASS octans: 30 passed`, `SIGNOFF PASS
-octans_eco1: 31 passed`), with the own checks and the hand-off of the ECO's
-layout beside it, in 66 minutes (`runs/release_1_5.rst`, verdicts in
-`runs/signoff_1_5_record_2.txt` and `runs/signoff_1_5_release.txt`). An
-earlier record run, of e5a3718, failed sign-off's macro check on the bench's
-bank SRAM model, which could not be built alone; 9660e75 fixed it. A CI trial
-of 059ed18 passed (`runs/ci_trials.rst`). The table below gives release 1.5,
-which ships.
-
-**Releases 1.3 and 1.4: signed off.** Release 1.3 is commit f44d78c (its record) and
-release 1.4 is commit a28e707 (its record). A clean checkout of 00e18ac with
-an empty `build/` rebuilt the base to the sealed and filled GDS and signed it
-off (`SIGNOFF PASS octans: 29 passed`, in the modes func, bist, shift and
-capture, `runs/release_1_3.rst`). A clean checkout of 2874d9b, brought to
-e746d0a before its sign-off with no input of a layout stage changed, then ran
-one `make signoff` for both releases: it rebuilt the base, found it equal to
-the committed digest of release 1.3, built ECO 1 on it, and signed off both
-levels (`SIGNOFF PASS octans: 29 passed` with the same figures, and `SIGNOFF
-PASS octans_eco1: 30 passed`, the frozen check of the metal-only change
-included), with every own check of both layouts passing. `make handoff` on
-that build then ran the power and IR reports, scan, capture and BIST with
-delays and the views of the ECO's layout (`runs/release_1_4.rst`). Every
-figure below names the run that made it, `runs/runs.csv` lists the runs, and
-`runs/signoff.csv` holds the recorded figures of both levels.
+**Release 2.0 (revision B): signed off; release sign-off and hand-off passed, the hand-off's netlist runs after a bench fix.**
+A clean checkout's build of revision B passed `make signoff`: `SIGNOFF PASS
+octans: 29 passed`, with every own check passing (the third record run,
+`runs/release_2_0.rst`), and its figures are in `runs/signoff.csv` (commit
+0ae5c35). On the same build, with no stage rebuilt (`make release-built`),
+sign-off with `--release` gave `SIGNOFF PASS octans: 30 passed`, the record
+check 22 of 22. The hand-off's power and IR reports, power by branch and
+views passed, but its scan shift with delays at slow failed on three setup
+violations at 3.6 ns, a start-up race of the own-check bench, fixed in
+bed531a; `make final-netlist-sims` then passed on the same build (scan and
+BIST with SDF at three corners, capture at slow and fast, 0 violations). The first
+two record runs failed on the port skew in shift and on one slew, and their
+fixes are in `runs/revision_b_layout.rst` and `runs/release_2_0.rst`. The
+table below gives release 2.0 beside release 1.5.
 
 Releases 1.0 (commit 30b41a4, `runs/release_1_0.rst`), 1.1 (commit 75e00e1,
-`runs/release_1_1.rst`) and 1.2 (commit 33abf4e, `runs/release_1_2.rst`) stay
-buildable from their own commits.
+`runs/release_1_1.rst`), 1.2 (commit 33abf4e, `runs/release_1_2.rst`), 1.3
+(commit f44d78c, `runs/release_1_3.rst`), 1.4 (commit a28e707,
+`runs/release_1_4.rst`) and 1.5 (commit 059ed18, `runs/release_1_5.rst`) stay
+buildable from their own commits. Releases 1.4 and 1.5 ship ECO 1 in metal on
+the base of release 1.3; to build either, check out its commit into a clean
+folder and run `make signoff`, which rebuilds the base, checks it against
+`eco/base_1_3.digest`, builds the ECO level `octans_eco1` and signs off both
+levels, then `make release` on that build. From release 2.0 on, `eco/eco1/`
+and `signoff/octans_eco1.toml` are kept as the record of those releases and
+are not built.
+
+### Release 2.0: revision B, the second base
+
+Revision B is a new full-layer base. ECO 1 goes into the RTL, three changes
+that only a new base allows are made, and the base gets fresh spare cells and
+a digest of its own for later metal ECOs. Each change has its reason and test
+in `doc/design_review.rst` (Revision B changes), and the plan of revision B
+had a plan review of its own (R10 and R11). The outline, pads, grid, macro
+places and keep-out are those of release 1.3, and the flow was run again from
+synthesis. The testbench is release 1.5's with ECO 1's bench patch applied,
+and it is locked again, with the three workloads and the specification's
+limits, so the figures of 2.0 compare with those of 1.5.
+
+- ECO 1 is in the RTL: IRQ_ENABLE bit 2 enables the packet-error interrupt
+  (`doc/interface.rst`).
+- The eleven BIST clock gates stand at the clock hub beside the other
+  root-level gates, so their long branches to the SRAMs stop at idle and
+  each SRAM's BIST clock is one gate below the trunk, as the BIST comparator
+  registers are (R10). `make clock-report` lists each SRAM's BIST clock
+  arrival beside its functional clock and the comparator's.
+- A root gate on the load clock stops the word assembly and the FIFO write
+  side with its sixteen entry gates at idle. Its enable comes from the
+  free-running capture registers and lingers four edges after the last word,
+  the stop sequence and a soft reset; `load_ready`, the status pins and the
+  synchronizers keep running, and the pins behave as before (the locked bench
+  passes). `make check-gates` checks that the gate opens in time for every
+  word and closes after it.
+- The always-on, host, run and BIST controller gates take their test enable
+  from `scan_en` instead of `test_mode` (G7), so capture passes each gate's
+  pulse only when its enable is high. `make check-root-gates` captures the
+  layout netlist with each of those gates' enable stuck at 0 and finds other
+  bits at scan out; on release 1.5's netlist the same test finds none.
+- The flow repairs setup to a margin of 0.30 ns and `signoff/octans.toml`
+  holds +0.20 ns at slow in func and bist as goals (R11). The spare groups
+  keep off the wires of the worst register paths at placement, cover the
+  pads' core pins, and the `scan_en` tree's last drivers take at most seven
+  loads, so an ECO register can join a chain. The test clock muxes get a
+  spur of their own from the always-on gate, and the tree builder's delay
+  chains before the SRAM-only gates are taken out (`runs/revision_b_layout.rst`
+  gives the trials).
+- One level signs off: `make signoff`, `make release` and CI build and judge
+  `octans` alone, and `eco/base_2_0.digest` is the frozen base for later ECOs.
+
+## Earlier releases
 
 ### Release 1.5: test closure of the shipped part
 
@@ -144,73 +177,66 @@ metal and via layers of the routed release 1.3 base alone:
 
 ## Targets
 
-The shipped part is the ECO's layout of release 1.5, ECO 1 with its register
-on scan chain 2. Every figure is from the release run of release 1.5 (`make
-release` on the build of the clean checkout of 059ed18 that `make signoff`
-built and signed off, `runs/release_1_5.rst`): sign-off figures from its
-`--release` runs, which equal the record run's, and the power, IR, capture
-and BIST figures from its hand-off of the ECO's layout. The base column is
-the same run's `octans` level and own checks of the base, whose figures
-equal those of the release 1.3 and 1.4 record runs to the last digit. Release
-1.4's ECO, without the stitch, had the same figures apart from the scan,
-capture and rerouted-net rows (`runs/release_1_4.rst`).
+Release 2.0 ships revision B. Its figures are from the third record run of
+release 2.0 (`make signoff` on the clean checkout at 8981a4a,
+`runs/release_2_0.rst`) and from the hand-off that `make release` ran on the
+same build; release 1.5's column is its release run (`runs/release_1_5.rst`),
+whose shipped layout was the ECO 1 layout on the base of release 1.3.
 
-| Target | Limit | Release 1.5 (ECO 1 with the stitch, ships) | Release 1.3 (base) |
+| Target | Limit | Release 2.0 (revision B, ships) | Release 1.5 (ECO 1 on the 1.3 base) |
 | --- | --- | --- | --- |
 | Die outline | square, 2,670 to 2,690 um | 2,680 x 2,680 um, core 1,962.7 x 1,961.8 um | the same |
-| Core utilization, core less the keep-out, spares included | 52% within half a point | 52.35% | 52.35% |
-| Core clock, setup at slow_1p08V_125C in func and bist | 8.695 ns | met, +0.226 ns (the ECO's read data path +0.227 ns) | met, +0.103 ns (release 1.2: +0.424 ns) |
-| Setup in shift and capture (40 ns test clock, slow) | met | +0.819 ns | +0.819 ns |
-| Hold at slow, typical and fast, every mode | met | +0.105 ns (fast) | +0.105 ns (fast) |
+| Core utilization, core less the keep-out, spares included | 52% within half a point | 52.36% | 52.35% |
+| Core clock, setup at slow_1p08V_125C in func and bist | 8.695 ns; revision B: at least +0.20 ns | met, +0.439 ns (bank 4's read data into the BIST comparator) | met, +0.226 ns |
+| Setup in shift and capture (40 ns test clock, slow) | met | +0.649 ns | +0.819 ns |
+| Hold at slow, typical and fast, every mode | met | +0.096 ns (fast) | +0.105 ns (fast) |
 | Throughput | 1 candidate per cycle | 1.0 | 1.0 |
-| Flops behind clock gates | at least 90% | 92.9% (5,714 of 6,151) | 92.9% (5,713 of 6,151; the 175 spare flops count as ungated) |
-| Idle standard-cell power | at most 6% of full load | 4.2% (2.346 of 55.397 mW) | 4.2% (2.346 of 55.390 mW) |
-| Gated core registers clocked at idle | none | none | none |
-| Half-load core power, SRAMs included | at most 65% of full load | 58.1% (estimate) | 58.1% (estimate) |
+| Flops behind clock gates | at least 90% | 93.3% (5,741 of 6,151; the 171 spare flops count as ungated) | 92.9% (5,714 of 6,151) |
+| Idle standard-cell power | at most 6% of full load; revision B: at most 3.5% | 3.1% (1.752 mW) | 4.2% (2.346 of 55.397 mW) |
+| Gated registers clocked at idle | none | none, the load gate's 299 included | none |
+| Half-load core power, SRAMs included | at most 65% of full load; revision B: at most 58.6% | 58.0% (estimate) | 58.1% (estimate) |
 | SRAM chip selects | none at idle, none on unused banks at half load | none | none |
-| Static IR drop at full load (sign-off) | 1.6% per rail | 1.06% (estimate) | 1.06% (estimate) |
-| Static IR drop at 1.25 times full load | 2% per rail | 1.42% VDD, 1.20% VSS (estimate) | 1.42% VDD, 1.20% VSS (estimate) |
-| Standard cells | about 31,000 | 31,549 after synthesis of the patched RTL, 44,522 placed | 31,599 after synthesis, 29,978 logic cells, 44,522 placed |
+| Static IR drop at full load (sign-off) | 1.6% per rail | 1.08% (estimate) | 1.06% (estimate) |
+| Static IR drop at 1.25 times full load | 2% per rail | 1.46% VDD, 1.22% VSS (estimate) | 1.42% VDD, 1.20% VSS (estimate) |
+| Standard cells | about 31,000 | 31,566 after synthesis (release 1.3: 31,599), 29,945 logic cells, 43,804 placed | 31,549 after synthesis of the patched RTL, 44,522 placed |
 | DRC and LVS | clean | 0 markers, LVS passed | 0 markers, LVS passed |
 | Keep-out, 250 um square | empty on every layer, fill included | empty | empty |
-| Scan | four balanced chains, spares outside | 1,495 flops on chain 2 with the ECO's register, 1,494 on the others, the 174 unused spare flops outside | 1,494 flops each, the 175 spare flops outside |
-| Scan capture | captured bits equal with and without delays | 5,977 bits equal at slow and fast, none unknown | 5,976 bits equal at slow and fast, none unknown |
-| BIST | March test of all SRAMs, read over SPI | passes, with SDF at three corners | passes, with SDF at three corners |
-| Spare cells | each kind within 110 um of every cell | 175 groups, 9 cells used; the free spares' reach is reported, 134 um at most (a free NAND, beside the register file) | 175 groups, 106 um at most |
-| Metal-only change | no cell added, moved or resized; base layers frozen | 0 added, moved, resized or removed; 32 nets rerouted (28 by the script); frozen check passed; DEF and GDS equal the base digest | rebuilt base equals its digest |
+| Scan | four balanced chains, spares outside | 1,495 flops on each chain, the IRQ_ENABLE bit 2 register among them, the 171 spare flops outside; every leaf driver of the `scan_en` tree has at most 7 loads | 1,495 flops on chain 2 with the ECO's register, 1,494 on the others |
+| Scan capture | captured bits equal with and without delays | 5,980 bits equal at slow and fast, none unknown (after the bench fix of bed531a) | 5,977 bits equal at slow and fast, none unknown |
+| Root gates' enables at scan out (G7) | a stuck enable changes the captured bits | each of the five root gates found (`check-root-gates`) | not observed (the test fails on release 1.5's netlist) |
+| BIST | March test of all SRAMs, read over SPI | passes, with SDF at three corners (after bed531a) | passes, with SDF at three corners |
+| Spare cells | each kind within 110 um of every cell | 171 groups, 101.9 um at most (a free NAND) | 175 groups, 9 cells used by ECO 1 |
+| Base digest | a later metal ECO starts from the frozen base | `eco/base_2_0.digest`, equal to the rebuilt base in the record run | `eco/base_1_3.digest` |
 
 Figures that rest on the SRAM power model, which the kit gives at the typical
-corner only, are estimates.
+corner only, are estimates. The idle power of revision B by clock branch,
+from the layout's own power run, is in `runs/release_2_0.rst`.
 
 ## Open
 
-- Releases 1.3 and 1.4 never ran `make release`; release 1.5, which ships
-  their base unchanged, is the first that did.
 - Sign-off's mutant check still counts the run gate's linger mutant as a
-  survivor (49 of 53 caught, 3 equivalent), because it runs the bench alone.
-  `make check-gates` fails on exactly that mutant and is its test.
+  survivor (29 of 30 caught, 2 equivalent, on the revision B RTL), because it
+  runs the bench alone. `make check-gates` fails on exactly that mutant and
+  is its test. No mutant of sign-off's draw falls in the load gate's enable,
+  the gated FIFO write side, the `scan_en` test enables or the BIST gates at
+  the hub; `check-gates`, `check-gates-load-bad`, `check-root-gates` and the
+  clock report are their tests.
 - `make load-hold-proof` ends NOT-EQUIVALENT on the load hold mutant, as it
-  must now that the mutant is known to change `load_ready`; the target is
-  kept as the record of that finding and is not run by CI or `make signoff`.
-  Its witness was incomplete, and the port difference was shown in
-  simulation only.
-- The ECO register test runs without delays. The hand-off's scan shift and
-  capture runs with delays shift chain 2 with the register on it, but do not
-  write the register over SPI or check its bit.
-- A fix of ten gates draws on the two or three nearest groups, and only the
-  nearest spare of each kind is checked (review P1). After ECO 1 the nearest
-  free NAND and NOR beside the register file lie 134 um away; `check-spares`
-  reports that reach on the ECO's layout without judging it.
-- The unused spare flops are on no scan chain. The enable-pin faults of the
-  four gates that `test_mode` holds open are not observed by scan either
-  (G7, accepted, since its fix is an RTL change of the frozen base).
-- The `scan_en` tree net that the ECO register joined has 8 loads, the
-  kit's limit, so a later ECO must tap another.
-- Global routing leaves 6 tracks of overflow on 6 gcell edges (4 on 4 in
-  release 1.2); detailed routing resolves them with no violation.
-- The eleven BIST clock gates hang on a tap that runs at idle (0.34 mW in
-  release 1.2), and the root-level gates' clock inputs spread over 0.74 ns
-  (release 1.2, not measured again).
+  must now that the mutant is known to change `load_ready`; it is kept as the
+  record of that finding and is not run by CI or `make signoff`.
+- `check-root-gates` finds the host, run and BIST controller gates' stuck
+  enables at three of its eight pattern seeds each; a stuck enable at 1 and
+  the eleven BIST clock gates, which clock SRAM pins alone, are not tested
+  by capture.
+- The BIST runs with delays take the SRAMs' BIST read delay from the
+  functional clock's arc, since the kit's Liberty has none from the BIST
+  clock, and run without derates or clock uncertainty; they cover the compare
+  path at the corner delays only.
+- No own check counts the eleven BIST clock gates' edges at idle; their
+  share of idle power is reported by `make power-branches`.
+- The unused spare flops are on no scan chain.
+- The load gate stays open while the load domain is held in reset (about 17
+  edges of each soft reset), by design of its linger count.
 - Power and IR figures rest on the kit's typical-only SRAM model and are
   estimates.
 
@@ -224,25 +250,20 @@ Verilator, Python 3, `patch` and, for `make model`, the Debian package rumur.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: sign-off of the bench, mutants and coverage of both levels side by side, the flow through detailed placement with its checks and the equivalence proof, sign-off's early runs on the placed base and on the ECO's resynthesized netlist, and the model, own-check and report-check tests |
-| `make signoff` | rebuilds the base to GDS, checks it against `eco/base_1_3.digest`, builds ECO 1 on it and checks its DEF and GDS against the digest again, runs the whole sign-off of `octans` and `octans_eco1` side by side at 7 threads each with `--record` (commit `runs/signoff.csv` after it), then the own checks of both layouts |
-| `make handoff` | power and IR reports of three workloads, scan, capture and BIST on the final netlist with delays, the hand-off views and their read-back, all of the ECO's layout, which ships |
-| `make release` | on the record run's build: stops if any stage of either level would be built again (`release-built`), then the two sign-offs with `--release` into `build/signoff-release` and `build/eco1/signoff-release`, side by side, with the own checks of both layouts and `make handoff` running beside them on the record run's sign-off output |
-| `make eco1-gds` | the ECO alone on a built base: start check, layout script, GDS and digest check, into `build/eco1/` |
+| `make ci` | the test command: sign-off of the bench, mutants and coverage, the flow through detailed placement with its checks and the equivalence proof, sign-off's early run on the placed design, and the model, own-check and report-check tests |
+| `make signoff` | builds the layout to GDS, runs the whole sign-off of `octans` at 14 threads with `--record` (commit `runs/signoff.csv` after it), then the own checks of the layout, among them the comparison with `eco/base_2_0.digest` |
+| `make handoff` | power and IR reports of three workloads, power by clock branch, scan, capture and BIST on the final netlist with delays, the hand-off views and their read-back |
+| `make release` | on the record run's build: stops if any stage would be built again (`release-built`), then the sign-off with `--release` into `build/signoff-release` at 8 threads, with the own checks and `make handoff` running beside it on the record run's sign-off output |
 | `make sim` | every testbench run in Verilator |
 | `make model` | the pipeline model check (outside CI) |
-| `make own-checks` | scan shift, unknown outputs, BIST, power, idle clocks, the gates' closing (RTL), clock gating and chip selects on the layout |
-| `make check-eco-register`, `make eco1-scan-bad`, `make eco1-connections`, `make eco1-stitch-picture` | the ECO register at scan out, the ECO's chain check on the ECO without its stitch, the unstitched ECO against release 1.4, and a picture of the stitch |
+| `make own-checks` | scan shift, unknown outputs, BIST, power, idle clocks, the gates' closing (RTL, the load gate included), clock gating and chip selects on the layout |
+| `make check-power-revision-b`, `make check-root-gates` | idle and half-load power against revision B's targets, and capture with each root gate's enable stuck at 0 (G7) |
 | `make tool-versions` | the installed tools against the versions frozen for the base, before synthesis |
 | `make check-spares`, `make spare-map` | the spare groups, their ties and reach, and their map |
 | `make base-digest`, `make base-digest-check` | the digest of a built layout, and its comparison with the committed one |
 | `make final-netlist-sims` | scan, capture and BIST on the routed netlist, without delays and with SDF |
 | `make clock-report`, `make scan-enable-report`, `make test-mode-paths` | clock insertion and skew, the `scan_en` tree, and the worst shift and capture paths by domain pair, with sign-off's parasitics |
 | `make views` | GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of each mode into `build/views/` |
-
-The targets of the base work on `build/`, and those of the ECO on
-`build/eco1/`: a target of the list above runs on the ECO's layout when you
-give it `BUILD=build/eco1`, as `make signoff` and `make handoff` do.
 
 `build/` may be a link to a folder elsewhere. A stage is redone when the
 content of its inputs changes. The layout runs with 4 threads unless
@@ -254,18 +275,13 @@ building the layout again (`make layout-threads-bad` shows it fail). The
 pictures and reports of the layout read the built layout with any `THREADS`
 and build no stage: build it first with `make gds`.
 
-CI runs in about 33 minutes alone (33.2 in the trial of 30752db; 19.6 in
-release 1.4, before the two bench bad cases of release 1.5, each of which
-compiles the whole bench for about 11 minutes and which run side by side;
-43 beside a record run, `runs/ci_trials.rst`). The layout
-after detailed placement, the GDS, the ECO's layout and the whole sign-off of
-both levels run only in `make signoff`, which took 115 minutes in the record
-run of release 1.5 (clean checkout of 059ed18, 4 layout threads, 15 cores):
-34 to build both layouts and their GDS, 68 for the two sign-offs side by side
-and 12 for the own checks. `make release` took 66 minutes on that build: 6
-to show that no stage would be rebuilt and both GDS still match the digest,
-then 60 for the two sign-offs with `--release`, with the own checks and the
-hand-off running beside them for the first 37.
+CI took 33.5 minutes in the trial of 8981a4a, beside a record run
+(`runs/ci_trials.rst`). The layout after detailed placement, the GDS and the
+whole sign-off run only in `make signoff`. In the release 2.0 record run
+(4 layout threads, 15 cores) the layout took 16 minutes from an empty build to
+the sealed and filled GDS, of which 13 were the fill, and `make signoff` took
+59 minutes on that build: 48 for sign-off at 14 threads and 11 for the own
+checks. `make release` took 40 minutes for the sign-off with `--release` at 10 threads, beside the record run's own checks, and 17 for the hand-off after them; it was run as its parts (`release-built`, `signoff-run` with `--release`, `handoff`) so that both runs fitted the working day on the same build.
 
 ## Documents
 
