@@ -134,7 +134,6 @@ Release 2.0
 From release 2.0 CI signs off one level. Two trials ran ``.ci/run`` in fresh
 clones with an empty environment, each beside a record run of release 2.0 on
 the same machine: c80b4d7 passed in 35.3 minutes and 8981a4a in 33.5. In a
-clone outside the project's folder sign-off's lock check reads
-``N/A (there is no ../shared/lock)``; the lock compares in the project's own
-CI. Sign-off's bench, mutants and coverage of the revision B RTL passed in
+clone outside the project's folder sign-off's lock check has no locked copy
+to compare with and reads N/A; it compares in the project's own CI. Sign-off's bench, mutants and coverage of the revision B RTL passed in
 both.
