@@ -212,8 +212,23 @@ Figures that rest on the SRAM power model, which the kit gives at the typical
 corner only, are estimates. The idle power of revision B by clock branch,
 from the layout's own power run, is in `runs/release_2_0.rst`.
 
+## Closed in release 2.0
+
+- ECO 1 in the RTL; the BIST clock gates at the hub (R10); the load domain's
+  root gate; `scan_en` as the root gates' test enable (G7, closed, tested by
+  `check-root-gates`); setup margin of +0.20 ns as a sign-off goal (R11, met
+  at +0.439 ns); fresh spares off the worst paths with room on the `scan_en`
+  leaves; the new base digest; C26 and C27 of the release 1.5 review.
+- Every target of revision B is met in the third record run (8981a4a) and
+  its hand-off (`runs/release_2_0.rst`).
+
 ## Open
 
+- `make release` has not yet run as one command on a record build of the
+  final commit: its parts ran on the build of 8981a4a (`release-built`, the
+  `--release` sign-off, `make handoff`), and the hand-off's netlist runs
+  passed only after the own-check bench fix bed531a, which came after the
+  record run's own checks. That run is the next step of release 2.0.
 - Sign-off's mutant check still counts the run gate's linger mutant as a
   survivor (29 of 30 caught, 2 equivalent, on the revision B RTL), because it
   runs the bench alone. `make check-gates` fails on exactly that mutant and
