@@ -204,15 +204,19 @@ Requests that meet
 * A commit and a read of one constraint by a later candidate: see the
   specification, Pipeline.
 * A soft reset during a load transfer: the load port stops taking words
-  before the core enters reset. Words taken before that are passed to the
-  loader, the packet in progress is dropped with the reset, and
-  ``load_ready`` is low until both domains are out of reset. The controller
-  must restart the packet.
+  before the core enters reset, and every word taken before that is loaded,
+  also while it waits behind a run or BIST. A packet whose last word was
+  taken is therefore loaded in full. Only the packet in progress, whose last
+  word was not taken, is dropped with the reset, and the controller must
+  restart it. ``load_ready`` is low until both domains are out of reset.
 * An SPI access during a soft reset: it is not performed, and ACCESS_DROPPED
   is set (see Resets).
-* A soft reset during a run: the run ends at once without a drain and without
-  DONE; SRAM contents that were written stay, so the constraint words may be
-  left between two commits.
+* A soft reset during a run: the run stops issue, and the candidates already
+  issued commit before the reset. DONE is not set. SRAM contents that were
+  written stay.
+* A soft reset during BIST: BIST stops after the access in progress without
+  finishing, so the BIST-finished source is not set. The SRAMs keep the
+  patterns written so far.
 
 Resets
 ======
@@ -232,18 +236,22 @@ its clock after ``rst_n`` rises. The first SPI frame may start 200 ns after
 ``rst_n`` rises. ``load_ready`` rises only when both the load and core
 domains are out of reset. SRAM contents are not cleared by any reset.
 
-A soft reset runs in four steps, timed by the core domain:
+A soft reset runs in five steps, timed by the core domain:
 
 1. The load port stops. ``load_ready`` falls, and the load port takes no
    further word, within 200 ns of the 40th rising ``spi_sclk`` edge of the
-   frame that carries SOFT_RESET. Words taken before that are passed to the
-   loader.
-2. When the core domain sees the load port stopped, the core and load domains
-   enter reset. The core domain is held in reset for 16 core cycles, and the
-   load domain is in reset for part of that time, so the two FIFO pointers
-   restart together.
-3. The core domain is released.
-4. The load domain is released after the core domain, within three
+   frame that carries SOFT_RESET.
+2. The core drains. A run stops issue and its issued candidates commit (nine
+   cycles), and BIST stops after the access in progress. The loader then
+   takes every word that the load port took, until the FIFO is empty. A
+   packet that is still open waits for words that will not come.
+3. When the load port is stopped and the FIFO is empty, the core and load
+   domains enter reset. The core domain is held in reset for 16 core cycles,
+   and the load domain is in reset for part of that time, so the two FIFO
+   pointers restart together. The open packet is dropped, and the state
+   ``x`` is cleared with the core domain.
+4. The core domain is released.
+5. The load domain is released after the core domain, within three
    ``load_clk`` cycles, and only then can ``load_ready`` rise.
 
 The sequence ends, with ``load_ready`` free to rise, within 1 us of that
@@ -251,7 +259,7 @@ edge. The next SPI frame may start 1 us after the frame that carries the
 command ends.
 
 An SPI access whose request reaches the core side while the core domain is in
-reset, or before the core domain is released in step 3, is not performed. A
+reset, or before the core domain is released in step 4, is not performed. A
 read then returns 0. Every such access sets ACCESS_DROPPED in STATUS, which
 only CLEAR_IRQ and the chip reset clear, so a controller that breaks the
 1 us rule can see that an access was lost. No access is performed twice.

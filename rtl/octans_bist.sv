@@ -6,6 +6,7 @@ module octans_bist
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    start,
+  input  logic                    stop,
   output logic                    busy,
   output logic                    done,
   output logic [NUM_BANKS+2:0]    fail,
@@ -31,7 +32,9 @@ module octans_bist
 
   // Phases around the accesses
   // BIST_EN rises at the start of ENTER and falls at the end of LEAVE, so the
-  // memories see no access in the cycle before or after it changes.
+  // memories see no access in the cycle before or after it changes. A stop for
+  // the soft reset leaves through LEAVE after the access in progress, and
+  // done stays clear.
   typedef enum logic [2:0] {
     IDLE,
     ENTER,
@@ -88,10 +91,12 @@ module octans_bist
           end
         end
         ENTER: begin
-          phase <= ACCESS;
+          phase <= stop ? LEAVE : ACCESS;
         end
         ACCESS: begin
-          if (!single_operation && !writing) begin
+          if (stop) begin
+            phase <= LEAVE;
+          end else if (!single_operation && !writing) begin
             writing <= 1'b1;
           end else if (!address_last) begin
             address <= descending ? address - 9'd1 : address + 9'd1;
@@ -111,7 +116,7 @@ module octans_bist
         default: begin
           phase <= IDLE;
           busy <= 1'b0;
-          done <= 1'b1;
+          done <= !stop;
         end
       endcase
     end

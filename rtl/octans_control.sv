@@ -44,10 +44,14 @@ module octans_control
   output logic [NUM_BANKS-1:0] lane_clock_enable,
   output logic                 membership_clock_enable,
   output logic                 bist_start,
+  output logic                 bist_stop,
   input  logic                 bist_busy,
   input  logic                 bist_done,
   input  logic [NUM_BANKS+2:0] bist_fail,
   output logic                 soft_reset,
+  input  logic                 soft_reset_drain,
+  input  logic                 loader_in_flight,
+  output logic                 drained,
   output logic                 done,
   output logic                 irq
 );
@@ -272,7 +276,8 @@ module octans_control
 
   // Run, drain and finish
   // A START whose entry 0 has no sweeps issues nothing and sets DONE at once.
-  assign done_set = (start_taken && !first_entry_runs) || (draining && (drain_count == 3'd0));
+  // The soft reset ends a run through the drain, without DONE.
+  assign done_set = ((start_taken && !first_entry_runs) || (draining && (drain_count == 3'd0))) && !soft_reset_drain;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -284,7 +289,7 @@ module octans_control
       if (start_taken) begin
         running <= first_entry_runs;
         done <= 1'b0;
-      end else if (running && (halt_taken || schedule_end)) begin
+      end else if (running && (halt_taken || schedule_end || soft_reset_drain)) begin
         running <= 1'b0;
         draining <= 1'b1;
         drain_count <= DRAIN_CYCLES;
@@ -455,6 +460,12 @@ module octans_control
   // Open the clocks and the load path
   assign load_accepting = halted;
   assign loader_enable = halted && !bist_busy;
+
+  // Drain the core for the soft reset
+  // Every word that the load port took reaches the loader before the reset,
+  // so the run and BIST are ended first and the FIFO is then emptied.
+  assign bist_stop = soft_reset_drain;
+  assign drained = halted && !bist_busy && fifo_empty && !loader_in_flight;
   assign lane_clock_enable = (banks & {NUM_BANKS{running || draining}}) | loader_bank_clock_request;
   assign membership_clock_enable = issue_enable || loader_membership_clock_request;
 

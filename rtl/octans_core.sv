@@ -43,6 +43,8 @@ module octans_core #(
   logic load_rst_n;
   logic soft_reset;
   logic load_stop;
+  logic soft_reset_drain;
+  logic drained;
   logic load_stopping;
   logic load_stopped;
 
@@ -78,6 +80,7 @@ module octans_core #(
   logic        state_clear;
   logic        loader_enable;
   logic        loader_busy;
+  logic        loader_in_flight;
   logic        loader_error;
   logic        done_level;
   logic        irq_level;
@@ -143,6 +146,7 @@ module octans_core #(
   // Memory BIST
   logic                bist_start;
   logic                bist_busy;
+  logic                bist_stop;
   logic                bist_done;
   logic [NUM_RAMS-1:0] bist_fail;
   logic                bist_enable;
@@ -256,7 +260,9 @@ module octans_core #(
     .test_mode    (test_mode),
     .soft_reset   (soft_reset),
     .load_stopped (load_stopped),
+    .drained      (drained),
     .load_stop    (load_stop),
+    .drain        (soft_reset_drain),
     .chip_rst_n   (chip_rst_n),
     .core_open    (core_open),
     .core_rst_n   (core_rst_n),
@@ -328,6 +334,7 @@ module octans_core #(
     .fifo_pop                 (fifo_pop),
     .enable                   (loader_enable),
     .busy                     (loader_busy),
+    .in_flight                (loader_in_flight),
     .packet_error             (loader_error),
     .membership_write         (loader_membership_write),
     .membership_address       (loader_membership_address),
@@ -392,10 +399,14 @@ module octans_core #(
     .lane_clock_enable               (lane_clock_enable),
     .membership_clock_enable         (membership_clock_enable),
     .bist_start                      (bist_start),
+    .bist_stop                       (bist_stop),
     .bist_busy                       (bist_busy),
     .bist_done                       (bist_done),
     .bist_fail                       (bist_fail),
     .soft_reset                      (soft_reset),
+    .soft_reset_drain                (soft_reset_drain),
+    .loader_in_flight                (loader_in_flight),
+    .drained                         (drained),
     .done                            (done_level),
     .irq                             (irq_level)
   );
@@ -548,6 +559,7 @@ module octans_core #(
     .clk                        (bist_unit_clk),
     .rst_n                      (core_rst_n),
     .start                      (bist_start),
+    .stop                       (bist_stop),
     .busy                       (bist_busy),
     .done                       (bist_done),
     .fail                       (bist_fail),

@@ -10,6 +10,7 @@ module octans_loader
   output logic                    fifo_pop,
   input  logic                    enable,
   output logic                    busy,
+  output logic                    in_flight,
   output logic                    packet_error,
   output logic                    membership_write,
   output logic [8:0]              membership_address,
@@ -283,8 +284,8 @@ module octans_loader
   end
 
   // Report a packet in progress or words still to parse
-  assign busy = packet_state != WAIT_HEADER || word_valid || fifo_valid
-    || membership_write || state_write || |bank_write;
+  assign in_flight = word_valid || membership_write || state_write || |bank_write;
+  assign busy = packet_state != WAIT_HEADER || fifo_valid || in_flight;
 
   // Check the host port rules
   always @(posedge clk) begin
