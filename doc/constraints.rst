@@ -274,7 +274,8 @@ builder would then balance their trees against the core's. Once the tree is
 built, the clock tree, global route and ECO stages read the bist, shift and
 capture SDC files beside func's and time eight scenes: each mode at the slow
 and fast corners. Setup and hold repair in those stages look at all eight, and
-hold is repaired to the same 0.1 ns margin in each mode. Each stage writes the
+hold is repaired in each mode to the margin that the design specification
+gives under Clock trees. Each stage writes the
 worst setup and hold slack of every scene to its log (the func scenes are
 named ``slow`` and ``fast``). Detailed routing does not time or repair.
 

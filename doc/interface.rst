@@ -71,33 +71,36 @@ Registers
 Every register is 32 bits wide. Unlisted bits read as 0 and are ignored on
 writes. Reads of unlisted addresses return 0.
 
-=======  ==================  ======  ================================================================
-Address  Name                Access  Fields
-=======  ==================  ======  ================================================================
-0x00     ID                  R       0x4F43_0001
-0x01     COMMAND             W       0 START, 1 HALT, 2 SOFT_RESET, 3 CLEAR_STATE, 4 BIST_START, 5 CLEAR_IRQ
-0x02     STATUS              R       see below
-0x03     CONFIG              RW      9:0 problem size ``n``; 23:16 bank enable (bit ``b`` for bank ``b``)
-0x04     KNEE                RW      22:0 knee ``K``
-0x05     SEED                RW      31:0 random seed
-0x06     IRQ_ENABLE          RW      0 run finished, 1 BIST finished, 2 packet error (from release 1.4)
-0x08     CANDIDATES          R       candidates issued since the last start
-0x09     ACCEPTS             R       candidates accepted and committed since the last start
-0x0A     RUN_CYCLES          R       core cycles with RUNNING set since the last start
-0x0B     SIGNATURE           R       flip signature since the last start
-0x0C     POSITION            R       8:0 next variable, 19:16 schedule entry, 30:20 sweep within the entry (see below)
-0x10+j   SCHEDULE[j]         RW      15:0 mantissa ``Tm``, 20:16 exponent ``Tx``, 31:21 sweep count, for j = 0..15
-0x20     STATE_POINTER       RW      3:0 state word for STATE_DATA
-0x21     STATE_DATA          R       ``x[32p+31:32p]`` for pointer ``p``; the pointer then increments, wrapping at 16
-0x22     CONSTRAINT_POINTER  RW      10:8 bank, 7:0 index for CONSTRAINT_DATA
-0x23     CONSTRAINT_DATA     R       the constraint word; the index then increments, and after 255 the bank
-0x30     BIST_RESULT         R       10:0 fail flag of each SRAM, 16 busy, 17 finished, 18 passed
-=======  ==================  ======  ================================================================
+=======  ==================  ==========  ========================================================================================================
+Address  Name                Access      Fields
+=======  ==================  ==========  ========================================================================================================
+0x00     ID                  R           0x4F43_0001
+0x01     COMMAND             W, reads 0  0 START, 1 HALT, 2 SOFT_RESET, 3 CLEAR_STATE, 4 BIST_START, 5 CLEAR_IRQ
+0x02     STATUS              R           see below
+0x03     CONFIG              RW          9:0 problem size ``n``; 23:16 bank enable (bit ``b`` for bank ``b``)
+0x04     KNEE                RW          22:0 knee ``K``
+0x05     SEED                RW          31:0 random seed
+0x06     IRQ_ENABLE          RW          0 run finished, 1 BIST finished, 2 packet error (from release 1.4)
+0x08     CANDIDATES          R           candidates issued since the last start
+0x09     ACCEPTS             R           candidates accepted and committed since the last start
+0x0A     RUN_CYCLES          R           core cycles with RUNNING set since the last start
+0x0B     SIGNATURE           R           flip signature since the last start
+0x0C     POSITION            R           8:0 next variable, 19:16 schedule entry, 30:20 sweep within the entry (see below)
+0x10+j   SCHEDULE[j]         RW          15:0 mantissa ``Tm``, 20:16 exponent ``Tx``, 31:21 sweep count, for j = 0..15
+0x20     STATE_POINTER       RW          3:0 state word for STATE_DATA
+0x21     STATE_DATA          R           ``x[32p+31:32p]`` for pointer ``p``; the pointer then increments, wrapping at 16
+0x22     CONSTRAINT_POINTER  RW          10:8 bank, 7:0 index for CONSTRAINT_DATA
+0x23     CONSTRAINT_DATA     R           the constraint word; the index then increments, and after 255 the bank, wrapping from bank 7 to bank 0
+0x30     BIST_RESULT         R           10:0 fail flag of each SRAM, 16 busy, 17 finished, 18 passed
+=======  ==================  ==========  ========================================================================================================
 
-STATUS bits are 0 RUNNING (issuing candidates), 1 DRAINING, 2 DONE, 3 IRQ,
-4 BIST_BUSY, 5 LOADER_BUSY, 6 FIFO_EMPTY, 8 COMMAND_REFUSED, 9 ACCESS_REFUSED,
-10 PACKET_ERROR, 11 ACCESS_DROPPED. Bits 8 to 11 are sticky and are cleared by
-CLEAR_IRQ. Bits 8 to 10 are also cleared by a soft reset. ACCESS_DROPPED is
+STATUS bits are 0 RUNNING (issuing candidates), 1 DRAINING, 2 DONE, 3 IRQ (a
+source pending and enabled, as driven to ``irq``), 4 BIST_BUSY, 5 LOADER_BUSY
+(a packet open from its header to its last word, or a word waiting in the
+FIFO; the loader is idle when it is clear), 6 FIFO_EMPTY (no word waiting),
+8 COMMAND_REFUSED, 9 ACCESS_REFUSED, 10 PACKET_ERROR and 11 ACCESS_DROPPED.
+Bits 8 to 11 are sticky and are cleared by CLEAR_IRQ. Bits 8 to 10 are also
+cleared by a soft reset. ACCESS_DROPPED is
 cleared only by CLEAR_IRQ and the chip reset, so that it survives the soft
 reset that caused it (see Resets).
 
@@ -113,7 +116,9 @@ The annealer is halted when neither RUNNING nor DRAINING is set.
   is idle with the FIFO empty, and ``16 <= n <= 512``. It clears DONE and the
   counters and the signature, sets the schedule to entry 0 and variable 0,
   loads the random generator from SEED (0 is taken as 1) and sets RUNNING.
-  Otherwise COMMAND_REFUSED is set and nothing changes.
+  If entry 0 has a sweep count of 0, START issues no candidate and sets DONE
+  at once without setting RUNNING. Otherwise COMMAND_REFUSED is set and
+  nothing changes.
 * HALT while running stops issue. DRAINING is set until every issued
   candidate has committed (nine cycles), then DONE is set. HALT while halted
   does nothing.
@@ -121,16 +126,17 @@ The annealer is halted when neither RUNNING nor DRAINING is set.
 * SOFT_RESET resets the core and load domains (see Resets).
 * CLEAR_STATE sets every ``x[i]`` to 0. It is refused while running or
   draining.
-* BIST_START is taken only while the annealer is halted and the loader is
-  idle. It is refused otherwise.
+* BIST_START is taken only while the annealer is halted, BIST is idle and the
+  loader is idle. It is refused otherwise.
 * CLEAR_IRQ clears the interrupt sources and the sticky STATUS bits.
-* Bits set together act in the order SOFT_RESET, HALT, CLEAR_IRQ, CLEAR_STATE,
-  START, BIST_START.
+* SOFT_RESET ignores every other bit written with it. Other bits set together
+  act in the order HALT, CLEAR_IRQ, CLEAR_STATE, START, BIST_START.
 
 Writes to CONFIG, KNEE, SEED and SCHEDULE while running or draining are
-ignored and set ACCESS_REFUSED. A read of CONSTRAINT_DATA while running or
-draining returns 0 and sets ACCESS_REFUSED. STATE_DATA can be read at any
-time, and while halted it is the final state.
+ignored and set ACCESS_REFUSED. A read of CONSTRAINT_DATA while running,
+draining or in BIST returns 0, leaves the pointer unchanged and sets
+ACCESS_REFUSED. STATE_DATA can be read at any time, and while halted it is
+the final state.
 
 After a halt, POSITION gives the first candidate not issued. After the end of
 the schedule it gives variable 0 and sweep 0 of the entry after the last one
@@ -182,13 +188,14 @@ Type   Header fields          Payload
                               63:48, then M1 and M2 alike. Record ``r`` goes to variable
                               ``first + r`` (wrapping at 511) and is written after its 12th word.
 2      10:8 bank, 7:0 index   constraint words, 2 words each (bits 15:0, then 31:16). The index
-                              increments, and after 255 the bank.
+                              increments, and after 255 the bank, wrapping from bank 7 to bank 0.
 3      4:0 first word         state words of 16 bits. Word ``w`` holds ``x[16w+15:16w]``; the
                               word index increments, wrapping at 31.
 =====  =====================  ==================================================================
 
-The loader takes packets only while the annealer is halted. Words that arrive
-while it runs wait in the FIFO. A packet of another type, a header with
+The loader takes packets only while the annealer is halted and BIST is idle.
+Words that arrive while it runs or drains, or while BIST is busy, wait in the
+FIFO. Other header bits are ignored. A packet of another type, a header with
 ``load_last`` set, or a packet that ends inside a record sets PACKET_ERROR,
 and the partial record is dropped. A record or word for a bank that this build
 does not have is dropped.

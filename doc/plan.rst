@@ -416,7 +416,8 @@ buffer (the kit's fanout limit). ``load_clk`` has a short local tree in the
 west strip beside its pads, and ``spi_clk`` a tree near the SPI pads. After
 the tree the mode constraints are read again, so that the port budgets count
 from the clock arrivals, and hold is repaired at the slow and fast corners
-with a margin of 0.1 ns into the SRAMs.
+in every mode with a margin of 0.05 ns, into the SRAMs as at every other
+endpoint. The global route and ECO stages repair hold to the same margin.
 
 Spare cells
 ===========
