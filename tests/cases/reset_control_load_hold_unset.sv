@@ -7,16 +7,19 @@ module octans_reset_control
   input  logic test_mode,
   input  logic soft_reset,
   input  logic load_stopped,
+  input  logic drained,
   output logic load_stop,
+  output logic drain,
   output logic chip_rst_n,
   output logic core_open,
   output logic core_rst_n,
   output logic load_rst_n
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     STOP,
+    DRAIN,
     HOLD,
     RELEASE
   } step_t;
@@ -60,15 +63,20 @@ module octans_reset_control
   end
 
   // Step through the soft reset
-  // The load port is stopped before either domain enters reset. The load hold
-  // follows the core reset and is released only once the core is out, so the
-  // load FIFO's write pointer returns to 0 only while its read side is held.
-  // The load reset asserts within two load_clk cycles of load_hold, well
-  // inside the 16 core cycles of the core hold.
+  // The load port is stopped and the core drained before either domain enters
+  // reset: a run or BIST is ended, and the loader takes every word that the
+  // port took. The FIFO is judged empty only two cycles after the acknowledge,
+  // because the acknowledge and the last word's write pointer change at one
+  // load_clk edge and pass separate synchronizers. The load hold follows the
+  // core reset and is released only once the core is out, so the load FIFO's
+  // write pointer returns to 0 only while its read side is held. The load
+  // reset asserts within two load_clk cycles of load_hold, well inside the 16
+  // core cycles of the core hold.
   always_ff @(posedge core_clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
       step <= IDLE;
       load_stop <= 1'b0;
+      drain <= 1'b0;
       requests_closed <= 1'b0;
       core_hold <= 1'b0;
       load_hold <= 1'b0;
@@ -79,12 +87,22 @@ module octans_reset_control
           if (start) begin
             step <= STOP;
             load_stop <= 1'b1;
+            drain <= 1'b1;
             requests_closed <= 1'b1;
           end
         end
         STOP: begin
           if (stop_acknowledged) begin
+            step <= DRAIN;
+            hold_count <= 4'd2;
+          end
+        end
+        DRAIN: begin
+          if (hold_count != 4'd0) begin
+            hold_count <= hold_count - 4'd1;
+          end else if (drained) begin
             step <= HOLD;
+            drain <= 1'b0;
             core_hold <= 1'b1;
             hold_count <= 4'd15;
           end
