@@ -155,7 +155,14 @@ soft_reset    A SOFT_RESET frame against an unbroken load stream, 40 times, with
               and is cleared by CLEAR_IRQ. The first read and write 1 us after a
               SOFT_RESET frame are performed. At 25 MHz, a write sent 100 ns after the
               frame is performed, and a read sent then either returns ID or returns 0
-              with ACCESS_DROPPED set.
+              with ACCESS_DROPPED set. Then constraint packets held in the FIFO across
+              a SOFT_RESET: one sent 2 us into BIST, one taken right after START of a
+              32-variable run over eight banks, a complete packet followed by a cut one
+              behind a run, and one behind the drain at the end of a schedule, with the
+              SOFT_RESET placed two cycles after the last candidate. STATUS must read
+              0x30 or 0x21 before the command. After it every complete packet must be
+              loaded with STATUS idle, the cut packet's target must keep its old word
+              until the packet is sent again, and ``done`` must stay low.
 random_start  Every register and memory starts from random values
               (``+verilator+rand+reset+2 +verilator+seed+7``), and ``rst_n`` is held
               for the 200 ns minimum. ``load_ready`` must rise no earlier than the second

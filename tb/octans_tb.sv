@@ -1997,6 +1997,347 @@ module octans_tb;
                    window_edges, first_restart - after_fall, after_fall, units_checked));
   endtask
 
+  // ------------------------------------------------------------------
+  // Packets held in the FIFO across a soft reset
+
+  localparam int HELD_VARIABLES = 32;
+  localparam logic [31:0] HELD_CONFIG = 32'h00FF_0000 | 32'(HELD_VARIABLES);
+  localparam logic [31:0] HELD_KNEE = 32'd800;
+  localparam logic [31:0] HELD_SCHEDULE = (32'd200 << 21) | (32'd1 << 16) | 32'd100;
+  localparam real HELD_BIST_DELAY = 2000.0;
+  localparam real HELD_RUN_DELAY = 3000.0;
+  localparam real HELD_PACKET_DELAY = 20.0;
+  localparam real HELD_RESET_WAIT = 2000.0;
+  localparam int DRAIN_SWEEPS = 9;
+  localparam int DRAIN_CANDIDATES = DRAIN_SWEEPS * HELD_VARIABLES;
+  localparam logic [31:0] DRAIN_SCHEDULE = (32'(DRAIN_SWEEPS) << 21) | (32'd1 << 16) | 32'd100;
+  localparam int DRAIN_HALT_CYCLES = 200;
+  localparam int DRAIN_TARGET = 2;
+  localparam real WRITE_EDGE_DELAY = SPI_HALF + 39 * 2 * SPI_HALF;
+
+  realtime done_rose_at = 0.0;
+
+  always @(posedge done) done_rose_at = $realtime;
+
+  // Queue a problem of 32 variables over all eight banks, with memberships on indexes 0 to 7
+  task automatic queue_held_problem();
+    logic [19:0] fields[8];
+    logic [63:0] memories[3];
+    logic [15:0] cost;
+    logic [31:0] words[$];
+
+    load_word(16'h1000);
+    for (int variable = 0; variable < HELD_VARIABLES; variable++) begin
+      foreach (fields[bank]) fields[bank] = {12'($urandom_range(1, 4095)), 8'($urandom % 8)};
+      cost = 16'($urandom_range(0, 4000) - 2000);
+      memories[0] = {4'd0, fields[2], fields[1], fields[0]};
+      memories[1] = {8'd0, cost, fields[4], fields[3]};
+      memories[2] = {4'd0, fields[7], fields[6], fields[5]};
+      foreach (memories[memory])
+        for (int part = 0; part < 4; part++)
+          load_word(memories[memory][16 * part +: 16], variable == HELD_VARIABLES - 1 && memory == 2 && part == 3);
+    end
+
+    for (int bank = 0; bank < 8; bank++) begin
+      words.delete();
+      for (int index = 0; index < 8; index++)
+        words.push_back({24'($urandom_range(0, 12000) - 6000), 8'($urandom_range(1, 255))});
+      load_constraint_packet(bank, 0, words);
+    end
+
+    load_word(16'h3000);
+    load_word(16'($urandom));
+    load_word(16'($urandom), 1'b1);
+  endtask
+
+  // Reset the chip and wait until the controller has seen load_ready high. A reset that lands in the
+  // last 0.5 ns before a load_clk edge lets the controller see load_ready high once more and grant
+  // itself the overrun at the next edge, which it would then spend on the first words queued while
+  // load_ready is still low.
+  task automatic held_chip_reset();
+    chip_reset();
+    for (int cycle = 0; load_limited && cycle < 20; cycle++) @(posedge load_clk);
+    check(!load_limited, "load_ready not seen high within 20 load_clk cycles of rst_n");
+  endtask
+
+  // Take the time and period of the core clock at its next rising edge. The period comes from the
+  // edge count since time zero, because each half period is rounded to the 1 ps precision and the
+  // clock drifts from core_period by about 1 ns in 1,000 cycles.
+  task automatic core_edge_now(output realtime edge_time, output real period);
+    @(posedge core_clk);
+    edge_time = $realtime;
+    #0.1;
+    period = 2.0 * edge_time / real'(2 * core_cycle - 1);
+  endtask
+
+  // Open the next frame so that its 40th edge falls at the given time
+  task automatic place_write_edge(input string what, input realtime edge_time);
+    check($realtime <= edge_time - WRITE_EDGE_DELAY && spi_free_at <= edge_time - WRITE_EDGE_DELAY,
+          $sformatf("%s: no room for a 40th edge at %0.3f ns", what, edge_time));
+    spi_free_at = edge_time - WRITE_EDGE_DELAY;
+  endtask
+
+  task automatic write_held_registers();
+    spi_write(REG_CONFIG, HELD_CONFIG);
+    spi_write(REG_KNEE, HELD_KNEE);
+    spi_write(REG_SCHEDULE, HELD_SCHEDULE);
+  endtask
+
+  // Start the run and release the paused load queue 20 ns after the 40th edge of START, so that
+  // the first words meet an empty FIFO at START. The words of after_fall are queued once the
+  // controller sees load_ready low, so that they use what is left of its overrun.
+  task automatic start_with_held_words(input string what, input logic [16:0] after_fall[$]);
+    realtime fell;
+    int before_fall;
+
+    port_words.delete();
+    port_log = 1'b1;
+    ready_edges.delete();
+    ready_log = 1'b1;
+    fork
+      begin
+        @(spi_write_edge);
+        #(HELD_PACKET_DELAY);
+        load_paused = 1'b0;
+      end
+    join_none
+    spi_command(CMD_START);
+    while (!load_limited && $realtime < spi_write_time + HELD_RUN_DELAY) @(posedge load_clk);
+    foreach (after_fall[i]) load_queue.push_back({2'd0, after_fall[i]});
+
+    // Wait until the controller stalls
+    do begin
+      @(negedge load_clk);
+      #(LOAD_MAX_DELAY + 0.5);
+    end while (!(load_limited && !load_active && (load_allowance == 0 || load_queue.size() == 0))
+               && $realtime < spi_write_time + HELD_RUN_DELAY);
+    port_log = 1'b0;
+    ready_log = 1'b0;
+
+    // Report the fall against the words taken
+    fell = 0.0;
+    foreach (ready_edges[i])
+      if (ready_edges[i].level === 1'b0 && fell == 0.0) fell = ready_edges[i].edge_time;
+    check(fell > 0.0, $sformatf("%s: load_ready did not fall after START", what));
+    before_fall = 0;
+    foreach (port_words[i]) if (port_words[i].rise_time < fell) before_fall++;
+    note($sformatf("%s: load_ready fell %0.1f ns after the 40th edge of START, %0d words taken before it and %0d after, %0d left queued",
+                   what, fell - spi_write_time, before_fall, port_words.size() - before_fall, load_queue.size()));
+  endtask
+
+  // Check the value of a constraint and STATUS once the sequence has ended
+  task automatic check_after_held_reset(input string what, input realtime edge40, input int bank, input int index,
+                                        input logic [31:0] wanted);
+    logic [31:0] value;
+    logic [31:0] status;
+
+    if ($realtime < edge40 + HELD_RESET_WAIT) #(edge40 + HELD_RESET_WAIT - $realtime);
+    read_constraint(bank, index, value);
+    check_equal($sformatf("%s: constraint %0d/%0d after SOFT_RESET", what, bank, index), value, wanted);
+    read_status(status);
+    note($sformatf("%s: constraint %0d/%0d 0x%08x, STATUS 0x%08x after SOFT_RESET", what, bank, index, value, status));
+    check_equal({what, ": STATUS after SOFT_RESET"}, status, STATUS_IDLE);
+  endtask
+
+  // Complete packet behind BIST
+  task automatic held_packet_behind_bist();
+    logic [31:0] words[$];
+    logic [31:0] status;
+    realtime edge40;
+    realtime sent_from;
+
+    note("packet held behind BIST");
+    held_chip_reset();
+    words = '{32'h3333_0000};
+    load_constraint_packet(0, 201, words);
+    wait_load_sent();
+    wait_loader_idle();
+
+    // Send the packet 2 us into BIST
+    spi_command(CMD_BIST_START);
+    #(spi_write_time + HELD_BIST_DELAY - $realtime);
+    port_words.delete();
+    port_log = 1'b1;
+    sent_from = $realtime;
+    words = '{32'hABCD_0002};
+    load_constraint_packet(0, 201, words);
+    wait_load_sent();
+    port_log = 1'b0;
+    check(port_words.size() == 3 && port_words[2].last === 1'b1
+          && port_words[2].rise_time - port_words[0].rise_time < 2.5 * LOAD_PERIOD,
+          $sformatf("packet behind BIST: %0d words taken, not three in consecutive cycles", port_words.size()));
+    check(load_ready === 1'b1 && ready_fell_at < sent_from, "packet behind BIST: load_ready fell during the packet");
+
+    // Reset with the packet in the FIFO
+    read_status(status);
+    check_equal("packet behind BIST: STATUS before SOFT_RESET", status,
+                (32'd1 << BIST_BUSY) | (32'd1 << LOADER_BUSY));
+    spi_command(CMD_SOFT_RESET);
+    edge40 = spi_write_time;
+    load_hold_for_soft_reset();
+    check_after_held_reset("packet behind BIST", edge40, 0, 201, 32'hABCD_0002);
+  endtask
+
+  // Complete packet behind a run
+  task automatic held_packet_behind_run();
+    logic [31:0] words[$];
+    logic [31:0] status;
+    realtime edge40;
+
+    note("packet held behind a run");
+    held_chip_reset();
+    queue_held_problem();
+    words = '{32'h4444_0000};
+    load_constraint_packet(0, 150, words);
+    note($sformatf("loading the held-packet problem, %0d words", load_queue.size()));
+    wait_load_sent();
+    wait_loader_idle();
+    write_held_registers();
+
+    // Start with the packet behind START
+    load_paused = 1'b1;
+    words = '{32'hABCD_0003};
+    load_constraint_packet(0, 150, words);
+    start_with_held_words("packet behind a run", '{});
+    edge40 = spi_write_time;
+    check(load_queue.size() == 0 && port_words.size() == 3 && port_words[2].last === 1'b1,
+          $sformatf("packet behind a run: %0d words taken, %0d left queued", port_words.size(), load_queue.size()));
+
+    // Reset in mid-run
+    #(edge40 + HELD_RUN_DELAY - $realtime);
+    read_status(status);
+    check_equal("packet behind a run: STATUS before SOFT_RESET", status, (32'd1 << RUNNING) | (32'd1 << LOADER_BUSY));
+    spi_command(CMD_SOFT_RESET);
+    edge40 = spi_write_time;
+    load_hold_for_soft_reset();
+    check(done === 1'b0, "packet behind a run: done high after SOFT_RESET");
+    check_after_held_reset("packet behind a run", edge40, 0, 150, 32'hABCD_0003);
+  endtask
+
+  // Complete packet and a cut one behind a run
+  task automatic cut_packet_behind_run();
+    logic [31:0] words[$];
+    logic [31:0] status;
+    logic [31:0] value;
+    realtime edge40;
+    int second_taken;
+
+    note("complete and cut packets held behind a run");
+    words = '{32'h5555_0000, 32'h6666_0000};
+    load_constraint_packet(0, 151, words);
+    wait_load_sent();
+    wait_loader_idle();
+    write_held_registers();
+
+    // Start with the complete packet behind START and the cut one after the fall of load_ready
+    load_paused = 1'b1;
+    words = '{32'hABCD_0005};
+    load_constraint_packet(0, 151, words);
+    start_with_held_words("cut packet behind a run", '{17'h02098, 17'h00006, 17'h1ABCD});
+    edge40 = spi_write_time;
+    second_taken = port_words.size() - 3;
+    note($sformatf("cut packet behind a run: %0d words of the second packet taken", second_taken));
+    check(second_taken == 1 || second_taken == 2,
+          $sformatf("cut packet behind a run: %0d words of the second packet taken, not a cut packet", second_taken));
+
+    // Reset in mid-run
+    #(edge40 + HELD_RUN_DELAY - $realtime);
+    read_status(status);
+    check_equal("cut packet behind a run: STATUS before SOFT_RESET", status,
+                (32'd1 << RUNNING) | (32'd1 << LOADER_BUSY));
+    spi_command(CMD_SOFT_RESET);
+    edge40 = spi_write_time;
+    load_hold_for_soft_reset();
+    check_after_held_reset("complete packet before a cut one", edge40, 0, 151, 32'hABCD_0005);
+    read_constraint(0, 152, value);
+    check_equal("cut packet behind a run: constraint 0/152 after SOFT_RESET", value, 32'h6666_0000);
+
+    // Restart the cut packet
+    words = '{32'hABCD_0006};
+    load_constraint_packet(0, 152, words);
+    wait_load_sent();
+    wait_loader_idle();
+    read_constraint(0, 152, value);
+    check_equal("cut packet behind a run: constraint 0/152 after the restart", value, 32'hABCD_0006);
+    expect_status("cut packet behind a run: after the restart", STATUS_IDLE);
+  endtask
+
+  // Pick the first 40th edge that the SPI port is free for, half a core period after a rising edge
+  // to keep the request synchronizer away from its sampling edge
+  task automatic first_start_edge(output realtime edge_time, output real period);
+    realtime reference;
+    core_edge_now(reference, period);
+    edge_time = reference + ($ceil((spi_free_at + WRITE_EDGE_DELAY - reference) / period) + 0.5) * period;
+  endtask
+
+  // Run the drain problem and HALT it the given number of core cycles after START
+  task automatic candidates_at_halt(input int halt_cycles, output logic [31:0] candidates);
+    realtime start_edge;
+    real period;
+    bit finished;
+
+    first_start_edge(start_edge, period);
+    place_write_edge("drain calibration START", start_edge);
+    start_run();
+    place_write_edge("drain calibration HALT", start_edge + halt_cycles * period);
+    spi_command(CMD_HALT);
+    wait_done(20000, finished);
+    spi_read(REG_CANDIDATES, candidates);
+    note($sformatf("packet behind the drain: %0d candidates for a HALT %0d cycles after START", candidates, halt_cycles));
+  endtask
+
+  // Complete packet behind the drain at the end of the schedule. A HALT at a known distance from
+  // START counts the candidates issued by then, which places the soft reset two core cycles after
+  // the last candidate. A second HALT at that distance must find every candidate issued, and done
+  // must stay low through the soft reset, so the reset is seen to meet the drain.
+  task automatic held_packet_behind_drain();
+    logic [31:0] words[$];
+    logic [31:0] candidates;
+    realtime start_edge;
+    realtime edge40;
+    real period;
+    int reset_cycles;
+
+    note("packet held behind the drain at the end of the schedule");
+    words = '{32'h7777_0000};
+    load_constraint_packet(0, 153, words);
+    wait_load_sent();
+    wait_loader_idle();
+    spi_write(REG_CONFIG, HELD_CONFIG);
+    spi_write(REG_KNEE, HELD_KNEE);
+    spi_write(REG_SCHEDULE, DRAIN_SCHEDULE);
+
+    // Place the soft reset after the last candidate
+    candidates_at_halt(DRAIN_HALT_CYCLES, candidates);
+    check(candidates > 0 && candidates < DRAIN_CANDIDATES,
+          $sformatf("packet behind the drain: %0d candidates, not fewer than the %0d of the schedule",
+                    candidates, DRAIN_CANDIDATES));
+    reset_cycles = DRAIN_HALT_CYCLES + DRAIN_CANDIDATES - int'(candidates) + DRAIN_TARGET;
+    candidates_at_halt(reset_cycles, candidates);
+    check_equal("packet behind the drain: CANDIDATES for a HALT at the SOFT_RESET time", candidates,
+                DRAIN_CANDIDATES);
+
+    // Start with the packet behind START
+    first_start_edge(start_edge, period);
+    place_write_edge("drain START", start_edge);
+    load_paused = 1'b1;
+    words = '{32'hABCD_0007};
+    load_constraint_packet(0, 153, words);
+    start_with_held_words("packet behind the drain", '{});
+    check(load_queue.size() == 0 && port_words.size() == 3 && port_words[2].last === 1'b1,
+          $sformatf("packet behind the drain: %0d words taken, %0d left queued", port_words.size(), load_queue.size()));
+
+    // Reset in the drain
+    place_write_edge("drain SOFT_RESET", start_edge + reset_cycles * period);
+    spi_command(CMD_SOFT_RESET);
+    edge40 = spi_write_time;
+    note($sformatf("packet behind the drain: SOFT_RESET %0d cycles after START", reset_cycles));
+    load_hold_for_soft_reset();
+    check_after_held_reset("packet behind the drain", edge40, 0, 153, 32'hABCD_0007);
+    check(done === 1'b0 && done_rose_at < start_edge,
+          $sformatf("packet behind the drain: done rose %0.1f ns after the 40th edge of SOFT_RESET", done_rose_at - edge40));
+  endtask
+
   // SPI frames that meet a soft reset
   task automatic test_soft_reset();
     logic [31:0] value;
@@ -2082,6 +2423,12 @@ module octans_tb;
     spi_write(REG_IRQ_ENABLE, 32'h4);
     check_irq_after_write("IRQ_ENABLE 4 after SOFT_RESET", 1'b0);
     check_irq_since("SOFT_RESET with a packet error pending, at the end", edge40, $realtime, 1'b0);
+
+    // Packets held in the FIFO
+    held_packet_behind_bist();
+    held_packet_behind_run();
+    cut_packet_behind_run();
+    held_packet_behind_drain();
   endtask
 
   // ------------------------------------------------------------------
