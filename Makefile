@@ -268,7 +268,7 @@ SIGNOFF_OUT = $(BUILD)/$(SIGNOFF_RUN_NAME)
 LAYOUT_CHECKS := own-checks check-power-revision-b check-utilization-routed check-keepout check-spares \
   base-digest-check worst-paths check-root-gates
 
-.PHONY: signoff-run layout-checks release-checks release-built
+.PHONY: signoff-run layout-checks release-checks release-built bench-hold-short-bad
 
 # Sign off the layout, with the log beside its output folder
 signoff-run:
@@ -387,7 +387,29 @@ ci:
 	$(MAKE) --no-print-directory model-test cases-check
 	$(MAKE) --no-print-directory check-unknowns-rtl own-checks-bad reports-bad power-reports-bad clock-report-bad \
 	  layout-threads-bad base-digest-bad-cases tool-versions-bad
-	$(MAKE) --no-print-directory -j2 --output-sync=target bench-collision-bad bench-load-hold-bad
+	$(MAKE) --no-print-directory -j2 --output-sync=target bench-collision-bad bench-hold-short-bad
+
+# Soft reset length check on a short core hold
+# The copy of the reset control holds the core in reset for 4 cycles instead of
+# 16, so load_ready is low for less than the sequence's 16 load_clk cycles in
+# the sweep of the soft_reset run. The older bad case, bench-load-hold-bad, no
+# longer fails the run since the drain step lengthened the sequence, and is
+# kept out of CI as a listed miss.
+BENCH_SHORT_DIR := $(BENCH_DIR)/hold_short_bad
+BENCH_SHORT_BINARY := $(BENCH_SHORT_DIR)/obj/octans_tb
+BENCH_SHORT_RTL := $(filter-out rtl/octans_reset_control.sv,$(BENCH_RTL)) tests/cases/reset_control_hold_short.sv
+
+$(BENCH_SHORT_BINARY): $(BENCH_MODELS) $(BENCH_SHORT_RTL) $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_SHORT_DIR)
+	verilator $(BENCH_VERILATOR_FLAGS) --Mdir $(BENCH_SHORT_DIR)/obj -o octans_tb \
+	  $(BENCH_MODELS) $(BENCH_SHORT_RTL) $(BENCH_SOURCES) > $(BENCH_SHORT_DIR)/build.log 2>&1 \
+	  || { tail -40 $(BENCH_SHORT_DIR)/build.log; exit 1; }
+
+bench-hold-short-bad: $(BENCH_SHORT_BINARY)
+	$(PYTHON) scripts/expect_failure.py --says "under the 16 load_clk cycles of the sequence" \
+	  -- sh -c '$(BENCH_SHORT_BINARY) +test=soft_reset +cases=$(BENCH_CASES) +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(BENCH_SHORT_DIR)/soft_reset.log 2>&1; grep -m 2 FAIL $(BENCH_SHORT_DIR)/soft_reset.log; \
+	  test "$$(grep -v "^- " $(BENCH_SHORT_DIR)/soft_reset.log | tail -1)" = "BENCH PASS"'
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR)
