@@ -48,15 +48,17 @@ ANNOTATED_MIN_PCT := 95
 
 .PHONY: own-checks own-checks-bad check-unknowns check-unknowns-rtl check-unknowns-synth \
   check-unknowns-layout check-scan check-bist check-power check-gating check-gating-synth \
-  check-selects check-idle-clocks check-idle-clocks-bad check-gates check-gates-bad check-gates-load-bad power-activity power-branches layout-netlist check-unknowns-bad check-scan-bad check-bist-bad \
+  check-selects check-idle-clocks check-idle-clocks-bad check-gates check-gates-bad check-gates-load-bad \
+  check-reset-order check-reset-order-bad power-activity power-branches layout-netlist check-unknowns-bad check-scan-bad check-bist-bad \
   check-power-bad check-gating-bad check-selects-bad check-scan-held-bad check-scan-sdf check-bist-sdf \
   check-scan-sdf-bad check-bist-sdf-bad final-netlist-sims check-capture check-capture-sdf check-capture-sdf-bad
 
-own-checks: check-unknowns check-scan check-bist check-power check-idle-clocks check-gates check-gating check-selects
+own-checks: check-unknowns check-scan check-bist check-power check-idle-clocks check-gates check-reset-order \
+  check-gating check-selects
 
 own-checks-bad: check-unknowns-bad check-scan-bad check-scan-held-bad check-bist-bad check-power-bad \
-  check-idle-clocks-bad check-gates-bad check-gates-load-bad check-gating-bad check-selects-bad check-capture-unknowns-bad \
-  check-scan-used-bad
+  check-idle-clocks-bad check-gates-bad check-gates-load-bad check-reset-order-bad check-gating-bad check-selects-bad \
+  check-capture-unknowns-bad check-scan-used-bad
 
 # Write a file list: $(1) list, $(2) design and bench files
 define file_list
@@ -97,6 +99,12 @@ check-gates:
 	$(call file_list,$(CHECKS_DIR)/gates/rtl.f,+define+CHECK_GATES $(CHECK_RTL) checks/checks_tb.sv)
 	@$(CHECK_RUN) --log $(CHECKS_DIR)/gates/rtl.log --pass-word "CHECK PASS" \
 	  -- $(SIM) -f $(CHECKS_DIR)/gates/rtl.f +check=gates
+
+# Order of the core and load resets in soft resets, in the RTL
+check-reset-order:
+	$(call file_list,$(CHECKS_DIR)/reset_order/rtl.f,+define+CHECK_RESET_ORDER $(CHECK_RTL) checks/checks_tb.sv)
+	@$(CHECK_RUN) --log $(CHECKS_DIR)/reset_order/rtl.log --pass-word "CHECK PASS" \
+	  -- $(SIM) -f $(CHECKS_DIR)/reset_order/rtl.f +check=reset_order
 
 check-unknowns-synth:
 	$(call need_file,$(SYNTH_NETLIST),synthesized netlist)
@@ -428,6 +436,13 @@ check-gates-bad:
 	  tests/cases/clock_control_linger_stuck.sv checks/checks_tb.sv)
 	@$(CHECK_BAD) --pass-word "CHECK PASS" --says "the run gate passed" --log $(CHECKS_DIR)/bad/gates.log \
 	  -- $(SIM) -f $(CHECKS_DIR)/bad/gates.f +check=gates
+
+# The load domain released before the sequencer sees the core domain out of reset
+check-reset-order-bad:
+	$(call file_list,$(CHECKS_DIR)/bad/reset_order.f,+define+CHECK_RESET_ORDER \
+	  $(filter-out rtl/octans_reset_control.sv,$(CHECK_RTL)) tests/cases/reset_control_load_hold_early.sv checks/checks_tb.sv)
+	@$(CHECK_BAD) --pass-word "CHECK PASS" --says "the load reset was released early" \
+	  --log $(CHECKS_DIR)/bad/reset_order.log -- $(SIM) -f $(CHECKS_DIR)/bad/reset_order.f +check=reset_order
 
 # The load gate held open by its linger, and opened too late for a word
 LOAD_CAPTURE_BAD_RTL := $(filter-out rtl/octans_load_capture.sv,$(CHECK_RTL))

@@ -6,16 +6,20 @@ module checks_tb;
   localparam logic [6:0] REG_ID = 7'h00;
   localparam logic [6:0] REG_COMMAND = 7'h01;
   localparam logic [6:0] REG_STATUS = 7'h02;
+  localparam logic [6:0] REG_CONFIG = 7'h03;
   localparam logic [6:0] REG_IRQ_ENABLE = 7'h06;
+  localparam logic [6:0] REG_SCHEDULE = 7'h10;
   localparam logic [6:0] REG_STATE_POINTER = 7'h20;
   localparam logic [6:0] REG_STATE_DATA = 7'h21;
   localparam logic [6:0] REG_BIST_RESULT = 7'h30;
   localparam logic [31:0] CHIP_ID = 32'h4F43_0001;
+  localparam logic [31:0] CMD_START = 32'h01;
   localparam logic [31:0] CMD_SOFT_RESET = 32'h04;
   localparam logic [31:0] CMD_BIST_START = 32'h10;
   localparam int BIST_BUSY = 16;
   localparam int BIST_FINISHED = 17;
   localparam int BIST_PASSED = 18;
+  localparam int STATUS_RUNNING = 0;
   localparam int STATUS_BIST_BUSY = 4;
   localparam real LOAD_PERIOD = 20.0;
   localparam real SPI_HALF = 20.0;
@@ -373,6 +377,37 @@ module checks_tb;
     if (ready_rises == rises_before) fail($sformatf("%s: load_ready did not rise within 200 load cycles", after));
   endtask
 
+  // Send SOFT_RESET into a stream of back-to-back words
+  // The controller stops two words after it sees load_ready low, so words
+  // are in the capture stages when the port closes and are flushed during
+  // the stop sequence.
+  task automatic stream_into_soft_reset(output int words_sent, output bit ready_seen_low);
+    int sent = 0;
+    int after_low = 0;
+    bit seen_low = 1'b0;
+
+    fork
+      begin
+        @(negedge load_clk);
+        #2.0;
+        stream_word(STATE_HEADER, 1'b0, 0);
+        while (after_low < 2 && sent < STREAM_WORDS_MAX) begin
+          if (seen_low) after_low++;
+          stream_word(16'h7000 + 16'(sent), 1'b0, 0);
+          sent++;
+          if (load_ready === 1'b0) seen_low = 1'b1;
+        end
+        end_stream();
+      end
+      begin
+        repeat (10) @(posedge load_clk);
+        spi_write(REG_COMMAND, CMD_SOFT_RESET);
+      end
+    join
+    words_sent = sent;
+    ready_seen_low = seen_low;
+  endtask
+
   task automatic check_gates();
     logic [31:0] value;
     logic [31:0] expected;
@@ -380,7 +415,6 @@ module checks_tb;
     logic [15:0] high_word;
     int rises_before;
     int words_sent;
-    int words_after_low;
     bit ready_seen_low;
 
 `ifndef CHECK_GATES
@@ -463,31 +497,8 @@ module checks_tb;
     expect_closed("after a soft reset", 50, 200);
 
     // Stream words into a soft reset
-    // The controller stops two words after it sees load_ready low, so words
-    // are in the capture stages when the port closes and are flushed during
-    // the stop sequence.
     rises_before = ready_rises;
-    words_sent = 0;
-    words_after_low = 0;
-    ready_seen_low = 1'b0;
-    fork
-      begin
-        @(negedge load_clk);
-        #2.0;
-        stream_word(STATE_HEADER, 1'b0, 0);
-        while (words_after_low < 2 && words_sent < STREAM_WORDS_MAX) begin
-          if (ready_seen_low) words_after_low++;
-          stream_word(16'h7000 + 16'(words_sent), 1'b0, 0);
-          words_sent++;
-          if (load_ready === 1'b0) ready_seen_low = 1'b1;
-        end
-        end_stream();
-      end
-      begin
-        repeat (10) @(posedge load_clk);
-        spi_write(REG_COMMAND, CMD_SOFT_RESET);
-      end
-    join
+    stream_into_soft_reset(words_sent, ready_seen_low);
     if (!ready_seen_low) fail("load_ready never fell during the soft reset of the load stream");
     load_word_edges = 0;
     wait_ready_rise("a soft reset during a load stream", rises_before);
@@ -498,6 +509,219 @@ module checks_tb;
 
     say($sformatf("load edges that the gated side needed %0d, held back %0d", load_edges_needed, load_edges_missed));
     if (load_edges_needed == 0) fail("no load edge was judged");
+    finish_check();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Order of the core and load resets in a soft reset
+
+  localparam int CORE_HOLD_CYCLES = 16;
+  localparam logic [31:0] RUN_CONFIG = 32'h0001_0010;
+  localparam logic [31:0] RUN_SCHEDULE = 32'h2014_FFFF;
+  localparam real TIME_ROUNDING = 0.0005;
+
+  bit      order_watch = 1'b0;
+  int      core_falls;
+  int      core_rises;
+  int      load_falls;
+  int      load_rises;
+  int      core_reset_cycles;
+  realtime core_fell_at;
+  realtime core_rose_at;
+  realtime core_seen_at;
+  realtime load_fell_at;
+  realtime load_rose_at;
+  realtime ready_rose_at;
+  logic    core_at_load_fall;
+  logic    core_at_load_rise;
+  logic    ready_at_core_fall;
+  logic    resets_at_ready_rise;
+
+  // Record the edges of the two domain resets
+  // These names exist only in the RTL, so the monitors are built only for the
+  // reset order check, whose file list defines CHECK_RESET_ORDER.
+`ifdef CHECK_RESET_ORDER
+  always @(negedge dut.u_core.core_rst_n) if (order_watch) begin
+    core_falls++;
+    core_fell_at = $realtime;
+    ready_at_core_fall = load_ready;
+  end
+
+  always @(posedge dut.u_core.core_rst_n) if (order_watch) begin
+    core_rises++;
+    core_rose_at = $realtime;
+  end
+
+  always @(negedge dut.u_core.load_rst_n) if (order_watch) begin
+    load_falls++;
+    load_fell_at = $realtime;
+    core_at_load_fall = dut.u_core.core_rst_n;
+  end
+
+  always @(posedge dut.u_core.load_rst_n) if (order_watch) begin
+    load_rises++;
+    load_rose_at = $realtime;
+    core_at_load_rise = dut.u_core.core_rst_n;
+  end
+
+  // Count the sequencer's clock edges in core reset, and find the first edge after it
+  always @(posedge dut.u_core.always_on_clk) if (order_watch) begin
+    if (dut.u_core.core_rst_n === 1'b0) core_reset_cycles++;
+    if (core_rises > 0 && core_seen_at < 0.0 && dut.u_core.core_rst_n === 1'b1) core_seen_at = $realtime;
+  end
+
+  always @(posedge load_ready) if (order_watch && ready_rose_at < 0.0) begin
+    ready_rose_at = $realtime;
+    resets_at_ready_rise = dut.u_core.core_rst_n && dut.u_core.load_rst_n;
+  end
+`endif
+
+  task automatic watch_order();
+    core_falls = 0;
+    core_rises = 0;
+    load_falls = 0;
+    load_rises = 0;
+    core_reset_cycles = 0;
+    core_fell_at = -1.0;
+    core_rose_at = -1.0;
+    core_seen_at = -1.0;
+    load_fell_at = -1.0;
+    load_rose_at = -1.0;
+    ready_rose_at = -1.0;
+    core_at_load_fall = 1'bx;
+    core_at_load_rise = 1'bx;
+    ready_at_core_fall = 1'bx;
+    resets_at_ready_rise = 1'bx;
+    order_watch = 1'b1;
+  endtask
+
+  // Judge the edges recorded since watch_order
+  // The sequencer clears load_hold at the first core edge that sees core_rst_n
+  // high, and the two stages of the load reset synchronizer take it at the
+  // next two load_clk edges after that. The load reset must therefore rise
+  // more than one and at most two load cycles after that core edge. That is
+  // 28.7 to 48.7 ns after the core reset at these clocks, inside the
+  // specification's three load_clk cycles. A sequencer that clears load_hold
+  // before it sees the core out of reset still releases the load domain after
+  // the core domain at this clock ratio, and only the early bound shows it.
+  task automatic judge_order(input string what);
+    real gap;
+    real earliest;
+    real latest;
+
+    order_watch = 1'b0;
+    if (core_falls != 1 || core_rises != 1 || load_falls != 1 || load_rises != 1) begin
+      fail($sformatf("%s: the core reset fell %0d and rose %0d times, the load reset fell %0d and rose %0d times, expected once each",
+                     what, core_falls, core_rises, load_falls, load_rises));
+      return;
+    end
+    gap = load_rose_at - core_rose_at;
+    earliest = core_seen_at - core_rose_at + LOAD_PERIOD;
+    latest = core_seen_at - core_rose_at + 2 * LOAD_PERIOD;
+    say($sformatf("%s: core reset %0.3f to %0.3f ns (%0d cycles), load reset %0.3f to %0.3f ns, released %0.3f ns after the core (more than %0.3f, at most %0.3f), load_ready %0.3f ns after that",
+                  what, core_fell_at, core_rose_at, core_reset_cycles, load_fell_at, load_rose_at, gap, earliest, latest,
+                  ready_rose_at - load_rose_at));
+
+    if (core_reset_cycles < CORE_HOLD_CYCLES)
+      fail($sformatf("%s: the core domain was in reset for %0d core cycles, fewer than %0d", what, core_reset_cycles,
+                     CORE_HOLD_CYCLES));
+    if (ready_at_core_fall !== 1'b0)
+      fail($sformatf("%s: load_ready was %b when the core reset asserted at %0.3f ns", what, ready_at_core_fall, core_fell_at));
+    if (core_at_load_fall !== 1'b0)
+      fail($sformatf("%s: the load reset asserted at %0.3f ns, outside the core reset from %0.3f to %0.3f ns", what,
+                     load_fell_at, core_fell_at, core_rose_at));
+
+    if (core_at_load_rise !== 1'b1)
+      fail($sformatf("%s: the load reset was released at %0.3f ns, before the core reset at %0.3f ns", what, load_rose_at,
+                     core_rose_at));
+    else if (gap <= earliest + TIME_ROUNDING)
+      fail($sformatf("%s: the load reset was released early, at %0.3f ns, %0.3f ns after the core reset at %0.3f ns",
+                     what, load_rose_at, gap, core_rose_at));
+    else if (gap > latest + TIME_ROUNDING)
+      fail($sformatf("%s: the load reset was released late, at %0.3f ns, %0.3f ns after the core reset at %0.3f ns",
+                     what, load_rose_at, gap, core_rose_at));
+
+    if (ready_rose_at < 0.0)
+      fail($sformatf("%s: load_ready did not rise after the resets", what));
+    else if (resets_at_ready_rise !== 1'b1 || ready_rose_at <= load_rose_at)
+      fail($sformatf("%s: load_ready rose at %0.3f ns, before the resets were released (core %0.3f ns, load %0.3f ns)",
+                     what, ready_rose_at, core_rose_at, load_rose_at));
+  endtask
+
+  // Send SOFT_RESET alone and judge it
+  // The next frame waits 1 us from the end of this one, because an access
+  // that meets the reset is dropped and a read of it returns 0.
+  task automatic soft_reset_in_order(input string what);
+    int rises_before;
+
+    rises_before = ready_rises;
+    watch_order();
+    spi_write(REG_COMMAND, CMD_SOFT_RESET);
+    fork
+      #1000.0;
+      wait_ready_rise(what, rises_before);
+    join
+    judge_order(what);
+  endtask
+
+  task automatic check_reset_order();
+    logic [31:0] value;
+    int rises_before;
+    int words_sent;
+    int polls;
+    bit ready_seen_low;
+
+`ifndef CHECK_RESET_ORDER
+    fail("the reset order check needs the RTL and CHECK_RESET_ORDER defined");
+`endif
+    chip_reset();
+
+    // Reset at idle
+    soft_reset_in_order("soft reset at idle");
+
+    // Reset into a load stream
+    rises_before = ready_rises;
+    watch_order();
+    stream_into_soft_reset(words_sent, ready_seen_low);
+    say($sformatf("%0d words streamed into the soft reset", words_sent + 1));
+    if (!ready_seen_low) fail("load_ready never fell during the soft reset of the load stream");
+    fork
+      #1000.0;
+      wait_ready_rise("soft reset during a load stream", rises_before);
+    join
+    judge_order("soft reset during a load stream");
+
+    // Clear the SRAMs with a whole BIST, so that the run reads known memberships
+    spi_write(REG_COMMAND, CMD_BIST_START);
+    polls = 0;
+    do begin
+      #(1000 * core_period);
+      spi_read(REG_BIST_RESULT, value);
+      polls++;
+    end while (value[BIST_BUSY] === 1'b1 && polls < 25);
+    say($sformatf("BIST_RESULT 0x%08x after %0d polls", value, polls));
+    if (value !== (32'd1 << BIST_FINISHED | 32'd1 << BIST_PASSED))
+      fail($sformatf("BIST_RESULT 0x%08x, expected finished and passed (0x00060000)", value));
+
+    // Reset during a run of 16 variables and 256 sweeps
+    spi_write(REG_CONFIG, RUN_CONFIG);
+    spi_write(REG_SCHEDULE, RUN_SCHEDULE);
+    spi_write(REG_COMMAND, CMD_START);
+    spi_read(REG_STATUS, value);
+    say($sformatf("STATUS 0x%08x after START", value));
+    if (value[STATUS_RUNNING] !== 1'b1) fail($sformatf("STATUS 0x%08x after START, not running", value));
+    soft_reset_in_order("soft reset during a run");
+    spi_read(REG_STATUS, value);
+    if (value[STATUS_RUNNING] !== 1'b0) fail($sformatf("STATUS 0x%08x after the soft reset of the run", value));
+
+    // Reset during BIST
+    spi_write(REG_COMMAND, CMD_BIST_START);
+    spi_read(REG_BIST_RESULT, value);
+    say($sformatf("BIST_RESULT 0x%08x after BIST_START", value));
+    if (value[BIST_BUSY] !== 1'b1) fail($sformatf("BIST_RESULT 0x%08x, not busy after BIST_START", value));
+    soft_reset_in_order("soft reset during BIST");
+    spi_read(REG_STATUS, value);
+    if (value[STATUS_BIST_BUSY] !== 1'b0) fail($sformatf("STATUS 0x%08x after the soft reset of BIST", value));
     finish_check();
   endtask
 
@@ -997,6 +1221,7 @@ module checks_tb;
     else if (check_name == "scan") check_scan();
     else if (check_name == "capture") check_capture();
     else if (check_name == "gates") check_gates();
+    else if (check_name == "reset_order") check_reset_order();
     else if (check_name == "eco_register") check_eco_register();
     else begin
       fail({"unknown check ", check_name});

@@ -28,6 +28,7 @@ Target                     Measures                                             
 ``check-power``            idle and half-load power against full load                  layout, three bench workloads
 ``check-idle-clocks``      no clock edge at a gated core register in the idle window   the idle run's activity
 ``check-gates``            the root-level gates close after each kind of work          RTL, own bench
+``check-reset-order``      core and load reset order in each soft reset                RTL, own bench
 ``power-branches``         power of each workload by clock branch and by unit          the power runs' activity
 ``check-selects``          SRAM chip selects at idle and at half load                  the power runs' activity
 ``power-reports``          power by unit, domain and SRAM, and static IR drop          the power runs, the layout
@@ -382,6 +383,70 @@ netlist and on the layout netlist.
 It covers the chip reset and one soft reset in function mode only. It does
 not check the values of the outputs, which the testbench does.
 
+Soft reset order
+================
+
+``check-reset-order`` runs the RTL in ``checks/checks_tb.sv`` with
+``+check=reset_order``. After a chip reset it sends SOFT_RESET four times: at
+idle, into a stream of back-to-back load words, during a run and during BIST.
+The run has 16 variables in bank 0 and 256 sweeps, and STATUS must show
+RUNNING before the command. BIST_RESULT must show BIST busy before the last
+one. A whole BIST before the run clears the SRAMs, so the run reads known
+memberships. Each command is followed by 1 us without a frame.
+
+For each soft reset the bench records the edges of the core domain reset
+(``u_core.core_rst_n``) and of the load domain reset (``u_core.load_rst_n``)
+and fails unless:
+
+* each of the two resets asserts and is released once,
+* the core reset lasts at least 16 edges of the sequencer's clock,
+* ``load_ready`` is low when the core reset asserts,
+* the load reset asserts while the core reset is asserted,
+* the load reset is released after the core reset, inside the window below,
+* ``load_ready`` rises only after both resets are released.
+
+The sequencer clears its load hold at the first core edge that sees
+``core_rst_n`` high, and the two stages of the load reset synchronizer take
+the cleared hold at the next two ``load_clk`` edges. The load reset must
+therefore rise more than one and at most two load cycles after that core
+edge. At 115 MHz and 50 MHz that is 28.7 to 48.7 ns after the core reset,
+inside the three ``load_clk`` cycles of the Octans interface specification
+(Resets). Because the names are those of the RTL, the check runs on the RTL
+alone.
+
+The early end of the window matters more than the order. A sequencer that
+clears the load hold before it sees the core out of reset still releases the
+load domain after the core domain at this clock ratio, because the core
+synchronizer's two core cycles are shorter than the load synchronizer's two
+load cycles. Such a fault moves the load release one load cycle earlier when
+a ``load_clk`` edge falls in the two core cycles between the early and the
+correct clear. At the other phases, about 2.6 ns of each 20 ns load cycle, it
+gives the same edges at both resets and the check cannot see it.
+
+The run of ``make check-reset-order`` on the RTL of df3752a (2026-12-25)
+passed in about 1 s with these figures. The core domain was in reset for 16
+core cycles (139.1 ns) each time, and the stream sent 95 words.
+
+=====================  ======================  ======================  ======================
+Soft reset             Core reset released     Load reset released     ``load_ready`` rose
+                                               after it                after the load reset
+=====================  ======================  ======================  ======================
+at idle                2,318.788 ns            34.512 ns               60.0 ns
+during a load stream   5,214.556 ns            38.744 ns               60.0 ns
+during a run           70,399.772 ns           33.528 ns               60.0 ns
+during BIST            78,860.980 ns           32.320 ns               60.0 ns
+=====================  ======================  ======================  ======================
+
+``make check-reset-order-bad`` runs the check with ``octans_reset_control.sv``
+replaced by ``tests/cases/reset_control_load_hold_early.sv``, whose sequencer
+clears the load hold at the first core edge of its release step whatever
+``core_rst_n`` is. This fault is a surviving mutant of sign-off's draw,
+which the testbench does not see at the ports. The target passes only when
+the check fails with ``the load reset was released early``. In the run on
+df3752a all four soft resets failed, with the load reset released 14.512,
+18.744, 13.528 and 12.320 ns after the core reset. That is one load cycle
+earlier than in the design, and still after the core reset.
+
 Memory BIST
 ===========
 
@@ -649,6 +714,8 @@ Target                           Input                                  Must rep
                                                                         count that is never decremented
 \                                ``load_capture_enable_late.sv``        a word assembly edge held back, from an enable taken
                                                                         from the joined word instead of the low byte
+``check-reset-order-bad``        ``reset_control_load_hold_early.sv``   the load reset released early, from sign-off's surviving
+                                                                        mutant that clears the load hold without the core reset
 ``check-gating-bad``             ``gating_low.v``, ``gating_tied.v``    two of five flops gated; one of five, four behind a
                                                                         gate whose enable is tied high
 ``check-selects-bad``            ``selects_bad.v`` and its two tables   bank 2 selected at idle, bank 6 written at half load

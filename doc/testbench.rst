@@ -416,14 +416,16 @@ Sign-off mutants
 ================
 
 Three mutants of sign-off's draw survived the bench of release 1.4 at both
-levels. Each now has a test, and the table gives it.
+levels. Each has a test, and the table gives it. From release 2.1 the load
+hold mutant is drawn as mutant 13, on line 123.
 
 ======  ============================================  ============================================
 Mutant  Change                                        Test
 ======  ============================================  ============================================
-12      the load hold cleared on the first core edge  the soft_reset run's low time of
-        of the release step, two core edges early     ``load_ready``, shown failing by
-        (``octans_reset_control.sv``, line 105)       ``make bench-load-hold-bad``
+12      the load hold cleared on the first core edge  ``make check-reset-order``, shown failing
+        of the release step, two core edges early     by ``make check-reset-order-bad``; up to
+        (``octans_reset_control.sv``, line 105)       release 2.0 the soft_reset run's low time
+                                                      of ``load_ready``
 15      bit 0 of the run gate's linger count          ``make check-gates``, shown failing by
         inverted in its decrement                     ``make check-gates-bad``
         (``octans_clock_control.sv``, line 57)
@@ -457,6 +459,19 @@ design's sequence at the bench's clocks, not a limit of the specification,
 which asks only that the load domain is released after the core domain within
 three ``load_clk`` cycles. Mutant 15 is the only survivor at both levels, and
 line and branch coverage stayed at 99.813% and 99.366%.
+
+From release 2.1 the soft reset drains the core before the hold, so
+``load_ready`` is low for 340 ns across a soft reset at idle in the sweep (17
+``load_clk`` cycles), and 320 ns with the mutant. The soft_reset run's check
+of at least 16 cycles passes both, so the bench no longer sees the mutant and
+sign-off counts it as a survivor (mutant 13). ``make bench-load-hold-bad``
+now ends with ``the check passed a bad input`` and is kept as a listed miss,
+outside CI. The mutant is not visible at the ports within the specification's
+tolerances, and ``make check-reset-order`` (Octans own checks, Soft reset
+order) is its test. ``make bench-hold-short-bad``, in CI, shows the low time
+check failing on a copy that holds the core in reset for 4 cycles instead of
+16 (``tests/cases/reset_control_hold_short.sv``), with ``load_ready low for
+240.0 ns, under the 16 load_clk cycles of the sequence`` in every sweep pass.
 
 With ``--only gatesim --out build/h-bench/so-gatesim``, every run passed on
 the synthesized netlist and on the final netlist of the base, each from three
@@ -537,8 +552,10 @@ The bad copies of the three units in the table above
 Revision B did not change ``octans_lane.sv``, ``octans_reset_control.sv`` or
 ``octans_clock_control.sv``, and each copy differs from its unit only in its
 fault, with a title line that names the fault in two of them. On the
-revision B RTL, ``make bench-collision-bad`` stopped at the same bypass as
-before and ``make bench-load-hold-bad`` failed in the first sweep pass::
+revision B RTL of release 2.0, ``make bench-collision-bad`` stopped at the
+same bypass as before and ``make bench-load-hold-bad`` failed in the first
+sweep pass (release 2.1 remakes the reset control's copies from its new
+sequencer, and the second no longer fails)::
 
    [45111000] %Error: bank_sram_model.v:142: Assertion failed in octans_tb.dut.u_core.g_bank[7].u_bank_ram.u_macro:
    bank SRAM collision in octans_tb.dut.u_core.g_bank[7].u_bank_ram.u_macro: port A reads address 1, which port B
