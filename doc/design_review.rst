@@ -620,9 +620,13 @@ reason and its test, are listed after the table.
        linger mutant's test. The load hold mutant was to be proved equal to
        the design at the ports, but the equivalence checker found it not
        equivalent at ``load_ready``, which rises one ``load_clk`` cycle early
-       after each soft reset, so the ``soft_reset`` run now checks that time.
+       after each soft reset. Up to release 2.0 the ``soft_reset`` run checks
+       that time. From release 2.1 the drain step leaves that time above the
+       check's 16 cycles with the mutant too, and ``check-reset-order``
+       checks the release order and window of the two resets instead.
      - sign-off mutants at both levels, ``bench-collision-bad``,
-       ``bench-load-hold-bad``, ``check-gates-bad``, ``load-hold-proof``
+       ``check-reset-order-bad`` (``bench-load-hold-bad`` up to release
+       2.0), ``check-gates-bad``, ``load-hold-proof``
    * - C22
      - The register that ECO 1 built from a spare flop is on no scan chain
        (formerly P14).
