@@ -105,12 +105,20 @@ module checks_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
+  initial #(INPUT_START_NS) spi_sclk = 1'b0;
+
   // The scan tests hold load_clk low
+  // In the other checks load_clk also takes its first value only once the
+  // inputs have settled: with both at time zero, the load inputs reached the
+  // falling-edge capture flops up to 0.2 ns ahead of the edge that the first
+  // value gives their inverted clock, at the typical corner of release 2.1.
   initial begin
-    load_clk = 1'b0;
     if (!$test$plusargs("check=scan") && !$test$plusargs("check=capture") && !$test$plusargs("check=eco_register")) begin
+      #(INPUT_START_NS) load_clk = 1'b0;
       #3.3;
       forever #(LOAD_PERIOD / 2.0) load_clk = ~load_clk;
+    end else begin
+      load_clk = 1'b0;
     end
   end
 
@@ -1195,7 +1203,6 @@ module checks_tb;
 
   initial begin
     rst_n = 1'b1;
-    spi_sclk = 1'b0;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     load_data = 8'h00;
