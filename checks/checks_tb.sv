@@ -108,17 +108,15 @@ module checks_tb;
   initial #(INPUT_START_NS) spi_sclk = 1'b0;
 
   // The scan tests hold load_clk low
-  // In the other checks load_clk also takes its first value only once the
-  // inputs have settled: with both at time zero, the load inputs reached the
-  // falling-edge capture flops up to 0.2 ns ahead of the edge that the first
-  // value gives their inverted clock, at the typical corner of release 2.1.
+  // load_clk also takes its first value only once the inputs have settled:
+  // with both at time zero, the load inputs reached the falling-edge capture
+  // flops up to 0.2 ns ahead of the edge that the first value gives their
+  // inverted clock, at the typical and fast corners of release 2.1.
   initial begin
+    #(INPUT_START_NS) load_clk = 1'b0;
     if (!$test$plusargs("check=scan") && !$test$plusargs("check=capture") && !$test$plusargs("check=eco_register")) begin
-      #(INPUT_START_NS) load_clk = 1'b0;
       #3.3;
       forever #(LOAD_PERIOD / 2.0) load_clk = ~load_clk;
-    end else begin
-      load_clk = 1'b0;
     end
   end
 
