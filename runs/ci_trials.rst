@@ -137,3 +137,19 @@ the same machine: c80b4d7 passed in 35.3 minutes and 8981a4a in 33.5. In a
 clone outside the project's folder sign-off's lock check has no locked copy
 to compare with and reads N/A; it compares in the project's own CI. Sign-off's bench, mutants and coverage of the revision B RTL passed in
 both.
+
+Release 2.1
+-----------
+
+A trial ran ``.ci/run`` in a fresh clone of d4def68 with an empty
+environment, beside the release run of release 2.1 on the same machine
+(sign-off at 8 threads with the own checks and hand-off), and the trial
+itself at a lower scheduling priority. It passed in 44.2 minutes. Sign-off's
+bench, mutants and coverage passed in 1,025, 1,102 and 1,448 s. Each build
+of the whole bench in the simulator took 17 to 23 minutes on this machine in
+the runs of this release. ``bench-hold-short-bad`` took the
+place of ``bench-load-hold-bad`` and failed as it must, and
+``check-reset-order-bad`` ran with the own checks' bad inputs. The later
+commits of this release change the own-check bench, the README and the run
+records; ``check-unknowns-rtl``, ``own-checks-bad``, ``check-gates`` and
+``check-reset-order`` passed on c44b2ff, and no full trial was run there.

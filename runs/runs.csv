@@ -72,3 +72,8 @@ ci_trial_2_0_a,2026-12-25,revision B RTL,.ci/run in a fresh clone of c80b4d7 bes
 ci_trial_2_0_b,2026-12-25,revision B RTL,.ci/run in a fresh clone of 8981a4a beside a record run,,,,,,,passed in 33.5 min
 release_2_0_release,2026-12-25,revision B RTL,release-built then signoff-run --release then make handoff on the build of release_2_0_record,0.000,0.000,0.096,2,0,763131,SIGNOFF PASS octans: 30 passed with --release (record 22 of 22); hand-off power IR and views passed; scan SDF at slow failed on a bench start-up race (3 setup violations at 3.6 ns); 40 + 17 min
 release_2_0_final_sims,2026-12-25,revision B RTL,make final-netlist-sims at bed531a on the same build,,,,,,,scan and BIST with SDF at three corners and capture at slow and fast passed; 3.4 min
+release_2_1_fix_build,2026-12-25,release 2.1 RTL (bacfa8c),make gds in a copy of the working tree with the drain fix,0.000,0.000,0.033,30,0,,flow's routed ECO estimate setup +0.458 ns; base digest written from this build (eco/base_2_1.digest); the same flow on release 2.0's commit matched eco/base_2_0.digest
+release_2_1_record,2026-12-25,release 2.1 RTL,make gds on a clean checkout of 6038c16 then make signoff at 6cd0b1c,0.000,0.000,0.098,30,0,765809,SIGNOFF PASS octans: 29 passed; check-power-revision-b failed (idle 3.51% of full load against 3.5%); setup +0.468 ns; utilization 52.44%; 19 + 53 + 13 min
+ci_trial_2_1,2026-12-25,release 2.1 RTL,.ci/run in a fresh clone of d4def68 beside the release run,,,,,,,passed in 44.2 min
+release_2_1_release,2026-12-25,release 2.1 RTL,make release on the build of release_2_1_record at d4def68,0.000,0.000,0.098,30,0,765809,SIGNOFF PASS octans: 30 passed with --release (record 22 of 22); release FAIL: check-power-revision-b (idle 3.51%) and BIST with delays at typical (6 start-up violations of the own-check bench); 69 min
+release_2_1_final_sims,2026-12-25,release 2.1 RTL,make final-netlist-sims at d874594 on the same build,,,,,,,scan and BIST with SDF at three corners and capture at slow and fast passed with 0 timing check violations; 5982 bits equal; 4.4 min

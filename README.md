@@ -12,6 +12,19 @@ groups of spare cells, on a square die of 2,680 um.
 
 ![Layout of release 2.0 (revision B), from the record build: SRAMs in red, cell density in the channels and the spine, the west and north strips in grey, the density caps hatched, the keep-out in the south-east corner](runs/layout_2_0.png)
 
+**Release 2.1 (revision B with the soft reset's drain): sign-off passed, one own check failed; not released.**
+Release 2.1 mends a soft reset that dropped complete load packets waiting in
+the FIFO behind a run or BIST. Its record run (`make signoff` on a clean
+checkout of 6cd0b1c, `runs/release_2_1.rst`) gave `SIGNOFF PASS octans: 29
+passed`, and every own check passed except revision B's idle power target:
+3.51% of full load against 3.5%, because the new layout's always-on clock
+tree came out larger. `make release` then ran as one command on that build:
+its sign-off gave `SIGNOFF PASS octans: 30 passed` (record 22 of 22), and it
+ended with `release: FAIL` on the same idle target and on a start-up race of
+the own-check bench in a BIST run with delays, which was fixed after it
+(d874594; `make final-netlist-sims` on the same build then passed). Release
+2.0 stays the shipped layout until a new layout of 2.1 meets the target.
+
 **Release 2.0 (revision B): signed off; release sign-off and hand-off passed, the hand-off's netlist runs after a bench fix.**
 A clean checkout's build of revision B passed `make signoff`: `SIGNOFF PASS
 octans: 29 passed`, with every own check passing (the third record run,
@@ -38,6 +51,33 @@ folder and run `make signoff`, which rebuilds the base, checks it against
 levels, then `make release` on that build. From release 2.0 on, `eco/eco1/`
 and `signoff/octans_eco1.toml` are kept as the record of those releases and
 are not built.
+
+### Release 2.1: the soft reset's drain
+
+A soft reset now loads every word that the load port took before it resets
+the core and load domains. The sequencer ends a run through its normal drain
+without DONE, stops BIST after the access in progress without its finished
+flag, and waits until the loader has emptied the FIFO. Only a packet whose
+last word was not taken is dropped (Octans interface specification, Resets
+and Requests that meet). The layout was built again from synthesis with release 2.0's flow
+and settings, and `eco/base_2_1.digest` is its base digest
+(`eco/base_2_0.digest` stays as the record of release 2.0).
+
+- The soft_reset run of the testbench ends with four packets held in the
+  FIFO across a soft reset, behind BIST, a run, a cut packet and the drain at
+  the end of a schedule. It fails four checks on the RTL before the fix and
+  passes on release 2.1.
+- The drain lengthens the soft reset, which hides sign-off's load hold
+  mutant from the bench. `make check-reset-order` checks the order and
+  window of the two domains' release instead, and `make bench-hold-short-bad`
+  replaces `make bench-load-hold-bad` in CI (testbench guide, Sign-off
+  mutants).
+- The interface specification also defines STATUS bits 3, 5 and 6, the
+  pointer wraps from bank 7 to bank 0, the refusals of CONSTRAINT_DATA and
+  BIST_START during BIST and the commands written with SOFT_RESET, and the
+  design specification states the hold margin of 0.05 ns that the flow uses.
+
+![Routed layout of release 2.1, drawn by make routed-picture from the build of its record run](runs/routed_layout_2_1.png)
 
 ### Release 2.0: revision B, the second base
 
@@ -182,31 +222,34 @@ release 2.0 (`make signoff` on the clean checkout at 8981a4a,
 `runs/release_2_0.rst`) and from the hand-off that `make release` ran on the
 same build; release 1.5's column is its release run (`runs/release_1_5.rst`),
 whose shipped layout was the ECO 1 layout on the base of release 1.3.
+Release 2.1's column is its record run (`make signoff` on the clean checkout
+at 6cd0b1c, `runs/release_2_1.rst`) and the hand-off of its release run,
+which missed revision B's idle target, so release 2.1 does not ship.
 
-| Target | Limit | Release 2.0 (revision B, ships) | Release 1.5 (ECO 1 on the 1.3 base) |
-| --- | --- | --- | --- |
-| Die outline | square, 2,670 to 2,690 um | 2,680 x 2,680 um, core 1,962.7 x 1,961.8 um | the same |
-| Core utilization, core less the keep-out, spares included | 52% within half a point | 52.36% | 52.35% |
-| Core clock, setup at slow_1p08V_125C in func and bist | 8.695 ns; revision B: at least +0.20 ns | met, +0.439 ns (bank 4's read data into the BIST comparator) | met, +0.226 ns |
-| Setup in shift and capture (40 ns test clock, slow) | met | +0.649 ns | +0.819 ns |
-| Hold at slow, typical and fast, every mode | met | +0.096 ns (fast) | +0.105 ns (fast) |
-| Throughput | 1 candidate per cycle | 1.0 | 1.0 |
-| Flops behind clock gates | at least 90% | 93.3% (5,741 of 6,151; the 171 spare flops count as ungated) | 92.9% (5,714 of 6,151) |
-| Idle standard-cell power | at most 6% of full load; revision B: at most 3.5% | 3.1% (1.752 mW) | 4.2% (2.346 of 55.397 mW) |
-| Gated registers clocked at idle | none | none, the load gate's 299 included | none |
-| Half-load core power, SRAMs included | at most 65% of full load; revision B: at most 58.6% | 58.0% (estimate) | 58.1% (estimate) |
-| SRAM chip selects | none at idle, none on unused banks at half load | none | none |
-| Static IR drop at full load (sign-off) | 1.6% per rail | 1.08% (estimate) | 1.06% (estimate) |
-| Static IR drop at 1.25 times full load | 2% per rail | 1.46% VDD, 1.22% VSS (estimate) | 1.42% VDD, 1.20% VSS (estimate) |
-| Standard cells | about 31,000 | 31,566 after synthesis (release 1.3: 31,599), 29,945 logic cells, 43,804 placed | 31,549 after synthesis of the patched RTL, 44,522 placed |
-| DRC and LVS | clean | 0 markers, LVS passed | 0 markers, LVS passed |
-| Keep-out, 250 um square | empty on every layer, fill included | empty | empty |
-| Scan | four balanced chains, spares outside | 1,495 flops on each chain, the IRQ_ENABLE bit 2 register among them, the 171 spare flops outside; every leaf driver of the `scan_en` tree has at most 7 loads | 1,495 flops on chain 2 with the ECO's register, 1,494 on the others |
-| Scan capture | captured bits equal with and without delays | 5,980 bits equal at slow and fast, none unknown (after the bench fix of bed531a) | 5,977 bits equal at slow and fast, none unknown |
-| Root gates' enables at scan out (G7) | a stuck enable changes the captured bits | each of the five root gates found (`check-root-gates`) | not observed (the test fails on release 1.5's netlist) |
-| BIST | March test of all SRAMs, read over SPI | passes, with SDF at three corners (after bed531a) | passes, with SDF at three corners |
-| Spare cells | each kind within 110 um of every cell | 171 groups, 101.9 um at most (a free NAND) | 175 groups, 9 cells used by ECO 1 |
-| Base digest | a later metal ECO starts from the frozen base | `eco/base_2_0.digest`, equal to the rebuilt base in the record run | `eco/base_1_3.digest` |
+| Target | Limit | Release 2.1 (record run, not released) | Release 2.0 (revision B, ships) | Release 1.5 (ECO 1 on the 1.3 base) |
+| --- | --- | --- | --- | --- |
+| Die outline | square, 2,670 to 2,690 um | the same | 2,680 x 2,680 um, core 1,962.7 x 1,961.8 um | the same |
+| Core utilization, core less the keep-out, spares included | 52% within half a point | 52.44% | 52.36% | 52.35% |
+| Core clock, setup at slow_1p08V_125C in func and bist | 8.695 ns; revision B: at least +0.20 ns | met, +0.468 ns (recovery of the core reset at the loader's record registers) | met, +0.439 ns (bank 4's read data into the BIST comparator) | met, +0.226 ns |
+| Setup in shift and capture (40 ns test clock, slow) | met | +0.468 ns (`spi_miso`) | +0.649 ns | +0.819 ns |
+| Hold at slow, typical and fast, every mode | met | +0.098 ns | +0.096 ns (fast) | +0.105 ns (fast) |
+| Throughput | 1 candidate per cycle | 1.0 | 1.0 | 1.0 |
+| Flops behind clock gates | at least 90% | 93.1% (5,741 of 6,169; 187 spare flops count as ungated) | 93.3% (5,741 of 6,151; the 171 spare flops count as ungated) | 92.9% (5,714 of 6,151) |
+| Idle standard-cell power | at most 6% of full load; revision B: at most 3.5% | **3.51% (1.977 mW), misses revision B's 3.5%** | 3.1% (1.752 mW) | 4.2% (2.346 of 55.397 mW) |
+| Gated registers clocked at idle | none | none | none, the load gate's 299 included | none |
+| Half-load core power, SRAMs included | at most 65% of full load; revision B: at most 58.6% | 58.1% (estimate) | 58.0% (estimate) | 58.1% (estimate) |
+| SRAM chip selects | none at idle, none on unused banks at half load | none | none | none |
+| Static IR drop at full load (sign-off) | 1.6% per rail | 1.07% VDD, 0.98% VSS (estimate) | 1.08% (estimate) | 1.06% (estimate) |
+| Static IR drop at 1.25 times full load | 2% per rail | 1.45% VDD, 1.19% VSS (estimate) | 1.46% VDD, 1.22% VSS (estimate) | 1.42% VDD, 1.20% VSS (estimate) |
+| Standard cells | about 31,000 | 31,606 after synthesis | 31,566 after synthesis (release 1.3: 31,599), 29,945 logic cells, 43,804 placed | 31,549 after synthesis of the patched RTL, 44,522 placed |
+| DRC and LVS | clean | 0 markers, LVS passed | 0 markers, LVS passed | 0 markers, LVS passed |
+| Keep-out, 250 um square | empty on every layer, fill included | empty | empty | empty |
+| Scan | four balanced chains, spares outside | 1,496, 1,496, 1,495 and 1,495 flops, the 187 spare flops outside | 1,495 flops on each chain, the IRQ_ENABLE bit 2 register among them, the 171 spare flops outside; every leaf driver of the `scan_en` tree has at most 7 loads | 1,495 flops on chain 2 with the ECO's register, 1,494 on the others |
+| Scan capture | captured bits equal with and without delays | 5,982 bits equal at slow and fast, none unknown (after the bench fixes of c44b2ff and d874594) | 5,980 bits equal at slow and fast, none unknown (after the bench fix of bed531a) | 5,977 bits equal at slow and fast, none unknown |
+| Root gates' enables at scan out (G7) | a stuck enable changes the captured bits | each of the five root gates found | each of the five root gates found (`check-root-gates`) | not observed (the test fails on release 1.5's netlist) |
+| BIST | March test of all SRAMs, read over SPI | passes, with SDF at three corners (after the same fixes) | passes, with SDF at three corners (after bed531a) | passes, with SDF at three corners |
+| Spare cells | each kind within 110 um of every cell | 187 groups, 102.8 um at most | 171 groups, 101.9 um at most (a free NAND) | 175 groups, 9 cells used by ECO 1 |
+| Base digest | a later metal ECO starts from the frozen base | `eco/base_2_1.digest`, equal to the rebuilt base in the record run | `eco/base_2_0.digest`, equal to the rebuilt base in the record run | `eco/base_1_3.digest` |
 
 Figures that rest on the SRAM power model, which the kit gives at the typical
 corner only, are estimates. The idle power of revision B by clock branch,
@@ -222,23 +265,54 @@ from the layout's own power run, is in `runs/release_2_0.rst`.
 - Every target of revision B is met in the third record run (8981a4a) and
   its hand-off (`runs/release_2_0.rst`).
 
+## Closed in release 2.1
+
+- A soft reset loads every complete packet that waits in the FIFO behind a
+  run, its drain or BIST, and the soft_reset run tests it.
+- The interface specification's undefined status bits, wraps and refusals,
+  and the hold margin stated once.
+
 ## Open
 
-- `make release` has not yet run as one command on a record build of the
-  final commit: its parts ran on the build of 8981a4a (`release-built`, the
-  `--release` sign-off, `make handoff`), and the hand-off's netlist runs
-  passed only after the own-check bench fix bed531a, which came after the
-  record run's own checks. That run is the next step of release 2.0.
-- Sign-off's mutant check still counts the run gate's linger mutant as a
-  survivor (29 of 30 caught, 2 equivalent, on the revision B RTL), because it
-  runs the bench alone. `make check-gates` fails on exactly that mutant and
-  is its test. No mutant of sign-off's draw falls in the load gate's enable,
+- Release 2.1 misses revision B's idle power target: 3.51% of full load
+  against 3.5% (1.977 mW, 0.225 mW more than release 2.0). The always-on
+  clock tree has 54 buffers in eight levels against 42 in seven, and the
+  spur to the SPI clock mux is 1,781 um long against 1,114 um, both set by
+  placement rather than by the flow (`runs/release_2_1.rst`). Fixing the test
+  clock muxes' places and the always-on tree needs a new layout, record run
+  and release run. Until then `make signoff` fails on `check-power-revision-b`
+  and release 2.0, which has the soft reset fault, stays the shipped layout.
+- `make release` has not passed as one command on a record build of the
+  final commit. On release 2.1's record build it failed on the idle target
+  and on the bench race above, and it was not run again after the bench fix.
+  Release 2.0's one-command release run was not repeated either.
+- Sign-off's mutant check counts two survivors on the release 2.1 RTL (28 of
+  30 caught, 2 equivalent, 20 of 20 in control logic), because it runs the
+  bench alone. Mutant 13, the load hold cleared two core edges early, moves
+  the load release one `load_clk` cycle earlier and is no longer visible at
+  the ports within the specification's tolerances; `make check-reset-order`
+  is its test, and it sees the mutant only at load clock phases outside
+  about 2.6 ns of each 20 ns cycle. `make bench-load-hold-bad`, which showed
+  the soft_reset run catching it up to release 2.0, now ends with `the check
+  passed a bad input` and is kept as a listed miss outside CI. Mutant 15,
+  the run gate's linger, has `make check-gates` as its test, which fails on
+  exactly that mutant. No mutant of sign-off's draw falls in the load gate's enable,
   the gated FIFO write side, the `scan_en` test enables or the BIST gates at
   the hub; `check-gates`, `check-gates-load-bad`, `check-root-gates` and the
   clock report are their tests.
-- `make load-hold-proof` ends NOT-EQUIVALENT on the load hold mutant, as it
-  must now that the mutant is known to change `load_ready`; it is kept as the
-  record of that finding and is not run by CI or `make signoff`.
+- `make load-hold-proof` ended NOT-EQUIVALENT on the load hold mutant up to
+  release 2.0; it is kept as the record of that finding, is not run by CI or
+  `make signoff`, and was not run on release 2.1's RTL.
+- The held-packet tests do not cover membership records across a soft
+  reset, BIST_RESULT and the BIST-finished interrupt after a stopped BIST, or
+  the constraint words left by a run that the soft reset ended. The 1 us
+  length of a soft reset is tested at idle in the sweep and with the held
+  packets; with a full FIFO behind BIST it is about 0.53 us by estimate from
+  the drain rate (one word a core cycle), not by a run. The drain case's
+  placement of SOFT_RESET two cycles after the last candidate leaves a margin
+  of about two core cycles. The bench's chip reset can race the load driver
+  when it ends within 0.5 ns of a `load_clk` edge; the held-packet tests wait
+  for `load_ready` to avoid it, the older runs do not.
 - `check-root-gates` finds the host, run and BIST controller gates' stuck
   enables at three of its eight pattern seeds each; a stuck enable at 1 and
   the eleven BIST clock gates, which clock SRAM pins alone, are not tested
@@ -266,12 +340,12 @@ Verilator, Python 3, `patch` and, for `make model`, the Debian package rumur.
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command: sign-off of the bench, mutants and coverage, the flow through detailed placement with its checks and the equivalence proof, sign-off's early run on the placed design, and the model, own-check and report-check tests |
-| `make signoff` | builds the layout to GDS, runs the whole sign-off of `octans` at 14 threads with `--record` (commit `runs/signoff.csv` after it), then the own checks of the layout, among them the comparison with `eco/base_2_0.digest` |
+| `make signoff` | builds the layout to GDS, runs the whole sign-off of `octans` at 14 threads with `--record` (commit `runs/signoff.csv` after it), then the own checks of the layout, among them the comparison with `eco/base_2_1.digest` |
 | `make handoff` | power and IR reports of three workloads, power by clock branch, scan, capture and BIST on the final netlist with delays, the hand-off views and their read-back |
 | `make release` | on the record run's build: stops if any stage would be built again (`release-built`), then the sign-off with `--release` into `build/signoff-release` at 8 threads, with the own checks and `make handoff` running beside it on the record run's sign-off output |
 | `make sim` | every testbench run in Verilator |
 | `make model` | the pipeline model check (outside CI) |
-| `make own-checks` | scan shift, unknown outputs, BIST, power, idle clocks, the gates' closing (RTL, the load gate included), clock gating and chip selects on the layout |
+| `make own-checks` | scan shift, unknown outputs, BIST, power, idle clocks, the gates' closing (RTL, the load gate included), the order of the core and load resets in soft resets (RTL), clock gating and chip selects on the layout |
 | `make check-power-revision-b`, `make check-root-gates` | idle and half-load power against revision B's targets, and capture with each root gate's enable stuck at 0 (G7) |
 | `make tool-versions` | the installed tools against the versions frozen for the base, before synthesis |
 | `make check-spares`, `make spare-map` | the spare groups, their ties and reach, and their map |
@@ -290,13 +364,15 @@ building the layout again (`make layout-threads-bad` shows it fail). The
 pictures and reports of the layout read the built layout with any `THREADS`
 and build no stage: build it first with `make gds`.
 
-CI took 33.5 minutes in the trial of 8981a4a, beside a record run
+CI took 44.2 minutes in the trial of d4def68, beside a release run
 (`runs/ci_trials.rst`). The layout after detailed placement, the GDS and the
-whole sign-off run only in `make signoff`. In the release 2.0 record run
-(4 layout threads, 15 cores) the layout took 16 minutes from an empty build to
-the sealed and filled GDS, of which 13 were the fill, and `make signoff` took
-59 minutes on that build: 48 for sign-off at 14 threads and 11 for the own
-checks. `make release` took 40 minutes for the sign-off with `--release` at 10 threads, beside the record run's own checks, and 17 for the hand-off after them; it was run as its parts (`release-built`, `signoff-run` with `--release`, `handoff`) so that both runs fitted the working day on the same build.
+whole sign-off run only in `make signoff`. In the release 2.1 record run
+(4 layout threads, 15 cores) the layout took 19 minutes of stage time from an
+empty build to the sealed and filled GDS, of which 15 were the fill, and
+`make signoff` took 66 minutes on that build: 53 for sign-off at 14 threads
+and 13 for the own checks. `make release` on the same build took 69 minutes,
+the sign-off with `--release` at 8 threads, with the own checks and the
+hand-off (36 minutes) and a CI trial beside it.
 
 ## Documents
 
