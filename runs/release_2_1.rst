@@ -127,10 +127,15 @@ The two new registers of the reset control add 0.010 mW. The rest comes
 from the layout. The always-on branch has 54 tree buffers in eight levels
 against 42 in seven, for a similar set of sinks (88 against 86, in the same
 regions), and the spur to the SPI clock mux runs 1,781 um against 1,114 um,
-because global placement put the mux elsewhere. Neither is set by the flow,
-so the tree's size follows placement. The repair is a layout change: the
+because global placement put the mux elsewhere. The whole ``core_clk`` tree
+grew in the same way: the tree builder made 2,090 buffers, 259 of them with
+a single load, against 2,039 and 170 for release 2.0, and ``load_clk`` 163
+against 145, so most of the growth is delay buffers that balance the
+branches. Neither is set by the flow, so the tree's size follows placement. The repair is a layout change: the
 test clock muxes placed at fixed sites before global placement, as the root
-gates are, and the always-on tree's levels looked into. That needs a new
+gates are, and the single-load chains of the always-on branch taken out as
+the flow already does before the SRAM-only gates, with the timing that this
+moves checked. That needs a new
 layout, record run and release run, which did not fit this working day.
 
 The release run
