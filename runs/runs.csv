@@ -77,3 +77,5 @@ release_2_1_record,2026-12-25,release 2.1 RTL,make gds on a clean checkout of 60
 ci_trial_2_1,2026-12-25,release 2.1 RTL,.ci/run in a fresh clone of d4def68 beside the release run,,,,,,,passed in 44.2 min
 release_2_1_release,2026-12-25,release 2.1 RTL,make release on the build of release_2_1_record at d4def68,0.000,0.000,0.098,30,0,765809,SIGNOFF PASS octans: 30 passed with --release (record 22 of 22); release FAIL: check-power-revision-b (idle 3.51%) and BIST with delays at typical (6 start-up violations of the own-check bench); 69 min
 release_2_1_final_sims,2026-12-25,release 2.1 RTL,make final-netlist-sims at d874594 on the same build,,,,,,,scan and BIST with SDF at three corners and capture at slow and fast passed with 0 timing check violations; 5982 bits equal; 4.4 min
+release_2_0_rebuild_new_machine,2026-12-25,revision B RTL (778b3d8),make gds then make base-digest-check on a clean build of release 2.0's commit on a new machine,0.000,0.000,0.002,2,0,,the cells and 18 front-end layers match eco/base_2_0.digest; the flow still rebuilds a base exactly
+release_2_1_record_first_start,2026-12-25,release 2.1 RTL,make signoff in a checkout under the build cache,,,,,,,stopped after 16 min: sign-off found no lock there (N/A lock); restarted from a checkout beside the lock as release_2_1_record
