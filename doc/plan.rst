@@ -413,7 +413,14 @@ get their own branch below the run gate. The tree builder would move each gate
 towards its registers, so the flow holds the gates where they are placed. The
 tree below each gate is built by the tree builder with at most eight loads per
 buffer (the kit's fanout limit). ``load_clk`` has a short local tree in the
-west strip beside its pads, and ``spi_clk`` a tree near the SPI pads. After
+west strip beside its pads, and ``spi_clk`` a tree near the SPI pads. In
+shift the load and SPI domains take ``core_clk`` from the always-on gate
+through their test clock muxes, over a spur of strong buffers of their own,
+and the SPI test clock mux stands at the end of the SPI strip nearest the hub,
+so that this spur, which toggles at idle, stays short. The flow takes the tree
+builder's single-load delay chains out ahead of the SRAM-only gates, the
+always-on gate and the load domain's leaf buffers, and from the always-on
+branch itself, which is the branch that runs at idle. After
 the tree the mode constraints are read again, so that the port budgets count
 from the clock arrivals, and hold is repaired at the slow and fast corners
 in every mode with a margin of 0.05 ns, into the SRAMs as at every other

@@ -230,6 +230,53 @@ foreach entry $chain_ends {
   puts "Clock tree: [llength $chain] chain buffers before [plain_name $gate] taken out"
 }
 
+# Take the single-load chains out of the always-on branch as well
+# The builder pads that branch to the latency of the gated branches, and it is
+# the one that runs while the chip idles: its clock buffers were the largest
+# part of the idle power. Each end below a chain, a register, gate or tree
+# buffer with more than one load, moves to the net before the chain. Hold
+# repair below pads what the earlier clock leaves short.
+set always_on_ends {}
+set tree_nets [list [[[lindex [instances_of $always_on_gate_cell] 0] findITerm GCLK] getNet]]
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+  foreach iterm [[lindex $tree_nets $index] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm X]
+    if {[string match clkbuf_* [$inst getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend tree_nets [$output getNet]
+      if {[single_load_buffer [$output getNet]] eq $inst} {
+        continue
+      }
+    }
+    lappend always_on_ends $iterm
+  }
+}
+set always_on_removed 0
+foreach end $always_on_ends {
+  set net [$end getNet]
+  set chain {}
+  while {[set buffer [single_load_buffer $net]] ne ""} {
+    lappend chain $buffer
+    set net [[$buffer findITerm A] getNet]
+  }
+  if {[llength $chain] == 0} {
+    continue
+  }
+  $end connect $net
+  foreach buffer $chain {
+    set output [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    if {[llength [$output getITerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+  }
+  incr always_on_removed [llength $chain]
+}
+puts "Clock tree: $always_on_removed chain buffers taken out of the always-on branch"
+
 # Move the always-on gate onto its tap, ahead of the tree builder's buffers
 # In shift the load and SPI domains are clocked from this gate through the test
 # clock muxes and their spur, and the buffers the builder put between the tap

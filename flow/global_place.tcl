@@ -37,6 +37,22 @@ foreach inst [instances_of {*u_bank_ram.u_macro}] {
 lassign [clock_hub] hub_x hub_y
 puts "Global place: [llength [place_root_gates $hub_x $hub_y]] root-level gates at the hub"
 
+# Put the SPI test clock mux at the hub's end of the SPI strip
+# Its test input hangs on a spur from the always-on gate at the hub, and the
+# spur toggles with the core clock while the chip idles. Left to the placer,
+# the mux went to either end of the strip as the logic changed: the spur was
+# 1,114 um long at the east end and 1,781 um at the west end.
+set strip [[ord::get_db_block] findRegion spi_strip]
+set strip_box [lindex [$strip getBoundaries] 0]
+lassign $spi_clock_mux_offset dx dy
+foreach mux [instances_of $spi_clock_mux_cell] {
+  place_on_row $mux [expr {[$strip_box xMax] / 1000.0 + $dx}] [expr {[$strip_box yMin] / 1000.0 + $dy}]
+  $mux setPlacementStatus FIRM
+  set mux_box [$mux getBBox]
+  puts [format "Global place: %s at (%.1f, %.1f)" [plain_name $mux] [expr {[$mux_box xMin] / 1000.0}] \
+    [expr {[$mux_box yMin] / 1000.0}]]
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement

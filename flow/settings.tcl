@@ -181,6 +181,10 @@ set root_gates {*u_lane_clock_gate.u_cell *u_membership_clock_gate.u_cell *u_alw
 set hub_taps {west -4 0 east 4 0 bist_west -3 -3 bist_east 3 -3 centre 0 -3 rest 0 4}
 set run_gate_pattern *u_run_clock_gate.u_cell
 set test_clock_mux_cells {*u_load_clock_mux.u_cell *u_spi_clock_mux.u_cell}
+# The SPI test clock mux stands this far from the lower east corner of the SPI
+# strip, the strip's end nearest the hub, and stays there from global placement on
+set spi_clock_mux_cell *u_spi_clock_mux.u_cell
+set spi_clock_mux_offset {-30.0 -12.0}
 set always_on_gate_cell *u_always_on_clock_gate.u_cell
 # Gates whose branches hold only SRAM clock pins, and the cells of the delay chains before them
 set sram_gate_cells {*u_membership_clock_gate.u_cell *u_bist_clock_gate.u_cell}
