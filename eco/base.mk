@@ -1,4 +1,4 @@
-# Base digest of release 2.1
+# Base digest of release 2.2
 
 # A metal ECO on this base gives its own DEF and GDS, and a digest path beside them, for example
 #   make base-digest-check BASE_DEF=build/eco2/final.def BASE_GDS=build/eco2/octans.gds \
@@ -8,9 +8,10 @@
 BASE_DEF ?= $(FINAL_DEF)
 BASE_GDS ?= $(GDS)
 BASE_DIGEST ?= $(FLOW_DIR)/base.digest
-# eco/base_1_3.digest and eco/base_2_0.digest stay as the records of the bases
-# of releases 1.3 to 1.5 and of release 2.0.
-BASE_DIGEST_COMMITTED ?= eco/base_2_1.digest
+# eco/base_1_3.digest, eco/base_2_0.digest and eco/base_2_1.digest stay as the
+# records of the bases of releases 1.3 to 1.5, of release 2.0 and of release
+# 2.1's record run.
+BASE_DIGEST_COMMITTED ?= eco/base_2_2.digest
 BASE_DIGEST_SCRIPT = $(LAYOUT_PYTHON) scripts/base_digest.py --threads $(THREADS)
 BASE_BAD_DIR := $(BUILD)/base_digest_bad
 
