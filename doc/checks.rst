@@ -964,11 +964,12 @@ from the top cell, merged and hashed, also by tile. The hash follows the
 masks, so another hierarchy or other cell names give the same digest. Metal,
 via, TopMetal and their fill are left out.
 
-``eco/base_2_1.digest`` is the digest of the release 2.1 layout (revision B
+``eco/base_2_2.digest`` is the digest of the release 2.2 layout (revision B
 with the soft reset's drain), written by ``make base-digest``.
-``eco/base_2_0.digest`` is that of release 2.0, and ``eco/base_1_3.digest``
+``eco/base_2_1.digest`` is that of release 2.1's record run,
+``eco/base_2_0.digest`` that of release 2.0, and ``eco/base_1_3.digest``
 that of release 1.3, which releases 1.4 and 1.5 checked ECO 1 against. ``make
-base-digest-check`` compares a rebuilt layout with the release 2.1 digest and
+base-digest-check`` compares a rebuilt layout with the release 2.2 digest and
 names the layers, masters and tiles that differ. ``make signoff`` runs it on
 the built layout, and a later metal ECO runs it on its start and on its own
 DEF and GDS. A missing required layer, a DEF without components or an

@@ -516,9 +516,9 @@ Metal-only ECO
 From release 1.3 to release 1.5 the base (its RTL, constraints, flow
 scripts, synthesis script and tool versions) stayed as release 1.3 has it, so
 that ``make`` rebuilt the routed database of release 1.3 exactly, and a change
-after it was made in the metal and via layers alone. From release 2.1 the
+after it was made in the metal and via layers alone. From release 2.2 the
 base of revision B is frozen the same way, with its digest in
-``eco/base_2_1.digest``, and the text below holds for it with that digest. Release 1.3 commits a digest of its
+``eco/base_2_2.digest``, and the text below holds for it with that digest. Release 1.3 commits a digest of its
 base (``eco/base_1_3.digest``, written by ``make base-digest``): every placed
 cell with its place and orientation, fill included, and a hash of each
 front-end layer of the GDS, fill included. Before an ECO runs, ``make``
