@@ -172,8 +172,9 @@ set gate_pitch 30.0
 set root_gate_columns 4
 set trunk_pitch 250.0
 # The test clock muxes' spur takes fewer, farther buffers than the trunk, since
-# every stage of it makes the load domain later in shift against the core
-set spur_pitch 450.0
+# every stage of it makes the load domain later in shift against the core: two
+# strong buffers to each mux, each driving a wire of up to 700 um
+set spur_pitch 700.0
 set core_clock_pad *u_pad_core_clk
 set root_gates {*u_lane_clock_gate.u_cell *u_membership_clock_gate.u_cell *u_always_on_clock_gate.u_cell
   *u_host_clock_gate.u_cell *u_run_clock_gate.u_cell *u_bist_unit_clock_gate.u_cell *u_bist_clock_gate.u_cell}
