@@ -153,3 +153,17 @@ place of ``bench-load-hold-bad`` and failed as it must, and
 commits of this release change the own-check bench, the README and the run
 records; ``check-unknowns-rtl``, ``own-checks-bad``, ``check-gates`` and
 ``check-reset-order`` passed on c44b2ff, and no full trial was run there.
+
+Release 2.2
+-----------
+
+A trial ran ``.ci/run`` in a fresh clone of 38a26a8 outside the project's
+folder, with an empty environment and an empty home folder, beside the
+release run of release 2.2 on the same machine (sign-off at 8 threads with
+the own checks and hand-off), at a lower scheduling priority. It passed in
+44.0 minutes. Sign-off's bench, mutants and coverage passed in 963, 1,049
+and 1,364 s, and its lock check read N/A, as in every clone outside the
+project's folder. Of release 2.2's flow changes CI builds the SPI test
+clock mux's fixed place at global placement; the clock tree stage, with the
+always-on branch and the spurs, comes after detailed placement and is built
+only by ``make signoff``.

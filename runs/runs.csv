@@ -79,3 +79,10 @@ release_2_1_release,2026-12-25,release 2.1 RTL,make release on the build of rele
 release_2_1_final_sims,2026-12-25,release 2.1 RTL,make final-netlist-sims at d874594 on the same build,,,,,,,scan and BIST with SDF at three corners and capture at slow and fast passed with 0 timing check violations; 5982 bits equal; 4.4 min
 release_2_0_rebuild_new_machine,2026-12-25,revision B RTL (778b3d8),make gds then make base-digest-check on a clean build of release 2.0's commit on a new machine,0.000,0.000,0.002,2,0,,the cells and 18 front-end layers match eco/base_2_0.digest; the flow still rebuilds a base exactly
 release_2_1_record_first_start,2026-12-25,release 2.1 RTL,make signoff in a checkout under the build cache,,,,,,,stopped after 16 min: sign-off found no lock there (N/A lock); restarted from a checkout beside the lock as release_2_1_record
+release_2_2_trial,2026-12-25,release 2.1 RTL,flow of e21db0c from the floorplan on release 2.1's synthesis netlist to the routed ECO stage and the fill,0.000,0.000,0.103,7,0,,SPI mux fixed at (1190.9 2230.2) and its spur 1104 um with 3 buffers; 13 chain buffers out of the always-on branch; idle 1.791 mW = 3.19% of full load at the unfilled ECO stage (always-on clock cells 0.423 mW); half load 58.25%; first eco/base_2_2.digest (13a28e8)
+release_2_2_record_1,2026-12-25,release 2.1 RTL,make signoff on a clean checkout of 13a28e8,0.000,0.000,0.102,7,0,761313,SIGNOFF FAIL octans: 28 passed; failed: clocks (port skew in shift at slow 1.253 ns against 1.2 at the load port's inverted-clock registers); every own check passed; idle 3.2% (1.791 mW); utilization 52.32%; 50 + 5 min
+release_2_2_spur_trial,2026-12-25,release 2.1 RTL,flow of 94cd5d5 (spur pitch 700 um) from the floorplan to the fill on the same netlist,0.000,0.000,0.100,4,0,,spurs of 2 buffers; clock report at slow with placement estimates: inverted load registers +1.153 ns from the core's mean against +1.342 ns; eco/base_2_2.digest written again (064688f)
+release_2_2_record,2026-12-26,release 2.1 RTL,make signoff on a clean checkout of 064688f,0.000,0.000,0.099,4,0,758231,SIGNOFF PASS octans: 29 passed; every own check passed; setup +0.515 ns; idle 3.09% of full load (1.736 mW); utilization 52.24%; latest shift register 1.06 ns from the mean; 15 + 50 + 5 min
+ci_trial_2_2,2026-12-26,release 2.1 RTL,.ci/run in a fresh clone of 38a26a8 beside the release run,,,,,,,passed in 44.0 min
+release_2_2_release,2026-12-26,release 2.1 RTL,make release on the build of release_2_2_record at 38a26a8,0.000,0.000,0.099,4,0,758231,SIGNOFF PASS octans: 30 passed with --release (record 22 of 22); release FAIL: check-capture-sdf-slow (16 bits of lane 4's s4 registers differ with slow delays; 0 timing check violations); power and IR at 1.25x 1.50%/1.22%; 67 min
+release_2_2_capture_fast,2026-12-26,release 2.1 RTL,make check-capture-sdf-fast on the same build after the release run,,,,,,,capture with fast delays: 0 bits differ; 0 timing check violations
