@@ -8,24 +8,35 @@ a stall. A controller loads the problem through an 8-bit double data rate load
 port, runs and reads it over SPI, and is told by the `done` and `irq` pins
 when a run ends or a load packet is rejected. The chip is one flat level,
 `octans`, with 50 pads, eleven SRAMs, about 31,000 standard cells and 171
-groups of spare cells, on a square die of 2,680 um.
+(release 2.0) or 178 (release 2.2) groups of spare cells, on a square die of 2,680 um.
 
-![Layout of release 2.0 (revision B), from the record build: SRAMs in red, cell density in the channels and the spine, the west and north strips in grey, the density caps hatched, the keep-out in the south-east corner](runs/layout_2_0.png)
+![Layout of release 2.2 (revision B with the soft reset's drain), drawn by make layout-picture from the build of its record run: SRAMs in red, cell density in the channels and the spine, the west and north strips in grey, the density caps hatched, the keep-out in the south-east corner](runs/layout_2_2.png)
+
+**Release 2.2 (revision B with the soft reset's drain): signed off; the release run failed on one capture run with delays; not released.**
+Release 2.2 mends a soft reset that dropped complete load packets waiting in
+the FIFO behind a run or BIST. It has the RTL of release 2.1 on a new layout
+whose always-on clock branch, the one that runs at idle, carries no delay
+chains and whose test clock muxes have short spurs. Its record run (`make
+signoff` on a clean checkout of 064688f, `runs/release_2_2.rst`) gave
+`SIGNOFF PASS octans: 29 passed`, and every own check passed, idle power at
+3.09% of full load against revision B's 3.5%. `make release` then ran as
+one command on that build: its sign-off gave `SIGNOFF PASS octans: 30
+passed` (record 22 of 22), and it ended with `release: FAIL` because the
+hand-off's scan capture with the slow corner's delays captured 16 bits of
+lane 4, at registers that take bank 4's read data, other than the capture
+without delays, with no timing check violation; the same capture at fast
+passed. The cause was not found (`runs/release_2_2.rst`). Release 2.0,
+which has the soft reset fault, stays the shipped layout until then.
 
 **Release 2.1 (revision B with the soft reset's drain): sign-off passed, one own check failed; not released.**
-Release 2.1 mends a soft reset that dropped complete load packets waiting in
-the FIFO behind a run or BIST. Its record run (`make signoff` on a clean
-checkout of 6cd0b1c, `runs/release_2_1.rst`) gave `SIGNOFF PASS octans: 29
-passed`, and every own check passed except revision B's idle power target:
-3.51% of full load against 3.5%, because the new layout's always-on clock
-tree came out larger. `make release` then ran as one command on that build:
-its sign-off gave `SIGNOFF PASS octans: 30 passed` (record 22 of 22), and it
-ended with `release: FAIL` on the same idle target and on a start-up race of
-the own-check bench in a BIST run with delays, which was fixed after it
-(d874594; `make final-netlist-sims` on the same build then passed). Release
-2.0 stays the shipped layout until a new layout of 2.1 meets the target.
+Its record run (`make signoff` on a clean checkout of 6cd0b1c,
+`runs/release_2_1.rst`) gave `SIGNOFF PASS octans: 29 passed`, but idle
+power was 3.51% of full load against 3.5%, because that layout's always-on
+clock tree came out larger, and its release run ended with `release: FAIL`
+on the same target and on a start-up race of the own-check bench, fixed
+after it (d874594). Release 2.2 lays the same RTL out again.
 
-**Release 2.0 (revision B): signed off; release sign-off and hand-off passed, the hand-off's netlist runs after a bench fix.**
+**Release 2.0 (revision B): signed off; release sign-off and hand-off passed, the hand-off's netlist runs after a bench fix; shipped.**
 A clean checkout's build of revision B passed `make signoff`: `SIGNOFF PASS
 octans: 29 passed`, with every own check passing (the third record run,
 `runs/release_2_0.rst`), and its figures are in `runs/signoff.csv` (commit
@@ -38,7 +49,8 @@ bed531a; `make final-netlist-sims` then passed on the same build (scan and
 BIST with SDF at three corners, capture at slow and fast, 0 violations). The first
 two record runs failed on the port skew in shift and on one slew, and their
 fixes are in `runs/revision_b_layout.rst` and `runs/release_2_0.rst`. The
-table below gives release 2.0 beside release 1.5.
+table below gives release 2.0 beside releases 2.1 and 2.2. Release 2.0's
+commit 778b3d8 still builds its base, equal to `eco/base_2_0.digest`.
 
 Releases 1.0 (commit 30b41a4, `runs/release_1_0.rst`), 1.1 (commit 75e00e1,
 `runs/release_1_1.rst`), 1.2 (commit 33abf4e, `runs/release_1_2.rst`), 1.3
@@ -52,6 +64,33 @@ levels, then `make release` on that build. From release 2.0 on, `eco/eco1/`
 and `signoff/octans_eco1.toml` are kept as the record of those releases and
 are not built.
 
+### Release 2.2: the soft reset's drain on a new layout
+
+The RTL, constraints and testbench are release 2.1's. The layout flow
+changes in three places, each judged first on release 2.1's synthesis
+netlist (`runs/release_2_2.rst`):
+
+- Global placement puts the SPI test clock mux at the end of the SPI strip
+  nearest the hub and holds it there, so its spur from the always-on gate,
+  which toggles at idle, runs 1,104 um instead of the 1,781 um of release
+  2.1's layout.
+- After the tree is built, the flow takes the tree builder's single-load
+  delay chains out of the always-on branch, as it did ahead of the SRAM-only
+  gates (13 buffers), and hold repair pads what that leaves short.
+- Each spur to a test clock mux has two strong buffers (a pitch of 700 um),
+  so the load domain in shift comes 0.19 ns earlier against the core. The
+  first record run, with four buffers on the load spur, failed sign-off's
+  port skew in shift at 1.253 ns against 1.2 (`runs/signoff_2_2_record_1.txt`).
+
+The idle always-on branch drew 0.423 mW of clock cell power in the trial
+against 0.532 mW in release 2.1's record run, and idle standard-cell power
+was 3.09% of full load in release 2.2's record run against 3.51% in
+release 2.1's. `eco/base_2_2.digest` is the
+base digest of this layout; `eco/base_2_1.digest` stays as the record of
+release 2.1's record run.
+
+![Routed layout of release 2.2, drawn by make routed-picture from the build of its record run](runs/routed_layout_2_2.png)
+
 ### Release 2.1: the soft reset's drain
 
 A soft reset now loads every word that the load port took before it resets
@@ -59,14 +98,14 @@ the core and load domains. The sequencer ends a run through its normal drain
 without DONE, stops BIST after the access in progress without its finished
 flag, and waits until the loader has emptied the FIFO. Only a packet whose
 last word was not taken is dropped (Octans interface specification, Resets
-and Requests that meet). The layout was built again from synthesis with release 2.0's flow
-and settings, and `eco/base_2_1.digest` is its base digest
-(`eco/base_2_0.digest` stays as the record of release 2.0).
+and Requests that meet). Release 2.1's layout was built again from synthesis with release 2.0's
+flow and settings, and `eco/base_2_1.digest` is its base digest; it missed
+the idle target, and release 2.2 carries the same RTL on a new layout.
 
 - The soft_reset run of the testbench ends with four packets held in the
   FIFO across a soft reset, behind BIST, a run, a cut packet and the drain at
   the end of a schedule. It fails four checks on the RTL before the fix and
-  passes on release 2.1.
+  passes on releases 2.1 and 2.2.
 - The drain lengthens the soft reset, which hides sign-off's load hold
   mutant from the bench. `make check-reset-order` checks the order and
   window of the two domains' release instead, and `make bench-hold-short-bad`
@@ -217,43 +256,44 @@ metal and via layers of the routed release 1.3 base alone:
 
 ## Targets
 
-Release 2.0 ships revision B. Its figures are from the third record run of
-release 2.0 (`make signoff` on the clean checkout at 8981a4a,
-`runs/release_2_0.rst`) and from the hand-off that `make release` ran on the
-same build; release 1.5's column is its release run (`runs/release_1_5.rst`),
-whose shipped layout was the ECO 1 layout on the base of release 1.3.
-Release 2.1's column is its record run (`make signoff` on the clean checkout
-at 6cd0b1c, `runs/release_2_1.rst`) and the hand-off of its release run,
-which missed revision B's idle target, so release 2.1 does not ship.
+Release 2.2's column is its record run (`make signoff` on the clean checkout
+at 064688f, `runs/release_2_2.rst`) and the hand-off of its release run,
+which failed one capture run with delays, so release 2.2 does not ship yet.
+Release 2.1's column is its record run (clean checkout at 6cd0b1c,
+`runs/release_2_1.rst`), which missed revision B's idle target, so release
+2.1 does not ship. Release 2.0's column is its third record run (clean
+checkout at 8981a4a, `runs/release_2_0.rst`) and its hand-off; release 1.5's
+figures, on the base of release 1.3, are in `runs/release_1_5.rst`.
 
-| Target | Limit | Release 2.1 (record run, not released) | Release 2.0 (revision B, ships) | Release 1.5 (ECO 1 on the 1.3 base) |
+| Target | Limit | Release 2.2 (record run, not released) | Release 2.1 (record run, not released) | Release 2.0 (revision B) |
 | --- | --- | --- | --- | --- |
-| Die outline | square, 2,670 to 2,690 um | the same | 2,680 x 2,680 um, core 1,962.7 x 1,961.8 um | the same |
-| Core utilization, core less the keep-out, spares included | 52% within half a point | 52.44% | 52.36% | 52.35% |
-| Core clock, setup at slow_1p08V_125C in func and bist | 8.695 ns; revision B: at least +0.20 ns | met, +0.468 ns (recovery of the core reset at the loader's record registers) | met, +0.439 ns (bank 4's read data into the BIST comparator) | met, +0.226 ns |
-| Setup in shift and capture (40 ns test clock, slow) | met | +0.468 ns (`spi_miso`) | +0.649 ns | +0.819 ns |
-| Hold at slow, typical and fast, every mode | met | +0.098 ns | +0.096 ns (fast) | +0.105 ns (fast) |
+| Die outline | square, 2,670 to 2,690 um | 2,680 x 2,680 um, core 1,962.7 x 1,961.8 um | the same | the same |
+| Core utilization, core less the keep-out, spares included | 52% within half a point | 52.24% | 52.44% | 52.36% |
+| Core clock, setup at slow_1p08V_125C in func and bist | 8.695 ns; revision B: at least +0.20 ns | met, +0.515 ns (bank 2's read data into the loader's readout register) | met, +0.468 ns (recovery of the core reset at the loader's record registers) | met, +0.439 ns (bank 4's read data into the BIST comparator) |
+| Setup in shift and capture (40 ns test clock, slow) | met | +0.643 ns (`spi_miso`) | +0.468 ns (`spi_miso`) | +0.649 ns |
+| Hold at slow, typical and fast, every mode | met | +0.099 ns (fast) | +0.098 ns | +0.096 ns (fast) |
 | Throughput | 1 candidate per cycle | 1.0 | 1.0 | 1.0 |
-| Flops behind clock gates | at least 90% | 93.1% (5,741 of 6,169; 187 spare flops count as ungated) | 93.3% (5,741 of 6,151; the 171 spare flops count as ungated) | 92.9% (5,714 of 6,151) |
-| Idle standard-cell power | at most 6% of full load; revision B: at most 3.5% | **3.51% (1.977 mW), misses revision B's 3.5%** | 3.1% (1.752 mW) | 4.2% (2.346 of 55.397 mW) |
-| Gated registers clocked at idle | none | none | none, the load gate's 299 included | none |
-| Half-load core power, SRAMs included | at most 65% of full load; revision B: at most 58.6% | 58.1% (estimate) | 58.0% (estimate) | 58.1% (estimate) |
+| Flops behind clock gates | at least 90% | 93.2% (5,741 of 6,160; the 178 spare flops count as ungated) | 93.1% (5,741 of 6,169; 187 spare flops count as ungated) | 93.3% (5,741 of 6,151; the 171 spare flops count as ungated) |
+| Idle standard-cell power | at most 6% of full load; revision B: at most 3.5% | 3.09% (1.736 mW) | 3.51% (1.977 mW), misses revision B's 3.5% | 3.1% (1.752 mW) |
+| Gated registers clocked at idle | none | none | none | none, the load gate's 299 included |
+| Half-load core power, SRAMs included | at most 65% of full load; revision B: at most 58.6% | 58.2% (estimate) | 58.1% (estimate) | 58.0% (estimate) |
 | SRAM chip selects | none at idle, none on unused banks at half load | none | none | none |
-| Static IR drop at full load (sign-off) | 1.6% per rail | 1.07% VDD, 0.98% VSS (estimate) | 1.08% (estimate) | 1.06% (estimate) |
-| Static IR drop at 1.25 times full load | 2% per rail | 1.45% VDD, 1.19% VSS (estimate) | 1.46% VDD, 1.22% VSS (estimate) | 1.42% VDD, 1.20% VSS (estimate) |
-| Standard cells | about 31,000 | 31,606 after synthesis | 31,566 after synthesis (release 1.3: 31,599), 29,945 logic cells, 43,804 placed | 31,549 after synthesis of the patched RTL, 44,522 placed |
+| Static IR drop at full load (sign-off) | 1.6% per rail | 1.09% VDD, 0.99% VSS (estimate) | 1.07% VDD, 0.98% VSS (estimate) | 1.08% (estimate) |
+| Static IR drop at 1.25 times full load | 2% per rail | 1.50% VDD, 1.22% VSS (estimate) | 1.45% VDD, 1.19% VSS (estimate) | 1.46% VDD, 1.22% VSS (estimate) |
+| Standard cells | about 31,000 | 31,606 after synthesis | 31,606 after synthesis | 31,566 after synthesis (release 1.3: 31,599), 29,945 logic cells, 43,804 placed |
 | DRC and LVS | clean | 0 markers, LVS passed | 0 markers, LVS passed | 0 markers, LVS passed |
 | Keep-out, 250 um square | empty on every layer, fill included | empty | empty | empty |
-| Scan | four balanced chains, spares outside | 1,496, 1,496, 1,495 and 1,495 flops, the 187 spare flops outside | 1,495 flops on each chain, the IRQ_ENABLE bit 2 register among them, the 171 spare flops outside; every leaf driver of the `scan_en` tree has at most 7 loads | 1,495 flops on chain 2 with the ECO's register, 1,494 on the others |
-| Scan capture | captured bits equal with and without delays | 5,982 bits equal at slow and fast, none unknown (after the bench fixes of c44b2ff and d874594) | 5,980 bits equal at slow and fast, none unknown (after the bench fix of bed531a) | 5,977 bits equal at slow and fast, none unknown |
-| Root gates' enables at scan out (G7) | a stuck enable changes the captured bits | each of the five root gates found | each of the five root gates found (`check-root-gates`) | not observed (the test fails on release 1.5's netlist) |
-| BIST | March test of all SRAMs, read over SPI | passes, with SDF at three corners (after the same fixes) | passes, with SDF at three corners (after bed531a) | passes, with SDF at three corners |
-| Spare cells | each kind within 110 um of every cell | 187 groups, 102.8 um at most | 171 groups, 101.9 um at most (a free NAND) | 175 groups, 9 cells used by ECO 1 |
-| Base digest | a later metal ECO starts from the frozen base | `eco/base_2_1.digest`, equal to the rebuilt base in the record run | `eco/base_2_0.digest`, equal to the rebuilt base in the record run | `eco/base_1_3.digest` |
+| Scan | four balanced chains, spares outside | 1,496, 1,496, 1,495 and 1,495 flops, the 178 spare flops outside | 1,496, 1,496, 1,495 and 1,495 flops, the 187 spare flops outside | 1,495 flops on each chain, the IRQ_ENABLE bit 2 register among them, the 171 spare flops outside; every leaf driver of the `scan_en` tree has at most 7 loads |
+| Scan capture | captured bits equal with and without delays | **16 bits of lane 4 differ at slow**, equal at fast, none unknown | 5,982 bits equal at slow and fast, none unknown (after the bench fixes of c44b2ff and d874594) | 5,980 bits equal at slow and fast, none unknown (after the bench fix of bed531a) |
+| Root gates' enables at scan out (G7) | a stuck enable changes the captured bits | each of the five root gates found | each of the five root gates found | each of the five root gates found (`check-root-gates`) |
+| BIST | March test of all SRAMs, read over SPI | passes, with SDF at three corners | passes, with SDF at three corners (after the same fixes) | passes, with SDF at three corners (after bed531a) |
+| Spare cells | each kind within 110 um of every cell | 178 groups, 103.6 um at most | 187 groups, 102.8 um at most | 171 groups, 101.9 um at most (a free NAND) |
+| Base digest | a later metal ECO starts from the frozen base | `eco/base_2_2.digest`, equal to the rebuilt base in the record run | `eco/base_2_1.digest`, equal to the rebuilt base in the record run | `eco/base_2_0.digest`, equal to the rebuilt base in the record run |
 
 Figures that rest on the SRAM power model, which the kit gives at the typical
-corner only, are estimates. The idle power of revision B by clock branch,
-from the layout's own power run, is in `runs/release_2_0.rst`.
+corner only, are estimates. The idle power by clock branch, from each
+layout's own power run, is in `runs/release_2_0.rst`, `runs/release_2_1.rst`
+and `runs/release_2_2.rst`.
 
 ## Closed in release 2.0
 
@@ -272,21 +312,27 @@ from the layout's own power run, is in `runs/release_2_0.rst`.
 - The interface specification's undefined status bits, wraps and refusals,
   and the hold margin stated once.
 
+## Closed in release 2.2
+
+- Revision B's idle power target on the RTL of release 2.1, met in release
+  2.2's record run (3.09% of full load) with the SPI test clock mux at a
+  fixed place, no delay chains in the always-on branch and two buffers on
+  each test clock spur. Release 2.2 itself is not released (Open).
+
 ## Open
 
-- Release 2.1 misses revision B's idle power target: 3.51% of full load
-  against 3.5% (1.977 mW, 0.225 mW more than release 2.0). The always-on
-  clock tree has 54 buffers in eight levels against 42 in seven, and the
-  spur to the SPI clock mux is 1,781 um long against 1,114 um, both set by
-  placement rather than by the flow (`runs/release_2_1.rst`). Fixing the test
-  clock muxes' places and the always-on tree needs a new layout, record run
-  and release run. Until then `make signoff` fails on `check-power-revision-b`
-  and release 2.0, which has the soft reset fault, stays the shipped layout.
-- `make release` has not passed as one command on a record build of the
-  final commit. On release 2.1's record build it failed on the idle target
-  and on the bench race above, and it was not run again after the bench fix.
-  Release 2.0's one-command release run was not repeated either.
-- Sign-off's mutant check counts two survivors on the release 2.1 RTL (28 of
+- Release 2.2's release run failed on the hand-off's scan capture with the
+  slow corner's delays: 16 bits of lane 4 (`weight_s4` and `excess_s4`,
+  which take bank 4's read data) differ from the capture without delays,
+  with 0 timing check violations, while sign-off's hold slack at bank 4's
+  pins and at those registers is at least +0.335 ns in shift and capture.
+  The same capture at fast passed, and release 2.1's layout passed both. No
+  waveform of bank 4's pins around the capture edge was taken, so the
+  cause, the SRAM model under the simulator's negative timing check delays
+  or a real race, is not known. Release 2.2 is not released, and release
+  2.0, with the soft reset fault, stays the shipped layout.
+- Sign-off's mutant check counts two survivors on the RTL of releases 2.1
+  and 2.2 (28 of
   30 caught, 2 equivalent, 20 of 20 in control logic), because it runs the
   bench alone. Mutant 13, the load hold cleared two core edges early, moves
   the load release one `load_clk` cycle earlier and is no longer visible at
@@ -302,7 +348,7 @@ from the layout's own power run, is in `runs/release_2_0.rst`.
   clock report are their tests.
 - `make load-hold-proof` ended NOT-EQUIVALENT on the load hold mutant up to
   release 2.0; it is kept as the record of that finding, is not run by CI or
-  `make signoff`, and was not run on release 2.1's RTL.
+  `make signoff`, and was not run on the RTL of releases 2.1 and 2.2.
 - The held-packet tests do not cover membership records across a soft
   reset, BIST_RESULT and the BIST-finished interrupt after a stopped BIST, or
   the constraint words left by a run that the soft reset ended. The 1 us
@@ -340,7 +386,7 @@ Verilator, Python 3, `patch` and, for `make model`, the Debian package rumur.
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command: sign-off of the bench, mutants and coverage, the flow through detailed placement with its checks and the equivalence proof, sign-off's early run on the placed design, and the model, own-check and report-check tests |
-| `make signoff` | builds the layout to GDS, runs the whole sign-off of `octans` at 14 threads with `--record` (commit `runs/signoff.csv` after it), then the own checks of the layout, among them the comparison with `eco/base_2_1.digest` |
+| `make signoff` | builds the layout to GDS, runs the whole sign-off of `octans` at 14 threads with `--record` (commit `runs/signoff.csv` after it), then the own checks of the layout, among them the comparison with `eco/base_2_2.digest` |
 | `make handoff` | power and IR reports of three workloads, power by clock branch, scan, capture and BIST on the final netlist with delays, the hand-off views and their read-back |
 | `make release` | on the record run's build: stops if any stage would be built again (`release-built`), then the sign-off with `--release` into `build/signoff-release` at 8 threads, with the own checks and `make handoff` running beside it on the record run's sign-off output |
 | `make sim` | every testbench run in Verilator |
@@ -364,15 +410,17 @@ building the layout again (`make layout-threads-bad` shows it fail). The
 pictures and reports of the layout read the built layout with any `THREADS`
 and build no stage: build it first with `make gds`.
 
-CI took 44.2 minutes in the trial of d4def68, beside a release run
+CI took 44.0 minutes in the trial of 38a26a8, beside a release run
 (`runs/ci_trials.rst`). The layout after detailed placement, the GDS and the
-whole sign-off run only in `make signoff`. In the release 2.1 record run
-(4 layout threads, 15 cores) the layout took 19 minutes of stage time from an
-empty build to the sealed and filled GDS, of which 15 were the fill, and
-`make signoff` took 66 minutes on that build: 53 for sign-off at 14 threads
-and 13 for the own checks. `make release` on the same build took 69 minutes,
-the sign-off with `--release` at 8 threads, with the own checks and the
-hand-off (36 minutes) and a CI trial beside it.
+whole sign-off run only in `make signoff`. In the release 2.2 record run
+(4 layout threads, 15 cores) synthesis and the layout took 15 minutes of
+stage time from an empty build to the sealed and filled GDS, of which 12.6
+were the fill, and `make signoff` took 55 minutes on that build: 50 for
+sign-off at 14 threads and 5 for the own checks. In the release 2.1 record
+run the sign-off took 53 minutes and the own checks 13. `make release` on
+release 2.2's record build took 67 minutes, the sign-off with `--release`
+at 8 threads, with the own checks and the hand-off (37 minutes) and a CI
+trial beside it.
 
 ## Documents
 
