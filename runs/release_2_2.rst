@@ -186,17 +186,28 @@ load 1.50% on VDD and 1.22% on VSS, estimates), the power by branch, the
 views and their read-back. Release 2.1's build passed the same capture at
 slow and fast.
 
-What was read and what was not: the sign-off's hold slack at bank 4's
-pins in capture and shift at slow is +0.335 ns at least (``B_ADDR[3]`` from
-``index_s8[3]``), and at the ``weight_s4`` and ``excess_s4`` registers
-+0.428 ns, so static timing shows no race there. The SDF gives the bank
-SRAMs hold checks of about 1.07 ns on their data inputs at slow, which the
-simulator meets by shifting delayed nets, and its timing checks report no
-violation. Whether the difference comes from the SRAM model under
-negative-timing-check delays or from a real race between bank 4's clock
-and its inputs in the capture cycle was not found: no waveform of bank 4's
-pins around the capture edge was taken. Until it is, release 2.2 is signed
-off but not released, and release 2.0 stays the shipped layout.
+What was read: the sign-off's hold slack at bank 4's pins in capture and
+shift at slow is +0.335 ns at least (``B_ADDR[3]`` from ``index_s8[3]``),
+and at the ``weight_s4`` and ``excess_s4`` registers +0.428 ns, so static
+timing shows no race there. The capture at slow was then run again by hand
+on the same build with and without delays, dumping waveforms, and bank 4's
+port A output was sampled before every port A clock edge in both. The two
+runs first part at 221.81 us, in the scan load: at that edge port B writes
+0x81c0a000 to address 0x50 while port A reads address 0x50, both enables
+set by the shifted-in bits. With the slow delays the port B clock reaches
+the macro 1 ps before port A's (221.813620 against 221.813621 us), and the
+SRAM model returns the word just written; without delays both clocks rise
+together and it returns the old word, 0. From there port A's output
+differs at 1,192 of the 3,008 sampled edges, and the capture takes it into
+lane 4's registers. So the difference comes from a read and a write of one
+address in one cycle, which random scan data makes, and which the model
+resolves by the order of the two clock edges; it is not a path that static
+timing misses. The own capture check does not treat SRAM data after such a
+collision as unknown. Why release 2.1's layout passed the same capture
+was not checked. The check
+stays as it is, failing, until it masks such data or the bench keeps the
+SRAM ports from colliding in shift; neither was written, so release 2.2 is
+signed off but not released, and release 2.0 stays the shipped layout.
 
 ``runs/layout_2_2.png`` and ``runs/routed_layout_2_2.png`` were drawn by
 ``make layout-picture`` and ``make routed-picture`` from the record build.

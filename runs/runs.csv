@@ -86,3 +86,4 @@ release_2_2_record,2026-12-26,release 2.1 RTL,make signoff on a clean checkout o
 ci_trial_2_2,2026-12-26,release 2.1 RTL,.ci/run in a fresh clone of 38a26a8 beside the release run,,,,,,,passed in 44.0 min
 release_2_2_release,2026-12-26,release 2.1 RTL,make release on the build of release_2_2_record at 38a26a8,0.000,0.000,0.099,4,0,758231,SIGNOFF PASS octans: 30 passed with --release (record 22 of 22); release FAIL: check-capture-sdf-slow (16 bits of lane 4's s4 registers differ with slow delays; 0 timing check violations); power and IR at 1.25x 1.50%/1.22%; 67 min
 release_2_2_capture_fast,2026-12-26,release 2.1 RTL,make check-capture-sdf-fast on the same build after the release run,,,,,,,capture with fast delays: 0 bits differ; 0 timing check violations
+release_2_2_capture_waves,2026-12-26,release 2.1 RTL,the capture at slow run again by hand on the record build with and without delays and waveforms of bank 4,,,,,,,first difference at 221.81 us in the scan load: port B writes address 0x50 while port A reads it; port B clock 1 ps before port A with slow delays so the model returns the new word; port A output differs at 1192 of 3008 sampled edges

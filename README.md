@@ -25,8 +25,10 @@ passed` (record 22 of 22), and it ended with `release: FAIL` because the
 hand-off's scan capture with the slow corner's delays captured 16 bits of
 lane 4, at registers that take bank 4's read data, other than the capture
 without delays, with no timing check violation; the same capture at fast
-passed. The cause was not found (`runs/release_2_2.rst`). Release 2.0,
-which has the soft reset fault, stays the shipped layout until then.
+passed. Waveforms show a read and a write of one bank 4 address in one
+shift cycle, which the SRAM model resolves by a 1 ps clock order, and the
+own capture check does not mask such data (`runs/release_2_2.rst`, Open).
+Release 2.0, which has the soft reset fault, stays the shipped layout.
 
 **Release 2.1 (revision B with the soft reset's drain): sign-off passed, one own check failed; not released.**
 Its record run (`make signoff` on a clean checkout of 6cd0b1c,
@@ -324,13 +326,16 @@ and `runs/release_2_2.rst`.
 - Release 2.2's release run failed on the hand-off's scan capture with the
   slow corner's delays: 16 bits of lane 4 (`weight_s4` and `excess_s4`,
   which take bank 4's read data) differ from the capture without delays,
-  with 0 timing check violations, while sign-off's hold slack at bank 4's
-  pins and at those registers is at least +0.335 ns in shift and capture.
-  The same capture at fast passed, and release 2.1's layout passed both. No
-  waveform of bank 4's pins around the capture edge was taken, so the
-  cause, the SRAM model under the simulator's negative timing check delays
-  or a real race, is not known. Release 2.2 is not released, and release
-  2.0, with the soft reset fault, stays the shipped layout.
+  with 0 timing check violations; the capture at fast passed. Waveforms of
+  both runs show the cause: in the scan load bank 4's port B writes address
+  0x50 in the cycle in which port A reads it, and with slow delays port B's
+  clock reaches the macro 1 ps before port A's, so the SRAM model returns
+  the new word where the run without delays returns the old one
+  (`runs/release_2_2.rst`). The own capture check does not treat SRAM data
+  after such a collision as unknown; it stays failing until it does or the
+  bench keeps the ports from colliding in shift. Release 2.2 is not
+  released, and release 2.0, with the soft reset fault, stays the shipped
+  layout.
 - Sign-off's mutant check counts two survivors on the RTL of releases 2.1
   and 2.2 (28 of
   30 caught, 2 equivalent, 20 of 20 in control logic), because it runs the
