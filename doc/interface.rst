@@ -116,9 +116,9 @@ The annealer is halted when neither RUNNING nor DRAINING is set.
   is idle with the FIFO empty, and ``16 <= n <= 512``. It clears DONE and the
   counters and the signature, sets the schedule to entry 0 and variable 0,
   loads the random generator from SEED (0 is taken as 1) and sets RUNNING.
-  If entry 0 has a sweep count of 0, START issues no candidate and sets DONE
-  at once without setting RUNNING. Otherwise COMMAND_REFUSED is set and
-  nothing changes.
+  A START that is not taken sets COMMAND_REFUSED and changes nothing. If
+  entry 0 has a sweep count of 0, a START that is taken issues no candidate
+  and sets DONE at once without setting RUNNING.
 * HALT while running stops issue. DRAINING is set until every issued
   candidate has committed (nine cycles), then DONE is set. HALT while halted
   does nothing.
