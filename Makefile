@@ -385,7 +385,7 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	$(SIGNOFF) run signoff/octans.toml --early $(FLOW_DIR)/7_detail_place.def --out $(BUILD)/signoff-early
 	$(MAKE) --no-print-directory model-test cases-check
-	$(MAKE) --no-print-directory check-unknowns-rtl own-checks-bad reports-bad power-reports-bad clock-report-bad \
+	$(MAKE) --no-print-directory check-unknowns-rtl check-sram-collision check-capture-sram own-checks-bad reports-bad power-reports-bad clock-report-bad \
 	  layout-threads-bad base-digest-bad-cases tool-versions-bad
 	$(MAKE) --no-print-directory -j2 --output-sync=target bench-collision-bad bench-hold-short-bad
 

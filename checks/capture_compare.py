@@ -16,6 +16,33 @@ LISTED = 10
 
 HEADER = re.compile(r"capture seed (\d+) load (\d+) unload (\d+) scan_en_after_fall_ns ([\d.]+)")
 CHAIN = re.compile(r"chain (\d+) length (\d+) head_falling ([01]) invert ([01]) bits ([01xz]*)")
+SRAM = re.compile(r"sram monitors (\d+) collisions (\d+) undefined (\d+)")
+UNDEFINED = re.compile(r"sram_undefined ([AB]) (\S.*)")
+MONITOR_PREFIX = "checks_tb.dut."
+
+# Cells of the two-port SRAMs, into whose models the bench binds a collision monitor
+TWO_PORT = "RM_IHPSG13_2P_"
+
+
+class Sram:
+    """What the collision monitors of one run saw: their count, the collisions in the
+    load, and the ports of macro instances whose read data was undefined at the capture."""
+
+    def __init__(self, monitors, collisions, undefined):
+        self.monitors = monitors
+        self.collisions = collisions
+        self.undefined = undefined
+
+
+def monitor_instance(path):
+    """The netlist instance of the macro whose model holds a monitor of this path."""
+    if not path.startswith(MONITOR_PREFIX):
+        raise NetlistError(f"SRAM monitor {path} is not under {MONITOR_PREFIX}")
+    # Escaped names may keep their backslash and closing blank; the model and the monitor are the last two levels
+    parts = path[len(MONITOR_PREFIX):].replace("\\", "").replace(" ", "").rsplit(".", 2)
+    if len(parts) != 3:
+        raise NetlistError(f"SRAM monitor {path} is not two levels below a macro instance")
+    return parts[0]
 
 
 def read_capture(path):
@@ -32,7 +59,7 @@ def read_capture(path):
     unload = int(found.group(3))
     chains = {}
     for number, line in enumerate(lines[1:], 2):
-        if line == "end":
+        if line == "end" or SRAM.fullmatch(line):
             break
         found = CHAIN.fullmatch(line)
         if not found:
@@ -45,7 +72,81 @@ def read_capture(path):
         raise NetlistError(f"{path} is cut short, with no end line")
     if sorted(chains) != list(range(CHAINS)):
         raise NetlistError(f"{path} holds chains {sorted(chains)}, not 0 to {CHAINS - 1}")
-    return header, chains
+    return header, chains, read_sram(path, lines)
+
+
+def read_sram(path, lines):
+    """The collision monitors' line and the undefined ports below it, just before the end line."""
+    found = None
+    for number, line in enumerate(lines, 1):
+        found = SRAM.fullmatch(line)
+        if found:
+            break
+    if not found:
+        raise NetlistError(f"{path} has no line of the SRAM collision monitors")
+    monitors, collisions, count = map(int, found.groups())
+    undefined = set()
+    for offset in range(count):
+        line = lines[number + offset] if number + offset < len(lines) else ""
+        port = UNDEFINED.fullmatch(line)
+        if not port:
+            raise NetlistError(f"{path} line {number + offset + 1} is not one of {count} undefined SRAM ports: "
+                               f"{line[:100]}")
+        undefined.add((monitor_instance(port.group(2)), port.group(1)))
+    if number + count >= len(lines) or lines[number + count] != "end":
+        raise NetlistError(f"{path}: the {count} undefined SRAM ports are not followed by the end line")
+    if len(undefined) != count:
+        raise NetlistError(f"{path} names an undefined SRAM port twice")
+    return Sram(monitors, collisions, frozenset(undefined))
+
+
+def two_port_macros(netlist):
+    return sorted(name for name, instance in netlist.instances.items() if instance.cell.name.startswith(TWO_PORT))
+
+
+def undefined_flops(netlist, sram):
+    """Flops whose captured bit depends on undefined SRAM read data.
+
+    Follows the data outputs of each undefined port forward through combinational
+    cells and assigns to the first sequential elements, whatever input pin it reaches."""
+    macros = set(two_port_macros(netlist))
+    if sram.monitors != len(macros):
+        raise NetlistError(f"{sram.monitors} SRAM collision monitors ran, but the netlist holds {len(macros)} "
+                           f"two-port SRAMs")
+    pending = []
+    for name, port in sorted(sram.undefined):
+        if name not in macros:
+            raise NetlistError(f"undefined SRAM port {port} of {name}, which is no two-port SRAM of the netlist")
+        instance = netlist.instances[name]
+        outputs = [bit for pin, bits in instance.pins.items() if re.sub(r"\[\d+\]$", "", pin) == f"{port}_DOUT"
+                   for bit in bits]
+        if not outputs:
+            raise NetlistError(f"{name} has no {port}_DOUT pin")
+        pending += outputs
+    reached = set()
+    visited = set(pending)
+    while pending:
+        net = pending.pop()
+        loads = list(netlist.loads.get(net, []))
+        loads += [(None, alias) for alias, source in netlist.aliases.items() if source == net]
+        for instance, pin in loads:
+            if instance is None:
+                following = [pin]
+            elif instance.cell.clock_gate:
+                raise NetlistError(f"undefined SRAM read data reaches clock gate {instance.name}, which is not followed")
+            elif instance.cell.sequential is not None:
+                reached.add(instance.name)
+                continue
+            elif instance.cell.name.startswith("RM_IHPSG13_") or instance.cell.name.startswith("sg13g2_IOPad"):
+                continue
+            else:
+                following = [netlist.net(instance, output) for output in instance.cell.outputs()
+                             if instance.pins.get(output)]
+            for net in following:
+                if net not in visited:
+                    visited.add(net)
+                    pending.append(net)
+    return reached
 
 
 def unload_order(netlist, chain):
@@ -103,11 +204,20 @@ def main():
             orders[chain] = unload_order(netlist, chain)
             print(f"capture: chain {chain}: {len(orders[chain][0])} flops in unload order", flush=True)
         print(f"capture: reading {options.expected}", flush=True)
-        expected_header, expected = read_capture(options.expected)
-        actual_header, actual = (None, None)
+        expected_header, expected, expected_sram = read_capture(options.expected)
+        actual_header, actual, actual_sram = (None, None, None)
         if options.actual:
             print(f"capture: reading {options.actual}", flush=True)
-            actual_header, actual = read_capture(options.actual)
+            actual_header, actual, actual_sram = read_capture(options.actual)
+        # Captured bits that the silicon leaves undefined are left out of the compare
+        undefined = set()
+        for name, sram in ((options.expected, expected_sram), (options.actual, actual_sram)):
+            if sram is None:
+                continue
+            print(f"capture: {name}: {sram.monitors} SRAM collision monitors, {sram.collisions} read and write "
+                  f"collisions in the load, {len(sram.undefined)} ports with undefined read data at the capture"
+                  + "".join(f", {port} of {macro}" for macro, port in sorted(sram.undefined)), flush=True)
+            undefined |= undefined_flops(netlist, sram)
     except (NetlistError, OSError, ValueError) as error:
         print(f"capture: FAIL {error}")
         return 1
@@ -124,6 +234,8 @@ def main():
         for chain in range(CHAINS):
             if actual[chain][0] != expected[chain][0]:
                 faults.append(f"chain {chain}: the runs differ in length, head flop or inversion")
+        if actual_sram.undefined != expected_sram.undefined:
+            faults.append("the runs differ in the SRAM ports whose read data is undefined at the capture")
     if faults:
         for fault in faults:
             print(f"capture: FAIL {fault}")
@@ -138,7 +250,10 @@ def main():
             bits = expected[chain][1]
             unknown = [out for out, value in enumerate(bits) if value not in "01"]
             total += len(unknown)
-            print(f"capture: chain {chain}: {len(unknown)} of {len(order)} captured bits unknown without delays")
+            left_out = sum(name in undefined for name in order.values())
+            print(f"capture: chain {chain}: {len(unknown)} of {len(order)} captured bits unknown without delays, "
+                  f"{left_out} from undefined SRAM read data")
+            print(f"FIGURE capture_chain_{chain}_undefined_sram {left_out}")
             for out in unknown[:LISTED]:
                 print(f"capture:   {bit_name(order, out)} (bit {out} out) is {bits[out]}")
             if len(unknown) > LISTED:
@@ -156,17 +271,22 @@ def main():
             actual_bits = actual[chain][1]
             compared = 0
             unknown = 0
+            left_out = 0
             differ = []
             for out, (want, got) in enumerate(zip(expected_bits, actual_bits)):
                 if want not in "01" and got not in "01":
                     unknown += 1
+                    continue
+                if order.get(out) in undefined:
+                    left_out += 1
                     continue
                 compared += out in order
                 if got != want:
                     differ.append(out)
             shifted = len(expected_bits) - len(order)
             print(f"capture: chain {chain}: {compared} of {len(order)} captured bits compared, {unknown} unknown "
-                  f"in both runs, and {shifted} shifted-in bits, {len(differ)} bits differ")
+                  f"in both runs, {left_out} left out as undefined SRAM read data, and {shifted} shifted-in bits, "
+                  f"{len(differ)} bits differ")
             for out in differ[:LISTED]:
                 faults.append(f"chain {chain}: {bit_name(order, out)} (bit {out} out) is {expected_bits[out]} "
                               f"without delays and {actual_bits[out]} with delays")
@@ -174,6 +294,7 @@ def main():
                 faults.append(f"chain {chain}: and {len(differ) - LISTED} more bits differ")
             print(f"FIGURE capture_chain_{chain}_compared {compared}")
             print(f"FIGURE capture_chain_{chain}_unknown_both {unknown}")
+            print(f"FIGURE capture_chain_{chain}_undefined_sram {left_out}")
             print(f"FIGURE capture_chain_{chain}_differ {len(differ)}")
 
     for fault in faults:

@@ -51,14 +51,15 @@ ANNOTATED_MIN_PCT := 95
   check-selects check-idle-clocks check-idle-clocks-bad check-gates check-gates-bad check-gates-load-bad \
   check-reset-order check-reset-order-bad power-activity power-branches layout-netlist check-unknowns-bad check-scan-bad check-bist-bad \
   check-power-bad check-gating-bad check-selects-bad check-scan-held-bad check-scan-sdf check-bist-sdf \
-  check-scan-sdf-bad check-bist-sdf-bad final-netlist-sims check-capture check-capture-sdf check-capture-sdf-bad
+  check-scan-sdf-bad check-bist-sdf-bad final-netlist-sims check-capture check-capture-sdf check-capture-sdf-bad \
+  check-sram-collision check-sram-collision-bad check-capture-sram check-capture-sram-bad
 
 own-checks: check-unknowns check-scan check-bist check-power check-idle-clocks check-gates check-reset-order \
   check-gating check-selects
 
 own-checks-bad: check-unknowns-bad check-scan-bad check-scan-held-bad check-bist-bad check-power-bad \
   check-idle-clocks-bad check-gates-bad check-gates-load-bad check-reset-order-bad check-gating-bad check-selects-bad \
-  check-capture-unknowns-bad check-scan-used-bad
+  check-capture-unknowns-bad check-scan-used-bad check-sram-collision-bad check-capture-sram-bad
 
 # Write a file list: $(1) list, $(2) design and bench files
 define file_list
@@ -123,7 +124,7 @@ check-scan: layout-netlist
 	@mkdir -p $(CHECKS_DIR)/scan
 	@$(PYTHON) checks/scan_chains.py $(LAYOUT_NETLIST) --report $(CHECKS_DIR)/layout/scan_chains.txt \
 	  $(if $(SPARE_USED),--used $(SPARE_USED)) --args $(CHECKS_DIR)/scan/chains.args
-	$(call file_list,$(CHECKS_DIR)/scan/layout.f,$(LAYOUT_NETLIST) checks/checks_tb.sv)
+	$(call file_list,$(CHECKS_DIR)/scan/layout.f,$(LAYOUT_NETLIST) checks/checks_tb.sv checks/sram_collision.sv)
 	@$(CHECK_RUN) --log $(CHECKS_DIR)/scan/shift.log --pass-word "CHECK PASS" \
 	  -- $(SIM) $(SIM_NETLIST_FLAGS) -f $(CHECKS_DIR)/scan/layout.f -f $(CHECKS_DIR)/scan/chains.args \
 	  +check=scan +core_period_ns=40
@@ -192,7 +193,22 @@ CAPTURE_REFERENCE := $(CAPTURE_DIR)/zero_delay.txt
 # captured bit is known. A bit unknown in both runs would go uncompared.
 CAPTURE_UNKNOWN_MAX ?= 0
 
-check-capture: check-scan
+# Read data of the two-port SRAMs that a read and a write of one address leave undefined
+# checks/sram_collision.sv is bound into every two-port SRAM model of the capture runs. Its
+# unit bench drives one macro through reads and writes of one address, with either port clock
+# first and with no pairing, and checks what the monitor counts and marks.
+SRAM_COLLISION_DIR := $(CHECKS_DIR)/sram_collision
+SRAM_COLLISION_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+check-sram-collision:
+	@mkdir -p $(SRAM_COLLISION_DIR)
+	@printf '%s\n' +define+FUNCTIONAL $(SRAM_COLLISION_MODELS) checks/sram_collision.sv \
+	  tests/cases/sram_collision_tb.sv > $(SRAM_COLLISION_DIR)/unit.f
+	@$(CHECK_RUN) --log $(SRAM_COLLISION_DIR)/unit.log --pass-word "CHECK PASS" \
+	  -- $(SIM) -f $(SRAM_COLLISION_DIR)/unit.f
+
+check-capture: check-scan check-sram-collision
 	@mkdir -p $(CAPTURE_DIR)
 	@rm -f $(CAPTURE_REFERENCE)
 	@$(CHECK_RUN) --log $(CAPTURE_DIR)/capture.log --pass-word "CHECK PASS" \
@@ -411,6 +427,42 @@ check-capture-sdf-bad: $(SDF_DIR)/fast.sdf check-scan
 	    --expected $(CAPTURE_REFERENCE) --actual $(CHECKS_DIR)/bad/capture_$$seed.txt; then \
 	    echo "checks: pattern seed $$seed caught the delayed crossing"; exit 0; fi; \
 	done; echo "checks: FAIL no pattern of $(CAPTURE_BAD_SEEDS) caught the delayed crossing"; exit 1
+
+# The unit bench of the SRAM collision monitor without the monitor
+check-sram-collision-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@printf '%s\n' +define+FUNCTIONAL $(SRAM_COLLISION_MODELS) tests/cases/sram_collision_tb.sv \
+	  > $(CHECKS_DIR)/bad/sram_collision.f
+	@$(CHECK_BAD) --pass-word "CHECK PASS" --says "0 SRAM collision monitors bound" \
+	  --log $(CHECKS_DIR)/bad/sram_collision.log -- $(SIM) -f $(CHECKS_DIR)/bad/sram_collision.f
+
+# Capture files of the small chains with a two-port SRAM whose port A data reaches two flops
+# The run with delays differs at a flop outside those two, leaves out the SRAM line, names no
+# undefined port where the run without delays names one, or names a monitor count other than
+# the netlist's count of two-port SRAMs. capture_sram_masked.txt, which differs at those two
+# flops alone, passes under check-capture-sram.
+CAPTURE_SRAM_NETLIST := tests/cases/capture_sram_small.v
+CAPTURE_SRAM_BAD := outside:"u_flop_0_0 (bit 1 out) is 0 without delays and 1 with delays" \
+  missing:"has no line of the SRAM collision monitors" \
+  other:"the runs differ in the SRAM ports whose read data is undefined" \
+  monitors:"0 SRAM collision monitors ran, but the netlist holds 1 two-port SRAMs"
+
+check-capture-sram:
+	@mkdir -p $(CHECKS_DIR)/capture_sram
+	@$(CHECK_RUN) --log $(CHECKS_DIR)/capture_sram/masked.log --pass-word "CHECK PASS" \
+	  -- $(PYTHON) checks/capture_compare.py $(CAPTURE_SRAM_NETLIST) --expected tests/cases/capture_sram.txt \
+	  --actual tests/cases/capture_sram_masked.txt
+	@grep -q "1 left out as undefined SRAM read data" $(CHECKS_DIR)/capture_sram/masked.log \
+	  || { echo "checks: FAIL capture_sram_masked.txt did not leave out one bit in a chain"; exit 1; }
+
+check-capture-sram-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@set -e; for case in $(CAPTURE_SRAM_BAD); do \
+	  name=$${case%%:*}; says=$${case#*:}; \
+	  $(CHECK_BAD) --pass-word "CHECK PASS" --says "$$says" --log $(CHECKS_DIR)/bad/capture_sram_$$name.log \
+	    -- $(PYTHON) checks/capture_compare.py $(CAPTURE_SRAM_NETLIST) --expected tests/cases/capture_sram.txt \
+	    --actual tests/cases/capture_sram_$$name.txt; \
+	done
 
 # A capture file of the small chains with one captured bit unknown
 .PHONY: check-capture-unknowns-bad

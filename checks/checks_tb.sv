@@ -965,6 +965,15 @@ module checks_tb;
 
   int unsigned capture_state;
 
+  // Two-port SRAM read data left undefined by a read and a write of one address in one cycle
+  // The monitors of checks/sram_collision.sv, bound into the SRAM models of a netlist, count
+  // themselves and their collisions here, and at sram_capture each adds the ports whose read
+  // data is undefined.
+  int    sram_monitors = 0;
+  int    sram_collisions = 0;
+  event  sram_capture;
+  string sram_undefined[$];
+
   // Draw one bit, xorshift32
   function automatic bit capture_bit();
     capture_state ^= capture_state << 13;
@@ -981,6 +990,7 @@ module checks_tb;
     int seed;
     int file;
     int polls;
+    int collisions_before;
     logic [31:0] value;
     real enable_at;
     string file_name;
@@ -1047,6 +1057,7 @@ module checks_tb;
     test_mode = 1'b1;
 
     start_scan_test(enable_at);
+    collisions_before = sram_collisions;
 
     // Load, capture at the rising edge after clock load_clocks - 1 and unload
     // scan_en falls after the falling edge before the capture edge and rises after the falling edge
@@ -1059,7 +1070,16 @@ module checks_tb;
         @(negedge core_clk);
         #(enable_at);
         scan_en = cycle != load_clocks - 1;
-        if (cycle == load_clocks - 1) say("capture clock, scan_en 0");
+        if (cycle == load_clocks - 1) begin
+          say("capture clock, scan_en 0");
+          // The last load edge lies half a clock back, so every SRAM port holds the data it captures
+          -> sram_capture;
+          #0;
+          collisions_before = sram_collisions - collisions_before;
+          say($sformatf("%0d two-port SRAM monitors, %0d read and write collisions in the load, %0d ports with undefined read data at the capture",
+                        sram_monitors, collisions_before, sram_undefined.size()));
+          foreach (sram_undefined[port]) say($sformatf("undefined read data at the capture: port %s", sram_undefined[port]));
+        end
         #(core_period / 2.0 - 2.0 - enable_at);
       end else begin
         #(core_period - 2.0 - drive_at[cycle % 3]);
@@ -1108,6 +1128,9 @@ module checks_tb;
       $fdisplay(file, "chain %0d length %0d head_falling %0d invert %0d bits %s", chain, scan_length[chain],
                 scan_head_falling[chain], scan_invert[chain], bits);
     end
+    $fdisplay(file, "sram monitors %0d collisions %0d undefined %0d", sram_monitors, collisions_before,
+              sram_undefined.size());
+    foreach (sram_undefined[port]) $fdisplay(file, "sram_undefined %s", sram_undefined[port]);
     $fdisplay(file, "end");
     $fclose(file);
     say($sformatf("wrote %s", file_name));

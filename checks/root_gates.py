@@ -58,7 +58,7 @@ def main():
         good = {}
         for seed in options.seed:
             path = capture_path(options.folder, "good", seed)
-            header, chains = read_capture(path)
+            header, chains, _ = read_capture(path)
             if int(header[0]) != seed:
                 raise NetlistError(f"{path} holds seed {header[0]}, not {seed}")
             for chain in range(CHAINS):
@@ -80,7 +80,7 @@ def main():
         for seed in options.seed:
             path = capture_path(options.folder, gate, seed)
             try:
-                header, chains = read_capture(path)
+                header, chains, _ = read_capture(path)
             except NetlistError as error:
                 faults.append(str(error))
                 continue

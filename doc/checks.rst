@@ -22,6 +22,8 @@ Target                     Measures                                             
 ``check-scan-sdf``         the same with the delays of the routed layout               layout, sign-off's parasitics
 ``check-capture``          captured bits of a random pattern, without delays           layout netlist, chain report
 ``check-capture-sdf``      the same bits with the delays of the routed layout          layout, sign-off's parasitics
+``check-sram-collision``   the SRAM collision monitor of the capture runs              one SRAM model, own bench
+``check-capture-sram``     the compare leaving out undefined SRAM read data            ``tests/cases``
 ``check-bist-sdf``         BIST over SPI with the delays of the routed layout          layout, sign-off's parasitics
 ``check-unknowns``         no unknown control output after reset                       RTL, synthesized and layout netlists
 ``check-bist``             memory BIST started and read over SPI                       layout netlist
@@ -254,7 +256,58 @@ fails unless the last bits out of each chain are the start of the second
 pattern. It writes every bit out after the capture edge, as ``0``, ``1``,
 ``x`` or ``z``, to ``build/checks/capture/zero_delay.txt`` or
 ``sdf_CORNER.txt``, one line per chain, under a header with the seed and the
-clock counts.
+clock counts. A line of the SRAM collision monitors (below) follows the
+chains: how many monitors ran, how many read and write collisions the load
+made, and how many ports held undefined read data at the capture, with one
+line naming each such port.
+
+SRAM read data left undefined
+-----------------------------
+
+Each constraint bank is a two-port SRAM whose port A reads and port B
+writes, both on the core clock. The macro leaves the data of a read undefined
+when the other port writes the same address at the same edge. The function
+never does so (the bank wrapper asserts it), but in shift the enables and
+addresses of both ports come from scan flops, and a random pattern makes many
+such collisions. The kit's simulation model does not leave the data
+undefined: it returns the old word when both clocks rise in one time step, as
+in the run without delays, and the new word when port B's clock arrives
+first, as the routed layout's delays can make it. Captured bits that take
+such data would then differ between the runs although the silicon gives
+neither value.
+
+``checks/sram_collision.sv`` is therefore bound into every instance of the
+model's two-port core in the capture runs. It follows the signals that the
+model uses, after its BIST multiplexers, takes each port's access 1 ps before
+its clock edge, pairs the edges of the two ports that lie within 10 ns of
+each other, and marks port A's read data undefined from a read that collides
+with a write of port B until port A's next read that does not collide (and
+port B's the other way round). Two writes of one address in one cycle, which
+leave the word itself undefined, are reported as an error, since the monitor
+does not follow them. At the falling edge before the capture edge, where the
+last load edge lies half a clock back, the bench asks every monitor which
+ports hold undefined read data and writes them to the capture file.
+
+The compare reads that line from both runs and fails unless they name the
+same ports and as many monitors as the netlist has two-port SRAMs. From the
+data outputs of each undefined port it follows the netlist forward through
+combinational cells and assigns to the first flops or latches, whatever input
+pin it reaches, and leaves their captured bits out of the compare; it fails if
+that data reaches a clock gate, which it does not follow. It prints, for each
+chain, how many bits it left out. This is structural, so a flop whose value
+does not in fact depend on the undefined bits is left out as well.
+
+``make check-sram-collision`` runs the monitor's unit bench,
+``tests/cases/sram_collision_tb.sv``, on one macro of the kit: a write alone,
+reads and writes of one address with port B's clock 1 ps first, port A's
+1 ps first and both at once, a read of another address, a cycle with no
+access and a write 15 ns after the read, with the collisions counted and
+whether port A's data is undefined after each. ``make check-capture-sram``
+compares two capture files of ``tests/cases/capture_sram_small.v``, the four
+small chains with a two-port SRAM whose port A data reaches two flops, which
+differ at those two flops alone and name port A as undefined; it must pass
+with one bit left out in each of two chains. Both run before
+``check-capture`` and in CI.
 
 ``checks/capture_compare.py`` traces the chains in the layout netlist as
 ``scan_chains.py`` does. It follows the bit that each flop captured from the
@@ -276,11 +329,13 @@ Without delays     With delays                  Result
 ``x`` or ``z``     ``x`` or ``z``               unknown in both, left out
 =================  ===========================  ==========================
 
-A differing bit fails the check and is reported with its chain, flop and
-position. The check also fails on a missing file, a file cut short, a chain of
-another length and two runs of different seeds or clocks. It prints the
-captured bits compared, those unknown in both runs and those that differ, for
-each chain.
+A captured bit that takes undefined SRAM read data is left out before this
+table is applied (see above). A differing bit fails the check and is reported
+with its chain, flop and position. The check also fails on a missing file, a
+file cut short, a file without the line of the SRAM collision monitors, a
+chain of another length and two runs of different seeds or clocks. It prints
+the captured bits compared, those unknown in both runs, those left out as
+undefined SRAM read data and those that differ, for each chain.
 
 The run without delays is the reference, and nothing predicts the captured
 bits from the RTL. A race between the core, load and SPI domains, which the
@@ -318,7 +373,10 @@ gate and seed, the bits that differ and how many of them come from flops
 clocked through the gate in test mode. It also fails on a good capture with an
 unknown bit, a capture file of another seed or clock count, a gate that is not
 a clock gate of the netlist or clocks no chained flop, and any bench run that
-fails.
+fails. These runs are all without delays, where the SRAM model resolves a
+read and write collision in the load the same way in the good netlist and in
+each copy, so they run without the SRAM collision monitor: their capture
+files name 0 monitors, which ``root_gates.py`` reads but does not judge.
 
 ====================================  ==========================================================
 Target                                Netlist
@@ -700,6 +758,12 @@ Target                           Input                                  Must rep
 ``check-scan-held-bad``          ``scan_held_toggle.sv``                a held input that changes, ``spi_cs_n`` pulsed low
 ``check-scan-sdf-bad``           ``scan_en_late.sdf``                   bits that differ after the capture, ``scan_en`` 15 ns late
 ``check-capture-unknowns-bad``   ``capture_unknown.txt``                one captured bit unknown on ``scan_small.v``, above 0
+``check-capture-sram-bad``       ``capture_sram_outside.txt``,          on ``capture_sram_small.v``: a differing flop outside the
+                                 ``_missing``, ``_other``,              undefined SRAM data's cone, no line of the monitors,
+                                 ``_monitors``                          runs that differ in the undefined ports, 0 monitors for
+                                                                        one two-port SRAM
+``check-sram-collision-bad``     ``sram_collision_tb.sv`` without       0 SRAM collision monitors bound, and every collision missed
+                                 the monitor
 ``check-bist-sdf-bad``           ``bist_sram_late.sdf``                 bank 0, with BIST read data 12 ns after its BIST clock
 ``check-capture-sdf-bad``        ``capture_fast.sdf``, generated        a load-domain stage behind a core wire made 45 ns slow
 ``check-unknowns-bad``           ``unknowns_unreset.sv``                ``done`` unknown, from a register that no reset clears
