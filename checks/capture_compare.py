@@ -16,21 +16,23 @@ LISTED = 10
 
 HEADER = re.compile(r"capture seed (\d+) load (\d+) unload (\d+) scan_en_after_fall_ns ([\d.]+)")
 CHAIN = re.compile(r"chain (\d+) length (\d+) head_falling ([01]) invert ([01]) bits ([01xz]*)")
-SRAM = re.compile(r"sram monitors (\d+) collisions (\d+) undefined (\d+)")
+SRAM = re.compile(r"sram monitors (\d+) collisions (\d+) select_changes (\d+) undefined (\d+)")
 UNDEFINED = re.compile(r"sram_undefined ([AB]) (\S.*)")
 MONITOR_PREFIX = "checks_tb.dut."
 
-# Cells of the two-port SRAMs, into whose models the bench binds a collision monitor
-TWO_PORT = "RM_IHPSG13_2P_"
+# Cells of the SRAMs, into whose models the bench binds a monitor
+SRAM_CELLS = "RM_IHPSG13_"
 
 
 class Sram:
-    """What the collision monitors of one run saw: their count, the collisions in the
-    load, and the ports of macro instances whose read data was undefined at the capture."""
+    """What the SRAM monitors of one run saw: their count, the read and write collisions and
+    BIST select changes in the load, and the ports of macro instances whose read data was
+    undefined at the capture."""
 
-    def __init__(self, monitors, collisions, undefined):
+    def __init__(self, monitors, collisions, select_changes, undefined):
         self.monitors = monitors
         self.collisions = collisions
+        self.select_changes = select_changes
         self.undefined = undefined
 
 
@@ -76,15 +78,15 @@ def read_capture(path):
 
 
 def read_sram(path, lines):
-    """The collision monitors' line and the undefined ports below it, just before the end line."""
+    """The SRAM monitors' line and the undefined ports below it, just before the end line."""
     found = None
     for number, line in enumerate(lines, 1):
         found = SRAM.fullmatch(line)
         if found:
             break
     if not found:
-        raise NetlistError(f"{path} has no line of the SRAM collision monitors")
-    monitors, collisions, count = map(int, found.groups())
+        raise NetlistError(f"{path} has no line of the SRAM monitors")
+    monitors, collisions, select_changes, count = map(int, found.groups())
     undefined = set()
     for offset in range(count):
         line = lines[number + offset] if number + offset < len(lines) else ""
@@ -97,11 +99,11 @@ def read_sram(path, lines):
         raise NetlistError(f"{path}: the {count} undefined SRAM ports are not followed by the end line")
     if len(undefined) != count:
         raise NetlistError(f"{path} names an undefined SRAM port twice")
-    return Sram(monitors, collisions, frozenset(undefined))
+    return Sram(monitors, collisions, select_changes, frozenset(undefined))
 
 
-def two_port_macros(netlist):
-    return sorted(name for name, instance in netlist.instances.items() if instance.cell.name.startswith(TWO_PORT))
+def sram_macros(netlist):
+    return sorted(name for name, instance in netlist.instances.items() if instance.cell.name.startswith(SRAM_CELLS))
 
 
 def undefined_flops(netlist, sram):
@@ -109,14 +111,13 @@ def undefined_flops(netlist, sram):
 
     Follows the data outputs of each undefined port forward through combinational
     cells and assigns to the first sequential elements, whatever input pin it reaches."""
-    macros = set(two_port_macros(netlist))
+    macros = set(sram_macros(netlist))
     if sram.monitors != len(macros):
-        raise NetlistError(f"{sram.monitors} SRAM collision monitors ran, but the netlist holds {len(macros)} "
-                           f"two-port SRAMs")
+        raise NetlistError(f"{sram.monitors} SRAM monitors ran, but the netlist holds {len(macros)} SRAMs")
     pending = []
     for name, port in sorted(sram.undefined):
         if name not in macros:
-            raise NetlistError(f"undefined SRAM port {port} of {name}, which is no two-port SRAM of the netlist")
+            raise NetlistError(f"undefined SRAM port {port} of {name}, which is no SRAM of the netlist")
         instance = netlist.instances[name]
         outputs = [bit for pin, bits in instance.pins.items() if re.sub(r"\[\d+\]$", "", pin) == f"{port}_DOUT"
                    for bit in bits]
@@ -214,8 +215,9 @@ def main():
         for name, sram in ((options.expected, expected_sram), (options.actual, actual_sram)):
             if sram is None:
                 continue
-            print(f"capture: {name}: {sram.monitors} SRAM collision monitors, {sram.collisions} read and write "
-                  f"collisions in the load, {len(sram.undefined)} ports with undefined read data at the capture"
+            print(f"capture: {name}: {sram.monitors} SRAM monitors, {sram.collisions} read and write collisions "
+                  f"and {sram.select_changes} BIST select changes in the load, {len(sram.undefined)} ports with "
+                  f"undefined read data at the capture"
                   + "".join(f", {port} of {macro}" for macro, port in sorted(sram.undefined)), flush=True)
             undefined |= undefined_flops(netlist, sram)
     except (NetlistError, OSError, ValueError) as error:

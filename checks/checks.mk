@@ -193,13 +193,13 @@ CAPTURE_REFERENCE := $(CAPTURE_DIR)/zero_delay.txt
 # captured bit is known. A bit unknown in both runs would go uncompared.
 CAPTURE_UNKNOWN_MAX ?= 0
 
-# Read data of the two-port SRAMs that a read and a write of one address leave undefined
-# checks/sram_collision.sv is bound into every two-port SRAM model of the capture runs. Its
-# unit bench drives one macro through reads and writes of one address, with either port clock
-# first and with no pairing, and checks what the monitor counts and marks.
+# SRAM read data and words that the scan load leaves undefined
+# checks/sram_collision.sv is bound into every SRAM model of the scan and capture runs. Its
+# unit bench drives a two-port and a single-port macro through read and write collisions,
+# BIST select changes at a clock edge and writes by both ports, and checks what the monitors
+# count and mark.
 SRAM_COLLISION_DIR := $(CHECKS_DIR)/sram_collision
-SRAM_COLLISION_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SRAM_COLLISION_MODELS := $(filter $(KIT_REF)/sg13g2_sram/%,$(CHECK_MODELS))
 
 check-sram-collision:
 	@mkdir -p $(SRAM_COLLISION_DIR)
@@ -428,13 +428,11 @@ check-capture-sdf-bad: $(SDF_DIR)/fast.sdf check-scan
 	    echo "checks: pattern seed $$seed caught the delayed crossing"; exit 0; fi; \
 	done; echo "checks: FAIL no pattern of $(CAPTURE_BAD_SEEDS) caught the delayed crossing"; exit 1
 
-# The unit bench of the SRAM collision monitor without the monitor
-check-sram-collision-bad:
+# The unit bench of the SRAM monitor with port B's BIST clock stopped, a cycle it cannot judge
+check-sram-collision-bad: check-sram-collision
 	@mkdir -p $(CHECKS_DIR)/bad
-	@printf '%s\n' +define+FUNCTIONAL $(SRAM_COLLISION_MODELS) tests/cases/sram_collision_tb.sv \
-	  > $(CHECKS_DIR)/bad/sram_collision.f
-	@$(CHECK_BAD) --pass-word "CHECK PASS" --says "0 SRAM collision monitors bound" \
-	  --log $(CHECKS_DIR)/bad/sram_collision.log -- $(SIM) -f $(CHECKS_DIR)/bad/sram_collision.f
+	@$(CHECK_BAD) --pass-word "CHECK PASS" --says "rose 1, 1, 1 and 0 times in one core clock" \
+	  --log $(CHECKS_DIR)/bad/sram_collision_clock.log -- $(SIM) -f $(SRAM_COLLISION_DIR)/unit.f +stop_b_bist_clock
 
 # Capture files of the small chains with a two-port SRAM whose port A data reaches two flops
 # The run with delays differs at a flop outside those two, leaves out the SRAM line, names no
@@ -443,9 +441,9 @@ check-sram-collision-bad:
 # flops alone, passes under check-capture-sram.
 CAPTURE_SRAM_NETLIST := tests/cases/capture_sram_small.v
 CAPTURE_SRAM_BAD := outside:"u_flop_0_0 (bit 1 out) is 0 without delays and 1 with delays" \
-  missing:"has no line of the SRAM collision monitors" \
+  missing:"has no line of the SRAM monitors" \
   other:"the runs differ in the SRAM ports whose read data is undefined" \
-  monitors:"0 SRAM collision monitors ran, but the netlist holds 1 two-port SRAMs"
+  monitors:"0 SRAM monitors ran, but the netlist holds 1 SRAMs"
 
 check-capture-sram:
 	@mkdir -p $(CHECKS_DIR)/capture_sram

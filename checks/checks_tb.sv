@@ -965,12 +965,14 @@ module checks_tb;
 
   int unsigned capture_state;
 
-  // Two-port SRAM read data left undefined by a read and a write of one address in one cycle
+  // Two-port SRAM read data that the scan load leaves undefined
   // The monitors of checks/sram_collision.sv, bound into the SRAM models of a netlist, count
-  // themselves and their collisions here, and at sram_capture each adds the ports whose read
-  // data is undefined.
+  // themselves here, follow the load from sram_load_start, count its read and write collisions
+  // and BIST select changes, and at sram_capture each adds the ports whose read data is undefined.
   int    sram_monitors = 0;
   int    sram_collisions = 0;
+  int    sram_select_changes = 0;
+  event  sram_load_start;
   event  sram_capture;
   string sram_undefined[$];
 
@@ -990,7 +992,6 @@ module checks_tb;
     int seed;
     int file;
     int polls;
-    int collisions_before;
     logic [31:0] value;
     real enable_at;
     string file_name;
@@ -1057,11 +1058,14 @@ module checks_tb;
     test_mode = 1'b1;
 
     start_scan_test(enable_at);
-    collisions_before = sram_collisions;
 
     // Load, capture at the rising edge after clock load_clocks - 1 and unload
     // scan_en falls after the falling edge before the capture edge and rises after the falling edge
     // that follows it, so that falling-edge flops capture at that edge as well.
+    // The SRAM monitors follow the load from its first edge.
+    sram_collisions = 0;
+    sram_select_changes = 0;
+    -> sram_load_start;
     @(posedge core_clk);
     for (int cycle = 0; cycle < cycles; cycle++) begin
       #(drive_at[cycle % 3]);
@@ -1075,9 +1079,8 @@ module checks_tb;
           // The last load edge lies half a clock back, so every SRAM port holds the data it captures
           -> sram_capture;
           #0;
-          collisions_before = sram_collisions - collisions_before;
-          say($sformatf("%0d two-port SRAM monitors, %0d read and write collisions in the load, %0d ports with undefined read data at the capture",
-                        sram_monitors, collisions_before, sram_undefined.size()));
+          say($sformatf("%0d two-port SRAM monitors, %0d read and write collisions and %0d BIST select changes in the load, %0d ports with undefined read data at the capture",
+                        sram_monitors, sram_collisions, sram_select_changes, sram_undefined.size()));
           foreach (sram_undefined[port]) say($sformatf("undefined read data at the capture: port %s", sram_undefined[port]));
         end
         #(core_period / 2.0 - 2.0 - enable_at);
@@ -1128,8 +1131,8 @@ module checks_tb;
       $fdisplay(file, "chain %0d length %0d head_falling %0d invert %0d bits %s", chain, scan_length[chain],
                 scan_head_falling[chain], scan_invert[chain], bits);
     end
-    $fdisplay(file, "sram monitors %0d collisions %0d undefined %0d", sram_monitors, collisions_before,
-              sram_undefined.size());
+    $fdisplay(file, "sram monitors %0d collisions %0d select_changes %0d undefined %0d", sram_monitors,
+              sram_collisions, sram_select_changes, sram_undefined.size());
     foreach (sram_undefined[port]) $fdisplay(file, "sram_undefined %s", sram_undefined[port]);
     $fdisplay(file, "end");
     $fclose(file);

@@ -22,7 +22,7 @@ Target                     Measures                                             
 ``check-scan-sdf``         the same with the delays of the routed layout               layout, sign-off's parasitics
 ``check-capture``          captured bits of a random pattern, without delays           layout netlist, chain report
 ``check-capture-sdf``      the same bits with the delays of the routed layout          layout, sign-off's parasitics
-``check-sram-collision``   the SRAM collision monitor of the capture runs              one SRAM model, own bench
+``check-sram-collision``   the SRAM monitor of the capture runs                        one SRAM model, own bench
 ``check-capture-sram``     the compare leaving out undefined SRAM read data            ``tests/cases``
 ``check-bist-sdf``         BIST over SPI with the delays of the routed layout          layout, sign-off's parasitics
 ``check-unknowns``         no unknown control output after reset                       RTL, synthesized and layout netlists
@@ -256,58 +256,82 @@ fails unless the last bits out of each chain are the start of the second
 pattern. It writes every bit out after the capture edge, as ``0``, ``1``,
 ``x`` or ``z``, to ``build/checks/capture/zero_delay.txt`` or
 ``sdf_CORNER.txt``, one line per chain, under a header with the seed and the
-clock counts. A line of the SRAM collision monitors (below) follows the
-chains: how many monitors ran, how many read and write collisions the load
-made, and how many ports held undefined read data at the capture, with one
-line naming each such port.
+clock counts. A line of the SRAM monitors (below) follows the chains: how
+many monitors ran, how many read and write collisions and BIST select
+changes the load made, and how many ports held undefined read data at the
+capture, with one line naming each such port.
 
 SRAM read data left undefined
 -----------------------------
 
 Each constraint bank is a two-port SRAM whose port A reads and port B
-writes, both on the core clock. The macro leaves the data of a read undefined
-when the other port writes the same address at the same edge. The function
-never does so (the bank wrapper asserts it), but in shift the enables and
-addresses of both ports come from scan flops, and a random pattern makes many
-such collisions. The kit's simulation model does not leave the data
-undefined: it returns the old word when both clocks rise in one time step, as
-in the run without delays, and the new word when port B's clock arrives
-first, as the routed layout's delays can make it. Captured bits that take
-such data would then differ between the runs although the silicon gives
-neither value.
+writes, both on the core clock, and each membership memory a single-port
+SRAM. A BIST select on each port (``A_BIST_EN``, ``B_BIST_EN``) switches it
+between the function and the BIST inputs. In shift the enables, addresses
+and selects come from scan flops, and a random pattern makes accesses whose
+result the macro leaves undefined, while the kit's simulation model picks one
+by the order of events:
+
+* a read of an address that the other port writes at the same edge: the
+  model returns the old word when both clocks rise in one time step, as in
+  the run without delays, and the new word when port B's clock arrives
+  first, as the routed layout's delays can make it;
+* a change of a port's BIST select at its clock edge: the select has no
+  timing arc in the macro's timing views, so whether that edge makes the
+  function access, the BIST access or none is undefined; the model takes the
+  select's value at the edge, which the delays decide.
+
+Captured bits that take such data would differ between the runs although
+the silicon gives neither value. Release 2.2's layout showed both: bank 4 at
+the slow corner with pattern seed 1, from a collision, and bank 5 with seed
+3, from a BIST select change.
 
 ``checks/sram_collision.sv`` is therefore bound into every instance of the
-model's two-port core in the capture runs. It follows the signals that the
-model uses, after its BIST multiplexers, takes each port's access 1 ps before
-its clock edge, pairs the edges of the two ports that lie within 10 ns of
-each other, and marks port A's read data undefined from a read that collides
-with a write of port B until port A's next read that does not collide (and
-port B's the other way round). Two writes of one address in one cycle, which
-leave the word itself undefined, are reported as an error, since the monitor
-does not follow them. At the falling edge before the capture edge, where the
-last load edge lies half a clock back, the bench asks every monitor which
-ports hold undefined read data and writes them to the capture file.
+models' two-port and single-port cores in the scan and capture runs (for a
+single-port SRAM, port A alone). In test mode one core
+clock drives every port, so it counts cycles by the bench's ``core_clk``:
+from the start of the load it takes each port's function and BIST inputs
+1 ps after each rising edge, before any register launched by that edge can
+change them, takes the BIST selects again at the falling edge, and judges
+the cycle. Each of the four port clocks must rise exactly once per cycle of
+the load; anything else is an error, since the cycle could not be judged. A
+port's read data becomes undefined after a read whose select changed, a read
+of an address that the other port may write in that cycle, and a read of an
+undefined word, and defined again by any other read. A word becomes
+undefined after a write whose select changed (it may or may not happen) or a
+write by both ports, and defined again by any other write; the data come from
+scan flops, so a defined write writes defined data. At the falling edge
+before the capture edge, half a clock after the last load edge, the bench
+asks every monitor which ports hold undefined read data and writes them,
+with the counts of collisions and select changes, to the capture file.
 
 The compare reads that line from both runs and fails unless they name the
-same ports and as many monitors as the netlist has two-port SRAMs. From the
+same ports and as many monitors as the netlist has SRAMs. From the
 data outputs of each undefined port it follows the netlist forward through
 combinational cells and assigns to the first flops or latches, whatever input
 pin it reaches, and leaves their captured bits out of the compare; it fails if
 that data reaches a clock gate, which it does not follow. It prints, for each
 chain, how many bits it left out. This is structural, so a flop whose value
-does not in fact depend on the undefined bits is left out as well.
+does not in fact depend on the undefined bits is left out as well. On release
+2.2's layout, pattern seeds 1 to 3 left the read data of 6, 11 and 7 of the
+11 SRAMs undefined at the capture and 230, 520 and 263 of the 5,982 captured
+bits out, with 1,414 to 1,546 collisions and 2,451 to 2,603 select changes in
+each load; the captures at the slow corner equalled those without delays on
+every other bit (runs by hand on the record build of release 2.2).
 
 ``make check-sram-collision`` runs the monitor's unit bench,
-``tests/cases/sram_collision_tb.sv``, on one macro of the kit: a write alone,
-reads and writes of one address with port B's clock 1 ps first, port A's
-1 ps first and both at once, a read of another address, a cycle with no
-access and a write 15 ns after the read, with the collisions counted and
-whether port A's data is undefined after each. ``make check-capture-sram``
-compares two capture files of ``tests/cases/capture_sram_small.v``, the four
-small chains with a two-port SRAM whose port A data reaches two flops, which
-differ at those two flops alone and name port A as undefined; it must pass
-with one bit left out in each of two chains. Both run before
-``check-capture`` and in CI.
+``tests/cases/sram_collision_tb.sv``, on a two-port and a single-port macro
+of the kit, with every port clock on one clock: reads and writes of one
+address, a read of another address, cycles with no access, each port's BIST
+select rising or falling at an edge with and without an access, reads of a
+word left undefined, BIST reads and writes, and writes of one address by
+both ports, with the counts and the state of port A's data and of the words
+written checked after each cycle, and the read data of two reads. ``make check-capture-sram`` compares
+two capture files of ``tests/cases/capture_sram_small.v``, the four small
+chains with a two-port SRAM whose port A data reaches two flops, which differ
+at those two flops alone and name port A as undefined; it must pass with one
+bit left out in each of two chains. Both run before ``check-capture`` and in
+CI.
 
 ``checks/capture_compare.py`` traces the chains in the layout netlist as
 ``scan_chains.py`` does. It follows the bit that each flop captured from the
@@ -332,7 +356,7 @@ Without delays     With delays                  Result
 A captured bit that takes undefined SRAM read data is left out before this
 table is applied (see above). A differing bit fails the check and is reported
 with its chain, flop and position. The check also fails on a missing file, a
-file cut short, a file without the line of the SRAM collision monitors, a
+file cut short, a file without the line of the SRAM monitors, a
 chain of another length and two runs of different seeds or clocks. It prints
 the captured bits compared, those unknown in both runs, those left out as
 undefined SRAM read data and those that differ, for each chain.
@@ -373,9 +397,9 @@ gate and seed, the bits that differ and how many of them come from flops
 clocked through the gate in test mode. It also fails on a good capture with an
 unknown bit, a capture file of another seed or clock count, a gate that is not
 a clock gate of the netlist or clocks no chained flop, and any bench run that
-fails. These runs are all without delays, where the SRAM model resolves a
-read and write collision in the load the same way in the good netlist and in
-each copy, so they run without the SRAM collision monitor: their capture
+fails. These runs are all without delays, where the SRAM models resolve the
+undefined accesses of the load the same way in the good netlist and in each
+copy, so they run without the SRAM monitor: their capture
 files name 0 monitors, which ``root_gates.py`` reads but does not judge.
 
 ====================================  ==========================================================
@@ -761,9 +785,9 @@ Target                           Input                                  Must rep
 ``check-capture-sram-bad``       ``capture_sram_outside.txt``,          on ``capture_sram_small.v``: a differing flop outside the
                                  ``_missing``, ``_other``,              undefined SRAM data's cone, no line of the monitors,
                                  ``_monitors``                          runs that differ in the undefined ports, 0 monitors for
-                                                                        one two-port SRAM
-``check-sram-collision-bad``     ``sram_collision_tb.sv`` without       0 SRAM collision monitors bound, and every collision missed
-                                 the monitor
+                                                                        one SRAM
+``check-sram-collision-bad``     ``sram_collision_tb.sv`` with port     port B's BIST clock rising 0 times in a cycle of the load
+                                 B's BIST clock stopped
 ``check-bist-sdf-bad``           ``bist_sram_late.sdf``                 bank 0, with BIST read data 12 ns after its BIST clock
 ``check-capture-sdf-bad``        ``capture_fast.sdf``, generated        a load-domain stage behind a core wire made 45 ns slow
 ``check-unknowns-bad``           ``unknowns_unreset.sv``                ``done`` unknown, from a register that no reset clears
