@@ -76,7 +76,7 @@ checks, section Runs with delays).
 In release 1.5 the BIST clock gates stood beside their SRAMs, and the BIST
 clock of bank 0 arrived 0.155 ns after its functional clock at the slow
 corner (0.021 ns at fast). At bank 7, whose read into ``fail[10]`` is the
-worst setup path of the shipped layout (+0.226 ns in sign-off at slow), the
+worst setup path of release 1.5's layout (+0.226 ns in sign-off at slow), the
 BIST clock arrived 0.034 ns after the functional clock. These figures are
 from ``make clock-report`` on the base and ECO 1 layouts of the release 1.5
 record run, with that run's sign-off parasitics, and the two layouts give

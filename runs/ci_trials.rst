@@ -167,3 +167,8 @@ project's folder. Of release 2.2's flow changes CI builds the SPI test
 clock mux's fixed place at global placement; the clock tree stage, with the
 always-on branch and the spurs, comes after detailed placement and is built
 only by ``make signoff``.
+
+A second trial ran ``.ci/run`` in a fresh clone of 63f478a, which adds the
+SRAM monitor's unit bench, the small capture compare and their bad cases,
+in the same way beside the second release run of release 2.2 and the load
+hold proof. It passed in 56.4 minutes.

@@ -8,8 +8,10 @@ revision B's idle power target by 0.01 point, because its always-on clock
 branch, the one branch that runs while the chip idles, came out larger than
 release 2.0's. Release 2.2 changes the layout flow in three places and
 builds the layout again from synthesis. Its sign-off passed, in the record
-run and with ``--release``, but its release run failed on one capture run
-with delays, so it is not released.
+run and with ``--release``. Its first release run failed on one capture run
+with delays, which the own capture check judged on SRAM read data that the
+silicon leaves undefined; with the check mended, the second release run
+passed on the same build, and release 2.2 is released.
 
 The layout change
 -----------------
@@ -202,12 +204,63 @@ differs at 1,192 of the 3,008 sampled edges, and the capture takes it into
 lane 4's registers. So the difference comes from a read and a write of one
 address in one cycle, which random scan data makes, and which the model
 resolves by the order of the two clock edges; it is not a path that static
-timing misses. The own capture check does not treat SRAM data after such a
-collision as unknown. Why release 2.1's layout passed the same capture
-was not checked. The check
-stays as it is, failing, until it masks such data or the bench keeps the
-SRAM ports from colliding in shift; neither was written, so release 2.2 is
-signed off but not released, and release 2.0 stays the shipped layout.
+timing misses. The own capture check did not then treat SRAM data after
+such a collision as unknown, so that run failed and release 2.2 was at
+first signed off but not released. Why release 2.1's layout passed the same
+capture was not checked.
+
+The second release run
+----------------------
+
+The capture check was then mended, not the layout (cc097e1, 63f478a;
+Octans own checks, Scan capture, SRAM read data left undefined). The SRAM
+macros leave undefined two kinds of access that random scan data makes in
+the load: a read of an address that the other port writes at the same edge,
+and any access at an edge where the port's BIST select changes, a pin with
+no timing arc in the macro's timing views. The kit's model resolves both by
+the order of events, so runs with and without delays could differ there. A
+monitor bound into every SRAM model now follows the load cycle by cycle and
+marks the ports whose read data, and the words whose content, the silicon
+leaves undefined, and the compare leaves out the captured bits that such
+read data reaches.
+
+The first version (cc097e1) followed read and write collisions only. On the
+record build it made pattern seeds 1 and 2 equal at slow, but seed 3 still
+differed at 17 bits of lane 5. Probing bank 5 in both runs showed the second
+kind: at 272.41 us its ``A_BIST_EN``, a scan flop's bit, changed at the
+clock edge; without delays the model took the old value and read address
+0x9b, with the slow delays it took the new one and made no read. The second
+version (63f478a) follows the BIST selects and the words as well, and the
+single-port membership SRAMs. By hand on the record build, seeds 1, 2 and 3
+at slow then passed, with 230, 520 and 263 of the 5,982 captured bits left
+out.
+
+``make release`` ran again as one command on the record build, with the
+checkout at 63f478a. ``release-built`` found every stage up to date.
+The sign-off with ``--release`` at 8 threads passed
+(``runs/signoff_2_2_release_2.txt``)::
+
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS octans: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The own checks and the hand-off beside it passed and finished after 49
+minutes, the sign-off after 78, with a CI trial of the same commit and the
+load hold proof (Open in the README) running beside them; the run ended
+with ``release: PASS`` after 78.5 minutes. Every own check passed as in the
+record run. In the hand-off the scan shift and BIST runs with delays at
+typical, slow and fast and the captures with the slow and fast delays
+passed with 0 timing check violations. The captures with delays equalled
+the capture without on every compared bit; the monitors counted 1,467 read
+and write collisions and 2,603 BIST select changes in the load and left the
+read data of banks 1, 2, 4, 5, 6 and 7 undefined at the capture, so 230 of
+the 5,982 captured bits were left out (34, 126, 70 and 0 in chains 0 to 3)::
+
+  capture: chain 1: 1370 of 1496 captured bits compared, 0 unknown in both runs, 126 left out as undefined SRAM read data, and 8 shifted-in bits, 0 bits differ
+  capture: CHECK PASS
+
+The power and IR reports gave a drop at 1.25 times full load of 1.50% on
+VDD and 1.22% on VSS (estimates), and the views and their read-back passed.
+Release 2.2 is released; it replaces release 2.0 as the shipped layout.
 
 ``runs/layout_2_2.png`` and ``runs/routed_layout_2_2.png`` were drawn by
 ``make layout-picture`` and ``make routed-picture`` from the record build.
