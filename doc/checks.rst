@@ -330,8 +330,8 @@ written checked after each cycle, and the read data of two reads. ``make check-c
 two capture files of ``tests/cases/capture_sram_small.v``, the four small
 chains with a two-port SRAM whose port A data reaches two flops, which differ
 at those two flops alone and name port A as undefined; it must pass with one
-bit left out in each of two chains. Both run before ``check-capture`` and in
-CI.
+bit left out in each of two chains. Both run in CI, and
+``check-sram-collision`` also before ``check-capture``.
 
 ``checks/capture_compare.py`` traces the chains in the layout netlist as
 ``scan_chains.py`` does. It follows the bit that each flop captured from the
@@ -828,6 +828,9 @@ shows the stale bit depends on what the pattern loads, so the target runs the
 patterns of seeds 1 to 6 in turn and stops at the first that catches it. It
 fails if none does. On the release 1.0 layout seed 1 caught it. On the
 release 1.1 layout seed 1 missed it and seed 2 caught it, with ``stage[1]``.
+On the release 2.2 layout, with the SRAM monitor of the capture runs
+leaving bits out, seed 1 caught it (run by hand on the record build after
+the second release run).
 The check itself runs one pattern (seed 1), so a real fault of this kind is
 found only where that pattern exercises it.
 
