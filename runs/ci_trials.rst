@@ -172,3 +172,5 @@ A second trial ran ``.ci/run`` in a fresh clone of 63f478a, which adds the
 SRAM monitor's unit bench, the small capture compare and their bad cases,
 in the same way beside the second release run of release 2.2 and the load
 hold proof. It passed in 56.4 minutes.
+A third trial, of 1cf3f69 (the records of the second release run), ran
+alone on the machine and passed in 53.7 minutes.

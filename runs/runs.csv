@@ -90,3 +90,4 @@ release_2_2_capture_waves,2026-12-26,release 2.1 RTL,the capture at slow run aga
 release_2_2_capture_seeds,2026-12-26,release 2.1 RTL,captures of pattern seeds 1 to 3 at slow and without delays run by hand on the record build with the SRAM monitor of cc097e1 then 63f478a,,,,,,,collisions alone: seeds 1 and 2 equal; seed 3 differs at 17 bits of lane 5 from a BIST select change at a clock edge in bank 5; with select changes and words followed: seeds 1 2 3 equal with 230 520 263 of 5982 bits left out
 ci_trial_2_2_b,2026-12-26,release 2.1 RTL,.ci/run in a fresh clone of 63f478a beside the second release run,,,,,,,passed in 56.4 min
 release_2_2_release_2,2026-12-26,release 2.1 RTL,make release on the build of release_2_2_record at 63f478a,0.000,0.000,0.099,4,0,758231,SIGNOFF PASS octans: 30 passed with --release (record 22 of 22); release PASS; captures at slow and fast equal with 230 of 5982 bits left out as undefined SRAM read data; power and IR at 1.25x 1.50%/1.22%; 78.5 min
+ci_trial_2_2_c,2026-12-26,release 2.1 RTL,.ci/run in a fresh clone of 1cf3f69,,,,,,,passed in 53.7 min
