@@ -91,3 +91,5 @@ release_2_2_capture_seeds,2026-12-26,release 2.1 RTL,captures of pattern seeds 1
 ci_trial_2_2_b,2026-12-26,release 2.1 RTL,.ci/run in a fresh clone of 63f478a beside the second release run,,,,,,,passed in 56.4 min
 release_2_2_release_2,2026-12-26,release 2.1 RTL,make release on the build of release_2_2_record at 63f478a,0.000,0.000,0.099,4,0,758231,SIGNOFF PASS octans: 30 passed with --release (record 22 of 22); release PASS; captures at slow and fast equal with 230 of 5982 bits left out as undefined SRAM read data; power and IR at 1.25x 1.50%/1.22%; 78.5 min
 ci_trial_2_2_c,2026-12-26,release 2.1 RTL,.ci/run in a fresh clone of 1cf3f69,,,,,,,passed in 53.7 min
+load_hold_proof_2_2,2026-12-26,release 2.1 RTL,make load-hold-proof at 63f478a,,,,,,,NOT-EQUIVALENT after 664 s: the load hold mutant differs at load_ready; kept as a record outside CI
+capture_sdf_bad_2_2,2026-12-26,release 2.1 RTL,make check-capture-sdf-bad on release 2.2's record build after its second release run,,,,,,,the delayed read pointer crossing caught at pattern seed 1 with the SRAM monitor's bits left out; 88 s
