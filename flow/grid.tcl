@@ -199,12 +199,58 @@ proc pad_stubs {net_name} {
 }
 pad_stubs VSS
 
+# Supply vias of the block, each as net, via and box
+proc supply_vias {} {
+  set vias {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          dict set vias [list [$net getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] $sbox
+        }
+      }
+    }
+  }
+  return $vias
+}
+
 # Join the new ring pieces to the straps and to each other
+set vias_before [supply_vias]
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -existing -name notch
 add_pdn_connect -grid notch -layers $ring_layers
 pdngen
+
+# Take this pass's vias out of the pad cells
+# The pass also joins the TopMetal1 and TopMetal2 shapes of each vdd pad's own
+# rail, which the pad joins with TopVia2 cuts of its own. An array over them
+# breaks the kit's TopVia2 width and space rules (TV2.a, TV2.b) where the cuts
+# meet, and carries no current that the pad's cuts do not.
+set pad_boxes [lmap inst [$block getInsts] {
+  if {![string match PAD* [[$inst getMaster] getType]]} {
+    continue
+  }
+  $inst getBBox
+}]
+set removed 0
+dict for {key sbox} [supply_vias] {
+  if {[dict exists $vias_before $key]} {
+    continue
+  }
+  foreach box $pad_boxes {
+    if {[$sbox xMin] >= [$box xMin] && [$sbox xMax] <= [$box xMax]
+        && [$sbox yMin] >= [$box yMin] && [$sbox yMax] <= [$box yMax]} {
+      odb::dbSBox_destroy $sbox
+      incr removed
+      break
+    }
+  }
+}
+puts "Grid: $removed vias of the ring pass taken out of the pad cells"
 pad_stubs VDD
 
 # Take the supply vias out of the bond pads
