@@ -266,7 +266,7 @@ SIGNOFF_FLAGS ?= --record
 SIGNOFF_RUN_NAME ?= signoff-full
 SIGNOFF_OUT = $(BUILD)/$(SIGNOFF_RUN_NAME)
 LAYOUT_CHECKS := own-checks check-power-revision-b check-utilization-routed check-keepout check-spares \
-  base-digest-check worst-paths check-root-gates
+  base-digest-check worst-paths check-root-gates check-drc-windows
 
 .PHONY: signoff-run layout-checks release-checks release-built bench-hold-short-bad
 
@@ -277,6 +277,34 @@ signoff-run:
 	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) \
 	    > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	  echo "signoff: octans finished after $$(( $$(date +%s) - start )) s"; tail -n 1 $(SIGNOFF_OUT).log; exit $$status
+
+# The kit's DRC decks on windows round the pads, inside which sign-off's DRC
+# judges none of the layout's shapes (scripts/drc_windows.py)
+DRC_DECK_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+DRC_WINDOWS = $(LAYOUT_PYTHON) scripts/drc_windows.py --deck-dir $(DRC_DECK_DIR) --python $(LAYOUT_PYTHON)
+DRC_WINDOWS_BAD_DIR := $(BUILD)/drc_windows_bad
+
+.PHONY: check-drc-windows check-drc-windows-bad check-drc-macros
+
+check-drc-windows:
+	$(call need_file,$(GDS),the streamed GDS)
+	$(DRC_WINDOWS) --gds $(GDS) --top octans --out $(BUILD)/drc_windows --jobs 3 --mp 4
+
+# The same decks on a window round each SRAM, which sign-off's DRC also takes as
+# a black box (about 10 minutes a window; not part of the layout checks)
+check-drc-macros:
+	$(call need_file,$(GDS),the streamed GDS)
+	$(DRC_WINDOWS) --gds $(GDS) --top octans --out $(BUILD)/drc_macros --around '^RM_IHPSG13_' --depth 20 \
+	  --jobs 3 --mp 4
+
+# A TopVia2 array over a vdd pad's own rail cuts, in a small layout of the kit's pad
+check-drc-windows-bad:
+	@mkdir -p $(DRC_WINDOWS_BAD_DIR)
+	$(LAYOUT_PYTHON) tests/cases/drc_pad_vias.py --io-gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+	  --output $(DRC_WINDOWS_BAD_DIR)/pad_vias.gds
+	$(PYTHON) scripts/expect_failure.py --says "TV2.a:" --says "TV2.b:" -- $(DRC_WINDOWS) \
+	  --gds $(DRC_WINDOWS_BAD_DIR)/pad_vias.gds --top octans --out $(DRC_WINDOWS_BAD_DIR)/run \
+	  --only 290,165,310,170 --jobs 2 --mp 2
 
 # Own checks of the layout
 layout-checks:
@@ -386,7 +414,7 @@ ci:
 	$(SIGNOFF) run signoff/octans.toml --early $(FLOW_DIR)/7_detail_place.def --out $(BUILD)/signoff-early
 	$(MAKE) --no-print-directory model-test cases-check
 	$(MAKE) --no-print-directory check-unknowns-rtl check-sram-collision check-capture-sram own-checks-bad reports-bad power-reports-bad clock-report-bad \
-	  layout-threads-bad base-digest-bad-cases tool-versions-bad
+	  layout-threads-bad base-digest-bad-cases tool-versions-bad check-drc-windows-bad
 	$(MAKE) --no-print-directory -j2 --output-sync=target bench-collision-bad bench-hold-short-bad
 
 # Soft reset length check on a short core hold

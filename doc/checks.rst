@@ -860,8 +860,13 @@ Target                            Measures                                      
 ``check-utilization-routed``      cells and SRAMs over the core less the keep-out     ``build/flow/final.def``
 ``check-keepout``                 no shape in the keep-out on any layer               ``build/flow/octans.gds``, the DEF's rows
 ``check-spares``                  spare cell groups, their ties and their reach       ``build/flow/final.def``
+``check-drc-windows``             the kit's DRC decks round the pads                  ``build/flow/octans.gds``
+``check-drc-macros``              the same decks round each SRAM (not in              ``build/flow/octans.gds``
+                                  ``make signoff``)
 ``reports-bad``                   each of the four on its bad input, and the spare    ``tests/cases``
                                   flops left out of the placed checks
+``check-drc-windows-bad``         the pad window check on a TopVia2 array over a      ``tests/cases/drc_pad_vias.py``
+                                  vdd pad's own cuts
 ================================  ==================================================  ==========================================
 
 Worst paths by class
@@ -951,6 +956,51 @@ step takes its keep-out from that blockage.
 
 On the release layout (``build/flow/octans.gds``) the keep-out is empty but for
 the die outline on 39/4 and 189/4, and the check takes about 3 s.
+
+Pad windows of the kit's DRC
+----------------------------
+
+Sign-off's DRC takes the kit's pads and SRAMs as black boxes: it compares
+their pins and checks spacing and shorts to their metal (``signoff help
+decks``, Macros and pads). A shape of the layout that lies inside a pad cell
+and meets the cell's own shapes is judged by no sign-off rule.
+``scripts/drc_windows.py`` judges it. It runs in the Python that has the
+``klayout`` module, finds the die box and the kit's I/O cells
+(``sg13g2_IOPad*``) in the GDS, and tiles the band from each die edge to 60 um
+past the pads' inner edge (pads, bond pads, seal ring, supply ring and pad
+stubs) into judged areas of at most 420 um along the edge. Each window is its
+judged area and a 5 um border, widened until it cuts no pad or bond pad (the
+pad rules must see a whole pad), cut out of the streamed GDS
+(``build/flow/octans.gds``, fill included) with KLayout's clip. The kit's
+``run_drc.py`` runs on each window in flat mode with the main deck and the
+extra rules (``ihp-sg13g2.drc`` and ``sg13g2_maximal.drc``), without the
+density rules, which need the whole die and which sign-off checks. Three
+windows run side by side with four parts each.
+
+Every marker that reaches a judged area counts, except:
+
+- a marker that lies wholly in a window's border, where the cut leaves
+  pieces of shapes; the next window judges that place;
+- ``Seal.n``, the closure of the seal ring's Passiv ring, which every window
+  cuts and sign-off judges on the whole die;
+- ``Pad.fR_*``, ``Pad.kR`` and ``Pad.d1R`` within 12 um of a bond pad: the
+  kit's bond pad against its I/O cell (sign-off notes ``Pad.fR`` likewise) and
+  the TopVia2 cuts that the kit's bond pad cell holds under its own opening.
+
+Those are printed as noted, by rule, and the counted markers by rule with
+four places each. A window whose run does not finish in 30 minutes, whose log
+lacks a finished table of the main deck or the finished extra rules, or that
+leaves no merged results file fails the check, as does a GDS without pads.
+The report is ``build/drc_windows/drc_windows.txt``. ``make signoff`` and
+``make release`` run it among the layout checks.
+
+``make check-drc-windows-bad`` (in CI) writes a small layout with one of the
+kit's vdd pads, read from the platform's GDS, and a 7 by 33 TopVia2 array
+over its rail as the grid step drew it up to release 2.2, and runs the check
+on the two windows that meet the array; it must fail on ``TV2.a`` and
+``TV2.b``. ``make check-drc-macros`` runs the same decks on a window 20 um
+round each SRAM instead; it takes about ten minutes a window and is not part
+of ``make signoff``.
 
 Spare cells
 -----------
