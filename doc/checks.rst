@@ -985,7 +985,12 @@ Every marker that reaches a judged area counts, except:
   cuts and sign-off judges on the whole die;
 - ``Pad.fR_*``, ``Pad.kR`` and ``Pad.d1R`` within 12 um of a bond pad: the
   kit's bond pad against its I/O cell (sign-off notes ``Pad.fR`` likewise) and
-  the TopVia2 cuts that the kit's bond pad cell holds under its own opening.
+  the TopVia2 cuts that the kit's bond pad cell holds under its own opening;
+- ``metal1_pin_Offgrid`` wholly inside one of the kit's SRAMs: the kit's
+  layout of the single-port SRAM has 256 Metal1 pin shapes off the 5 nm grid,
+  and the layout draws no Metal1 pin of its own. The band reaches into the
+  west and east membership SRAMs, where the first full run counted 56 such
+  markers.
 
 Those are printed as noted, by rule, and the counted markers by rule with
 four places each. A window whose run does not finish in 30 minutes, whose log

@@ -392,7 +392,9 @@ The core grid has a ring on TopMetal1 and TopMetal2 that follows the notch of
 the keep-out, TopMetal1 and TopMetal2 straps across the core (2.2 um wide at a
 75.6 um pitch) that stop at the keep-out, Metal1 rails tied to TopMetal1 by
 via stacks, and Metal5 straps over every SRAM (2 um at a 20 um pitch) down to
-its Metal4 supply pins. The supply pads join the ring by stubs. Static IR drop
+its Metal4 supply pins. The supply pads join the ring by stubs. No supply
+via of the grid lies in a pad's own rail, whose TopMetal1 and TopMetal2
+shapes the pad joins with TopVia2 cuts of its own. Static IR drop
 must stay within 1.6% at the full-load workload's power, which is 2% at 1.25
 times that power, because static drop scales with current. Signals route on
 Metal2 to Metal5.
@@ -518,7 +520,10 @@ scripts, synthesis script and tool versions) stayed as release 1.3 has it, so
 that ``make`` rebuilt the routed database of release 1.3 exactly, and a change
 after it was made in the metal and via layers alone. From release 2.2 the
 base of revision B is frozen the same way, with its digest in
-``eco/base_2_2.digest``, and the text below holds for it with that digest. Release 1.3 commits a digest of its
+``eco/base_2_2.digest``, and the text below holds for it with that digest.
+Release 2.3 changes the grid step in the via layers alone (it takes six
+TopVia2 arrays out of the vdd pads), so its cells and front-end layers match
+the same digest, and ``make`` rebuilds release 2.3's routed database. Release 1.3 commits a digest of its
 base (``eco/base_1_3.digest``, written by ``make base-digest``): every placed
 cell with its place and orientation, fill included, and a hash of each
 front-end layer of the GDS, fill included. Before an ECO runs, ``make``

@@ -11,7 +11,7 @@ the kit's main deck and its extra rules on each in flat mode, without the
 density rules, which need the whole die, and fails on any marker in a window's
 judged area.
 
-Markers are kept apart, noted and not counted, in three cases only:
+Markers are kept apart, noted and not counted, in four cases only:
 - at a window's cut edge: a marker that does not reach the judged area, which
   lies a border inside the window, and which the next window judges (a window
   is widened until it cuts no pad or bond pad, whose rules see the whole pad);
@@ -19,7 +19,10 @@ Markers are kept apart, noted and not counted, in three cases only:
   and sign-off judges on the whole die;
 - Pad.fR_*, Pad.kR and Pad.d1R within 12 um of a bond pad: the kit's bond pad
   against its I/O cell (sign-off notes Pad.fR the same way) and the TopVia2
-  cuts that the kit's bond pad cell holds under its own opening.
+  cuts that the kit's bond pad cell holds under its own opening;
+- metal1_pin_Offgrid wholly inside one of the kit's SRAMs, whose layout has
+  Metal1 pin shapes off the 5 nm grid; the layout draws no Metal1 pin of its
+  own.
 A window whose deck run does not finish, or whose results or log lack the main
 deck or the extra rules, fails the check.
 """
@@ -41,6 +44,8 @@ BOND_PAD_CELL = re.compile(r"^bondpad")
 SEAL_RULES = {"Seal.n"}
 BOND_PAD_RULES = re.compile(r"^Pad\.(fR_.*|kR|d1R)$")
 BOND_PAD_REACH = 12.0
+MACRO_CELL = re.compile(r"^RM_IHPSG13_")
+MACRO_RULES = {"metal1_pin_Offgrid"}
 EXAMPLES = 4
 
 
@@ -98,7 +103,7 @@ def marker_box(value):
     return None
 
 
-def run_window(args, index, judged, window_gds, top_name, bond_boxes):
+def run_window(args, index, judged, window_gds, top_name, bond_boxes, macro_boxes):
     """Run the decks on one window and sort its markers."""
     run_dir = os.path.join(args.out, f"w{index:02d}")
     log = os.path.join(args.out, f"w{index:02d}.log")
@@ -145,6 +150,9 @@ def run_window(args, index, judged, window_gds, top_name, bond_boxes):
                                                     and bond.enlarged(BOND_PAD_REACH, BOND_PAD_REACH).contains(box.p2)
                                                     for bond in bond_boxes):
                 noted.setdefault(rule, []).append(box)
+            elif rule in MACRO_RULES and any(macro.contains(box.p1) and macro.contains(box.p2)
+                                             for macro in macro_boxes):
+                noted.setdefault(rule, []).append(box)
             else:
                 counted.setdefault(rule, []).append(box)
     return {"index": index, "counted": counted, "noted": noted, "edge": edge, "seconds": seconds}
@@ -183,12 +191,14 @@ def main():
     if top is None:
         sys.exit(f"drc windows: FAIL no cell {args.top} in {args.gds}")
     die = top.dbbox()
-    pads, bond_boxes = [], []
+    pads, bond_boxes, macro_boxes = [], [], []
     for inst in top.each_inst():
         if PAD_CELL.match(inst.cell.name):
             pads.append(inst.dbbox())
         elif BOND_PAD_CELL.match(inst.cell.name):
             bond_boxes.append(inst.dbbox())
+        elif MACRO_CELL.match(inst.cell.name):
+            macro_boxes.append(inst.dbbox())
     if not pads:
         sys.exit(f"drc windows: FAIL no pad cells (sg13g2_IOPad*) in {args.top}")
     pad_depth = max(inner_reach(die, box) for box in pads)
@@ -224,7 +234,7 @@ def main():
 
     results = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_window, args, index, judged, path, name, bond_boxes)
+        futures = [pool.submit(run_window, args, index, judged, path, name, bond_boxes, macro_boxes)
                    for index, judged, path, name in jobs]
         for future in concurrent.futures.as_completed(futures):
             result = future.result()
@@ -262,7 +272,8 @@ def main():
         lines.append(f"  {rule}: {len(markers)} at {places}")
     if not counted_rules:
         lines.append("  none")
-    lines.append("noted, not counted (Seal.n: the whole ring; Pad.*: the kit's bond pad):")
+    lines.append("noted, not counted (Seal.n: the whole ring; Pad.*: the kit's bond pad; "
+                 "metal1_pin_Offgrid: inside the kit's SRAMs):")
     for rule, markers in sorted(noted_rules.items()):
         lines.append(f"  {rule}: {len(markers)}")
     report = os.path.join(args.out, "drc_windows.txt")
