@@ -174,3 +174,13 @@ in the same way beside the second release run of release 2.2 and the load
 hold proof. It passed in 56.4 minutes.
 A third trial, of 1cf3f69 (the records of the second release run), ran
 alone on the machine and passed in 53.7 minutes.
+
+Release 2.3
+-----------
+
+A trial ran ``.ci/run`` in a fresh clone of ecce0f0, which adds the pad
+window check's bad case (``make check-drc-windows-bad``), with an empty
+environment and an empty home folder, beside the sign-off of release 2.3's
+record run (14 threads) and the pad windows on release 2.2's GDS. It passed
+in 54.8 minutes (3,290 s), and the bad case failed on TV2.a and TV2.b as it
+must.

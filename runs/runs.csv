@@ -93,3 +93,7 @@ release_2_2_release_2,2026-12-26,release 2.1 RTL,make release on the build of re
 ci_trial_2_2_c,2026-12-26,release 2.1 RTL,.ci/run in a fresh clone of 1cf3f69,,,,,,,passed in 53.7 min
 load_hold_proof_2_2,2026-12-26,release 2.1 RTL,make load-hold-proof at 63f478a,,,,,,,NOT-EQUIVALENT after 664 s: the load hold mutant differs at load_ready; kept as a record outside CI
 capture_sdf_bad_2_2,2026-12-26,release 2.1 RTL,make check-capture-sdf-bad on release 2.2's record build after its second release run,,,,,,,the delayed read pointer crossing caught at pattern seed 1 with the SRAM monitor's bits left out; 88 s
+drc_windows_2_2,2026-12-26,release 2.1 RTL,make check-drc-windows (scripts/drc_windows.py at ecce0f0) on release 2.2's GDS rebuilt at beaab29,,,,,,,FAIL: TV2.a and TV2.b in the 8 of 24 windows that hold the six vdd pads (816 to 864 markers a window; 65 where an array is cut); the first trial on one window found them; 1 x 2 threads
+drc_windows_2_3_main,2026-12-26,release 2.1 RTL,make check-drc-windows at ecce0f0 on the working build of 77e327d,,,,,,,PASS: 24 windows, no marker in a judged area; a trial before counted 9 Pad.aR at bond pads cut by a window and 56 metal1_pin_Offgrid inside the kit's membership SRAMs; about 15 min at 3 x 4 threads
+release_2_3_record,2026-12-26,release 2.1 RTL,make signoff on a clean checkout of a5bfbf9,0.000,0.000,0.099,4,0,758231,SIGNOFF PASS octans: 29 passed; figures equal to release_2_2_record; own checks passed but check-drc-windows (56 metal1_pin_Offgrid inside the kit's SRAMs counted at a5bfbf9); 21 + 66 + 31 min
+ci_trial_2_3,2026-12-26,release 2.1 RTL,.ci/run in a fresh clone of ecce0f0 beside release_2_3_record,,,,,,,passed in 54.8 min; check-drc-windows-bad failed on TV2.a and TV2.b as it must
