@@ -839,7 +839,8 @@ Layout reports
 
 Four more targets read the routed layout and its sign-off run. They live in
 ``scripts/reports.mk`` and take no flow step as a prerequisite, so you run
-them after ``make gds`` and ``make signoff``. A missing file, a line that
+them after ``make gds`` and ``make signoff``. The pad and SRAM windows of the
+kit's DRC, in the ``Makefile``, read the streamed GDS in the same way. A missing file, a line that
 cannot be parsed or a report cut short fails each of them.
 
 No picture, report or check of the layout takes a flow step as a

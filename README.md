@@ -8,11 +8,34 @@ a stall. A controller loads the problem through an 8-bit double data rate load
 port, runs and reads it over SPI, and is told by the `done` and `irq` pins
 when a run ends or a load packet is rejected. The chip is one flat level,
 `octans`, with 50 pads, eleven SRAMs, about 31,000 standard cells and 171
-(release 2.0) or 178 (release 2.2) groups of spare cells, on a square die of 2,680 um.
+(release 2.0) or 178 (releases 2.2 and 2.3) groups of spare cells, on a square die of 2,680 um.
 
-![Layout of release 2.2 (revision B with the soft reset's drain), drawn by make layout-picture from the build of its record run: SRAMs in red, cell density in the channels and the spine, the west and north strips in grey, the density caps hatched, the keep-out in the south-east corner](runs/layout_2_2.png)
+![Layout of releases 2.2 and 2.3 (revision B with the soft reset's drain), drawn by make layout-picture from the build of release 2.2's record run: SRAMs in red, cell density in the channels and the spine, the west and north strips in grey, the density caps hatched, the keep-out in the south-east corner](runs/layout_2_2.png)
 
-**Release 2.2 (revision B with the soft reset's drain): signed off; release sign-off and hand-off passed; shipped.**
+**Release 2.3 (release 2.2 without the supply vias in the vdd pads): signed off; release sign-off and hand-off passed; shipped.**
+Release 2.2's GDS breaks the kit's TopVia2 rules TV2.a (cut width) and TV2.b
+(cut space) at all six vdd pads, where the grid step had drawn a TopVia2
+array over the pad's own rail cuts; sign-off's DRC takes the kit's pads as
+black boxes and did not show it. Release 2.3 takes those six arrays out and
+is otherwise release 2.2's layout: its final DEF differs in those six via
+lines alone, and its cells and front-end layers match `eco/base_2_2.digest`.
+A new own check, `make check-drc-windows`, runs the kit's main deck and
+extra rules on windows round the pads (Octans own checks, Pad windows of the
+kit's DRC). Its record run (`make signoff` on a clean checkout of
+a5bfbf9, `runs/release_2_3.rst`) gave `SIGNOFF PASS octans: 29 passed` with
+release 2.2's figures, and every own check passed but the new one, which at
+that commit counted Metal1 pin shapes off the grid inside the kit's SRAMs
+(noted from ecce0f0 on). `make release` then ran as one command on the
+same build at ecce0f0: `SIGNOFF PASS octans: 30 passed` (record 22 of 22),
+the pad windows passed with no marker, every other own check and hand-off
+step passed, and it ended with `release: PASS`
+(`runs/signoff_2_3_release.txt`). Release 2.3 replaces release 2.2.
+Pictures of one vdd pad's TopVia2 cuts in both layouts are in
+`runs/pad_vias_2_2.png` and `runs/pad_vias_2_3.png`; the layout pictures
+below, drawn from release 2.2's build, are equal byte for byte to those of
+release 2.3's.
+
+**Release 2.2 (revision B with the soft reset's drain): signed off by sign-off; its GDS breaks TV2.a and TV2.b at the six vdd pads; replaced by release 2.3.**
 Release 2.2 mends a soft reset that dropped complete load packets waiting in
 the FIFO behind a run or BIST. It has the RTL of release 2.1 on a new layout
 whose always-on clock branch, the one that runs at idle, carries no delay
@@ -27,8 +50,11 @@ the own capture check now leaves such bits out (Octans own checks, Scan
 capture). `make release` then ran again as one command on the same build,
 with the checkout at 63f478a: its sign-off gave `SIGNOFF PASS octans: 30
 passed` (record 22 of 22), every own check and hand-off step passed, and it
-ended with `release: PASS` (`runs/signoff_2_2_release_2.txt`). Release 2.2
-replaces release 2.0, which has the soft reset fault, as the shipped layout.
+ended with `release: PASS` (`runs/signoff_2_2_release_2.txt`), and release
+2.2 replaced release 2.0, which has the soft reset fault. The kit's decks on
+windows round the pads later found its six vdd pads breaking TV2.a and TV2.b
+(`runs/release_2_3.rst`), so release 2.2 is not to be made; release 2.3 is
+its layout without those vias.
 
 **Release 2.1 (revision B with the soft reset's drain): sign-off passed, one own check failed; not released.**
 Its record run (`make signoff` on a clean checkout of 6cd0b1c,
@@ -39,6 +65,9 @@ on the same target and on a start-up race of the own-check bench, fixed
 after it (d874594). Release 2.2 lays the same RTL out again.
 
 **Release 2.0 (revision B): signed off; release sign-off and hand-off passed, the hand-off's netlist runs after a bench fix; shipped until release 2.2.**
+It and every earlier release were built with the same second pass of the
+grid step that drew the arrays in release 2.2; their GDS files were not
+built again to run the pad windows on them.
 A clean checkout's build of revision B passed `make signoff`: `SIGNOFF PASS
 octans: 29 passed`, with every own check passing (the third record run,
 `runs/release_2_0.rst`), and its figures are in `runs/signoff.csv` (commit
@@ -65,6 +94,30 @@ folder and run `make signoff`, which rebuilds the base, checks it against
 levels, then `make release` on that build. From release 2.0 on, `eco/eco1/`
 and `signoff/octans_eco1.toml` are kept as the record of those releases and
 are not built.
+
+### Release 2.3: the vdd pads' supply vias
+
+The grid step joins the ring's pieces round the keep-out notch in a second
+pass, which joins every overlap of TopMetal1 and TopMetal2 on the supply
+nets. That pass also joined the two layers of each vdd pad's own rail, 65 by
+15 um inside the pad, with a 7 by 33 TopVia2 array. The pad joins those
+shapes with TopVia2 cuts of its own, and in the streamed GDS 1,176 of the
+1,386 added cuts touched a pad cut, so the merged cuts broke TV2.a and their
+neighbours TV2.b. The grid step now notes the supply vias before that pass
+and takes the pass's new vias out of the pad cells (`flow/grid.tcl`); the
+stubs and the ring's pad connections are as before. Since the pad's cuts
+carry the rail's current between the two layers, nothing else changes: the
+final DEF differs from release 2.2's in the six via lines alone, and the
+sign-off figures of the record run are release 2.2's.
+
+Sign-off's DRC takes the kit's pads and SRAMs as black boxes (`signoff help
+decks`), so no sign-off rule judges a shape of the layout that meets a
+pad's own shapes. `make check-drc-windows` stands in for the pads: it cuts
+24 windows that tile the band from the die edge to 60 um past the pads out
+of the GDS, runs the kit's main deck and extra rules on each, and fails on
+any marker. On release 2.2's GDS it failed on TV2.a and TV2.b at the six vdd
+pads; on release 2.3's it passed. `make check-drc-macros` runs the same
+decks round each SRAM, outside `make signoff`.
 
 ### Release 2.2: the soft reset's drain on a new layout
 
@@ -258,39 +311,41 @@ metal and via layers of the routed release 1.3 base alone:
 
 ## Targets
 
-Release 2.2's column is its record run (`make signoff` on the clean checkout
-at 064688f, `runs/release_2_2.rst`) and the hand-off of its second release
-run (63f478a), which passed; release 2.2 is the shipped layout.
-Release 2.1's column is its record run (clean checkout at 6cd0b1c,
-`runs/release_2_1.rst`), which missed revision B's idle target, so release
-2.1 does not ship. Release 2.0's column is its third record run (clean
+Release 2.3's column is its record run (`make signoff` on the clean checkout
+at a5bfbf9, `runs/release_2_3.rst`) and its release run (ecce0f0), which
+passed; release 2.3 is the shipped layout. Release 2.2's column is its
+record run (clean checkout at 064688f, `runs/release_2_2.rst`) and the
+hand-off of its second release run (63f478a), with the pad windows run on
+its GDS rebuilt at beaab29. Release 2.1's figures are in
+`runs/release_2_1.rst`; it missed revision B's idle target and did not
+ship. Release 2.0's column is its third record run (clean
 checkout at 8981a4a, `runs/release_2_0.rst`) and its hand-off; release 1.5's
 figures, on the base of release 1.3, are in `runs/release_1_5.rst`.
 
-| Target | Limit | Release 2.2 (shipped) | Release 2.1 (record run, not released) | Release 2.0 (revision B, shipped until 2.2) |
+| Target | Limit | Release 2.3 (shipped) | Release 2.2 (replaced by 2.3) | Release 2.0 (revision B, shipped until 2.2) |
 | --- | --- | --- | --- | --- |
-| Die outline | square, 2,670 to 2,690 um | 2,680 x 2,680 um, core 1,962.7 x 1,961.8 um | the same | the same |
-| Core utilization, core less the keep-out, spares included | 52% within half a point | 52.24% | 52.44% | 52.36% |
-| Core clock, setup at slow_1p08V_125C in func and bist | 8.695 ns; revision B: at least +0.20 ns | met, +0.515 ns (bank 2's read data into the loader's readout register) | met, +0.468 ns (recovery of the core reset at the loader's record registers) | met, +0.439 ns (bank 4's read data into the BIST comparator) |
-| Setup in shift and capture (40 ns test clock, slow) | met | +0.643 ns (`spi_miso`) | +0.468 ns (`spi_miso`) | +0.649 ns |
-| Hold at slow, typical and fast, every mode | met | +0.099 ns (fast) | +0.098 ns | +0.096 ns (fast) |
+| Die outline | square, 2,670 to 2,690 um | 2,680 x 2,680 um, core 1,962.7 x 1,961.8 um | 2,680 x 2,680 um, core 1,962.7 x 1,961.8 um | the same |
+| Core utilization, core less the keep-out, spares included | 52% within half a point | 52.24% | 52.24% | 52.36% |
+| Core clock, setup at slow_1p08V_125C in func and bist | 8.695 ns; revision B: at least +0.20 ns | met, +0.515 ns (bank 2's read data into the loader's readout register) | met, +0.515 ns (bank 2's read data into the loader's readout register) | met, +0.439 ns (bank 4's read data into the BIST comparator) |
+| Setup in shift and capture (40 ns test clock, slow) | met | +0.643 ns (`spi_miso`) | +0.643 ns (`spi_miso`) | +0.649 ns |
+| Hold at slow, typical and fast, every mode | met | +0.099 ns (fast) | +0.099 ns (fast) | +0.096 ns (fast) |
 | Throughput | 1 candidate per cycle | 1.0 | 1.0 | 1.0 |
-| Flops behind clock gates | at least 90% | 93.2% (5,741 of 6,160; the 178 spare flops count as ungated) | 93.1% (5,741 of 6,169; 187 spare flops count as ungated) | 93.3% (5,741 of 6,151; the 171 spare flops count as ungated) |
-| Idle standard-cell power | at most 6% of full load; revision B: at most 3.5% | 3.09% (1.736 mW) | 3.51% (1.977 mW), misses revision B's 3.5% | 3.1% (1.752 mW) |
+| Flops behind clock gates | at least 90% | 93.2% (5,741 of 6,160; the 178 spare flops count as ungated) | 93.2% (5,741 of 6,160; the 178 spare flops count as ungated) | 93.3% (5,741 of 6,151; the 171 spare flops count as ungated) |
+| Idle standard-cell power | at most 6% of full load; revision B: at most 3.5% | 3.09% (1.736 mW) | 3.09% (1.736 mW) | 3.1% (1.752 mW) |
 | Gated registers clocked at idle | none | none | none | none, the load gate's 299 included |
-| Half-load core power, SRAMs included | at most 65% of full load; revision B: at most 58.6% | 58.2% (estimate) | 58.1% (estimate) | 58.0% (estimate) |
+| Half-load core power, SRAMs included | at most 65% of full load; revision B: at most 58.6% | 58.2% (estimate) | 58.2% (estimate) | 58.0% (estimate) |
 | SRAM chip selects | none at idle, none on unused banks at half load | none | none | none |
-| Static IR drop at full load (sign-off) | 1.6% per rail | 1.09% VDD, 0.99% VSS (estimate) | 1.07% VDD, 0.98% VSS (estimate) | 1.08% (estimate) |
-| Static IR drop at 1.25 times full load | 2% per rail | 1.50% VDD, 1.22% VSS (estimate) | 1.45% VDD, 1.19% VSS (estimate) | 1.46% VDD, 1.22% VSS (estimate) |
+| Static IR drop at full load (sign-off) | 1.6% per rail | 1.09% VDD, 0.99% VSS (estimate) | 1.09% VDD, 0.99% VSS (estimate) | 1.08% (estimate) |
+| Static IR drop at 1.25 times full load | 2% per rail | 1.50% VDD, 1.22% VSS (estimate) | 1.50% VDD, 1.22% VSS (estimate) | 1.46% VDD, 1.22% VSS (estimate) |
 | Standard cells | about 31,000 | 31,606 after synthesis | 31,606 after synthesis | 31,566 after synthesis (release 1.3: 31,599), 29,945 logic cells, 43,804 placed |
-| DRC and LVS | clean | 0 markers, LVS passed | 0 markers, LVS passed | 0 markers, LVS passed |
+| DRC and LVS | clean | sign-off: 0 markers, LVS passed; the kit's decks on 24 windows round the pads: no marker | sign-off: 0 markers, LVS passed; the windows round the pads: TV2.a and TV2.b at the six vdd pads | sign-off: 0 markers, LVS passed; the windows round the pads not run |
 | Keep-out, 250 um square | empty on every layer, fill included | empty | empty | empty |
-| Scan | four balanced chains, spares outside | 1,496, 1,496, 1,495 and 1,495 flops, the 178 spare flops outside | 1,496, 1,496, 1,495 and 1,495 flops, the 187 spare flops outside | 1,495 flops on each chain, the IRQ_ENABLE bit 2 register among them, the 171 spare flops outside; every leaf driver of the `scan_en` tree has at most 7 loads |
-| Scan capture | captured bits equal with and without delays | 5,752 bits equal at slow and fast, none unknown, 230 left out as SRAM read data that the load leaves undefined (63f478a; the first release run, before that check, found 16 bits of lane 4 different at slow) | 5,982 bits equal at slow and fast, none unknown (after the bench fixes of c44b2ff and d874594) | 5,980 bits equal at slow and fast, none unknown (after the bench fix of bed531a) |
+| Scan | four balanced chains, spares outside | 1,496, 1,496, 1,495 and 1,495 flops, the 178 spare flops outside | 1,496, 1,496, 1,495 and 1,495 flops, the 178 spare flops outside | 1,495 flops on each chain, the IRQ_ENABLE bit 2 register among them, the 171 spare flops outside; every leaf driver of the `scan_en` tree has at most 7 loads |
+| Scan capture | captured bits equal with and without delays | 5,752 bits equal at slow and fast, none unknown, 230 left out as SRAM read data that the load leaves undefined (release run at ecce0f0) | 5,752 bits equal at slow and fast, none unknown, 230 left out as SRAM read data that the load leaves undefined (63f478a; the first release run, before that check, found 16 bits of lane 4 different at slow) | 5,980 bits equal at slow and fast, none unknown (after the bench fix of bed531a) |
 | Root gates' enables at scan out (G7) | a stuck enable changes the captured bits | each of the five root gates found | each of the five root gates found | each of the five root gates found (`check-root-gates`) |
-| BIST | March test of all SRAMs, read over SPI | passes, with SDF at three corners | passes, with SDF at three corners (after the same fixes) | passes, with SDF at three corners (after bed531a) |
-| Spare cells | each kind within 110 um of every cell | 178 groups, 103.6 um at most | 187 groups, 102.8 um at most | 171 groups, 101.9 um at most (a free NAND) |
-| Base digest | a later metal ECO starts from the frozen base | `eco/base_2_2.digest`, equal to the rebuilt base in the record run | `eco/base_2_1.digest`, equal to the rebuilt base in the record run | `eco/base_2_0.digest`, equal to the rebuilt base in the record run |
+| BIST | March test of all SRAMs, read over SPI | passes, with SDF at three corners | passes, with SDF at three corners | passes, with SDF at three corners (after bed531a) |
+| Spare cells | each kind within 110 um of every cell | 178 groups, 103.6 um at most | 178 groups, 103.6 um at most | 171 groups, 101.9 um at most (a free NAND) |
+| Base digest | a later metal ECO starts from the frozen base | `eco/base_2_2.digest`, equal to the rebuilt base in the record run (the change is in TopVia2 alone) | `eco/base_2_2.digest`, equal to the rebuilt base in the record run | `eco/base_2_0.digest`, equal to the rebuilt base in the record run |
 
 Figures that rest on the SRAM power model, which the kit gives at the typical
 corner only, are estimates. The idle power by clock branch, from each
@@ -326,13 +381,33 @@ and `runs/release_2_2.rst`.
   changes. A monitor bound into every SRAM model follows the load, and the
   compare leaves out the bits that such data reaches, with a unit bench,
   a small compare case and bad cases in CI. Release 2.2's second release
-  run passed with it, and release 2.2 ships.
+  run passed with it, and release 2.2 shipped until release 2.3.
+
+## Closed in release 2.3
+
+- The six TopVia2 arrays that the grid step drew over the vdd pads' own
+  rail cuts, which broke TV2.a and TV2.b in release 2.2's GDS, are taken out
+  by the grid step, and the rebuilt layout is otherwise release 2.2's.
+- `make check-drc-windows` runs the kit's main deck and extra rules on
+  windows round the pads, which sign-off's DRC takes as black boxes, and runs
+  in `make signoff` and `make release`; `make check-drc-windows-bad` (in CI)
+  shows it fail on such an array.
 
 ## Open
 
+- Sign-off's DRC judges no shape inside the kit's pads and SRAMs (black
+  boxes). `make check-drc-windows` stands in for the pads only. Round the
+  SRAMs, `make check-drc-macros` runs the same decks but is not part of `make
+  signoff` (about ten minutes a window, eleven windows); it was not run on
+  release 2.3, and one window round bank 0 of release 2.2 had no marker. The
+  pad windows note, and do not count, the kit's bond pad rules (Pad.fR,
+  Pad.kR, Pad.d1R near a bond pad), Seal.n, and Metal1 pin shapes off the grid
+  inside the kit's SRAMs; markers wholly in a window's 5 um cut border are
+  left to the next window.
+
 - The scan capture compare leaves out the captured bits that SRAM read data
-  left undefined by the load reaches: 230 of 5,982 in release 2.2's release
-  run, and 520 with pattern seed 2. Random scan data makes about 1,500 read
+  left undefined by the load reaches: 230 of 5,982 in the release runs of
+  releases 2.2 and 2.3, and 520 with pattern seed 2. Random scan data makes about 1,500 read
   and write collisions and 2,500 BIST select changes in each load, because
   nothing holds the SRAMs' enables and BIST selects in shift; those bits are
   not judged by any capture run. The mask is structural, from each undefined
@@ -403,6 +478,7 @@ Verilator, Python 3, `patch` and, for `make model`, the Debian package rumur.
 | `make check-power-revision-b`, `make check-root-gates` | idle and half-load power against revision B's targets, and capture with each root gate's enable stuck at 0 (G7) |
 | `make tool-versions` | the installed tools against the versions frozen for the base, before synthesis |
 | `make check-spares`, `make spare-map` | the spare groups, their ties and reach, and their map |
+| `make check-drc-windows`, `make check-drc-macros` | the kit's DRC decks on windows round the pads (in `make signoff`), and round each SRAM |
 | `make base-digest`, `make base-digest-check` | the digest of a built layout, and its comparison with the committed one |
 | `make final-netlist-sims` | scan, capture and BIST on the routed netlist, without delays and with SDF |
 | `make clock-report`, `make scan-enable-report`, `make test-mode-paths` | clock insertion and skew, the `scan_en` tree, and the worst shift and capture paths by domain pair, with sign-off's parasitics |
@@ -428,7 +504,12 @@ sign-off at 14 threads and 5 for the own checks. In the release 2.1 record
 run the sign-off took 53 minutes and the own checks 13. `make release` on
 release 2.2's record build took 67 minutes in its first run and 78.5 in its
 second, the sign-off with `--release` at 8 threads, with the own checks and
-the hand-off (37 and 49 minutes) and a CI trial beside it.
+the hand-off (37 and 49 minutes) and a CI trial beside it. In release
+2.3's record run synthesis and the layout took 21 minutes of stage time (17
+of them the fill), the sign-off 66 minutes beside a CI trial, and the own
+checks 31; the pad windows took 18 minutes on their own and beside the release run (24 windows, three at a time
+with four threads each). `make release` on that build took 77 minutes, the
+own checks and hand-off 64.
 
 ## Documents
 
