@@ -291,7 +291,7 @@ check-drc-windows:
 	$(DRC_WINDOWS) --gds $(GDS) --top octans --out $(BUILD)/drc_windows --jobs 3 --mp 4
 
 # The same decks on a window round each SRAM, which sign-off's DRC also takes as
-# a black box (about 10 minutes a window; not part of the layout checks)
+# a black box (eleven windows, about an hour; not part of the layout checks)
 check-drc-macros:
 	$(call need_file,$(GDS),the streamed GDS)
 	$(DRC_WINDOWS) --gds $(GDS) --top octans --out $(BUILD)/drc_macros --around '^RM_IHPSG13_' --depth 20 \

@@ -1005,8 +1005,8 @@ kit's vdd pads, read from the platform's GDS, and a 7 by 33 TopVia2 array
 over its rail as the grid step drew it up to release 2.2, and runs the check
 on the two windows that meet the array; it must fail on ``TV2.a`` and
 ``TV2.b``. ``make check-drc-macros`` runs the same decks on a window 20 um
-round each SRAM instead; it takes about ten minutes a window and is not part
-of ``make signoff``.
+round each SRAM instead (eleven windows, 53 minutes at two windows of three
+threads on release 2.3) and is not part of ``make signoff``.
 
 Spare cells
 -----------

@@ -85,8 +85,11 @@ release 2.3, main build at ecce0f0    PASS: 24 windows, no marker in a judged ar
 and one such array and fails on TV2.a (364 markers) and TV2.b (500) in the
 two windows that meet it; it runs in CI. ``run_drc.py`` on a window 20 um
 round bank 0 of release 2.2 took 9.4 minutes at 4 threads and had no marker
-in the judged area; ``make check-drc-macros`` runs that round each SRAM and
-was not run on release 2.3.
+in the judged area. The same script round each of the 11 SRAMs (as ``make
+check-drc-macros`` runs it, here at 2 x 3 threads) on release 2.3's record
+build after the release run passed in 53 minutes: no marker in a judged area,
+3,072 ``metal1_pin_Offgrid`` markers noted inside the three single-port
+SRAMs, 400 to 470 s a two-port window and 810 to 960 s a single-port one.
 
 The record run
 --------------

@@ -396,10 +396,12 @@ and `runs/release_2_2.rst`.
 ## Open
 
 - Sign-off's DRC judges no shape inside the kit's pads and SRAMs (black
-  boxes). `make check-drc-windows` stands in for the pads only. Round the
-  SRAMs, `make check-drc-macros` runs the same decks but is not part of `make
-  signoff` (about ten minutes a window, eleven windows); it was not run on
-  release 2.3, and one window round bank 0 of release 2.2 had no marker. The
+  boxes). `make check-drc-windows` stands in for the pads in `make signoff`
+  and `make release`. Round the SRAMs, `make check-drc-macros` runs the same
+  decks but is not part of them (53 minutes at 2 x 3 threads); run by hand on
+  release 2.3's record build after its release run, it passed with no marker
+  in 11 windows, noting 3,072 `metal1_pin_Offgrid` markers of the kit's three
+  single-port SRAMs. The
   pad windows note, and do not count, the kit's bond pad rules (Pad.fR,
   Pad.kR, Pad.d1R near a bond pad), Seal.n, and Metal1 pin shapes off the grid
   inside the kit's SRAMs; markers wholly in a window's 5 um cut border are
