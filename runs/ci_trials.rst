@@ -184,3 +184,6 @@ environment and an empty home folder, beside the sign-off of release 2.3's
 record run (14 threads) and the pad windows on release 2.2's GDS. It passed
 in 54.8 minutes (3,290 s), and the bad case failed on TV2.a and TV2.b as it
 must.
+A second trial, of 9de5628 (release 2.3's records), ran beside the SRAM
+windows of the kit's DRC (2 x 3 threads) and passed in 54.4 minutes
+(3,261 s).

@@ -99,3 +99,4 @@ release_2_3_record,2026-12-26,release 2.1 RTL,make signoff on a clean checkout o
 ci_trial_2_3,2026-12-26,release 2.1 RTL,.ci/run in a fresh clone of ecce0f0 beside release_2_3_record,,,,,,,passed in 54.8 min; check-drc-windows-bad failed on TV2.a and TV2.b as it must
 release_2_3_release,2026-12-26,release 2.1 RTL,make release on the build of release_2_3_record at ecce0f0,0.000,0.000,0.099,4,0,758231,SIGNOFF PASS octans: 30 passed with --release (record 22 of 22); release PASS; pad windows 24 with no marker; captures at slow and fast equal with 230 of 5982 bits left out as undefined SRAM read data; power and IR at 1.25x 1.50%/1.22%; 77 min
 drc_macros_2_3,2026-12-26,release 2.1 RTL,scripts/drc_windows.py --around '^RM_IHPSG13_' (as make check-drc-macros) at 2 x 3 threads on release_2_3_record's build after its release run,,,,,,,PASS: 11 windows with no marker in a judged area; 3072 metal1_pin_Offgrid noted inside the three single-port SRAMs; 53 min
+ci_trial_2_3_b,2026-12-26,release 2.1 RTL,.ci/run in a fresh clone of 9de5628 beside the SRAM windows,,,,,,,passed in 54.4 min
