@@ -100,3 +100,5 @@ ci_trial_2_3,2026-12-26,release 2.1 RTL,.ci/run in a fresh clone of ecce0f0 besi
 release_2_3_release,2026-12-26,release 2.1 RTL,make release on the build of release_2_3_record at ecce0f0,0.000,0.000,0.099,4,0,758231,SIGNOFF PASS octans: 30 passed with --release (record 22 of 22); release PASS; pad windows 24 with no marker; captures at slow and fast equal with 230 of 5982 bits left out as undefined SRAM read data; power and IR at 1.25x 1.50%/1.22%; 77 min
 drc_macros_2_3,2026-12-26,release 2.1 RTL,scripts/drc_windows.py --around '^RM_IHPSG13_' (as make check-drc-macros) at 2 x 3 threads on release_2_3_record's build after its release run,,,,,,,PASS: 11 windows with no marker in a judged area; 3072 metal1_pin_Offgrid noted inside the three single-port SRAMs; 53 min
 ci_trial_2_3_b,2026-12-26,release 2.1 RTL,.ci/run in a fresh clone of 9de5628 beside the SRAM windows,,,,,,,passed in 54.4 min
+rebuild_2_2,2026-12-26,release 2.1 RTL,make gds with 4 threads on beaab29 on a new machine,,,,,,,release 2.2's layout rebuilt; base-digest-check equal to eco/base_2_2.digest; the pad TopVia2 arrays found in its GDS (1176 of 1386 added cuts touch a pad cut at the six vdd pads)
+drc_windows_2_3_first,2026-12-26,release 2.1 RTL,make check-drc-windows at a5bfbf9's first version on the working build of 77e327d,,,,,,,FAIL: 65 markers, none of TopVia2: 9 Pad.aR at bond pads cut by a window edge and 56 metal1_pin_Offgrid inside the kit's membership SRAMs; led to whole-pad windows (a5bfbf9) and the SRAM pin note (ecce0f0)
